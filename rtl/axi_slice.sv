@@ -1,0 +1,71 @@
+// Two-entry valid/ready register slice with registered valid, data and ready on both sides.
+module axi_slice #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // upstream
+  input  logic             s_valid,
+  input  logic [WIDTH-1:0] s_data,
+  output logic             s_ready,
+
+  // downstream
+  output logic             m_valid,
+  output logic [WIDTH-1:0] m_data,
+  input  logic             m_ready
+);
+
+  logic             main_valid;
+  logic [WIDTH-1:0] main_data;
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic             ready_q;
+  logic             take;
+  logic             advance;
+
+  // m_ready reaches only these registers, never s_ready in the same cycle.
+  assign take    = s_valid & ready_q;
+  assign advance = ~main_valid | m_ready;
+
+  // control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready_q    <= 1'b0;
+    end else begin
+      if (advance) begin
+        main_valid <= skid_valid | take;
+        skid_valid <= 1'b0;
+        ready_q    <= 1'b1;
+      end else if (take) begin
+        skid_valid <= 1'b1;
+        ready_q    <= 1'b0;
+      end else begin
+        ready_q    <= ~skid_valid;
+      end
+    end
+  end
+
+  // main entry
+  always_ff @(posedge clk) begin
+    if (advance && skid_valid) begin
+      main_data <= skid_data;
+    end else if (advance && take) begin
+      main_data <= s_data;
+    end
+  end
+
+  // skid entry
+  always_ff @(posedge clk) begin
+    if (!advance && take) begin
+      skid_data <= s_data;
+    end
+  end
+
+  assign s_ready = ready_q;
+  assign m_valid = main_valid;
+  assign m_data  = main_data;
+
+endmodule
