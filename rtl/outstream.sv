@@ -1,0 +1,99 @@
+// Descrambles decoded bits and packs them into 32-bit stream words.
+module outstream (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        fec_open,
+  input  logic        bit_valid,
+  input  logic        bit_value,
+  input  logic        bit_last,
+  output logic        bit_ready,
+  output logic        dec_valid_o,
+  output logic [31:0] dec_data_o,
+  output logic        dec_last_o,
+  input  logic        dec_ready_i
+);
+
+  localparam logic [10:0] SEED = 11'h3FF;
+
+  // DESCRAMBLER
+  // Additive x^11 + x^9 + 1 sequence, restarted for every frame.
+  logic [10:0] scrambler;
+  logic        sequence_bit;
+  logic        plain;
+  logic        accept;
+
+  assign sequence_bit = scrambler[9] ^ scrambler[0];
+  assign plain = bit_value ^ sequence_bit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrambler <= SEED;
+    end else if (accept & bit_last) begin
+      scrambler <= SEED;
+    end else if (accept) begin
+      scrambler <= {sequence_bit, scrambler[10:1]};
+    end
+  end
+
+  // PACKER
+  // The first bit of a word goes to bit 31. A frame that ends inside a word
+  // is padded with zeros, one a cycle, before the word is sent.
+  logic [30:0] packed_bits;
+  logic [4:0]  count;
+  logic        padding;
+  logic        output_free;
+  logic        word_full;
+  logic        shift;
+  logic        shifted_bit;
+  logic        complete;
+
+  assign output_free = ~dec_valid_o | dec_ready_i;
+  assign word_full = count == 5'd31;
+  assign bit_ready = fec_open & ~padding & (~word_full | output_free);
+  assign accept = bit_valid & bit_ready;
+  assign shift = accept | (padding & (~word_full | output_free));
+  assign shifted_bit = padding ? 1'b0 : plain;
+  assign complete = shift & word_full;
+
+  always_ff @(posedge clk) begin
+    if (shift) begin
+      packed_bits <= {packed_bits[29:0], shifted_bit};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 5'd0;
+      padding <= 1'b0;
+    end else begin
+      if (shift) begin
+        count <= count + 5'd1;
+      end
+      if (accept & bit_last & ~word_full) begin
+        padding <= 1'b1;
+      end else if (complete) begin
+        padding <= 1'b0;
+      end
+    end
+  end
+
+  // STREAM WORD
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_valid_o <= 1'b0;
+      dec_last_o <= 1'b0;
+    end else if (complete) begin
+      dec_valid_o <= 1'b1;
+      dec_last_o <= padding | bit_last;
+    end else if (dec_ready_i) begin
+      dec_valid_o <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      dec_data_o <= {packed_bits[30:0], shifted_bit};
+    end
+  end
+
+endmodule

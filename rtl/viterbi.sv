@@ -1,0 +1,157 @@
+// Tail-biting Viterbi decoder for the K = 7 rate 1/3 mother code.
+module viterbi #(
+  parameter int ACS_UNITS = 64
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        bm_valid,
+  input  logic [14:0] bm_soft,
+  input  logic        bm_first,
+  input  logic        bm_last,
+  output logic        bm_ready,
+  output logic        bit_valid,
+  output logic        bit_value,
+  output logic        bit_last,
+  input  logic        bit_ready,
+  output logic        busy
+);
+
+  localparam int WRAP = 64;             // steps sent again on each side of a frame
+  localparam int METRIC_BITS = 10;
+
+  // BRANCH METRICS
+  logic        step_valid;
+  logic [47:0] step_branch;
+  logic        step_first;
+  logic        step_last;
+  logic        step_take;
+  logic        holding;
+
+  viterbi_branch_metric u_branch (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .bm_valid   (bm_valid),
+    .bm_soft    (bm_soft),
+    .bm_first   (bm_first),
+    .bm_last    (bm_last),
+    .bm_ready   (bm_ready),
+    .step_valid (step_valid),
+    .step_branch(step_branch),
+    .step_first (step_first),
+    .step_last  (step_last),
+    .step_take  (step_take),
+    .holding    (holding)
+  );
+
+  // FRAME CONTROL
+  // A frame runs from the step marked first to the acceptance of its last
+  // decoded bit. Steps arriving outside a frame are dropped, and a new first
+  // step waits until the previous frame has left.
+  logic frame_active;
+  logic steps_done;
+  logic array_ready;
+  logic step_done;
+  logic word_valid;
+  logic word_last;
+  logic word_taken;
+  logic word_free;
+  logic advance;
+  logic drop;
+  logic frame_start;
+  logic frame_end;
+
+  assign word_free = ~word_valid | word_taken;
+  assign advance = step_valid & array_ready & word_free & (frame_active ? ~steps_done : step_first);
+  assign drop = step_valid & ~step_first & (~frame_active | steps_done);
+  assign step_take = step_done | drop;
+  assign frame_start = advance & ~frame_active;
+  assign frame_end = bit_valid & bit_ready & bit_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_active <= 1'b0;
+      steps_done <= 1'b0;
+    end else if (frame_start) begin
+      frame_active <= 1'b1;
+      steps_done <= 1'b0;
+    end else begin
+      if (frame_end) begin
+        frame_active <= 1'b0;
+      end
+      if (step_done & step_last) begin
+        steps_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_last <= 1'b0;
+    end else if (step_done) begin
+      word_valid <= 1'b1;
+      word_last <= step_last;
+    end else if (word_taken) begin
+      word_valid <= 1'b0;
+    end
+  end
+
+  // ADD-COMPARE-SELECT
+  logic [63:0] decision_word;
+
+  viterbi_pm_array #(
+    .ACS_UNITS  (ACS_UNITS),
+    .METRIC_BITS(METRIC_BITS)
+  ) u_array (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (~frame_active | steps_done),
+    .advance      (advance),
+    .branch       (step_branch),
+    .ready        (array_ready),
+    .step_done    (step_done),
+    .decision_word(decision_word)
+  );
+
+  // TRACEBACK
+  logic reorder_idle;
+  logic fill_valid;
+  logic fill_bit;
+  logic fill_end;
+  logic fill_final;
+
+  viterbi_traceback #(
+    .WRAP(WRAP)
+  ) u_traceback (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .frame_start (frame_start),
+    .word_valid  (word_valid),
+    .word        (decision_word),
+    .word_last   (word_last),
+    .word_taken  (word_taken),
+    .reorder_idle(reorder_idle),
+    .fill_valid  (fill_valid),
+    .fill_bit    (fill_bit),
+    .fill_end    (fill_end),
+    .fill_final  (fill_final)
+  );
+
+  // OUTPUT ORDER
+  viterbi_reorder u_reorder (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .fill_valid(fill_valid),
+    .fill_bit  (fill_bit),
+    .fill_end  (fill_end),
+    .fill_final(fill_final),
+    .idle      (reorder_idle),
+    .bit_valid (bit_valid),
+    .bit_value (bit_value),
+    .bit_last  (bit_last),
+    .bit_ready (bit_ready)
+  );
+
+  assign busy = frame_active | holding;
+
+endmodule

@@ -1,0 +1,99 @@
+// Input queue and branch metrics of one trellis step.
+module viterbi_branch_metric (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        bm_valid,
+  input  logic [14:0] bm_soft,
+  input  logic        bm_first,
+  input  logic        bm_last,
+  output logic        bm_ready,
+  output logic        step_valid,
+  output logic [47:0] step_branch,    // metric of label c at [6c+5:6c], c = g0 + 2 g1 + 4 g2
+  output logic        step_first,
+  output logic        step_last,
+  input  logic        step_take,
+  output logic        holding         // a step waits in the queue or the metric register
+);
+
+  localparam int ENTRY_BITS = 17;
+
+  // INPUT QUEUE
+  logic [ENTRY_BITS-1:0] entry_head;
+  logic [ENTRY_BITS-1:0] entry_tail;
+  logic [1:0]            count;
+  logic [ENTRY_BITS-1:0] incoming;
+  logic                  push;
+  logic                  pop;
+
+  assign bm_ready = count != 2'd2;
+  assign incoming = {bm_last, bm_first, bm_soft};
+  assign push = bm_valid & bm_ready;
+  assign pop = (count != 2'd0) & (~step_valid | step_take);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+    end else begin
+      count <= count + {1'b0, push} - {1'b0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push & ~pop & (count == 2'd0)) begin
+      entry_head <= incoming;
+    end
+    if (push & pop & (count == 2'd1)) begin
+      entry_head <= incoming;
+    end
+    if (pop & (count == 2'd2)) begin
+      entry_head <= entry_tail;
+    end
+    if (push & ~pop & (count == 2'd1)) begin
+      entry_tail <= incoming;
+    end
+  end
+
+  // BRANCH METRICS
+  logic [4:0] magnitude [3];
+  logic [2:0] hard;
+  logic [5:0] metric [8];
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      hard[i] = entry_head[5*i+4];
+      magnitude[i] = hard[i] ? 5'd0 - entry_head[5*i +: 5] : entry_head[5*i +: 5];
+    end
+    for (int c = 0; c < 8; c++) begin
+      metric[c] = 6'd0;
+      for (int i = 0; i < 3; i++) begin
+        if (((c >> i) & 1) != int'(hard[i])) begin
+          metric[c] = metric[c] + {1'b0, magnitude[i]};
+        end
+      end
+    end
+  end
+
+  // METRIC REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+    end else if (pop) begin
+      step_valid <= 1'b1;
+    end else if (step_take) begin
+      step_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      for (int c = 0; c < 8; c++) begin
+        step_branch[6*c +: 6] <= metric[c];
+      end
+      step_first <= entry_head[15];
+      step_last <= entry_head[16];
+    end
+  end
+
+  assign holding = step_valid | (count != 2'd0);
+
+endmodule

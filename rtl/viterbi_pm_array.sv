@@ -1,0 +1,180 @@
+// Path metrics of the 64 states, the add-compare-select units and the decision word.
+module viterbi_pm_array #(
+  parameter int ACS_UNITS = 64,
+  parameter int METRIC_BITS = 10
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,          // metrics to zero while no frame runs
+  input  logic        advance,        // start a trellis step
+  input  logic [47:0] branch,
+  output logic        ready,          // advance can be taken this cycle
+  output logic        step_done,      // decision word of a whole step is loaded at this edge
+  output logic [63:0] decision_word
+);
+
+  localparam int STATES = 64;
+  localparam int HALF_UNITS = 16;
+
+  // Coded bits of the branch into state s from the predecessor ending in x,
+  // as the index g0 + 2 g1 + 4 g2 of its branch metric.
+  function automatic int parity(input int value);
+    int result;
+    result = 0;
+    for (int i = 0; i < 7; i++) begin
+      result = result ^ ((value >> i) & 1);
+    end
+    return result;
+  endfunction
+
+  function automatic int label(input int s, input int x);
+    int register_bits;
+    register_bits = (s << 1) | x;
+    return parity(register_bits & 'o133) | (parity(register_bits & 'o171) << 1) | (parity(register_bits & 'o165) << 2);
+  endfunction
+
+  logic [5:0]             branch_metric [8];
+  logic [METRIC_BITS-1:0] metric [STATES];
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      branch_metric[c] = branch[6*c +: 6];
+    end
+  end
+
+  if (ACS_UNITS == 64) begin : g_full
+
+    // ONE STEP A CYCLE
+    logic [METRIC_BITS-1:0] metric_new [STATES];
+    logic [STATES-1:0]      decision;
+
+    for (genvar s = 0; s < STATES; s++) begin : g_state
+      viterbi_acs #(
+        .METRIC_BITS(METRIC_BITS)
+      ) u_acs (
+        .metric_even(metric[(s % 32) * 2]),
+        .metric_odd (metric[(s % 32) * 2 + 1]),
+        .branch_even(branch_metric[label(s, 0)]),
+        .branch_odd (branch_metric[label(s, 1)]),
+        .metric_new (metric_new[s]),
+        .decision   (decision[s])
+      );
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int s = 0; s < STATES; s++) begin
+          metric[s] <= '0;
+        end
+      end else if (advance) begin
+        for (int s = 0; s < STATES; s++) begin
+          metric[s] <= metric_new[s];
+        end
+      end else if (clear) begin
+        for (int s = 0; s < STATES; s++) begin
+          metric[s] <= '0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        decision_word <= decision;
+      end
+    end
+
+    assign ready = 1'b1;
+    assign step_done = advance;
+
+  end else begin : g_half
+
+    // TWO CYCLES A STEP
+    // Unit b (0 to 15) and unit b + 16 form the butterfly of predecessors 2a and
+    // 2a + 1, with a = b in the first cycle and a = b + 16 in the second. The new
+    // metrics of states 32 to 47 wait in a holding register for one cycle because
+    // the second cycle still reads the old ones.
+    logic                   phase;
+    logic [METRIC_BITS-1:0] metric_new [ACS_UNITS];
+    logic [ACS_UNITS-1:0]   decision;
+    logic [METRIC_BITS-1:0] held [HALF_UNITS];
+
+    for (genvar u = 0; u < ACS_UNITS; u++) begin : g_unit
+      localparam int B = u % HALF_UNITS;
+      localparam int UPPER = u / HALF_UNITS;
+      localparam int FIRST_STATE = B + 32 * UPPER;
+      localparam int SECOND_STATE = B + 16 + 32 * UPPER;
+
+      logic [METRIC_BITS-1:0] metric_even;
+      logic [METRIC_BITS-1:0] metric_odd;
+      logic [5:0]             branch_even;
+      logic [5:0]             branch_odd;
+
+      assign metric_even = phase ? metric[2 * B + 32] : metric[2 * B];
+      assign metric_odd = phase ? metric[2 * B + 33] : metric[2 * B + 1];
+      assign branch_even = phase ? branch_metric[label(SECOND_STATE, 0)] : branch_metric[label(FIRST_STATE, 0)];
+      assign branch_odd = phase ? branch_metric[label(SECOND_STATE, 1)] : branch_metric[label(FIRST_STATE, 1)];
+
+      viterbi_acs #(
+        .METRIC_BITS(METRIC_BITS)
+      ) u_acs (
+        .metric_even(metric_even),
+        .metric_odd (metric_odd),
+        .branch_even(branch_even),
+        .branch_odd (branch_odd),
+        .metric_new (metric_new[u]),
+        .decision   (decision[u])
+      );
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase <= 1'b0;
+      end else begin
+        phase <= advance & ~phase;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int s = 0; s < STATES; s++) begin
+          metric[s] <= '0;
+        end
+      end else if (phase) begin
+        for (int b = 0; b < HALF_UNITS; b++) begin
+          metric[b + 16] <= metric_new[b];
+          metric[b + 48] <= metric_new[b + 16];
+          metric[b + 32] <= held[b];
+        end
+      end else if (advance) begin
+        for (int b = 0; b < HALF_UNITS; b++) begin
+          metric[b] <= metric_new[b];
+        end
+      end else if (clear) begin
+        for (int s = 0; s < STATES; s++) begin
+          metric[s] <= '0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance & ~phase) begin
+        for (int b = 0; b < HALF_UNITS; b++) begin
+          held[b] <= metric_new[b + 16];
+          decision_word[b] <= decision[b];
+          decision_word[b + 32] <= decision[b + 16];
+        end
+      end
+      if (phase) begin
+        for (int b = 0; b < HALF_UNITS; b++) begin
+          decision_word[b + 16] <= decision[b];
+          decision_word[b + 48] <= decision[b + 16];
+        end
+      end
+    end
+
+    assign ready = ~phase;
+    assign step_done = phase;
+
+  end
+
+endmodule
