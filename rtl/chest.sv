@@ -1,0 +1,313 @@
+// Channel estimator: reference smoothing, interpolation, equalization and soft bits.
+module chest (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [3:0]  cfg_soft_shift,
+  input  logic [1:0]  cfg_smooth,
+  input  logic        bins_valid,
+  input  logic        bins_frame_start,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [8:0]  bins_row,             // the frame tag follows bins_frame_start alone
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        bin_rd_en,
+  output logic [10:0] bin_rd_index,
+  input  logic        bin_rd_valid,
+  input  logic [31:0] bin_rd_data,
+  output logic        bins_release,
+  output logic        sb_valid,
+  output logic [63:0] sb_word
+);
+
+  localparam logic [5:0] LAST_REFERENCE  = 6'd60;
+  localparam logic [5:0] UPPER_FIRST     = 6'd50;  // reference at subcarrier 356
+  localparam logic [4:0] LAST_OFFSET     = 5'd17;
+  localparam logic [3:0] LAST_PARTITION  = 4'd9;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    REFERENCES,
+    SIDEBAND,
+    DATA,
+    DRAIN
+  } state_t;
+
+  state_t      state;
+  logic        phase;                       // slots start on phase 0 only
+  logic        start;
+  logic        slot;
+  logic [5:0]  reference;
+  logic [5:0]  write_reference;
+  logic        upper;
+  logic [3:0]  partition;
+  logic [4:0]  offset;
+  logic        sideband_step;
+  logic [2:1]  refill;
+  logic [7:1]  stage_valid;
+  logic [7:1]  stage_reference;
+  logic        primed;
+  logic [3:0]  soft_shift;
+  logic [1:0]  smooth;
+
+  logic        buffer_not_empty;
+  logic [31:0] buffer_head;
+  logic [31:0] held_bin;
+  logic [5:0]  side_base;
+  logic        read_en;
+  logic        interp_read;
+  logic [5:0]  read_address;
+  logic        write_en;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] estimate_rdata;              // bits 63:40 are written as zero
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [39:0] estimate;
+  logic [31:0] channel;
+  logic [31:0] operand_channel;
+  logic [31:0] operand_bin;
+  logic [32:0] weighted;
+  logic [39:0] updated;
+  logic [3:0]  soft_bit;
+  logic        soft_bit_valid;
+
+  assign start = (state == IDLE) && bins_valid;
+  assign slot = buffer_not_empty && !phase
+             && ((state == REFERENCES) || ((state == DATA) && (refill == 2'b00)));
+  assign side_base = upper ? UPPER_FIRST : 6'd0;
+
+  // BIN REQUESTS AND RETURNS
+  chest_reader u_reader (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (start),
+    .pop          (slot),
+    .bin_rd_en    (bin_rd_en),
+    .bin_rd_index (bin_rd_index)
+  );
+
+  chest_bin_buffer u_buffer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (bin_rd_valid),
+    .push_data (bin_rd_data),
+    .pop       (slot),
+    .not_empty (buffer_not_empty),
+    .head      (buffer_head)
+  );
+
+  always_ff @(posedge clk) begin
+    if (slot) begin
+      held_bin <= buffer_head;
+    end
+  end
+
+  // SEQUENCE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      phase <= 1'b0;
+      reference <= '0;
+      upper <= 1'b0;
+      partition <= '0;
+      offset <= '0;
+      sideband_step <= 1'b0;
+      primed <= 1'b0;
+      soft_shift <= '0;
+      smooth <= '0;
+      bins_release <= 1'b0;
+    end else begin
+      phase <= start ? 1'b0 : !phase;
+      bins_release <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= REFERENCES;
+            reference <= '0;
+            upper <= 1'b0;
+            partition <= '0;
+            offset <= '0;
+            soft_shift <= cfg_soft_shift;
+            smooth <= cfg_smooth;
+          end
+        end
+        REFERENCES: begin
+          if (slot) begin
+            reference <= reference + 6'd1;
+            if (reference == LAST_REFERENCE) begin
+              state <= SIDEBAND;
+              sideband_step <= 1'b0;
+            end
+          end
+        end
+        SIDEBAND: begin
+          if (!phase) begin
+            sideband_step <= 1'b1;
+            if (sideband_step) begin
+              state <= DATA;
+            end
+          end
+        end
+        DATA: begin
+          if (slot) begin
+            if (offset == LAST_OFFSET) begin
+              offset <= '0;
+              if (partition == LAST_PARTITION) begin
+                partition <= '0;
+                if (upper) begin
+                  state <= DRAIN;
+                  bins_release <= 1'b1;
+                end else begin
+                  upper <= 1'b1;
+                  state <= SIDEBAND;
+                  sideband_step <= 1'b0;
+                end
+              end else begin
+                partition <= partition + 4'd1;
+              end
+            end else begin
+              offset <= offset + 5'd1;
+            end
+          end
+        end
+        DRAIN: begin
+          if (stage_valid == '0) begin
+            state <= IDLE;
+            primed <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // SLOT PIPELINE
+  // Stage 2 takes the operands, 3 and 4 multiply, 5 and 6 quantize or update,
+  // 6 and 7 pack, and 7 writes an updated estimate back.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_reference <= '0;
+    end else begin
+      stage_valid <= {stage_valid[6:1], slot};
+      stage_reference <= {stage_reference[6:1], state == REFERENCES};
+    end
+  end
+
+  // ESTIMATE MEMORY
+  // Reads fall on phase 0 and write-backs on phase 1, so the single port never collides.
+  always_comb begin
+    read_en = 1'b0;
+    interp_read = 1'b0;
+    read_address = reference;
+    case (state)
+      REFERENCES: begin
+        read_en = slot;
+      end
+      SIDEBAND: begin
+        read_en = !phase;
+        interp_read = !phase;
+        read_address = side_base + {5'd0, sideband_step};
+      end
+      DATA: begin
+        read_en = slot && (offset == LAST_OFFSET) && (partition != LAST_PARTITION);
+        interp_read = read_en;
+        read_address = side_base + {2'd0, partition} + 6'd2;
+      end
+      default: begin
+        read_en = 1'b0;
+      end
+    endcase
+  end
+
+  assign write_en = stage_valid[7] && stage_reference[7];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_reference <= '0;
+      refill <= '0;
+    end else begin
+      if (start) begin
+        write_reference <= '0;
+      end else if (write_en) begin
+        write_reference <= write_reference + 6'd1;
+      end
+      refill <= {refill[1], interp_read};
+    end
+  end
+
+  sram_sp_64x64 u_estimates (
+    .clk   (clk),
+    .en    (read_en || write_en),
+    .we    (write_en),
+    .addr  (write_en ? write_reference : read_address),
+    .wdata ({24'd0, updated}),
+    .wmask ({64{1'b1}}),
+    .rdata (estimate_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    estimate <= estimate_rdata[39:0];
+  end
+
+  // INTERPOLATION
+  chest_interp u_interp (
+    .clk      (clk),
+    .advance  (refill[2]),
+    .estimate (estimate),
+    .offset   (offset),
+    .channel  (channel)
+  );
+
+  // EQUALIZER
+  // A reference is multiplied by its stored estimate, whose real part gives the decision.
+  assign operand_channel = stage_reference[2] ? {estimate[39:24], estimate[19:4]} : channel;
+
+  chest_cmul u_cmul (
+    .clk         (clk),
+    .load        (stage_valid[2]),
+    .bin         (held_bin),
+    .channel     (operand_channel),
+    .real_step   (stage_valid[3]),
+    .real_sum    (stage_valid[4]),
+    .operand_bin (operand_bin),
+    .sum         (weighted)
+  );
+
+  // REFERENCE UPDATE
+  chest_smoother u_smoother (
+    .clk         (clk),
+    .capture     (stage_valid[2] && stage_reference[2]),
+    .estimate    (estimate),
+    .forward     (stage_valid[4] && stage_reference[4]),
+    .received    (operand_bin),
+    .error_step  (stage_valid[5] && stage_reference[5]),
+    .update_step (stage_valid[6] && stage_reference[6]),
+    .negative    (weighted[32]),
+    .primed      (primed),
+    .smooth      (smooth),
+    .updated     (updated)
+  );
+
+  // SOFT BITS AND FIFO WORDS
+  chest_quant u_quant (
+    .clk        (clk),
+    .value      (weighted),
+    .soft_shift (soft_shift),
+    .soft_bit       (soft_bit)
+  );
+
+  assign soft_bit_valid = (stage_valid[6] && !stage_reference[6])
+                   || (stage_valid[7] && !stage_reference[7]);
+
+  chest_packer u_packer (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (start),
+    .frame_start (bins_frame_start),
+    .soft_bit_valid  (soft_bit_valid),
+    .soft_bit        (soft_bit),
+    .sb_valid    (sb_valid),
+    .sb_word     (sb_word)
+  );
+
+endmodule

@@ -1,0 +1,96 @@
+// Bin read requests of the channel estimator, references first, then data in frequency order.
+module chest_reader (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic        pop,
+  output logic        bin_rd_en,
+  output logic [10:0] bin_rd_index
+);
+
+  localparam logic [10:0] FIRST_REFERENCE = 11'd1502;   // subcarrier -546
+  localparam int          BUFFER_DEPTH    = 4;
+  localparam logic [8:0]  LAST_REQUEST    = 9'd420;
+  localparam logic [8:0]  LAST_REFERENCE  = 9'd60;
+  localparam logic [8:0]  LAST_LOWER_DATA = 9'd240;       // subcarrier -357
+
+  logic        active;
+  logic [8:0]  count;
+  logic [2:0]  in_flight;
+  logic [4:0]  offset;
+  logic [10:0] next_index;
+  logic [10:0] step;
+  logic        issue;
+
+  assign issue = active && (in_flight != 3'(BUFFER_DEPTH));
+
+  // STEP TO THE NEXT BIN
+  always_comb begin
+    if (count < LAST_REFERENCE) begin
+      case (count[5:0])
+        6'd14: step = 11'd1;
+        6'd15: step = 11'd13;
+        6'd44: step = 11'd13;
+        6'd45: step = 11'd1;
+        default: step = 11'd19;
+      endcase
+    end else if (count == LAST_REFERENCE) begin
+      step = 11'd957;
+    end else if (count == LAST_LOWER_DATA) begin
+      step = 11'd714;
+    end else if (offset == 5'd17) begin
+      step = 11'd2;
+    end else begin
+      step = 11'd1;
+    end
+  end
+
+  // REQUEST COUNTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      count <= '0;
+      offset <= '0;
+      next_index <= FIRST_REFERENCE;
+    end else if (start) begin
+      active <= 1'b1;
+      count <= '0;
+      offset <= '0;
+      next_index <= FIRST_REFERENCE;
+    end else if (issue) begin
+      count <= count + 9'd1;
+      next_index <= next_index + step;
+      if (count > LAST_REFERENCE) begin
+        offset <= (offset == 5'd17) ? 5'd0 : offset + 5'd1;
+      end
+      if (count == LAST_REQUEST) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  // CREDITS FOR THE RETURN BUFFER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else if (issue && !pop) begin
+      in_flight <= in_flight + 3'd1;
+    end else if (pop && !issue) begin
+      in_flight <= in_flight - 3'd1;
+    end
+  end
+
+  // REQUEST PORT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_rd_en <= 1'b0;
+      bin_rd_index <= '0;
+    end else begin
+      bin_rd_en <= issue;
+      if (issue) begin
+        bin_rd_index <= next_index;
+      end
+    end
+  end
+
+endmodule
