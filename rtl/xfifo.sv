@@ -1,0 +1,244 @@
+// Soft-bit FIFO from clk_dsp to clk_fec on two 512x32 two-port SRAMs.
+module xfifo (
+  input  logic        wr_clk,
+  input  logic        rd_clk,
+  input  logic        rst_n,                // either domain's reset pin, asynchronous here
+  input  logic        test_mode,
+
+  // write side (wr_clk)
+  input  logic        sb_valid,
+  input  logic [63:0] sb_word,
+  output logic        st_fifo_overflow_inc,
+
+  // read side (rd_clk)
+  output logic        rd_valid,
+  output logic [63:0] rd_word,
+  input  logic        rd_ready
+);
+
+  localparam int TAG_FRAME_START = 61;
+  localparam int TAG_AFTER_DROP  = 62;
+
+  // Each side stays flushed for this many of its own cycles after the reset
+  // request leaves its synchronizer, so that both flushes overlap and both
+  // pointers are zero before either side moves again.
+  localparam logic [2:0] FLUSH_TAIL = 3'd7;
+
+  logic [9:0]  rptr_gray;               // crosses to clk_dsp
+
+  // ---------------------------------------------------------------------------
+  // WRITE SIDE
+  // ---------------------------------------------------------------------------
+
+  logic        wr_request_n;
+  logic [2:0]  wr_tail;
+  logic        wr_flush;
+  logic        in_valid;
+  logic [63:0] in_word;
+  logic [9:0]  wptr_bin;
+  logic [9:0]  wptr_gray;               // crosses to clk_fec
+  logic [9:0]  wptr_bin_next;
+  logic [9:0]  rptr_gray_sync;
+  logic        full;
+  logic        wr_drop;
+  logic        wr_mark;
+  logic        write;
+  logic        overflow;
+  logic [63:0] wr_data;
+
+  // flush request on clk_dsp edges
+  reset_edge_sync u_wr_reset (
+    .clk       (wr_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (wr_request_n)
+  );
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_request_n) begin
+      wr_tail <= FLUSH_TAIL;
+    end else if (wr_tail != 3'd0) begin
+      wr_tail <= wr_tail - 3'd1;
+    end
+  end
+
+  assign wr_flush = ~wr_request_n | (wr_tail != 3'd0);
+
+  // read pointer in clk_dsp
+  // Both pointers stay zero through the flush, so the chains settle without a reset.
+  sync_2ff #(.WIDTH(10)) u_rptr_sync (
+    .clk   (wr_clk),
+    .rst_n (1'b1),
+    .d     (rptr_gray),
+    .q     (rptr_gray_sync)
+  );
+
+  // input register
+  always_ff @(posedge wr_clk) begin
+    in_valid <= sb_valid & ~wr_flush;
+    in_word  <= sb_word;
+  end
+
+  // full when the pointers differ only in the wrap bit
+  assign full = (wptr_gray == {~rptr_gray_sync[9:8], rptr_gray_sync[7:0]});
+
+  assign write    = in_valid & ~wr_flush & ~full & (~wr_drop | in_word[TAG_FRAME_START]);
+  assign overflow = in_valid & ~wr_flush & full & ~wr_drop;
+
+  assign wptr_bin_next = wptr_bin + 10'd1;
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_flush) begin
+      wptr_bin  <= 10'd0;
+      wptr_gray <= 10'd0;
+    end else if (write) begin
+      wptr_bin  <= wptr_bin_next;
+      wptr_gray <= wptr_bin_next ^ (wptr_bin_next >> 1);
+    end
+  end
+
+  // overflow drop
+  always_ff @(posedge wr_clk) begin
+    if (wr_flush) begin
+      wr_drop              <= 1'b0;
+      wr_mark              <= 1'b0;
+      st_fifo_overflow_inc <= 1'b0;
+    end else begin
+      st_fifo_overflow_inc <= overflow;
+      if (overflow) begin
+        wr_drop <= 1'b1;
+        wr_mark <= 1'b1;
+      end else if (write) begin
+        wr_drop <= 1'b0;
+        wr_mark <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    wr_data                 = in_word;
+    wr_data[TAG_AFTER_DROP] = wr_mark;
+  end
+
+  // ---------------------------------------------------------------------------
+  // MEMORY
+  // ---------------------------------------------------------------------------
+
+  logic        rd_issue;
+  logic [63:0] ram_data;
+
+  sram_2p_512x32 u_ram_low (
+    .wr_clk  (wr_clk),
+    .wr_en   (write),
+    .wr_addr (wptr_bin[8:0]),
+    .wr_data (wr_data[31:0]),
+    .rd_clk  (rd_clk),
+    .rd_en   (rd_issue),
+    .rd_addr (rptr_bin[8:0]),
+    .rd_data (ram_data[31:0])
+  );
+
+  sram_2p_512x32 u_ram_high (
+    .wr_clk  (wr_clk),
+    .wr_en   (write),
+    .wr_addr (wptr_bin[8:0]),
+    .wr_data (wr_data[63:32]),
+    .rd_clk  (rd_clk),
+    .rd_en   (rd_issue),
+    .rd_addr (rptr_bin[8:0]),
+    .rd_data (ram_data[63:32])
+  );
+
+  // ---------------------------------------------------------------------------
+  // READ SIDE
+  // ---------------------------------------------------------------------------
+
+  logic        rd_request_n;
+  logic [2:0]  rd_tail;
+  logic        rd_flush;
+  logic [9:0]  rptr_bin_next;
+  logic [9:0]  wptr_gray_sync;
+  logic [9:0]  rptr_bin;
+  logic        empty;
+  logic        rd_pending;
+  logic        out_valid;
+  logic [63:0] out_word;
+  logic        rd_drop;
+  logic        discard;
+  logic        out_free;
+
+  // flush request on clk_fec edges
+  reset_edge_sync u_rd_reset (
+    .clk       (rd_clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rd_request_n)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    if (!rd_request_n) begin
+      rd_tail <= FLUSH_TAIL;
+    end else if (rd_tail != 3'd0) begin
+      rd_tail <= rd_tail - 3'd1;
+    end
+  end
+
+  assign rd_flush = ~rd_request_n | (rd_tail != 3'd0);
+
+  // write pointer in clk_fec
+  sync_2ff #(.WIDTH(10)) u_wptr_sync (
+    .clk   (rd_clk),
+    .rst_n (1'b1),
+    .d     (wptr_gray),
+    .q     (wptr_gray_sync)
+  );
+
+  assign empty = (rptr_gray == wptr_gray_sync);
+
+  // Words before the next frame start are dropped after a flush.
+  assign discard  = out_valid & rd_drop & ~out_word[TAG_FRAME_START];
+  assign rd_valid = out_valid & ~discard;
+  assign out_free = ~out_valid | discard | rd_ready;
+
+  // One read is in flight at most, which is ample for one word in 360 cycles.
+  assign rd_issue = ~rd_flush & ~empty & ~rd_pending & out_free;
+
+  assign rptr_bin_next = rptr_bin + 10'd1;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_flush) begin
+      rptr_bin  <= 10'd0;
+      rptr_gray <= 10'd0;
+    end else if (rd_issue) begin
+      rptr_bin  <= rptr_bin_next;
+      rptr_gray <= rptr_bin_next ^ (rptr_bin_next >> 1);
+    end
+  end
+
+  // The macro holds its output until the next read, so the output register
+  // loads it every cycle with nothing in between.
+  always_ff @(posedge rd_clk) begin
+    out_word <= ram_data;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_flush) begin
+      rd_pending <= 1'b0;
+      out_valid  <= 1'b0;
+      rd_drop    <= 1'b1;
+    end else begin
+      rd_pending <= rd_issue;
+      if (rd_pending) begin
+        out_valid <= 1'b1;
+      end else if (out_free) begin
+        out_valid <= 1'b0;
+      end
+      if (out_valid && out_word[TAG_FRAME_START]) begin
+        rd_drop <= 1'b0;
+      end
+    end
+  end
+
+  assign rd_word = out_word;
+
+endmodule

@@ -1,0 +1,202 @@
+// Testbench of the soft-bit FIFO: order, overflow, and flushes in mid-traffic.
+`timescale 1ns/1ps
+module xfifo_tb;
+
+  localparam realtime DSP_HALF = 4.199;
+  localparam realtime FEC_HALF = 4.3475;
+  localparam int      ROW      = 48;
+  localparam int      ROWS     = 3;          // rows a frame, short to keep the run brief
+
+  logic        clk_dsp = 1'b0;
+  logic        clk_fec = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        sb_valid = 1'b0;
+  logic [63:0] sb_word = '0;
+  logic        overflow_inc;
+  logic        rd_valid;
+  logic [63:0] rd_word;
+  logic        rd_ready = 1'b0;
+
+  always #(DSP_HALF) clk_dsp = ~clk_dsp;
+  always #(FEC_HALF) clk_fec = ~clk_fec;
+
+  xfifo u_dut (
+    .wr_clk               (clk_dsp),
+    .rd_clk               (clk_fec),
+    .rst_n                (rst_n),
+    .test_mode            (1'b0),
+    .sb_valid             (sb_valid),
+    .sb_word              (sb_word),
+    .st_fifo_overflow_inc (overflow_inc),
+    .rd_valid             (rd_valid),
+    .rd_word              (rd_word),
+    .rd_ready             (rd_ready)
+  );
+
+  // SOURCE
+  // Each word carries its sequence number, so every loss, repeat or stale
+  // word shows at the reader.
+  int unsigned seq = 1;
+  int unsigned seq_at_reset;
+  int          ready_percent = 100;
+  bit          stop_source;
+
+  task automatic send_row(input int row);
+    for (int k = 0; k < ROW; k++) begin
+      @(posedge clk_dsp);
+      sb_valid <= 1'b1;
+      sb_word  <= {1'b0, 1'b0, (row == 0 && k == 0), (k == 0), 28'd0, seq};
+      seq++;
+    end
+    @(posedge clk_dsp);
+    sb_valid <= 1'b0;
+  endtask
+
+  initial begin
+    int row = 0;
+    @(posedge rst_n);
+    repeat (20) @(posedge clk_dsp);
+    while (!stop_source) begin
+      send_row(row);
+      row = (row + 1) % ROWS;
+      repeat ($urandom_range(0, 60)) @(posedge clk_dsp);
+    end
+  end
+
+  // SINK
+  always @(posedge clk_fec) begin
+    rd_ready <= ($urandom_range(1, 100) <= ready_percent);
+  end
+
+  int unsigned last_seq;
+  int unsigned received;
+  int unsigned marked;
+  int unsigned overflows;
+  int unsigned flushes;
+  int unsigned flushes_seen;
+  int          errors;
+  bit          after_flush;
+  bit          held_valid;
+  logic [63:0] held_word;
+  bit          reset_recent;
+
+  always @(posedge clk_dsp) begin
+    if (overflow_inc) begin
+      overflows++;
+    end
+  end
+
+  always @(posedge clk_fec) begin
+    // valid holds until taken, except when a flush withdraws the word
+    if (held_valid && !reset_recent && (!rd_valid || rd_word != held_word)) begin
+      $error("rd_valid or rd_word changed before the transfer");
+      errors++;
+    end
+    held_valid <= rd_valid & ~rd_ready;
+    held_word  <= rd_word;
+
+    if (rd_valid && rd_ready) begin
+      logic [31:0] got;
+      got = rd_word[31:0];
+      received++;
+      if (rd_word[62]) begin
+        marked++;
+      end
+      if (got <= last_seq) begin
+        $error("word %0d after word %0d: repeated or out of order", got, last_seq);
+        errors++;
+      end else if (got != last_seq + 1) begin
+        // a gap needs a drop or a flush, and ends on a frame start
+        if (!rd_word[61] || !(rd_word[62] || after_flush)) begin
+          $error("word %0d after word %0d without a flush or drop mark (tag %b)", got, last_seq, rd_word[63:60]);
+          errors++;
+        end
+      end
+      if (after_flush) begin
+        if (!rd_word[61]) begin
+          $error("first word %0d after a flush is no frame start", got);
+          errors++;
+        end
+        if (got < seq_at_reset) begin
+          $error("stale word %0d after a flush that began at word %0d", got, seq_at_reset);
+          errors++;
+        end
+        flushes_seen++;
+      end
+      after_flush = 1'b0;
+      last_seq = got;
+    end
+  end
+
+  // RESETS
+  // Words may still pass for three clk_fec cycles after the reset falls,
+  // until the flush request has crossed its synchronizer.
+  task automatic pulse_reset(input realtime width);
+    seq_at_reset = seq;
+    reset_recent = 1'b1;
+    rst_n = 1'b0;
+    fork
+      #(40.0) after_flush = 1'b1;
+      #(width) rst_n = 1'b1;
+    join
+    flushes++;
+    #(400.0);
+    reset_recent = 1'b0;
+  endtask
+
+  initial begin
+    #(100.0);
+    rst_n = 1'b1;
+
+    // steady traffic
+    #(20_000.0);
+
+    // overflow: the reader stalls
+    ready_percent = 0;
+    #(25_000.0);
+    ready_percent = 60;
+    #(40_000.0);
+
+    // flushes, short and long, at assorted phases
+    for (int n = 0; n < 12; n++) begin
+      #(3_000.0 + 137.3 * n);
+      pulse_reset((n % 3 == 0) ? 200.0 : 1.0);
+    end
+    #(20_000.0);
+
+    // flush in the middle of an overflow
+    ready_percent = 0;
+    #(25_000.0);
+    pulse_reset(1.0);
+    ready_percent = 100;
+    #(20_000.0);
+
+    stop_source = 1'b1;
+    #(20_000.0);
+
+    if (overflows == 0 || marked == 0) begin
+      $error("overflow was never exercised (%0d events, %0d marked words)", overflows, marked);
+      errors++;
+    end
+    if (marked > overflows) begin
+      $error("%0d marked words for %0d overflow events", marked, overflows);
+      errors++;
+    end
+    if (flushes_seen != flushes) begin
+      $error("%0d flushes but %0d restarts seen at the reader", flushes, flushes_seen);
+      errors++;
+    end
+    if (last_seq + 3 * ROW * ROWS < seq) begin
+      $error("reader stopped at word %0d of %0d", last_seq, seq - 1);
+      errors++;
+    end
+    $display("received %0d words, %0d overflow events, %0d marked, %0d flushes", received, overflows, marked, flushes);
+    if (errors == 0) begin
+      $display("XFIFO PASS");
+    end else begin
+      $error("XFIFO FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
