@@ -1,0 +1,371 @@
+// DRAM frame slots, complete flags, copy pairing and the decode queue.
+module frame_slots (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        cfg_fec_enable,
+  input  logic        cfg_auto_decode,
+  input  logic [2:0]  cfg_num_slots,
+  input  logic [1:0]  cfg_div_delay,
+  input  logic        cfg_dec_cmd_stb,
+  input  logic [2:0]  cfg_dec_slot_a,
+  input  logic [2:0]  cfg_dec_slot_b,
+  input  logic        cfg_dec_use_b,
+  output logic        event_ready,
+  input  logic        frame_open,
+  input  logic        frame_close,
+  input  logic        close_ok,
+  output logic        open_done,
+  output logic        open_stored,
+  output logic [2:0]  open_slot,
+  input  logic [7:0]  write_outstanding,
+  input  logic        write_response,
+  output logic        decode_start,
+  output logic [2:0]  decode_slot_a,
+  output logic [2:0]  decode_slot_b,
+  output logic        decode_use_a,
+  output logic        decode_use_b,
+  input  logic        read_done,
+  input  logic        dec_last_done,
+  output logic        st_frame_written_inc,
+  output logic        st_frame_dropped_inc,
+  output logic        st_frame_decoded_inc,
+  output logic [31:0] st_last_decode_cycles,
+  output logic        st_dec_busy
+);
+
+  localparam int SLOTS = 7;
+  localparam int QUEUE_DEPTH = 8;
+
+  typedef struct packed {
+    logic       automatic_decode;          // frees its slots after the read-back
+    logic       valid_a;
+    logic [2:0] slot_a;
+    logic       valid_b;
+    logic [2:0] slot_b;
+  } request_t;
+
+  logic [SLOTS-1:0] busy;
+  logic [SLOTS-1:0] complete;
+  logic [SLOTS-1:0] free_mask;
+  logic [SLOTS-1:0] alloc_mask;
+  logic [SLOTS-1:0] eligible;
+  logic             found;
+  logic [2:0]       found_slot;
+
+  logic [2:0]  cur_slot;
+  logic        cur_stored;
+  logic        mark_pending;
+  logic [7:0]  mark;
+  logic        mark_clear;
+
+  logic        period_started;
+  logic [2:0]  phase;
+  logic [2:0]  phase_next;
+  logic [2:0]  finish_phase;
+  logic [2:0]  last_phase;
+  logic [2:0]  hist_valid;
+  logic [2:0]  hist_slot [3];
+
+  logic        finish;
+  logic        finish_present;
+  logic [2:0]  finish_slot;
+  logic        role_alone;
+  logic        role_a;
+  logic [1:0]  hist_index;
+  logic        pair_valid;
+  request_t    pair_request;
+
+  request_t    queue [QUEUE_DEPTH];
+  logic [3:0]  queue_write;
+  logic [3:0]  queue_read;
+  logic        queue_full;
+  logic        queue_empty;
+  logic        auto_push;
+  logic        auto_release;
+  logic        cmd_pending;
+  logic [2:0]  cmd_slot_a;
+  logic [2:0]  cmd_slot_b;
+  logic        cmd_use_b;
+  logic        cmd_push;
+  request_t    cmd_request;
+  request_t    push_request;
+  logic        push;
+
+  logic        running;
+  request_t    active;
+  logic        read_seen;
+  logic        dec_seen;
+  logic [31:0] cycles;
+  logic        pop;
+
+  // ALLOCATION
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      eligible[s] = !busy[s] && (3'(s) < cfg_num_slots);
+    end
+    found = 1'b0;
+    found_slot = 3'd0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (eligible[s]) begin
+        found = 1'b1;
+        found_slot = 3'(s);
+      end
+    end
+  end
+
+  assign alloc_mask = (frame_open && found) ? SLOTS'(1 << found_slot) : '0;
+
+  // FRAME END EVENTS
+  assign event_ready = !mark_pending;
+  assign mark_clear = mark_pending && (mark == 8'd0);
+
+  always_comb begin
+    finish = 1'b0;
+    finish_present = 1'b0;
+    finish_slot = cur_slot;
+    if (frame_open && !found) begin
+      finish = 1'b1;
+    end else if (frame_close && !(close_ok && cur_stored)) begin
+      finish = 1'b1;
+    end else if (mark_clear) begin
+      finish = 1'b1;
+      finish_present = 1'b1;
+    end
+  end
+
+  // PAIRING
+  // Frame n (copy A) pairs with frame n + D (copy B) when n mod 2D < D.
+  assign last_phase = {cfg_div_delay, 1'b0} - 3'd1;
+  assign phase_next = (!period_started || cfg_div_delay == 2'd0 || phase >= last_phase) ? 3'd0 : phase + 3'd1;
+  assign finish_phase = frame_open ? phase_next : phase;
+  assign role_alone = (cfg_div_delay == 2'd0);
+  assign role_a = !role_alone && (finish_phase < {1'b0, cfg_div_delay});
+  assign hist_index = role_a ? finish_phase[1:0] : 2'(finish_phase - {1'b0, cfg_div_delay});
+
+  always_comb begin
+    pair_valid = 1'b0;
+    pair_request = '0;
+    pair_request.automatic_decode = 1'b1;
+    if (finish && cfg_fec_enable && !role_a) begin
+      if (role_alone) begin
+        pair_valid = finish_present;
+        pair_request.valid_a = finish_present;
+        pair_request.slot_a = finish_slot;
+      end else begin
+        pair_valid = finish_present || hist_valid[hist_index];
+        pair_request.valid_a = hist_valid[hist_index];
+        pair_request.slot_a = hist_slot[hist_index];
+        pair_request.valid_b = finish_present;
+        pair_request.slot_b = finish_slot;
+      end
+    end
+  end
+
+  assign auto_push = pair_valid && cfg_auto_decode && !queue_full;
+  assign auto_release = pair_valid && !auto_push;
+
+  // FREE MASK
+  always_comb begin
+    free_mask = '0;
+    if (frame_close && !close_ok && cur_stored) begin
+      free_mask[cur_slot] = 1'b1;
+    end
+    if (finish && finish_present && !cfg_fec_enable) begin
+      free_mask[finish_slot] = 1'b1;
+    end
+    if (finish && cfg_fec_enable && role_a) begin
+      if (hist_valid[hist_index]) begin
+        free_mask[hist_slot[hist_index]] = 1'b1;
+      end
+    end
+    if (auto_release) begin
+      if (pair_request.valid_a) begin
+        free_mask[pair_request.slot_a] = 1'b1;
+      end
+      if (pair_request.valid_b) begin
+        free_mask[pair_request.slot_b] = 1'b1;
+      end
+    end
+    if (!cfg_fec_enable) begin
+      for (int h = 0; h < 3; h++) begin
+        if (hist_valid[h]) begin
+          free_mask[hist_slot[h]] = 1'b1;
+        end
+      end
+    end
+    if (running && read_done && active.automatic_decode) begin
+      if (active.valid_a) begin
+        free_mask[active.slot_a] = 1'b1;
+      end
+      if (active.valid_b) begin
+        free_mask[active.slot_b] = 1'b1;
+      end
+    end
+  end
+
+  // SLOT STATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= '0;
+      complete <= '0;
+      cur_slot <= 3'd0;
+      cur_stored <= 1'b0;
+      mark_pending <= 1'b0;
+      mark <= 8'd0;
+      open_done <= 1'b0;
+      open_stored <= 1'b0;
+      open_slot <= 3'd0;
+      period_started <= 1'b0;
+      phase <= 3'd0;
+      hist_valid <= '0;
+      st_frame_written_inc <= 1'b0;
+      st_frame_dropped_inc <= 1'b0;
+      for (int h = 0; h < 3; h++) begin
+        hist_slot[h] <= 3'd0;
+      end
+    end else begin
+      busy <= (busy & ~free_mask) | alloc_mask;
+      complete <= complete & ~free_mask & ~alloc_mask;
+      open_done <= frame_open;
+      st_frame_written_inc <= mark_clear;
+      st_frame_dropped_inc <= frame_open && !found;
+
+      if (frame_open) begin
+        open_stored <= found;
+        open_slot <= found_slot;
+        cur_slot <= found_slot;
+        cur_stored <= found;
+        period_started <= 1'b1;
+        phase <= phase_next;
+      end
+
+      if (frame_close) begin
+        if (close_ok && cur_stored) begin
+          mark_pending <= 1'b1;
+          mark <= write_outstanding - {7'd0, write_response};
+        end
+        cur_stored <= 1'b0;
+      end else if (mark_clear) begin
+        mark_pending <= 1'b0;
+        complete[cur_slot] <= 1'b1;
+      end else if (mark_pending && write_response) begin
+        mark <= mark - 8'd1;
+      end
+
+      if (finish && cfg_fec_enable && role_a) begin
+        hist_valid[hist_index] <= finish_present;
+        hist_slot[hist_index] <= finish_slot;
+      end else if (finish && cfg_fec_enable && !role_alone) begin
+        hist_valid[hist_index] <= 1'b0;
+      end
+
+      if (!cfg_fec_enable) begin
+        hist_valid <= '0;
+        period_started <= 1'b0;
+        phase <= 3'd0;
+      end
+    end
+  end
+
+  // DECODE QUEUE
+  assign queue_full = (queue_write[2:0] == queue_read[2:0]) && (queue_write[3] != queue_read[3]);
+  assign queue_empty = (queue_write == queue_read);
+  assign cmd_push = cmd_pending && !auto_push && !queue_full;
+
+  always_comb begin
+    cmd_request = '0;
+    cmd_request.valid_a = 1'b1;
+    cmd_request.slot_a = cmd_slot_a;
+    cmd_request.valid_b = cmd_use_b;
+    cmd_request.slot_b = cmd_slot_b;
+  end
+
+  assign push = auto_push || cmd_push;
+  assign push_request = auto_push ? pair_request : cmd_request;
+  assign pop = !running && !queue_empty;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write <= 4'd0;
+      queue_read <= 4'd0;
+      cmd_pending <= 1'b0;
+      cmd_slot_a <= 3'd0;
+      cmd_slot_b <= 3'd0;
+      cmd_use_b <= 1'b0;
+    end else begin
+      if (push) begin
+        queue_write <= queue_write + 4'd1;
+      end
+      if (pop) begin
+        queue_read <= queue_read + 4'd1;
+      end
+      if (cfg_dec_cmd_stb) begin
+        cmd_pending <= 1'b1;
+        cmd_slot_a <= cfg_dec_slot_a;
+        cmd_slot_b <= cfg_dec_slot_b;
+        cmd_use_b <= cfg_dec_use_b;
+      end else if (cmd_push) begin
+        cmd_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue[queue_write[2:0]] <= push_request;
+    end
+  end
+
+  // DECODE CONTROL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      active <= '0;
+      read_seen <= 1'b0;
+      dec_seen <= 1'b0;
+      cycles <= 32'd0;
+      decode_start <= 1'b0;
+      decode_slot_a <= 3'd0;
+      decode_slot_b <= 3'd0;
+      decode_use_a <= 1'b0;
+      decode_use_b <= 1'b0;
+      st_frame_decoded_inc <= 1'b0;
+      st_last_decode_cycles <= 32'd0;
+    end else begin
+      decode_start <= 1'b0;
+      st_frame_decoded_inc <= 1'b0;
+      if (pop) begin
+        running <= 1'b1;
+        active <= queue[queue_read[2:0]];
+        read_seen <= 1'b0;
+        dec_seen <= 1'b0;
+        cycles <= 32'd1;
+        decode_start <= 1'b1;
+        decode_slot_a <= queue[queue_read[2:0]].slot_a;
+        decode_slot_b <= queue[queue_read[2:0]].slot_b;
+        decode_use_a <= queue[queue_read[2:0]].valid_a
+                        && (!queue[queue_read[2:0]].automatic_decode || complete[queue[queue_read[2:0]].slot_a]);
+        decode_use_b <= queue[queue_read[2:0]].valid_b
+                        && (!queue[queue_read[2:0]].automatic_decode || complete[queue[queue_read[2:0]].slot_b]);
+      end else if (running) begin
+        if (!dec_seen) begin
+          cycles <= cycles + 32'd1;
+        end
+        if (read_done) begin
+          read_seen <= 1'b1;
+        end
+        if (dec_last_done) begin
+          dec_seen <= 1'b1;
+          st_last_decode_cycles <= cycles;
+          st_frame_decoded_inc <= 1'b1;
+        end
+        if ((read_seen || read_done) && (dec_seen || dec_last_done)) begin
+          running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign st_dec_busy = running;
+
+endmodule
