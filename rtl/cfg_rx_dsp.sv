@@ -1,0 +1,107 @@
+// Settings receiver and status counters of the clk_dsp domain.
+module cfg_rx_dsp (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  input  logic        xfer_req,
+  input  logic [2:0]  xfer_index,
+  input  logic [31:0] xfer_data,
+  input  logic        xfer_cmd,
+  input  logic        ring_enable,
+  output logic        xfer_ack,
+  output logic        rx_ready,
+  output logic        rx_enable,
+  output logic [31:0] snapshot,       // fifo_overflow, sym_dropped
+
+  output logic        cfg_dsp_enable,
+  output logic [31:0] cfg_nco_freq,
+  output logic [11:0] cfg_sym_offset,
+  output logic [8:0]  cfg_frame_align,
+  output logic        cfg_frame_align_stb,
+  output logic [3:0]  cfg_soft_shift,
+  output logic [1:0]  cfg_smooth,
+  output logic        dsp_open,
+
+  input  logic        st_sym_dropped_inc,
+  input  logic        st_fifo_overflow_inc
+);
+
+  localparam logic [2:0] CTRL        = 3'd0;
+  localparam logic [2:0] NCO_FREQ    = 3'd1;
+  localparam logic [2:0] SYM_OFFSET  = 3'd2;
+  localparam logic [2:0] FRAME_ALIGN = 3'd3;
+  localparam logic [2:0] SOFT        = 3'd4;
+
+  logic clear;
+  logic capture;
+
+  // LINK
+  cfg_link_rx u_link (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .xfer_req     (xfer_req),
+    .xfer_index   (xfer_index),
+    .ring_enable  (ring_enable),
+    .xfer_ack     (xfer_ack),
+    .rx_ready     (rx_ready),
+    .rx_enable    (rx_enable),
+    .clear        (clear),
+    .capture      (capture),
+    .open         (dsp_open)
+  );
+
+  // QUALIFIED CAPTURE
+  // Each register takes the transfer word only when it is the one addressed,
+  // so a reload or a write never touches another register.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      cfg_dsp_enable <= 1'b0;
+      cfg_nco_freq <= 32'd0;
+      cfg_sym_offset <= 12'd0;
+      cfg_frame_align <= 9'd0;
+      cfg_soft_shift <= 4'd0;
+      cfg_smooth <= 2'd0;
+    end else if (capture) begin
+      case (xfer_index)
+        CTRL: begin
+          cfg_dsp_enable <= xfer_data[0];
+        end
+        NCO_FREQ: begin
+          cfg_nco_freq <= xfer_data;
+        end
+        SYM_OFFSET: begin
+          cfg_sym_offset <= xfer_data[11:0];
+        end
+        FRAME_ALIGN: begin
+          cfg_frame_align <= xfer_data[8:0];
+        end
+        SOFT: begin
+          cfg_soft_shift <= xfer_data[3:0];
+          cfg_smooth <= xfer_data[5:4];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      cfg_frame_align_stb <= 1'b0;
+    end else begin
+      cfg_frame_align_stb <= capture && xfer_cmd && (xfer_index == FRAME_ALIGN);
+    end
+  end
+
+  // STATUS
+  status_tx #(.COUNTERS(2)) u_status (
+    .clk       (clk),
+    .clear     (clear),
+    .increment ({st_fifo_overflow_inc, st_sym_dropped_inc}),
+    .load      (capture),
+    .snapshot  (snapshot)
+  );
+
+endmodule

@@ -1,0 +1,189 @@
+// Ring side of one settings link: queue, transfer register and link states.
+module cfg_tx #(
+  parameter int                 ENTRIES  = 5,
+  parameter logic [ENTRIES-1:0] CMD_MASK = '0
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    test_mode,
+  input  logic                    clear,
+
+  input  logic [32*ENTRIES-1:0]   values,
+  input  logic [ENTRIES-1:0]      written,
+  input  logic [ENTRIES-1:0]      command,
+
+  output logic                    xfer_req,
+  output logic [2:0]              xfer_index,
+  output logic [31:0]             xfer_data,
+  output logic                    xfer_cmd,
+  output logic                    ring_enable,
+  input  logic                    xfer_ack,
+  input  logic                    rx_ready,
+  input  logic                    rx_enable,
+
+  output logic                    status_load,
+  output logic                    open,
+  output logic                    settled
+);
+
+  localparam logic [2:0] MARKER = 3'd6;
+  localparam logic [2:0] NOP    = 3'd7;
+
+  logic               ready_s;
+  logic               enable_s;
+  logic               ack_s;
+  logic               ack_sync_rst_n;
+
+  logic               up;          // ring side enabled
+  logic               hold;        // crossing state held clear
+  logic               link_up;
+  logic               busy;
+  logic               idle;
+  logic               done;
+  logic               marker_done;
+  logic [ENTRIES-1:0] pending;
+  logic [ENTRIES-1:0] commands;
+
+  logic [ENTRIES-1:0] candidates;
+  logic [2:0]         select;
+  logic               found;
+  logic [ENTRIES-1:0] select_mask;
+  logic [31:0]        select_value;
+  logic               send_cmd;
+  logic [ENTRIES-1:0] issued;
+  logic [ENTRIES-1:0] issued_cmd;
+
+  // SYNCHRONIZERS
+  sync_2ff #(.WIDTH(2)) u_link_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     ({rx_ready, rx_enable}),
+    .q     ({ready_s, enable_s})
+  );
+
+  assign ack_sync_rst_n = test_mode ? rst_n : !hold;
+
+  sync_2ff #(.WIDTH(1)) u_ack_sync (
+    .clk   (clk),
+    .rst_n (ack_sync_rst_n),
+    .d     (xfer_ack),
+    .q     (ack_s)
+  );
+
+  // LINK STATES
+  // The ring side goes down on its own clear or when the receiver drops ready.
+  // It clears its toggle only once the receiver has disabled captures, and
+  // comes up again only when the receiver reports ready after its own clean.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      up <= 1'b0;
+      hold <= !enable_s;
+    end else if (up) begin
+      if (!ready_s) begin
+        up <= 1'b0;
+      end
+    end else if (hold) begin
+      if (ready_s && !enable_s) begin
+        up <= 1'b1;
+        hold <= 1'b0;
+      end
+    end else if (!enable_s) begin
+      hold <= 1'b1;
+    end
+  end
+
+  assign ring_enable = up;
+  assign link_up = up && enable_s;
+
+  // REQUEST TOGGLE
+  assign idle = link_up && !busy && (ack_s == xfer_req);
+  assign done = link_up && busy && (ack_s == xfer_req);
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      xfer_req <= 1'b0;
+    end else if (idle) begin
+      xfer_req <= !xfer_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!link_up) begin
+      busy <= 1'b0;
+    end else if (idle) begin
+      busy <= 1'b1;
+    end else if (done) begin
+      busy <= 1'b0;
+    end
+  end
+
+  // ENTRY SELECTION
+  // Entries go out lowest first. The reload ends with the marker that opens
+  // the domain, and commands wait until then. Idle rounds carry no entry and
+  // refresh the status copies.
+  assign candidates = marker_done ? (pending | commands) : pending;
+
+  always_comb begin
+    select = NOP;
+    found = 1'b0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (candidates[i]) begin
+        select = 3'(i);
+        found = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    select_mask = '0;
+    select_value = 32'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (found && (select == 3'(i))) begin
+        select_mask[i] = 1'b1;
+        select_value = values[32*i +: 32];
+      end
+    end
+  end
+
+  assign send_cmd = marker_done && |(commands & select_mask);
+  assign issued = idle ? select_mask : '0;
+  assign issued_cmd = (idle && send_cmd) ? select_mask : '0;
+
+  // TRANSFER REGISTER
+  // Held from the request until the next one, so the receiver always
+  // captures a stable word.
+  always_ff @(posedge clk) begin
+    if (idle) begin
+      if (found) begin
+        xfer_index <= select;
+        xfer_data <= select_value;
+      end else begin
+        xfer_index <= marker_done ? NOP : MARKER;
+        xfer_data <= 32'd0;
+      end
+      xfer_cmd <= send_cmd;
+    end
+  end
+
+  // QUEUE
+  // A write that meets its own entry's issue keeps the entry pending, so the
+  // new value follows.
+  always_ff @(posedge clk) begin
+    if (clear || !link_up) begin
+      pending <= '1;
+      commands <= '0;
+      marker_done <= 1'b0;
+    end else begin
+      pending <= (pending & ~issued) | written;
+      commands <= (commands & ~issued_cmd) | (command & CMD_MASK);
+      if (done && (xfer_index == MARKER)) begin
+        marker_done <= 1'b1;
+      end
+    end
+  end
+
+  assign status_load = done;
+  assign open = link_up && marker_done;
+  assign settled = open || !ready_s;
+
+endmodule
