@@ -75,31 +75,540 @@ module bbrx #(
   output logic [11:0] scan_out
 );
 
-  // Scan chains are stitched after synthesis.
-  assign scan_out = '0;
+  // ---------------------------------------------------------------------------
+  // CLOCKS
+  // ---------------------------------------------------------------------------
 
-  assign m_axi_awid     = '0;
-  assign m_axi_awaddr   = '0;
-  assign m_axi_awlen    = '0;
-  assign m_axi_awsize   = '0;
-  assign m_axi_awburst  = '0;
-  assign m_axi_awvalid  = 1'b0;
-  assign m_axi_wdata    = '0;
-  assign m_axi_wstrb    = '0;
-  assign m_axi_wlast    = 1'b0;
-  assign m_axi_wvalid   = 1'b0;
-  assign m_axi_bready   = 1'b0;
-  assign m_axi_arid     = '0;
-  assign m_axi_araddr   = '0;
-  assign m_axi_arlen    = '0;
-  assign m_axi_arsize   = '0;
-  assign m_axi_arburst  = '0;
-  assign m_axi_arvalid  = 1'b0;
-  assign m_axi_rready   = 1'b0;
-  assign dec_valid      = 1'b0;
-  assign dec_data       = '0;
-  assign dec_last       = 1'b0;
-  assign ring_out_valid = 1'b0;
-  assign ring_out_data  = '0;
+  logic clk_dsp_root;
+  logic clk_fec_root;
+  logic clk_ring_root;
+  logic rst_dsp_sync_n;
+  logic rst_fec_sync_n;
+  logic rst_ring_sync_n;
+
+  // Each controller is the root of its tree.
+  occ u_occ_dsp (
+    .pll_clk   (clk_dsp),
+    .scan_clk  (scan_clk),
+    .rst_n     (rst_dsp_sync_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .select    (~test_occ_sel),
+    .clk_out   (clk_dsp_root)
+  );
+
+  occ u_occ_fec (
+    .pll_clk   (clk_fec),
+    .scan_clk  (scan_clk),
+    .rst_n     (rst_fec_sync_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .select    (test_occ_sel),
+    .clk_out   (clk_fec_root)
+  );
+
+  // The ring captures on scan_clk in both test modes.
+  clock_mux u_ring_clock_mux (
+    .clk0    (clk_ring),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (clk_ring_root)
+  );
+
+  // ---------------------------------------------------------------------------
+  // RESETS
+  // ---------------------------------------------------------------------------
+
+  logic port_rst_dsp_n;
+  logic port_rst_fec_n;
+  logic crossing_rst_n;
+
+  // unit resets
+  reset_sync u_rst_dsp (
+    .clk       (clk_dsp_root),
+    .rst_in_n  (rst_dsp_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_dsp_sync_n)
+  );
+
+  reset_sync u_rst_fec (
+    .clk       (clk_fec_root),
+    .rst_in_n  (rst_fec_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_fec_sync_n)
+  );
+
+  reset_sync u_rst_ring (
+    .clk       (clk_ring_root),
+    .rst_in_n  (rst_ring_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_ring_sync_n)
+  );
+
+  // Port registers are cleared on a clock edge, so that the pins never
+  // change between edges.
+  reset_edge_sync u_port_rst_dsp (
+    .clk       (clk_dsp_root),
+    .rst_in_n  (rst_dsp_n),
+    .test_mode (test_mode),
+    .rst_out_n (port_rst_dsp_n)
+  );
+
+  reset_edge_sync u_port_rst_fec (
+    .clk       (clk_fec_root),
+    .rst_in_n  (rst_fec_n),
+    .test_mode (test_mode),
+    .rst_out_n (port_rst_fec_n)
+  );
+
+  // The FIFO flushes on either fast reset and synchronizes it into each side.
+  assign crossing_rst_n = rst_dsp_n & rst_fec_n;
+
+  // ---------------------------------------------------------------------------
+  // SETTINGS AND STATUS
+  // ---------------------------------------------------------------------------
+
+  logic        cfg_dsp_enable;
+  logic [31:0] cfg_nco_freq;
+  logic [11:0] cfg_sym_offset;
+  logic [8:0]  cfg_frame_align;
+  logic        cfg_frame_align_stb;
+  logic [3:0]  cfg_soft_shift;
+  logic [1:0]  cfg_smooth;
+  logic        dsp_open;
+  logic        cfg_fec_enable;
+  logic        cfg_auto_decode;
+  logic [31:0] cfg_dram_base;
+  logic [31:0] cfg_slot_stride;
+  logic [2:0]  cfg_num_slots;
+  logic [1:0]  cfg_div_delay;
+  logic [5:0]  cfg_punct;
+  logic        cfg_dec_cmd_stb;
+  logic [2:0]  cfg_dec_slot_a;
+  logic [2:0]  cfg_dec_slot_b;
+  logic        cfg_dec_use_b;
+  logic        fec_open;
+  logic        st_sym_dropped_inc;
+  logic        st_fifo_overflow_inc;
+  logic        st_frame_written_inc;
+  logic        st_frame_decoded_inc;
+  logic        st_frame_dropped_inc;
+  logic        st_axi_error_inc;
+  logic [31:0] st_last_decode_cycles;
+  logic        st_dec_busy;
+
+  ring_top u_ring (
+    .clk                   (clk_ring_root),
+    .rst_n                 (rst_ring_sync_n),
+    .test_mode             (test_mode),
+    .ring_in_valid         (ring_in_valid),
+    .ring_in_data          (ring_in_data),
+    .ring_out_valid        (ring_out_valid),
+    .ring_out_data         (ring_out_data),
+    .clk_dsp               (clk_dsp_root),
+    .rst_dsp_n             (rst_dsp_sync_n),
+    .clk_fec               (clk_fec_root),
+    .rst_fec_n             (rst_fec_sync_n),
+    .cfg_dsp_enable        (cfg_dsp_enable),
+    .cfg_nco_freq          (cfg_nco_freq),
+    .cfg_sym_offset        (cfg_sym_offset),
+    .cfg_frame_align       (cfg_frame_align),
+    .cfg_frame_align_stb   (cfg_frame_align_stb),
+    .cfg_soft_shift        (cfg_soft_shift),
+    .cfg_smooth            (cfg_smooth),
+    .dsp_open              (dsp_open),
+    .cfg_fec_enable        (cfg_fec_enable),
+    .cfg_auto_decode       (cfg_auto_decode),
+    .cfg_dram_base         (cfg_dram_base),
+    .cfg_slot_stride       (cfg_slot_stride),
+    .cfg_num_slots         (cfg_num_slots),
+    .cfg_div_delay         (cfg_div_delay),
+    .cfg_punct             (cfg_punct),
+    .cfg_dec_cmd_stb       (cfg_dec_cmd_stb),
+    .cfg_dec_slot_a        (cfg_dec_slot_a),
+    .cfg_dec_slot_b        (cfg_dec_slot_b),
+    .cfg_dec_use_b         (cfg_dec_use_b),
+    .fec_open              (fec_open),
+    .st_sym_dropped_inc    (st_sym_dropped_inc),
+    .st_fifo_overflow_inc  (st_fifo_overflow_inc),
+    .st_frame_written_inc  (st_frame_written_inc),
+    .st_frame_decoded_inc  (st_frame_decoded_inc),
+    .st_frame_dropped_inc  (st_frame_dropped_inc),
+    .st_axi_error_inc      (st_axi_error_inc),
+    .st_last_decode_cycles (st_last_decode_cycles),
+    .st_dec_busy           (st_dec_busy)
+  );
+
+  // ---------------------------------------------------------------------------
+  // DSP CHAIN
+  // ---------------------------------------------------------------------------
+
+  logic        smp_valid_q;
+  logic [15:0] smp_i_q;
+  logic [15:0] smp_q_q;
+
+  // sample port registers
+  always_ff @(posedge clk_dsp_root or negedge port_rst_dsp_n) begin
+    if (!port_rst_dsp_n) begin
+      smp_valid_q <= 1'b0;
+    end else begin
+      smp_valid_q <= smp_valid;
+    end
+  end
+
+  always_ff @(posedge clk_dsp_root) begin
+    smp_i_q <= smp_i;
+    smp_q_q <= smp_q;
+  end
+
+  logic        sym_wr_valid;
+  logic [10:0] sym_wr_index;
+  logic [31:0] sym_wr_data;
+  logic        sym_wr_last;
+  logic        sym_wr_frame_start;
+  logic [8:0]  sym_wr_row;
+  logic        sym_buf_ready;
+
+  framer u_framer (
+    .clk                 (clk_dsp_root),
+    .rst_n               (rst_dsp_sync_n),
+    .cfg_dsp_enable      (cfg_dsp_enable),
+    .dsp_open            (dsp_open),
+    .cfg_nco_freq        (cfg_nco_freq),
+    .cfg_sym_offset      (cfg_sym_offset),
+    .cfg_frame_align     (cfg_frame_align),
+    .cfg_frame_align_stb (cfg_frame_align_stb),
+    .smp_valid           (smp_valid_q),
+    .smp_i               (smp_i_q),
+    .smp_q               (smp_q_q),
+    .sym_wr_valid        (sym_wr_valid),
+    .sym_wr_index        (sym_wr_index),
+    .sym_wr_data         (sym_wr_data),
+    .sym_wr_last         (sym_wr_last),
+    .sym_wr_frame_start  (sym_wr_frame_start),
+    .sym_wr_row          (sym_wr_row),
+    .sym_buf_ready       (sym_buf_ready),
+    .st_sym_dropped_inc  (st_sym_dropped_inc)
+  );
+
+  logic        bins_valid;
+  logic        bins_frame_start;
+  logic [8:0]  bins_row;
+  logic        bin_rd_en;
+  logic [10:0] bin_rd_index;
+  logic        bin_rd_valid;
+  logic [31:0] bin_rd_data;
+  logic        bins_release;
+
+  fft u_fft (
+    .clk                (clk_dsp_root),
+    .rst_n              (rst_dsp_sync_n),
+    .sym_wr_valid       (sym_wr_valid),
+    .sym_wr_index       (sym_wr_index),
+    .sym_wr_data        (sym_wr_data),
+    .sym_wr_last        (sym_wr_last),
+    .sym_wr_frame_start (sym_wr_frame_start),
+    .sym_wr_row         (sym_wr_row),
+    .sym_buf_ready      (sym_buf_ready),
+    .bins_valid         (bins_valid),
+    .bins_frame_start   (bins_frame_start),
+    .bins_row           (bins_row),
+    .bin_rd_en          (bin_rd_en),
+    .bin_rd_index       (bin_rd_index),
+    .bin_rd_valid       (bin_rd_valid),
+    .bin_rd_data        (bin_rd_data),
+    .bins_release       (bins_release)
+  );
+
+  logic        sb_valid;
+  logic [63:0] sb_word;
+
+  chest u_chest (
+    .clk              (clk_dsp_root),
+    .rst_n            (rst_dsp_sync_n),
+    .cfg_soft_shift   (cfg_soft_shift),
+    .cfg_smooth       (cfg_smooth),
+    .bins_valid       (bins_valid),
+    .bins_frame_start (bins_frame_start),
+    .bins_row         (bins_row),
+    .bin_rd_en        (bin_rd_en),
+    .bin_rd_index     (bin_rd_index),
+    .bin_rd_valid     (bin_rd_valid),
+    .bin_rd_data      (bin_rd_data),
+    .bins_release     (bins_release),
+    .sb_valid         (sb_valid),
+    .sb_word          (sb_word)
+  );
+
+  // ---------------------------------------------------------------------------
+  // SOFT-BIT FIFO
+  // ---------------------------------------------------------------------------
+
+  logic        rd_valid;
+  logic [63:0] rd_word;
+  logic        rd_ready;
+
+  xfifo u_xfifo (
+    .wr_clk               (clk_dsp_root),
+    .rd_clk               (clk_fec_root),
+    .rst_n                (crossing_rst_n),
+    .test_mode            (test_mode),
+    .sb_valid             (sb_valid),
+    .sb_word              (sb_word),
+    .st_fifo_overflow_inc (st_fifo_overflow_inc),
+    .rd_valid             (rd_valid),
+    .rd_word              (rd_word),
+    .rd_ready             (rd_ready)
+  );
+
+  // ---------------------------------------------------------------------------
+  // FEC CHAIN
+  // ---------------------------------------------------------------------------
+
+  // AXI4 channels between the master and its slices
+  logic [3:0]  axi_awid;
+  logic [31:0] axi_awaddr;
+  logic [7:0]  axi_awlen;
+  logic [2:0]  axi_awsize;
+  logic [1:0]  axi_awburst;
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [63:0] axi_wdata;
+  logic [7:0]  axi_wstrb;
+  logic        axi_wlast;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [3:0]  axi_bid;
+  logic [1:0]  axi_bresp;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [3:0]  axi_arid;
+  logic [31:0] axi_araddr;
+  logic [7:0]  axi_arlen;
+  logic [2:0]  axi_arsize;
+  logic [1:0]  axi_arburst;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [3:0]  axi_rid;
+  logic [63:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        axi_rlast;
+  logic        axi_rvalid;
+  logic        axi_rready;
+
+  logic        bm_valid;
+  logic [14:0] bm_soft;
+  logic        bm_first;
+  logic        bm_last;
+  logic        bm_ready;
+  logic        dec_last_accepted;
+
+  fec_front u_fec_front (
+    .clk                   (clk_fec_root),
+    .rst_n                 (rst_fec_sync_n),
+    .fec_open              (fec_open),
+    .cfg_fec_enable        (cfg_fec_enable),
+    .cfg_auto_decode       (cfg_auto_decode),
+    .cfg_dram_base         (cfg_dram_base),
+    .cfg_slot_stride       (cfg_slot_stride),
+    .cfg_num_slots         (cfg_num_slots),
+    .cfg_div_delay         (cfg_div_delay),
+    .cfg_punct             (cfg_punct),
+    .cfg_dec_cmd_stb       (cfg_dec_cmd_stb),
+    .cfg_dec_slot_a        (cfg_dec_slot_a),
+    .cfg_dec_slot_b        (cfg_dec_slot_b),
+    .cfg_dec_use_b         (cfg_dec_use_b),
+    .rd_valid              (rd_valid),
+    .rd_word               (rd_word),
+    .rd_ready              (rd_ready),
+    .m_axi_awid            (axi_awid),
+    .m_axi_awaddr          (axi_awaddr),
+    .m_axi_awlen           (axi_awlen),
+    .m_axi_awsize          (axi_awsize),
+    .m_axi_awburst         (axi_awburst),
+    .m_axi_awvalid         (axi_awvalid),
+    .m_axi_awready         (axi_awready),
+    .m_axi_wdata           (axi_wdata),
+    .m_axi_wstrb           (axi_wstrb),
+    .m_axi_wlast           (axi_wlast),
+    .m_axi_wvalid          (axi_wvalid),
+    .m_axi_wready          (axi_wready),
+    .m_axi_bid             (axi_bid),
+    .m_axi_bresp           (axi_bresp),
+    .m_axi_bvalid          (axi_bvalid),
+    .m_axi_bready          (axi_bready),
+    .m_axi_arid            (axi_arid),
+    .m_axi_araddr          (axi_araddr),
+    .m_axi_arlen           (axi_arlen),
+    .m_axi_arsize          (axi_arsize),
+    .m_axi_arburst         (axi_arburst),
+    .m_axi_arvalid         (axi_arvalid),
+    .m_axi_arready         (axi_arready),
+    .m_axi_rid             (axi_rid),
+    .m_axi_rdata           (axi_rdata),
+    .m_axi_rresp           (axi_rresp),
+    .m_axi_rlast           (axi_rlast),
+    .m_axi_rvalid          (axi_rvalid),
+    .m_axi_rready          (axi_rready),
+    .bm_valid              (bm_valid),
+    .bm_soft               (bm_soft),
+    .bm_first              (bm_first),
+    .bm_last               (bm_last),
+    .bm_ready              (bm_ready),
+    .dec_last_accepted     (dec_last_accepted),
+    .st_frame_written_inc  (st_frame_written_inc),
+    .st_frame_dropped_inc  (st_frame_dropped_inc),
+    .st_axi_error_inc      (st_axi_error_inc),
+    .st_frame_decoded_inc  (st_frame_decoded_inc),
+    .st_last_decode_cycles (st_last_decode_cycles),
+    .st_dec_busy           (st_dec_busy)
+  );
+
+  logic bit_valid;
+  logic bit_value;
+  logic bit_last;
+  logic bit_ready;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  // The frame slots report decoder activity, so busy is left open.
+  viterbi #(
+    .ACS_UNITS (ACS_UNITS)
+  ) u_viterbi (
+    .clk       (clk_fec_root),
+    .rst_n     (rst_fec_sync_n),
+    .bm_valid  (bm_valid),
+    .bm_soft   (bm_soft),
+    .bm_first  (bm_first),
+    .bm_last   (bm_last),
+    .bm_ready  (bm_ready),
+    .bit_valid (bit_valid),
+    .bit_value (bit_value),
+    .bit_last  (bit_last),
+    .bit_ready (bit_ready),
+    .busy      ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  logic        stream_valid;
+  logic [31:0] stream_data;
+  logic        stream_last;
+  logic        stream_ready;
+
+  outstream u_outstream (
+    .clk         (clk_fec_root),
+    .rst_n       (rst_fec_sync_n),
+    .fec_open    (fec_open),
+    .bit_valid   (bit_valid),
+    .bit_value   (bit_value),
+    .bit_last    (bit_last),
+    .bit_ready   (bit_ready),
+    .dec_valid_o (stream_valid),
+    .dec_data_o  (stream_data),
+    .dec_last_o  (stream_last),
+    .dec_ready_i (stream_ready)
+  );
+
+  // ---------------------------------------------------------------------------
+  // PORT SLICES
+  // ---------------------------------------------------------------------------
+
+  axi_slice #(
+    .WIDTH (49)
+  ) u_slice_aw (
+    .clk     (clk_fec_root),
+    .rst_n   (port_rst_fec_n),
+    .s_valid (axi_awvalid),
+    .s_data  ({axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst}),
+    .s_ready (axi_awready),
+    .m_valid (m_axi_awvalid),
+    .m_data  ({m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst}),
+    .m_ready (m_axi_awready)
+  );
+
+  axi_slice #(
+    .WIDTH (73)
+  ) u_slice_w (
+    .clk     (clk_fec_root),
+    .rst_n   (port_rst_fec_n),
+    .s_valid (axi_wvalid),
+    .s_data  ({axi_wdata, axi_wstrb, axi_wlast}),
+    .s_ready (axi_wready),
+    .m_valid (m_axi_wvalid),
+    .m_data  ({m_axi_wdata, m_axi_wstrb, m_axi_wlast}),
+    .m_ready (m_axi_wready)
+  );
+
+  axi_slice #(
+    .WIDTH (6)
+  ) u_slice_b (
+    .clk     (clk_fec_root),
+    .rst_n   (port_rst_fec_n),
+    .s_valid (m_axi_bvalid),
+    .s_data  ({m_axi_bid, m_axi_bresp}),
+    .s_ready (m_axi_bready),
+    .m_valid (axi_bvalid),
+    .m_data  ({axi_bid, axi_bresp}),
+    .m_ready (axi_bready)
+  );
+
+  axi_slice #(
+    .WIDTH (49)
+  ) u_slice_ar (
+    .clk     (clk_fec_root),
+    .rst_n   (port_rst_fec_n),
+    .s_valid (axi_arvalid),
+    .s_data  ({axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst}),
+    .s_ready (axi_arready),
+    .m_valid (m_axi_arvalid),
+    .m_data  ({m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst}),
+    .m_ready (m_axi_arready)
+  );
+
+  axi_slice #(
+    .WIDTH (71)
+  ) u_slice_r (
+    .clk     (clk_fec_root),
+    .rst_n   (port_rst_fec_n),
+    .s_valid (m_axi_rvalid),
+    .s_data  ({m_axi_rid, m_axi_rdata, m_axi_rresp, m_axi_rlast}),
+    .s_ready (m_axi_rready),
+    .m_valid (axi_rvalid),
+    .m_data  ({axi_rid, axi_rdata, axi_rresp, axi_rlast}),
+    .m_ready (axi_rready)
+  );
+
+  axi_slice #(
+    .WIDTH (33)
+  ) u_slice_dec (
+    .clk     (clk_fec_root),
+    .rst_n   (port_rst_fec_n),
+    .s_valid (stream_valid),
+    .s_data  ({stream_data, stream_last}),
+    .s_ready (stream_ready),
+    .m_valid (dec_valid),
+    .m_data  ({dec_data, dec_last}),
+    .m_ready (dec_ready)
+  );
+
+  // A frame's decode ends when the pins take its last word.
+  always_ff @(posedge clk_fec_root or negedge port_rst_fec_n) begin
+    if (!port_rst_fec_n) begin
+      dec_last_accepted <= 1'b0;
+    end else begin
+      dec_last_accepted <= dec_valid & dec_ready & dec_last;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // TEST
+  // ---------------------------------------------------------------------------
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The chains are stitched after synthesis, from scan_in to scan_out.
+  logic [11:0] scan_in_unused;
+  assign scan_in_unused = scan_in;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign scan_out = '0;
 
 endmodule

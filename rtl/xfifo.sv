@@ -24,6 +24,7 @@ module xfifo (
   // pointers are zero before either side moves again.
   localparam logic [2:0] FLUSH_TAIL = 3'd7;
 
+  logic [9:0]  rptr_bin;
   logic [9:0]  rptr_gray;               // crosses to clk_dsp
 
   // ---------------------------------------------------------------------------
@@ -158,7 +159,6 @@ module xfifo (
   logic        rd_flush;
   logic [9:0]  rptr_bin_next;
   logic [9:0]  wptr_gray_sync;
-  logic [9:0]  rptr_bin;
   logic        empty;
   logic        rd_pending;
   logic        out_valid;
