@@ -3,11 +3,12 @@ KIT_CELLS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 OCC_FILES   = tests/unit/occ_tb.sv rtl/occ.sv rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_mux.sv
+SLICE_FILES = tests/unit/axi_slice_tb.sv rtl/axi_slice.sv
 XFIFO_FILES = tests/unit/xfifo_tb.sv rtl/xfifo.sv rtl/sram_2p_512x32.sv rtl/sync_2ff.sv rtl/reset_edge_sync.sv
 
-.PHONY: unit-infra unit-occ unit-xfifo
+.PHONY: unit-infra unit-occ unit-xfifo unit-slice
 
-unit-infra: unit-occ unit-xfifo
+unit-infra: unit-occ unit-xfifo unit-slice
 
 # Poppy, four-state, with the kit's cell models for the gate and the muxes
 unit-occ:
@@ -24,3 +25,10 @@ unit-xfifo:
 	  $(KIT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	  --top xfifo_tb > sim.log 2>&1 || { cat sim.log; exit 1; }
 	grep -q 'XFIFO PASS' $(INFRA_BUILD)/xfifo/sim.log
+
+# Poppy, four-state
+unit-slice:
+	mkdir -p $(INFRA_BUILD)/slice
+	cd $(INFRA_BUILD)/slice && poppy sim $(addprefix $(CURDIR)/,$(SLICE_FILES)) --top axi_slice_tb > sim.log 2>&1 \
+	  || { cat sim.log; exit 1; }
+	grep -q 'AXI_SLICE PASS' $(INFRA_BUILD)/slice/sim.log
