@@ -266,6 +266,9 @@ Checks run
    * - occ alone in synthesis at the slow corner
      - 12 cells, 5 flops, 7.5 ns of slack at 8.398 ns by the synthesis
        estimate
+   * - the occ testbench on that netlist, with the kit's cell models and no
+       delays
+     - pass
    * - lint of every file and elaboration of the whole top with the landed
        units
      - clean for the files above
