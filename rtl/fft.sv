@@ -202,7 +202,7 @@ module fft (
           next_write[m] = 1'b1;
         end
         Done: begin
-          next_enable[m] = out_read & (out_bank == 1'(m%2));
+          next_enable[m] = out_read & (out_select == 1'(m/2)) & (out_bank == 1'(m%2));
           next_address[m] = out_position[8:0];
         end
         default: begin
