@@ -82,8 +82,12 @@ module bbrx #(
   logic clk_dsp_root;
   logic clk_fec_root;
   logic clk_ring_root;
+  /* verilator lint_off SYNCASYNCNET */
+  // The ring's settings receivers also sample these resets as data, each
+  // through a synchronizer of its own.
   logic rst_dsp_sync_n;
   logic rst_fec_sync_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic rst_ring_sync_n;
 
   // Each controller is the root of its tree.
