@@ -91,6 +91,10 @@ selects scan_clk whenever test_mode is high.
      - exactly two PLL pulses on the controller that test_occ_sel selects
        (0 for clk_dsp, 1 for clk_fec), none on the other
 
+Inside each controller the gate is ``u_pulse_gate``, the mux selected by
+scan_en is ``u_scan_mux`` and the mux selected by test_mode, which drives the
+root, is ``u_mode_mux``. The ring's mux is ``u_ring_clock_mux``.
+
 The controller synchronizes scan_en into its PLL clock with two flops. The
 falling edge loads a two-bit window, which opens a latch clock gate for the
 next two PLL edges. The pulses therefore fall on the fourth and fifth PLL
