@@ -1,0 +1,27 @@
+# SCAN PORTS
+# The chains shift only while scan_en is high. In the other modes every scan mux holds functional data, so
+# nothing that enters at scan_in is sampled, and the chain ends are bounded like asynchronous outputs.
+if {$mode eq "shift"} {
+    set outside [at_mean_arrival scan_clk]
+    set_input_delay {*}$outside -max 14.0 [get_ports {scan_in[*]}]
+    set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+    set_output_delay {*}$outside -max 14.0 [get_ports {scan_out[*]}]
+    set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+} else {
+    set_false_path -from [get_ports {scan_in[*]}]          ;# scan data is not sampled outside shift mode
+    set_max_delay 8.398 -ignore_clock_latency -to [get_ports {scan_out[*]}]   ;# chain ends carry functional data here
+    set_false_path -hold -to [get_ports {scan_out[*]}]      ;# no capturing flop outside the block
+}
+
+# CONTROLLER SELECT
+# test_occ_sel is set before scan_en falls and held through the capture, and the controller reads it only
+# behind its own scan_en synchronizer, so it is bounded like a crossing and has no hold check.
+set_max_delay 8.398 -ignore_clock_latency -from [get_ports test_occ_sel]
+set_false_path -hold -from [get_ports test_occ_sel]
+
+# RESETS
+# Each reset asserts asynchronously and is released through its domain's synchronizer (bypassed in test modes).
+# The assertion is bounded to one clk_dsp period across the die, and it has no hold check.
+set resets [get_ports {rst_dsp_n rst_fec_n rst_ring_n}]
+set_max_delay 8.398 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
