@@ -194,9 +194,10 @@ one flipped bit (``gen_dsp_vectors.py --corrupt``).
 
 - FFT: random full-scale points, a full-scale tone, an overload pattern, small noise and random points
   of ±8,000. The estimator holds one symbol so that the writer finds both buffers busy, and reads bins
-  in a scrambled order.
+  in a scrambled order. A reset asserted between clock edges in the middle of a fill leaves both
+  buffers Free, and a symbol written from the first cycle after it is transformed correctly.
 - Framer: samples before the port opens, the start offset, NCO word changes at symbol boundaries, a
   saturating sample, a dropped symbol and a frame alignment that wraps from 511 to 0.
 
-Not covered by these benches: a reset in mid-traffic, which the top-level testbench runs, and the
+Not covered by these benches: a framer reset in mid-symbol, which the top-level testbench runs, and the
 netlist.
