@@ -40,6 +40,7 @@ module chest (
   logic        upper;
   logic [3:0]  partition;
   logic [4:0]  offset;
+  logic [4:0]  next_offset;
   logic        sideband_step;
   logic [2:1]  refill;
   logic [7:1]  stage_valid;
@@ -48,9 +49,9 @@ module chest (
   logic [3:0]  soft_shift;
   logic [1:0]  smooth;
 
-  logic        buffer_not_empty;
+  logic [2:0]  buffer_fill;
+  logic        bin_ready;
   logic [31:0] buffer_head;
-  logic [31:0] held_bin;
   logic [5:0]  side_base;
   logic        read_en;
   logic        interp_read;
@@ -69,7 +70,9 @@ module chest (
   logic        soft_bit_valid;
 
   assign start = (state == IDLE) && bins_valid;
-  assign slot = buffer_not_empty && !phase
+  // A slot claims the oldest bin at its start and takes it two cycles later.
+  assign bin_ready = (buffer_fill > {2'd0, stage_valid[2]});
+  assign slot = bin_ready && !phase
              && ((state == REFERENCES) || ((state == DATA) && (refill == 2'b00)));
   assign side_base = upper ? UPPER_FIRST : 6'd0;
 
@@ -78,7 +81,7 @@ module chest (
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (start),
-    .pop          (slot),
+    .claim        (slot),
     .bin_rd_en    (bin_rd_en),
     .bin_rd_index (bin_rd_index)
   );
@@ -88,18 +91,29 @@ module chest (
     .rst_n     (rst_n),
     .push      (bin_rd_valid),
     .push_data (bin_rd_data),
-    .pop       (slot),
-    .not_empty (buffer_not_empty),
+    .pop       (stage_valid[2]),
+    .fill      (buffer_fill),
     .head      (buffer_head)
   );
 
-  always_ff @(posedge clk) begin
-    if (slot) begin
-      held_bin <= buffer_head;
+  // SEQUENCE
+  always_comb begin
+    next_offset = offset;
+    if (start) begin
+      next_offset = '0;
+    end else if ((state == DATA) && slot) begin
+      next_offset = (offset == LAST_OFFSET) ? 5'd0 : offset + 5'd1;
     end
   end
 
-  // SEQUENCE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= '0;
+    end else begin
+      offset <= next_offset;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -107,7 +121,6 @@ module chest (
       reference <= '0;
       upper <= 1'b0;
       partition <= '0;
-      offset <= '0;
       sideband_step <= 1'b0;
       primed <= 1'b0;
       soft_shift <= '0;
@@ -123,7 +136,6 @@ module chest (
             reference <= '0;
             upper <= 1'b0;
             partition <= '0;
-            offset <= '0;
             soft_shift <= cfg_soft_shift;
             smooth <= cfg_smooth;
           end
@@ -148,7 +160,6 @@ module chest (
         DATA: begin
           if (slot) begin
             if (offset == LAST_OFFSET) begin
-              offset <= '0;
               if (partition == LAST_PARTITION) begin
                 partition <= '0;
                 if (upper) begin
@@ -162,8 +173,6 @@ module chest (
               end else begin
                 partition <= partition + 4'd1;
               end
-            end else begin
-              offset <= offset + 5'd1;
             end
           end
         end
@@ -251,11 +260,12 @@ module chest (
 
   // INTERPOLATION
   chest_interp u_interp (
-    .clk      (clk),
-    .advance  (refill[2]),
-    .estimate (estimate),
-    .offset   (offset),
-    .channel  (channel)
+    .clk         (clk),
+    .advance     (refill[2]),
+    .estimate    (estimate),
+    .phase       (phase),
+    .next_offset (next_offset),
+    .channel     (channel)
   );
 
   // EQUALIZER
@@ -265,10 +275,9 @@ module chest (
   chest_cmul u_cmul (
     .clk         (clk),
     .load        (stage_valid[2]),
-    .bin         (held_bin),
+    .bin         (buffer_head),
     .channel     (operand_channel),
     .real_step   (stage_valid[3]),
-    .real_sum    (stage_valid[4]),
     .operand_bin (operand_bin),
     .sum         (weighted)
   );

@@ -5,16 +5,13 @@ module chest_bin_buffer (
   input  logic        push,
   input  logic [31:0] push_data,
   input  logic        pop,
-  output logic        not_empty,
+  output logic [2:0]  fill,
   output logic [31:0] head
 );
 
   logic [31:0] entry [4];
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
-  logic [2:0]  fill;
-
-  assign not_empty = (fill != 3'd0);
   assign head = entry[read_pointer];
 
   // STORAGE

@@ -3,8 +3,9 @@ module chest_interp (
   input  logic        clk,
   input  logic        advance,              // lower <= upper, upper <= estimate
   input  logic [39:0] estimate,             // {q, i} of the next upper reference
-  input  logic [4:0]  offset,               // data subcarrier 0..17 of the partition
-  output logic [31:0] channel               // {q, i}, two cycles after offset
+  input  logic        phase,                // 0 in the first cycle of a slot
+  input  logic [4:0]  next_offset,          // data subcarrier 0..17 of the next slot
+  output logic [31:0] channel               // {q, i}, two cycles after the slot start
 );
 
   logic signed [19:0] lower_i;
@@ -13,17 +14,19 @@ module chest_interp (
   logic signed [19:0] upper_q;
   logic signed [20:0] slope_i;
   logic signed [20:0] slope_q;
+  logic        [7:0]  rom_weight;
+  logic signed [20:0] slope;
   logic        [7:0]  weight;
-  logic signed [28:0] step_i;
-  logic signed [28:0] step_q;
+  logic signed [27:0] step;                 // modulo 2^28, as the sum below
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [29:0] sum_i;                // bits 11:0 only carry into the result
-  logic signed [29:0] sum_q;
+  logic signed [27:0] sum_i;                // bits 11:0 only carry into the result
+  logic signed [27:0] sum_q;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [15:0] channel_i;
 
   chest_weight_rom u_weight (
-    .offset (offset),
-    .weight (weight)
+    .offset (next_offset),
+    .weight (rom_weight)
   );
 
   // PARTITION BOUNDS
@@ -38,19 +41,30 @@ module chest_interp (
     end
   end
 
-  // WEIGHTED SLOPE
+  // WEIGHTED SLOPE, I IN THE FIRST CYCLE AND Q IN THE SECOND
+  // The operands are chosen a cycle ahead so that the multiplier starts from flops.
+  // A slot starts on phase 0, when the weight of its subcarrier was taken.
   always_ff @(posedge clk) begin
-    step_i <= slope_i * $signed({1'b0, weight});
-    step_q <= slope_q * $signed({1'b0, weight});
+    slope <= phase ? slope_i : slope_q;
+    if (phase) begin
+      weight <= rom_weight;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    step <= slope * $signed({1'b0, weight});
   end
 
   // ESTIMATE AT THE SUBCARRIER
-  // The sum lies between the two bounds scaled by 256, so bits 27:12 hold it whole.
-  assign sum_i = 30'(signed'({lower_i, 8'd0})) + 30'(step_i);
-  assign sum_q = 30'(signed'({lower_q, 8'd0})) + 30'(step_q);
+  // The sum lies between the two bounds scaled by 256, so it is taken modulo 2^28
+  // and bits 27:12 hold the estimate whole.
+  assign sum_i = {lower_i, 8'd0} + step[27:0];
+  assign sum_q = {lower_q, 8'd0} + step[27:0];
 
   always_ff @(posedge clk) begin
-    channel <= {sum_q[27:12], sum_i[27:12]};
+    channel_i <= sum_i[27:12];
   end
+
+  assign channel = {sum_q[27:12], channel_i};
 
 endmodule

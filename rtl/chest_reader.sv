@@ -3,7 +3,7 @@ module chest_reader (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic        pop,
+  input  logic        claim,
   output logic        bin_rd_en,
   output logic [10:0] bin_rd_index
 );
@@ -70,12 +70,14 @@ module chest_reader (
   end
 
   // CREDITS FOR THE RETURN BUFFER
+  // A credit comes back when a slot claims its bin, two cycles before the bin leaves
+  // the buffer. A new request cannot return sooner than that, so four entries suffice.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= '0;
-    end else if (issue && !pop) begin
+    end else if (issue && !claim) begin
       in_flight <= in_flight + 3'd1;
-    end else if (pop && !issue) begin
+    end else if (claim && !issue) begin
       in_flight <= in_flight - 3'd1;
     end
   end

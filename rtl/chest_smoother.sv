@@ -19,6 +19,8 @@ module chest_smoother (
   logic signed [19:0] second_q;
   logic signed [15:0] received_i;
   logic signed [15:0] received_q;
+  logic signed [19:0] base_i;
+  logic signed [19:0] base_q;
   logic               flip;
   logic signed [15:0] target_i;
   logic signed [15:0] target_q;
@@ -60,22 +62,26 @@ module chest_smoother (
     end
   end
 
+  // SMOOTHING
+  // The first symbol after reset loads the reference as it is. The memory holds no
+  // estimate then, so its word is not used at all.
+  assign base_i = primed ? second_i : 20'sd0;
+  assign base_q = primed ? second_q : 20'sd0;
+  assign shift = primed ? smooth : 2'd0;
+
   always_ff @(posedge clk) begin
     if (error_step) begin
-      error_i <= 22'(signed'({target_i, 4'd0})) - 22'(second_i);
-      error_q <= 22'(signed'({target_q, 4'd0})) - 22'(second_q);
+      error_i <= 22'(signed'({target_i, 4'd0})) - 22'(base_i);
+      error_q <= 22'(signed'({target_q, 4'd0})) - 22'(base_q);
     end
   end
 
-  // SMOOTHING
-  // The first symbol after reset loads the reference as it is.
-  assign shift = primed ? smooth : 2'd0;
   // The result lies between the old estimate and the target, so the sum is taken
   // modulo 2^20 and the correction needs no more bits.
   assign correction_i = 20'(error_i >>> shift);
   assign correction_q = 20'(error_q >>> shift);
-  assign next_i = second_i + correction_i;
-  assign next_q = second_q + correction_q;
+  assign next_i = base_i + correction_i;
+  assign next_q = base_q + correction_q;
 
   always_ff @(posedge clk) begin
     if (update_step) begin

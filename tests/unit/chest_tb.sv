@@ -1,0 +1,241 @@
+// Unit testbench of chest against the model's FIFO words.
+module chest_tb;
+
+  localparam int MAX_SYMBOLS = 16;
+  localparam int POINTS      = 2048;
+  localparam int ROW_WORDS   = 48;
+  localparam int REQUESTS    = 421;
+  localparam int CYCLE_LIMIT = 1500;
+  localparam int QUEUE_DEPTH = 64;
+
+  logic        clk;
+  logic        rst_n;
+  logic [3:0]  cfg_soft_shift;
+  logic [1:0]  cfg_smooth;
+  logic        bins_valid;
+  logic        bins_frame_start;
+  logic [8:0]  bins_row;
+  logic        bin_rd_en;
+  logic [10:0] bin_rd_index;
+  logic        bin_rd_valid;
+  logic [31:0] bin_rd_data;
+  logic        bins_release;
+  logic        sb_valid;
+  logic [63:0] sb_word;
+
+  logic [63:0] plan [MAX_SYMBOLS + 1];
+  logic [31:0] symbol_bins [MAX_SYMBOLS * POINTS];
+  logic [63:0] words [MAX_SYMBOLS * ROW_WORDS];
+
+  int cycle;
+  int symbol;
+  int errors;
+  int word_index;
+  int symbol_words;
+  int symbol_requests;
+  int symbol_start;
+  int worst_cycles;
+  int jitter;
+  int latency;
+  int releases;
+  bit cut;
+
+  int queue_index [QUEUE_DEPTH];
+  int queue_due [QUEUE_DEPTH];
+  int queue_head;
+  int queue_tail;
+  int last_due;
+
+  chest dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cfg_soft_shift   (cfg_soft_shift),
+    .cfg_smooth       (cfg_smooth),
+    .bins_valid       (bins_valid),
+    .bins_frame_start (bins_frame_start),
+    .bins_row         (bins_row),
+    .bin_rd_en        (bin_rd_en),
+    .bin_rd_index     (bin_rd_index),
+    .bin_rd_valid     (bin_rd_valid),
+    .bin_rd_data      (bin_rd_data),
+    .bins_release     (bins_release),
+    .sb_valid         (sb_valid),
+    .sb_word          (sb_word)
+  );
+
+  // CLOCK
+  initial begin
+    clk = 1'b0;
+    forever #4 clk = !clk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // SYMBOL BUFFER READ PORT
+  // Requests return in order after a fixed latency plus an optional random delay.
+  always @(posedge clk) begin
+    bin_rd_valid <= 1'b0;
+    if (!rst_n) begin
+      queue_head <= 0;
+      queue_tail <= 0;
+    end else begin
+      if (bin_rd_en) begin
+        if (!bins_valid) begin
+          $error("read request without a symbol at cycle %0d", cycle);
+          errors++;
+        end
+        queue_index[queue_tail % QUEUE_DEPTH] = int'(bin_rd_index);
+        last_due = (cycle + latency > last_due) ? cycle + latency : last_due;
+        if (jitter != 0) begin
+          last_due = last_due + ($urandom % (jitter + 1));
+        end
+        queue_due[queue_tail % QUEUE_DEPTH] = last_due;
+        last_due = last_due + 1;
+        queue_tail <= queue_tail + 1;
+        symbol_requests++;
+      end
+      if (queue_head != queue_tail && queue_due[queue_head % QUEUE_DEPTH] <= cycle) begin
+        bin_rd_valid <= 1'b1;
+        bin_rd_data <= symbol_bins[symbol * POINTS + queue_index[queue_head % QUEUE_DEPTH]];
+        queue_head <= queue_head + 1;
+      end
+    end
+  end
+
+  // RELEASE
+  always @(posedge clk) begin
+    if (bins_release) begin
+      releases++;
+      if (!bins_valid) begin
+        $error("release without a symbol at cycle %0d", cycle);
+        errors++;
+      end
+      if (symbol_requests != REQUESTS || queue_head != queue_tail) begin
+        $error("release after %0d requests with %0d outstanding", symbol_requests,
+               queue_tail - queue_head);
+        errors++;
+      end
+      bins_valid <= 1'b0;
+    end
+  end
+
+  // FIFO WORDS
+  always @(posedge clk) begin
+    if (rst_n && sb_valid && cut) begin
+      symbol_words++;
+    end else if (rst_n && sb_valid) begin
+      if (sb_word !== words[word_index]) begin
+        $error("symbol %0d word %0d: got %016x, expected %016x", symbol, symbol_words,
+               sb_word, words[word_index]);
+        errors++;
+      end
+      word_index++;
+      symbol_words++;
+    end
+  end
+
+  // ESTIMATE MEMORY PORT
+  always @(posedge clk) begin
+    if (rst_n && dut.read_en && dut.write_en) begin
+      $error("estimate memory read and write in one cycle at %0d", cycle);
+      errors++;
+    end
+  end
+
+  // SEQUENCE
+  initial begin
+    int count;
+    int gap;
+    int abort;
+    int elapsed;
+
+    errors = 0;
+    word_index = 0;
+    worst_cycles = 0;
+    releases = 0;
+    last_due = 0;
+    cycle = 0;
+    latency = 4;
+    jitter = 0;
+    void'($value$plusargs("latency=%d", latency));
+    void'($value$plusargs("jitter=%d", jitter));
+    $readmemh("chest_plan.hex", plan);
+    $readmemh("chest_bins.hex", symbol_bins);
+    $readmemh("chest_words.hex", words);
+    count = int'(plan[0]);
+
+    rst_n = 1'b0;
+    bins_valid = 1'b0;
+    bins_frame_start = 1'b0;
+    bins_row = '0;
+    cfg_soft_shift = '0;
+    cfg_smooth = '0;
+    symbol = 0;
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+
+    for (int s = 0; s < count; s++) begin
+      gap = int'(plan[s + 1][63:48]);
+      abort = int'(plan[s + 1][47:32]);
+      repeat (gap) @(posedge clk);
+      symbol = s;
+      symbol_words = 0;
+      symbol_requests = 0;
+      releases = 0;
+      cut = (abort != 0);
+      cfg_soft_shift <= plan[s + 1][3:0];
+      cfg_smooth <= plan[s + 1][5:4];
+      bins_frame_start <= plan[s + 1][8];
+      bins_row <= plan[s + 1][24:16];
+      bins_valid <= 1'b1;
+      @(posedge clk);
+      symbol_start = cycle;
+
+      if (abort != 0) begin
+        repeat (abort) @(posedge clk);
+        rst_n <= 1'b0;
+        bins_valid <= 1'b0;
+        repeat (2) @(posedge clk);
+        rst_n <= 1'b1;
+        $display("symbol %0d cut by reset after %0d cycles with %0d words out", s, abort,
+                 symbol_words);
+        repeat (2) @(posedge clk);
+        continue;
+      end
+
+      while (symbol_words < ROW_WORDS && cycle - symbol_start < 4 * CYCLE_LIMIT) begin
+        @(posedge clk);
+      end
+      elapsed = cycle - symbol_start;
+      if (symbol_words != ROW_WORDS) begin
+        $error("symbol %0d gave %0d words", s, symbol_words);
+        errors++;
+      end
+      if (releases != 1) begin
+        $error("symbol %0d released %0d times", s, releases);
+        errors++;
+      end
+      if (elapsed > CYCLE_LIMIT) begin
+        $error("symbol %0d took %0d cycles", s, elapsed);
+        errors++;
+      end
+      worst_cycles = (elapsed > worst_cycles) ? elapsed : worst_cycles;
+      repeat (12) @(posedge clk);
+      if (symbol_words != ROW_WORDS || dut.state != dut.IDLE) begin
+        $error("symbol %0d did not end cleanly", s);
+        errors++;
+      end
+    end
+
+    $display("FIGURE chest_symbol_cycles %0d", worst_cycles);
+    if (errors == 0 && word_index > 0) begin
+      $display("PASS chest_tb %0d symbols, %0d words", count, word_index);
+    end else begin
+      $error("FAIL chest_tb %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
