@@ -12,7 +12,7 @@ P1_PUNCT = 0b011111                     # keeps 5 of every 6 coded bits (rate 2/
 WRAP = 64                               # steps sent again on each side of the frame
 DEPTH = 64                              # traceback convergence depth, equal to WRAP
 BLOCK = 96                              # bits decoded by one traceback
-METRIC_BITS = 10
+METRIC_BITS = 9
 SOFT_LIMIT = 14
 
 
@@ -106,32 +106,47 @@ def _tables():
     return previous_even, label_even, label_odd
 
 
-def decisions(steps, metric_bits=METRIC_BITS):
+def branch_metric_table(steps):
+    """Branch metrics of every step, an array (steps, 8)."""
+    soft = np.array(steps, dtype=np.int64).reshape(-1, 3)
+    hard = (soft < 0).astype(np.int64)
+    magnitude = np.abs(soft)
+    table = np.zeros((len(soft), 8), dtype=np.int64)
+    for index in range(8):
+        for i in range(3):
+            label = (index >> i) & 1
+            table[:, index] += np.where(hard[:, i] != label, magnitude[:, i], 0)
+    return table
+
+
+def decisions(steps, metric_bits=METRIC_BITS, track_spread=False):
     """Decision words of every step sent, as the add-compare-select array stores them.
 
     Path metrics wrap modulo 2**metric_bits and start at zero. The odd predecessor
     wins only if its candidate is strictly smaller, compared as a signed modulo difference.
-    Returns an array (steps, 64) of 0/1 and the largest spread of the true metrics.
+    Returns an array (steps, 64) of 0/1 and, if asked, the largest spread of the
+    metrics computed without wrapping.
     """
     modulo = 1 << metric_bits
     half = modulo >> 1
     previous_even, label_even, label_odd = _tables()
+    table = branch_metric_table(steps)
     metrics = np.zeros(STATES, dtype=np.int64)
     exact = np.zeros(STATES, dtype=np.int64)
-    words = np.zeros((len(steps), STATES), dtype=np.uint8)
+    words = np.zeros((len(table), STATES), dtype=np.uint8)
     spread = 0
-    for j, triple in enumerate(steps):
-        branch = np.array(branch_metrics(triple), dtype=np.int64)
-        even = (metrics[previous_even] + branch[label_even]) % modulo
-        odd = (metrics[previous_even + 1] + branch[label_odd]) % modulo
-        difference = (odd - even) % modulo
-        choose_odd = difference >= half
-        metrics = np.where(choose_odd, odd, even)
+    for j in range(len(table)):
+        branch = table[j]
+        even = metrics[previous_even] + branch[label_even]
+        odd = metrics[previous_even + 1] + branch[label_odd]
+        choose_odd = ((odd - even) & (modulo - 1)) >= half
+        metrics = np.where(choose_odd, odd, even) & (modulo - 1)
         words[j] = choose_odd
-        exact_even = exact[previous_even] + branch[label_even]
-        exact_odd = exact[previous_even + 1] + branch[label_odd]
-        exact = np.where(choose_odd, exact_odd, exact_even)
-        spread = max(spread, int(exact.max() - exact.min()))
+        if track_spread:
+            exact_even = exact[previous_even] + branch[label_even]
+            exact_odd = exact[previous_even + 1] + branch[label_odd]
+            exact = np.where(choose_odd, exact_odd, exact_even)
+            spread = max(spread, int(exact.max() - exact.min()))
     return words, spread
 
 

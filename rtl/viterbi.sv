@@ -17,30 +17,32 @@ module viterbi #(
 );
 
   localparam int WRAP = 64;             // steps sent again on each side of a frame
-  localparam int METRIC_BITS = 10;
+  localparam int METRIC_BITS = 9;
 
   // BRANCH METRICS
   logic        step_valid;
   logic [47:0] step_branch;
+  logic [55:0] step_difference;
   logic        step_first;
   logic        step_last;
   logic        step_take;
   logic        holding;
 
   viterbi_branch_metric u_branch (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .bm_valid   (bm_valid),
-    .bm_soft    (bm_soft),
-    .bm_first   (bm_first),
-    .bm_last    (bm_last),
-    .bm_ready   (bm_ready),
-    .step_valid (step_valid),
-    .step_branch(step_branch),
-    .step_first (step_first),
-    .step_last  (step_last),
-    .step_take  (step_take),
-    .holding    (holding)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .bm_valid       (bm_valid),
+    .bm_soft        (bm_soft),
+    .bm_first       (bm_first),
+    .bm_last        (bm_last),
+    .bm_ready       (bm_ready),
+    .step_valid     (step_valid),
+    .step_branch    (step_branch),
+    .step_difference(step_difference),
+    .step_first     (step_first),
+    .step_last      (step_last),
+    .step_take      (step_take),
+    .holding        (holding)
   );
 
   // FRAME CONTROL
@@ -49,6 +51,7 @@ module viterbi #(
   // step waits until the previous frame has left.
   logic frame_active;
   logic steps_done;
+  logic metrics_idle;
   logic array_ready;
   logic step_done;
   logic word_valid;
@@ -84,6 +87,18 @@ module viterbi #(
     end
   end
 
+  // A copy of ~frame_active | steps_done that drives only the metric clear,
+  // which reaches every metric register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      metrics_idle <= 1'b1;
+    end else if (frame_start) begin
+      metrics_idle <= 1'b0;
+    end else if (step_done & step_last) begin
+      metrics_idle <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
@@ -103,14 +118,15 @@ module viterbi #(
     .ACS_UNITS  (ACS_UNITS),
     .METRIC_BITS(METRIC_BITS)
   ) u_array (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .clear        (~frame_active | steps_done),
-    .advance      (advance),
-    .branch       (step_branch),
-    .ready        (array_ready),
-    .step_done    (step_done),
-    .decision_word(decision_word)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .clear            (metrics_idle),
+    .advance          (advance),
+    .branch           (step_branch),
+    .branch_difference(step_difference),
+    .ready            (array_ready),
+    .step_done        (step_done),
+    .decision_word    (decision_word)
   );
 
   // TRACEBACK

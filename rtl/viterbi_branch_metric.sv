@@ -9,6 +9,7 @@ module viterbi_branch_metric (
   output logic        bm_ready,
   output logic        step_valid,
   output logic [47:0] step_branch,    // metric of label c at [6c+5:6c], c = g0 + 2 g1 + 4 g2
+  output logic [55:0] step_difference, // metric of label 7 - c minus that of c, at [7c+6:7c]
   output logic        step_first,
   output logic        step_last,
   input  logic        step_take,
@@ -54,20 +55,32 @@ module viterbi_branch_metric (
   end
 
   // BRANCH METRICS
-  logic [4:0] magnitude [3];
-  logic [2:0] hard;
-  logic [5:0] metric [8];
+  // The metric of label c sums |soft| where c disagrees with the sign. The
+  // difference between the metrics of labels 7 - c and c is then the
+  // correlation of c with the soft values, summed with signs from c alone.
+  logic signed [4:0] value [3];
+  logic        [4:0] magnitude [3];
+  logic        [2:0] hard;
+  logic        [5:0] metric [8];
+  logic signed [6:0] correlation [8];
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      hard[i] = entry_head[5*i+4];
+      value[i] = entry_head[5*i +: 5];
+      hard[i] = value[i][4];
       magnitude[i] = hard[i] ? 5'd0 - entry_head[5*i +: 5] : entry_head[5*i +: 5];
     end
     for (int c = 0; c < 8; c++) begin
       metric[c] = 6'd0;
+      correlation[c] = 7'sd0;
       for (int i = 0; i < 3; i++) begin
         if (((c >> i) & 1) != int'(hard[i])) begin
           metric[c] = metric[c] + {1'b0, magnitude[i]};
+        end
+        if (((c >> i) & 1) == 0) begin
+          correlation[c] = correlation[c] + 7'(value[i]);
+        end else begin
+          correlation[c] = correlation[c] - 7'(value[i]);
         end
       end
     end
@@ -88,6 +101,7 @@ module viterbi_branch_metric (
     if (pop) begin
       for (int c = 0; c < 8; c++) begin
         step_branch[6*c +: 6] <= metric[c];
+        step_difference[7*c +: 7] <= correlation[c];
       end
       step_first <= entry_head[15];
       step_last <= entry_head[16];

@@ -1,13 +1,14 @@
 // Path metrics of the 64 states, the add-compare-select units and the decision word.
 module viterbi_pm_array #(
   parameter int ACS_UNITS = 64,
-  parameter int METRIC_BITS = 10
+  parameter int METRIC_BITS = 9
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,          // metrics to zero while no frame runs
   input  logic        advance,        // start a trellis step
   input  logic [47:0] branch,
+  input  logic [55:0] branch_difference,
   output logic        ready,          // advance can be taken this cycle
   output logic        step_done,      // decision word of a whole step is loaded at this edge
   output logic [63:0] decision_word
@@ -33,12 +34,21 @@ module viterbi_pm_array #(
     return parity(register_bits & 'o133) | (parity(register_bits & 'o171) << 1) | (parity(register_bits & 'o165) << 2);
   endfunction
 
+  // Every generator taps both ends of the register, so the two branches into a
+  // state, and the two out of a state, carry complementary labels: label(s, 1)
+  // is label(s, 0) ^ 7. The array uses one registered difference per label.
   logic [5:0]             branch_metric [8];
+  logic [6:0]             branch_delta [8];
   logic [METRIC_BITS-1:0] metric [STATES];
+  logic [METRIC_BITS-1:0] sibling_difference [32];
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       branch_metric[c] = branch[6*c +: 6];
+      branch_delta[c] = branch_difference[7*c +: 7];
+    end
+    for (int a = 0; a < 32; a++) begin
+      sibling_difference[a] = metric[2 * a + 1] - metric[2 * a];
     end
   end
 
@@ -52,12 +62,14 @@ module viterbi_pm_array #(
       viterbi_acs #(
         .METRIC_BITS(METRIC_BITS)
       ) u_acs (
-        .metric_even(metric[(s % 32) * 2]),
-        .metric_odd (metric[(s % 32) * 2 + 1]),
-        .branch_even(branch_metric[label(s, 0)]),
-        .branch_odd (branch_metric[label(s, 1)]),
-        .metric_new (metric_new[s]),
-        .decision   (decision[s])
+        .metric_even      (metric[(s % 32) * 2]),
+        .metric_odd       (metric[(s % 32) * 2 + 1]),
+        .metric_difference(sibling_difference[s % 32]),
+        .branch_even      (branch_metric[label(s, 0)]),
+        .branch_odd       (branch_metric[label(s, 0) ^ 7]),
+        .branch_difference(branch_delta[label(s, 0)]),
+        .metric_new       (metric_new[s]),
+        .decision         (decision[s])
       );
     end
 
@@ -92,8 +104,12 @@ module viterbi_pm_array #(
     // Unit b (0 to 15) and unit b + 16 form the butterfly of predecessors 2a and
     // 2a + 1, with a = b in the first cycle and a = b + 16 in the second. The new
     // metrics of states 32 to 47 wait in a holding register for one cycle because
-    // the second cycle still reads the old ones.
+    // the second cycle still reads the old ones. Each butterfly has its own copy
+    // of the phase register, because the phase selects every input of the recursion.
+    localparam int GROUPS = HALF_UNITS;
+
     logic                   phase;
+    logic [GROUPS-1:0]      phase_copy;
     logic [METRIC_BITS-1:0] metric_new [ACS_UNITS];
     logic [ACS_UNITS-1:0]   decision;
     logic [METRIC_BITS-1:0] held [HALF_UNITS];
@@ -104,33 +120,45 @@ module viterbi_pm_array #(
       localparam int FIRST_STATE = B + 32 * UPPER;
       localparam int SECOND_STATE = B + 16 + 32 * UPPER;
 
+      localparam int GROUP = B;
+      localparam int FIRST_LABEL = label(FIRST_STATE, 0);
+      localparam int SECOND_LABEL = label(SECOND_STATE, 0);
+
       logic [METRIC_BITS-1:0] metric_even;
       logic [METRIC_BITS-1:0] metric_odd;
+      logic [METRIC_BITS-1:0] metric_difference;
       logic [5:0]             branch_even;
       logic [5:0]             branch_odd;
+      logic [6:0]             delta;
 
-      assign metric_even = phase ? metric[2 * B + 32] : metric[2 * B];
-      assign metric_odd = phase ? metric[2 * B + 33] : metric[2 * B + 1];
-      assign branch_even = phase ? branch_metric[label(SECOND_STATE, 0)] : branch_metric[label(FIRST_STATE, 0)];
-      assign branch_odd = phase ? branch_metric[label(SECOND_STATE, 1)] : branch_metric[label(FIRST_STATE, 1)];
+      assign metric_even = phase_copy[GROUP] ? metric[2 * B + 32] : metric[2 * B];
+      assign metric_odd = phase_copy[GROUP] ? metric[2 * B + 33] : metric[2 * B + 1];
+      assign metric_difference = phase_copy[GROUP] ? sibling_difference[B + 16] : sibling_difference[B];
+      assign branch_even = phase_copy[GROUP] ? branch_metric[SECOND_LABEL] : branch_metric[FIRST_LABEL];
+      assign branch_odd = phase_copy[GROUP] ? branch_metric[SECOND_LABEL ^ 7] : branch_metric[FIRST_LABEL ^ 7];
+      assign delta = phase_copy[GROUP] ? branch_delta[SECOND_LABEL] : branch_delta[FIRST_LABEL];
 
       viterbi_acs #(
         .METRIC_BITS(METRIC_BITS)
       ) u_acs (
-        .metric_even(metric_even),
-        .metric_odd (metric_odd),
-        .branch_even(branch_even),
-        .branch_odd (branch_odd),
-        .metric_new (metric_new[u]),
-        .decision   (decision[u])
+        .metric_even      (metric_even),
+        .metric_odd       (metric_odd),
+        .metric_difference(metric_difference),
+        .branch_even      (branch_even),
+        .branch_odd       (branch_odd),
+        .branch_difference(delta),
+        .metric_new       (metric_new[u]),
+        .decision         (decision[u])
       );
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         phase <= 1'b0;
+        phase_copy <= '0;
       end else begin
         phase <= advance & ~phase;
+        phase_copy <= {GROUPS{advance & ~phase}};
       end
     end
 
