@@ -145,9 +145,11 @@ class ChannelEstimator:
 
 
 def fifo_words(soft_bits, row, frame_start):
-    """48 FIFO words of one row, soft bit j of a word at bits 4j+3..4j."""
-    if frame_start and row != 0:
-        raise ValueError("a frame starts at row 0")
+    """48 FIFO words of one row, soft bit j of a word at bits 4j+3..4j.
+
+    The frame tag follows frame_start alone, as in the RTL, so row is not used.
+    """
+    del row
     words = []
     for number in range(ROW_WORDS):
         word = 0
