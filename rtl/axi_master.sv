@@ -154,8 +154,8 @@ module axi_master (
   logic [14:0] reserved_b;
   logic [4:0]  burst_beats;
   logic [3:0]  burst_words;
-  logic [14:0] reserved;
-  logic [14:0] ring_fill;
+  logic        room_a;                     // ring A takes a burst of up to eight words
+  logic        room_b;
   logic        ar_issue;
   logic        last_burst_of_segment;
 
@@ -180,10 +180,10 @@ module axi_master (
   end
 
   assign burst_words = burst_beats[4:1];
-  assign reserved = ar_copy ? reserved_b : reserved_a;
-  assign ring_fill = reserved + {11'd0, burst_words} - stage_freed;
+  // The room flags lag the counters by a cycle. That is safe because an issue
+  // sets ARVALID, so the next issue is two cycles away at least.
   assign ar_issue = (read_state == R_RUN) && fec_open && !ar_finished && !m_axi_arvalid
-                    && (ring_fill <= 15'(RING_WORDS));
+                    && (ar_copy ? room_b : room_a);
   assign last_burst_of_segment = (segment_beats == 16'(burst_beats));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -204,7 +204,11 @@ module axi_master (
       m_axi_arvalid <= 1'b0;
       m_axi_rready <= 1'b0;
       read_done <= 1'b0;
+      room_a <= 1'b0;
+      room_b <= 1'b0;
     end else begin
+      room_a <= (15'(reserved_a - stage_freed) <= 15'(RING_WORDS - 8));
+      room_b <= (15'(reserved_b - stage_freed) <= 15'(RING_WORDS - 8));
       base_start <= 1'b0;
       read_done <= 1'b0;
       if (m_axi_arvalid && m_axi_arready) begin

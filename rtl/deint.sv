@@ -74,6 +74,9 @@ module deint (
   logic        s3_valid;
   logic [3:0]  s3_soft;
   logic [18:0] s3_index;
+  logic        s4_valid;
+  logic [3:0]  s4_soft;
+  logic [31:0] s4_address;
 
   logic [4:0]  row_in_block;
   logic [5:0]  shift;
@@ -204,7 +207,7 @@ module deint (
         end
 
         DRAIN: begin
-          if (!s1_valid && !s2_valid && !s3_valid && wr_idle && event_ready && !frame_close) begin
+          if (!s1_valid && !s2_valid && !s3_valid && !s4_valid && wr_idle && event_ready && !frame_close) begin
             frame_close <= 1'b1;
             close_ok <= 1'b1;
             in_frame <= 1'b0;
@@ -238,7 +241,7 @@ module deint (
   // INVERSE INTERLEAVER
   // Row 32 b + r holds k = 32 t + k0 with k0 = 3 r mod 32. The column condition
   // (11 k + k div 288) mod 36 = c fixes t = 9 q + s from d = (c - 11 k0) mod 36.
-  assign advance = !s3_valid || wr_ready;
+  assign advance = !s4_valid || wr_ready;
   assign row_in_block = row[4:0];
 
   deint_tables u_tables (
@@ -261,10 +264,12 @@ module deint (
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
     end else if (advance) begin
       s1_valid <= emit;
       s2_valid <= s1_valid && (k < 11'(BLOCK_K));
       s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
     end
   end
 
@@ -280,12 +285,14 @@ module deint (
       s2_mj <= {1'b0, s1_m, 4'b0000} + {3'b000, s1_m, 2'b00} + {4'b0000, s1_lane};
       s3_soft <= s2_soft;
       s3_index <= {s2_k, 8'd0} + {2'b00, s2_k, 6'd0} + {10'd0, s2_mj};
+      s4_soft <= s3_soft;
+      s4_address <= slot_base + {13'd0, s3_index};
     end
   end
 
   // BYTE WRITE REQUEST
-  assign wr_valid = s3_valid;
-  assign wr_addr = slot_base + {13'd0, s3_index};
-  assign wr_soft = s3_soft;
+  assign wr_valid = s4_valid;
+  assign wr_addr = s4_address;
+  assign wr_soft = s4_soft;
 
 endmodule

@@ -85,7 +85,7 @@ the ``sram_sp_512x64`` wrapper, instance ``u_staging``.
 Write side
 ~~~~~~~~~~
 
-``deint`` takes one FIFO word at a time and sends its 15 soft bits down a three-stage address
+``deint`` takes one FIFO word at a time and sends its 15 soft bits down a four-stage address
 pipeline, one bit a cycle. Rows are counted from the row-start tags after a frame start, and
 the column is the word's position in the row times 15 plus the bit's lane. For row
 32b + r and column 36p + c the coded bit is found without a search:
@@ -197,6 +197,6 @@ Port rules
 ----------
 
 While ``fec_open`` is low, ``rd_ready`` is low and no new AW, W or AR transfer starts. A
-transfer already presented stays valid until it is accepted, as AXI requires. BREADY and
-RREADY stay high so that responses to earlier requests drain. In reset every valid and ready
-output is low.
+transfer already presented stays valid until it is accepted, as AXI requires. BREADY stays
+high and RREADY is high while a read-back runs, so that responses to earlier requests drain.
+In reset every valid and ready output is low.

@@ -1,0 +1,498 @@
+// Unit testbench of fec_front with an AXI4 memory model, checked against the models' vectors.
+`timescale 1ns/1ps
+module fec_front_tb;
+
+  localparam logic [31:0] DRAM_BASE = 32'h4000_0000;
+  localparam int SLOT_BYTES = 32'h6_0000;
+  localparam int CODED = 365440;
+  localparam int SENT_STEPS = 146304;
+  localparam int FRAME_WORDS = 24576;
+  localparam int CYCLE_LIMIT = 4_000_000;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #4.35 clk = ~clk;
+
+  // SETTINGS
+  logic        fec_open = 1'b0;
+  logic        cfg_fec_enable = 1'b1;
+  logic        cfg_auto_decode = 1'b1;
+  logic [31:0] cfg_dram_base = DRAM_BASE;
+  logic [31:0] cfg_slot_stride = SLOT_BYTES;
+  logic [2:0]  cfg_num_slots = 3'd3;
+  logic [1:0]  cfg_div_delay = 2'd1;
+  logic [5:0]  cfg_punct = 6'b011111;
+  logic        cfg_dec_cmd_stb = 1'b0;
+  logic [2:0]  cfg_dec_slot_a = 3'd0;
+  logic [2:0]  cfg_dec_slot_b = 3'd0;
+  logic        cfg_dec_use_b = 1'b0;
+
+  // DUT PORTS
+  logic        rd_valid;
+  logic [63:0] rd_word;
+  logic        rd_ready;
+  logic [3:0]  awid;
+  logic [31:0] awaddr;
+  logic [7:0]  awlen;
+  logic [2:0]  awsize;
+  logic [1:0]  awburst;
+  logic        awvalid;
+  logic        awready;
+  logic [63:0] wdata;
+  logic [7:0]  wstrb;
+  logic        wlast;
+  logic        wvalid;
+  logic        wready;
+  logic [3:0]  bid;
+  logic [1:0]  bresp;
+  logic        bvalid;
+  logic        bready;
+  logic [3:0]  arid;
+  logic [31:0] araddr;
+  logic [7:0]  arlen;
+  logic [2:0]  arsize;
+  logic [1:0]  arburst;
+  logic        arvalid;
+  logic        arready;
+  logic [3:0]  rid;
+  logic [63:0] rdata;
+  logic [1:0]  rresp;
+  logic        rlast;
+  logic        rvalid;
+  logic        rready;
+  logic        bm_valid;
+  logic [14:0] bm_soft;
+  logic        bm_first;
+  logic        bm_last;
+  logic        bm_ready;
+  logic        dec_last_accepted;
+  logic        st_frame_written_inc;
+  logic        st_frame_dropped_inc;
+  logic        st_axi_error_inc;
+  logic        st_frame_decoded_inc;
+  logic [31:0] st_last_decode_cycles;
+  logic        st_dec_busy;
+
+  fec_front dut (
+    .clk (clk), .rst_n (rst_n), .fec_open (fec_open),
+    .cfg_fec_enable (cfg_fec_enable), .cfg_auto_decode (cfg_auto_decode),
+    .cfg_dram_base (cfg_dram_base), .cfg_slot_stride (cfg_slot_stride),
+    .cfg_num_slots (cfg_num_slots), .cfg_div_delay (cfg_div_delay), .cfg_punct (cfg_punct),
+    .cfg_dec_cmd_stb (cfg_dec_cmd_stb), .cfg_dec_slot_a (cfg_dec_slot_a),
+    .cfg_dec_slot_b (cfg_dec_slot_b), .cfg_dec_use_b (cfg_dec_use_b),
+    .rd_valid (rd_valid), .rd_word (rd_word), .rd_ready (rd_ready),
+    .m_axi_awid (awid), .m_axi_awaddr (awaddr), .m_axi_awlen (awlen), .m_axi_awsize (awsize),
+    .m_axi_awburst (awburst), .m_axi_awvalid (awvalid), .m_axi_awready (awready),
+    .m_axi_wdata (wdata), .m_axi_wstrb (wstrb), .m_axi_wlast (wlast), .m_axi_wvalid (wvalid),
+    .m_axi_wready (wready), .m_axi_bid (bid), .m_axi_bresp (bresp), .m_axi_bvalid (bvalid),
+    .m_axi_bready (bready), .m_axi_arid (arid), .m_axi_araddr (araddr), .m_axi_arlen (arlen),
+    .m_axi_arsize (arsize), .m_axi_arburst (arburst), .m_axi_arvalid (arvalid),
+    .m_axi_arready (arready), .m_axi_rid (rid), .m_axi_rdata (rdata), .m_axi_rresp (rresp),
+    .m_axi_rlast (rlast), .m_axi_rvalid (rvalid), .m_axi_rready (rready),
+    .bm_valid (bm_valid), .bm_soft (bm_soft), .bm_first (bm_first), .bm_last (bm_last),
+    .bm_ready (bm_ready), .dec_last_accepted (dec_last_accepted),
+    .st_frame_written_inc (st_frame_written_inc), .st_frame_dropped_inc (st_frame_dropped_inc),
+    .st_axi_error_inc (st_axi_error_inc), .st_frame_decoded_inc (st_frame_decoded_inc),
+    .st_last_decode_cycles (st_last_decode_cycles), .st_dec_busy (st_dec_busy)
+  );
+
+  // TEST CONTROL
+  string       test_name;
+  string       vectors;
+  int          ready_percent = 70;
+  int          latency_max = 40;
+  int          bm_ready_percent = 60;
+  int          errors = 0;
+  longint      cycle = 0;
+
+  logic [63:0] words [$];
+  logic [16:0] expected [SENT_STEPS];
+  logic [7:0]  image [CODED];
+  logic [63:0] frame [FRAME_WORDS];
+  int          step_index = 0;
+  int          written_count = 0;
+  int          dropped_count = 0;
+  int          decoded_count = 0;
+  int          axi_error_count = 0;
+  int          decode_done_delay = -1;
+  longint      first_step_cycle = -1;
+  longint      last_step_cycle = -1;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 10) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // DRAM MODEL
+  logic [7:0]  dram [8 * SLOT_BYTES];
+  int          pending_writes [8];
+  logic [31:0] aw_queue [$];
+  logic [71:0] w_queue [$];
+  longint      b_queue [$];
+  int          b_slot_queue [$];
+  logic [31:0] ar_addr_queue [$];
+  logic [7:0]  ar_len_queue [$];
+  longint      ar_time_queue [$];
+  int          r_beat = 0;
+
+  function automatic int slot_of(input logic [31:0] address);
+    return int'((address - DRAM_BASE) / SLOT_BYTES);
+  endfunction
+
+  function automatic logic chance(input int percent);
+    return ($urandom_range(99) < percent);
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      awready <= 1'b0;
+      wready <= 1'b0;
+      arready <= 1'b0;
+      bvalid <= 1'b0;
+      rvalid <= 1'b0;
+      rlast <= 1'b0;
+    end else begin
+      // address and data handshakes
+      if (awvalid && awready) begin
+        if (awlen != 0 || awsize != 0 || awid != 0 || awburst != 2'b01) begin
+          fail($sformatf("write burst %0d size %0d id %0d", awlen, awsize, awid));
+        end
+        aw_queue.push_back(awaddr);
+        pending_writes[slot_of(awaddr)]++;
+      end
+      if (wvalid && wready) begin
+        if (!wlast || $countones(wstrb) != 1) begin
+          fail("write beat strobe or last");
+        end
+        w_queue.push_back({wstrb, wdata});
+      end
+      while (aw_queue.size() > 0 && w_queue.size() > 0) begin
+        logic [31:0] address;
+        logic [71:0] beat;
+        address = aw_queue.pop_front();
+        beat = w_queue.pop_front();
+        if (beat[64 + address[2:0]] != 1'b1) begin
+          fail($sformatf("strobe %02x for address %08x", beat[71:64], address));
+        end
+        dram[address - DRAM_BASE] = beat[8 * address[2:0] +: 8];
+        b_queue.push_back(cycle + $urandom_range(latency_max, 2));
+        b_slot_queue.push_back(slot_of(address));
+      end
+
+      // write responses
+      if (bvalid && bready) begin
+        void'(b_queue.pop_front());
+        pending_writes[b_slot_queue.pop_front()]--;
+      end
+      if (!(bvalid && !bready)) begin
+        bvalid <= (b_queue.size() > 0) && (b_queue[0] <= cycle) && chance(ready_percent);
+      end
+      bresp <= 2'b00;
+      bid <= 4'd0;
+
+      // read requests
+      if (arvalid && arready) begin
+        if (arid != 4'd1 || arsize != 3'd3 || arburst != 2'b01) begin
+          fail("read burst attributes");
+        end
+        if (araddr[11:0] + (32'(arlen) + 1) * 8 > 32'd4096) begin
+          fail($sformatf("read burst crosses 4 KB at %08x", araddr));
+        end
+        if (pending_writes[slot_of(araddr)] != 0) begin
+          fail($sformatf("read of slot %0d before its writes returned", slot_of(araddr)));
+        end
+        ar_addr_queue.push_back(araddr);
+        ar_len_queue.push_back(arlen);
+        ar_time_queue.push_back(cycle + $urandom_range(latency_max, 2));
+      end
+
+      // read data
+      if (rvalid && rready) begin
+        if (rlast) begin
+          void'(ar_addr_queue.pop_front());
+          void'(ar_len_queue.pop_front());
+          void'(ar_time_queue.pop_front());
+          r_beat = 0;
+        end else begin
+          r_beat++;
+        end
+      end
+      if (!(rvalid && !rready)) begin
+        if (ar_addr_queue.size() > 0 && ar_time_queue[0] <= cycle && chance(ready_percent)) begin
+          logic [31:0] address;
+          address = ar_addr_queue[0] + 32'(r_beat * 8);
+          rvalid <= 1'b1;
+          rlast <= (r_beat == int'(ar_len_queue[0]));
+          for (int n = 0; n < 8; n++) begin
+            rdata[8 * n +: 8] <= dram[address - DRAM_BASE + 32'(n)];
+          end
+        end else begin
+          rvalid <= 1'b0;
+        end
+      end
+      rresp <= 2'b00;
+      rid <= 4'd1;
+
+      awready <= chance(ready_percent);
+      wready <= chance(ready_percent);
+      arready <= chance(ready_percent);
+    end
+  end
+
+  // PROTOCOL CHECKS
+  logic        aw_stall;
+  logic        w_stall;
+  logic        ar_stall;
+  logic        rd_stall;
+  logic        bm_stall;
+  logic [31:0] aw_addr_held;
+  logic [63:0] w_data_held;
+  logic [31:0] ar_addr_held;
+  logic [14:0] bm_soft_held;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (aw_stall && (!awvalid || awaddr != aw_addr_held)) begin
+        fail("AW changed before ready");
+      end
+      if (w_stall && (!wvalid || wdata != w_data_held)) begin
+        fail("W changed before ready");
+      end
+      if (ar_stall && (!arvalid || araddr != ar_addr_held)) begin
+        fail("AR changed before ready");
+      end
+      if (bm_stall && (!bm_valid || bm_soft != bm_soft_held)) begin
+        fail("step changed before ready");
+      end
+      if (!fec_open && (rd_ready || (awvalid && !aw_stall) || (arvalid && !ar_stall))) begin
+        fail("transfer while closed");
+      end
+    end
+    aw_stall <= awvalid && !awready;
+    w_stall <= wvalid && !wready;
+    ar_stall <= arvalid && !arready;
+    bm_stall <= bm_valid && !bm_ready;
+    aw_addr_held <= awaddr;
+    w_data_held <= wdata;
+    ar_addr_held <= araddr;
+    bm_soft_held <= bm_soft;
+  end
+
+  // SOFT-BIT WORDS
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+    end else begin
+      if (rd_valid && rd_ready) begin
+        void'(words.pop_front());
+      end
+      if (!(rd_valid && !rd_ready)) begin
+        rd_valid <= (words.size() > 0) && chance(90);
+        if (words.size() > 0) begin
+          rd_word <= words[0];
+        end
+      end
+    end
+  end
+
+  // DECODER SIDE
+  always @(posedge clk) begin
+    dec_last_accepted <= 1'b0;
+    if (!rst_n) begin
+      bm_ready <= 1'b0;
+    end else begin
+      bm_ready <= chance(bm_ready_percent);
+      if (bm_valid && bm_ready) begin
+        if (step_index >= SENT_STEPS) begin
+          fail("step beyond the expected stream");
+        end else if ({bm_last, bm_first, bm_soft} != expected[step_index]) begin
+          fail($sformatf("step %0d: got %05x, expected %05x", step_index,
+                         {bm_last, bm_first, bm_soft}, expected[step_index]));
+        end
+        if (step_index == 0) begin
+          first_step_cycle = cycle;
+        end
+        if (bm_last) begin
+          last_step_cycle = cycle;
+          decode_done_delay = 20;
+        end
+        step_index++;
+      end
+      if (decode_done_delay == 0) begin
+        dec_last_accepted <= 1'b1;
+      end
+      if (decode_done_delay >= 0) begin
+        decode_done_delay--;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    written_count += int'(st_frame_written_inc);
+    dropped_count += int'(st_frame_dropped_inc);
+    decoded_count += int'(st_frame_decoded_inc);
+    axi_error_count += int'(st_axi_error_inc);
+  end
+
+  // HELPERS
+  task automatic load_words(input string name, input int drop_row, input int drop_word);
+    $readmemh({vectors, "/", name}, frame);
+    for (int n = 0; n < FRAME_WORDS; n++) begin
+      if (!(n / 48 == drop_row && n % 48 == drop_word)) begin
+        words.push_back(frame[n]);
+      end
+    end
+  endtask
+
+  task automatic load_expected(input string name);
+    $readmemh({vectors, "/", name}, expected);
+    step_index = 0;
+  endtask
+
+  task automatic load_image(input string name);
+    $readmemh({vectors, "/", name}, image);
+  endtask
+
+  task automatic preload_slot(input int slot);
+    for (int n = 0; n < CODED; n++) begin
+      dram[slot * SLOT_BYTES + n] = image[n];
+    end
+  endtask
+
+  task automatic check_slot(input int slot, input string label);
+    int mismatches;
+    mismatches = 0;
+    for (int n = 0; n < CODED; n++) begin
+      if (dram[slot * SLOT_BYTES + n] != image[n]) begin
+        mismatches++;
+      end
+    end
+    for (int n = CODED; n < SLOT_BYTES; n++) begin
+      if (dram[slot * SLOT_BYTES + n] != 8'ha5) begin
+        mismatches++;
+      end
+    end
+    if (mismatches != 0) begin
+      fail($sformatf("slot %0d (%s): %0d bytes differ", slot, label, mismatches));
+    end
+  endtask
+
+  task automatic wait_decoded(input int count);
+    while (decoded_count < count && cycle < CYCLE_LIMIT) begin
+      @(posedge clk);
+    end
+    repeat (50) @(posedge clk);
+  endtask
+
+  task automatic expect_counts(input int written, input int dropped, input int decoded);
+    if (written_count != written || dropped_count != dropped || decoded_count != decoded) begin
+      fail($sformatf("status written %0d dropped %0d decoded %0d, expected %0d %0d %0d",
+                     written_count, dropped_count, decoded_count, written, dropped, decoded));
+    end
+    if (step_index != SENT_STEPS) begin
+      fail($sformatf("%0d steps received", step_index));
+    end
+    if (axi_error_count != 0) begin
+      fail("AXI errors counted");
+    end
+  endtask
+
+  // SEQUENCE
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "pair";
+    end
+    if (!$value$plusargs("vectors=%s", vectors)) begin
+      vectors = "build/fec/vectors";
+    end
+    void'($value$plusargs("ready=%d", ready_percent));
+    void'($value$plusargs("bm_ready=%d", bm_ready_percent));
+    void'($value$plusargs("latency=%d", latency_max));
+    for (int n = 0; n < 8 * SLOT_BYTES; n++) begin
+      dram[n] = 8'ha5;
+    end
+    for (int s = 0; s < 8; s++) begin
+      pending_writes[s] = 0;
+    end
+
+    repeat (5) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (20) @(posedge clk);
+
+    case (test_name)
+      "pair": begin
+        load_words("frame_a.hex", -1, -1);
+        load_words("frame_b.hex", -1, -1);
+        load_expected("steps_pair.hex");
+        fec_open = 1'b1;
+        wait_decoded(1);
+        load_image("image_a.hex");
+        check_slot(0, "copy A");
+        load_image("image_b.hex");
+        check_slot(1, "copy B");
+        expect_counts(2, 0, 1);
+      end
+
+      "damaged": begin
+        load_words("frame_a.hex", 100, 5);
+        load_words("frame_b.hex", -1, -1);
+        load_expected("steps_b.hex");
+        fec_open = 1'b1;
+        wait_decoded(1);
+        expect_counts(1, 0, 1);
+      end
+
+      "drop": begin
+        cfg_num_slots = 3'd1;
+        load_words("frame_a.hex", -1, -1);
+        load_words("frame_b.hex", -1, -1);
+        load_expected("steps_a.hex");
+        fec_open = 1'b1;
+        wait_decoded(1);
+        expect_counts(1, 1, 1);
+      end
+
+      "replay": begin
+        cfg_fec_enable = 1'b0;
+        cfg_auto_decode = 1'b0;
+        cfg_punct = 6'b111111;
+        load_image("image_b.hex");
+        preload_slot(5);
+        load_image("image_a.hex");
+        preload_slot(6);
+        load_expected("steps_replay.hex");
+        fec_open = 1'b1;
+        repeat (10) @(posedge clk);
+        cfg_dec_slot_a <= 3'd5;
+        cfg_dec_slot_b <= 3'd6;
+        cfg_dec_use_b <= 1'b1;
+        cfg_dec_cmd_stb <= 1'b1;
+        @(posedge clk);
+        cfg_dec_cmd_stb <= 1'b0;
+        wait_decoded(1);
+        expect_counts(0, 0, 1);
+        $display("FIGURE unit_decode_cycles %0d steps %0d first_step %0d",
+                 st_last_decode_cycles, SENT_STEPS, last_step_cycle - first_step_cycle + 1);
+      end
+
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    if (cycle >= CYCLE_LIMIT) begin
+      fail("cycle limit reached");
+    end
+    if (errors == 0) begin
+      $display("PASS fec_front %s (%0d cycles)", test_name, cycle);
+      $finish;
+    end else begin
+      $fatal(1, "FAIL fec_front %s: %0d errors", test_name, errors);
+    end
+  end
+
+endmodule
