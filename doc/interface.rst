@@ -1,0 +1,820 @@
+#####################
+bbrx interface
+#####################
+
+The block ``bbrx`` takes 16-bit I/Q samples on clk_dsp, writes soft bits to SoC DRAM and reads them
+back over a 64-bit AXI4 master on clk_fec, and sends decoded P1 frames on a 32-bit valid/ready stream,
+also on clk_fec. Firmware reaches its registers over the SoC's daisy-chained register ring on clk_ring.
+This document gives what is seen at the ports and registers, fully enough to verify from. Where two
+requests can meet on one address or resource, it gives the outcome or says that the order is free.
+
+Every figure below was read from the RTL, its unit notes or the testbench's DRAM model.
+
+Ports
+=====
+
+All ports are sampled or launched on the rising edge of their clock. Every input other than a ready
+input is registered under its pin, and every output leaves a flop. The ready inputs (m_axi_awready,
+m_axi_wready, m_axi_arready, dec_ready) go straight to the register slice of their own channel.
+"Not reset" means that the value is undefined until the first transfer and must be ignored while the
+channel's valid is low.
+
+Samples
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 8 6 44 12
+
+   * - name
+     - width
+     - dir
+     - clock
+     - edge
+     - meaning
+     - reset value
+   * - smp_valid
+     - 1
+     - in
+     - clk_dsp
+     - north
+     - a sample is present. Samples must be at least 8 clk_dsp cycles apart.
+     - input
+   * - smp_i
+     - 16
+     - in
+     - clk_dsp
+     - north
+     - in-phase part, two's complement
+     - input
+   * - smp_q
+     - 16
+     - in
+     - clk_dsp
+     - north
+     - quadrature part, two's complement
+     - input
+
+The port has no ready. A sample is taken when smp_valid is high while the DSP domain is open
+(STATUS.DSP_OPEN) and CTRL.DSP_ENABLE is set. Otherwise it is ignored. A sample that follows the previous
+one by fewer than 8 cycles restarts the derotator's sequence and the earlier sample is lost.
+
+AXI4 master
+-----------
+
+The master has 64-bit data, 32-bit addresses and 4-bit IDs. Writes use ID 0 and reads ID 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 6 8 6 44 12
+
+   * - name
+     - width
+     - dir
+     - clock
+     - edge
+     - meaning
+     - reset value
+   * - m_axi_awid
+     - 4
+     - out
+     - clk_fec
+     - north
+     - always 0
+     - not reset
+   * - m_axi_awaddr
+     - 32
+     - out
+     - clk_fec
+     - north
+     - byte address, slot base plus coded-bit index
+     - not reset
+   * - m_axi_awlen
+     - 8
+     - out
+     - clk_fec
+     - north
+     - always 0 (one beat)
+     - not reset
+   * - m_axi_awsize
+     - 3
+     - out
+     - clk_fec
+     - north
+     - always 0 (one byte)
+     - not reset
+   * - m_axi_awburst
+     - 2
+     - out
+     - clk_fec
+     - north
+     - always 1 (INCR)
+     - not reset
+   * - m_axi_awvalid
+     - 1
+     - out
+     - clk_fec
+     - north
+     - write address valid
+     - 0
+   * - m_axi_awready
+     - 1
+     - in
+     - clk_fec
+     - north
+     - write address ready
+     - input
+   * - m_axi_wdata
+     - 64
+     - out
+     - clk_fec
+     - north
+     - the soft byte repeated on all eight lanes
+     - not reset
+   * - m_axi_wstrb
+     - 8
+     - out
+     - clk_fec
+     - north
+     - one-hot, lane awaddr[2:0]
+     - not reset
+   * - m_axi_wlast
+     - 1
+     - out
+     - clk_fec
+     - north
+     - always 1
+     - not reset
+   * - m_axi_wvalid
+     - 1
+     - out
+     - clk_fec
+     - north
+     - write data valid
+     - 0
+   * - m_axi_wready
+     - 1
+     - in
+     - clk_fec
+     - north
+     - write data ready
+     - input
+   * - m_axi_bid
+     - 4
+     - in
+     - clk_fec
+     - north
+     - response ID, not checked
+     - input
+   * - m_axi_bresp
+     - 2
+     - in
+     - clk_fec
+     - north
+     - response. Anything but OKAY counts in AXI_ERRORS.
+     - input
+   * - m_axi_bvalid
+     - 1
+     - in
+     - clk_fec
+     - north
+     - write response valid
+     - input
+   * - m_axi_bready
+     - 1
+     - out
+     - clk_fec
+     - north
+     - write response ready, high whenever the slice has room
+     - 0
+   * - m_axi_arid
+     - 4
+     - out
+     - clk_fec
+     - north
+     - always 1
+     - not reset
+   * - m_axi_araddr
+     - 32
+     - out
+     - clk_fec
+     - north
+     - byte address, 8-byte aligned
+     - not reset
+   * - m_axi_arlen
+     - 8
+     - out
+     - clk_fec
+     - north
+     - beats minus one, at most 15
+     - not reset
+   * - m_axi_arsize
+     - 3
+     - out
+     - clk_fec
+     - north
+     - always 3 (eight bytes)
+     - not reset
+   * - m_axi_arburst
+     - 2
+     - out
+     - clk_fec
+     - north
+     - always 1 (INCR)
+     - not reset
+   * - m_axi_arvalid
+     - 1
+     - out
+     - clk_fec
+     - north
+     - read address valid
+     - 0
+   * - m_axi_arready
+     - 1
+     - in
+     - clk_fec
+     - north
+     - read address ready
+     - input
+   * - m_axi_rid
+     - 4
+     - in
+     - clk_fec
+     - north
+     - read ID, not checked
+     - input
+   * - m_axi_rdata
+     - 64
+     - in
+     - clk_fec
+     - north
+     - read data
+     - input
+   * - m_axi_rresp
+     - 2
+     - in
+     - clk_fec
+     - north
+     - read response. A beat that is not OKAY is taken as erasures and counts in AXI_ERRORS.
+     - input
+   * - m_axi_rlast
+     - 1
+     - in
+     - clk_fec
+     - north
+     - last beat of a burst
+     - input
+   * - m_axi_rvalid
+     - 1
+     - in
+     - clk_fec
+     - north
+     - read data valid
+     - input
+   * - m_axi_rready
+     - 1
+     - out
+     - clk_fec
+     - north
+     - read data ready, high whenever the slice has room
+     - 0
+
+Writes. Every soft bit is one single-beat write of one byte. The byte holds the 4-bit soft value
+sign-extended, and the coded-bit index i (0 to 365,439) is its offset in the slot. At most 240 writes
+are outstanding. The address and data of a write are offered together, and AW and W then complete
+independently.
+
+Reads. Reads are INCR bursts of 8-byte beats, split at 128-byte boundaries, so that most are 16 beats
+and none crosses a 4 KB boundary. Only the low nibble of each byte is used. The block expects R beats
+of one burst together and in order, which a single ID gives.
+
+Decoded stream
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 8 6 44 12
+
+   * - name
+     - width
+     - dir
+     - clock
+     - edge
+     - meaning
+     - reset value
+   * - dec_valid
+     - 1
+     - out
+     - clk_fec
+     - north
+     - a word is offered. It stays high with its data until dec_ready is seen high.
+     - 0
+   * - dec_data
+     - 32
+     - out
+     - clk_fec
+     - north
+     - 32 decoded bits. The first bit of the word is in bit 31.
+     - not reset
+   * - dec_last
+     - 1
+     - out
+     - clk_fec
+     - north
+     - last word of a frame
+     - not reset
+   * - dec_ready
+     - 1
+     - in
+     - clk_fec
+     - north
+     - the consumer takes the word
+     - input
+
+A P1 frame of 146,176 bits leaves as 4,568 words, bit 0 of the frame in dec_data[31] of the first word.
+The bits are descrambled with the additive sequence of x^11 + x^9 + 1, whose 11-bit register is loaded
+with 0x3FF at the start of every frame. A frame whose length is not a multiple of 32 is padded with zeros
+in the last word.
+
+Register ring
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 8 6 44 12
+
+   * - name
+     - width
+     - dir
+     - clock
+     - edge
+     - meaning
+     - reset value
+   * - ring_in_valid
+     - 1
+     - in
+     - clk_ring
+     - west
+     - a packet byte is present
+     - input
+   * - ring_in_data
+     - 8
+     - in
+     - clk_ring
+     - west
+     - packet byte
+     - input
+   * - ring_out_valid
+     - 1
+     - out
+     - clk_ring
+     - west
+     - a packet byte leaves for the next node
+     - 0
+   * - ring_out_data
+     - 8
+     - out
+     - clk_ring
+     - west
+     - packet byte
+     - 0x00
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 6 8 6 44 12
+
+   * - name
+     - width
+     - dir
+     - clock
+     - edge
+     - meaning
+     - reset value
+   * - clk_dsp
+     - 1
+     - in
+     - own
+     - west
+     - 119.07 MHz from the radio PLL
+     - input
+   * - clk_fec
+     - 1
+     - in
+     - own
+     - west
+     - 115 MHz from the system PLL, asynchronous to clk_dsp
+     - input
+   * - clk_ring
+     - 1
+     - in
+     - own
+     - west
+     - 25 MHz, asynchronous to both
+     - input
+   * - rst_dsp_n
+     - 1
+     - in
+     - none
+     - west
+     - DSP domain reset, active low, asynchronous
+     - input
+   * - rst_fec_n
+     - 1
+     - in
+     - none
+     - west
+     - decoder domain reset, active low, asynchronous. Also ARESETn of the AXI port and the stream's reset.
+     - input
+   * - rst_ring_n
+     - 1
+     - in
+     - none
+     - west
+     - ring domain reset, active low, asynchronous
+     - input
+   * - scan_clk
+     - 1
+     - in
+     - own
+     - west
+     - 25 MHz test clock for shift and for the ring's capture
+     - input
+   * - test_mode
+     - 1
+     - in
+     - static
+     - west
+     - 1 in shift and capture, 0 in functional mode
+     - input
+   * - scan_en
+     - 1
+     - in
+     - scan_clk
+     - west
+     - 1 in shift. Its fall starts a capture.
+     - input
+   * - test_occ_sel
+     - 1
+     - in
+     - static
+     - west
+     - controller that captures: 0 for clk_dsp, 1 for clk_fec
+     - input
+   * - scan_in
+     - 12
+     - in
+     - scan_clk
+     - west
+     - scan chain inputs
+     - input
+   * - scan_out
+     - 12
+     - out
+     - scan_clk
+     - west
+     - scan chain outputs, 0 in the RTL until the chains are stitched
+     - 0
+
+Pin order
+---------
+
+The north edge holds 326 pins and the west edge 52. The north order follows the fabric tile's
+interface list (``doc/fabric_interface.csv``), which runs west to east in 64 bit slices with a control
+group after every eight slices. ``scripts/pin_order.py`` writes the pin order from that list into
+``flow/pin_order.txt``, one pin a line from west to east, and refuses a list that repeats a pin or does
+not give exactly 326. Both files are frozen with the RTL. The west order is the list ``west_pins`` in
+``flow/settings.tcl``, with the ring at the top, the clocks and resets near mid-height and the test pins
+below.
+
+Register ring
+=============
+
+Packets
+-------
+
+A packet is six bytes on consecutive clk_ring cycles with ring_in_valid high, followed by at least one
+cycle with ring_in_valid low.
+
+=====  ======================================================================
+byte   content
+=====  ======================================================================
+0      node ID. This block answers 0x01.
+1      command: bit 7 write, bit 6 done, bit 5 error, bits 4:0 register address
+2..5   data, most significant byte first
+=====  ======================================================================
+
+The node registers every byte at its input and again at its output, so a byte leaves two clk_ring
+cycles after it arrives. A packet for another node, or one whose done bit is already set, passes
+unchanged. A packet with this node's ID and done clear is answered on its way through:
+
+- Byte 1 leaves with done set, error set when the address is not mapped or a write meets a read-only
+  register, and bits 7 and 4:0 unchanged.
+- For a read, bytes 2 to 5 leave replaced by the register's value, which is taken in the cycle in which
+  byte 1 is seen, so the 32 bits are always one consistent value. An unmapped address reads 0.
+- For a write, bytes 2 to 5 pass unchanged. The register is written in the cycle after the last byte,
+  and only when ring_in_valid falls after exactly six bytes and no error was flagged.
+
+A packet shorter or longer than six bytes is answered in the same way as far as it goes, but it
+writes nothing. The requester must check the length itself, because done is set before the length is
+known.
+
+DRAM slots
+----------
+
+Slot s starts at DRAM_BASE + s x SLOT_STRIDE and holds one received frame, one byte per coded bit.
+Byte i is coded bit i of the P1 frame (0 to 365,439), so the slot is in decode order. The
+specification gives the P1 interleaver that maps i to its row and column. The byte is the 4-bit soft value sign-extended, where a
+positive value means coded bit 0 and zero is an erasure. The 3,200 positions of the matrix that carry
+no P1 bit are not written.
+
+Frames are numbered from the first frame start after rst_fec_n or after FEC_ENABLE rises. With
+D = DIV_DELAY above 0, frame n is copy A and is decoded with frame n + D (copy B, the diversity-delayed
+copy) when n mod 2D < D. With D = 0 every frame is decoded alone with copy B erased.
+
+Registers
+---------
+
+Unused bits read as 0 and are ignored on writes. Settings (RW) are held in shadow registers on the ring
+and copied into their fast domain, as described under Settings transfer. Status registers are copies of
+counters that run in the fast domain that produces them, refreshed by every round trip of that domain's
+link. Each counter is 16 bits and saturates at 0xFFFF. A counter is cleared only by the reset of the
+domain that owns it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 26 7 10 33
+
+   * - address
+     - name
+     - fields
+     - access
+     - reset value
+     - meaning
+   * - 0x00
+     - ID
+     - [31:0] 0x0BB50001
+     - RO
+     - 0x0BB50001
+     - block identity
+   * - 0x01
+     - CTRL
+     - [0] DSP_ENABLE, [1] FEC_ENABLE, [2] AUTO_DECODE
+     - RW
+     - 0x00000000
+     - DSP_ENABLE lets samples in. FEC_ENABLE lets soft bits be stored. AUTO_DECODE queues a decode for
+       every stored pair.
+   * - 0x02
+     - NCO_FREQ
+     - [31:0] phase step per sample
+     - RW
+     - 0x00000000
+     - 2^32 is one turn. Taken at sample 0 of every symbol.
+   * - 0x03
+     - SYM_OFFSET
+     - [11:0] samples skipped
+     - RW
+     - 0x00000000
+     - samples skipped after the sample port opens. Taken while the port is closed.
+   * - 0x04
+     - FRAME_ALIGN
+     - [8:0] row
+     - RW
+     - 0x00000000
+     - every write makes the next symbol to start take this row number
+   * - 0x05
+     - SOFT
+     - [3:0] SOFT_SHIFT, [5:4] SMOOTH
+     - RW
+     - 0x00000000
+     - soft-bit scaling 2^-(12+SOFT_SHIFT) and reference smoothing 2^-SMOOTH. Taken at the start of
+       each symbol.
+   * - 0x06
+     - FEC_MODE
+     - [5:0] PUNCT, [11:8] MODE (RO, 1 = MP1)
+     - RW
+     - 0x0000011F
+     - bit k of PUNCT keeps output k mod 3 of step k div 3 of each pair of trellis steps. Taken at
+       the start of each decode.
+   * - 0x07
+     - DRAM_BASE
+     - [31:0] byte address
+     - RW
+     - 0x00000000
+     - address of slot 0. Bits 6:0 read back as written but are taken as 0.
+   * - 0x08
+     - SLOT_STRIDE
+     - [31:0] bytes
+     - RW
+     - 0x00000000
+     - distance between slots, at least 365,440 (0x00059380). Bits 6:0 are taken as 0.
+   * - 0x09
+     - SLOTS
+     - [2:0] NUM_SLOTS, [5:4] DIV_DELAY
+     - RW
+     - 0x00000000
+     - slots 0 to NUM_SLOTS - 1 take received frames. DIV_DELAY is the diversity delay D in frames, 0
+       for decoding every frame alone.
+   * - 0x0A
+     - DEC_CMD
+     - [2:0] SLOT_A, [6:4] SLOT_B, [8] USE_B, [31] START (WO)
+     - RW
+     - 0x00000000
+     - a write with START set queues a decode of SLOT_A, and of SLOT_B with USE_B. START reads 0.
+   * - 0x0B
+     - STATUS
+     - [0] DSP_OPEN, [1] FEC_OPEN, [2] DEC_BUSY
+     - RO
+     - 0x00000000
+     - a domain is open once every setting has reached it after its reset. DEC_BUSY is set during a
+       decode.
+   * - 0x10
+     - SYM_DROPPED
+     - [15:0]
+     - RO
+     - 0x00000000
+     - symbols dropped because no symbol buffer was free (clk_dsp)
+   * - 0x11
+     - FIFO_OVERFLOW
+     - [15:0]
+     - RO
+     - 0x00000000
+     - overflow events of the soft-bit FIFO (clk_dsp)
+   * - 0x12
+     - FRAMES_WRITTEN
+     - [15:0]
+     - RO
+     - 0x00000000
+     - frames stored complete, counted at their last write response (clk_fec)
+   * - 0x13
+     - FRAMES_DECODED
+     - [15:0]
+     - RO
+     - 0x00000000
+     - decodes whose last word the stream has taken (clk_fec)
+   * - 0x14
+     - FRAMES_DROPPED
+     - [15:0]
+     - RO
+     - 0x00000000
+     - frames that found no free slot (clk_fec)
+   * - 0x15
+     - AXI_ERRORS
+     - [15:0]
+     - RO
+     - 0x00000000
+     - B responses and R bursts that were not OKAY (clk_fec)
+   * - 0x16
+     - LAST_DECODE_CYCLES
+     - [31:0]
+     - RO
+     - 0x00000000
+     - clk_fec cycles from the start of the last decode to the acceptance of its last word
+
+Any other address is unmapped.
+
+Settings transfer
+-----------------
+
+Each fast domain has its own link from the ring. A link carries one register at a time as a held
+32-bit word with an index, under a toggle request and acknowledge, each through a two-flop
+synchronizer. The fast domain captures the word only into the register that the index names, so a
+transfer never touches another register. Idle rounds carry no register and refresh the status copies.
+
+- A write marks its register pending for every domain that uses it (CTRL for both). Pending registers
+  go out lowest index first: CTRL, NCO_FREQ, SYM_OFFSET, FRAME_ALIGN, SOFT to clk_dsp, and CTRL,
+  FEC_MODE, DRAM_BASE, SLOT_STRIDE, SLOTS, DEC_CMD to clk_fec.
+- A write that meets the transfer of its own register keeps it pending, so the newer value follows.
+  Two writes to one register before its transfer send only the second.
+- Writes to different registers of one domain that are pending together take effect in index order,
+  not in the order written. A round trip of the link takes about five clk_ring cycles (the request
+  register, two synchronizer stages each way and the capture), and a write waits for at most the
+  round trip already in flight. Where the order matters, firmware must therefore leave ten clk_ring
+  cycles between the two writes.
+- FRAME_ALIGN and DEC_CMD with START are commands as well as values. A command is sent once, with its
+  value, and two commands of one register before its transfer send one.
+
+Reload. After a fast domain leaves reset, its settings are at their reset values. The ring sends every
+register of that domain again, then a marker, and the domain opens (its ``*_open`` and the STATUS bit
+rise) only when the marker arrives. Its ports accept no transfer before that. The settings in effect
+therefore equal the shadows whenever STATUS shows the domain open.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - case
+     - outcome
+   * - ring write while the target domain reloads
+     - The register is marked pending again and is sent after the reload's copy, so the written value
+       takes effect. A command (FRAME_ALIGN, DEC_CMD with START) written during the reload waits for
+       the marker and is then sent.
+   * - ring write while the target domain is in reset
+     - The shadow takes the value, and the reload sends it. A command written then is dropped, because
+       a domain in reset has nothing to apply it to.
+   * - ring write while its domain captures an earlier value of the same register
+     - The earlier value is applied, then the newer one.
+   * - ring read of a register being written
+     - Packets pass the node one at a time. A read returns the value of every write packet whose last
+       byte came before the read's byte 1, and a 32-bit value is never split.
+   * - ring read of a setting just written
+     - The read returns the shadow at once. The fast domain applies it one round trip later.
+   * - ring read of a status register while its counter counts
+     - The copy is at most a few link round trips old and is read whole.
+   * - sample while the DSP domain is closed or disabled
+     - Ignored. The framer is idle and the next accepted sample is stream sample 0.
+   * - symbol start while no symbol buffer is free
+     - The whole symbol is dropped and SYM_DROPPED counts one.
+   * - soft-bit word into a full FIFO
+     - The word and every later word up to the next frame-start word are dropped, FIFO_OVERFLOW counts
+       one event, and that frame-start word carries the lost-data mark. The frame being stored is cut,
+       its slot is freed and it counts as missing.
+   * - frame start while no slot is free
+     - The whole frame is skipped and FRAMES_DROPPED counts one. Slots in use are untouched.
+   * - decode reading DRAM while the next frame is written
+     - They use different slots. A slot is allocated only when free, and a slot of an automatic decode is
+       freed only after its last read beat, so no write reaches a slot that is being read.
+   * - both AXI directions at once
+     - AW/W and AR/R run independently and the interconnect may order them freely. The block itself
+       reads a frame only after the write responses of all its writes have returned (the complete flag),
+       so its own reads never pass its own writes.
+   * - decode command naming a slot that is being written
+     - The order is free. A command decode reads its slots whatever their flags and frees nothing, so
+       firmware should replay only slots at or above NUM_SLOTS, which the receiver never writes.
+   * - incomplete copy
+     - A copy whose frame was cut, lost data, or was never received before a reset or enable has no
+       complete flag. The pair is decoded with that copy read as erasures (zero). A pair with neither
+       copy is not decoded.
+   * - decode queue full
+     - The queue holds eight decodes. An automatic decode waits, and a command that finds it full is lost.
+   * - stream held back (dec_ready low)
+     - The decoder stalls, the read-back stalls when staging is full, and later pairs wait in the queue.
+       Received frames keep being stored while slots last, and are then dropped and counted.
+   * - rst_dsp_n alone
+     - See Resets.
+   * - rst_fec_n alone
+     - See Resets.
+   * - rst_ring_n alone
+     - See Resets.
+
+Resets
+======
+
+Each reset pin may be asserted alone, asynchronously, for any length. A 1 ns pulse is caught. The logic
+behind it releases two edges of its own clock after the pin rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - pin
+     - outcome
+   * - rst_dsp_n
+     - The framer, FFT and estimator reset at once. The sample port register clears on the second or third
+       clk_dsp edge. Settings in clk_dsp return to their reset values and are reloaded from the shadows
+       before the sample port opens again. SYM_DROPPED and FIFO_OVERFLOW restart from 0. The FIFO is
+       flushed on both sides. The decoder domain keeps running, cuts the frame it was storing (which
+       counts as missing) and takes nothing until the next frame-start word written after the flush.
+   * - rst_fec_n
+     - The decoder domain resets at once. Every AXI valid and ready output and dec_valid fall on the
+       second or third clk_fec edge. Bursts in flight are abandoned, and the interconnect must complete or
+       abort them, because it takes the same reset. Every slot is freed, every complete flag cleared and
+       the decode queue emptied. A decoded frame cut part way is not finished, and the stream's consumer
+       takes the same reset. Settings in clk_fec are reloaded before the AXI port and the FIFO reader
+       open again. FRAMES_WRITTEN, FRAMES_DECODED, FRAMES_DROPPED and AXI_ERRORS restart from 0. The FIFO is flushed on both sides and the
+       words that the estimator delivers meanwhile are dropped without counting an overflow. Frames are
+       numbered again from the next frame start, so pairing starts afresh.
+   * - rst_ring_n
+     - The node and its shadows clear on a clk_ring edge (the assertion is synchronized too), so the
+       ring outputs never change between edges. The shadows return to their reset values and are sent to
+       both fast domains, which close their ports while the link is down and reopen with the reset
+       values in effect. With CTRL at 0 the receiver then stops taking samples and storing frames until
+       firmware sets CTRL again. The node passes nothing, and drops what arrives, until every setting has
+       reached each running domain and ring_in_valid has then been low for one cycle, so the first byte it
+       takes is a header. The counters are not cleared and read their domains' values again.
+
+In test mode every reset synchronizer is bypassed and each domain's logic is reset straight from its pin.
+
+Throughput and the DRAM model
+=============================
+
+A decode of one frame with both copies reads 45,720 beats a copy, 91,440 in all, while the decoder runs.
+The throughput figure (``frame_decode_cycles``, at most 459,999 clk_fec cycles) is measured with
+dec_ready held high against the testbench's DRAM model with these settings, taken from
+``tb/tb_dram.sv``:
+
+=====================================  ===========================
+parameter                              value
+=====================================  ===========================
+read latency, AR handshake to first R  40 clk_fec cycles
+write latency, last W beat to B        40 clk_fec cycles
+read bursts in flight                  at most 8
+ready and valid on every channel       always (100%)
+=====================================  ===========================
+
+The top-level testbench's workload run uses the same 40 cycles. The figure has not been measured yet.
