@@ -167,18 +167,25 @@ module cfg_tx #(
 
   // QUEUE
   // A write that meets its own entry's issue keeps the entry pending, so the
-  // new value follows.
+  // new value follows. Commands survive a fast reset and wait for the marker,
+  // so those written before the domain opens merge into one.
   always_ff @(posedge clk) begin
     if (clear || !link_up) begin
       pending <= '1;
-      commands <= '0;
       marker_done <= 1'b0;
     end else begin
       pending <= (pending & ~issued) | written;
-      commands <= (commands & ~issued_cmd) | (command & CMD_MASK);
       if (done && (xfer_index == MARKER)) begin
         marker_done <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      commands <= '0;
+    end else begin
+      commands <= (commands & ~issued_cmd) | (command & CMD_MASK);
     end
   end
 

@@ -1,0 +1,358 @@
+Register ring node
+==================
+
+The ring node is the block's only control port. Firmware sends packets around
+the SoC's daisy-chained register ring, and our node answers those that carry
+its node id and forwards the rest. The node keeps a shadow copy of every
+setting in the ring domain and carries each write into the domain that uses it
+through a small link per fast domain. The same links bring the status counters
+back. ``ring_top`` holds about 850 flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - domain
+     - contents
+   * - ``ring_node``
+     - ring
+     - port registers, packet position, answer and forward path
+   * - ``regs``
+     - ring
+     - shadows, register map and read-back, status copies
+   * - ``cfg_tx`` (two)
+     - ring
+     - queue of entries to send, transfer register, ring side of the link
+   * - ``cfg_rx_dsp``, ``cfg_rx_fec``
+     - dsp, fec
+     - settings registers and strobes of that domain
+   * - ``cfg_link_rx`` (two)
+     - dsp, fec
+     - local clear, receiver side of the link, ``dsp_open`` and ``fec_open``
+   * - ``status_tx`` (two)
+     - dsp, fec
+     - saturating 16-bit counters and their held snapshot
+
+Packets
+-------
+
+A packet is six bytes with ``ring_in_valid`` high on each, followed by at
+least one idle cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - contents
+   * - 0
+     - node id, 0x01 for this block
+   * - 1
+     - command: bit 7 W (1 write, 0 read), bit 6 D (answered), bit 5 E
+       (error), bits 4 to 0 register address
+   * - 2 to 5
+     - data, most significant byte first
+
+Every byte leaves on ``ring_out_valid`` and ``ring_out_data`` two ring cycles
+after it enters, so a packet keeps its length and spacing. The node changes a
+packet only when byte 0 equals its id and D is clear on arrival:
+
+- Byte 1 leaves with D set, and with E set when the address is not mapped or a
+  write addresses a read-only register.
+- On a read, bytes 2 to 5 leave carrying the register value, sampled when byte
+  1 arrives. Reads have no side effects.
+- On a write, bytes 2 to 5 are forwarded unchanged. The write takes effect in
+  the idle cycle after byte 5, and only when valid fell exactly there.
+
+A packet whose valid falls before byte 5 is forwarded as far as it came and is
+dropped by every node, so a short write changes nothing. A packet longer than
+six bytes is forwarded whole, with D set and with the value on a read, but it
+never writes. A packet that arrives with D set is forwarded unchanged. Idle output
+bytes are zero.
+
+Register map
+------------
+
+Addresses are register numbers in the command byte. Unlisted addresses read
+zero, ignore writes and set E. Fields not listed read zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+     - reset
+   * - 0x00
+     - ID
+     - RO
+     - [31:0] block identifier
+     - 0x0BB5_0001
+   * - 0x01
+     - CTRL
+     - RW
+     - [0] dsp_enable, [1] fec_enable, [2] auto_decode
+     - 0
+   * - 0x02
+     - NCO_FREQ
+     - RW
+     - [31:0] phase step a sample, 2^32 a turn
+     - 0
+   * - 0x03
+     - SYM_OFFSET
+     - RW
+     - [11:0] symbol start offset in samples
+     - 0
+   * - 0x04
+     - FRAME_ALIGN
+     - RW
+     - [8:0] row given to the next symbol; every write gives one
+       ``cfg_frame_align_stb``
+     - 0
+   * - 0x05
+     - SOFT
+     - RW
+     - [3:0] soft_shift, [5:4] smooth
+     - 0
+   * - 0x06
+     - FEC_MODE
+     - RW, [11:8] RO
+     - [5:0] punct, [11:8] service mode (1 = MP1, the only mode)
+     - 0x0000_011F
+   * - 0x07
+     - DRAM_BASE
+     - RW
+     - [31:0] byte address of slot 0
+     - 0
+   * - 0x08
+     - SLOT_STRIDE
+     - RW
+     - [31:0] bytes from one slot to the next
+     - 0
+   * - 0x09
+     - SLOTS
+     - RW
+     - [2:0] num_slots, [5:4] div_delay
+     - 0
+   * - 0x0A
+     - DEC_CMD
+     - RW, [31] W1
+     - [2:0] slot_a, [6:4] slot_b, [8] use_b, [31] start (reads 0)
+     - 0
+   * - 0x0B
+     - STATUS
+     - RO
+     - [0] dsp_open, [1] fec_open, [2] dec_busy
+     - 0
+   * - 0x10
+     - SYM_DROPPED
+     - RO
+     - [15:0] symbols dropped for want of a buffer
+     - 0
+   * - 0x11
+     - FIFO_OVERFLOW
+     - RO
+     - [15:0] soft-bit FIFO overflow events
+     - 0
+   * - 0x12
+     - FRAMES_WRITTEN
+     - RO
+     - [15:0] frames stored in DRAM
+     - 0
+   * - 0x13
+     - FRAMES_DECODED
+     - RO
+     - [15:0] frames decoded
+     - 0
+   * - 0x14
+     - FRAMES_DROPPED
+     - RO
+     - [15:0] frames dropped for want of a slot
+     - 0
+   * - 0x15
+     - AXI_ERRORS
+     - RO
+     - [15:0] BRESP or RRESP not OKAY
+     - 0
+   * - 0x16
+     - LAST_DECODE_CYCLES
+     - RO
+     - [31:0] clk_fec cycles of the last decode
+     - 0
+
+Bit k of punct keeps output k mod 3 (g0, g1, g2) of trellis step k div 3 of
+each pair of steps. The default 0b011111 keeps all three outputs of the first
+step and g0 and g1 of the second, five of six bits, which is the rate 2/5 of
+MP1.
+
+The counters saturate at 0xFFFF and are cleared only by the reset of the
+domain that counts them. STATUS dec_busy and the counters are copies, at most
+a few ring cycles old, of values held in their own domain.
+
+Settings links
+--------------
+
+Each fast domain has one link. The ring side keeps one pending bit per entry
+(five for dsp: CTRL, NCO_FREQ, SYM_OFFSET, FRAME_ALIGN, SOFT; six for fec:
+CTRL, FEC_MODE, DRAM_BASE, SLOT_STRIDE, SLOTS, DEC_CMD), sets it on every
+write, and sends the lowest pending entry next. A transfer loads a 36-bit
+transfer register (entry index, 32-bit value in register layout, command bit),
+toggles the request, and waits for the acknowledge toggle. The transfer
+register holds still until the next request, so the receiver, which sees the
+request through ``sync_2ff``, always samples a stable word. The receiver
+loads only the register that the index names, so no write ever applies
+another register's default. When nothing is pending the link sends an empty
+round, so the link runs continuously and every capture also takes a snapshot
+of the domain's counters, which the ring copies when the acknowledge returns.
+
+A round takes four ring cycles plus about four fast cycles. A write is in
+effect within six ring cycles of the idle cycle that completes its packet,
+because at most one round is ahead of it (180 ns measured in the unit test).
+
+FRAME_ALIGN writes and DEC_CMD writes with start set also mark a command. The
+command bit travels with the entry only once the domain is open, and the
+receiver then pulses ``cfg_frame_align_stb`` or ``cfg_dec_cmd_stb`` in the
+same cycle as the new field values appear. A reload never strobes. A marked
+command is kept through a reset of its fast domain and cleared only by a ring
+reset or by sending it, so commands written while the domain is closed merge
+into one, delivered with the latest field values after ``*_open`` rises.
+
+Link states
+-----------
+
+The link state decides when each side may clear its crossing flops. Each side
+stops first and clears only after the other side has confirmed that it has
+stopped, so neither side ever sees a toggle move that was not a request. Every
+change is made on a clock edge of the side that owns the flop, with its own
+reset's assertion synchronized too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - state
+     - leaves when
+   * - ring
+     - up: sends rounds while the receiver is enabled
+     - ring reset, or receiver ready falls
+   * - ring
+     - down: sends nothing, toggle kept
+     - receiver enable seen low, then clean
+   * - ring
+     - clean: request toggle and acknowledge synchronizer held at zero
+     - ring out of reset and receiver ready, then up
+   * - fast
+     - enabled: captures on each request
+     - own reset, or ring side seen down
+   * - fast
+     - down: no captures, toggle kept
+     - ring side seen down, then clean
+   * - fast
+     - clean: acknowledge toggle and request synchronizer held at zero,
+       ready rises once its own reset has ended
+     - ring side seen up, then enabled
+
+The ring side also re-marks every entry pending whenever the link is not up. The reload after the link comes back therefore
+sends every shadow, and then a marker that sets ``dsp_open`` or ``fec_open``.
+``*_open`` falls as soon as the fast side leaves the enabled state.
+
+Resets
+------
+
+Each domain's reset input is already synchronized on release. The node and
+each receiver pass it through one more ``sync_2ff`` and use the result as a
+synchronous clear, so outputs fall on a clock edge and running logic never
+sees an asynchronous change. In test mode the reset inputs act directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - outcome
+   * - ring (rst_n)
+     - The node stops forwarding, so a packet in flight leaves short and is
+       dropped downstream. Shadows return to their reset values and the status
+       copies to zero. Both links go down, both ``*_open`` fall, and the fast
+       domains keep their settings until the reload brings the reset values.
+       The node passes nothing until both domains have reloaded (or are held
+       in their own reset) and it has then seen one idle input cycle. Packets
+       before that are dropped whole, including one that starts in the first
+       cycle after the reset. The counters keep counting. The node opened 39
+       ring cycles after release in the unit test.
+   * - dsp (rst_dsp_n)
+     - The dsp settings take their reset values and ``dsp_open`` falls on the
+       clear's first edge, and the dsp counters clear. The ring keeps its
+       shadows and answers packets throughout. After release the link reloads
+       every dsp shadow, including writes made during the reset, and
+       ``dsp_open`` rises after the last. A FRAME_ALIGN strobe already sent
+       when the reset came is lost with it. The fec domain is untouched.
+   * - fec (rst_fec_n)
+     - The same for the fec settings, ``fec_open`` and the fec counters. The
+       dsp domain is untouched.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - write while the target domain is in reset or reloads
+     - The shadow takes the value and its entry is pending. The marker is
+       sent only when no entry is pending, so the value is in effect before
+       ``*_open`` rises. A strobe or decode start written then is delivered
+       once, right after the marker, with ``*_open`` high and the latest
+       field values.
+   * - write while its own entry is being captured
+     - The capture in flight takes the old value from the transfer register,
+       and the new value follows in the next round. The last write wins.
+   * - read of a register being written
+     - Packets never overlap in the node, so a read after a write returns the
+       new value. The fast domain applies it within the latency above.
+   * - ring reset while a transfer is in flight
+     - The receiver either completes that capture with the stable transfer
+       word or never makes it, then the reload overwrites it with the reset
+       value. No other register changes.
+   * - fast reset while a transfer is in flight
+     - The capture is lost with the rest of that domain's settings and the
+       reload replaces it. A command in that round is lost too.
+   * - two strobe writes faster than the link
+     - Cannot happen at the specified clocks, because a round is shorter than
+       a packet. Writes closer together would merge into one strobe.
+
+Verification
+------------
+
+``model/ring.py`` is the bit-exact model of packets, register map and
+settings. It writes the vectors that the unit test ``tests/unit/ring_tb.sv``
+replays: every register read at reset and at the end, and 400 random packets
+(writes, reads, foreign ids, answered packets, short and long packets,
+unmapped and read-only addresses) with the settings in effect and the strobe
+counts compared every 16 packets. The testbench adds directed cases at the
+specified clock periods:
+
+- back-to-back writes of one register, and a read right after them
+- every counter, LAST_DECODE_CYCLES, STATUS and saturation at 0xFFFF
+- a ring reset in mid-packet with a packet in the first cycle after release,
+  checking that nothing was written or forwarded, that the NCO word changed
+  exactly once (to its reset value) and the settings in effect equal those
+  read back
+- a long and a one-cycle dsp reset in mid-traffic, and a fec reset, with
+  writes and commands during the reset and in the first cycle after it,
+  checking reload, exactly one strobe, counters and that the other domain
+  never moved
+- a ring reset while the fec domain is held in reset
+- twelve rounds of random resets of all three domains, short and long, among
+  writes, each ending with every setting read back and compared with the one
+  in effect
+
+Throughout, a strobe while its domain is not open, an NCO word that was never
+written, and non-zero idle output bytes are errors. The test passes in the
+four-state simulator and in Verilator. It was seen to fail on a corrupted
+vector file, on a receiver that captures SOFT on every index, and on a link
+that does not reload after going down.
+
+RTL simulation has no metastability, so the ordering argument of the link
+states, not the test, is what rules out a capture of a word that is changing.
+The crossings check of sign-off covers the structure.
