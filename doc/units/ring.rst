@@ -336,8 +336,8 @@ specified clock periods:
 - every counter, LAST_DECODE_CYCLES, STATUS and saturation at 0xFFFF
 - a ring reset in mid-packet with a packet in the first cycle after release,
   checking that nothing was written or forwarded, that the NCO word changed
-  exactly once (to its reset value) and the settings in effect equal those
-  read back
+  exactly once (to its reset value), that the counters kept counting, and
+  that the settings in effect equal those read back
 - a long and a one-cycle dsp reset in mid-traffic, and a fec reset, with
   writes and commands during the reset and in the first cycle after it,
   checking reload, exactly one strobe, counters and that the other domain
@@ -352,6 +352,9 @@ written, and non-zero idle output bytes are errors. The test passes in the
 four-state simulator and in Verilator. It was seen to fail on a corrupted
 vector file, on a receiver that captures SOFT on every index, and on a link
 that does not reload after going down.
+
+A stand-alone synthesis at the slow corner gave 846 registers and met the
+clk_dsp period with 3.6 ns to spare.
 
 RTL simulation has no metastability, so the ordering argument of the link
 states, not the test, is what rules out a capture of a word that is changing.

@@ -599,6 +599,10 @@ module ring_tb;
     check(nco_changes - changes_before == 1, $sformatf("NCO changed %0d times over the ring reset",
                                                        nco_changes - changes_before));
     check(fec_changes - fec_before == 1, "DRAM base changed other than once over the ring reset");
+    read_reg(5'h11, value);
+    check(value == 32'hFFFF, $sformatf("FIFO_OVERFLOW kept through the ring reset, %0h", value));
+    read_reg(5'h10, value);
+    check(value == 32'd5, $sformatf("SYM_DROPPED kept through the ring reset, %0d", value));
     check_read_equals_effect("ring reset");
 
     // dsp reset alone, long, with writes while it is held and one in the first cycle after it
