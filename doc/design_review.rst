@@ -1,0 +1,182 @@
+#############
+Design review
+#############
+
+Before design work began, the plan of ``bbrx`` was reviewed against the requirements, the reference
+paper and the kit's LEF and Liberty data. Each finding was shown by a concrete failing case, and the
+plan was fixed before the RTL was written. DR-1 to DR-15 are those findings. DR-16 to DR-19 came from
+a second review of the plan, and their status is that of the design as the RTL now stands. No finding
+relaxed a requirement.
+
+Runs of the top-level testbench are named as in ``design.json``. Unit testbenches are named by their
+make target. A name marked "planned" is the intended name of a test or run that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - With the frame stored row by row, decode order needs a read beat for almost every soft bit,
+       730,880 beats (6.4 ms) for two copies, so the decode misses 4 ms.
+     - serious
+     - Each soft bit is written as one byte at its decode-order address, so the read-back is sequential
+       bursts (91,440 beats a pair). A pair is read only after all its write responses.
+     - planned: workload (``FIGURE frame_decode_cycles`` at most 459,999), with the frame-order check
+       of ``tb/tb_dram.sv``
+     - fixed in the design
+   * - DR-2
+     - A capture-mode false path between clk_dsp and clk_fec leaves the FIFO pointer crossings
+       unbounded in that mode, which sign-off rejects.
+     - serious
+     - Capture mode keeps the functional set_max_delay and hold false path on every crossing, with the
+       reason written beside it (``constraints/capture.sdc``).
+     - planned: early sign-off in CI and the full sign-off run, both in all three modes
+     - fixed in the design
+   * - DR-3
+     - After rst_fec_n alone the decoder returns to default DRAM addresses while the ring still reads
+       back the firmware's values, and the same happens to the NCO word after rst_dsp_n.
+     - serious
+     - A domain leaving reset reloads every setting from the shadows and opens its ports only after a
+       closing marker. Each register is captured on its own.
+     - planned: reset_dsp, reset_fec
+     - fixed in the design
+   * - DR-4
+     - A ring reset clears the request toggle and the DSP side takes it as a request and captures
+       defaults, and a short rst_fec_n makes the FIFO reader read old words again.
+     - serious
+     - The FIFO is flushed on both sides by either reset, each side through its own edge-synchronized
+       reset, and the reader then drops words up to a frame mark. The ring links clear their toggles
+       only after captures have stopped.
+     - ``make -f tools/infra.mk unit-xfifo`` (flushes of 1 ns and 200 ns), planned: reset_dsp,
+       reset_fec, reset_ring, sign-off's crossing check
+     - fixed in the design
+   * - DR-5
+     - A packet that starts right after rst_ring_n loses bytes to the reset synchronizer and the node
+       takes a data byte as a header. An asynchronously cleared ring_out_valid can change within the
+       next node's setup window.
+     - serious
+     - The node clears on a clock edge and takes nothing until its input has been idle for one cycle.
+       Packets are separated by an idle cycle, and only a packet of exactly six bytes writes.
+     - planned: reset_ring, planned: ``make -f tools/ring.mk unit-ring``
+     - fixed in the design
+   * - DR-6
+     - A ready input registered under its pin reaches the W registers two cycles late, so a beat is
+       written twice and WLAST comes late.
+     - serious
+     - Every channel ends in a two-entry register slice at its pins, and the ready inputs reach only
+       the slice's registers, through buffers.
+     - ``make -f tools/infra.mk unit-slice`` (5,000 cycles of random valid and ready), planned: stalls,
+       sign-off port budgets
+     - fixed in the design
+   * - DR-7
+     - The first plan's Viterbi column (0.283 mm2) could not hold 0.30 to 0.35 mm2 of logic, and the
+       FFT channel was at 67% before hold buffers.
+     - serious
+     - Each region is sized for at most 60% final density. The Viterbi region is about 1,400 by 360 um
+       and the FFT channel about 170 um.
+     - planned: the floorplan check script's region densities, recorded in runs/
+     - not built yet
+   * - DR-8
+     - 0.65 mm2 of synthesized cells grow to 0.85 to 0.88 mm2, so a 3.55 mm2 core sits at 58%, and a
+       2:1 core inside the ring gives a 1.98:1 die.
+     - serious
+     - The core is 3.96 mm2 in a 2:1 die of 2,920 by 1,460 um, utilization is measured on the routed
+       design, and the outline is fixed at RTL freeze.
+     - planned: the utilization script on the routed database, and the die area goal at RTL freeze
+     - not built yet
+   * - DR-9
+     - The FIFO macros' read and write pins alternate along the edge, so reader flops grouped at one
+       end put 118 fF on a 64 fF output.
+     - minor
+     - Each flop sits under its own pin and both clock trees cross the channel.
+     - planned: sign-off's electrical check, the placement picture
+     - not built yet
+   * - DR-10
+     - Sixteen soft bits fill a 64-bit FIFO word, so no symbol or frame mark fits.
+     - minor
+     - A word carries a 4-bit tag and 15 soft bits.
+     - ``make -f tools/chest.mk chest-unit``, ``make -f tools/infra.mk unit-xfifo``, planned: overflow
+     - fixed in the design
+   * - DR-11
+     - The stream's consumer does not learn of a decoder reset, and a frame cut after word 1,000 runs
+       into the next one.
+     - minor
+     - dec_valid falls on a clock edge, and the consumer takes rst_fec_n (integration notes).
+     - planned: reset_fec
+     - fixed in the design
+   * - DR-12
+     - The plan did not say what the SoC's AXI interconnect must do on rst_fec_n.
+     - minor
+     - The interconnect port takes rst_fec_n and completes or aborts a burst cut by it (integration
+       notes).
+     - the DRAM model of ``tb/tb_dram.sv`` resets with rst_fec_n, planned: reset_fec
+     - fixed in the design
+   * - DR-13
+     - The pin-order list left out m_axi_wlast and gave eight gaps for seven control groups.
+     - minor
+     - The interface list is complete, and its generator refuses a list that repeats a pin or does not
+       give 326.
+     - planned: ``scripts/pin_order.py``, planned: the CI floorplan check of pin sides and order
+     - fixed in the design
+   * - DR-14
+     - A single-strength clock gate at the top of a subtree adds about 0.6 ns and breaks the clock
+       slew limit.
+     - minor
+     - Gates sit at the leaves, and the insertion budget is 0.6 + 0.7 to 1.1 + 0.6 ns.
+     - planned: the skew and insertion script after the clock tree, sign-off's clock slew check
+     - not built yet
+   * - DR-15
+     - The two-port macro's data comes 6.56 to 6.78 ns after its clock, later than the plan's 6.4 to
+       6.6 ns.
+     - minor
+     - The figures are corrected. About 1.2 ns of the clk_fec period remains after the derated worst
+       delay.
+     - planned: sign-off setup at the slow corner
+     - fixed in the design
+   * - DR-16
+     - An odd number of NCO writes leaves the DSP synchronizer and its previous-value flop at 1. A ring
+       reset just before a clk_dsp edge clears them at slightly different times, and the running NCO
+       register captures a half-cleared shadow. A ring flop cleared just before its edge can likewise
+       send a full-length packet with a wrong last byte.
+     - serious
+     - Every reset that clears crossing state or ports in a running domain asserts on a clock edge of
+       that domain. The ring's link ends stop capturing before their toggles are cleared, and the ring's
+       node and shadows clear synchronously.
+     - ``make -f tools/infra.mk unit-xfifo``, planned: reset_ring, planned: ``make -f tools/ring.mk
+       unit-ring``
+     - fixed in the design
+   * - DR-17
+     - Nothing held the next frame's writes behind the decoder's reads. Rows of the next frame arrive
+       during a decode and overwrite unread soft bits at the same addresses, and with dec_ready low for a
+       frame the whole unread part is replaced.
+     - serious
+     - Frames go to DRAM slots. A slot is freed only after its last read beat, and a frame that finds
+       no free slot is dropped whole and counted in FRAMES_DROPPED.
+     - planned: stalls (dec_ready held low past a frame), planned: ``make -f tools/fec_front.mk
+       fec-unit``
+     - fixed in the design
+   * - DR-18
+     - After power-up or rst_fec_n, the earlier copy of the first pairs was never stored, yet both copies
+       were read and added. Stale DRAM contents at full strength then cancel or reverse received soft
+       bits, which a DRAM model cleared to zero hides.
+     - serious
+     - Each slot has a complete flag, cleared by reset, flush or lost data and set after its last write
+       response. A copy without the flag is read as erasures, and frames are numbered afresh after a
+       reset.
+     - planned: reset_fec with the DRAM model filled with non-zero data
+     - fixed in the design
+   * - DR-19
+     - A ring reset returns the shadows to their reset values while the fast domains keep the old
+       settings, so a read differs from what is in effect, and a later rst_dsp_n changes the NCO
+       silently.
+     - serious
+     - A ring reset restores the reset values in effect. Every shadow is copied into both fast domains
+       before the node accepts a packet.
+     - planned: reset_ring, planned: ``make -f tools/ring.mk unit-ring``
+     - fixed in the design

@@ -1,0 +1,537 @@
+###############################
+Belturbet-BBRX specification
+###############################
+
+Belturbet-BBRX (block and top module ``bbrx``) is the layer-1 receive baseband of the FM in-band
+on-channel radio in the car-radio SoC. It takes 16-bit I/Q samples from the digital front end, recovers
+one OFDM symbol at a time, equalizes it into 4-bit soft bits and passes these to a decoder domain. The
+decoder domain writes each received frame to SoC DRAM in decode order, reads the main and the
+diversity-delayed copy back, combines and depunctures them and decodes them with a 64-state
+tail-biting Viterbi decoder. Decoded frames leave on a 32-bit valid/ready stream. Firmware reaches the
+block over the SoC's register ring.
+
+The block is implemented flat, in IHP SG13G2, with nine SRAMs and about 31,000 cells. Both fast clock
+trees must reach the whole north edge anyway, so a partition boundary would add views, budgets and a
+second sign-off and gain nothing.
+
+What is seen at the ports and registers, and the outcome wherever requests meet, is specified in the
+interface document. The integration notes give what the SoC must provide.
+
+Main figures
+============
+
+The waveform figures follow "Structure and Generation of Robust Waveforms for FM IBOC" (sections
+Frequency partitions, Spectral mapping and Logical channels). Service mode MP1 is the one built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - quantity
+     - value
+     - source
+   * - sample rate
+     - 744,187.5 S/s
+     - requirement
+   * - clk_dsp
+     - 119.07 MHz, 160 cycles a sample, period 8.398 ns
+     - requirement
+   * - clk_fec
+     - 115 MHz, period 8.695 ns
+     - requirement
+   * - clk_ring, scan_clk
+     - 25 MHz, period 40 ns
+     - requirement
+   * - FFT size, subcarrier spacing
+     - 2,048 points, 363.373 Hz
+     - reference paper, Frequency partitions
+   * - symbol with cyclic prefix
+     - 2,160 samples (2,048 + 112), 2.9025 ms, 345,600 clk_dsp cycles
+     - layer-1 symbol timing
+   * - frame
+     - 512 symbols, 1.486 s
+     - layer-1 frame timing
+   * - reference subcarriers
+     - 61, numbered 0 to 60
+     - reference paper, Frequency partitions
+   * - MP1 data subcarriers
+     - 20 partitions of 18, 360 in all, 720 soft bits a symbol
+     - reference paper, Spectral mapping
+   * - P1 transfer frame
+     - 146,176 bits, tail-biting K = 7 code of rate 1/3 punctured to 2/5, 365,440 coded bits
+     - FM IBOC channel coding
+   * - diversity delay
+     - D frames between the two copies of P1, D = 0 to 3 set by firmware
+     - reference paper, Logical channels
+   * - decode limit
+     - 4 ms, at most 459,999 clk_fec cycles
+     - requirement
+
+We accept samples at up to one every 8 clk_dsp cycles, 20 times the nominal rate, so that the testbench
+can stream symbols quickly. At that rate a symbol lasts 2,160 x 8 = 17,280 clk_dsp cycles, and the FFT,
+the estimator and the soft-bit output must finish a symbol within that time.
+
+P1 interleaver
+--------------
+
+Coded bit i (0 to 365,439) of a frame stands in the 512 x 720 frame matrix at
+
+- partition p = V[i mod 20], block b = (i div 20 + 7p) mod 16, with k = i div 320,
+- row 32b + (11k mod 32), column 36p + ((11k + k div 288) mod 36),
+
+with V = (10, 2, 18, 6, 14, 8, 16, 0, 12, 4, 11, 3, 19, 7, 15, 9, 17, 1, 13, 5). A symbol is one row.
+Of the 368,640 positions of the matrix, 3,200 carry no P1 bit. The deinterleaver inverts this map
+without a search (decoder front end notes below), and ``model/deint.py`` holds both directions.
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 16 14 12 28
+
+   * - unit (module)
+     - domain
+     - memories
+     - plan (cells)
+     - flops counted
+     - role
+   * - ``framer``
+     - dsp
+     - none
+     - 2,500
+     - 317
+     - NCO, derotator, symbol timing, prefix removal
+   * - ``fft``
+     - dsp
+     - 4 x 512x64
+     - 6,000
+     - 1,182
+     - radix-2 in-place transform, ping-pong buffers
+   * - ``chest``
+     - dsp
+     - 64x64
+     - 6,000
+     - 966
+     - reference smoothing, interpolation, equalizer, soft bits
+   * - ``xfifo``
+     - dsp and fec
+     - 2 x 2P 512x32
+     - 600
+     - 227
+     - soft-bit FIFO with Gray pointers
+   * - ``fec_front`` (``deint``, ``frame_slots``, ``axi_master``, ``combine``)
+     - fec
+     - 512x64 staging
+     - 5,000
+     - 1,096
+     - decode-order writes, frame slots, read-back, combining, depuncturing
+   * - ``viterbi``
+     - fec
+     - 256x64 traceback
+     - 9,000
+     - 1,048
+     - 64-state tail-biting decoder
+   * - ``outstream``
+     - fec
+     - none
+     - 400
+     - 82
+     - descrambler and 32-bit packer
+   * - ``ring_top`` (``ring_node``, ``regs``, links)
+     - ring, dsp, fec
+     - none
+     - 1,200
+     - 846
+     - packets, register map, settings and status links
+   * - ``occ``, resets, port registers and slices
+     - each
+     - none
+     - 300
+     - 636
+     - clock roots, reset synchronizers, AXI and stream slices
+
+The flop column was counted on the elaborated RTL at commit e82f01e (flop bits plus small register
+arrays that are not SRAMs) before synthesis, as an estimate for the scan plan. The 6,400 flops include
+the controllers' 10, which stay off the chains. The unit notes give
+each unit's own synthesis figures.
+
+The data flow runs west to east:
+
+1. Port registers take the samples under their pins. The framer derotates each sample, skips the
+   symbol start offset and the 112-sample prefix, and writes the 2,048 points of a symbol.
+2. The FFT fills one of two buffers, transforms it in place in 11,342 cycles and holds the bins until
+   the estimator releases them.
+3. The estimator reads 421 bins (61 references, then 360 data subcarriers) and writes 48 FIFO words of
+   15 soft bits and a 4-bit tag in 905 cycles.
+4. The FIFO carries the words into clk_fec. The deinterleaver writes each soft bit as one byte at its
+   coded-bit index in a DRAM slot.
+5. Once both copies of a pair are stored (or known to be missing), the read-back streams them through
+   staging, the combiner adds and depunctures them, and the decoder sends decoded bits to the packer and
+   the stream slice.
+
+At the 20 times rate the FFT and the estimator take 11,342 + 905 = 12,247 of the 17,280 cycles of a
+symbol (71%). The FFT alone must finish within 17,280 - 1,500 = 15,780 cycles of a symbol's last
+point.
+
+Every SRAM's read data is registered at once, with no logic between the macro's output and a flop, and
+every complex multiply is split over at least two pipeline stages.
+
+Viterbi decoder
+---------------
+
+The decoder takes one trellis step a cycle of depunctured soft values ``{g2, g1, g0}``, each -14 to +14
+with 0 for an erasure, for the mother code K = 7, rate 1/3, generators 133, 171 and 165 (octal) for g0,
+g1 and g2. A positive value means coded bit 0.
+
+- Branch metrics are formed from the three soft values. The two branches into a state carry
+  complementary labels, so the array uses one registered difference per label.
+- Path metrics are 9 bits and use modulo arithmetic, so the one-cycle add-compare-select loop has no
+  minimum search and no renormalization. With ``ACS_UNITS`` = 64 every state has its own unit and a step
+  takes one cycle. With 32 a step takes two.
+- The frame is tail-biting. The combiner sends the last WRAP = 64 steps, the whole frame of 146,176
+  steps, then the first 64 steps again, 146,304 steps in all, and the metrics start from zero.
+- Each step writes one 64-bit decision word into the 256x64 traceback memory. A traceback starts from
+  state 0, converges over DEPTH = 64 steps and decodes a block of 96 bits, newest first. A reorder
+  buffer puts the bits back in order. The convergence depth equals WRAP, so the last traceback of a
+  frame converges over the steps sent again after it.
+- The memory is single-port. A decision write wins the port, and traceback reads use every cycle
+  without a write.
+
+``model/viterbi.py`` computes exactly what the RTL computes, including the block traceback.
+
+Output stream
+-------------
+
+``outstream`` descrambles the decoded bits with the additive sequence of x^11 + x^9 + 1 (register
+loaded with 0x3FF at every frame start) and packs them 32 to a word, first bit in bit 31. A frame of
+146,176 bits fills 4,568 words exactly. The stream slice holds the word until the consumer takes it.
+
+Register ring
+-------------
+
+The ring node answers six-byte packets addressed to node 0x01 and forwards every other packet two
+clk_ring cycles later. Its shadow registers are copied into each fast domain over a link of its own, as
+a held word under a toggle handshake, one register at a time, each captured only by the register it
+names. The interface document gives the packet format, the register map and the order of transfers.
+
+Decode schedule
+---------------
+
+The traceback memory's single port sets the decode time. Every step costs one write, and a block of
+96 bits costs 64 + 96 = 160 reads.
+
+=======================================  ===================================
+item                                     clk_fec cycles
+=======================================  ===================================
+decision writes (146,176 + 2 x 64)       146,304
+blocks, 146,176 / 96 rounded up          1,523
+traceback reads, 1,523 x 64 + 146,176    243,648
+memory port in all                       389,952 (3.39 ms)
+limit                                    459,999 (4 ms)
+left for fill, DRAM latency, output      70,047 (15%)
+=======================================  ===================================
+
+With ``ACS_UNITS`` = 32 the array needs 2 x 146,304 = 292,608 cycles, which the port's 389,952 already
+cover, because the second cycle of each step carries a read. Both sizes therefore give the same bound.
+The combiner delivers 16 sums for every 4-cycle staging fetch, 6.4 steps, so it never holds the decoder
+back. The measured figure is the workload run's ``frame_decode_cycles`` (not measured yet).
+
+DRAM traffic
+============
+
+The write side stores each soft bit as one byte with a one-byte strobe at its decode-order address.
+The read-back is then sequential bursts.
+
+- Writes. A symbol carries 720 soft bits, of which 713.75 on average belong to P1 (365,440 of 368,640).
+  At the 20 times rate a symbol lasts 17,280 / 119.07 MHz = 145.1 us, or 16,689 clk_fec cycles, so the
+  720 single-beat writes use 4.3% of the AW and W channels. At the nominal rate (2.9025 ms, 333,787
+  cycles) they use 0.22%.
+- Read-back. A copy is read as 365,440 + 2 x 160 bytes (the wrap steps at both ends), 45,720 beats of 8
+  bytes, and a pair as 91,440 beats. Spread over the 389,952 cycles of a decode that is 23% of the R
+  channel. At most 8 bursts of up to 16 beats are in flight in the DRAM model, with 40 cycles of
+  latency, which covers 128 beats for every 56 cycles, far above one beat a cycle.
+- Slots. A frame copy needs 365,440 bytes, a multiple of 128, so the smallest stride is 365,440. With
+  automatic decoding at full rate a pair needs D + 2 slots: D copies A waiting for their partner, the
+  pair being read, and the frame being written (the decode, 3.4 ms, ends well within a frame of
+  74.3 ms at the 20 times rate). At D = 3 that is 5 of the 7 slots that NUM_SLOTS can give, which
+  leaves 2 for decodes that wait on the stream. Seven slots at the smallest stride take 2,558,080
+  bytes.
+
+AXI gives no order between reads and writes. A pair is read only after the write responses of all its
+writes have returned (its complete flag), and a slot is freed only after the last read beat of its
+decode, so reads never pass the writes of their own frame and no new frame is written into a slot that
+is being read.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 18 26
+
+   * - instance
+     - macro
+     - clock
+     - use
+   * - ``u_fft`` buffers 0 to 3
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - clk_dsp
+     - two buffers of two banks, two points a word
+   * - ``u_chest`` estimates
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - clk_dsp
+     - one word for each of the 61 references
+   * - ``u_xfifo.u_ram_low``, ``u_ram_high``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - A on clk_dsp (write), B on clk_fec (read)
+     - one 64-bit FIFO word over the pair
+   * - ``u_fec_front.u_staging``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - clk_fec
+     - read-back, copy A in words 0 to 255, copy B in 256 to 511
+   * - ``u_viterbi`` decisions
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - clk_fec
+     - traceback decisions
+
+Each macro sits behind a wrapper (instance ``u_macro``) that ties A_DLY and B_DLY high and every BIST
+input low.
+
+Access time against the period. The macros' slow-corner Liberty (1.08 V, 125 C) gives the data output
+delay over its whole table of input slew and output load. With the 5% late derate on that delay, the
+time left for wire, setup and the clock paths is:
+
+=============  ========  =================  ============  ====================
+macro          clock     output delay (ns)  derated (ns)  left of period (ns)
+=============  ========  =================  ============  ====================
+1P 512x64      clk_dsp   6.31 to 6.73       7.06          1.09
+1P 512x64      clk_fec   6.31 to 6.73       7.06          1.33
+2P 512x32 (B)  clk_fec   6.45 to 6.86       7.21          1.19
+1P 64x64       clk_dsp   5.04 to 5.46       5.74          2.41
+1P 256x64      clk_fec   5.04 to 5.46       5.73          2.66
+=============  ========  =================  ============  ====================
+
+The left column is the period less the setup uncertainty and the derated worst delay. The upper delays
+belong to the table's largest load, far above one flop under the pin, but even so the margin of the
+512-word macros is about 1 ns. The flops that take the read data therefore sit at the macro's pin edge,
+each under its own pin.
+
+Clocks and modes
+================
+
+Each fast clock enters on the west edge and passes its own clock controller (``u_occ_dsp``,
+``u_occ_fec``), which is the root of its tree. The ring's flops run on clk_ring in functional mode and
+on scan_clk in both test modes, through one clock mux (``u_ring_clock_mux``) selected by test_mode.
+
+=======  =========  =======  ====================================================
+mode     test_mode  scan_en  clocks timed
+=======  =========  =======  ====================================================
+func     0          0        clk_dsp, clk_fec, clk_ring
+shift    1          1        scan_clk through all three trees
+capture  1          0        clk_dsp and clk_fec at full rate, scan_clk on the ring
+=======  =========  =======  ====================================================
+
+In capture mode the controller that test_occ_sel selects passes exactly two PLL pulses after scan_en
+falls and the other passes none. Neither passes a PLL pulse during shift. The infrastructure notes
+below give the controller's circuit and the tester's rules.
+
+Period budget. Both fast clocks are timed at the slow corner with 5% OCV. The contract of the units
+reserves about 0.6 ns for clock skew and the scan mux, and the derate on an uncommon clock path of up to
+2.7 ns costs at most 2 x 5% x 2.7 = 0.27 ns.
+
+==========================================  ========  ========
+item (ns)                                   clk_dsp   clk_fec
+==========================================  ========  ========
+period                                      8.398     8.695
+setup uncertainty                           0.25      0.30
+skew and scan mux                           0.6       0.6
+derate on the clock paths, at most          0.27      0.27
+left for the data path                      7.28      7.53
+left after the 5% late derate               6.93      7.17
+==========================================  ========  ========
+
+The units were synthesized against 6.5 ns at the slow corner, which keeps about 0.4 ns of the data
+path for the flop's clock to output and setup. The add-compare-select loop, the FFT butterfly and the
+equalizer's multiply are the paths that set this limit.
+
+Port budgets. The SDC drives each input from sg13g2_buf_2 and loads each output with 10 fF. The
+external budgets are 3.8 ns on the samples, 4.3 ns in and out on AXI4, 4.0 ns on the stream and 14 ns
+on the ring. A ready input has 8.695 - 4.3 - 0.3 = 4.1 ns from its pin to the slice register of its
+own channel, which must be reached through buffers alone.
+
+Crossings
+=========
+
+================================  ============================================================
+from, to                          scheme
+================================  ============================================================
+dsp to fec soft bits              two-port FIFO, Gray pointers through two-flop synchronizers,
+                                  symbol and frame tags in band
+ring to dsp and fec settings      held word and index, toggle request and acknowledge, capture
+                                  qualified by register, reload after each reset
+dsp and fec status to ring        held snapshot taken at each capture, copied at each round trip
+resets                            one synchronizer per domain, edge-synchronized resets on
+                                  crossing state and ports
+================================  ============================================================
+
+Every path between two asynchronous clocks ends in one of these schemes. Each is constrained with
+set_max_delay of the faster period, ignoring clock latency, and a hold false path, in functional and
+in capture mode. In capture mode no capture pulses both fast domains, so the paths between clk_dsp and
+clk_fec are not timed at speed there, and they keep the functional bound. A full false path or clock
+group would remove the bound.
+
+Resets
+======
+
+Each domain has its own reset pin, asserted asynchronously and released after two edges of its clock.
+Three kinds of reset are derived from each pin, as the infrastructure notes below describe: the unit
+reset, the port reset that asserts and releases on clock edges, and the crossing reset of the FIFO. The
+ring's node, shadows and link ends are cleared by resets whose assertion is synchronized too.
+
+While a domain is in reset its ports accept no transfer, and its outputs fall on a clock edge. On
+leaving reset a fast domain opens its ports only after every setting has been copied in again. The
+outcome of each reset alone, as seen at the ports and registers, is given in the interface document.
+Within the block it is:
+
+- rst_dsp_n. The DSP chain restarts, settings are reloaded, the FIFO is flushed on both sides, and the
+  decoder domain drops words until the next frame start, cutting the frame it was storing.
+- rst_fec_n. The decoder chain restarts with every slot free and every flag clear, the FIFO is flushed
+  and settings are reloaded. The AXI interconnect and the stream consumer take the same reset.
+- rst_ring_n. The shadows return to their reset values and are copied into both fast domains, so the
+  settings in effect always equal those read. The fast domains close their ports during the copy. The
+  node takes no packet until the copy is complete and its input has been idle for one cycle.
+
+In test mode every synchronizer is bypassed, so that scan controls each reset from its pin.
+
+Floorplan and clocking
+======================
+
+Outline. The macros take 5 x 0.1501 + 0.0505 + 0.0932 + 2 x 0.1507 = 1.1955 mm2 (from their LEF
+sizes: 784.48 x 191.34, 784.48 x 64.36, 784.48 x 118.78 and 685.49 x 219.77 um). Scan flops, the clock
+tree and timing repair add about a third to an estimated 0.65 mm2 of synthesized cells, giving
+0.867 mm2. At 52% utilization the core is (1.1955 + 0.867) / 0.52 = 3.966 mm2. A 2:1 die with a 35 um
+margin for the power ring on each side then solves (2H - 70)(H - 70) = 3.966 mm2 for H = 1,461 um.
+We take a die of 2,920 x 1,460 um with a core of 2,850 x 1,390 um (3.962 mm2), at which the estimate
+gives 52.1%. Utilization is measured on the routed design, standard cells without fill and decap plus
+macros over the core, and the outline is fixed at RTL freeze from the first full pass.
+
+Macros are placed R0 or MX only, never turned by 90 degrees, with their pin edge facing the logic they
+serve. Each region is sized for its logic at no more than 60% final density, with channels of at least
+100 um between facing pin edges.
+
+- South-west: the four symbol buffers in two rows facing one FFT channel of about 170 um (lower row MX,
+  upper row R0), about 1,600 by 555 um. The FFT engine sits in that channel.
+- South-east: the two FIFO macros facing each other across one channel. Their A and B pins alternate
+  along the whole 685 um edge, so writer and reader flops sit under their own pins along the full edge
+  and both clock trees reach the channel.
+- Middle: the framer to the west and the estimator with its 64x64 macro in the centre, above the
+  buffers.
+- East, above the FIFO: the traceback macro (MX) below and the staging macro (R0) above, with the
+  Viterbi region of about 1,400 by 360 um between them. The deinterleaver and AXI logic sit under the
+  north band, west of staging.
+- North band, about 120 um: port registers and slices of both domains under their pins.
+- West edge: clock pins near mid-height with the controllers beside them, ring pins above, test pins
+  below.
+
+North pins. The 326 north pins are spread over the core's width at 2,850 / 326 = 8.74 um in the fabric
+tile's order, so both domains' port flops lie along the whole edge.
+
+Clock trees. Insertion delay counts from the clock port through the controller to every flop and SRAM
+clock pin, and must stay within 2.7 ns with skew within 0.6 ns in each fast domain.
+
+=====================================  ===============
+part                                   budget (ns)
+=====================================  ===============
+controller                             0.6
+trunk on Metal4 and Metal5             0.7 to 1.1
+three levels of fanout 8               0.6
+total                                  1.9 to 2.3
+margin to 2.7                          0.4 to 0.8
+=====================================  ===============
+
+The kit's clock gate (sg13g2_slgcp_1) comes in one strength only, so functional gates sit at the
+leaves, one for each group of at most about 8 flops with a common enable. A gate at the top of a unit's
+subtree would add a level of about 0.6 ns and break the slew limit.
+
+Power
+=====
+
+Metal1 carries the standard-cell rails. TopMetal1 (vertical) and TopMetal2 (horizontal) carry the grid
+and the core ring, and the block's supply pins VDD and VSS are on TopMetal2. The SRAMs bring their
+supplies up on Metal4 and are joined by a macro grid that reaches them with via stacks. Signals use
+Metal1 to Metal5.
+
+Static IR drop must stay within 3% on each rail, 36 mV of the 1.2 V typical supply, at the typical
+corner with the activity of the workload run. The block is flat, so it takes the whole of the 3% that
+the requirement gives it. No power figure has been measured yet.
+
+Test
+====
+
+Every functional flop becomes a scan flop, except the controllers' five flops each, which must run on
+the PLL clock while the chains shift. Chains are stitched by location, one domain each, at most 12
+chains of at most 700 flops, and no chain ends on a synchronizer's first stage. The clock gates' test
+enable is scan_en.
+
+Chains. From the flop count above (6,390 flops on chains):
+
+=======  =======  ================  ===================
+domain   flops    chains of 700     flops a chain
+=======  =======  ================  ===================
+dsp      2,753    4                 689
+fec      3,182    5                 637
+ring     455      1                 455
+total    6,390    10 of 12          
+=======  =======  ================  ===================
+
+The decoder domain can grow by 318 flops before it needs a sixth chain, and two chains remain beyond
+that. The count is from the RTL before synthesis. The flow's chain report replaces it.
+
+Capture. The controller synchronizes scan_en into its PLL clock and opens its clock gate for the next
+two PLL edges, so the capture pulses come at the functional period and every path of the selected
+domain is timed at speed through the scan muxes.
+
+Verification
+============
+
+The bit-exact Python model (``model/``) came before the RTL, one file a unit and ``model/bbrx_model.py``
+for the chain. Each unit's notes list its own unit testbench and what it covers. The self-checking
+top-level testbench is written from this specification and the interface document by another author
+than the RTL's. Its runs, once they land, are named in ``design.json`` and described in the
+verification document. They are to cover the sustained workload that prints ``FIGURE
+frame_decode_cycles``, each reset alone in mid-traffic with an access in the first cycle after it,
+random ready on every AXI channel and on the stream, the read-after-write order of each frame, FIFO
+overflow and tags, ring access and an NCO change at a symbol boundary.
+
+Changes from the plan
+=====================
+
+Where the unit notes and the plan differ we follow the notes.
+
+- Traceback blocks. The plan decoded blocks of 64 bits at 3 cycles a bit (438,528 cycles). The decoder
+  uses a depth of 64 and blocks of 96, which costs 2.67 cycles a bit and 389,952 cycles a frame.
+- Copies in DRAM. The plan counted 1,440 writes a symbol for both copies. A received frame is one copy,
+  so a symbol costs 720 writes, and the copies are frames D apart, paired by DIV_DELAY.
+- Read-back. The plan counted 91,360 beats a frame. The wrap steps at both ends are read as well, so a
+  pair costs 91,440.
+- Frame slots. The plan gave no number of DRAM buffers. Frames go to slots that are freed only after
+  their last read beat, and a frame that finds no free slot is dropped whole and counted.
+- Complete flags. A copy that was not stored whole is read as erasures, so stale DRAM contents never
+  enter the decode.
+- Ring reset. The plan reloaded settings only when a fast domain left reset. A ring reset now restores
+  the reset values in both domains before the node accepts a packet.
+- Reset assertion. Resets that clear crossing state or ports in a running domain assert on a clock edge
+  as well as release, and the ring's link ends stop capturing before their toggles are cleared.
+- FFT time. The transform takes 11,342 cycles, not the plan's 11,264, because each stage drains its
+  pipeline.
+- Cell counts. In synthesis the framer came to 3,019 cells (plan 2,500), the FFT to 9,321 with its four
+  macros (plan 6,000) and the estimator to 7,085 with its macro (plan 6,000).
+
+.. include:: units/dsp_front.rst
+
+.. include:: units/chest.rst
+
+.. include:: units/fec_front.rst
+
+.. include:: units/infrastructure.rst
