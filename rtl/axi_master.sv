@@ -339,7 +339,10 @@ module axi_master (
       stage_written_b <= 15'd0;
       st_axi_error_inc <= 1'b0;
     end else begin
-      if (read_state == R_BASE_B) begin
+      if (decode_start) begin
+        stage_written_a <= 15'd0;
+        stage_written_b <= 15'd0;
+      end else if (read_state == R_BASE_B) begin
         r_copy <= !use_a;
         r_odd <= 1'b0;
         r_error_burst <= 1'b0;

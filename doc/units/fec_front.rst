@@ -170,7 +170,9 @@ zero and unused sums are skipped, so the step count never changes. The pattern i
 the decode start. One step a cycle is sent while the summed words last, and a word takes
 four cycles to fetch, which leaves room for the read-data writes that win the SRAM port.
 
-``bm_first`` marks the first step sent and ``bm_last`` the 146,304th.
+``bm_first`` marks the first step sent and ``bm_last`` the 146,304th. WRAP is a localparam
+in ``axi_master``, ``combine`` and the decoder, and must stay a multiple of 32 so that each
+wrap segment is a whole number of staging words.
 
 Status
 ------
@@ -200,3 +202,42 @@ While ``fec_open`` is low, ``rd_ready`` is low and no new AW, W or AR transfer s
 transfer already presented stays valid until it is accepted, as AXI requires. BREADY stays
 high and RREADY is high while a read-back runs, so that responses to earlier requests drain.
 In reset every valid and ready output is low.
+
+Verification
+------------
+
+``tests/unit/fec_front_tb.sv`` drives the unit with an AXI4 memory model that gives random
+ready, valid gaps and response latency on every channel, checks that valid and payload hold
+until ready, that no read of a slot passes an outstanding write to it, that no burst crosses
+4 KB, and that nothing starts while ``fec_open`` is low. The steps are compared with
+``model/combine.py`` and the slot contents with ``model/deint.py``, from vectors that
+``tests/unit/fec_front_vectors.py`` writes. The make include for the runs is in tools/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - case
+     - expected
+   * - pair
+     - D = 1, two whole frames, ``fec_open`` low for 2,000 cycles in mid-frame, every 5,000th BRESP an error
+     - both slots equal the model, one paired decode, error count equal to the errors sent
+   * - damaged
+     - D = 1, a word missing in row 100 of copy A
+     - A erased, B decoded alone, one frame written
+   * - drop
+     - D = 1, one slot
+     - B dropped and counted, A decoded alone
+   * - alone
+     - D = 0, two slots, the second frame written while the first decodes
+     - two decodes, each copy alone
+   * - replay
+     - firmware decode of two preloaded slots, pattern 0b111111
+     - steps equal the model, sixth kept output zero
+   * - read_error
+     - as replay, with SLVERR on 16 bytes of copy A
+     - those values read as erasures, one error counted
+
+With every ready high and a 20 to 60 cycle memory latency, a replay of two copies sends the
+146,304 steps in about 167,000 cycles (1.14 cycles a step), against the decoder's three
+cycles a bit.

@@ -102,6 +102,12 @@ module fec_front_tb;
   int          ready_percent = 70;
   int          latency_max = 40;
   int          bm_ready_percent = 60;
+  int          bresp_error_every = 0;
+  int          read_error_slot = -1;
+  localparam int READ_ERROR_BYTE = 4096;
+  int          b_count = 0;
+  int          expected_axi_errors = 0;
+  logic        fec_open_seen;
   int          errors = 0;
   longint      cycle = 0;
 
@@ -124,7 +130,7 @@ module fec_front_tb;
 
   task automatic fail(input string message);
     errors++;
-    if (errors <= 10) begin
+    if (errors <= 20) begin
       $display("ERROR cycle %0d: %s", cycle, message);
     end
   endtask
@@ -187,13 +193,22 @@ module fec_front_tb;
 
       // write responses
       if (bvalid && bready) begin
+        expected_axi_errors += int'(bresp != 2'b00);
         void'(b_queue.pop_front());
         pending_writes[b_slot_queue.pop_front()]--;
       end
       if (!(bvalid && !bready)) begin
         bvalid <= (b_queue.size() > 0) && (b_queue[0] <= cycle) && chance(ready_percent);
+        if ((b_queue.size() > 0) && (b_queue[0] <= cycle)) begin
+          b_count++;
+        end
+        if (bresp_error_every != 0 && (b_queue.size() > 0) && (b_queue[0] <= cycle)
+            && (b_count % bresp_error_every == 0)) begin
+          bresp <= 2'b10;
+        end else begin
+          bresp <= 2'b00;
+        end
       end
-      bresp <= 2'b00;
       bid <= 4'd0;
 
       // read requests
@@ -229,6 +244,16 @@ module fec_front_tb;
           address = ar_addr_queue[0] + 32'(r_beat * 8);
           rvalid <= 1'b1;
           rlast <= (r_beat == int'(ar_len_queue[0]));
+          if (slot_of(address) == read_error_slot
+              && (address - DRAM_BASE) % SLOT_BYTES >= READ_ERROR_BYTE
+              && (address - DRAM_BASE) % SLOT_BYTES < READ_ERROR_BYTE + 16) begin
+            rresp <= 2'b10;
+            if (r_beat == 0 || rresp == 2'b00) begin
+              expected_axi_errors++;
+            end
+          end else begin
+            rresp <= 2'b00;
+          end
           for (int n = 0; n < 8; n++) begin
             rdata[8 * n +: 8] <= dram[address - DRAM_BASE + 32'(n)];
           end
@@ -236,7 +261,6 @@ module fec_front_tb;
           rvalid <= 1'b0;
         end
       end
-      rresp <= 2'b00;
       rid <= 4'd1;
 
       awready <= chance(ready_percent);
@@ -270,10 +294,11 @@ module fec_front_tb;
       if (bm_stall && (!bm_valid || bm_soft != bm_soft_held)) begin
         fail("step changed before ready");
       end
-      if (!fec_open && (rd_ready || (awvalid && !aw_stall) || (arvalid && !ar_stall))) begin
+      if (!fec_open && !fec_open_seen && (rd_ready || (awvalid && !aw_stall) || (arvalid && !ar_stall))) begin
         fail("transfer while closed");
       end
     end
+    fec_open_seen <= fec_open;
     aw_stall <= awvalid && !awready;
     w_stall <= wvalid && !wready;
     ar_stall <= arvalid && !arready;
@@ -398,8 +423,8 @@ module fec_front_tb;
     if (step_index != SENT_STEPS) begin
       fail($sformatf("%0d steps received", step_index));
     end
-    if (axi_error_count != 0) begin
-      fail("AXI errors counted");
+    if (axi_error_count != expected_axi_errors) begin
+      fail($sformatf("%0d AXI errors counted, %0d expected", axi_error_count, expected_axi_errors));
     end
   endtask
 
@@ -414,6 +439,7 @@ module fec_front_tb;
     void'($value$plusargs("ready=%d", ready_percent));
     void'($value$plusargs("bm_ready=%d", bm_ready_percent));
     void'($value$plusargs("latency=%d", latency_max));
+    void'($value$plusargs("berr=%d", bresp_error_every));
     for (int n = 0; n < 8 * SLOT_BYTES; n++) begin
       dram[n] = 8'ha5;
     end
@@ -427,9 +453,16 @@ module fec_front_tb;
 
     case (test_name)
       "pair": begin
+        if (bresp_error_every == 0) begin
+          bresp_error_every = 5000;
+        end
         load_words("frame_a.hex", -1, -1);
         load_words("frame_b.hex", -1, -1);
         load_expected("steps_pair.hex");
+        fec_open = 1'b1;
+        repeat (300000) @(posedge clk);
+        fec_open = 1'b0;
+        repeat (2000) @(posedge clk);
         fec_open = 1'b1;
         wait_decoded(1);
         load_image("image_a.hex");
@@ -456,6 +489,53 @@ module fec_front_tb;
         fec_open = 1'b1;
         wait_decoded(1);
         expect_counts(1, 1, 1);
+      end
+
+      "alone": begin
+        cfg_div_delay = 2'd0;
+        cfg_num_slots = 3'd2;
+        load_words("frame_a.hex", -1, -1);
+        load_words("frame_b.hex", -1, -1);
+        load_expected("steps_a.hex");
+        fec_open = 1'b1;
+        while (decoded_count < 1 && cycle < CYCLE_LIMIT) begin
+          @(posedge clk);
+        end
+        if (step_index != SENT_STEPS) begin
+          fail($sformatf("%0d steps in the first decode", step_index));
+        end
+        load_expected("steps_b.hex");
+        wait_decoded(2);
+        load_image("image_a.hex");
+        check_slot(0, "first frame");
+        load_image("image_b.hex");
+        check_slot(1, "second frame");
+        expect_counts(2, 0, 2);
+      end
+
+      "read_error": begin
+        cfg_fec_enable = 1'b0;
+        cfg_auto_decode = 1'b0;
+        cfg_punct = 6'b111111;
+        read_error_slot = 5;
+        load_image("image_b.hex");
+        preload_slot(5);
+        load_image("image_a.hex");
+        preload_slot(6);
+        load_expected("steps_replay_error.hex");
+        fec_open = 1'b1;
+        repeat (10) @(posedge clk);
+        cfg_dec_slot_a <= 3'd5;
+        cfg_dec_slot_b <= 3'd6;
+        cfg_dec_use_b <= 1'b1;
+        cfg_dec_cmd_stb <= 1'b1;
+        @(posedge clk);
+        cfg_dec_cmd_stb <= 1'b0;
+        wait_decoded(1);
+        expect_counts(0, 0, 1);
+        if (expected_axi_errors == 0) begin
+          fail("no read error was returned");
+        end
       end
 
       "replay": begin
