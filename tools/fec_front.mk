@@ -2,7 +2,7 @@
 # Run from the repository root: make -f tools/fec_front.mk fec-unit
 
 FEC_BUILD ?= $(CURDIR)/build/fec
-FEC_TESTS ?= pair damaged drop replay
+FEC_TESTS ?= pair damaged drop alone replay read_error
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 FEC_SRAM_SIM := -DFUNCTIONAL -v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                 -v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
