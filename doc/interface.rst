@@ -517,9 +517,9 @@ unchanged. A packet with this node's ID and done clear is answered on its way th
 - For a write, bytes 2 to 5 pass unchanged. The register is written in the cycle after the last byte,
   and only when ring_in_valid falls after exactly six bytes and no error was flagged.
 
-A packet shorter or longer than six bytes is answered in the same way as far as it goes, but it
-writes nothing. The requester must check the length itself, because done is set before the length is
-known.
+A packet whose valid falls before byte 5 is forwarded as far as it came, and every node drops it, so a
+short write changes nothing. A packet longer than six bytes is forwarded whole, answered with done set
+and with the value on a read, but it never writes. Idle output bytes are zero.
 
 DRAM slots
 ----------
@@ -688,16 +688,18 @@ transfer never touches another register. Idle rounds carry no register and refre
   FEC_MODE, DRAM_BASE, SLOT_STRIDE, SLOTS, DEC_CMD to clk_fec.
 - A write that meets the transfer of its own register keeps it pending, so the newer value follows.
   Two writes to one register before its transfer send only the second.
-- Writes to different registers of one domain that are pending together take effect in index order,
-  not in the order written. A round trip of the link takes about five clk_ring cycles (the request
-  register, two synchronizer stages each way and the capture), and a write waits for at most the
-  round trip already in flight. Where the order matters, firmware must therefore leave ten clk_ring
-  cycles between the two writes.
-- FRAME_ALIGN and DEC_CMD with START are commands as well as values. A command is sent once, with its
-  value, and two commands of one register before its transfer send one.
+- A round of the link takes four clk_ring cycles plus about four cycles of the fast clock, and a write
+  waits for at most the round already in flight. A write is therefore in effect within six clk_ring
+  cycles of the idle cycle that ends its packet (180 ns in the ring's unit testbench, ``tests/unit/ring_tb.sv``). A packet takes at
+  least seven cycles, so at the specified clocks writes take effect in the order written, although
+  registers that are pending together go out in index order.
+- FRAME_ALIGN and DEC_CMD with START are commands as well as values. A command is sent with its value
+  once the domain is open, and the receiver pulses its strobe in the cycle in which the new fields
+  appear. A reload never strobes. Commands written while the domain is in reset or reloading are kept
+  and merge into one, delivered right after the domain opens with the latest field values.
 
 Reload. After a fast domain leaves reset, its settings are at their reset values. The ring sends every
-register of that domain again, then a marker, and the domain opens (its ``*_open`` and the STATUS bit
+register of that domain again, including writes made during the reset, then a marker, and the domain opens (its ``*_open`` and the STATUS bit
 rise) only when the marker arrives. Its ports accept no transfer before that. The settings in effect
 therefore equal the shadows whenever STATUS shows the domain open.
 
@@ -710,22 +712,27 @@ Where requests meet
 
    * - case
      - outcome
-   * - ring write while the target domain reloads
-     - The register is marked pending again and is sent after the reload's copy, so the written value
-       takes effect. A command (FRAME_ALIGN, DEC_CMD with START) written during the reload waits for
-       the marker and is then sent.
-   * - ring write while the target domain is in reset
-     - The shadow takes the value, and the reload sends it. A command written then is dropped, because
-       a domain in reset has nothing to apply it to.
+   * - ring write while the target domain is in reset or reloads
+     - The shadow takes the value and its entry is pending. The marker that opens the domain is sent
+       only when no entry is pending, so the value is in effect before STATUS shows the domain open. A
+       command (FRAME_ALIGN, DEC_CMD with START) written then is delivered once, right after the
+       marker, with the latest field values.
    * - ring write while its domain captures an earlier value of the same register
-     - The earlier value is applied, then the newer one.
+     - The capture in flight takes the earlier value, and the newer one follows in the next round. The
+       last write wins.
+   * - ring reset while a transfer is in flight
+     - The receiver either completes that capture with the stable transfer word or never makes it, and
+       the reload then overwrites it with the reset value. No other register changes.
+   * - fast reset while a transfer is in flight
+     - The capture is lost with the rest of that domain's settings and the reload replaces it. A
+       command in that round, or a FRAME_ALIGN strobe already delivered, is lost with it.
    * - ring read of a register being written
      - Packets pass the node one at a time. A read returns the value of every write packet whose last
        byte came before the read's byte 1, and a 32-bit value is never split.
    * - ring read of a setting just written
-     - The read returns the shadow at once. The fast domain applies it one round trip later.
+     - The read returns the shadow at once. The fast domain applies it within the six cycles above.
    * - ring read of a status register while its counter counts
-     - The copy is at most a few link round trips old and is read whole.
+     - The copy is at most one link round old and is read whole.
    * - sample while the DSP domain is closed or disabled
      - Ignored. The framer is idle and the next accepted sample is stream sample 0.
    * - symbol start while no symbol buffer is free
@@ -791,12 +798,15 @@ behind it releases two edges of its own clock after the pin rises.
        numbered again from the next frame start, so pairing starts afresh.
    * - rst_ring_n
      - The node and its shadows clear on a clk_ring edge (the assertion is synchronized too), so the
-       ring outputs never change between edges. The shadows return to their reset values and are sent to
-       both fast domains, which close their ports while the link is down and reopen with the reset
-       values in effect. With CTRL at 0 the receiver then stops taking samples and storing frames until
-       firmware sets CTRL again. The node passes nothing, and drops what arrives, until every setting has
-       reached each running domain and ring_in_valid has then been low for one cycle, so the first byte it
-       takes is a header. The counters are not cleared and read their domains' values again.
+       ring outputs never change between edges. The node stops forwarding, so a packet in flight leaves
+       short and every later node drops it. The shadows return to their reset values and are sent to both
+       fast domains, which keep their settings until the reload brings the reset values and close their
+       ports while the link is down. With CTRL at 0 the receiver then stops taking samples and storing
+       frames until firmware sets CTRL again. The node passes nothing, and drops whole every packet that
+       arrives, until every setting has reached each domain not held in its own reset and ring_in_valid
+       has then been low for one cycle, so the first byte it takes is a header (39 clk_ring cycles after
+       release in the same testbench). The counters keep counting in their domains and read their
+       values again once the links are up.
 
 In test mode every reset synchronizer is bypassed and each domain's logic is reset straight from its pin.
 

@@ -177,43 +177,18 @@ point.
 Every SRAM's read data is registered at once, with no logic between the macro's output and a flop, and
 every complex multiply is split over at least two pipeline stages.
 
-Viterbi decoder
----------------
+Decoder, stream and ring
+------------------------
 
-The decoder takes one trellis step a cycle of depunctured soft values ``{g2, g1, g0}``, each -14 to +14
-with 0 for an erasure, for the mother code K = 7, rate 1/3, generators 133, 171 and 165 (octal) for g0,
-g1 and g2. A positive value means coded bit 0.
-
-- Branch metrics are formed from the three soft values. The two branches into a state carry
-  complementary labels, so the array uses one registered difference per label.
-- Path metrics are 9 bits and use modulo arithmetic, so the one-cycle add-compare-select loop has no
-  minimum search and no renormalization. With ``ACS_UNITS`` = 64 every state has its own unit and a step
-  takes one cycle. With 32 a step takes two.
-- The frame is tail-biting. The combiner sends the last WRAP = 64 steps, the whole frame of 146,176
-  steps, then the first 64 steps again, 146,304 steps in all, and the metrics start from zero.
-- Each step writes one 64-bit decision word into the 256x64 traceback memory. A traceback starts from
-  state 0, converges over DEPTH = 64 steps and decodes a block of 96 bits, newest first. A reorder
-  buffer puts the bits back in order. The convergence depth equals WRAP, so the last traceback of a
-  frame converges over the steps sent again after it.
-- The memory is single-port. A decision write wins the port, and traceback reads use every cycle
-  without a write.
-
-``model/viterbi.py`` computes exactly what the RTL computes, including the block traceback.
-
-Output stream
--------------
-
-``outstream`` descrambles the decoded bits with the additive sequence of x^11 + x^9 + 1 (register
-loaded with 0x3FF at every frame start) and packs them 32 to a word, first bit in bit 31. A frame of
-146,176 bits fills 4,568 words exactly. The stream slice holds the word until the consumer takes it.
-
-Register ring
--------------
-
-The ring node answers six-byte packets addressed to node 0x01 and forwards every other packet two
-clk_ring cycles later. Its shadow registers are copied into each fast domain over a link of its own, as
-a held word under a toggle handshake, one register at a time, each captured only by the register it
-names. The interface document gives the packet format, the register map and the order of transfers.
+The decoder runs the 64-state add-compare-select recursion for the K = 7, rate 1/3 mother code
+(generators 133, 171 and 165 octal) in one cycle a step with ``ACS_UNITS`` = 64, or two with 32, on
+9-bit path metrics that wrap. The frame is tail-biting, so the combiner sends the last 64 steps, the
+146,176 steps of the frame and the first 64 again. Traceback starts from state 0, converges over 64
+steps and decodes blocks of 96 bits from the 256x64 decision memory. ``outstream`` descrambles the bits
+and packs them 32 to a word, first bit in bit 31. The ring node answers six-byte packets for node 0x01,
+keeps a shadow of every setting and copies it into its fast domain over a link of its own. The
+decoder's and the ring's notes below give the arithmetic, the metric bound and the link states, and the
+interface document the packets and registers.
 
 Decode schedule
 ---------------
@@ -235,7 +210,16 @@ left for fill, DRAM latency, output      70,047 (15%)
 With ``ACS_UNITS`` = 32 the array needs 2 x 146,304 = 292,608 cycles, which the port's 389,952 already
 cover, because the second cycle of each step carries a read. Both sizes therefore give the same bound.
 The combiner delivers 16 sums for every 4-cycle staging fetch, 6.4 steps, so it never holds the decoder
-back. The measured figure is the workload run's ``frame_decode_cycles`` (not measured yet).
+back.
+
+The decoder's unit testbench (``tests/unit/viterbi_tb.sv``), with a step offered every cycle and
+dec_ready high, measured 390,056 cycles at ``ACS_UNITS`` = 64 and 390,281 at 32, from the first step to
+the last stream word. The figure that counts is the workload run's ``frame_decode_cycles``, with the
+combiner and the DRAM read-back in front, which has not been measured yet.
+
+``ACS_UNITS`` is 64. In synthesis of the decoder alone at the slow corner the 64 units gave 10,664 cells
+and +1.68 ns of slack, and 32 units 8,970 cells and -0.93 ns on a path through the phase select. The
+choice against the block's cell count is made at the first synthesis of the whole block.
 
 DRAM traffic
 ============
@@ -533,5 +517,9 @@ Where the unit notes and the plan differ we follow the notes.
 .. include:: units/chest.rst
 
 .. include:: units/fec_front.rst
+
+.. include:: units/viterbi.rst
+
+.. include:: units/ring.rst
 
 .. include:: units/infrastructure.rst
