@@ -44,7 +44,8 @@ make target. A name marked "planned" is the intended name of a test or run that 
      - serious
      - A domain leaving reset reloads every setting from the shadows and opens its ports only after a
        closing marker. Each register is captured on its own.
-     - planned: reset_dsp, reset_fec
+     - ``make -f tools/ring.mk unit-ring`` (long and one-cycle fast resets with writes during them),
+       planned: reset_dsp, reset_fec
      - fixed in the design
    * - DR-4
      - A ring reset clears the request toggle and the DSP side takes it as a request and captures
@@ -53,8 +54,9 @@ make target. A name marked "planned" is the intended name of a test or run that 
      - The FIFO is flushed on both sides by either reset, each side through its own edge-synchronized
        reset, and the reader then drops words up to a frame mark. The ring links clear their toggles
        only after captures have stopped.
-     - ``make -f tools/infra.mk unit-xfifo`` (flushes of 1 ns and 200 ns), planned: reset_dsp,
-       reset_fec, reset_ring, sign-off's crossing check
+     - ``make -f tools/infra.mk unit-xfifo`` (flushes of 1 ns and 200 ns), ``make -f tools/ring.mk
+       unit-ring`` (random resets of all three domains), planned: reset_dsp, reset_fec, reset_ring,
+       sign-off's crossing check
      - fixed in the design
    * - DR-5
      - A packet that starts right after rst_ring_n loses bytes to the reset synchronizer and the node
@@ -63,7 +65,8 @@ make target. A name marked "planned" is the intended name of a test or run that 
      - serious
      - The node clears on a clock edge and takes nothing until its input has been idle for one cycle.
        Packets are separated by an idle cycle, and only a packet of exactly six bytes writes.
-     - planned: reset_ring, planned: ``make -f tools/ring.mk unit-ring``
+     - ``make -f tools/ring.mk unit-ring`` (ring reset in mid-packet, a packet in the first cycle after
+       release), planned: reset_ring
      - fixed in the design
    * - DR-6
      - A ready input registered under its pin reaches the W registers two cycles late, so a beat is
@@ -71,7 +74,8 @@ make target. A name marked "planned" is the intended name of a test or run that 
      - serious
      - Every channel ends in a two-entry register slice at its pins, and the ready inputs reach only
        the slice's registers, through buffers.
-     - ``make -f tools/infra.mk unit-slice`` (5,000 cycles of random valid and ready), planned: stalls,
+     - ``make -f tools/infra.mk unit-slice`` (5,000 cycles of random valid and ready),
+       ``make -f tools/fec_front.mk fec-unit`` (random ready on every AXI channel), planned: stalls,
        sign-off port budgets
      - fixed in the design
    * - DR-7
@@ -148,8 +152,7 @@ make target. A name marked "planned" is the intended name of a test or run that 
      - Every reset that clears crossing state or ports in a running domain asserts on a clock edge of
        that domain. The ring's link ends stop capturing before their toggles are cleared, and the ring's
        node and shadows clear synchronously.
-     - ``make -f tools/infra.mk unit-xfifo``, planned: reset_ring, planned: ``make -f tools/ring.mk
-       unit-ring``
+     - ``make -f tools/infra.mk unit-xfifo``, ``make -f tools/ring.mk unit-ring``, planned: reset_ring
      - fixed in the design
    * - DR-17
      - Nothing held the next frame's writes behind the decoder's reads. Rows of the next frame arrive
@@ -158,8 +161,8 @@ make target. A name marked "planned" is the intended name of a test or run that 
      - serious
      - Frames go to DRAM slots. A slot is freed only after its last read beat, and a frame that finds
        no free slot is dropped whole and counted in FRAMES_DROPPED.
-     - planned: stalls (dec_ready held low past a frame), planned: ``make -f tools/fec_front.mk
-       fec-unit``
+     - ``make -f tools/fec_front.mk fec-unit`` (a decode while the next frame is written), planned:
+       stalls (dec_ready held low past a frame)
      - fixed in the design
    * - DR-18
      - After power-up or rst_fec_n, the earlier copy of the first pairs was never stored, yet both copies
@@ -169,7 +172,8 @@ make target. A name marked "planned" is the intended name of a test or run that 
      - Each slot has a complete flag, cleared by reset, flush or lost data and set after its last write
        response. A copy without the flag is read as erasures, and frames are numbered afresh after a
        reset.
-     - planned: reset_fec with the DRAM model filled with non-zero data
+     - ``make -f tools/fec_front.mk fec-unit`` (damaged and dropped copies), planned: reset_fec with the
+       DRAM model filled with non-zero data
      - fixed in the design
    * - DR-19
      - A ring reset returns the shadows to their reset values while the fast domains keep the old
@@ -178,5 +182,6 @@ make target. A name marked "planned" is the intended name of a test or run that 
      - serious
      - A ring reset restores the reset values in effect. Every shadow is copied into both fast domains
        before the node accepts a packet.
-     - planned: reset_ring, planned: ``make -f tools/ring.mk unit-ring``
+     - ``make -f tools/ring.mk unit-ring`` (the NCO word changes once, to its reset value, and the
+       settings in effect equal those read back), planned: reset_ring
      - fixed in the design
