@@ -125,10 +125,10 @@ clk_dsp and clk_fec are never captured at speed, because no pattern pulses both.
 Pins
 ====
 
-The north edge holds the samples, the AXI4 port and the stream, 326 pins in the fabric tile's order.
-``scripts/pin_order.py`` generates that order from the tile's interface list,
-``doc/fabric_interface.csv``, and writes ``flow/pin_order.txt``, one pin a line from west to east. The
-list interleaves both fast domains' ports along the whole edge. The order is frozen with the RTL, so a
+The north edge holds the samples, the AXI4 port and the stream, 326 pins in the fabric tile's order,
+which the interface document gives. The flow's generator writes that order from the tile's interface
+list, one pin a line from west to east. The list interleaves both fast domains' ports along the whole
+edge. The order is frozen with the RTL, so a
 change to the tile's list means a new layout of the block.
 
 The west edge holds 52 pins: the ring at the top, the clocks and resets near mid-height, the test

@@ -482,12 +482,23 @@ Pin order
 ---------
 
 The north edge holds 326 pins and the west edge 52. The north order follows the fabric tile's
-interface list (``doc/fabric_interface.csv``), which runs west to east in 64 bit slices with a control
-group after every eight slices. ``scripts/pin_order.py`` writes the pin order from that list into
-``flow/pin_order.txt``, one pin a line from west to east, and refuses a list that repeats a pin or does
-not give exactly 326. Both files are frozen with the RTL. The west order is the list ``west_pins`` in
-``flow/settings.tcl``, with the ring at the top, the clocks and resets near mid-height and the test pins
-below.
+interface list, which runs west to east in 64 bit slices with a control group after every eight
+slices. Slice s holds m_axi_rdata[s] and m_axi_wdata[s], even slices add dec_data[s/2], and every
+fourth slice adds smp_i[s/4] and smp_q[s/4]. The control groups follow in this order:
+
+1. smp_valid
+2. m_axi_wstrb, m_axi_wlast, m_axi_wvalid, m_axi_wready
+3. the AW channel
+4. the B channel
+5. the AR channel
+6. m_axi_rid, m_axi_rresp, m_axi_rlast, m_axi_rvalid, m_axi_rready
+7. dec_valid, dec_ready, dec_last
+8. none (the east end)
+
+The flow's generator writes the pin order from that list, one pin a line from west to east, and
+refuses a list that repeats a pin or does not give exactly 326. The list and the order are frozen with
+the RTL. The west edge holds the ring at the top, the clocks and resets near mid-height and the test
+pins below.
 
 Register ring
 =============

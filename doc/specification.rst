@@ -124,13 +124,13 @@ Units and pipeline
      - fec
      - 512x64 staging
      - 5,000
-     - 1,096
+     - 1,135
      - decode-order writes, frame slots, read-back, combining, depuncturing
    * - ``viterbi``
      - fec
      - 256x64 traceback
      - 9,000
-     - 1,048
+     - 1,041
      - 64-state tail-biting decoder
    * - ``outstream``
      - fec
@@ -151,8 +151,8 @@ Units and pipeline
      - 636
      - clock roots, reset synchronizers, AXI and stream slices
 
-The flop column was counted on the elaborated RTL at commit e82f01e (flop bits plus small register
-arrays that are not SRAMs) before synthesis, as an estimate for the scan plan. The 6,400 flops include
+The flop column was counted on the elaborated RTL at commit c00fbec (flop bits plus small register
+arrays that are not SRAMs) before synthesis, as an estimate for the scan plan. The 6,432 flops include
 the controllers' 10, which stay off the chains. The unit notes give
 each unit's own synthesis figures.
 
@@ -458,18 +458,18 @@ the PLL clock while the chains shift. Chains are stitched by location, one domai
 chains of at most 700 flops, and no chain ends on a synchronizer's first stage. The clock gates' test
 enable is scan_en.
 
-Chains. From the flop count above (6,390 flops on chains):
+Chains. From the flop count above (6,422 flops on chains):
 
 =======  =======  ================  ===================
 domain   flops    chains of 700     flops a chain
 =======  =======  ================  ===================
 dsp      2,753    4                 689
-fec      3,182    5                 637
+fec      3,214    5                 643
 ring     455      1                 455
-total    6,390    10 of 12          
+total    6,422    10 of 12          
 =======  =======  ================  ===================
 
-The decoder domain can grow by 318 flops before it needs a sixth chain, and two chains remain beyond
+The decoder domain can grow by 286 flops before it needs a sixth chain, and two chains remain beyond
 that. The count is from the RTL before synthesis. The flow's chain report replaces it.
 
 Capture. The controller synchronizes scan_en into its PLL clock and opens its clock gate for the next
@@ -482,8 +482,8 @@ Verification
 The bit-exact Python model (``model/``) came before the RTL, one file a unit and ``model/bbrx_model.py``
 for the chain. Each unit's notes list its own unit testbench and what it covers. The self-checking
 top-level testbench is written from this specification and the interface document by another author
-than the RTL's. Its runs, once they land, are named in ``design.json`` and described in the
-verification document. They are to cover the sustained workload that prints ``FIGURE
+than the RTL's. Its runs will be named in ``design.json`` and described in the verification
+document. They are to cover the sustained workload that prints ``FIGURE
 frame_decode_cycles``, each reset alone in mid-traffic with an access in the first cycle after it,
 random ready on every AXI channel and on the stream, the read-after-write order of each frame, FIFO
 overflow and tags, ring access and an NCO change at a symbol boundary.

@@ -78,8 +78,6 @@ include in `tools/` (for example `make -f tools/ring.mk unit-ring`).
 | `tb/` | top-level testbench and its DRAM, stream, sample and ring models |
 | `tests/unit/` | unit testbenches and their vector generators |
 | `constraints/` | SDC of the three modes, by clock and interface |
-| `flow/` | the layout's stages and settings |
-| `scripts/` | the project's own check and generator scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration and limits |
 | `doc/` | specification, interface, integration notes, design review and unit notes |
