@@ -127,7 +127,7 @@ make target. A name marked "planned" is the intended name of a test or run that 
      - The interface list is complete, and its generator refuses a list that repeats a pin or does not
        give 326.
      - planned: ``scripts/pin_order.py``, planned: the CI floorplan check of pin sides and order
-     - fixed in the design
+     - not built yet
    * - DR-14
      - A single-strength clock gate at the top of a subtree adds about 0.6 ns and breaks the clock
        slew limit.

@@ -13,8 +13,9 @@ Every figure below was read from the RTL, its unit notes or the testbench's DRAM
 Ports
 =====
 
-All ports are sampled or launched on the rising edge of their clock. Every input other than a ready
-input is registered under its pin, and every output leaves a flop. The ready inputs (m_axi_awready,
+All data ports are sampled or launched on the rising edge of their clock. Every sample, AXI4, stream
+and ring input other than a ready input is registered under its pin, and every such output leaves a
+flop. The ready inputs (m_axi_awready,
 m_axi_wready, m_axi_arready, dec_ready) go straight to the register slice of their own channel.
 "Not reset" means that the value is undefined until the first transfer and must be ignored while the
 channel's valid is low.
