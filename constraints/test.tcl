@@ -1,14 +1,13 @@
 # SCAN PORTS
-# The chains shift only while scan_en is high. In the other modes every scan mux holds functional data, so
-# nothing that enters at scan_in is sampled, and the chain ends are bounded like asynchronous outputs.
+# The tester drives and strobes the chains on scan_clk. Outside shift mode every scan mux holds functional
+# data, so the chain ends carry nothing that is sampled, and they are bounded like asynchronous outputs.
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 14.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 if {$mode eq "shift"} {
-    set outside [at_mean_arrival scan_clk]
-    set_input_delay {*}$outside -max 14.0 [get_ports {scan_in[*]}]
-    set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
     set_output_delay {*}$outside -max 14.0 [get_ports {scan_out[*]}]
     set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 } else {
-    set_false_path -from [get_ports {scan_in[*]}]          ;# scan data is not sampled outside shift mode
     set_max_delay 8.398 -ignore_clock_latency -to [get_ports {scan_out[*]}]   ;# chain ends carry functional data here
     set_false_path -hold -to [get_ports {scan_out[*]}]      ;# no capturing flop outside the block
 }
