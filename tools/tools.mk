@@ -1,0 +1,39 @@
+# Command lines of synthesis, layout and equivalence, included by the Makefile.
+THREADS ?= 4
+CPUS ?= 0-3
+PIN := taskset -c $(CPUS)
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# SYNTHESIS
+# gatesyn tools/synth.tcl OUT_DIR SDC ACS_UNITS THREADS RTL_FILES..
+SYNTHESIZE = $(PIN) gatesyn tools/synth.tcl
+
+# LAYOUT
+# Each stage is one laypnr session. Its log must hold no object that a constraint missed (STA-0366 and
+# the like) and no command that did nothing (STA-0471), since the timer only warns of these.
+LAYOUT = $(PIN) laypnr -threads $(THREADS) -exit
+LAYOUT_LOG_FAULTS := 'STA-0366|STA-0367|STA-0368|STA-0369|STA-0371|STA-0471|not found|Error'
+define run_layout
+	$(LAYOUT) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	! grep -E $(LAYOUT_LOG_FAULTS) $(2)
+endef
+
+# EQUIVALENCE
+# eqcheck refuses inputs through a link or in its own folder, so it runs in the real build folder with
+# its inputs one folder below. The scan outputs leave both designs, and scan_en is held low.
+EQ_DIR = $(realpath $(BUILD))/eqcheck
+define run_eqcheck
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top bbrx $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -o $(EQ_DIR)/in/ref.v \
+	  $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
+	python3 tools/scan_out_removed.py $(1) $(EQ_DIR)/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'"'"'$(lib)'"'"',)|; s|,\]|]|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(PIN) eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	tail -3 $(EQ_DIR)/run.log
+endef
+
+# SIGN-OFF
+SIGNOFF = signoff run signoff/bbrx.toml
