@@ -1,0 +1,83 @@
+# SRAMS BY ROLE
+# The macros are found by master and by the unit that holds their wrapper. Of the 512x64 macros, the four
+# in one unit are the symbol buffers and the other is the staging buffer.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+
+set by_master {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict lappend by_master [[$inst getMaster] getName] [$inst getName]
+    }
+}
+set owners {}
+foreach name [dict get $by_master RM_IHPSG13_1P_512x64_c2_bm_bist] {
+    dict lappend owners [lindex [split $name .] 0] $name
+}
+set groups [lsort -command {apply {{a b} { expr {[llength $a] - [llength $b]} }}} [dict values $owners]]
+set symbol_buffers [lsort [lindex $groups end]]
+set staging [lindex $groups 0]
+set chest [dict get $by_master RM_IHPSG13_1P_64x64_c2_bm_bist]
+set fifos [lsort [dict get $by_master RM_IHPSG13_2P_512x32_c2_bm_bist]]
+set traceback [dict get $by_master RM_IHPSG13_1P_256x64_c2_bm_bist]
+if {[llength $symbol_buffers] != 4 || [llength $staging] != 1 || [llength $chest] != 1 || [llength $fifos] != 2 || [llength $traceback] != 1} {
+    error "macros: expected 4 symbol buffers, staging, estimator, 2 FIFOs and traceback; found $by_master"
+}
+
+proc size_of {name} {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    set dbu [[ord::get_db_block] getDefUnits]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# Positions count from the core's lower left corner and are snapped to the site and row grid. Every SRAM
+# has its pins on its lower edge, so R0 faces them down and MX faces them up.
+proc place {name x y orientation} {
+    global core_x core_y
+    set x [expr {$core_x + floor($x / 0.48) * 0.48}]
+    set y [expr {$core_y + floor($y / 3.78) * 3.78}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+# SOUTH-WEST: SYMBOL BUFFERS
+# Two rows face the FFT channel, the lower row MX and the upper row R0. The two banks of each ping-pong
+# buffer sit across the channel from each other.
+lassign [size_of [lindex $symbol_buffers 0]] buffer_width buffer_height
+set upper_row [expr {$buffer_height + $fft_channel}]
+foreach name $symbol_buffers column {0 0 1 1} row {0 1 0 1} {
+    set x [expr {$column * ($buffer_width + $macro_gap)}]
+    place $name $x [expr {$row * $upper_row}] [expr {$row ? "R0" : "MX"}]
+}
+set buffers_top [expr {$upper_row + $buffer_height}]
+
+# SOUTH-EAST: SOFT-BIT FIFO
+# The two-port macros face each other across one channel, which holds the writer and reader flops under
+# their pins. They stand a gap from the east edge.
+lassign [size_of [lindex $fifos 0]] fifo_width fifo_height
+set x [expr {$core_width - $macro_gap - $fifo_width}]
+place [lindex $fifos 0] $x 0 MX
+place [lindex $fifos 1] $x [expr {$fifo_height + $fifo_channel}] R0
+set fifo_top [expr {2 * $fifo_height + $fifo_channel}]
+
+# EAST: TRACEBACK AND STAGING
+# The Viterbi region lies between the traceback macro (pins up) and the staging macro (pins down).
+lassign [size_of $traceback] traceback_width traceback_height
+set traceback_y [expr {$fifo_top + $macro_gap}]
+place $traceback [expr {$core_width - $macro_gap - $traceback_width}] $traceback_y MX
+lassign [size_of $staging] staging_width staging_height
+place $staging [expr {$core_width - $macro_gap - $staging_width}] [expr {$traceback_y + $traceback_height + $viterbi_height}] R0
+
+# MIDDLE: ESTIMATOR
+# Its pins face down to the estimator's logic, between it and the symbol buffers.
+place $chest $chest_x [expr {$buffers_top + $chest_channel}] R0
+
+foreach name [concat $symbol_buffers $staging $chest $fifos $traceback] {
+    set box [[$block findInst $name] getBBox]
+    puts [format "macro %-40s %-4s %9.2f %9.2f %9.2f %9.2f" $name [[$block findInst $name] getOrient] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}

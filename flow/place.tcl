@@ -1,0 +1,33 @@
+source flow/common.tcl
+read_db $build/1_floorplan.odb
+read_sdc constraints/func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $signal_layers
+
+# FIRST PLACEMENT
+global_placement -skip_io -density $place_density
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+global_connect
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -skip_io -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 10 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 10 sg13g2_tiehi/L_HI
+estimate_parasitics -placement
+repair_timing -setup
+global_connect
+
+# LEGAL PLACEMENT
+detailed_placement
+check_placement -verbose
+
+# SUPPLIES
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+save_stage 2_place
