@@ -1,0 +1,208 @@
+Own checks
+==========
+
+The sign-off command judges timing, layout, equivalence and the testbench, but it does not trace scan
+chains, simulate the clock controllers as gates, look for unknown control outputs, or measure the
+controllers' trees and the floorplan regions against our own targets. The checks below cover that. Each is
+a short script under ``scripts/`` or a small testbench under ``tests/own/``, run through the make include
+that ``tools/`` holds (``make -f tools/checks.mk checks``). Each prints one PASS or FAIL line and exits
+non-zero on a failure, and also when it cannot run: a missing file, a missing tool, a line it cannot read
+or a timeout.
+
+Every check was seen to fail on a deliberately bad input. ``make -f tools/checks.mk fail-demos`` repeats
+all of these and passes only if each of them fails.
+
+Inputs
+------
+
+The checks read the flow's outputs from ``FLOW_BUILD``. Each input can also be given on the make command
+line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - used by
+   * - SYNTH_NETLIST
+     - ``$(FLOW_BUILD)/bbrx.v``
+     - controllers, four-state reset on the netlist
+   * - STITCHED_NETLIST, SCAN_CHAINS
+     - ``2_place.v``, ``place.log``
+     - scan shift
+   * - PLACED_DEF
+     - ``2_place.def``
+     - utilization before routing, and the bad inputs
+   * - LAYOUT_DEF (FINAL_DEF)
+     - ``6_final.def``
+     - utilization, clock insertion and skew
+   * - SPEF_SLOW, SPEF_FAST
+     - none
+     - clock insertion and skew
+
+Clock controllers
+-----------------
+
+``scripts/netlist_cone.py`` cuts the fan-in cone of both controller outputs (``u_occ_dsp.u_mode_mux.u_cell``
+and ``u_occ_fec.u_mode_mux.u_cell``) out of the flat top netlist and writes it as a module of its own. The
+cone holds the controllers, their reset synchronizers and every buffer that synthesis or repair put in
+between. It may reach only the clock, reset and test pins, or the script fails. Once the chains are
+stitched the reset synchronizers are scan flops, so their scan data pins are cut and driven unknown: the
+simulation then also shows that nothing on a chain reaches a root.
+
+``tests/own/occ_netlist_tb.sv`` runs the cone with the kit's cell models in four states. It classes each
+rising edge at a root by the source edge it coincides with, and checks:
+
+- functional mode: one root edge for every PLL edge, before and after the test session;
+- shift with scan_clk idle: no edge at either root;
+- shift: one edge on each root for every scan_clk edge, and no PLL edge;
+- capture, 16 times at assorted phases, alternating between the controllers: exactly two PLL edges one
+  PLL period apart on the selected root, none on the other, and no scan edge;
+- no root pulse shorter than 3.5 ns and no unknown root after reset.
+
+The testbench keeps to the tester's rules of the infrastructure notes (scan_en changes only with scan_clk
+low and stays low for 150 ns).
+
+Bad input: the cone with the clock gate's enable of ``u_occ_dsp`` tied high. The selected controller then
+passed 18 PLL pulses in one capture, and a pulse of 0.014 ns appeared where the scan mux switched.
+
+Four-state reset
+----------------
+
+``tests/own/reset_x_tb.sv`` runs the whole ``bbrx`` in functional mode, on the RTL and on the synthesized
+netlist, with the kit's SRAM models. Every input is known, the AXI and stream partners are idle and ready.
+All three resets are applied from time zero and released apart from each other, and then each reset is
+pulsed alone, for 200 ns and for 1 ns, with 1.5 us of running after each. From the fifth clk_ring edge on,
+every output is sampled each nanosecond:
+
+- valids and readies (``m_axi_*valid``, ``m_axi_bready``, ``m_axi_rready``, ``dec_valid``,
+  ``ring_out_valid``), ``m_axi_wlast``, ``dec_last`` and the AXI control fields (``*id``, ``*len``,
+  ``*size``, ``*burst``, ``m_axi_wstrb``) must never be unknown;
+- addresses and data (``m_axi_awaddr``, ``m_axi_araddr``, ``m_axi_wdata``, ``dec_data``,
+  ``ring_out_data``) must be known whenever their valid is high.
+
+The run takes about 1 s on the RTL and 3 s on the synthesized netlist.
+
+Bad input: the synthesized netlist with the flop that drives ``m_axi_awvalid`` cut from its reset and fed
+back from its own output. The check reported ``m_axi_awvalid`` unknown at 203 ns.
+
+Scan shift
+----------
+
+``scripts/scan_chains.py`` reads the chain table that the scan stitch prints (a line
+``scan: N flops in K chains`` followed by one row a chain: index, domain, length, first and last flop), checks
+that the rows are numbered in order and add up to N, and writes the lengths for the testbench.
+
+``tests/own/scan_shift_tb.sv`` runs the stitched netlist with test_mode and scan_en high, every reset pin
+released and the PLL clocks running. Each chain gets its own random pattern, 40 bits longer than the
+longest chain. Because every flop starts unknown, a chain's output must stay unknown for exactly its
+length and then repeat its pattern delayed by that length, bit for bit. A chain that is one flop short
+shows a known bit too early, and one that is too long shows an unknown bit too late.
+
+The cells are built from the Liberty file's functions, with the two clock gates modelled by hand in
+``tests/own/clock_gate_cells.v``. In these models a flop takes its new value only after every clock net has
+settled, so that a flop behind more buffers of a clock tree cannot see its neighbour's new value. The kit's
+own models give the same result on the placed netlist, which has no tree yet.
+
+Bad inputs:
+
+- a chain table that gives chain 3 one flop fewer (539): the output was still unknown after 539 shifts;
+- the stitched netlist with the scan input of chain 7's first flop tied low: after 517 shifts the output
+  was 0 where the pattern had a 1.
+
+Utilization and region density
+------------------------------
+
+``scripts/utilization.tcl`` reads a DEF with the kit's LEFs in OpenROAD. Utilization is the standard-cell
+area, without fill, decap and tap cells, plus the macro area, over the core area. It says whether the DEF
+is routed: the 52% target is judged on the routed design only, and until then the figure is printed for
+the record.
+
+The regions are rectangles found from the macros, which are identified by master and by the unit that holds
+them, as the floorplan places them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - rectangle
+   * - symbol_buffers
+     - the outline of the four symbol buffers, with the FFT channel between their rows
+   * - fifo_channel
+     - the outline of the two FIFO macros, with the channel between them
+   * - middle
+     - from the west edge of the core to the west end of the Viterbi region, from the top of the symbol
+       buffers to the north band (framer, estimator and its macro)
+   * - viterbi
+     - from 600 um west of the traceback and staging macros to the east edge of the core, between the top
+       of the traceback macro and the bottom of the staging macro
+   * - deint_axi
+     - west of the staging macro, from its bottom edge to the north band
+   * - north_band
+     - the top 120 um of the core, the whole width
+
+A region's density is the cell area inside it (cells on its edge count in part) over its area without
+macros. The check passes when every region is at most 60%.
+
+Bad input: the placed DEF with 20,000 cells moved into the FFT channel. The symbol_buffers region read 0.993.
+
+Clock insertion and skew
+------------------------
+
+``scripts/check_clock_tree.py`` runs ``scripts/clock_tree.tcl`` in OpenROAD once for each corner, slow
+(1.08 V, 125 C) and fast (1.32 V, -40 C, with the SRAMs' -55 C views), in a session of its own so that
+no corner's delays leak into the other. It reads the layout, the functional constraints and the SPEF of
+that corner when one is given, and estimates the parasitics from the placement otherwise, which it
+prints. All clocks are propagated and the derates are set to 1, so the figures are plain delays.
+
+For clk_dsp and clk_fec it takes every register and SRAM clock pin that the clock reaches, apart from the
+controllers' own flops, which run on the PLL clock ahead of the controller. The insertion delay is the
+latest arrival at these pins from the clock port, through the controller and the tree, and the skew is
+its difference from the earliest. Both fast domains must have insertion at most 2.7 ns and skew at most
+0.6 ns at both corners.
+
+A design without a tree fails with the reason "no clock tree": either every arrival is ideal (zero), or
+one net drives more than 32 of the domain's clock pins, which no leaf of a built tree does with the kit's
+fanout limit of 8.
+
+Bad input: the placed DEF, which has no tree. The controllers' outputs drove 2,708 (clk_dsp) and 3,091
+(clk_fec) clock pins directly, and the check failed at both corners with "no clock tree".
+
+Scan chain structure
+--------------------
+
+The chain count (at most 12), the length (at most 700), one clock domain a chain and no chain ending on a
+synchronizer's first stage are checked by ``scripts/check_floorplan.py`` together with the floorplan, so
+no separate script repeats them.
+
+Results
+-------
+
+The figures below come from the placed trial design, the only layout so far.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - clock controllers
+     - synthesized netlist, placed netlist
+     - pass on both
+   * - four-state reset
+     - RTL, synthesized netlist
+     - fail: the payload registers of the AXI and stream slices have no reset, so ``m_axi_wlast``,
+       ``dec_last``, ``m_axi_aw*`` and ``m_axi_ar*`` control fields and ``m_axi_wstrb`` are unknown
+       until their first transfer. Every valid and ready is known throughout.
+   * - scan shift
+     - placed netlist, 12 chains of 455 to 541 flops
+     - pass
+   * - utilization and region density
+     - placed DEF
+     - pass: 51.5% (not routed), densest region symbol_buffers at 0.50
+   * - clock insertion and skew
+     - placed DEF
+     - fail: no clock tree yet
+
+Not run yet: the controllers, the four-state reset and the scan shift on the routed netlist, and the
+utilization and the clock figures on the routed design with its extracted parasitics.

@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+MAX_INSERTION = 2.7
+MAX_SKEW = 0.6
+CLOCKS = ("clk_dsp", "clk_fec")
+
+
+def measure(args, corner):
+    environment = dict(os.environ, DEF=args.def_file, CORNER=corner, SDC=args.sdc)
+    spef = getattr(args, f"spef_{corner}")
+    if spef:
+        environment["SPEF"] = spef
+    else:
+        environment.pop("SPEF", None)
+    command = [args.openroad, "-no_init", "-exit", "-threads", str(args.threads), "scripts/clock_tree.tcl"]
+    try:
+        result = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=args.timeout)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return None, f"{corner}: the timer did not finish: {error}"
+    log = os.path.join(args.log_dir, f"clock_tree_{corner}.log")
+    with open(log, "w") as out:
+        out.write(result.stdout + result.stderr)
+    lines = [line for line in result.stdout.splitlines() if line.startswith("clock_tree:")]
+    if result.returncode != 0 or not any(line.endswith(f"{corner} done") for line in lines):
+        reason = next((line for line in lines if "ERROR" in line), f"exit {result.returncode}, see {log}")
+        return None, f"{corner}: {reason}"
+    return lines, None
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Insertion delay and skew of each fast clock domain, from the clock port through its controller "
+                    "to every flop and SRAM clock pin, at the slow and fast corners.")
+    parser.add_argument("def_file")
+    parser.add_argument("--sdc", default="constraints/func.sdc")
+    parser.add_argument("--spef-slow", default="")
+    parser.add_argument("--spef-fast", default="")
+    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--log-dir", default="build/checks")
+    args = parser.parse_args()
+
+    for path in [args.def_file, args.sdc] + [spef for spef in (args.spef_slow, args.spef_fast) if spef]:
+        if not os.path.isfile(path):
+            sys.exit(f"clock_tree: FAIL: no file {path}")
+    os.makedirs(args.log_dir, exist_ok=True)
+
+    failures = []
+    rows = []
+    for corner in ("slow", "fast"):
+        lines, error = measure(args, corner)
+        if error:
+            failures.append(error)
+            continue
+        for line in lines:
+            if "parasitics" in line:
+                print(line)
+        for clock in CLOCKS:
+            figures = {}
+            for line in lines:
+                match = re.match(rf"clock_tree: {corner} {clock} (insertion|earliest|skew) (-?[\d.]+)", line)
+                if match:
+                    figures[match[1]] = float(match[2])
+                match = re.match(rf"clock_tree: {corner} {clock} sinks (\d+) srams (\d+) leaf_nets (\d+) widest_leaf (\d+)", line)
+                if match:
+                    figures["sinks"], figures["srams"] = int(match[1]), int(match[2])
+                    figures["widest"] = int(match[4])
+                match = re.match(rf"clock_tree: {corner} {clock} no clock tree: (.*)", line)
+                if match:
+                    figures["no_tree"] = match[1]
+            if not {"insertion", "earliest", "skew", "sinks"} <= set(figures):
+                failures.append(f"{corner} {clock}: figures missing from the timer's report")
+                continue
+            rows.append((corner, clock, figures))
+            if "no_tree" in figures:
+                failures.append(f"{corner} {clock}: no clock tree ({figures['no_tree']})")
+                continue
+            if figures["insertion"] > MAX_INSERTION:
+                failures.append(f"{corner} {clock}: insertion {figures['insertion']:.3f} ns over {MAX_INSERTION} ns")
+            if figures["skew"] > MAX_SKEW:
+                failures.append(f"{corner} {clock}: skew {figures['skew']:.3f} ns over {MAX_SKEW} ns")
+
+    print(f"{'corner':6s} {'clock':8s} {'sinks':>6s} {'srams':>5s} {'widest':>6s} {'min_ns':>7s} {'max_ns':>7s} {'skew_ns':>7s}")
+    for corner, clock, figures in rows:
+        print(f"{corner:6s} {clock:8s} {figures['sinks']:6d} {figures['srams']:5d} {figures['widest']:6d} "
+              f"{figures['earliest']:7.3f} {figures['insertion']:7.3f} {figures['skew']:7.3f}")
+    if failures:
+        for failure in failures:
+            print(f"clock_tree: {failure}")
+        print(f"clock_tree: FAIL ({len(failures)} failed; insertion at most {MAX_INSERTION} ns, skew at most {MAX_SKEW} ns)")
+        sys.exit(1)
+    print(f"clock_tree: PASS (insertion at most {MAX_INSERTION} ns, skew at most {MAX_SKEW} ns, both corners)")
+
+
+if __name__ == "__main__":
+    main()
