@@ -1,0 +1,186 @@
+# Own checks: controller netlist simulation, four-state reset, scan shift, utilization and region
+# density, clock insertion and skew. Each ends with one PASS or FAIL line and fails when it cannot run.
+# Run from the repository root: make -f tools/checks.mk checks, and make -f tools/checks.mk fail-demos
+# to see each check fail on its bad input.
+
+PYTHON        ?= python3
+OPENROAD      ?= openroad
+CHECKS_BUILD  ?= build/checks
+FLOW_BUILD    ?= build/flow
+CHECK_THREADS ?= 4
+
+# FLOW OUTPUTS
+SYNTH_NETLIST    ?= $(FLOW_BUILD)/bbrx.v
+STITCHED_NETLIST ?= $(FLOW_BUILD)/2_place.v
+SCAN_CHAINS      ?= $(FLOW_BUILD)/place.log
+PLACED_DEF       ?= $(FLOW_BUILD)/2_place.def
+FINAL_DEF        ?= $(FLOW_BUILD)/6_final.def
+FINAL_NETLIST    ?= $(FLOW_BUILD)/6_final.v
+SPEF_SLOW        ?=
+SPEF_FAST        ?=
+
+OCC_NETLIST      ?= $(SYNTH_NETLIST)
+RESET_NETLIST    ?= $(SYNTH_NETLIST)
+SCAN_NETLIST     ?= $(STITCHED_NETLIST)
+LAYOUT_DEF       ?= $(FINAL_DEF)
+
+# KIT MODELS
+KIT         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS := +define+FUNCTIONAL $(addprefix -v $(KIT)/sg13g2_sram/verilog/, \
+                 RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+                 RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                 RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+LIBERTY     := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+RTL_FILES    = $(wildcard rtl/*.sv) $(wildcard rtl/gen/*.sv)
+
+POPPY = timeout 600 poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps
+
+# need FILE: stop with a FAIL line when a flow output is missing
+need = test -f $(1) || { echo "$(2): FAIL: no file $(1)"; exit 1; }
+
+# verdict NAME LOG WORD: the run before it passed only if it exited 0 and printed WORD
+verdict = status=$$? ; { test $$status -eq 0 && grep -q '$(3)' $(2) && echo "$(1): PASS" ; } \
+          || { tail -n 20 $(2); echo "$(1): FAIL (exit $$status, see $(2))"; exit 1; }
+
+.PHONY: checks check-occ check-reset check-reset-rtl check-reset-netlist check-scan check-utilization \
+        check-utilization-placed check-clock-tree fail-demos fail-demo-occ fail-demo-reset fail-demo-scan-length \
+        fail-demo-scan-link fail-demo-utilization fail-demo-clock-tree fail-demo-missing
+
+checks: check-occ check-reset check-scan check-utilization check-clock-tree
+
+# CONTROLLERS
+# Both controllers' fan-in cones are cut out of the top netlist, with scan data pins left unknown, and
+# simulated with the kit's cell models in four states.
+OCC_CONE = $(PYTHON) scripts/netlist_cone.py $(1) -o $(2) --module occ_cone \
+             --output root_dsp=u_occ_dsp.u_mode_mux.u_cell/X --output root_fec=u_occ_fec.u_mode_mux.u_cell/X \
+             --inputs clk_dsp,clk_fec,scan_clk,test_mode,scan_en,test_occ_sel,rst_dsp_n,rst_fec_n --cut '*/SCD'
+OCC_SIM  = cd $(1) && $(POPPY) $(CURDIR)/tests/own/occ_netlist_tb.sv occ_cone.v $(CELL_MODELS) -nospecify \
+             --top occ_netlist_tb > sim.log 2>&1
+
+check-occ:
+	@$(call need,$(OCC_NETLIST),occ_netlist)
+	@mkdir -p $(CHECKS_BUILD)/occ
+	@$(call OCC_CONE,$(OCC_NETLIST),$(CHECKS_BUILD)/occ/occ_cone.v) > $(CHECKS_BUILD)/occ/cone.log \
+	  || { cat $(CHECKS_BUILD)/occ/cone.log; echo "occ_netlist: FAIL"; exit 1; }
+	@($(call OCC_SIM,$(CHECKS_BUILD)/occ)) ; $(call verdict,occ_netlist,$(CHECKS_BUILD)/occ/sim.log,OCC NETLIST PASS)
+
+# The gate's enable tied high: the selected controller passes PLL pulses for as long as scan_en is low.
+fail-demo-occ:
+	@$(call need,$(OCC_NETLIST),occ_netlist)
+	@mkdir -p $(CHECKS_BUILD)/occ_bad
+	@$(call OCC_CONE,$(OCC_NETLIST),$(CHECKS_BUILD)/occ_bad/occ_cone.v) \
+	  --rewire "u_occ_dsp.u_pulse_gate.u_cell/GATE=1'b1" > $(CHECKS_BUILD)/occ_bad/cone.log
+	@($(call OCC_SIM,$(CHECKS_BUILD)/occ_bad)) ; $(call verdict,occ_netlist,$(CHECKS_BUILD)/occ_bad/sim.log,OCC NETLIST PASS)
+
+# FOUR-STATE RESET
+RESET_SIM = cd $(1) && $(POPPY) $(SRAM_MODELS) $(CURDIR)/tests/own/reset_x_tb.sv $(2) --top reset_x_tb > sim.log 2>&1
+
+check-reset: check-reset-rtl check-reset-netlist
+
+check-reset-rtl:
+	@mkdir -p $(CHECKS_BUILD)/reset_rtl
+	@($(call RESET_SIM,$(CHECKS_BUILD)/reset_rtl,$(addprefix $(CURDIR)/,$(RTL_FILES)) $(CELL_MODELS))) ; \
+	  $(call verdict,reset_x_rtl,$(CHECKS_BUILD)/reset_rtl/sim.log,RESET X PASS)
+
+check-reset-netlist:
+	@$(call need,$(RESET_NETLIST),reset_x_netlist)
+	@mkdir -p $(CHECKS_BUILD)/reset_netlist
+	@($(call RESET_SIM,$(CHECKS_BUILD)/reset_netlist,$(abspath $(RESET_NETLIST)) $(CELL_MODELS) -nospecify)) ; \
+	  $(call verdict,reset_x_netlist,$(CHECKS_BUILD)/reset_netlist/sim.log,RESET X PASS)
+
+# The flop that drives m_axi_awvalid loses its reset and only holds its value.
+fail-demo-reset:
+	@$(call need,$(RESET_NETLIST),reset_x_netlist)
+	@mkdir -p $(CHECKS_BUILD)/reset_bad
+	@$(PYTHON) scripts/bad_inputs.py rewire $(RESET_NETLIST) $(CHECKS_BUILD)/reset_bad/netlist.v \
+	  --pin "@m_axi_awvalid/RESET_B=1'b1" --pin "@m_axi_awvalid/D=m_axi_awvalid"
+	@($(call RESET_SIM,$(CHECKS_BUILD)/reset_bad,netlist.v $(CELL_MODELS) -nospecify)) ; \
+	  $(call verdict,reset_x_netlist,$(CHECKS_BUILD)/reset_bad/sim.log,RESET X PASS)
+
+# SCAN SHIFT
+# Cells come from the Liberty file's functions, with the clock gates modelled by hand: their flops update
+# after every clock net has settled, so that a clock tree cannot make a bit overtake its neighbour.
+$(CHECKS_BUILD)/cells_liberty.v: $(LIBERTY)
+	@mkdir -p $(CHECKS_BUILD)
+	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func -ignore_buses $(LIBERTY); write_verilog -noattr $@.part"
+	mv $@.part $@
+
+SCAN_SIM = cd $(1) && $(POPPY) $(SRAM_MODELS) -I . $(CURDIR)/tests/own/scan_shift_tb.sv $(2) \
+             $(CURDIR)/$(CHECKS_BUILD)/cells_liberty.v $(CURDIR)/tests/own/clock_gate_cells.v \
+             --top scan_shift_tb --seed 1 > sim.log 2>&1
+
+check-scan: $(CHECKS_BUILD)/cells_liberty.v
+	@$(call need,$(SCAN_NETLIST),scan_shift)
+	@$(call need,$(SCAN_CHAINS),scan_shift)
+	@mkdir -p $(CHECKS_BUILD)/scan
+	@$(PYTHON) scripts/scan_chains.py $(SCAN_CHAINS) -o $(CHECKS_BUILD)/scan/chains.svh > $(CHECKS_BUILD)/scan/chains.log \
+	  || { cat $(CHECKS_BUILD)/scan/chains.log; echo "scan_shift: FAIL"; exit 1; }
+	@($(call SCAN_SIM,$(CHECKS_BUILD)/scan,$(abspath $(SCAN_NETLIST)))) ; \
+	  $(call verdict,scan_shift,$(CHECKS_BUILD)/scan/sim.log,SCAN SHIFT PASS)
+
+# The chain table claims one flop fewer on chain 3 than the netlist holds.
+fail-demo-scan-length: $(CHECKS_BUILD)/cells_liberty.v
+	@mkdir -p $(CHECKS_BUILD)/scan_length
+	@$(PYTHON) scripts/bad_inputs.py chain-table $(SCAN_CHAINS) $(CHECKS_BUILD)/scan_length/table.txt --chain 3 --delta -1
+	@$(PYTHON) scripts/scan_chains.py $(CHECKS_BUILD)/scan_length/table.txt -o $(CHECKS_BUILD)/scan_length/chains.svh > /dev/null
+	@($(call SCAN_SIM,$(CHECKS_BUILD)/scan_length,$(abspath $(SCAN_NETLIST)))) ; \
+	  $(call verdict,scan_shift,$(CHECKS_BUILD)/scan_length/sim.log,SCAN SHIFT PASS)
+
+# The scan input of chain 7's first flop is tied low.
+fail-demo-scan-link: $(CHECKS_BUILD)/cells_liberty.v
+	@mkdir -p $(CHECKS_BUILD)/scan_link
+	@$(PYTHON) scripts/bad_inputs.py break-link $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS_BUILD)/scan_link/netlist.v --chain 7
+	@$(PYTHON) scripts/scan_chains.py $(SCAN_CHAINS) -o $(CHECKS_BUILD)/scan_link/chains.svh > /dev/null
+	@($(call SCAN_SIM,$(CHECKS_BUILD)/scan_link,netlist.v)) ; \
+	  $(call verdict,scan_shift,$(CHECKS_BUILD)/scan_link/sim.log,SCAN SHIFT PASS)
+
+# UTILIZATION AND REGION DENSITY
+UTILIZATION = DEF=$(1) timeout 600 $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/utilization.tcl > $(2) 2>&1 ; \
+              status=$$? ; grep '^utilization\|^region' $(2) ; \
+              test $$status -eq 0 || { grep -q '^utilization: FAIL' $(2) || echo "utilization: FAIL (exit $$status, see $(2))"; exit 1; }
+
+check-utilization:
+	@$(call need,$(LAYOUT_DEF),utilization)
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call UTILIZATION,$(LAYOUT_DEF),$(CHECKS_BUILD)/utilization.log)
+
+check-utilization-placed:
+	@$(call need,$(PLACED_DEF),utilization)
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call UTILIZATION,$(PLACED_DEF),$(CHECKS_BUILD)/utilization_placed.log)
+
+# 20,000 cells moved into the FFT channel between the symbol buffers.
+fail-demo-utilization:
+	@$(call need,$(PLACED_DEF),utilization)
+	@mkdir -p $(CHECKS_BUILD)
+	@$(PYTHON) scripts/bad_inputs.py crowd-def $(PLACED_DEF) $(CHECKS_BUILD)/crowded.def --box 100 240 1500 390
+	@$(call UTILIZATION,$(CHECKS_BUILD)/crowded.def,$(CHECKS_BUILD)/utilization_crowded.log)
+
+# CLOCK INSERTION AND SKEW
+check-clock-tree:
+	@$(PYTHON) scripts/check_clock_tree.py $(LAYOUT_DEF) --openroad $(OPENROAD) --threads $(CHECK_THREADS) \
+	  $(if $(SPEF_SLOW),--spef-slow $(SPEF_SLOW)) $(if $(SPEF_FAST),--spef-fast $(SPEF_FAST)) --log-dir $(CHECKS_BUILD)/clock_tree
+
+# The placed design has no clock tree yet.
+fail-demo-clock-tree:
+	@$(PYTHON) scripts/check_clock_tree.py $(PLACED_DEF) --openroad $(OPENROAD) --threads $(CHECK_THREADS) \
+	  --log-dir $(CHECKS_BUILD)/clock_tree_placed
+
+# A layout that does not exist.
+fail-demo-missing:
+	@$(MAKE) --no-print-directory -f tools/checks.mk check-utilization LAYOUT_DEF=$(CHECKS_BUILD)/missing.def
+
+# Every demonstration must fail.
+FAIL_DEMOS = fail-demo-occ fail-demo-reset fail-demo-scan-length fail-demo-scan-link fail-demo-utilization \
+             fail-demo-clock-tree fail-demo-missing
+
+fail-demos:
+	@mkdir -p $(CHECKS_BUILD)
+	@for demo in $(FAIL_DEMOS); do \
+	  if $(MAKE) --no-print-directory -f tools/checks.mk $$demo > $(CHECKS_BUILD)/$$demo.log 2>&1; then \
+	    echo "$$demo: passed on its bad input"; exit 1; \
+	  else \
+	    echo "$$demo: failed as it must ($$(grep -h 'FAIL' $(CHECKS_BUILD)/$$demo.log | tail -n 1))"; \
+	  fi; \
+	done; echo "fail_demos: PASS"
