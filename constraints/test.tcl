@@ -1,6 +1,5 @@
 # SCAN PORTS
-# The tester drives and strobes the chains on scan_clk. Outside shift mode every scan mux holds functional
-# data, so the chain ends carry nothing that is sampled, and they are bounded like asynchronous outputs.
+# The tester drives and strobes the chains on scan_clk.
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 14.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
@@ -8,8 +7,13 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -max 14.0 [get_ports {scan_out[*]}]
     set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 } else {
-    set_max_delay 8.398 -ignore_clock_latency -to [get_ports {scan_out[*]}]   ;# chain ends carry functional data here
-    set_false_path -hold -to [get_ports {scan_out[*]}]      ;# no capturing flop outside the block
+    # Outside shift mode every scan mux holds functional data. Nothing from scan_in is sampled, so its
+    # paths into the functional clocks are bounded by one scan_clk period like a crossing, and the
+    # chain ends, which carry functional data, are bounded like asynchronous outputs.
+    set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+    set_false_path -hold -from [get_ports {scan_in[*]}]
+    set_max_delay 8.398 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    set_false_path -hold -to [get_ports {scan_out[*]}]
 }
 
 # CONTROLLER SELECT
