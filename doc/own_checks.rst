@@ -102,7 +102,7 @@ shows a known bit too early, and one that is too long shows an unknown bit too l
 The cells are built from the Liberty file's functions, with the two clock gates modelled by hand in
 ``tests/own/clock_gate_cells.v``. In these models a flop takes its new value only after every clock net has
 settled, so that a flop behind more buffers of a clock tree cannot see its neighbour's new value. The kit's
-own models give the same result on the placed netlist, which has no tree yet.
+own models gave the same result, on the placed netlist and on a copy of it with a trial clock tree.
 
 Bad inputs:
 
@@ -203,6 +203,47 @@ The figures below come from the placed trial design, the only layout so far.
    * - clock insertion and skew
      - placed DEF
      - fail: no clock tree yet
+
+To see the clock check measure a real tree, we also gave a scratch copy of the placed design a clock tree
+with the tree builder's default settings (not the flow's tree) and estimated parasitics. The controller,
+four-state and scan checks gave the same verdicts on its netlist. The clock check failed it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - sinks (SRAM pins)
+     - earliest (ns)
+     - insertion (ns)
+     - skew (ns)
+   * - slow
+     - clk_dsp
+     - 2,708 (7)
+     - 2.345
+     - 3.122
+     - 0.777
+   * - slow
+     - clk_fec
+     - 3,091 (4)
+     - 2.698
+     - 3.565
+     - 0.867
+   * - fast
+     - clk_dsp
+     - 2,708 (7)
+     - 1.202
+     - 1.824
+     - 0.622
+   * - fast
+     - clk_fec
+     - 3,091 (4)
+     - 1.454
+     - 1.884
+     - 0.430
+
+The latest arrivals at both corners are at SRAM clock pins. These are estimates from placement
+parasitics on a tree that the flow does not build.
 
 Not run yet: the controllers, the four-state reset and the scan shift on the routed netlist, and the
 utilization and the clock figures on the routed design with its extracted parasitics.

@@ -25,8 +25,6 @@ if {[catch {
     read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$library_corner.lib
     foreach macro $macros { read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_${macro}_c2_bm_bist_$sram_corner.lib }
     read_def $::env(DEF)
-    set ::clock_tree_built 1
-    read_sdc $::env(SDC)
 } error]} {
     fail "cannot read the design: $error"
 }
@@ -39,6 +37,13 @@ if {$spef ne ""} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement
     puts "clock_tree: $corner parasitics estimated from placement (no SPEF given)"
+}
+
+# The constraints come after the parasitics: the estimate leaves out the nets of ideal clocks, and the clock
+# nets' wires are most of what is measured here.
+set ::clock_tree_built 1
+if {[catch { read_sdc $::env(SDC) } error]} {
+    fail "cannot read $::env(SDC): $error"
 }
 
 # Insertion and skew are plain delays: the derates of the timing constraints stay out.
