@@ -10,7 +10,7 @@ FLOW_SCRIPTS := $(wildcard flow/*.tcl) flow/pin_order.txt
 include tools/tools.mk
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: all test bench synth floorplan place reports early check-floorplan eqcheck pin-order signoff clean
+.PHONY: all test bench synth floorplan place reports early check-floorplan eqcheck pin-order picture signoff clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -46,6 +46,11 @@ reports: $(foreach mode,$(MODES),$(BUILD)/2_place.$(mode).timing.txt)
 	cat $^
 $(BUILD)/2_place.%.timing.txt: $(BUILD)/2_place.odb flow/report.tcl $(CONSTRAINTS)
 	MODE=$* STAGE=2_place $(call run_layout,flow/report.tcl,$(BUILD)/2_place.$*.log)
+
+# PICTURE
+picture: runs/bbrx_placed.png
+runs/bbrx_placed.png: $(BUILD)/2_place.odb flow/picture.tcl
+	DEF=$(BUILD)/2_place.def PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
 # CHECKS
 check-floorplan: $(BUILD)/2_place.odb
