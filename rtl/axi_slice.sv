@@ -49,8 +49,11 @@ module axi_slice #(
   end
 
   // main entry
-  always_ff @(posedge clk) begin
-    if (advance && skid_valid) begin
+  // Cleared with the port reset, because it drives the pins: no field is unknown after reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_data <= '0;
+    end else if (advance && skid_valid) begin
       main_data <= skid_data;
     end else if (advance && take) begin
       main_data <= s_data;
