@@ -1,0 +1,40 @@
+# Top-level testbench in Verilator (as sign-off builds it) and in Poppy.
+# Run from the repository root: make -f tools/bench.mk bench, bench-poppy or cases.
+
+BENCH_BUILD ?= $(CURDIR)/build/tb
+BENCH_RUNS  ?= workload dsp reset_dsp reset_fec reset_ring stalls overflow ring
+KIT_CELLS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_SRAM    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+BENCH_RTL   := $(wildcard rtl/*.sv) $(wildcard rtl/gen/*.sv)
+BENCH_TB    := tb/tb_dram.sv tb/tb_handshake.sv tb/tb_ring.sv tb/tb_samples.sv tb/tb_stream.sv tb/bbrx_tb.sv
+BENCH_KIT   := $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(KIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+               $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+               $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v
+
+.PHONY: bench bench-poppy cases
+
+cases:
+	python3 scripts/gen_cases.py
+
+$(BENCH_BUILD)/obj/bench: $(BENCH_RTL) $(BENCH_TB) tests/cases/cases.svh
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+	  -DFUNCTIONAL --x-initial unique --x-assign unique -I. --top-module bbrx_tb --Mdir $(BENCH_BUILD)/obj -o bench \
+	  -CFLAGS -O1 $(BENCH_KIT) $(BENCH_RTL) $(BENCH_TB)
+
+# Every run starts from the repository root, as sign-off starts it.
+bench: $(BENCH_BUILD)/obj/bench
+	for run in $(BENCH_RUNS); do \
+	  $(BENCH_BUILD)/obj/bench +test=$$run +seed=3 +period_ns=8.398 > $(BENCH_BUILD)/run.$$run.log 2>&1; \
+	  tail -1 $(BENCH_BUILD)/run.$$run.log | grep -q 'BENCH PASS' && echo "$$run: pass" || echo "$$run: FAIL"; \
+	done
+
+bench-poppy:
+	mkdir -p $(BENCH_BUILD)/poppy
+	for run in $(BENCH_RUNS); do \
+	  poppy sim --timescale 1ns/1ps +define+FUNCTIONAL -I$(CURDIR) $(BENCH_KIT) $(BENCH_RTL) $(BENCH_TB) --top bbrx_tb \
+	    +test=$$run +period_ns=8.398 > $(BENCH_BUILD)/poppy/run.$$run.log 2>&1; \
+	  grep -q 'BENCH PASS' $(BENCH_BUILD)/poppy/run.$$run.log && echo "$$run: pass" || echo "$$run: FAIL"; \
+	done
