@@ -28,7 +28,7 @@ $(BENCH_BUILD)/obj/bench: $(BENCH_RTL) $(BENCH_TB) tests/cases/cases.svh
 bench: $(BENCH_BUILD)/obj/bench
 	for run in $(BENCH_RUNS); do \
 	  $(BENCH_BUILD)/obj/bench +test=$$run +seed=3 +period_ns=8.398 > $(BENCH_BUILD)/run.$$run.log 2>&1; \
-	  tail -1 $(BENCH_BUILD)/run.$$run.log | grep -q 'BENCH PASS' && echo "$$run: pass" || echo "$$run: FAIL"; \
+	  grep -v '^- ' $(BENCH_BUILD)/run.$$run.log | grep . | tail -1 | grep -qx 'BENCH PASS' && echo "$$run: pass" || echo "$$run: FAIL"; \
 	done
 
 bench-poppy:
