@@ -1,0 +1,236 @@
+############
+Verification
+############
+
+The top-level testbench ``bbrx_tb`` (``tb/bbrx_tb.sv``) drives ``bbrx`` only at its pins and checks
+it against the specification, the interface document and the bit-exact model. It was written from
+those documents and the unit notes, not from the RTL. Every run is self-checking and ends with
+``BENCH PASS`` or ``BENCH FAIL``. ``design.json`` lists the runs, and sign-off starts each one from
+the repository root with ``+period_ns`` added.
+
+Testbench
+=========
+
+The design stands once, as ``dut``, among these neighbours, each in a file of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - module
+     - role
+   * - ``tb_samples``
+     - front end. Plays a stored stream of 16-bit I/Q samples, one every 8 clk_dsp cycles, looping or
+       once. A probe sample can be put on the pins between two edges.
+   * - ``tb_dram``
+     - SoC DRAM behind an AXI4 slave port, 8 MB of 64-bit words, reset by rst_fec_n as the
+       interconnect port is. Checks every burst and records every byte written and every beat read.
+   * - ``tb_stream``
+     - consumer of the decoded stream, reset by rst_fec_n. Collects words and their last flags, with
+       ready held high, random, or held low.
+   * - ``tb_ring``
+     - register ring master. Sends six-byte packets with an idle cycle after each, and collects every
+       packet that leaves the node. One process runs all transactions.
+   * - ``tb_handshake``
+     - valid/ready rules for one channel, instantiated on AW, W, B, AR, R and the decoded stream.
+
+Clocks run at their stated periods in every run: clk_dsp at 8.398 ns (or ``+period_ns``), clk_fec at
+8.695 ns, clk_ring and scan_clk at 40 ns. The test inputs are held in functional mode. Every run has a
+watchdog (6 ms of simulated time unless ``+watchdog_us`` says otherwise).
+
+DRAM model
+----------
+
+The throughput figure assumes this model, with ready and valid always high:
+
+=====================================  =======================
+parameter                              value
+=====================================  =======================
+read latency, AR handshake to first R  40 clk_fec cycles
+write latency, last W beat to B        40 clk_fec cycles
+read bursts in flight                  at most 8
+R beats                                one a cycle, in order
+=====================================  =======================
+
+The model fails a run on a burst that is not INCR, is wider than the bus, crosses 4 KB or has the
+wrong ID, on a wrong WLAST, on a write strobe outside the beat, and on an address outside its window.
+It also tracks each frame slot that the bench has configured and fails a run on:
+
+- a read of a slot while any write to it still waits for its response (DR-1),
+- a write to a slot whose read-back has started and not finished (DR-17).
+
+The memory is filled with a non-zero pattern at the start, so a copy read without its flag would not
+act as erasures by chance (DR-18).
+
+Protocol checks
+---------------
+
+On each channel ``tb_handshake`` fails a run when valid falls before ready, when the payload changes
+while valid waits, when valid or ready is unknown, and when a transfer happens while the pin reset is
+low. The port slices clear on the second or third edge of a reset, so from the third edge of a reset
+on, the design's valid outputs (AW, W, AR, dec) and ready outputs (B, R) must be low. The same
+three-edge rule holds for ring_out_valid, because the ring synchronizes the assertion of its reset.
+After any reset pulse the stability checks pause for eight edges, since the reset withdraws an
+offered transfer.
+
+Expected data
+=============
+
+``scripts/gen_cases.py`` writes every input and expected file into ``tests/cases/``, each beginning
+with a line that says so, and ``tests/cases/cases.svh`` with the settings that the files assume. The
+transmitter side is ``model/tx.py``: scrambling, the tail-biting encoder, puncturing to rate 2/5, the
+P1 interleaver into the 512 x 720 matrix, QPSK on the 360 data subcarriers of the twenty primary main
+partitions with BPSK on their 22 references, and OFDM symbols of 2,048 points with a 112-sample
+prefix. ``model/bbrx_model.py`` chains the unit models into the receiver's expected output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - file
+     - contents
+   * - ``loop_samples.hex``
+     - four symbols that repeat without a seam: the stream is rotated so that symbol 0 starts at sample
+       300 (SYM_OFFSET), and its carrier offset of 2^26 per sample makes whole turns over one loop
+   * - ``loop_soft.hex``
+     - the FIFO words (15 soft bits each, 48 a row) of the first 40 symbols of that stream, from the
+       chain model with NCO_FREQ 2^26, SOFT_SHIFT 2 and SMOOTH 1
+   * - ``default_soft.hex``
+     - the same stream met with every DSP setting at its reset value, after a ring reset, with the
+       estimator going on from the symbols it took before
+   * - ``nco_samples.hex``, ``nco_soft.hex``
+     - four symbols whose carrier offset changes from 0x01234567 to 0x02000000 at symbol 2, and their
+       FIFO words
+   * - ``copy_a.hex``, ``copy_b.hex``
+     - two received copies of one P1 frame (146,176 bits), as the 365,440 decode-order bytes of a
+       slot, with independent noise
+   * - ``copy_stale.hex``
+     - a strong copy of another frame, standing for DRAM contents that were never received
+   * - ``decoded_both.hex``, ``decoded_alone.hex``
+     - the 4,568 words that the model decodes from both copies, and from copy A with copy B erased
+       (three bit errors against the frame sent)
+
+The bench checks DRAM contents byte for byte. For each row it maps every column to its coded bit with
+the plan's P1 interleaver (forward, computed by the bench at start), so the design's inverse is
+checked independently, and requires the byte at slot base plus that index to be the soft bit
+sign-extended and written exactly once. It also requires the total of bytes written to match, so no
+stale or repeated word goes unnoticed. Decoded words are compared one by one, with dec_last on the
+4,568th word only.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 18 12
+
+   * - run
+     - what it checks
+     - findings
+     - time (s)
+   * - workload
+     - Copies A and B preloaded in slots 6 and 7, which the receiver never writes. A DEC_CMD start
+       decodes the frame while the looped stream runs through the front end into slot 0. Every word,
+       the 91,440 read beats, FRAMES_DECODED, and the 24 rows stored. Prints ``FIGURE
+       frame_decode_cycles`` and fails above 459,999.
+     - DR-1
+     - 4.4
+   * - dsp
+     - Six symbols through framer, FFT, estimator, FIFO and deinterleaver at a base address other
+       than the window's: every byte and address, no read, every counter at 0. Then a decode with
+       read errors on a stale copy B, which must decode as copy A alone and count in AXI_ERRORS.
+     - DR-10, DR-18
+     - 1.4
+   * - reset_dsp
+     - rst_dsp_n for 1 ns and for 3 us in mid-symbol, with a probe sample on the pins in the first
+       cycle after each. NCO_FREQ reads back the firmware's word and the next frame matches the model
+       byte for byte, so the word in effect is that word, the probe was not taken and no stale FIFO
+       word was stored.
+     - DR-3, DR-4
+     - 1.8
+   * - reset_fec
+     - rst_fec_n for 1 ns and for 3 us while a decode (copy B stale and not used) runs and a frame is
+       being stored. AXI and stream outputs fall within three edges, the DRAM model and the stream's
+       consumer reset with the pin and are ready in the first cycle after it. No word of the cut frame
+       appears afterwards, DRAM_BASE reads back the firmware's value, nothing is stored before the next
+       frame start, that frame lands byte for byte at the firmware's base, and a new decode starts from
+       word 0.
+     - DR-3, DR-4, DR-11, DR-12, DR-18
+     - 2.0
+   * - reset_ring
+     - rst_ring_n for 1 ns and for 3 us in the middle of a write packet, with a second packet starting
+       in the first cycle after the release. Neither is applied or forwarded, every register reads its
+       reset value, the receiver stops with CTRL at 0, and once CTRL is set again the stored rows match
+       the model with NCO_FREQ, SYM_OFFSET and SOFT at their reset values and slot 0 at address 0.
+     - DR-4, DR-5, DR-16, DR-19
+     - 2.8
+   * - stalls
+     - Random ready and gaps on AW, W, AR, R and B, random dec_ready, a decode of both copies and a
+       frame stored at the same time. Then dec_ready is held low: the read-back must stop and the
+       decode resume intact. Then every write of one phase gets SLVERR, and AXI_ERRORS must count each.
+     - DR-1, DR-6, DR-17
+     - 1.8
+   * - overflow
+     - DRAM refuses writes until the FIFO overflows. The stored rows of the cut frame must be whole
+       rows, then a prefix of whole words, then nothing. The frame forced by FRAME_ALIGN after the
+       overflow lands in the freed slot. With NUM_SLOTS at 0 the next frame is dropped whole and
+       counted, even when slots come back in its middle. With AUTO_DECODE set, pairs without a complete
+       copy are never read.
+     - DR-10, DR-17, DR-18
+     - 4.9
+   * - ring
+     - Every register at reset, every setting written with three patterns and read back through its
+       mask, errors on a read-only and unmapped addresses, forwarding of a foreign packet and of an
+       answered one, a short and a long write that change nothing, then an NCO word written in symbol 1
+       that must apply from symbol 2, checked byte for byte.
+     - DR-5
+     - 0.9
+
+The times are the simulator's CPU seconds of each run, 20 s together. The four-state simulator runs
+all eight as well (``make -f tools/bench.mk bench-poppy``), and gives the same figure.
+
+Throughput
+----------
+
+The workload measures from the first read-back request (m_axi_arvalid after the DEC_CMD write) to the
+handshake of the word with dec_last, both at the pins. The design's own LAST_DECODE_CYCLES starts at
+the decode start inside the block, a few cycles earlier.
+
+=====================================  ===========
+quantity                               clk_fec cycles
+=====================================  ===========
+frame_decode_cycles (at the pins)      390,172
+LAST_DECODE_CYCLES (read on the ring)  390,189
+limit (4 ms at 115 MHz)                459,999
+=====================================  ===========
+
+That is 3.39 ms, with 15% left.
+
+Seen to fail
+------------
+
+Each check was seen to fail once on a bad input:
+
+- one decoded word changed in ``decoded_both.hex`` fails the workload, and one soft bit changed in
+  ``loop_soft.hex`` fails the dsp run;
+- a DEC_CMD decode of the slot that the receiver is writing trips the read-after-write check;
+- without the read errors on the stale copy, the dsp run's erasure check fails;
+- a channel whose payload changes while waiting, whose valid falls early or which is valid in reset
+  trips ``tb_handshake`` three times.
+
+Not covered
+===========
+
+A complete frame through the front end takes 512 symbols, 8.85 million clk_dsp cycles, far beyond the
+bench's time budget. So the top level never stores a complete frame, and these cases rest on the
+decoder front end's unit testbench:
+
+- the complete flag, FRAMES_WRITTEN and an automatic decode of a stored pair,
+- a read of a frame after the last write response of that frame (the DRAM model's check is armed in
+  every run, but only DEC_CMD decodes read),
+- a decode with one complete and one missing copy,
+- a slot kept from reuse until its last read beat, with the next frame dropped for want of a slot.
+
+SYM_DROPPED never counts, because the FFT and the estimator keep up with one sample every 8 cycles,
+and no counter is driven to saturation. The scan, capture and controller behaviour is not part of this
+bench.
