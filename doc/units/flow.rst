@@ -212,6 +212,15 @@ Checks in CI
 
 ``make test`` runs the sign-off's lock, design and bench checks, the flow through placement with its
 timing in all three modes, the floorplan check, the equivalence check of the placed netlist against
-the RTL and the early sign-off run on the placed DEF. A layout stage fails on a constraint that matched
-nothing, and the reports fail on an endpoint that no mode times. The placement stage checks every
-supply net, and the floorplan check holds the macros to R0 or MX inside the core.
+the RTL and the early sign-off run on the placed DEF. ``.ci/run`` calls it with ``make -k``, so every
+part runs and any failure fails CI.
+
+- A layout stage fails on a constraint that matched nothing or did nothing, and the reports fail on an
+  endpoint that no mode times.
+- The placement stage checks that every supply shape of VDD and VSS is connected, and the floorplan
+  check holds the macros to R0 or MX, inside the core and clear of each other.
+- The equivalence check holds scan_en low, takes an unknown value of the RTL as free and lets a
+  register without a reset take any value after the reset (``runs/equivalence.rst``).
+
+From a clean build folder, synthesis, layout, reports, the floorplan check, the equivalence check and
+the early sign-off run take about 4 minutes on 4 threads. The bench's own time comes on top.
