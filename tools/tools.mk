@@ -7,8 +7,12 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # SYNTHESIS
-# gatesyn tools/synth.tcl OUT_DIR SDC ACS_UNITS THREADS RTL_FILES..
-SYNTHESIZE = $(PIN) gatesyn tools/synth.tcl
+# gatesyn tools/synth.tcl OUT_DIR SDC ACS_UNITS THREADS RTL_FILES..; FLOW-040 sums up cells and slack.
+define run_synthesis
+	$(PIN) gatesyn tools/synth.tcl $(1) $(2) $(ACS_UNITS) $(THREADS) $(RTL_FILES) > $(1)/synth.log 2>&1 \
+	  || { tail -30 $(1)/synth.log; exit 1; }
+	grep -E 'FLOW-040' $(1)/synth.log
+endef
 
 # LAYOUT
 # Each stage is one laypnr session. Its log must hold no object that a constraint missed (STA-0366 and
