@@ -24,9 +24,7 @@ flow/pin_order.txt: doc/fabric_interface.csv scripts/pin_order.py
 synth: $(BUILD)/synth/bbrx.v
 $(BUILD)/synth/bbrx.v: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
 	mkdir -p $(BUILD)/synth
-	$(SYNTHESIZE) $(BUILD)/synth constraints/func.sdc $(ACS_UNITS) $(THREADS) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 \
-	  || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
-	grep -E 'FLOW-040' $(BUILD)/synth/synth.log
+	$(call run_synthesis,$(BUILD)/synth,constraints/func.sdc)
 
 # FLOORPLAN, POWER GRID AND SCAN FLOPS
 floorplan: $(BUILD)/1_floorplan.odb

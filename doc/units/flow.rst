@@ -148,13 +148,14 @@ The constraints are split by clock and interface and sourced by one file for eac
 (``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``). The modes differ only in case analysis on
 test_mode and scan_en, in the clock of the ring (clk_ring or scan_clk) and in which clock pairs are
 asynchronous. Port budgets count from the mean clock arrival. The exceptions are these, each with its
-reason in the file:
+reason in the file.
 
-- every path between two asynchronous clocks of the mode is bounded by the faster period with
-  ``set_max_delay -ignore_clock_latency`` and has no hold check; capture mode keeps the functional
-  bound between clk_dsp and clk_fec, as no capture pulses both;
-- the three resets and test_occ_sel are bounded to one clk_dsp period, with no hold check;
-- outside shift mode, scan_in is bounded by one scan_clk period and scan_out by one clk_dsp period,
+- Every path between two asynchronous clocks of the mode is bounded by the faster period with
+  ``set_max_delay -ignore_clock_latency`` and has no hold check. Capture mode keeps the functional
+  bound between clk_dsp and clk_fec, because no capture pulses both. Shift mode has no such pair,
+  as all functional flops run on scan_clk there.
+- The three resets and test_occ_sel are bounded to one clk_dsp period and have no hold check.
+- Outside shift mode, scan_in is bounded by one scan_clk period and scan_out by one clk_dsp period,
   neither with a hold check.
 
 There is no false path of a whole path and no clock group.
