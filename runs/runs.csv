@@ -4,3 +4,4 @@ synth-acs32,synthesis,32,41425,6364,+0.18 (estimate),0,,,,1.828,first_synthesis.
 place-1,placement,64,55534,6253,+0.522 (clk_dsp func),0,-0.694 (ideal clocks),,,2.030,first_placement.rst
 place-2,placement,64,53972,6313,+0.626 (clk_fec capture),0,-0.705 (ideal clocks),,,2.016,first_placement.rst
 eq-place-2,equivalence (placed vs RTL),64,53972,6313,,,,,,,equivalence.rst
+place-ci,placement (CI from clean),64,53783,6313,+0.667 (clk_dsp func),0,-0.702 (ideal clocks),,,2.015,first_placement.rst
