@@ -1,5 +1,5 @@
 BUILD := build/bbrx
-ACS_UNITS ?= 64
+ACS_UNITS ?= 32
 MODES := func shift capture
 MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
           RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist

@@ -1,6 +1,6 @@
 // Belturbet-BBRX receive baseband, flat top level.
 module bbrx #(
-  parameter int ACS_UNITS = 64
+  parameter int ACS_UNITS = 32
 ) (
   // SAMPLES (clk_dsp)
   input  logic        smp_valid,

@@ -42,3 +42,12 @@ latest path is the derotator's step multiply at 64 units and the halved path-met
 
 The flow runs at ACS_UNITS = 64 until the parameter is settled. A second synthesis of later RTL gave
 44,164 cells and 6,313 flops at 64 units.
+
+Choice of ACS_UNITS
+-------------------
+
+We set ACS_UNITS to 32, the value whose first synthesis came nearest the planned 31,000 cells (41,425
+cells, 33,727 of them logic, against 44,913 and 37,397 at 64). The decoder's unit testbench measured
+390,281 clk_fec cycles a frame at 32 units against 390,056 at 64, so the schedule does not move. The
+synthesis estimate of slack is +0.18 ns at 32 units, on the halved path-metric array; the next
+placement is read for that path in particular.
