@@ -68,6 +68,12 @@ def decoder_cases(folder, rng, params):
     write_hex(folder / "copy_stale.hex", image_words(stale), 16)
     write_hex(folder / "decoded_both.hex", bbrx_model.stream_words(both), 8)
     write_hex(folder / "decoded_alone.hex", bbrx_model.stream_words(alone), 8)
+    # a weak copy alone, so that many decisions of the decoder are close
+    weak = tx.slot_image(tx.soft_copy(coded, np.random.default_rng(params["SEED"] + 1), 3.0, 3.0))
+    write_hex(folder / "copy_weak.hex", image_words(weak), 16)
+    weak_bits = bbrx_model.decode(weak, None)
+    write_hex(folder / "decoded_weak.hex", bbrx_model.stream_words(weak_bits), 8)
+    params["WEAK_ERRORS"] = sum(x != y for x, y in zip(weak_bits, bits))
     params["FRAME_WORDS"] = len(bbrx_model.stream_words(both))
     params["COPY_WORDS"] = len(image_words(copy_a))
     params["ALONE_ERRORS"] = sum(x != y for x, y in zip(alone, bits))
@@ -131,16 +137,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--seed", type=int, default=7)
-    folder = pathlib.Path(parser.parse_args().out)
+    args = parser.parse_args()
+    folder = pathlib.Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
-    rng = np.random.default_rng(parser.parse_args().seed)
+    rng = np.random.default_rng(args.seed)
 
     params = {
         "SOFT_SHIFT": SOFT_SHIFT, "SMOOTH": SMOOTH, "SYM_OFFSET": SYM_OFFSET,
         "LOOP_SYMBOLS": LOOP_SYMBOLS, "DEFAULT_SYMBOLS": DEFAULT_SYMBOLS, "LOOP_NCO": LOOP_NCO, "STREAM_SYMBOLS": STREAM_SYMBOLS,
         "NCO_FIRST": NCO_FIRST, "NCO_SECOND": NCO_SECOND, "NCO_CHANGE": NCO_CHANGE,
         "NCO_SYMBOLS": NCO_SYMBOLS,
-        "PUNCT": viterbi.P1_PUNCT, "CODED_BITS": deint.CODED_BITS,
+        "PUNCT": viterbi.P1_PUNCT, "CODED_BITS": deint.CODED_BITS, "SEED": args.seed,
     }
     decoder_cases(folder, rng, params)
     loop_cases(folder, rng, params)
