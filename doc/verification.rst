@@ -106,9 +106,12 @@ prefix. ``model/bbrx_model.py`` chains the unit models into the receiver's expec
        slot, with independent noise
    * - ``copy_stale.hex``
      - a strong copy of another frame, standing for DRAM contents that were never received
-   * - ``decoded_both.hex``, ``decoded_alone.hex``
-     - the 4,568 words that the model decodes from both copies, and from copy A with copy B erased
-       (three bit errors against the frame sent)
+   * - ``copy_weak.hex``
+     - a third copy with more noise, which decodes alone with 4,120 bit errors, so that many of the
+       decoder's decisions are close
+   * - ``decoded_both.hex``, ``decoded_alone.hex``, ``decoded_weak.hex``
+     - the 4,568 words that the model decodes from both copies, from copy A with copy B erased (three
+       bit errors against the frame sent), and from the weak copy alone
 
 The bench checks DRAM contents byte for byte. For each row it maps every column to its coded bit with
 the plan's P1 interleaver (forward, computed by the bench at start), so the design's inverse is
@@ -134,20 +137,21 @@ Runs
        the 91,440 read beats, FRAMES_DECODED, and the 24 rows stored. Prints ``FIGURE
        frame_decode_cycles`` and fails above 459,999.
      - DR-1
-     - 4.4
+     - 3.9
    * - dsp
      - Six symbols through framer, FFT, estimator, FIFO and deinterleaver at a base address other
-       than the window's: every byte and address, no read, every counter at 0. Then a decode with
-       read errors on a stale copy B, which must decode as copy A alone and count in AXI_ERRORS.
+       than the window's: every byte and address, no read, every counter at 0. Then a decode of the
+       weak copy with read errors on a stale copy B, whose first 1,000 words must match the model's
+       decode of the weak copy alone, and which must count in AXI_ERRORS.
      - DR-10, DR-18
-     - 1.4
+     - 2.1
    * - reset_dsp
      - rst_dsp_n for 1 ns and for 3 us in mid-symbol, with a probe sample on the pins in the first
        cycle after each. NCO_FREQ reads back the firmware's word and the next frame matches the model
        byte for byte, so the word in effect is that word, the probe was not taken and no stale FIFO
        word was stored.
      - DR-3, DR-4
-     - 1.8
+     - 1.6
    * - reset_fec
      - rst_fec_n for 1 ns and for 3 us while a decode (copy B stale and not used) runs and a frame is
        being stored. AXI and stream outputs fall within three edges, the DRAM model and the stream's
@@ -156,28 +160,29 @@ Runs
        frame start, that frame lands byte for byte at the firmware's base, and a new decode starts from
        word 0.
      - DR-3, DR-4, DR-11, DR-12, DR-18
-     - 2.0
+     - 1.9
    * - reset_ring
      - rst_ring_n for 1 ns and for 3 us in the middle of a write packet, with a second packet starting
        in the first cycle after the release. Neither is applied or forwarded, every register reads its
        reset value, the receiver stops with CTRL at 0, and once CTRL is set again the stored rows match
        the model with NCO_FREQ, SYM_OFFSET and SOFT at their reset values and slot 0 at address 0.
      - DR-4, DR-5, DR-16, DR-19
-     - 2.8
+     - 2.9
    * - stalls
      - Random ready and gaps on AW, W, AR, R and B, random dec_ready, a decode of both copies and a
-       frame stored at the same time. Then dec_ready is held low: the read-back must stop and the
-       decode resume intact. Then every write of one phase gets SLVERR, and AXI_ERRORS must count each.
+       frame stored at the same time. FEC_MODE changes in mid-decode, which must not touch the
+       decode under way. Then dec_ready is held low: the read-back must stop and the decode resume
+       intact. Then every write of one phase gets SLVERR, and AXI_ERRORS must count each.
      - DR-1, DR-6, DR-17
-     - 1.8
+     - 1.6
    * - overflow
      - DRAM refuses writes until the FIFO overflows. The stored rows of the cut frame must be whole
        rows, then a prefix of whole words, then nothing. The frame forced by FRAME_ALIGN after the
        overflow lands in the freed slot. With NUM_SLOTS at 0 the next frame is dropped whole and
        counted, even when slots come back in its middle. With AUTO_DECODE set, pairs without a complete
-       copy are never read.
+       copy are never read and nothing leaves on the stream.
      - DR-10, DR-17, DR-18
-     - 4.9
+     - 4.6
    * - ring
      - Every register at reset, every setting written with three patterns and read back through its
        mask, errors on a read-only and unmapped addresses, forwarding of a foreign packet and of an
@@ -186,8 +191,9 @@ Runs
      - DR-5
      - 0.9
 
-The times are the simulator's CPU seconds of each run, 20 s together. The four-state simulator runs
-all eight as well (``make -f tools/bench.mk bench-poppy``), and gives the same figure.
+The times are the simulator's CPU seconds of each run, about 19 s together, against the 40 s that
+sign-off allows. The four-state simulator runs all eight as well (``make -f tools/bench.mk
+bench-poppy``), and every run passes there too.
 
 Throughput
 ----------
@@ -204,7 +210,8 @@ LAST_DECODE_CYCLES (read on the ring)  390,189
 limit (4 ms at 115 MHz)                459,999
 =====================================  ===========
 
-That is 3.39 ms, with 15% left.
+That is 3.39 ms, with 15% left. The four-state simulator gives 390,338 cycles for the same run. The
+difference of 166 cycles (0.04%) has not been traced.
 
 Seen to fail
 ------------
