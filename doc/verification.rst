@@ -205,13 +205,13 @@ the decode start inside the block, a few cycles earlier.
 =====================================  ===========
 quantity                               clk_fec cycles
 =====================================  ===========
-frame_decode_cycles (at the pins)      390,172
-LAST_DECODE_CYCLES (read on the ring)  390,189
+frame_decode_cycles (at the pins)      390,338
+LAST_DECODE_CYCLES (read on the ring)  390,355
 limit (4 ms at 115 MHz)                459,999
 =====================================  ===========
 
-That is 3.39 ms, with 15% left. The four-state simulator gives 390,338 cycles for the same run. The
-difference of 166 cycles (0.04%) has not been traced.
+That is 3.39 ms, with 15% left. Both simulators give the same count, and it does not move with the
+random start state.
 
 Seen to fail
 ------------
