@@ -16,14 +16,22 @@ endef
 
 # LAYOUT
 # Each stage is one laypnr session. Its log must hold no object that a constraint missed (STA-0366 and
-# the like) and no command that did nothing (STA-0471), since the timer only warns of these.
+# the like) and no command that did nothing (STA-0471), since the timer only warns of these. The routing
+# stages take a third argument, their thread count, and run on ROUTE_CPUS.
+ROUTE_THREADS ?= 8
+ROUTE_CPUS ?= 4-11
 LAYOUT = $(PIN) laypnr -threads $(THREADS) -exit
 LAYOUT_LOG_FAULTS := 'STA-0366|STA-0367|STA-0368|STA-0369|STA-0371|STA-0471|not found|Error'
 define run_layout
-	$(LAYOUT) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	$(if $(3),taskset -c $(ROUTE_CPUS) laypnr -threads $(3) -exit,$(LAYOUT)) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 	! grep -E $(LAYOUT_LOG_FAULTS) $(2)
 endef
 
+# The last global route must leave no gcell edge over its capacity: the last column of the router's
+# final Total row counts those edges.
+define check_overflow
+	grep -E '^Total ' $(1) | tail -1 | awk '{ if ($$NF != 0) { print "global route: " $$NF " gcell edges over capacity"; exit 1 } print "global route: no overflow" }'
+endef
 # EQUIVALENCE
 # eqcheck refuses inputs through a link or in its own folder, so it runs in the real build folder with
 # its inputs one folder below. The scan outputs leave both designs, and scan_en is held low.
