@@ -47,6 +47,7 @@ set macro_strap_pitch 20.0
 # ROUTING
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
+set trunk_layers Metal4-Metal5       ;# clock trunks and every clock net above the leaves
 
 # SCAN
 set scan_chains 12

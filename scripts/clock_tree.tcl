@@ -16,12 +16,22 @@ set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 set tree_fanout_limit 32
 
 # LAYOUT AND LIBRARIES
+# The layout's views: the flow platform's LEFs, whose via rules the grid uses, and the kit's LEF for the
+# two-port SRAM, which the platform lacks.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+proc layout_lefs {} {
+    global kit
+    set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+    set lefs [list $platform/sg13g2_tech.lef $platform/sg13g2_stdcell.lef]
+    foreach macro {1P_512x64 1P_64x64 1P_256x64 2P_512x32} {
+        set lef $platform/RM_IHPSG13_${macro}_c2_bm_bist.lef
+        lappend lefs [expr {[file exists $lef] ? $lef : "$kit/sg13g2_sram/lef/RM_IHPSG13_${macro}_c2_bm_bist.lef"}]
+    }
+    return $lefs
+}
 set macros {1P_512x64 1P_64x64 1P_256x64 2P_512x32}
 if {[catch {
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-    foreach macro $macros { read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_${macro}_c2_bm_bist.lef }
+    foreach lef [layout_lefs] { read_lef $lef }
     read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$library_corner.lib
     foreach macro $macros { read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_${macro}_c2_bm_bist_$sram_corner.lib }
     read_def $::env(DEF)

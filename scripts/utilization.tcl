@@ -13,9 +13,11 @@ if {![info exists ::env(DEF)] || ![file readable $::env(DEF)]} {
     fail "no readable DEF (DEF=[expr {[info exists ::env(DEF)] ? $::env(DEF) : {}}])"
 }
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set lefs [list $platform/sg13g2_tech.lef $platform/sg13g2_stdcell.lef]
 foreach macro {1P_512x64 1P_64x64 1P_256x64 2P_512x32} {
-    lappend lefs $kit/sg13g2_sram/lef/RM_IHPSG13_${macro}_c2_bm_bist.lef
+    set lef $platform/RM_IHPSG13_${macro}_c2_bm_bist.lef
+    lappend lefs [expr {[file exists $lef] ? $lef : "$kit/sg13g2_sram/lef/RM_IHPSG13_${macro}_c2_bm_bist.lef"}]
 }
 if {[catch {
     foreach lef $lefs { read_lef $lef }

@@ -1,0 +1,56 @@
+set both_corners 1
+source flow/common.tcl
+read_db $build/2_place.odb
+read_sdc constraints/func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+
+# TRUNKS
+set controller_inset 12.0           ;# controller cells from the core's west edge
+set root_buffer_offset 20.0         ;# root buffer east of the controller's output
+set trunk_buffer sg13g2_buf_16
+set tap_buffer sg13g2_buf_16
+set max_repeater_spacing 650.0
+set taps_per_domain 8
+set tap_sink_limit 480              ;# three levels of fanout 8 below the tap
+source flow/clock_trunk.tcl
+detailed_placement
+
+# LEAF TREES
+# The leaf trees hang from the taps of both fast trunks, and the ring's tree from its clock mux. scan_clk
+# reaches every flop through these same trees, behind the controllers' and the ring's muxes.
+set ring_net [[[$block findInst u_ring_clock_mux.u_cell] findITerm X] getNet]
+set leaf_nets [concat [lmap net $tap_nets { $net getName }] [$ring_net getName]]
+clock_tree_synthesis -clk_nets $leaf_nets -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
+detailed_placement
+
+# CONSTRAINTS WITH THE TREE
+# Port budgets count from the mean clock arrival, which only a built tree gives.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+report_clock_skew -setup
+foreach corner {slow fast} {
+    report_clock_latency -corner $corner
+}
+save_stage 3_cts_tree
+
+# REPAIR
+# Hold is padded by 0.1 ns, the margin that the SRAM inputs need at the fast corner.
+repair_design
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 3 -digits 3
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
+report_worst_slack -max
+report_worst_slack -min
+source flow/shift_hold.tcl
+
+detailed_placement
+check_placement -verbose
+global_connect
+save_stage 3_cts
