@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/bbrx/synth/bbrx.v"
-def = "build/bbrx/final.def"
-gds = "build/bbrx/final.gds"
+def = "build/bbrx/6_final.def"
+gds = "build/bbrx/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,85 @@
+set both_corners 1
+source flow/common.tcl
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+source flow/extract.tcl
+extract_corners $build/5_route
+report_worst_slack -max
+report_worst_slack -min
+
+# LAST VIOLATIONS
+# Repair on the extracted parasitics, in one incremental session of the global router. Only the cells
+# that the repair adds or resizes are legalized, and only the nets that reach them are routed again.
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+set before [cell_masters]
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+source flow/shift_hold.tcl
+
+set block [ord::get_db_block]
+set changed {}
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+puts "eco: [llength $changed] cells added or resized"
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+if {[llength $changed]} {
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer \
+        -output_drc $build/6_final.drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $build/6_final.antenna.rpt]
+    if {$antennas > 0} {
+        repair_antennas sg13g2_antennanp -ratio_margin 10
+        detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer \
+            -output_drc $build/6_final.drc.rpt -verbose 1
+    }
+}
+
+# FILL
+# Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b).
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+detailed_route -check_only -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer
+puts "eco: [check_antennas -report_file $build/6_final.antenna.rpt] antenna violations"
+check_wiring
+save_stage 6_final
