@@ -225,6 +225,17 @@ Each check was seen to fail once on a bad input:
 - a channel whose payload changes while waiting, whose valid falls early or which is valid in reset
   trips ``tb_handshake`` three times.
 
+Mutants
+-------
+
+Sign-off's mutant check on the RTL catches 24 of 30 mutants drawn over all modules (the bar is 26)
+and 16 of 20 in control logic (bar 14). Of the six survivors of the first draw, two sit in logic that
+only a complete frame reaches (the deinterleaver's frame close and the slots' completion mark), one
+in the clock controller's capture start, one in the read-back's segment sequencing, one in the FIFO
+reader's withdrawal of an offered word during a flush, and one in a single path metric's comparison.
+The mutants check therefore stays a miss until the bench or a unit bench that counts for it reaches
+these.
+
 Not covered
 ===========
 
