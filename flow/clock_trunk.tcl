@@ -38,11 +38,12 @@ proc place_at {inst point} {
     $inst setPlacementStatus PLACED
 }
 
+# A buffer's output net takes its name with _out, since a netlist cannot give a cell and a wire one name.
 proc new_buffer {name master point} {
     global block db
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     place_at $inst $point
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     return $inst
