@@ -1,9 +1,5 @@
 BUILD := build/bbrx
-ACS_UNITS ?= 32
-MODES := func shift capture
-CORNERS := slow fast
-MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
-          RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+include flow/config.mk
 RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv rtl/gen/*.sv))
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 STAGE_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS)
@@ -48,7 +44,7 @@ flow/pin_order.txt: doc/fabric_interface.csv scripts/pin_order.py
 synth: $(BUILD)/synth/bbrx.v
 $(BUILD)/synth/bbrx.v: $(BUILD)/sums/synth.sum
 	mkdir -p $(BUILD)/synth
-	$(call run_synthesis,$(BUILD)/synth,constraints/func.sdc)
+	$(call run_synthesis,$(BUILD)/synth,$(SDC_FILE))
 
 # FLOORPLAN, POWER GRID AND SCAN FLOPS
 floorplan: $(BUILD)/1_floorplan.odb
