@@ -178,7 +178,11 @@ no separate script repeats them.
 Results
 -------
 
-The figures below come from the placed trial design, the only layout so far.
+The figures below come from the routed design (route-1 in ``runs/first_route.rst``), run by
+``make checks``, which ``make signoff`` calls after the sign-off command. The controllers, the
+four-state reset and the scan shift ran on the final netlist with its clock trees, hold buffers and
+fill cells, and the utilization and clock checks on the final DEF, the clock check with the hand-off
+SPEF of each corner.
 
 .. list-table::
    :header-rows: 1
@@ -187,26 +191,62 @@ The figures below come from the placed trial design, the only layout so far.
      - input
      - result
    * - clock controllers
-     - synthesized netlist, placed netlist
-     - pass on both
+     - final netlist
+     - pass
    * - four-state reset
-     - RTL, synthesized netlist
-     - fail: the payload registers of the AXI and stream slices have no reset, so ``m_axi_wlast``,
-       ``dec_last``, ``m_axi_aw*`` and ``m_axi_ar*`` control fields and ``m_axi_wstrb`` are unknown
-       until their first transfer. Every valid and ready is known throughout.
+     - RTL, final netlist
+     - pass on both
    * - scan shift
-     - placed netlist, 12 chains of 455 to 541 flops
+     - final netlist, 12 chains
      - pass
    * - utilization and region density
-     - placed DEF
-     - pass: 51.5% (not routed), densest region symbol_buffers at 0.50
+     - final DEF
+     - pass: 52.21% routed, densest region viterbi at 0.492
    * - clock insertion and skew
-     - placed DEF
-     - fail: no clock tree yet
+     - final DEF, extracted slow and fast SPEF
+     - pass: see the table below
 
-To see the clock check measure a real tree, we also gave a scratch copy of the placed design a clock tree
-with the tree builder's default settings (not the flow's tree) and estimated parasitics. The controller,
-four-state and scan checks gave the same verdicts on its netlist. The clock check failed it as follows.
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - sinks (SRAM pins)
+     - earliest (ns)
+     - insertion (ns)
+     - skew (ns)
+   * - slow
+     - clk_dsp
+     - 2,736 (7)
+     - 1.268
+     - 1.571
+     - 0.303
+   * - slow
+     - clk_fec
+     - 3,284 (4)
+     - 1.273
+     - 1.595
+     - 0.322
+   * - fast
+     - clk_dsp
+     - 2,736 (7)
+     - 0.537
+     - 0.670
+     - 0.133
+   * - fast
+     - clk_fec
+     - 3,284 (4)
+     - 0.540
+     - 0.675
+     - 0.135
+
+The earliest pins are the FIFO macros' clock pins in the south-east at both corners.
+
+Before the flow built its own trees, the check was tried on the placed design and on a scratch copy with
+the tree builder's default tree, as follows.
+
+The placed design failed with "no clock tree". The scratch copy with the default tree and estimated
+parasitics failed on insertion and skew:
 
 .. list-table::
    :header-rows: 1
@@ -242,8 +282,5 @@ four-state and scan checks gave the same verdicts on its netlist. The clock chec
      - 1.884
      - 0.430
 
-The latest arrivals at both corners are at SRAM clock pins. These are estimates from placement
-parasitics on a tree that the flow does not build.
-
-Not run yet: the controllers, the four-state reset and the scan shift on the routed netlist, and the
-utilization and the clock figures on the routed design with its extracted parasitics.
+The latest arrivals of that tree were at SRAM clock pins. The design of the flow's own trees is in
+``doc/units/flow.rst`` and ``runs/clock_trees.rst``.

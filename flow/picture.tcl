@@ -10,4 +10,9 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 read_def $::env(DEF)
 
-save_image -width 900 $::env(PICTURE)
+# The grid's TopMetal layers are hidden, so that the cells and signal wires show.
+set hidden {}
+foreach control {Layers/TopMetal1 Layers/TopMetal2 Layers/TopVia1 Layers/TopVia2} {
+    lappend hidden -display_option [list $control false]
+}
+save_image -width 640 {*}$hidden $::env(PICTURE)

@@ -5,3 +5,6 @@ place-1,placement,64,55534,6253,+0.522 (clk_dsp func),0,-0.694 (ideal clocks),,,
 place-2,placement,64,53972,6313,+0.626 (clk_fec capture),0,-0.705 (ideal clocks),,,2.016,first_placement.rst
 eq-place-2,equivalence (placed vs RTL),64,53972,6313,,,,,,,equivalence.rst
 place-ci,placement (CI from clean),64,53783,6313,+0.667 (clk_dsp func),0,-0.702 (ideal clocks),,,2.015,first_placement.rst
+place-3,placement,32,52344,6474,+0.476 (clk_fec func),0,-0.702 (ideal clocks),,,2.006,clock_trees.rst
+cts-1,clock tree and repair,32,54675,6474,+0.68 (estimate),0,+0.10 (estimate; shift +0.05),,,2.052,clock_trees.rst
+route-1,routed with ECO and fill,32,55403,6474,+0.382 (clk_dsp func slow),0,+0.088 (fast),0,0,2.058,first_route.rst

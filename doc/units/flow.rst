@@ -21,9 +21,32 @@ netlist in ``build/bbrx/``. The command lines stand in ``tools/`` and are driven
    * - placement, scan chains, repair, legalization
      - ``flow/place.tcl`` with ``scan_stitch.tcl``
      - ``2_place``
+   * - clock trunks, leaf trees, repair at both corners
+     - ``flow/cts.tcl`` with ``clock_trunk.tcl``, ``shift_hold.tcl``
+     - ``3_cts``
+   * - global routing, antenna diodes, repair on global routes
+     - ``flow/groute.tcl``
+     - ``4_groute``
+   * - detailed routing, antenna repair
+     - ``flow/route.tcl``
+     - ``5_route``
+   * - ECO on extracted parasitics, fill
+     - ``flow/eco.tcl`` with ``extract.tcl``
+     - ``6_final``
+   * - GDS
+     - ``scripts/merge_gds.py``
+     - ``6_final.gds``
+   * - hand-off views
+     - ``flow/views.tcl``, ``flow/abstract.tcl``
+     - ``views/``: LEF, Liberty and SPEF by corner, netlist, SDC by mode, GDS
    * - timing in func, shift and capture
      - ``flow/report.tcl``
-     - ``2_place.MODE.timing.txt``, ``.paths.txt``, ``.unconstrained.txt``
+     - ``STAGE.MODE.timing.txt``, ``.paths.txt``, ``.unconstrained.txt``
+
+A stage is redone when the content of its own scripts, settings or constraints changes, or when the
+stage before it was redone. The Makefile keeps a checksum file for each stage and rewrites it only when
+a checksum in it changes, so a changed date alone redoes nothing. From the clock tree on, every stage
+times both corners (slow 1.08 V, 125 C and fast 1.32 V, -40 C) and repairs hold at the fast one.
 
 All sizes, margins and targets of the stages are set in ``flow/settings.tcl``, by stage. The
 floorplan check (``scripts/check_floorplan.py``) reads the same file.
@@ -50,8 +73,8 @@ grid, at 2,849.8 by 1,383.5 um (3.943 mm2). The margin carries the TopMetal1 and
      - 2.016
      - 51.2%
 
-The plan expects the clock tree and the hold repair to add about 0.05 mm2 more, so the routed design
-will land at about 52.5%. The outline is fixed at RTL freeze from the routed area.
+The clock trees and the repairs after them add about 0.05 mm2. The routed design of ACS_UNITS = 32 lands
+at 52.2% (``runs/first_route.rst``). The outline is fixed at RTL freeze from the routed area.
 
 Macros
 ------
@@ -160,53 +183,139 @@ reason in the file.
 
 There is no false path of a whole path and no clock group.
 
-Placed timing
--------------
+Timing
+------
 
-Placement runs at the slow corner with the scan flops, the clock gates, 5% derates and the clock
-uncertainties in, and with ideal clocks. The figures are from the placed design with estimated wires.
+Placement runs at the slow corner with the scan flops, 5% derates and the clock uncertainties in, and
+with ideal clocks, on estimated wires. The routed figures come from the final database, extracted with
+the kit's rules and read at each corner with its capacitance spread, with the built trees
+(``runs/first_route.rst``). No endpoint fails in any mode at either corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Clock
-     - Setup WNS (ns)
-     - TNS (ns)
+     - Placed setup WNS (ns)
+     - Routed setup WNS, slow (ns)
+     - Routed hold WNS, fast (ns)
    * - func
      - clk_dsp
-     - +0.646
-     - 0
+     - +0.612
+     - +0.382
+     - +0.093
    * - func
      - clk_fec
-     - +0.876
-     - 0
+     - +0.476
+     - +0.694
+     - +0.088
    * - func
      - clk_ring
-     - +6.595
-     - 0
+     - +6.441
+     - +7.229
+     - +0.148
    * - capture
      - clk_dsp
-     - +0.646
-     - 0
+     - +0.612
+     - +0.382
+     - +0.093
    * - capture
      - clk_fec
-     - +0.626
-     - 0
+     - +0.476
+     - +0.694
+     - +0.088
    * - capture
      - scan_clk
-     - +1.258
-     - 0
+     - +2.470
+     - +3.379
+     - +0.148
    * - shift
      - scan_clk
-     - +0.626
-     - 0
+     - +2.052
+     - +1.775
+     - +0.088
 
-The worst functional paths are the ring's settings receiver into the NCO phase, the FFT butterfly's
-twiddle multiply and the FFT bank reads (all about +0.65 ns at clk_dsp), and the FIFO and staging reads
-at clk_fec. The worst figure in capture and shift mode is the clk_fec reset's assertion bound to the
-add-compare-select registers. Hold is not repaired before the clock tree, and ideal clocks show up to
--0.71 ns of hold at the SRAM inputs.
+At placement the worst functional path is the path-metric array at clk_fec, from the half-select
+register ``phase_copy`` through seven fanout buffers into the add-compare-select logic. The derotator's
+accumulator and the estimator's complex multiply follow at clk_dsp. Hold is not repaired before the
+clock tree, and ideal clocks show up to -0.70 ns of hold at the SRAM inputs.
+
+Clock trees
+-----------
+
+Each fast clock's controller stands beside its clock pin at mid-height on the west edge, and a
+sg13g2_buf_16 root buffer follows its output mux. ``flow/clock_trunk.tcl`` groups the domain's register
+and SRAM clock pins into taps of at most 480 pins (three levels of fanout 8) by k-means, then joins the
+taps pairwise, nearest first, at branch points where the wire from the root to every tap comes out
+equally long. Repeaters (sg13g2_buf_16) stand at the same distances from the root on every branch, at
+most 650 um apart, so every tap sees the same stages and the same wire. The trunk nets are routed on
+Metal4 and Metal5 at double width and spacing, and repair leaves them alone. The tree builder then hangs
+leaf trees of fanout 8 at most from the taps, and the ring's tree from its clock mux. scan_clk reaches
+every flop through these trees, behind the controllers' and the ring's muxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Pins (SRAMs)
+     - Taps
+     - Root to every tap
+     - Repeater spacing
+   * - clk_dsp
+     - 2,736 (7)
+     - 9
+     - 2,885 um
+     - 577 um
+   * - clk_fec
+     - 3,284 (4)
+     - 11
+     - 3,095 um
+     - 619 um
+
+After the tree the constraints are read again, so that port budgets count from the mean clock arrival,
+and setup and hold are repaired at both corners with 0.1 ns of hold margin for the SRAM inputs. Each
+repairing stage then repairs hold under the shift constraints (``flow/shift_hold.tcl``): in shift mode
+the ring's tree is 0.4 ns shorter than the controllers' trees, and the functional constraints, which
+bound those crossings without a hold check, never ask for that padding. scan_en reaches the flops through
+the buffer tree that placement repair builds under the fanout limit.
+
+Routing
+-------
+
+Signals use Metal2 to Metal5, with Metal1 for the ways into pins; TopMetal1 and TopMetal2 carry only the
+grid. The global router books 30% of Metal2, 20% of Metal3 and 10% of the upper layers for pin access
+and the detailed router, and routes every net again after the incremental session of repair. The stage
+fails if its last route leaves a gcell edge over capacity. Antenna diodes (sg13g2_antennanp) go in on
+the global routes with a 30% margin, and the detailed router cures the rest.
+
+ECO and fill
+------------
+
+``flow/eco.tcl`` extracts the routed wires with the kit's rules, as sign-off does, and each corner reads
+them with the capacitance spread that sign-off gives those rules (12% more at the slow corner, 12% less
+at the fast one). Slew, setup and hold are repaired in one incremental session of the global router.
+Only the cells that the repair added or resized are legalized, the wires of every net that reaches them
+are removed, and the detailed router routes those nets again. Plain fill cells (sg13g2_fill_1 to _8)
+then fill the rows, because the kit's decap cells break Metal1 spacing (M1.b).
+
+GDS and views
+-------------
+
+``scripts/merge_gds.py`` streams the final DEF in KLayout with the flow platform's layer map and fills
+each cell with the kit's layout of the standard cells and SRAMs. The block's pin shapes stand on the pin
+datatype (2) and are also drawn on datatype 0 of their metal. ``make views`` writes the abstract LEF, the
+final netlist, each mode's constraints as the timer holds them after the tree, and for each corner its
+SPEF and its Liberty model. Each corner's Liberty is written in a session with that corner alone, and
+without the input drivers of the constraints, because a timing model counts the driver into every arc
+of its port.
+
+Sign-off
+--------
+
+``make signoff`` builds every stage from the checkout to the GDS and the views, writes the routed timing
+reports, runs ``signoff run signoff/bbrx.toml`` in all three modes at the default corners, and then the
+own checks (``doc/own_checks.rst``) on the final netlist and DEF with each corner's SPEF. The block is
+flat, so there is no separate flat timing run.
 
 Checks in CI
 ------------
