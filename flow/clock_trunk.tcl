@@ -51,13 +51,20 @@ proc new_buffer {name master point} {
 
 # CONTROLLERS BESIDE THEIR PINS
 # The placer pulls a controller toward its thousands of sinks; it goes back beside its clock pin, where
-# the plan puts it, and the legalizer finds its cells a place there.
+# the plan puts it, and the legalizer finds its cells a place there. A fast clock's pin feeds the
+# controller's flops, gate and mux through one buffer, so that the port meets a buffer and nothing else.
 foreach {prefix pin} {u_occ_dsp clk_dsp u_occ_fec clk_fec u_ring_clock_mux clk_ring} {
     lassign [pin_point [$block findBTerm $pin]] pin_x pin_y
+    set place [list [expr {$core_left + $controller_inset}] $pin_y]
     foreach inst [$block getInsts] {
         if {[string match $prefix.* [$inst getName]]} {
-            place_at $inst [list [expr {$core_left + $controller_inset}] $pin_y]
+            place_at $inst $place
         }
+    }
+    if {$pin in {clk_dsp clk_fec}} {
+        set port_buffer [insert_buffer -net $pin -buffer_cell $port_buffer_cell -buffer_name ${pin}_port \
+            -net_name ${pin}_port -location $place]
+        set_dont_touch $port_buffer
     }
 }
 

@@ -7,6 +7,7 @@ set_routing_layers -signal $signal_layers -clock $trunk_layers
 
 # TRUNKS
 set controller_inset 12.0           ;# controller cells from the core's west edge
+set port_buffer_cell sg13g2_buf_8
 set root_buffer_offset 20.0         ;# root buffer east of the controller's output
 set trunk_buffer sg13g2_buf_16
 set tap_buffer sg13g2_buf_16

@@ -7,12 +7,14 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 
 # CAPACITY
-# Metal2 and Metal3 carry most of the pin access, so the global router books them a little lighter than
-# the upper layers. Heavier cuts (0.65 and 0.5) left about 150 gcell edges over their booked capacity.
-set_global_routing_layer_adjustment Metal2 0.3
+# Metal3 carries much of the pin access, so the global router books it a little lighter than the upper
+# layers. Heavier cuts (0.65 on Metal2, 0.5 on Metal3) left about 150 gcell edges over their booked
+# capacity, and 0.3 on Metal2 still left one or four, on Metal2 in the routing gap between the symbol
+# buffer columns.
+set_global_routing_layer_adjustment Metal2 0.15
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
-global_route -congestion_report_file $build/4_groute.congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $build/4_groute.congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
 # Antenna diodes first, then setup and hold on the global routes' parasitics, in one incremental session.
@@ -32,7 +34,7 @@ check_placement -verbose
 
 # The incremental update routes only the nets that repair touched. A full route after it gives every
 # net its guide with the whole search for a route without overflow.
-global_route -congestion_report_file $build/4_groute.congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $build/4_groute.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -min

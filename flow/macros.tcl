@@ -46,14 +46,25 @@ proc place {name x y orientation} {
 
 # SOUTH-WEST: SYMBOL BUFFERS
 # Two rows face the FFT channel, the lower row MX and the upper row R0. The two banks of each ping-pong
-# buffer sit across the channel from each other.
+# buffer sit across the channel from each other. The gap between the two columns carries the channel's
+# nets up to the framer and the estimator; at 20 um its Metal2 ran over capacity at the upper row's corner.
 lassign [size_of [lindex $symbol_buffers 0]] buffer_width buffer_height
 set upper_row [expr {$buffer_height + $fft_channel}]
 foreach name $symbol_buffers column {0 0 1 1} row {0 1 0 1} {
-    set x [expr {$column * ($buffer_width + $macro_gap)}]
+    set x [expr {$column * ($buffer_width + $bank_gap)}]
     place $name $x [expr {$row * $upper_row}] [expr {$row ? "R0" : "MX"}]
 }
 set buffers_top [expr {$upper_row + $buffer_height}]
+
+# The gap between the columns beside each row is kept free of cells, so that all of it is routing room.
+foreach bottom [list 0.0 $upper_row] {
+    set left [expr {$core_x + floor($buffer_width / 0.48) * 0.48}]
+    set right [expr {$core_x + floor(($buffer_width + $bank_gap) / 0.48) * 0.48}]
+    set y0 [expr {$core_y + $bottom}]
+    set y1 [expr {$y0 + $buffer_height}]
+    odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($y1 * $dbu)}]
+}
 
 # SOUTH-EAST: SOFT-BIT FIFO
 # The two-port macros face each other across one channel, which holds the writer and reader flops under

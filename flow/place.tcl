@@ -11,6 +11,11 @@ global_placement -skip_io -density $place_density
 source flow/scan_stitch.tcl
 global_connect
 
+# PORT BUFFERS
+# Every port that switches meets a buffer before any logic, so that the fabric tile sees one known load
+# and one known driver. Clock inputs are left out here; the clock tree stage buffers them at their pins.
+buffer_ports -inputs -outputs
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -skip_io -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
