@@ -33,6 +33,7 @@ NCO_SYMBOLS = 4
 NCO_CHANGE = 2                       # first symbol of the new word
 AMPLITUDE = 300.0
 NOISE = 900.0
+WEAK_AMPLITUDE = 2.5
 
 
 def write_hex(path, values, digits):
@@ -68,8 +69,9 @@ def decoder_cases(folder, rng, params):
     write_hex(folder / "copy_stale.hex", image_words(stale), 16)
     write_hex(folder / "decoded_both.hex", bbrx_model.stream_words(both), 8)
     write_hex(folder / "decoded_alone.hex", bbrx_model.stream_words(alone), 8)
-    # a weak copy alone, so that many decisions of the decoder are close
-    weak = tx.slot_image(tx.soft_copy(coded, np.random.default_rng(params["SEED"] + 1), 3.0, 3.0))
+    # A weak copy alone, which decodes with about one bit in five wrong. Nearly every decision
+    # of the decoder is then close, so a path metric that is off by one or two shows early.
+    weak = tx.slot_image(tx.soft_copy(coded, np.random.default_rng(params["SEED"] + 1), WEAK_AMPLITUDE, 3.0))
     write_hex(folder / "copy_weak.hex", image_words(weak), 16)
     weak_bits = bbrx_model.decode(weak, None)
     write_hex(folder / "decoded_weak.hex", bbrx_model.stream_words(weak_bits), 8)
