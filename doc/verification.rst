@@ -35,8 +35,9 @@ The design stands once, as ``dut``, among these neighbours, each in a file of it
      - valid/ready rules for one channel, instantiated on AW, W, B, AR, R and the decoded stream.
 
 Clocks run at their stated periods in every run: clk_dsp at 8.398 ns (or ``+period_ns``), clk_fec at
-8.695 ns, clk_ring and scan_clk at 40 ns. The test inputs are held in functional mode. Every run has a
-watchdog (6 ms of simulated time unless ``+watchdog_us`` says otherwise).
+8.695 ns, clk_ring and scan_clk at 40 ns. The test inputs are held in functional mode, except for one
+capture in the dsp run (below). Every run has a watchdog (6 ms of simulated time unless
+``+watchdog_us`` says otherwise).
 
 DRAM model
 ----------
@@ -57,7 +58,16 @@ wrong ID, on a wrong WLAST, on a write strobe outside the beat, and on an addres
 It also tracks each frame slot that the bench has configured and fails a run on:
 
 - a read of a slot while any write to it still waits for its response (DR-1),
-- a write to a slot whose read-back has started and not finished (DR-17).
+- a write to a slot whose read-back has started and not finished (DR-17),
+- a read burst out of the read-back order.
+
+The read-back order is the one that the decoder front end's notes give. The bench arms it with each
+DEC_CMD start, and a decoder reset disarms it. Each copy is read as the last 160 bytes of its slot
+(the 64 wrap steps), the whole slot, then its first 160 bytes, in bursts split at 128-byte
+boundaries, so a copy takes 2,859 bursts (4 + 16 beats, 2,855 of 16, then 16 + 4). With both copies
+the bursts alternate A, B at the same offset. Every AR address and length must be the next one of
+that plan, and a burst with no plan armed fails too, so a copy that must not be read (USE_B clear)
+is never read.
 
 The memory is filled with a non-zero pattern at the start, so a copy read without its flag would not
 act as erasures by chance (DR-18).
@@ -72,6 +82,28 @@ on, the design's valid outputs (AW, W, AR, dec) and ready outputs (B, R) must be
 three-edge rule holds for ring_out_valid, because the ring synchronizes the assertion of its reset.
 After any reset pulse the stability checks pause for eight edges, since the reset withdraws an
 offered transfer.
+
+Capture
+-------
+
+The dsp run puts the block through one capture of the DSP controller (test_occ_sel = 0), as the
+tester runs it, and observes it through the sample port, because the DSP domain has no outputs of
+its own:
+
+1. scan_clk is stopped low, and test_mode rises at an instant when clk_dsp, clk_fec, clk_ring and
+   scan_clk are all low, so that no clock mux makes an edge.
+2. scan_en rises (shift with scan_clk stopped, so no chain moves) and a sample is put on the pins,
+   which no edge may take, because no PLL pulse passes in shift.
+3. scan_en falls 2 ns after a clk_dsp edge. The infrastructure notes place the two capture pulses on
+   the fourth and fifth clk_dsp edges after that. The sample leaves the pins 1 ns after the fourth.
+4. test_mode falls with all clocks low again, and scan_clk restarts.
+
+The first pulse alone sees the sample, so it is stream sample 0, one of the SYM_OFFSET samples
+skipped. The stored stream then starts at its sample 1, and the stored rows must match the model
+byte for byte. With no capture pulse, or with a PLL pulse in shift, the stream is off by a sample and
+the rows differ. The fec controller gets no pulse in this capture, which the run does
+not observe, because every AXI and stream channel is idle then. Because scan_en is high only while
+scan_clk is stopped, the capture also holds on a netlist with its chains stitched.
 
 Expected data
 =============
@@ -107,8 +139,8 @@ prefix. ``model/bbrx_model.py`` chains the unit models into the receiver's expec
    * - ``copy_stale.hex``
      - a strong copy of another frame, standing for DRAM contents that were never received
    * - ``copy_weak.hex``
-     - a third copy with more noise, which decodes alone with 4,120 bit errors, so that many of the
-       decoder's decisions are close
+     - a third copy at a lower amplitude (2.5 against 4.0, same noise), which decodes alone with
+       28,620 bit errors, so that nearly every decision of the decoder is close
    * - ``decoded_both.hex``, ``decoded_alone.hex``, ``decoded_weak.hex``
      - the 4,568 words that the model decodes from both copies, from copy A with copy B erased (three
        bit errors against the frame sent), and from the weak copy alone
@@ -137,21 +169,25 @@ Runs
        the 91,440 read beats, FRAMES_DECODED, and the 24 rows stored. Prints ``FIGURE
        frame_decode_cycles`` and fails above 459,999.
      - DR-1
-     - 3.9
+     - 4.5
    * - dsp
-     - Six symbols through framer, FFT, estimator, FIFO and deinterleaver at a base address other
+     - One capture of the DSP controller that takes a sample as stream sample 0 (below). Then six
+       symbols through framer, FFT, estimator, FIFO and deinterleaver at a base address other
        than the window's: every byte and address, no read, every counter at 0. Then a decode of the
        weak copy with read errors on a stale copy B, whose first 1,000 words must match the model's
        decode of the weak copy alone, and which must count in AXI_ERRORS.
      - DR-10, DR-18
-     - 2.1
+     - 2.4
    * - reset_dsp
      - rst_dsp_n for 1 ns and for 3 us in mid-symbol, with a probe sample on the pins in the first
-       cycle after each. NCO_FREQ reads back the firmware's word and the next frame matches the model
-       byte for byte, so the word in effect is that word, the probe was not taken and no stale FIFO
-       word was stored.
+       cycle after each. The 1 ns pulse comes while the FIFO reader holds a frame-start word: the
+       DRAM model stops taking writes at the first write of the last word of the row before a
+       FRAME_ALIGN frame start, and lets them go after the flush. That word must be stored whole and
+       nothing after it, so the frame start that waited is never taken. NCO_FREQ reads back the
+       firmware's word and the next frame matches the model byte for byte, so the word in effect is
+       that word, the probe was not taken and no stale FIFO word was stored.
      - DR-3, DR-4
-     - 1.6
+     - 2.3
    * - reset_fec
      - rst_fec_n for 1 ns and for 3 us while a decode (copy B stale and not used) runs and a frame is
        being stored. AXI and stream outputs fall within three edges, the DRAM model and the stream's
@@ -160,21 +196,21 @@ Runs
        frame start, that frame lands byte for byte at the firmware's base, and a new decode starts from
        word 0.
      - DR-3, DR-4, DR-11, DR-12, DR-18
-     - 1.9
+     - 2.5
    * - reset_ring
      - rst_ring_n for 1 ns and for 3 us in the middle of a write packet, with a second packet starting
        in the first cycle after the release. Neither is applied or forwarded, every register reads its
        reset value, the receiver stops with CTRL at 0, and once CTRL is set again the stored rows match
        the model with NCO_FREQ, SYM_OFFSET and SOFT at their reset values and slot 0 at address 0.
      - DR-4, DR-5, DR-16, DR-19
-     - 2.9
+     - 3.4
    * - stalls
      - Random ready and gaps on AW, W, AR, R and B, random dec_ready, a decode of both copies and a
        frame stored at the same time. FEC_MODE changes in mid-decode, which must not touch the
        decode under way. Then dec_ready is held low: the read-back must stop and the decode resume
        intact. Then every write of one phase gets SLVERR, and AXI_ERRORS must count each.
      - DR-1, DR-6, DR-17
-     - 1.6
+     - 2.1
    * - overflow
      - DRAM refuses writes until the FIFO overflows. The stored rows of the cut frame must be whole
        rows, then a prefix of whole words, then nothing. The frame forced by FRAME_ALIGN after the
@@ -182,7 +218,7 @@ Runs
        counted, even when slots come back in its middle. With AUTO_DECODE set, pairs without a complete
        copy are never read and nothing leaves on the stream.
      - DR-10, DR-17, DR-18
-     - 4.6
+     - 5.1
    * - ring
      - Every register at reset, every setting written with three patterns and read back through its
        mask, errors on a read-only and unmapped addresses, forwarding of a foreign packet and of an
@@ -191,9 +227,9 @@ Runs
      - DR-5
      - 0.9
 
-The times are the simulator's CPU seconds of each run, about 19 s together, against the 40 s that
-sign-off allows. The four-state simulator runs all eight as well (``make -f tools/bench.mk
-bench-poppy``), and every run passes there too.
+The times are the simulator's CPU seconds of each run, 23 s together on a shared machine under
+load, against the 40 s that sign-off allows. The four-state simulator runs all eight as well
+(``make -f tools/bench.mk bench-poppy``), and every run passes there too.
 
 Throughput
 ----------
@@ -223,18 +259,62 @@ Each check was seen to fail once on a bad input:
 - a DEC_CMD decode of the slot that the receiver is writing trips the read-after-write check;
 - without the read errors on the stale copy, the dsp run's erasure check fails;
 - a channel whose payload changes while waiting, whose valid falls early or which is valid in reset
-  trips ``tb_handshake`` three times.
+  trips ``tb_handshake`` three times;
+- a sample left on the pins through the second capture pulse puts the stored rows of the dsp run one
+  sample off;
+- the read-back order, the flush at a frame start, the capture and the weak-copy decode each fail on
+  the mutant listed for them below.
 
 Mutants
 -------
 
-Sign-off's mutant check on the RTL catches 24 of 30 mutants drawn over all modules (the bar is 26)
-and 16 of 20 in control logic (bar 14). Of the six survivors of the first draw, two sit in logic that
-only a complete frame reaches (the deinterleaver's frame close and the slots' completion mark), one
-in the clock controller's capture start, one in the read-back's segment sequencing, one in the FIFO
-reader's withdrawal of an offered word during a flush, and one in a single path metric's comparison.
-The mutants check therefore stays a miss until the bench or a unit bench that counts for it reaches
-these.
+Sign-off's mutant check on the RTL catches 28 of 30 mutants drawn over all modules (the bar
+is 26) and 16 of 20 in control logic (bar 14). The first draw left six survivors over all
+modules. Four of them now fail a run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 38 22
+
+   * - mutant
+     - what the design then does
+     - caught by
+   * - ``xfifo.sv`` 225, rd_flush stuck at 0 for the reader's output valid
+     - the word offered at a flush is offered again after it, so a waiting frame-start word is taken
+     - reset_dsp, row 0 stored twice
+   * - ``axi_master.sv`` 237, read_state bit 1 stuck at 0 where the offset is loaded
+     - the first read-back after reset starts at offset 0, not with the last 160 bytes
+     - every run that decodes, at its first read burst
+   * - ``occ.sv`` 28, capture_start stuck at 0 (clk_dsp controller)
+     - no capture pulse
+     - dsp, rows one sample off
+   * - ``viterbi_pm_array.sv`` 139, bit 1 of unit 0's branch difference stuck at 0
+     - the compare for states 0 and 16 is off by two
+     - dsp, weak-copy decode from word 11
+
+With the earlier weak copy (amplitude 3.0) the last of these changed the decode only from word 1,104,
+which is why the copy is now weaker. The remaining survivors change no output that a run of this
+bench can reach:
+
+- ``deint.sv`` 210, ``!s4_valid`` inverted for close_ok (all modules). The deinterleaver closes a
+  frame as complete only after the 48th word of row 511, so only a complete frame of 512 symbols
+  shows it. That takes 8.85 million clk_dsp cycles, about 80 s at the bench's speed, twice the
+  budget of all runs together.
+- ``frame_slots.sv`` 129, mark_clear stuck at 1 for finish_present (all modules). The mutant sets
+  finish_present only in cycles where finish equals mark_clear, and every reader of finish_present
+  (the pair request, the free mask and the pairing history) also requires finish. No output can
+  change.
+- ``axi_master.sv`` 250, the R_RUN arm not taken for the master's R ready (control). The ready toward
+  the R slice stays high after a read-back instead of falling. The slice holds a beat only when the
+  DRAM sends one, and after the last beat of a read-back no burst is outstanding, so an AXI slave
+  sends none. m_axi_rready at the pin follows the slice's room and does not change.
+- ``frame_slots.sv`` 142, ``!role_alone`` stuck at 0 for role_a (control). With DIV_DELAY at 0 the
+  other term compares the phase with DIV_DELAY, which is then false anyway. No output can change.
+- ``frame_slots.sv`` 262, period_started left set while FEC_ENABLE is low (control). Frames after
+  FEC_ENABLE rises again pair one phase later. Pairing shows only in automatic decodes, and a pair is
+  decoded only when one of its copies is complete, which again needs a complete frame.
+- ``axi_master.sv`` 189, use_a stuck at 1 (control). A DEC_CMD decode always reads slot A, so use_a
+  is clear only in an automatic decode whose copy A is missing and copy B complete.
 
 Not covered
 ===========
@@ -250,5 +330,17 @@ decoder front end's unit testbench:
 - a slot kept from reuse until its last read beat, with the next frame dropped for want of a slot.
 
 SYM_DROPPED never counts, because the FFT and the estimator keep up with one sample every 8 cycles,
-and no counter is driven to saturation. The scan, capture and controller behaviour is not part of this
-bench.
+and no counter is driven to saturation. Of the test modes the bench runs one capture of the clk_dsp
+controller. Shift through the chains, the clk_fec controller's capture and the controllers' netlists
+are left to the project's own scan shift and controller simulations.
+
+The specification leaves these points open, and the bench does not test them:
+
+- Where exactly the two capture pulses fall is given by the infrastructure notes (the fourth and
+  fifth clk_dsp edges after scan_en falls, or one edge later), not by the interface. The capture in
+  the dsp run relies on the notes, with scan_en falling well away from a clk_dsp edge.
+- A sample that follows the previous one by fewer than 8 cycles loses the earlier one, but whether
+  the lost sample still counts toward SYM_OFFSET and the symbol position is not said. The capture
+  therefore shows its sample to one pulse only.
+- The order in which the writes of one FIFO word's soft bits leave is not given. The flush check
+  stops the writes at the first one of the word, whichever it is.
