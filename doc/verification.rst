@@ -334,13 +334,13 @@ and no counter is driven to saturation. Of the test modes the bench runs one cap
 controller. Shift through the chains, the clk_fec controller's capture and the controllers' netlists
 are left to the project's own scan shift and controller simulations.
 
-The specification leaves these points open, and the bench does not test them:
+The specification leaves these points open, or settles them only in a unit's notes:
 
 - Where exactly the two capture pulses fall is given by the infrastructure notes (the fourth and
   fifth clk_dsp edges after scan_en falls, or one edge later), not by the interface. The capture in
   the dsp run relies on the notes, with scan_en falling well away from a clk_dsp edge.
 - A sample that follows the previous one by fewer than 8 cycles loses the earlier one, but whether
-  the lost sample still counts toward SYM_OFFSET and the symbol position is not said. The capture
-  therefore shows its sample to one pulse only.
+  the lost sample still counts toward SYM_OFFSET and the symbol position is not said. The bench does
+  not test it, and the capture shows its sample to one pulse only.
 - The order in which the writes of one FIFO word's soft bits leave is not given. The flush check
   stops the writes at the first one of the word, whichever it is.
