@@ -228,7 +228,7 @@ Runs
      - 0.9
 
 The times are the simulator's CPU seconds of each run, 23 s together on a shared machine under
-load, against the 40 s that sign-off allows. The four-state simulator runs all eight as well
+load, and sign-off's bench check measured 27 s for all eight, against the 40 s that it allows. The four-state simulator runs all eight as well
 (``make -f tools/bench.mk bench-poppy``), and every run passes there too.
 
 Throughput
