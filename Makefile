@@ -9,7 +9,7 @@ include tools/tools.mk
 export FLOW_BUILD := $(BUILD)
 
 .PHONY: all test bench synth floorplan place cts groute route final gds views reports route-reports early \
-        check-floorplan eqcheck pin-order picture picture-routed checks signoff clean FORCE
+        check-floorplan equivalence pin-order picture picture-routed checks signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -135,16 +135,17 @@ runs/bbrx_routed.png: $(BUILD)/6_final.odb flow/picture.tcl
 check-floorplan: $(BUILD)/2_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/2_place.def
 
-eqcheck: $(BUILD)/2_place.odb
+equivalence: $(BUILD)/2_place.odb
 	$(call run_eqcheck,$(BUILD)/2_place.v)
 
 early: $(BUILD)/2_place.odb
 	$(SIGNOFF) --early $(BUILD)/2_place.def
 
+# The bench, its coverage and the mutants, from the RTL alone.
 bench:
-	$(SIGNOFF) --only lock,design,bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
-test: bench place check-floorplan eqcheck early
+test: bench place check-floorplan equivalence early
 
 # OWN CHECKS ON THE ROUTED DESIGN
 # Controllers, four-state reset and scan shift run on the final netlist, utilization and the clock trees
