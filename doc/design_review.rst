@@ -5,15 +5,18 @@ Design review
 Before design work began, the plan of ``bbrx`` was reviewed against the requirements, the reference
 paper and the kit's LEF and Liberty data. Each finding was shown by a concrete failing case, and the
 plan was fixed before the RTL was written. DR-1 to DR-15 are those findings. DR-16 to DR-19 came from
-a second review of the plan, and their status is that of the design as the RTL now stands. No finding
-relaxed a requirement.
+a second review of the plan. No finding relaxed a requirement.
 
-Runs of the top-level testbench are named as in ``design.json``. Unit testbenches are named by their
-make target. A name marked "planned" is the intended name of a test or run that does not exist yet.
+Runs of the top-level testbench are named as in ``design.json`` and described in the verification
+notes. Unit testbenches and the own checks are named by their make target, and sign-off checks by the
+group name that the sign-off log prints. The status gives what was run on the design as it now stands:
+the bench under sign-off (all eight runs pass), the routed design route-1 (``runs/first_route.rst``)
+and the whole sign-off run on the routed database, whose DRC had not finished when this table was
+written.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 7 28 20 10
+   :widths: 5 27 7 25 22 14
 
    * - id
      - failing case
@@ -27,26 +30,27 @@ make target. A name marked "planned" is the intended name of a test or run that 
      - serious
      - Each soft bit is written as one byte at its decode-order address, so the read-back is sequential
        bursts (91,440 beats a pair). A pair is read only after all its write responses.
-     - planned: workload (``FIGURE frame_decode_cycles`` at most 459,999), with the frame-order check
-       of ``tb/tb_dram.sv``
-     - fixed in the design
+     - workload (``FIGURE frame_decode_cycles``, at most 459,999), stalls, and the read-after-write
+       check of the DRAM model in every run. ``make -f tools/fec_front.mk fec-unit`` for the automatic
+       decode of a stored pair.
+     - passed: 390,338 cycles (3.39 ms). The top level decodes only on a command, so the automatic
+       order rests on the unit testbench.
    * - DR-2
      - A capture-mode false path between clk_dsp and clk_fec leaves the FIFO pointer crossings
        unbounded in that mode, which sign-off rejects.
      - serious
      - Capture mode keeps the functional set_max_delay and hold false path on every crossing, with the
        reason written beside it (``constraints/capture.sdc``).
-     - planned: early sign-off in CI and the full sign-off run, both in all three modes
-     - fixed in the design
+     - ``make early`` in CI, sign-off's crossings and slack checks in all three modes
+     - passed: crossings 10 of 10, slack 57 of 57
    * - DR-3
      - After rst_fec_n alone the decoder returns to default DRAM addresses while the ring still reads
        back the firmware's values, and the same happens to the NCO word after rst_dsp_n.
      - serious
      - A domain leaving reset reloads every setting from the shadows and opens its ports only after a
        closing marker. Each register is captured on its own.
-     - ``make -f tools/ring.mk unit-ring`` (long and one-cycle fast resets with writes during them),
-       planned: reset_dsp, reset_fec
-     - fixed in the design
+     - reset_dsp, reset_fec, ``make -f tools/ring.mk unit-ring``
+     - passed
    * - DR-4
      - A ring reset clears the request toggle and the DSP side takes it as a request and captures
        defaults, and a short rst_fec_n makes the FIFO reader read old words again.
@@ -54,10 +58,9 @@ make target. A name marked "planned" is the intended name of a test or run that 
      - The FIFO is flushed on both sides by either reset, each side through its own edge-synchronized
        reset, and the reader then drops words up to a frame mark. The ring links clear their toggles
        only after captures have stopped.
-     - ``make -f tools/infra.mk unit-xfifo`` (flushes of 1 ns and 200 ns), ``make -f tools/ring.mk
-       unit-ring`` (random resets of all three domains), planned: reset_dsp, reset_fec, reset_ring,
-       sign-off's crossing check
-     - fixed in the design
+     - reset_dsp, reset_fec, reset_ring, ``make -f tools/infra.mk unit-xfifo``,
+       ``make -f tools/ring.mk unit-ring``, sign-off's crossings check
+     - passed
    * - DR-5
      - A packet that starts right after rst_ring_n loses bytes to the reset synchronizer and the node
        takes a data byte as a header. An asynchronously cleared ring_out_valid can change within the
@@ -65,84 +68,88 @@ make target. A name marked "planned" is the intended name of a test or run that 
      - serious
      - The node clears on a clock edge and takes nothing until its input has been idle for one cycle.
        Packets are separated by an idle cycle, and only a packet of exactly six bytes writes.
-     - ``make -f tools/ring.mk unit-ring`` (ring reset in mid-packet, a packet in the first cycle after
-       release), planned: reset_ring
-     - fixed in the design
+     - reset_ring, ring, ``make -f tools/ring.mk unit-ring``
+     - passed
    * - DR-6
      - A ready input registered under its pin reaches the W registers two cycles late, so a beat is
        written twice and WLAST comes late.
      - serious
      - Every channel ends in a two-entry register slice at its pins, and the ready inputs reach only
        the slice's registers, through buffers.
-     - ``make -f tools/infra.mk unit-slice`` (5,000 cycles of random valid and ready),
-       ``make -f tools/fec_front.mk fec-unit`` (random ready on every AXI channel), planned: stalls,
-       sign-off port budgets
-     - fixed in the design
+     - stalls (random ready on AW, W, AR, R, B and the stream, with the protocol checks),
+       ``make -f tools/infra.mk unit-slice``, sign-off's slack check on the port budgets
+     - passed
    * - DR-7
      - The first plan's Viterbi column (0.283 mm2) could not hold 0.30 to 0.35 mm2 of logic, and the
        FFT channel was at 67% before hold buffers.
      - serious
      - Each region is sized for at most 60% final density. The Viterbi region is about 1,400 by 360 um
        and the FFT channel about 170 um.
-     - planned: the floorplan check script's region densities, recorded in runs/
-     - not built yet
+     - ``scripts/check_floorplan.py`` (``make check-floorplan``) on the placed design,
+       ``make -f tools/checks.mk check-utilization`` on the routed one
+     - passed: densest region viterbi at 0.492 on route-1
    * - DR-8
      - 0.65 mm2 of synthesized cells grow to 0.85 to 0.88 mm2, so a 3.55 mm2 core sits at 58%, and a
        2:1 core inside the ring gives a 1.98:1 die.
      - serious
-     - The core is 3.96 mm2 in a 2:1 die of 2,920 by 1,460 um, utilization is measured on the routed
+     - The core is 3.94 mm2 in a 2:1 die of 2,920 by 1,460 um, utilization is measured on the routed
        design, and the outline is fixed at RTL freeze.
-     - planned: the utilization script on the routed database, and the die area goal at RTL freeze
-     - not built yet
+     - ``make -f tools/checks.mk check-utilization`` on the routed design, and the die area goal at
+       RTL freeze
+     - utilization passed, 52.21% on route-1. RTL freeze is not declared, so the die area goal is not
+       in the limits yet.
    * - DR-9
      - The FIFO macros' read and write pins alternate along the edge, so reader flops grouped at one
        end put 118 fF on a 64 fF output.
      - minor
      - Each flop sits under its own pin and both clock trees cross the channel.
-     - planned: sign-off's electrical check, the placement picture
-     - not built yet
+     - sign-off's electrical check (capacitance), the placement picture ``runs/bbrx_placed.png``
+     - passed: the capacitance items pass. The electrical check as a whole fails on an unbuffered
+       scan_clk port, which is not this case.
    * - DR-10
      - Sixteen soft bits fill a 64-bit FIFO word, so no symbol or frame mark fits.
      - minor
      - A word carries a 4-bit tag and 15 soft bits.
-     - ``make -f tools/chest.mk chest-unit``, ``make -f tools/infra.mk unit-xfifo``, planned: overflow
-     - fixed in the design
+     - dsp, overflow, ``make -f tools/chest.mk chest-unit``, ``make -f tools/infra.mk unit-xfifo``
+     - passed
    * - DR-11
      - The stream's consumer does not learn of a decoder reset, and a frame cut after word 1,000 runs
        into the next one.
      - minor
      - dec_valid falls on a clock edge, and the consumer takes rst_fec_n (integration notes).
-     - planned: reset_fec
-     - fixed in the design
+     - reset_fec
+     - passed
    * - DR-12
      - The plan did not say what the SoC's AXI interconnect must do on rst_fec_n.
      - minor
      - The interconnect port takes rst_fec_n and completes or aborts a burst cut by it (integration
        notes).
-     - the DRAM model of ``tb/tb_dram.sv`` resets with rst_fec_n, planned: reset_fec
-     - fixed in the design
+     - reset_fec, with the DRAM model reset by rst_fec_n
+     - passed
    * - DR-13
      - The pin-order list left out m_axi_wlast and gave eight gaps for seven control groups.
      - minor
      - The interface list is complete, and its generator refuses a list that repeats a pin or does not
        give 326.
-     - planned: ``scripts/pin_order.py``, planned: the CI floorplan check of pin sides and order
-     - not built yet
+     - ``scripts/pin_order.py`` (``make pin-order``), the pin side and order items of
+       ``scripts/check_floorplan.py`` in CI
+     - passed, and seen to fail on two swapped north pins
    * - DR-14
      - A single-strength clock gate at the top of a subtree adds about 0.6 ns and breaks the clock
        slew limit.
      - minor
      - Gates sit at the leaves, and the insertion budget is 0.6 + 0.7 to 1.1 + 0.6 ns.
-     - planned: the skew and insertion script after the clock tree, sign-off's clock slew check
-     - not built yet
+     - ``make -f tools/checks.mk check-clock-tree`` on the routed design, sign-off's electrical check
+       (slew)
+     - passed: at most 1.595 ns insertion and 0.322 ns skew at the slow corner on route-1
    * - DR-15
      - The two-port macro's data comes 6.56 to 6.78 ns after its clock, later than the plan's 6.4 to
        6.6 ns.
      - minor
      - The figures are corrected. About 1.2 ns of the clk_fec period remains after the derated worst
        delay.
-     - planned: sign-off setup at the slow corner
-     - fixed in the design
+     - sign-off's slack check at the slow corner
+     - passed
    * - DR-16
      - An odd number of NCO writes leaves the DSP synchronizer and its previous-value flop at 1. A ring
        reset just before a clk_dsp edge clears them at slightly different times, and the running NCO
@@ -152,8 +159,10 @@ make target. A name marked "planned" is the intended name of a test or run that 
      - Every reset that clears crossing state or ports in a running domain asserts on a clock edge of
        that domain. The ring's link ends stop capturing before their toggles are cleared, and the ring's
        node and shadows clear synchronously.
-     - ``make -f tools/infra.mk unit-xfifo``, ``make -f tools/ring.mk unit-ring``, planned: reset_ring
-     - fixed in the design
+     - reset_ring (ring_out_valid low from the third edge of the reset), ``make -f tools/infra.mk
+       unit-xfifo``, ``make -f tools/ring.mk unit-ring``, sign-off's crossings check (reset scheme)
+     - passed. A simulation has no reset skew, so the assertion race itself is shown only by the
+       structure.
    * - DR-17
      - Nothing held the next frame's writes behind the decoder's reads. Rows of the next frame arrive
        during a decode and overwrite unread soft bits at the same addresses, and with dec_ready low for a
@@ -161,9 +170,10 @@ make target. A name marked "planned" is the intended name of a test or run that 
      - serious
      - Frames go to DRAM slots. A slot is freed only after its last read beat, and a frame that finds
        no free slot is dropped whole and counted in FRAMES_DROPPED.
-     - ``make -f tools/fec_front.mk fec-unit`` (a decode while the next frame is written), planned:
-       stalls (dec_ready held low past a frame)
-     - fixed in the design
+     - stalls, overflow, the DRAM model's check of writes into a slot being read,
+       ``make -f tools/fec_front.mk fec-unit``
+     - passed. Reuse of a slot after its last read beat rests on the unit testbench, because the top
+       level never stores a complete frame.
    * - DR-18
      - After power-up or rst_fec_n, the earlier copy of the first pairs was never stored, yet both copies
        were read and added. Stale DRAM contents at full strength then cancel or reverse received soft
@@ -172,9 +182,9 @@ make target. A name marked "planned" is the intended name of a test or run that 
      - Each slot has a complete flag, cleared by reset, flush or lost data and set after its last write
        response. A copy without the flag is read as erasures, and frames are numbered afresh after a
        reset.
-     - ``make -f tools/fec_front.mk fec-unit`` (damaged and dropped copies), planned: reset_fec with the
-       DRAM model filled with non-zero data
-     - fixed in the design
+     - dsp, reset_fec, overflow, with the DRAM model filled with a non-zero pattern,
+       ``make -f tools/fec_front.mk fec-unit``
+     - passed
    * - DR-19
      - A ring reset returns the shadows to their reset values while the fast domains keep the old
        settings, so a read differs from what is in effect, and a later rst_dsp_n changes the NCO
@@ -182,6 +192,5 @@ make target. A name marked "planned" is the intended name of a test or run that 
      - serious
      - A ring reset restores the reset values in effect. Every shadow is copied into both fast domains
        before the node accepts a packet.
-     - ``make -f tools/ring.mk unit-ring`` (the NCO word changes once, to its reset value, and the
-       settings in effect equal those read back), planned: reset_ring
-     - fixed in the design
+     - reset_ring, ``make -f tools/ring.mk unit-ring``
+     - passed
