@@ -10,9 +10,10 @@ diversity-delayed copy back, combines and depunctures them and decodes them with
 tail-biting Viterbi decoder. Decoded frames leave on a 32-bit valid/ready stream. Firmware reaches the
 block over the SoC's register ring.
 
-The block is implemented flat, in IHP SG13G2, with nine SRAMs and about 31,000 cells. Both fast clock
-trees must reach the whole north edge anyway, so a partition boundary would add views, budgets and a
-second sign-off and gain nothing.
+The block is implemented flat, in IHP SG13G2, with nine SRAMs. The plan estimated about 31,000 cells,
+and the measured counts are given under Units and pipeline. Both fast clock trees must reach the whole
+north edge anyway, so a partition boundary would add views, budgets and a second sign-off and gain
+nothing.
 
 What is seen at the ports and registers, and the outcome wherever requests meet, is specified in the
 interface document. The integration notes give what the SoC must provide.
@@ -156,6 +157,36 @@ arrays that are not SRAMs) before synthesis, as an estimate for the scan plan. T
 the controllers' 10, which stay off the chains. The unit notes give
 each unit's own synthesis figures.
 
+``ACS_UNITS`` is 32. The first synthesis of the whole block gave 41,425 cells (33,727 of them logic
+cells) at 32 units and 44,913 (37,397) at 64, so 32 came nearer the planned 31,000 and was chosen
+(``runs/first_synthesis.rst``). The cell counts of the block are measurements of these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (run)
+     - cells
+     - flops
+     - area with SRAMs (mm2)
+   * - first synthesis at 32 units (synth-acs32)
+     - 41,425
+     - 6,364
+     - 1.828
+   * - synthesis of later RTL (place-3, ``runs/clock_trees.rst``)
+     - 42,822
+     - 6,474
+     -
+   * - placed with scan flops and repair (place-3)
+     - 52,344
+     - 6,474
+     - 2.006
+   * - routed, without fill (route-1, ``runs/first_route.rst``)
+     - 55,403
+     - 6,474
+     - 2.058
+
+Every count includes the nine SRAMs.
+
 The data flow runs west to east:
 
 1. Port registers take the samples under their pins. The framer derotates each sample, skips the
@@ -215,11 +246,12 @@ back.
 The decoder's unit testbench (``tests/unit/viterbi_tb.sv``), with a step offered every cycle and
 dec_ready high, measured 390,056 cycles at ``ACS_UNITS`` = 64 and 390,281 at 32, from the first step to
 the last stream word. The figure that counts is the workload run's ``frame_decode_cycles``, with the
-combiner and the DRAM read-back in front, which has not been measured yet.
+combiner and the DRAM read-back in front. The workload run measured 390,338 cycles (3.39 ms) with the
+DRAM model of the interface document, which leaves 15% of the limit (verification notes).
 
-``ACS_UNITS`` is 64. In synthesis of the decoder alone at the slow corner the 64 units gave 10,664 cells
-and +1.68 ns of slack, and 32 units 8,970 cells and -0.93 ns on a path through the phase select. The
-choice against the block's cell count is made at the first synthesis of the whole block.
+In synthesis of the decoder alone at the slow corner the 64 units gave 10,664 cells and +1.68 ns of
+slack, and 32 units 8,970 cells and -0.93 ns on a path through the phase select. In the whole block at
+32 units that path met the period after placement (``runs/clock_trees.rst``).
 
 DRAM traffic
 ============
@@ -317,8 +349,11 @@ capture  1          0        clk_dsp and clk_fec at full rate, scan_clk on the r
 =======  =========  =======  ====================================================
 
 In capture mode the controller that test_occ_sel selects passes exactly two PLL pulses after scan_en
-falls and the other passes none. Neither passes a PLL pulse during shift. The infrastructure notes
-below give the controller's circuit and the tester's rules.
+falls and the other passes none. Neither passes a PLL pulse during shift. The controller synchronizes
+the fall of scan_en with two flops of its PLL clock, so the two pulses come on the fourth and fifth PLL
+edges after scan_en falls, or one edge later when the first stage resolves late. A pattern must
+therefore not rely on which of the two. The infrastructure notes below give the controller's circuit
+and the tester's rules.
 
 Period budget. Both fast clocks are timed at the slow corner with 5% OCV. The contract of the units
 reserves about 0.6 ns for clock skew and the scan mux, and the derate on an uncommon clock path of up to
@@ -400,6 +435,11 @@ We take a die of 2,920 x 1,460 um with a core of 2,850 x 1,390 um (3.962 mm2), a
 gives 52.1%. Utilization is measured on the routed design, standard cells without fill and decap plus
 macros over the core, and the outline is fixed at RTL freeze from the first full pass.
 
+As built, the die is 2,920 by 1,460 um and the core, snapped to the site and row grid, 2,849.8 by
+1,383.5 um (3.943 mm2). The routed design route-1 measures 52.21% utilization, standard cells without
+fill plus macros over the core, and its densest region (the Viterbi region) 0.492
+(``runs/first_route.rst``). RTL freeze, which fixes the outline, has not been declared.
+
 Macros are placed R0 or MX only, never turned by 90 degrees, with their pin edge facing the logic they
 serve. Each region is sized for its logic at no more than 60% final density, with channels of at least
 100 um between facing pin edges.
@@ -434,6 +474,31 @@ total                                  1.9 to 2.3
 margin to 2.7                          0.4 to 0.8
 =====================================  ===============
 
+As built, each fast tree starts at its controller, which stands beside its clock pin at mid-height on
+the west edge, with a sg13g2_buf_16 root buffer after the controller's output mux. The domain's clock
+pins are grouped into taps of at most 480 pins (three levels of fanout 8), 9 taps for clk_dsp and 11
+for clk_fec. A trunk on Metal4 and Metal5, at double width and spacing, joins the taps pairwise at
+branch points where the wire from the root to every tap is equally long (2,885 um for clk_dsp, 3,095 um
+for clk_fec), with sg13g2_buf_16 repeaters at the same distances from the root on every branch (every
+577 and 619 um). Leaf trees of fanout 8 at most hang from the taps (``runs/clock_trees.rst``).
+
+The budget above against the routed trees of route-1, from the clock port to every flop and SRAM clock
+pin, extracted, at the slow corner (``runs/first_route.rst``):
+
+=====================================  ===============  =================  =================
+part                                   budget (ns)      clk_dsp (ns)       clk_fec (ns)
+=====================================  ===============  =================  =================
+leaf trees under the taps              0.6              0.37 to 0.60       0.37 to 0.60
+controller, root buffer and trunk      1.3 to 1.7       about 1.0 to 1.2   about 1.0 to 1.2
+insertion, latest pin                  at most 2.7      1.571              1.595
+skew                                   at most 0.6      0.303              0.322
+=====================================  ===============  =================  =================
+
+The leaf trees' share is that of ``runs/clock_trees.rst``, and the controller and trunk row is the
+insertion less that share. At the fast corner the insertion is 0.670 and 0.675 ns and the skew 0.133
+and 0.135 ns. The tree builder's own tree, rooted where the placer had pulled the controllers, reached
+3.12 and 3.57 ns on estimated wires, so the designed trunk is what keeps the budget.
+
 The kit's clock gate (sg13g2_slgcp_1) comes in one strength only, so functional gates sit at the
 leaves, one for each group of at most about 8 flops with a common enable. A gate at the top of a unit's
 subtree would add a level of about 0.6 ns and break the slew limit.
@@ -448,7 +513,9 @@ Metal1 to Metal5.
 
 Static IR drop must stay within 3% on each rail, 36 mV of the 1.2 V typical supply, at the typical
 corner with the activity of the workload run. The block is flat, so it takes the whole of the 3% that
-the requirement gives it. No power figure has been measured yet.
+the requirement gives it. Sign-off's power check passed in the whole sign-off run, and its IR
+analysis of VDD gave a worst drop of 0.74 mV (0.06%) at 76.6 mW total power. VSS had not been
+reported when these notes were written.
 
 Test
 ====
@@ -458,19 +525,18 @@ the PLL clock while the chains shift. Chains are stitched by location, one domai
 chains of at most 700 flops, and no chain ends on a synchronizer's first stage. The clock gates' test
 enable is scan_en.
 
-Chains. From the flop count above (6,422 flops on chains):
+Chains. The flow shares the chains out by flop count within each domain. Its chain report for the
+routed build that the whole sign-off run judges gives 6,464 flops in all 12 chains:
 
-=======  =======  ================  ===================
-domain   flops    chains of 700     flops a chain
-=======  =======  ================  ===================
-dsp      2,753    4                 689
-fec      3,214    5                 643
-ring     455      1                 455
-total    6,422    10 of 12          
-=======  =======  ================  ===================
+=======  =======  =========  ===============
+domain   flops    chains     flops a chain
+=======  =======  =========  ===============
+dsp      2,729    0 to 4     545 to 546
+fec      3,280    5 to 10    546 to 547
+ring     455      11         455
+=======  =======  =========  ===============
 
-The decoder domain can grow by 286 flops before it needs a sixth chain, and two chains remain beyond
-that. The count is from the RTL before synthesis. The flow's chain report replaces it.
+The longest chain is 153 flops below the limit of 700.
 
 Capture. The controller synchronizes scan_en into its PLL clock and opens its clock gate for the next
 two PLL edges, so the capture pulses come at the functional period and every path of the selected
@@ -481,12 +547,26 @@ Verification
 
 The bit-exact Python model (``model/``) came before the RTL, one file a unit and ``model/bbrx_model.py``
 for the chain. Each unit's notes list its own unit testbench and what it covers. The self-checking
-top-level testbench is written from this specification and the interface document by another author
-than the RTL's. Its runs will be named in ``design.json`` and described in the verification
-document. They are to cover the sustained workload that prints ``FIGURE
-frame_decode_cycles``, each reset alone in mid-traffic with an access in the first cycle after it,
-random ready on every AXI channel and on the stream, the read-after-write order of each frame, FIFO
-overflow and tags, ring access and an NCO change at a symbol boundary.
+top-level testbench was written from this specification and the interface document by another author
+than the RTL's. ``design.json`` names its eight runs (workload, dsp, reset_dsp, reset_fec, reset_ring,
+stalls, overflow, ring), and the verification notes describe them, with the throughput, the mutants
+and what stays uncovered.
+
+Outcomes left open by the plan
+------------------------------
+
+The verification notes list points that the plan did not settle. They are settled here.
+
+- Capture pulses. They come on the fourth and fifth PLL edges after scan_en falls, or one edge later
+  (Clocks and modes above).
+- Samples closer than 8 cycles. The earlier sample is lost, as the interface document says. Whether
+  the lost sample counts toward SYM_OFFSET and the symbol position is not specified, so a source that
+  breaks the 8-cycle rule must take the symbol timing as lost until the port is opened again.
+- Estimates while the DSP is disabled. Clearing CTRL.DSP_ENABLE stops the samples and idles the
+  framer, but the estimator keeps its reference estimates in the 64x64 macro. When DSP_ENABLE is set
+  again, the first symbol is smoothed against those estimates. A ring reset, which clears CTRL, keeps
+  them as well. Only rst_dsp_n starts the estimates afresh.
+- Writes of one FIFO word. The order in which the 15 soft bits of one word are written to DRAM is free.
 
 Changes from the plan
 =====================
@@ -510,7 +590,12 @@ Where the unit notes and the plan differ we follow the notes.
 - FFT time. The transform takes 11,342 cycles, not the plan's 11,264, because each stage drains its
   pipeline.
 - Cell counts. In synthesis the framer came to 3,019 cells (plan 2,500), the FFT to 9,321 with its four
-  macros (plan 6,000) and the estimator to 7,085 with its macro (plan 6,000).
+  macros (plan 6,000) and the estimator to 7,085 with its macro (plan 6,000). The whole block came to
+  41,425 cells at its first synthesis, against the plan's 31,000.
+- Add-compare-select units. The plan built 64 units. ``ACS_UNITS`` is 32, which came nearer the planned
+  cell count and keeps the decode schedule (Decode schedule above).
+- Clock trunk. The trunk is a balanced tree of equal wire to every tap, built by the flow's own script,
+  rather than the tree builder's tree from the controller.
 
 .. include:: units/dsp_front.rst
 
