@@ -58,7 +58,8 @@ Samples
 
 The port has no ready. A sample is taken when smp_valid is high while the DSP domain is open
 (STATUS.DSP_OPEN) and CTRL.DSP_ENABLE is set. Otherwise it is ignored. A sample that follows the previous
-one by fewer than 8 cycles restarts the derotator's sequence and the earlier sample is lost.
+one by fewer than 8 cycles restarts the derotator's sequence and the earlier sample is lost. Whether the
+lost sample counts toward SYM_OFFSET and the symbol position is not specified.
 
 AXI4 master
 -----------
@@ -455,7 +456,8 @@ Clocks, resets and test
      - in
      - scan_clk
      - west
-     - 1 in shift. Its fall starts a capture.
+     - 1 in shift. Its fall starts a capture, with two PLL pulses on the fourth and fifth PLL edges
+       after it, or one edge later.
      - input
    * - test_occ_sel
      - 1
@@ -839,4 +841,5 @@ read bursts in flight                  at most 8
 ready and valid on every channel       always (100%)
 =====================================  ===========================
 
-The top-level testbench's workload run uses the same 40 cycles. The figure has not been measured yet.
+The top-level testbench's workload run uses the same 40 cycles and measured 390,338 clk_fec cycles
+(3.39 ms), from the first read request to the handshake of the last word at the pins.
