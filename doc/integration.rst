@@ -8,7 +8,8 @@ clk_fec, sends decoded frames on a 32-bit stream on clk_fec and is controlled ov
 clk_ring. These notes give what the chip team must provide around it. The interface document gives
 every port, register and outcome, and the specification gives the design.
 
-The block is not signed off yet. The views below are built by the flow, and none has been handed over.
+The block is not signed off. The views below are built by the Makefile from the routed database, and
+the README lists what is still open.
 
 Clocks
 ======
@@ -26,8 +27,14 @@ Each fast clock enters the block on the west edge and passes the block's own clo
 (``u_occ_dsp``, ``u_occ_fec``), which is the root of that clock tree. The SoC must not put another
 test clock controller in front of these clocks. It delivers the PLL clock to the pin, balanced to the
 pin only, because the block's insertion delay (at most 2.7 ns, controller included, with skew within
-0.6 ns) is counted from its clock port. The PLLs must run in test mode too, because the capture
-pulses are cut from them.
+0.6 ns) is counted from its clock port. On the routed design route-1 it is 1.571 ns (clk_dsp) and
+1.595 ns (clk_fec) at the slow corner and 0.670 and 0.675 ns at the fast corner, with skew of at most
+0.322 ns (``runs/first_route.rst``). The PLLs must run in test mode too, because the capture pulses are
+cut from them.
+
+Each fast clock pin drives one port buffer, then the controller's muxes and a root buffer, and the
+block's own trunk on Metal4 and Metal5 takes the clock from there across the die. The clk_ring and
+scan_clk pins have no such buffer on route-1.
 
 No phase relation between the clocks is assumed. Every crossing inside the block is synchronized, and
 the block's constraints bound each crossing path by the faster period.
@@ -131,8 +138,29 @@ list, one pin a line from west to east. The list interleaves both fast domains' 
 edge. The order is frozen with the RTL, so a
 change to the tile's list means a new layout of the block.
 
-The west edge holds 52 pins: the ring at the top, the clocks and resets near mid-height, the test
-pins below. The LEF gives every pin's layer and position.
+The west edge holds 52 pins on Metal3, 12 um apart and centred on the die's mid-height (730 um): the
+ring at the top, the clocks and resets near mid-height, the test pins below. The north pins are on
+Metal2, 8.74 um apart over the core's width. The LEF gives every pin's layer and position. The clock
+pins of the routed block stand at these heights above the die's south edge:
+
+=========  ==========
+pin        height (um)
+=========  ==========
+clk_ring   808
+scan_clk   796
+clk_dsp    772
+clk_fec    748
+=========  ==========
+
+Pin order files:
+
+- ``doc/fabric_interface.csv`` is the fabric tile's interface list, one row a column of the tile from
+  west to east, each with its slice or control group and its signals.
+- ``scripts/pin_order.py`` writes the north order from it into ``flow/pin_order.txt`` (``make
+  pin-order``), one pin a line from west to east. The generated file says so in its first line. The
+  script refuses a list that repeats a pin or does not give exactly 326.
+- The floorplan places the north pins in that order, and ``scripts/check_floorplan.py`` holds the
+  placed design to it in CI.
 
 The SDC drives each input from sg13g2_buf_2 and loads each output with 10 fF, the tile's flop and a
 short wire. A stronger load or a weaker driver on the SoC side needs the budgets above to be agreed
@@ -141,9 +169,12 @@ again.
 Power
 =====
 
-The block has one supply, VDD, and its ground VSS, both on TopMetal2 around the core ring. The grid
-inside uses TopMetal1 and TopMetal2, and signals use Metal1 to Metal5. The SRAMs' array supply is tied
-to VDD inside the block.
+The block has one supply, VDD, and its ground VSS. Their pins are on TopMetal2, 25 shapes for each
+net in the LEF: the north and south sides of the core ring (10 um wide) and 23 horizontal straps
+(3 um wide, 60 um pitch) that cross the whole block, VDD and VSS alternating 30 um apart. The SoC's
+grid can land on any of them. The grid inside uses TopMetal1 and TopMetal2, and signals use Metal1 to
+Metal5, so nothing of the block's own routing stands above Metal5 except the grid. The SRAMs' array
+supply is tied to VDD inside the block.
 
 The block is held to a static IR drop of 3% per rail from its own supply pins, at the typical corner
 with the activity of its workload. Drops of the levels add, so the SoC's grid must deliver the block's
@@ -152,18 +183,29 @@ pins within the SoC's own share of the chip's budget.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout. None has been built yet.
+The Makefile builds every view from a clean checkout into ``build/bbrx/views/``. ``make gds`` merges
+the final DEF with the kit's cell and SRAM layouts (``scripts/merge_gds.py``) and ``make views``
+builds the rest, the GDS included. ``make signoff`` builds both before it runs the sign-off.
 
-=========  =================================================================
-view       contents
-=========  =================================================================
-GDS        the routed block merged with the kit's cells and SRAMs
-LEF        the abstract, with pins, obstructions and the supply pins
-Liberty    timing of the ports at the slow and the fast corner
-netlist    the routed Verilog netlist
-SPEF       the extracted parasitics
-SDC        the constraints of the three modes, each exception with its reason
-=========  =================================================================
+.. list-table::
+   :header-rows: 1
 
-The constraints are in ``constraints/`` (``func.sdc``, ``shift.sdc``, ``capture.sdc``). The register
-map is in the interface document.
+   * - file
+     - contents
+   * - ``bbrx.gds``
+     - the routed block merged with the kit's cells and SRAMs. Pin shapes are on the pin datatype and
+       also drawn on the metal.
+   * - ``bbrx.lef``
+     - the abstract, with pins, obstructions and the supply pins
+   * - ``bbrx_slow.lib``, ``bbrx_fast.lib``
+     - timing of the ports at the slow (1.08 V, 125 C) and the fast (1.32 V, -40 C) corner, each
+       written alone, without the constraints' input drivers
+   * - ``bbrx.v``
+     - the routed netlist, scan chains included
+   * - ``bbrx_slow.spef``, ``bbrx_fast.spef``
+     - the extracted parasitics of each corner
+   * - ``bbrx_func.sdc``, ``bbrx_shift.sdc``, ``bbrx_capture.sdc``
+     - the constraints of each mode as the timer holds them after the clock tree
+
+The source constraints, each exception with its reason, are in ``constraints/`` (``func.sdc``,
+``shift.sdc``, ``capture.sdc``). The register map is in the interface document.
