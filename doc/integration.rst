@@ -32,9 +32,10 @@ pin only, because the block's insertion delay (at most 2.7 ns, controller includ
 0.322 ns (``runs/first_route.rst``). The PLLs must run in test mode too, because the capture pulses are
 cut from them.
 
-Each fast clock pin drives one port buffer, then the controller's muxes and a root buffer, and the
-block's own trunk on Metal4 and Metal5 takes the clock from there across the die. The clk_ring and
-scan_clk pins have no such buffer on route-1.
+In the routed build that the whole sign-off run judges, each fast clock pin drives one port buffer,
+then the controller's muxes and a root buffer, and the block's own trunk on Metal4 and Metal5 takes
+the clock from there across the die. scan_clk still meets logic at its pin with no buffer, which
+sign-off's electrical check reports as a failure.
 
 No phase relation between the clocks is assumed. Every crossing inside the block is synchronized, and
 the block's constraints bound each crossing path by the faster period.
