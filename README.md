@@ -4,52 +4,68 @@ Belturbet-BBRX (`bbrx`) is the FM in-band on-channel layer-1 receive baseband of
 turns 16-bit I/Q samples into soft bits through a symbol framer, a 2,048-point FFT and a channel
 estimator, stores each frame and its diversity-delayed copy in SoC DRAM over a 64-bit AXI4 master, and
 decodes them with a 64-state tail-biting Viterbi decoder onto a 32-bit stream. It is one flat block in
-IHP SG13G2 with nine SRAMs, clocked at 119.07, 115 and 25 MHz.
+IHP SG13G2 with nine SRAMs, clocked at 119.07, 115 and 25 MHz. The block is flat, so there is no
+hierarchy and no separate flat timing run.
 
-Layout picture: none yet, because the block has not been placed.
+<img src="runs/bbrx_routed.png" width="480" alt="routed bbrx">
 
-**The block is not signed off.** No part of it has been through synthesis, placement or sign-off as a
-whole, so every result below is still open.
+The picture is the routed block of commit dff564c, the build that the whole sign-off run judges, drawn
+by `make picture-routed`. The symbol buffers are in the south-west, the FIFO macros in the south-east,
+and the traceback and staging macros with the Viterbi region between them in the east.
+
+**The block is not signed off.** The whole sign-off run on the routed build of dff564c has not ended
+in SIGNOFF PASS: its electrical check fails, and its DRC was still running when this page was written.
 
 ## Targets and results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clk_dsp setup, slow corner, func, shift, capture | 119.07 MHz (8.398 ns), 0.25 ns uncertainty, 5% OCV | not measured yet | |
-| clk_fec setup, slow corner, func, shift, capture | 115 MHz (8.695 ns), 0.3 ns uncertainty, 5% OCV | not measured yet | |
-| hold, fast corner, every mode | 0.05 ns uncertainty | not measured yet | |
-| clock skew, each fast domain | 0.6 ns | not measured yet | |
-| insertion delay, each fast domain, controller included | 2.7 ns | not measured yet | |
-| utilization, routed, standard cells and macros over the core | 52% | not measured yet | |
-| outline | 2:1 rectangle | not measured yet | |
-| static IR drop, each rail | 3% | not measured yet | |
-| scan chains | at most 12 of at most 700 flops, one domain each | not measured yet | |
-| `frame_decode_cycles`, one P1 frame with both copies | at most 459,999 clk_fec cycles (4 ms) | not measured yet | |
-| cells | about 31,000 | not measured yet | |
-| DRC and LVS | clean | not measured yet | |
-| controller netlist simulations, shift and capture | two pulses on the selected controller, none on the other | not measured yet | |
+Route-1 is the first routed database (`runs/first_route.rst`). The sign-off run is the whole run of
+`make signoff` on the routed build of dff564c, which is not yet recorded in `runs/`.
 
-The decoder alone decodes a P1 frame in 390,056 clk_fec cycles in its unit testbench
-(`make -f tools/viterbi.mk unit-viterbi`), without the DRAM read-back in front of it.
+| target | limit | measured | run (record, commit) |
+|---|---|---|---|
+| clk_dsp setup, slow corner, func and capture | 8.398 ns, 0.25 ns uncertainty, 5% OCV | +0.382 ns | route-1 (`first_route.rst`, 9dcfaab) |
+| clk_fec setup, slow corner, func and capture | 8.695 ns, 0.3 ns uncertainty, 5% OCV | +0.694 ns | route-1 (`first_route.rst`, 9dcfaab) |
+| scan_clk setup, shift | 40 ns, 1 ns uncertainty | +1.775 ns | route-1 (`first_route.rst`, 9dcfaab) |
+| hold, fast corner, every mode | 0.05 ns uncertainty | +0.088 ns | route-1 (`first_route.rst`, 9dcfaab) |
+| setup and hold, every mode at both corners, sign-off | no failing endpoint | slack 57 of 57 items, corners 15 of 15 pass | sign-off run (dff564c) |
+| clock skew, slow / fast | 0.6 ns | clk_dsp 0.303 / 0.133 ns, clk_fec 0.322 / 0.135 ns | route-1 (`first_route.rst`, 9dcfaab) |
+| insertion delay, controller included, slow / fast | 2.7 ns | clk_dsp 1.571 / 0.670 ns, clk_fec 1.595 / 0.675 ns | route-1 (`first_route.rst`, 9dcfaab) |
+| utilization, routed, cells without fill and SRAMs over the core | 52% | 52.21%, densest region 0.492 | route-1 (`first_route.rst`, 9dcfaab) |
+| outline | 2:1 rectangle | die 2,920 x 1,460 um, core 3.943 mm2 | flow notes (`doc/units/flow.rst`, 9dcfaab) |
+| static IR drop, each rail | 3% | VDD 0.06%, VSS not reported yet | sign-off run (dff564c) |
+| signals on Metal1 to Metal5 | no signal above Metal5 | none above Metal5, sign-off routing 6 of 6 pass | route-1 (`first_route.rst`, 9dcfaab), sign-off run (dff564c) |
+| scan chains | at most 12 of at most 700 flops, one domain each | 12 chains, 455 to 547 flops, one domain each | placement of the sign-off build (dff564c) |
+| `frame_decode_cycles`, one P1 frame with both copies | at most 459,999 clk_fec cycles (4 ms) | 390,338 (3.39 ms) | workload run (`doc/verification.rst`, 2c50a90) |
+| cells | about 31,000 planned, 62,000 in the limits | 41,425 synthesized, 55,403 routed (SRAMs included) | synth-acs32 (`first_synthesis.rst`, 93de12d), route-1 (`first_route.rst`, 9dcfaab) |
+| DRC | clean, no waiver | not measured: still running | sign-off run (dff564c) |
+| router and antenna violations | none | 0 and 0, sign-off antenna 1 of 1 pass | route-1 (`first_route.rst`, 9dcfaab), sign-off run (dff564c) |
+| LVS | clean | 13 of 13 pass, SRAMs as black boxes | sign-off run (dff564c) |
+| electrical (slew, capacitance, fanout, port buffers) | clean | 27 of 28, fails: scan_clk meets logic with no buffer | sign-off run (dff564c) |
+| equivalence, netlist against RTL | equivalent | 6 of 6 pass, with scan_en = 0 | sign-off run (dff564c), CI (`equivalence.rst`, 8b78785) |
+| coverage, lines and branches | 90% | passes both bars | sign-off run (dff564c) |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 16 | bench (`doc/verification.rst`, 2c50a90) |
+| controller netlist simulations, shift and capture | two pulses on the selected controller, none on the other | pass | route-1 (`doc/own_checks.rst`, 9dcfaab) |
+| scan shift, four-state reset | every chain shifts, no control output unknown | pass | route-1 (`doc/own_checks.rst`, 9dcfaab) |
 
 ## Closed and open
 
 Closed:
 
 - the specification, the interface with the register map, the integration notes and the design review
-  table (`doc/`)
+  table, with every finding covered by a named run or check (`doc/`)
 - the bit-exact Python model of every unit (`model/`)
-- the RTL of every unit with all nine SRAMs at full size (`rtl/`), each unit with its own unit
-  testbench passing against the model
-- the constraints of the three modes (`constraints/`)
+- the RTL of every unit with all nine SRAMs at full size and `ACS_UNITS` = 32 (`rtl/`)
+- the top-level testbench with eight runs, all passing, its coverage and mutants in `make test`
+- the constraints of the three modes (`constraints/`), the pin order and the flow from synthesis to
+  the GDS and the hand-off views, with the own checks passing on route-1
 
 Open:
 
-- the self-checking top-level testbench and its runs, including the workload that measures
-  `frame_decode_cycles`
-- synthesis of the whole block and the choice of `ACS_UNITS` against the cell count (64 for now)
-- the pin order files, the floorplan, scan, clock trees, routing and the GDS
-- the hand-off views and the whole sign-off in every mode at both corners
+- the electrical check of the sign-off run: scan_clk meets logic at its pin with no buffer
+- the DRC of the sign-off run, which had not finished
+- the IR drop of VSS, not yet reported by the sign-off run
+- the sign-off run's record in `runs/` and `signoff/pending`, which do not exist yet
+- RTL freeze with the routed area and the outline, not declared yet
 
 ## Test
 
@@ -57,14 +73,24 @@ Open:
 make test
 ```
 
-CI runs the same command through `.ci/run`. Each unit's testbench also runs on its own from the make
-include in `tools/` (for example `make -f tools/ring.mk unit-ring`).
+CI runs it through `.ci/run` in about 10 minutes: the sign-off's lock, design, bench, coverage and
+mutant checks, the flow through placement with its timing in every mode, the floorplan check, the
+equivalence check of the placed netlist and the early sign-off run on the placed DEF.
+
+```
+make signoff
+```
+
+builds every stage from a clean checkout to the GDS and the views, runs the whole sign-off in all three
+modes at both corners and then the own checks (`doc/own_checks.rst`). It runs outside CI, and the
+sign-off command alone had run for 45 minutes before it reached DRC.
 
 ## Tools
 
 - `signoff`, the installed sign-off command, configured in `signoff/` (read `signoff help`).
-- The open tools that `signoff` runs, with OpenROAD for the layout pictures, KLayout for the GDS merge,
-  Verilator and Python 3 with NumPy for the models.
+- The open tools: OpenROAD for the pictures and the own clock and utilization checks, KLayout for the
+  GDS merge, Yosys for the own checks' cell models, Verilator, and Python 3 with NumPy for the models
+  and scripts.
 - Synthesis, place and route, simulation and equivalence checking use the tools that
   [tools/README.rst](tools/README.rst) names, with their versions and the step that each one runs.
 
@@ -72,12 +98,15 @@ include in `tools/` (for example `make -f tools/ring.mk unit-ring`).
 
 | path | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `bbrx.sv` |
-| `rtl/gen/` | generated ROM tables, each naming its generator |
+| `rtl/` | SystemVerilog, one module per file, top `bbrx.sv`, generated ROM tables in `rtl/gen/` |
 | `model/` | bit-exact Python model of every unit and of the chain |
 | `tb/` | top-level testbench and its DRAM, stream, sample and ring models |
-| `tests/unit/` | unit testbenches and their vector generators |
+| `tests/` | cases written by `scripts/gen_cases.py`, unit testbenches, own-check testbenches |
 | `constraints/` | SDC of the three modes, by clock and interface |
+| `flow/` | the layout's stages and settings, the pin order |
+| `scripts/` | pin order generator, floorplan, utilization, clock and scan checks, GDS merge |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration and limits |
-| `doc/` | specification, interface, integration notes, design review and unit notes |
+| `runs/` | the runs table, a record of each run that decided something, layout pictures |
+| `doc/` | specification, interface, integration notes, design review, verification, own checks, unit notes |
+| `design.json`, `.ci/run` | the design's description for sign-off, the CI entry |
