@@ -83,7 +83,7 @@ make signoff
 
 builds every stage from a clean checkout to the GDS and the views, runs the whole sign-off in all three
 modes at both corners and then the own checks (`doc/own_checks.rst`). It runs outside CI, and the
-sign-off command alone had run for 45 minutes before it reached DRC.
+sign-off command alone ran for more than 45 minutes on this build.
 
 ## Tools
 
