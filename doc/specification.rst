@@ -474,7 +474,7 @@ total                                  1.9 to 2.3
 margin to 2.7                          0.4 to 0.8
 =====================================  ===============
 
-As built, each fast tree starts at its controller, which stands beside its clock pin at mid-height on
+As built for route-1, each fast tree starts at its controller, which stands beside its clock pin at mid-height on
 the west edge, with a sg13g2_buf_16 root buffer after the controller's output mux. The domain's clock
 pins are grouped into taps of at most 480 pins (three levels of fanout 8), 9 taps for clk_dsp and 11
 for clk_fec. A trunk on Metal4 and Metal5, at double width and spacing, joins the taps pairwise at
@@ -592,10 +592,8 @@ Where the unit notes and the plan differ we follow the notes.
 - Cell counts. In synthesis the framer came to 3,019 cells (plan 2,500), the FFT to 9,321 with its four
   macros (plan 6,000) and the estimator to 7,085 with its macro (plan 6,000). The whole block came to
   41,425 cells at its first synthesis, against the plan's 31,000.
-- Add-compare-select units. The plan built 64 units. ``ACS_UNITS`` is 32, which came nearer the planned
+- Add-compare-select units. The plan gave 64 units. ``ACS_UNITS`` is 32, which came nearer the planned
   cell count and keeps the decode schedule (Decode schedule above).
-- Clock trunk. The trunk is a balanced tree of equal wire to every tap, built by the flow's own script,
-  rather than the tree builder's tree from the controller.
 
 .. include:: units/dsp_front.rst
 
