@@ -8,7 +8,8 @@ also on clk_fec. Firmware reaches its registers over the SoC's daisy-chained reg
 This document gives what is seen at the ports and registers, fully enough to verify from. Where two
 requests can meet on one address or resource, it gives the outcome or says that the order is free.
 
-Every figure below was read from the RTL, its unit notes or the testbench's DRAM model.
+Every figure below was read from the RTL, its unit notes or the testbench's DRAM model, and the decode
+figure from the testbench's workload run.
 
 Ports
 =====
