@@ -23,12 +23,12 @@ VALUES_synth := ACS_UNITS=$(ACS_UNITS)
 INPUTS_1_floorplan := $(STAGE_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl \
                       flow/power.tcl flow/pin_order.txt
 INPUTS_2_place := $(STAGE_COMMON) flow/place.tcl flow/scan_stitch.tcl
-INPUTS_3_cts := $(STAGE_COMMON) flow/cts.tcl flow/clock_trunk.tcl
-INPUTS_4_groute := $(STAGE_COMMON) flow/groute.tcl
+INPUTS_3_cts := $(STAGE_COMMON) flow/cts.tcl flow/clock_trunk.tcl flow/tap_balance.tcl flow/shift_repair.tcl
+INPUTS_4_groute := $(STAGE_COMMON) flow/groute.tcl flow/shift_repair.tcl
 INPUTS_5_route := $(STAGE_COMMON) flow/route.tcl
-INPUTS_6_final := $(STAGE_COMMON) flow/eco.tcl
+INPUTS_6_final := $(STAGE_COMMON) flow/eco.tcl flow/shift_repair.tcl flow/extract.tcl
 INPUTS_gds := scripts/merge_gds.py
-INPUTS_views := $(STAGE_COMMON) flow/views.tcl flow/abstract.tcl
+INPUTS_views := $(STAGE_COMMON) flow/views.tcl flow/abstract.tcl flow/extract.tcl
 
 $(BUILD)/sums/%.sum: FORCE
 	@mkdir -p $(dir $@)
@@ -119,7 +119,7 @@ $(BUILD)/2_place.%.timing.txt: $(BUILD)/2_place.odb flow/report.tcl $(CONSTRAINT
 # The routed design's timing at both corners in every mode, on extracted parasitics.
 route-reports: $(foreach mode,$(MODES),$(BUILD)/6_final.$(mode).timing.txt)
 	cat $^
-$(BUILD)/6_final.%.timing.txt: $(BUILD)/6_final.odb flow/report.tcl $(CONSTRAINTS)
+$(BUILD)/6_final.%.timing.txt: $(BUILD)/6_final.odb flow/report.tcl flow/extract.tcl $(CONSTRAINTS)
 	MODE=$* STAGE=6_final $(call run_layout,flow/report.tcl,$(BUILD)/6_final.$*.log)
 
 # PICTURES

@@ -68,6 +68,12 @@ foreach {prefix pin} {u_occ_dsp clk_dsp u_occ_fec clk_fec u_ring_clock_mux clk_r
     }
 }
 
+# scan_clk feeds the three clock muxes, which stand beside the clock pins, through one buffer of its own.
+lassign [pin_point [$block findBTerm scan_clk]] pin_x pin_y
+set port_buffer [insert_buffer -net scan_clk -buffer_cell $port_buffer_cell -buffer_name scan_clk_port \
+    -net_name scan_clk_port -location [list [expr {$core_left + $controller_inset}] $pin_y]]
+set_dont_touch $port_buffer
+
 # CLUSTERS
 # Farthest-point seeds and a few rounds of k-means by Manhattan distance. A cluster over the size that
 # three levels of fanout 8 serve is cut in two across its longer side.

@@ -14,6 +14,9 @@ set tap_buffer sg13g2_buf_16
 set max_repeater_spacing 650.0
 set taps_per_domain 8
 set tap_sink_limit 480              ;# three levels of fanout 8 below the tap
+set balance_buffer sg13g2_buf_2
+set balance_tolerance 0.06          ;# ns a tap may end before the domain's latest
+set balance_limit 8                 ;# buffers ahead of one tap at most
 source flow/clock_trunk.tcl
 detailed_placement
 
@@ -22,9 +25,12 @@ detailed_placement
 # reaches every flop through these same trees, behind the controllers' and the ring's muxes.
 set ring_net [[[$block findInst u_ring_clock_mux.u_cell] findITerm X] getNet]
 set leaf_nets [concat [lmap net $tap_nets { $net getName }] [$ring_net getName]]
+# No tree is delayed to spare hold buffers: on one run the builder held back a clk_fec tap's tree by
+# 450 ps for the shift-mode paths from the ring, which took the domain's skew to 0.67 ns.
 clock_tree_synthesis -clk_nets $leaf_nets -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15 -no_tree_balance
+source flow/tap_balance.tcl
 detailed_placement
 
 # CONSTRAINTS WITH THE TREE
@@ -49,7 +55,7 @@ report_checks -path_delay max -corner slow -group_path_count 3 -digits 3
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
 report_worst_slack -max
 report_worst_slack -min
-source flow/shift_hold.tcl
+source flow/shift_repair.tcl
 
 detailed_placement
 check_placement -verbose

@@ -7,26 +7,26 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 
 # CAPACITY
-# Metal3 carries much of the pin access, so the global router books it a little lighter than the upper
-# layers. Heavier cuts (0.65 on Metal2, 0.5 on Metal3) left about 150 gcell edges over their booked
-# capacity, and 0.3 on Metal2 still left one or four, on Metal2 in the routing gap between the symbol
-# buffer columns.
-set_global_routing_layer_adjustment Metal2 0.15
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
+# The global router books 5% of every routing layer for the detailed router, as the platform does. Our
+# heavier cuts (0.65 on Metal2 and 0.5 on Metal3, then 0.3 and 0.2) each left one to 150 gcell edges over
+# their booked capacity, all of them with free tracks, while the detailed router closed every route with
+# under a fifth of the tracks in use.
+set_global_routing_layer_adjustment Metal2-Metal5 0.05
 global_route -congestion_iterations 100 -congestion_report_file $build/4_groute.congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
 # Antenna diodes first, then setup and hold on the global routes' parasitics, in one incremental session.
+# Setup is repaired to 0.05 ns of margin, since extraction and sign-off read the ready inputs' paths to
+# their slices up to 0.2 ns worse than the global routes do.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 30
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
-source flow/shift_hold.tcl
+source flow/shift_repair.tcl
 detailed_placement
 global_route -end_incremental
 global_connect

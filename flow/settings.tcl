@@ -10,7 +10,7 @@ set max_utilization 52.0
 set macro_halo 10.0                 ;# placement keep-out round each SRAM
 set macro_gap 20.0                  ;# between macros that meet at edges without pins, and from the east edge
 set fft_channel 170.0               ;# between the two rows of symbol buffers
-set bank_gap 50.0                   ;# between the two columns of symbol buffers, a way out of the FFT channel
+set bank_gap 100.0                  ;# between the two columns of symbol buffers, a way out of the FFT channel
 set fifo_channel 120.0              ;# between the two FIFO macros
 set viterbi_height 360.0            ;# between the traceback and staging macros
 set chest_x 650.0                   ;# estimator macro, above the symbol buffers
