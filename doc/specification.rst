@@ -514,8 +514,8 @@ Metal1 to Metal5.
 Static IR drop must stay within 3% on each rail, 36 mV of the 1.2 V typical supply, at the typical
 corner with the activity of the workload run. The block is flat, so it takes the whole of the 3% that
 the requirement gives it. Sign-off's power check passed in the whole sign-off run, and its IR
-analysis of VDD gave a worst drop of 0.74 mV (0.06%) at 76.6 mW total power. VSS had not been
-reported when these notes were written.
+analysis gave a worst drop of 0.74 mV (0.06%) on VDD and 0.82 mV (0.07%) on VSS at 76.6 mW total
+power.
 
 Test
 ====

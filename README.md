@@ -14,7 +14,8 @@ by `make picture-routed`. The symbol buffers are in the south-west, the FIFO mac
 and the traceback and staging macros with the Viterbi region between them in the east.
 
 **The block is not signed off.** The whole sign-off run on the routed build of dff564c has not ended
-in SIGNOFF PASS: its electrical check fails, and its DRC was still running when this page was written.
+in SIGNOFF PASS: its electrical, RTL equivalence and netlist simulation checks fail, and its DRC was
+still running when this page was written.
 
 ## Targets and results
 
@@ -32,7 +33,7 @@ Route-1 is the first routed database (`runs/first_route.rst`). The sign-off run 
 | insertion delay, controller included, slow / fast | 2.7 ns | clk_dsp 1.571 / 0.670 ns, clk_fec 1.595 / 0.675 ns | route-1 (`first_route.rst`, 9dcfaab) |
 | utilization, routed, cells without fill and SRAMs over the core | 52% | 52.21%, densest region 0.492 | route-1 (`first_route.rst`, 9dcfaab) |
 | outline | 2:1 rectangle | die 2,920 x 1,460 um, core 3.943 mm2 | flow notes (`doc/units/flow.rst`, 9dcfaab) |
-| static IR drop, each rail | 3% | VDD 0.06%, VSS not reported yet | sign-off run (dff564c) |
+| static IR drop, each rail | 3% | VDD 0.06%, VSS 0.07%, ir 2 of 2 pass | sign-off run (dff564c) |
 | signals on Metal1 to Metal5 | no signal above Metal5 | none above Metal5, sign-off routing 6 of 6 pass | route-1 (`first_route.rst`, 9dcfaab), sign-off run (dff564c) |
 | scan chains | at most 12 of at most 700 flops, one domain each | 12 chains, 455 to 547 flops, one domain each | placement of the sign-off build (dff564c) |
 | `frame_decode_cycles`, one P1 frame with both copies | at most 459,999 clk_fec cycles (4 ms) | 390,338 (3.39 ms) | workload run (`doc/verification.rst`, 2c50a90) |
@@ -41,7 +42,11 @@ Route-1 is the first routed database (`runs/first_route.rst`). The sign-off run 
 | router and antenna violations | none | 0 and 0, sign-off antenna 1 of 1 pass | route-1 (`first_route.rst`, 9dcfaab), sign-off run (dff564c) |
 | LVS | clean | 13 of 13 pass, SRAMs as black boxes | sign-off run (dff564c) |
 | electrical (slew, capacitance, fanout, port buffers) | clean | 27 of 28, fails: scan_clk meets logic with no buffer | sign-off run (dff564c) |
-| equivalence, netlist against RTL | equivalent | 6 of 6 pass, with scan_en = 0 | sign-off run (dff564c), CI (`equivalence.rst`, 8b78785) |
+| equivalence, final netlist against synthesized | equivalent | equiv 6 of 6 pass, with scan_en = 0 | sign-off run (dff564c) |
+| equivalence, synthesized netlist against RTL | equivalent | rtl 4 of 6, fails: 4 registers (`u_fft.mem_write[0..3]`) and 8 SRAM enable inputs of the FFT banks differ | sign-off run (dff564c) |
+| testbench on the netlists | every run passes | gatesim 0 of 16, fails: every run on the synthesized and final netlists stops on a transfer while in reset when flops start at one | sign-off run (dff564c) |
+| timing constraints | every endpoint constrained, no unused exception | clocks 27 of 27, sdc 32 of 32, constrained 26 of 26, exceptions 3 of 3 pass | sign-off run (dff564c) |
+| equivalence of the placed netlist in CI | equivalent | equivalent | CI (`equivalence.rst`, 8b78785) |
 | coverage, lines and branches | 90% | passes both bars | sign-off run (dff564c) |
 | mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 16 | bench (`doc/verification.rst`, 2c50a90) |
 | controller netlist simulations, shift and capture | two pulses on the selected controller, none on the other | pass | route-1 (`doc/own_checks.rst`, 9dcfaab) |
@@ -62,8 +67,11 @@ Closed:
 Open:
 
 - the electrical check of the sign-off run: scan_clk meets logic at its pin with no buffer
+- the RTL check of the sign-off run: the FFT's four bank write registers and eight SRAM enable inputs
+  of the synthesized netlist differ from the RTL
+- the netlist simulations of the sign-off run: all 16 runs fail on a transfer while in reset (B channel
+  on the synthesized netlist, R channel on the final one) when the flops start at one
 - the DRC of the sign-off run, which had not finished
-- the IR drop of VSS, not yet reported by the sign-off run
 - the sign-off run's record in `runs/` and `signoff/pending`, which do not exist yet
 - RTL freeze with the routed area and the outline, not declared yet
 
