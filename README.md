@@ -43,7 +43,7 @@ Route-1 is the first routed database (`runs/first_route.rst`). The sign-off run 
 | LVS | clean | 13 of 13 pass, SRAMs as black boxes | sign-off run (dff564c) |
 | electrical (slew, capacitance, fanout, port buffers) | clean | 27 of 28, fails: scan_clk meets logic with no buffer | sign-off run (dff564c) |
 | equivalence, final netlist against synthesized | equivalent | equiv 6 of 6 pass, with scan_en = 0 | sign-off run (dff564c) |
-| equivalence, synthesized netlist against RTL | equivalent | rtl 4 of 6, fails: 4 registers (`u_fft.mem_write[0..3]`) and 8 SRAM enable inputs of the FFT banks differ | sign-off run (dff564c) |
+| equivalence, final netlist against RTL | equivalent | rtl 4 of 6, fails: 4 registers (`u_fft.mem_write[0..3]`) and 8 SRAM enable inputs of the FFT banks differ | sign-off run (dff564c) |
 | testbench on the netlists | every run passes | gatesim 0 of 16, fails: every run on the synthesized and final netlists stops on a transfer while in reset when flops start at one | sign-off run (dff564c) |
 | timing constraints | every endpoint constrained, no unused exception | clocks 27 of 27, sdc 32 of 32, constrained 26 of 26, exceptions 3 of 3 pass | sign-off run (dff564c) |
 | equivalence of the placed netlist in CI | equivalent | equivalent | CI (`equivalence.rst`, 8b78785) |
@@ -68,7 +68,7 @@ Open:
 
 - the electrical check of the sign-off run: scan_clk meets logic at its pin with no buffer
 - the RTL check of the sign-off run: the FFT's four bank write registers and eight SRAM enable inputs
-  of the synthesized netlist differ from the RTL
+  of the final netlist differ from the RTL
 - the netlist simulations of the sign-off run: all 16 runs fail on a transfer while in reset (B channel
   on the synthesized netlist, R channel on the final one) when the flops start at one
 - the DRC of the sign-off run, which had not finished
