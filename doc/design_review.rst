@@ -10,7 +10,7 @@ a second review of the plan. No finding relaxed a requirement.
 Runs of the top-level testbench are named as in ``design.json`` and described in the verification
 notes. Unit testbenches and the own checks are named by their make target, and sign-off checks by the
 group name that the sign-off log prints. The status gives what was run on the design as it now stands:
-the bench under sign-off (all eight runs pass), the routed design route-1 (``runs/first_route.rst``)
+the bench under sign-off (all eight runs pass on the RTL), the routed design route-1 (``runs/first_route.rst``)
 and the whole sign-off run on the routed database, whose DRC had not finished when this table was
 written.
 
@@ -124,8 +124,9 @@ written.
      - minor
      - The interconnect port takes rst_fec_n and completes or aborts a burst cut by it (integration
        notes).
-     - reset_fec, with the DRAM model reset by rst_fec_n
-     - passed
+     - reset_fec, with the DRAM model reset by rst_fec_n, and sign-off's gatesim on the netlists
+     - passed on the RTL. Open on the netlists: from an all-ones start every gatesim run stops on a
+       transfer while in reset (B on the synthesized netlist, R on the final one).
    * - DR-13
      - The pin-order list left out m_axi_wlast and gave eight gaps for seven control groups.
      - minor
