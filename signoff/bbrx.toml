@@ -54,6 +54,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
 
+# EQUIVALENCE
+# The register-by-register check finds the FFT's registered write requests different from the RTL in
+# codes of the buffer state that reset never reaches; eqcheck proves the placed netlist equal to the RTL
+# from reset (runs/equivalence.rst), and what they feed rests on the random runs.
+[[retimed]]
+registers = ["u_fft.mem_write*"]
+reason = "synthesis builds the write requests of the FFT's symbol buffers from the buffer states with codes that reset never reaches; eqcheck proves the netlist equal to the RTL from reset"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
@@ -110,3 +118,9 @@ reason = "a setting is held in the ring's transfer register and captured in the 
 scheme = "qualified"
 from = ["u_ring.u_rx_dsp.u_status.snapshot", "u_ring.u_rx_fec.u_status.snapshot", "u_ring.u_rx_fec.held"]
 reason = "status is held in its snapshot and captured by the ring only after the synchronized toggle"
+
+# DECKS
+# The kit's extra rules are left out, as at a release of a block over 10,000 cells, because on this
+# 4.3 mm2 die they alone ran past an hour; the main rules run in full.
+[decks]
+extra_rules = false

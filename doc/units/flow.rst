@@ -92,11 +92,11 @@ told from the staging macro by the unit that holds them.
      - Faces
    * - FFT banks 0 and 2
      - MX
-     - (35.5, 37.8), (839.9, 37.8)
+     - (35.5, 37.8), (919.6, 37.8)
      - the FFT channel, 167.8 um
    * - FFT banks 1 and 3
      - R0
-     - (35.5, 396.9), (839.9, 396.9)
+     - (35.5, 396.9), (919.6, 396.9)
      - the FFT channel
    * - estimator 64x64
      - R0
@@ -116,7 +116,9 @@ told from the staging macro by the unit that holds them.
      - the Viterbi region
 
 Banks 0 and 1 form one ping-pong buffer and banks 2 and 3 the other, so the two banks of a buffer face
-each other across the channel. Rows are cut 10 um round every macro, which keeps standard cells out of
+each other across the channel. The two columns stand 100 um apart, and that gap is kept free of cells
+beside both rows: it is the channel's way up to the framer and the estimator, and at 20 um and at 50 um
+its Metal2 ran over capacity in global routing. Rows are cut 10 um round every macro, which keeps standard cells out of
 the halos. The north band above the staging macro is 137 um deep and holds the port registers and
 slices.
 
@@ -127,6 +129,8 @@ The 326 north pins follow the fabric tile's order, which ``scripts/pin_order.py`
 tile's interface list (``doc/fabric_interface.csv``) into ``flow/pin_order.txt``. They are spread
 evenly over the core's width, 8.74 um apart, on Metal2. The 52 west pins stand 12 um apart on Metal3,
 centred on the die's mid-height: the ring above, then the clocks and resets, then the test pins.
+After the scan chains are stitched, placement puts a buffer on every port that switches, so that each
+pin sees one known load and driver; the clock pins get theirs at the clock tree stage.
 
 Power grid
 ----------
@@ -188,8 +192,8 @@ Timing
 
 Placement runs at the slow corner with the scan flops, 5% derates and the clock uncertainties in, and
 with ideal clocks, on estimated wires. The routed figures come from the final database, extracted with
-the kit's rules and read at each corner with its capacitance spread, with the built trees
-(``runs/first_route.rst``). No endpoint fails in any mode at either corner.
+the kit's rules and read at each corner with its capacitance spread, with the built trees (route-2 in
+``runs/signoff_1.rst``). No endpoint fails in any mode at either corner.
 
 .. list-table::
    :header-rows: 1
@@ -202,42 +206,43 @@ the kit's rules and read at each corner with its capacitance spread, with the bu
    * - func
      - clk_dsp
      - +0.612
-     - +0.382
-     - +0.093
+     - +0.236
+     - +0.092
    * - func
      - clk_fec
      - +0.476
-     - +0.694
-     - +0.088
+     - +0.481
+     - +0.095
    * - func
      - clk_ring
      - +6.441
-     - +7.229
-     - +0.148
+     - +6.874
+     - +0.155
    * - capture
      - clk_dsp
      - +0.612
-     - +0.382
-     - +0.093
+     - +0.236
+     - +0.092
    * - capture
      - clk_fec
      - +0.476
-     - +0.694
-     - +0.088
+     - +0.481
+     - +0.089
    * - capture
      - scan_clk
      - +2.470
-     - +3.379
-     - +0.148
+     - +2.213
+     - +0.155
    * - shift
      - scan_clk
      - +2.052
-     - +1.775
-     - +0.088
+     - +0.814
+     - +0.092
 
 At placement the worst functional path is the path-metric array at clk_fec, from the half-select
 register ``phase_copy`` through seven fanout buffers into the add-compare-select logic. The derotator's
-accumulator and the estimator's complex multiply follow at clk_dsp. Hold is not repaired before the
+accumulator and the estimator's complex multiply follow at clk_dsp. Routed, the worst is the FFT
+butterfly's difference at clk_dsp, from the engine's stage counter. Hold is not repaired before the
 clock tree, and ideal clocks show up to -0.70 ns of hold at the SRAM inputs.
 
 Clock trees
@@ -250,8 +255,17 @@ taps pairwise, nearest first, at branch points where the wire from the root to e
 equally long. Repeaters (sg13g2_buf_16) stand at the same distances from the root on every branch, at
 most 650 um apart, so every tap sees the same stages and the same wire. The trunk nets are routed on
 Metal4 and Metal5 at double width and spacing, and repair leaves them alone. The tree builder then hangs
-leaf trees of fanout 8 at most from the taps, and the ring's tree from its clock mux. scan_clk reaches
-every flop through these trees, behind the controllers' and the ring's muxes.
+leaf trees of fanout 8 at most from the taps, and the ring's tree from its clock mux, and it is kept from
+delaying a whole tree to spare hold buffers, which once held back one clk_fec tap by 450 ps. scan_clk
+reaches every flop through these trees, behind the controllers' and the ring's muxes. The clk_dsp,
+clk_fec and scan_clk pins each feed one buffer beside the pin, since sign-off wants a buffer at every
+port that switches.
+
+The trunk brings every tap its clock within about 0.1 ns, but a leaf tree takes 0.5 to 0.9 ns by the
+levels it needs. ``flow/tap_balance.tcl`` therefore puts sg13g2_buf_2 buffers ahead of each tap whose
+latest sink ends more than 0.06 ns before the domain's latest, one at a time, until it catches up
+(21 buffers on route-3). The domain's latest sink stays where it was, so the insertion delay does not
+grow.
 
 .. list-table::
    :header-rows: 1
@@ -263,28 +277,30 @@ every flop through these trees, behind the controllers' and the ring's muxes.
      - Repeater spacing
    * - clk_dsp
      - 2,736 (7)
-     - 9
-     - 2,885 um
+     - 8
+     - 2,887 um
      - 577 um
    * - clk_fec
      - 3,284 (4)
-     - 11
-     - 3,095 um
-     - 619 um
+     - 10
+     - 3,149 um
+     - 630 um
 
 After the tree the constraints are read again, so that port budgets count from the mean clock arrival,
 and setup and hold are repaired at both corners with 0.1 ns of hold margin for the SRAM inputs. Each
-repairing stage then repairs hold under the shift constraints (``flow/shift_hold.tcl``): in shift mode
-the ring's tree is 0.4 ns shorter than the controllers' trees, and the functional constraints, which
-bound those crossings without a hold check, never ask for that padding. scan_en reaches the flops through
+repairing stage then repairs under the shift constraints (``flow/shift_repair.tcl``). In shift mode the
+ring's tree is 0.4 ns shorter than the controllers' trees, and the functional constraints, which bound
+those crossings without a hold check, never ask for that hold padding. In both test modes the reset
+pins bypass their synchronizers, so the assertion bound of the resets is timed only there. scan_en reaches the flops through
 the buffer tree that placement repair builds under the fanout limit.
 
 Routing
 -------
 
 Signals use Metal2 to Metal5, with Metal1 for the ways into pins; TopMetal1 and TopMetal2 carry only the
-grid. The global router books 30% of Metal2, 20% of Metal3 and 10% of the upper layers for pin access
-and the detailed router, and routes every net again after the incremental session of repair. The stage
+grid. The global router books 5% of each layer for the detailed router, as the platform does, and
+routes every net again after the incremental session of repair. Heavier booking (up to 65% of Metal2)
+left one to 150 gcell edges over their booked capacity, all with free tracks. The stage
 fails if its last route leaves a gcell edge over capacity. Antenna diodes (sg13g2_antennanp) go in on
 the global routes with a 30% margin, and the detailed router cures the rest.
 

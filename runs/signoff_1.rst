@@ -1,0 +1,126 @@
+First whole sign-off
+====================
+
+``make signoff`` rebuilds the block from the checkout to the GDS and the views and then runs
+``signoff run signoff/bbrx.toml`` in func, shift and capture at the default corners (slow, typical and
+fast), followed by the own checks. The block is flat, so there is no hierarchy and no flat timing run.
+This record covers three layouts: route-2 (commit dff564c), on which the first whole run was made, the
+fixes that its report called for, and route-3 (commit b423191 with the configuration of this record),
+on which the second whole run was made.
+
+Runs before the first whole run
+-------------------------------
+
+- The first attempt stopped in its logic checks: the netlist reader refused the final netlist because
+  the clock trunk's buffers and their output nets had the same names (``clock_root_dsp``). The trunk's
+  nets now end in ``_out`` (commit 4a46359). The own checks had passed on that netlist, because the
+  simulator accepts such names.
+- A run of slack, electrical, clocks and structure on the next layout failed one electrical item::
+
+    FAIL  electrical   27 of 28 items passed, 261 s
+            fail port_buffers: 44 ports meet logic with no buffer or pad between: clk_dsp, clk_fec, dec_data[11], ...
+
+  Placement now puts a buffer on every port that switches, and the clock tree stage one on clk_dsp and
+  clk_fec beside their pins. The added cells moved the global route's crowding into the 20 um gap
+  between the symbol buffer columns, so that gap became a 50 um routing channel kept free of cells
+  (route-2, commit dff564c).
+
+Route-2 (dff564c)
+-----------------
+
+The whole run took 100 minutes before we stopped it, with the DRC's first extra-rule deck still running
+after 58 minutes and the mutants not finished. Everything else had ended::
+
+  PASS  lock, design, size, structure, placement, crossings, equiv, antenna, grid, coverage, parasitics
+  FAIL  electrical   27 of 28 items passed, 886 s
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_clk
+  PASS  slack        57 of 57 items passed, 888 s
+  PASS  corners      15 of 15 items passed, 888 s
+  PASS  lvs          13 of 13 items passed, 2066 s
+  PASS  power, routing, bench, clocks, exceptions, constrained, sdc
+  PASS  ir           2 of 2 items passed, 5363 s
+  FAIL  rtl          4 of 6 items passed, 5458 s
+          fail registers: 4 of 6469 registers' next states differ from the RTL: u_fft.mem_write[0], ...
+          fail macros: 8 of 2604 macro inputs differ from the RTL: u_fft.g_bank[3].u_sram.u_macro/A_REN, ...
+  PASS  macros       19 of 19 items passed, 5541 s
+  FAIL  gatesim      0 of 16 items passed, 5694 s
+          fail synth/test=workload: fails from ones: BENCH FAIL, after: ERROR B 4000: transfer while in reset
+          fail final/test=workload: fails from ones: BENCH FAIL, after: ERROR R 4000: transfer while in reset
+
+The DRC decks that had ended found nothing: the front-end, back-end and well rules and five of the six
+extra-rule decks (0 markers each). Static IR drop was 0.06% on VDD and 0.07% on VSS, against 3%.
+
+Own checks on route-2: the clock check failed clk_fec at the slow corner (1.659 to 2.324 ns, skew
+0.665 ns). The tree builder had held back one tap's leaf tree by about 450 ps::
+
+  [INFO CTS-0957] A tree is built to end up to 386 ps later than it could: paths into a later tree would miss hold.
+
+Diagnosis and fixes
+-------------------
+
+- **scan_clk** feeds the three clock muxes beside the clock pins. It now has its own buffer at its pin.
+- **Clock skew.** The tree builder is told not to delay a tree to spare hold buffers, and
+  ``flow/tap_balance.tcl`` now puts buffers ahead of each tap whose leaf tree ends early. Per tap, the
+  trunk delivered the clock within 0.11 ns, while the leaf trees took 0.51 to 0.90 ns; after balancing
+  every tap ends within 0.06 ns of its domain's latest on estimated wires (21 buffers).
+- **Reset bound in the test modes.** A trial of these changes read capture and shift setup of -0.99 ns
+  on the assertion of rst_fec_n, which reaches every flop past its synchronizer in test mode through a
+  chain of 30 slew buffers. Only the functional mode was repaired for setup, where that path does not
+  exist. ``flow/shift_repair.tcl`` now repairs setup as well as hold under the shift constraints.
+- **Global route.** With the gap at 50 um, the route left one to four gcell edges over the booked
+  capacity in successive trials, each time at a different place and each with free tracks. The gap is
+  now 100 um, and the router books 5% of every layer, as the platform does; the route ends with none.
+- **RTL check.** The four FFT registers differ from the RTL only in codes of the buffer state that reset
+  never reaches (the 3-bit state has five codes), and eqcheck proves the placed netlist equal to the RTL
+  from reset in CI. They are listed under ``[[retimed]]`` in ``signoff/bbrx.toml`` with that reason, so
+  their next state is not compared and what they feed rests on the random runs.
+- **Netlist simulations.** Every run, on the synthesized as on the final netlist, fails in the first
+  clock edges when the flops start at one: a ready register of a register slice is one before the reset,
+  which the bench holds from time zero, has cleared it, and the bench's handshake monitor counts a
+  transfer while in reset. This is the same on the synthesized netlist, so it is not a layout fault. It
+  stands open in ``signoff/pending`` for the bench and the RTL.
+
+Route-3
+-------
+
+Flow figures of route-3, from ``make route-reports``, ``scripts/check_clock_tree.py`` and
+``scripts/utilization.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-2
+     - route-3
+   * - setup WNS slow, clk_dsp / clk_fec (ns)
+     - +0.236 / +0.481
+     - +0.439 / +0.413
+   * - setup WNS slow, scan_clk in shift (ns)
+     - +0.814
+     - +3.115
+   * - hold WNS fast, every mode (ns)
+     - +0.088
+     - +0.083
+   * - clock insertion slow, clk_dsp / clk_fec (ns)
+     - 2.098 / 2.324
+     - 2.130 / 1.964
+   * - clock skew slow, clk_dsp / clk_fec (ns)
+     - 0.473 / 0.665
+     - 0.160 / 0.189
+   * - clock insertion fast, clk_dsp / clk_fec (ns)
+     - 0.886 / 0.980
+     - 0.899 / 0.830
+   * - clock skew fast, clk_dsp / clk_fec (ns)
+     - 0.204 / 0.284
+     - 0.090 / 0.095
+   * - gcell edges over capacity, router and antenna violations
+     - 0, 0, 0
+     - 0, 0, 0
+   * - utilization, densest region
+     - 52.4% (legalizer)
+     - 52.24%, 0.482
+   * - cells without fill (SRAMs included)
+     - 56,222
+     - 55,638
+
+The second whole run on route-3 follows below.
