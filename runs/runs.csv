@@ -8,3 +8,5 @@ place-ci,placement (CI from clean),64,53783,6313,+0.667 (clk_dsp func),0,-0.702 
 place-3,placement,32,52344,6474,+0.476 (clk_fec func),0,-0.702 (ideal clocks),,,2.006,clock_trees.rst
 cts-1,clock tree and repair,32,54675,6474,+0.68 (estimate),0,+0.10 (estimate; shift +0.05),,,2.052,clock_trees.rst
 route-1,routed with ECO and fill,32,55403,6474,+0.382 (clk_dsp func slow),0,+0.088 (fast),0,0,2.058,first_route.rst
+route-2,routed; whole sign-off (stopped in DRC),32,56222,6474,+0.236 (clk_dsp func slow),0,+0.088 (fast),0,0 (router),2.067,signoff_1.rst
+route-3,routed; whole sign-off,32,55638,6474,+0.413 (clk_fec capture slow),0,+0.083 (fast),0,0 (router),2.060,signoff_1.rst

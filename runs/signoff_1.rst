@@ -116,8 +116,8 @@ Flow figures of route-3, from ``make route-reports``, ``scripts/check_clock_tree
    * - gcell edges over capacity, router and antenna violations
      - 0, 0, 0
      - 0, 0, 0
-   * - utilization, densest region
-     - 52.4% (legalizer)
+   * - utilization (route-3 with its densest region)
+     - 52.43%
      - 52.24%, 0.482
    * - cells without fill (SRAMs included)
      - 56,222
