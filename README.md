@@ -9,45 +9,44 @@ hierarchy and no separate flat timing run.
 
 <img src="runs/bbrx_routed.png" width="480" alt="routed bbrx">
 
-The picture is the routed block of commit dff564c, the build that the whole sign-off run judges, drawn
-by `make picture-routed`. The symbol buffers are in the south-west, the FIFO macros in the south-east,
+The picture is route-3, the routed block of commit b423191 (`runs/signoff_1.rst`), drawn by
+`make picture-routed`. The symbol buffers are in the south-west, the FIFO macros in the south-east,
 and the traceback and staging macros with the Viterbi region between them in the east.
 
-**The block is not signed off.** The whole sign-off run on the routed build of dff564c has not ended
-in SIGNOFF PASS: its electrical, RTL equivalence and netlist simulation checks fail, and its DRC was
-still running when this page was written.
+**The block is not signed off.** No whole sign-off run has ended in SIGNOFF PASS. The first, on
+route-2 (commit dff564c), failed its electrical, RTL and netlist simulation checks and was stopped in
+DRC. The second, on route-3, was still running when this page was written.
 
 ## Targets and results
 
-Route-1 is the first routed database (`runs/first_route.rst`). The sign-off run is the whole run of
-`make signoff` on the routed build of dff564c, which is not yet recorded in `runs/`.
+Route-3 is the current routed database and route-2 the one that the first whole sign-off run judged,
+both recorded in `runs/signoff_1.rst` (commit 3d747f7). Sign-off groups are named as its log prints
+them.
 
 | target | limit | measured | run (record, commit) |
 |---|---|---|---|
-| clk_dsp setup, slow corner, func and capture | 8.398 ns, 0.25 ns uncertainty, 5% OCV | +0.382 ns | route-1 (`first_route.rst`, 9dcfaab) |
-| clk_fec setup, slow corner, func and capture | 8.695 ns, 0.3 ns uncertainty, 5% OCV | +0.694 ns | route-1 (`first_route.rst`, 9dcfaab) |
-| scan_clk setup, shift | 40 ns, 1 ns uncertainty | +1.775 ns | route-1 (`first_route.rst`, 9dcfaab) |
-| hold, fast corner, every mode | 0.05 ns uncertainty | +0.088 ns | route-1 (`first_route.rst`, 9dcfaab) |
-| setup and hold, every mode at both corners, sign-off | no failing endpoint | slack 57 of 57 items, corners 15 of 15 pass | sign-off run (dff564c) |
-| clock skew, slow / fast | 0.6 ns | clk_dsp 0.303 / 0.133 ns, clk_fec 0.322 / 0.135 ns | route-1 (`first_route.rst`, 9dcfaab) |
-| insertion delay, controller included, slow / fast | 2.7 ns | clk_dsp 1.571 / 0.670 ns, clk_fec 1.595 / 0.675 ns | route-1 (`first_route.rst`, 9dcfaab) |
-| utilization, routed, cells without fill and SRAMs over the core | 52% | 52.21%, densest region 0.492 | route-1 (`first_route.rst`, 9dcfaab) |
-| outline | 2:1 rectangle | die 2,920 x 1,460 um, core 3.943 mm2 | flow notes (`doc/units/flow.rst`, 9dcfaab) |
-| static IR drop, each rail | 3% | VDD 0.06%, VSS 0.07%, ir 2 of 2 pass | sign-off run (dff564c) |
-| signals on Metal1 to Metal5 | no signal above Metal5 | none above Metal5, sign-off routing 6 of 6 pass | route-1 (`first_route.rst`, 9dcfaab), sign-off run (dff564c) |
-| scan chains | at most 12 of at most 700 flops, one domain each | 12 chains, 455 to 547 flops, one domain each | placement of the sign-off build (dff564c) |
+| clk_dsp setup, slow corner, func and capture | 8.398 ns, 0.25 ns uncertainty, 5% OCV | +0.439 ns | route-3 (`signoff_1.rst`, 3d747f7) |
+| clk_fec setup, slow corner, func and capture | 8.695 ns, 0.3 ns uncertainty, 5% OCV | +0.413 ns | route-3 (`signoff_1.rst`, 3d747f7) |
+| scan_clk setup, shift | 40 ns, 1 ns uncertainty | +3.115 ns | route-3 (`signoff_1.rst`, 3d747f7) |
+| hold, fast corner, every mode | 0.05 ns uncertainty | +0.083 ns | route-3 (`signoff_1.rst`, 3d747f7) |
+| setup and hold, every mode at three corners, sign-off | no failing endpoint | slack 57 of 57, corners 15 of 15 pass | route-2 whole run (`signoff_1.rst`, 3d747f7) |
+| clock skew, slow / fast | 0.6 ns | clk_dsp 0.160 / 0.090 ns, clk_fec 0.189 / 0.095 ns | route-3 (`signoff_1.rst`, 3d747f7) |
+| insertion delay, controller included, slow / fast | 2.7 ns | clk_dsp 2.130 / 0.899 ns, clk_fec 1.964 / 0.830 ns | route-3 (`signoff_1.rst`, 3d747f7) |
+| utilization, routed, cells without fill and SRAMs over the core | 52% | 52.24%, densest region 0.482 | route-3 (`signoff_1.rst`, 3d747f7) |
+| outline | 2:1 rectangle | die 2,920 x 1,460 um, core 3.943 mm2 | flow notes (`doc/units/flow.rst`, ad110bf) |
+| static IR drop, each rail | 3% | VDD 0.06%, VSS 0.07% | route-2 whole run (`signoff_1.rst`, 3d747f7) |
+| signals on Metal1 to Metal5 | no signal above Metal5 | none above Metal5, routing 6 of 6 pass | route-1 (`first_route.rst`, 9dcfaab), route-2 whole run |
+| scan chains | at most 12 of at most 700 flops, one domain each | 12 chains of 455 to 547 flops, one domain each | placement log of route-3 (b423191) |
 | `frame_decode_cycles`, one P1 frame with both copies | at most 459,999 clk_fec cycles (4 ms) | 390,338 (3.39 ms) | workload run (`doc/verification.rst`, 2c50a90) |
-| cells | about 31,000 planned, 62,000 in the limits | 41,425 synthesized, 55,403 routed (SRAMs included) | synth-acs32 (`first_synthesis.rst`, 93de12d), route-1 (`first_route.rst`, 9dcfaab) |
-| DRC | clean, no waiver | not measured: still running | sign-off run (dff564c) |
-| router and antenna violations | none | 0 and 0, sign-off antenna 1 of 1 pass | route-1 (`first_route.rst`, 9dcfaab), sign-off run (dff564c) |
-| LVS | clean | 13 of 13 pass, SRAMs as black boxes | sign-off run (dff564c) |
-| electrical (slew, capacitance, fanout, port buffers) | clean | 27 of 28, fails: scan_clk meets logic with no buffer | sign-off run (dff564c) |
-| equivalence, final netlist against synthesized | equivalent | equiv 6 of 6 pass, with scan_en = 0 | sign-off run (dff564c) |
-| equivalence, final netlist against RTL | equivalent | rtl 4 of 6, fails: 4 registers (`u_fft.mem_write[0..3]`) and 8 SRAM enable inputs of the FFT banks differ | sign-off run (dff564c) |
-| testbench on the netlists | every run passes | gatesim 0 of 16, fails: every run on the synthesized and final netlists stops on a transfer while in reset when flops start at one | sign-off run (dff564c) |
-| timing constraints | every endpoint constrained, no unused exception | clocks 27 of 27, sdc 32 of 32, constrained 26 of 26, exceptions 3 of 3 pass | sign-off run (dff564c) |
-| equivalence of the placed netlist in CI | equivalent | equivalent | CI (`equivalence.rst`, 8b78785) |
-| coverage, lines and branches | 90% | passes both bars | sign-off run (dff564c) |
+| cells | about 31,000 planned, 62,000 in the limits | 41,425 synthesized, 55,638 routed (SRAMs included) | synth-acs32 (`first_synthesis.rst`, 93de12d), route-3 (`signoff_1.rst`, 3d747f7) |
+| DRC | clean, no waiver | not measured in full: the decks that ended found 0 markers, one extra-rule deck did not end | route-2 whole run (`signoff_1.rst`, 3d747f7) |
+| router and antenna violations | none | 0 and 0 | route-3 (`signoff_1.rst`, 3d747f7) |
+| LVS | clean | 13 of 13 pass, SRAMs as black boxes | route-2 whole run (`signoff_1.rst`, 3d747f7) |
+| electrical (slew, capacitance, fanout, port buffers) | clean | 27 of 28, fails: scan_clk meets logic with no buffer | route-2 whole run (`signoff_1.rst`, 3d747f7) |
+| final netlist against RTL | equivalent | rtl 4 of 6, fails: `u_fft.mem_write[0..3]` and 8 FFT SRAM enables differ | route-2 whole run (`signoff_1.rst`, 3d747f7) |
+| final netlist against synthesized, placed netlist against RTL | equivalent | equiv 6 of 6 pass, with scan_en = 0, equivalent in CI | route-2 whole run, CI (`equivalence.rst`, 8b78785) |
+| testbench on the netlists | every run passes | gatesim 0 of 16, every run fails on a transfer while in reset from an all-ones start | route-2 whole run (`signoff_1.rst`, 3d747f7) |
+| coverage, lines and branches | 90% | passes both bars | route-2 whole run (`signoff_1.rst`, 3d747f7) |
 | mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 16 | bench (`doc/verification.rst`, 2c50a90) |
 | controller netlist simulations, shift and capture | two pulses on the selected controller, none on the other | pass | route-1 (`doc/own_checks.rst`, 9dcfaab) |
 | scan shift, four-state reset | every chain shifts, no control output unknown | pass | route-1 (`doc/own_checks.rst`, 9dcfaab) |
@@ -66,13 +65,11 @@ Closed:
 
 Open:
 
-- the electrical check of the sign-off run: scan_clk meets logic at its pin with no buffer
-- the RTL check of the sign-off run: the FFT's four bank write registers and eight SRAM enable inputs
-  of the final netlist differ from the RTL
-- the netlist simulations of the sign-off run: all 16 runs fail on a transfer while in reset (B channel
-  on the synthesized netlist, R channel on the final one) when the flops start at one
-- the DRC of the sign-off run, which had not finished
-- the sign-off run's record in `runs/` and `signoff/pending`, which do not exist yet
+- the second whole sign-off run, on route-3, which had not ended
+- from the first whole run: the unbuffered scan_clk pin (buffered on route-3), the four FFT write
+  registers that the RTL check compares (listed as retimed since, with their reason), the netlist
+  simulations that fail from an all-ones start, and the DRC deck that did not end
+- `signoff/pending`, which does not exist yet although misses stand
 - RTL freeze with the routed area and the outline, not declared yet
 
 ## Test
@@ -90,8 +87,8 @@ make signoff
 ```
 
 builds every stage from a clean checkout to the GDS and the views, runs the whole sign-off in all three
-modes at both corners and then the own checks (`doc/own_checks.rst`). It runs outside CI, and the
-sign-off command alone ran for more than 45 minutes on this build.
+modes at both corners and then the own checks (`doc/own_checks.rst`). It runs outside CI, and the first
+whole sign-off run was stopped after 100 minutes with one DRC deck still running.
 
 ## Tools
 
