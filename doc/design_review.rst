@@ -10,9 +10,9 @@ a second review of the plan. No finding relaxed a requirement.
 Runs of the top-level testbench are named as in ``design.json`` and described in the verification
 notes. Unit testbenches and the own checks are named by their make target, and sign-off checks by the
 group name that the sign-off log prints. The status gives what was run on the design as it now stands:
-the bench under sign-off (all eight runs pass on the RTL), the routed design route-1 (``runs/first_route.rst``)
-and the whole sign-off run on the routed database, whose DRC had not finished when this table was
-written.
+the bench under sign-off (all eight runs pass on the RTL), the routed designs route-1
+(``runs/first_route.rst``) and route-3, and the first whole sign-off run on route-2
+(``runs/signoff_1.rst``), which was stopped with one DRC deck still running.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,7 @@ written.
        and the FFT channel about 170 um.
      - ``scripts/check_floorplan.py`` (``make check-floorplan``) on the placed design,
        ``make -f tools/checks.mk check-utilization`` on the routed one
-     - passed: densest region viterbi at 0.492 on route-1
+     - passed: densest region at 0.482 on route-3
    * - DR-8
      - 0.65 mm2 of synthesized cells grow to 0.85 to 0.88 mm2, so a 3.55 mm2 core sits at 58%, and a
        2:1 core inside the ring gives a 1.98:1 die.
@@ -96,7 +96,7 @@ written.
        design, and the outline is fixed at RTL freeze.
      - ``make -f tools/checks.mk check-utilization`` on the routed design, and the die area goal at
        RTL freeze
-     - utilization passed, 52.21% on route-1. RTL freeze is not declared, so the die area goal is not
+     - utilization passed, 52.24% on route-3. RTL freeze is not declared, so the die area goal is not
        in the limits yet.
    * - DR-9
      - The FIFO macros' read and write pins alternate along the edge, so reader flops grouped at one
@@ -142,7 +142,8 @@ written.
      - Gates sit at the leaves, and the insertion budget is 0.6 + 0.7 to 1.1 + 0.6 ns.
      - ``make -f tools/checks.mk check-clock-tree`` on the routed design, sign-off's electrical check
        (slew)
-     - passed: at most 1.595 ns insertion and 0.322 ns skew at the slow corner on route-1
+     - passed on route-3: at most 2.130 ns insertion and 0.189 ns skew at the slow corner. Route-2
+       missed skew on clk_fec (0.665 ns) before the taps were balanced.
    * - DR-15
      - The two-port macro's data comes 6.56 to 6.78 ns after its clock, later than the plan's 6.4 to
        6.6 ns.

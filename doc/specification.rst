@@ -184,6 +184,10 @@ cells) at 32 units and 44,913 (37,397) at 64, so 32 came nearer the planned 31,0
      - 55,403
      - 6,474
      - 2.058
+   * - routed, without fill (route-3, ``runs/signoff_1.rst``)
+     - 55,638
+     - 6,474
+     - 2.060
 
 Every count includes the nine SRAMs.
 
@@ -438,7 +442,8 @@ macros over the core, and the outline is fixed at RTL freeze from the first full
 As built, the die is 2,920 by 1,460 um and the core, snapped to the site and row grid, 2,849.8 by
 1,383.5 um (3.943 mm2). The routed design route-1 measures 52.21% utilization, standard cells without
 fill plus macros over the core, and its densest region (the Viterbi region) 0.492
-(``runs/first_route.rst``). RTL freeze, which fixes the outline, has not been declared.
+(``runs/first_route.rst``). Route-3 measures 52.24% and 0.482 (``runs/signoff_1.rst``). RTL freeze,
+which fixes the outline, has not been declared.
 
 Macros are placed R0 or MX only, never turned by 90 degrees, with their pin edge facing the logic they
 serve. Each region is sized for its logic at no more than 60% final density, with channels of at least
@@ -499,6 +504,13 @@ insertion less that share. At the fast corner the insertion is 0.670 and 0.675 n
 and 0.135 ns. The tree builder's own tree, rooted where the placer had pulled the controllers, reached
 3.12 and 3.57 ns on estimated wires, so the designed trunk is what keeps the budget.
 
+Route-2 missed the skew limit on clk_fec (0.665 ns), because the tree builder held one tap's leaf tree
+back for hold. Route-3 stops that and puts buffers ahead of each tap whose leaf tree ends early. It
+measures 2.130 ns (clk_dsp) and 1.964 ns (clk_fec) of insertion and 0.160 and 0.189 ns of skew at the
+slow corner, and 0.899 and 0.830 ns with 0.090 and 0.095 ns at the fast corner
+(``runs/signoff_1.rst``). The balancing buffers spend insertion to buy skew, and both stay within
+their limits.
+
 The kit's clock gate (sg13g2_slgcp_1) comes in one strength only, so functional gates sit at the
 leaves, one for each group of at most about 8 flops with a common enable. A gate at the top of a unit's
 subtree would add a level of about 0.6 ns and break the slew limit.
@@ -513,8 +525,8 @@ Metal1 to Metal5.
 
 Static IR drop must stay within 3% on each rail, 36 mV of the 1.2 V typical supply, at the typical
 corner with the activity of the workload run. The block is flat, so it takes the whole of the 3% that
-the requirement gives it. Sign-off's power check passed in the whole sign-off run, and its IR
-analysis gave a worst drop of 0.74 mV (0.06%) on VDD and 0.82 mV (0.07%) on VSS at 76.6 mW total
+the requirement gives it. Sign-off's power and IR checks passed in the first whole sign-off run
+(route-2, ``runs/signoff_1.rst``), and its IR analysis gave a worst drop of 0.74 mV (0.06%) on VDD and 0.82 mV (0.07%) on VSS at 76.6 mW total
 power.
 
 Test
@@ -525,8 +537,8 @@ the PLL clock while the chains shift. Chains are stitched by location, one domai
 chains of at most 700 flops, and no chain ends on a synchronizer's first stage. The clock gates' test
 enable is scan_en.
 
-Chains. The flow shares the chains out by flop count within each domain. Its chain report for the
-routed build that the whole sign-off run judges gives 6,464 flops in all 12 chains:
+Chains. The flow shares the chains out by flop count within each domain. Its chain report for
+route-3 gives 6,464 flops in all 12 chains:
 
 =======  =======  =========  ===============
 domain   flops    chains     flops a chain
