@@ -27,15 +27,14 @@ Each fast clock enters the block on the west edge and passes the block's own clo
 (``u_occ_dsp``, ``u_occ_fec``), which is the root of that clock tree. The SoC must not put another
 test clock controller in front of these clocks. It delivers the PLL clock to the pin, balanced to the
 pin only, because the block's insertion delay (at most 2.7 ns, controller included, with skew within
-0.6 ns) is counted from its clock port. On the routed design route-1 it is 1.571 ns (clk_dsp) and
-1.595 ns (clk_fec) at the slow corner and 0.670 and 0.675 ns at the fast corner, with skew of at most
-0.322 ns (``runs/first_route.rst``). The PLLs must run in test mode too, because the capture pulses are
+0.6 ns) is counted from its clock port. On the routed design route-3 it is 2.130 ns (clk_dsp) and
+1.964 ns (clk_fec) at the slow corner and 0.899 and 0.830 ns at the fast corner, with skew of at most
+0.189 ns (``runs/signoff_1.rst``). The PLLs must run in test mode too, because the capture pulses are
 cut from them.
 
-In the routed build that the whole sign-off run judges, each fast clock pin drives one port buffer,
-then the controller's muxes and a root buffer, and the block's own trunk on Metal4 and Metal5 takes
-the clock from there across the die. scan_clk still meets logic at its pin with no buffer, which
-sign-off's electrical check reports as a failure.
+Each fast clock pin drives one port buffer, then the controller's muxes and a root buffer, and the
+block's own trunk on Metal4 and Metal5 takes the clock from there across the die. From route-3 on,
+scan_clk also has its own buffer at its pin, which the first whole sign-off run asked for.
 
 No phase relation between the clocks is assumed. Every crossing inside the block is synchronized, and
 the block's constraints bound each crossing path by the faster period.
