@@ -1,5 +1,5 @@
 # Top-level testbench in Verilator (as sign-off builds it) and in Poppy.
-# Run from the repository root: make -f tools/bench.mk bench, bench-poppy or cases.
+# Run from the repository root: make -f tools/bench.mk bench, bench-four-state or cases.
 
 BENCH_BUILD ?= $(CURDIR)/build/tb
 BENCH_RUNS  ?= workload dsp reset_dsp reset_fec reset_ring stalls overflow ring
@@ -14,7 +14,7 @@ BENCH_KIT   := $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v
 
-.PHONY: bench bench-poppy cases
+.PHONY: bench bench-four-state cases
 
 cases:
 	python3 scripts/gen_cases.py
@@ -31,7 +31,7 @@ bench: $(BENCH_BUILD)/obj/bench
 	  grep -v '^- ' $(BENCH_BUILD)/run.$$run.log | grep . | tail -1 | grep -qx 'BENCH PASS' && echo "$$run: pass" || echo "$$run: FAIL"; \
 	done
 
-bench-poppy:
+bench-four-state:
 	mkdir -p $(BENCH_BUILD)/poppy
 	for run in $(BENCH_RUNS); do \
 	  poppy sim --timescale 1ns/1ps +define+FUNCTIONAL -I$(CURDIR) $(BENCH_KIT) $(BENCH_RTL) $(BENCH_TB) --top bbrx_tb \
