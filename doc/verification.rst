@@ -229,7 +229,7 @@ Runs
 
 The times are the simulator's CPU seconds of each run, 23 s together on a shared machine under
 load, and sign-off's bench check measured 27 s for all eight, against the 40 s that it allows. The four-state simulator runs all eight as well
-(``make -f tools/bench.mk bench-poppy``), and every run passes there too.
+(``make -f tools/bench.mk bench-four-state``), and every run passes there too.
 
 Throughput
 ----------
