@@ -178,7 +178,7 @@ no separate script repeats them.
 Results
 -------
 
-The figures below come from the routed design (route-1 in ``runs/first_route.rst``), run by
+The figures below come from the routed design of route-3 (``runs/signoff_1.rst``), run by
 ``make checks``, which ``make signoff`` calls after the sign-off command. The controllers, the
 four-state reset and the scan shift ran on the final netlist with its clock trees, hold buffers and
 fill cells, and the utilization and clock checks on the final DEF, the clock check with the hand-off
@@ -201,7 +201,7 @@ SPEF of each corner.
      - pass
    * - utilization and region density
      - final DEF
-     - pass: 52.21% routed, densest region viterbi at 0.492
+     - pass: 52.24% routed, densest region fifo_channel at 0.482
    * - clock insertion and skew
      - final DEF, extracted slow and fast SPEF
      - pass: see the table below
@@ -218,29 +218,30 @@ SPEF of each corner.
    * - slow
      - clk_dsp
      - 2,736 (7)
-     - 1.268
-     - 1.571
-     - 0.303
+     - 1.970
+     - 2.130
+     - 0.160
    * - slow
      - clk_fec
      - 3,284 (4)
-     - 1.273
-     - 1.595
-     - 0.322
+     - 1.775
+     - 1.964
+     - 0.189
    * - fast
      - clk_dsp
      - 2,736 (7)
-     - 0.537
-     - 0.670
-     - 0.133
+     - 0.809
+     - 0.899
+     - 0.090
    * - fast
      - clk_fec
      - 3,284 (4)
-     - 0.540
-     - 0.675
-     - 0.135
+     - 0.734
+     - 0.830
+     - 0.095
 
-The earliest pins are the FIFO macros' clock pins in the south-east at both corners.
+On route-2 the same check failed clk_fec at the slow corner with 0.665 ns of skew, because the tree
+builder had delayed one tap's leaf tree; the flow now balances the taps (``doc/units/flow.rst``).
 
 Before the flow built its own trees, the check was tried on the placed design and on a scratch copy with
 the tree builder's default tree, as follows.
