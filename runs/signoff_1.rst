@@ -71,8 +71,8 @@ Diagnosis and fixes
   capacity in successive trials, each time at a different place and each with free tracks. The gap is
   now 100 um, and the router books 5% of every layer, as the platform does; the route ends with none.
 - **RTL check.** The four FFT registers differ from the RTL only in codes of the buffer state that reset
-  never reaches (the 3-bit state has five codes), and the equivalence check in CI proves the placed netlist equal to the RTL
-  from reset in CI. They are listed under ``[[retimed]]`` in ``signoff/bbrx.toml`` with that reason, so
+  never reaches (the 3-bit state has five codes), and the equivalence check in CI proves the placed
+  netlist equal to the RTL from reset. They are listed under ``[[retimed]]`` in ``signoff/bbrx.toml`` with that reason, so
   their next state is not compared and what they feed rests on the random runs.
 - **Netlist simulations.** Every run, on the synthesized as on the final netlist, fails in the first
   clock edges when the flops start at one: a ready register of a register slice is one before the reset,
