@@ -36,7 +36,7 @@ endef
 # eqcheck refuses inputs through a link or in its own folder, so it runs in the real build folder with
 # its inputs one folder below. The scan outputs leave both designs, and scan_en is held low.
 EQ_DIR = $(realpath $(BUILD))/eqcheck
-define run_eqcheck
+define run_equivalence
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top bbrx $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -o $(EQ_DIR)/in/ref.v \
 	  $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
