@@ -136,7 +136,7 @@ check-floorplan: $(BUILD)/2_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/2_place.def
 
 equivalence: $(BUILD)/2_place.odb
-	$(call run_eqcheck,$(BUILD)/2_place.v)
+	$(call run_equivalence,$(BUILD)/2_place.v)
 
 early: $(BUILD)/2_place.odb
 	$(SIGNOFF) --early $(BUILD)/2_place.def
