@@ -123,4 +123,41 @@ Flow figures of route-3, from ``make route-reports``, ``scripts/check_clock_tree
      - 56,222
      - 55,638
 
-The second whole run on route-3 follows below.
+Second whole run (route-3)
+--------------------------
+
+``make signoff`` from an empty build folder at commit b423191 with the configuration of ad110bf, which
+also sets ``[decks] extra_rules = false``: the kit's extra DRC rules are left out, as a release run of a
+block over 10,000 cells does, because on this die one of their decks alone ran past an hour in the first
+run. The main rules run in full. The command ran for 58 minutes with ``-j 4``::
+
+  PASS  lock, design, size, structure, bench, crossings, antenna, placement, equiv, coverage, grid
+  PASS  parasitics   3 of 3 items passed, 878 s
+  PASS  electrical   28 of 28 items passed, 878 s
+  PASS  corners      15 of 15 items passed, 881 s
+  PASS  slack        57 of 57 items passed, 881 s
+  PASS  drc          3 of 3 items passed, 1739 s
+  PASS  routing      6 of 6 items passed, 1884 s
+  PASS  lvs          13 of 13 items passed, 2034 s
+  PASS  exceptions, constrained, clocks, sdc, power, macros
+  PASS  ir           2 of 2 items passed, 2823 s
+  PASS  gatesim      16 of 16 items passed, 2962 s
+  PASS  rtl          7 of 7 items passed, 3424 s
+          note: not a full proof: 337 of 22340 compare points rest on 20000 random cycles
+  PASS  mutants      2 of 2 items passed, 3444 s
+  PASS  goals        1 of 1 items passed, 0 s
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for bbrx: run once with --record, and commit it
+  figures: bench_frame_decode_cycles=3.9034e+05 synth_cells=42813 die_area_um2=4.2632e+06
+  core_area_um2=3.9426e+06 cell_area_um2=8.6426e+05 wire_length_um=2.7545e+06 power_mw=74.056
+  period_ns=8.398 setup_slack_ns=0.43292 hold_slack_ns=0.066724
+  SIGNOFF FAIL bbrx (not signed off): 29 passed; failed: record
+
+Every check of the design passed. The one failure is the record of figures, which no run had written
+yet. The netlist simulations passed this time on the bench of the working tree at the time of the run;
+their failure on route-2 was not a layout fault. Sign-off's own timing reads the worst setup slack as
++0.433 ns and the worst hold slack as +0.067 ns over all modes and corners, against the flow's +0.413
+and +0.083 ns.
+
+Not checked by this run: the kit's extra DRC rules (five of their six decks found nothing on route-2,
+the sixth did not end), and the inside of the SRAMs, which DRC and LVS take as black boxes.

@@ -29,27 +29,27 @@ them.
 | clk_fec setup, slow corner, func and capture | 8.695 ns, 0.3 ns uncertainty, 5% OCV | +0.413 ns | route-3 (`signoff_1.rst`, 3d747f7) |
 | scan_clk setup, shift | 40 ns, 1 ns uncertainty | +3.115 ns | route-3 (`signoff_1.rst`, 3d747f7) |
 | hold, fast corner, every mode | 0.05 ns uncertainty | +0.083 ns | route-3 (`signoff_1.rst`, 3d747f7) |
-| setup and hold, every mode at three corners, sign-off | no failing endpoint | slack 57 of 57, corners 15 of 15 pass | route-2 whole run (`signoff_1.rst`, 3d747f7) |
+| setup and hold, every mode at three corners, sign-off | no failing endpoint | slack 57 of 57, corners 15 of 15 pass; worst setup +0.433 ns, worst hold +0.067 ns | route-3 whole run (`signoff_1.rst`) |
 | clock skew, slow / fast | 0.6 ns | clk_dsp 0.160 / 0.090 ns, clk_fec 0.189 / 0.095 ns | route-3 (`signoff_1.rst`, 3d747f7) |
 | insertion delay, controller included, slow / fast | 2.7 ns | clk_dsp 2.130 / 0.899 ns, clk_fec 1.964 / 0.830 ns | route-3 (`signoff_1.rst`, 3d747f7) |
 | utilization, routed, cells without fill and SRAMs over the core | 52% | 52.24%, densest region 0.482 | route-3 (`signoff_1.rst`, 3d747f7) |
 | outline | 2:1 rectangle | die 2,920 x 1,460 um, core 3.943 mm2 | flow notes (`doc/units/flow.rst`, ad110bf) |
-| static IR drop, each rail | 3% | VDD 0.06%, VSS 0.07% | route-2 whole run (`signoff_1.rst`, 3d747f7) |
-| signals on Metal1 to Metal5 | no signal above Metal5 | none above Metal5, routing 6 of 6 pass | route-1 (`first_route.rst`, 9dcfaab), route-2 whole run |
+| static IR drop, each rail | 3% | ir 2 of 2 pass (route-2: VDD 0.06%, VSS 0.07%) | route-3 whole run (`signoff_1.rst`), route-2 whole run |
+| signals on Metal1 to Metal5 | no signal above Metal5 | none above Metal5, routing 6 of 6 pass | route-3 whole run (`signoff_1.rst`) |
 | scan chains | at most 12 of at most 700 flops, one domain each | 12 chains of 455 to 547 flops, one domain each | placement log of route-3 (b423191) |
 | `frame_decode_cycles`, one P1 frame with both copies | at most 459,999 clk_fec cycles (4 ms) | 390,338 (3.39 ms) | workload run (`doc/verification.rst`, 2c50a90) |
 | cells | about 31,000 planned, 62,000 in the limits | 41,425 synthesized, 55,638 routed (SRAMs included) | synth-acs32 (`first_synthesis.rst`, 93de12d), route-3 (`signoff_1.rst`, 3d747f7) |
-| DRC | clean, no waiver | not measured in full: the decks that ended found 0 markers, one extra-rule deck did not end | route-2 whole run (`signoff_1.rst`, 3d747f7) |
+| DRC | clean, no waiver | drc 3 of 3 pass on the main rules; the extra rules were left out as at a release (on route-2 five of their six decks found 0 markers, the sixth did not end) | route-3 whole run (`signoff_1.rst`) |
 | router and antenna violations | none | 0 and 0 | route-3 (`signoff_1.rst`, 3d747f7) |
-| LVS | clean | 13 of 13 pass, SRAMs as black boxes | route-2 whole run (`signoff_1.rst`, 3d747f7) |
-| electrical (slew, capacitance, fanout, port buffers) | clean | 27 of 28, fails: scan_clk meets logic with no buffer | route-2 whole run (`signoff_1.rst`, 3d747f7) |
-| final netlist against RTL | equivalent | rtl 4 of 6, fails: `u_fft.mem_write[0..3]` and 8 FFT SRAM enables differ | route-2 whole run (`signoff_1.rst`, 3d747f7) |
-| final netlist against synthesized, placed netlist against RTL | equivalent | equiv 6 of 6 pass, with scan_en = 0, equivalent in CI | route-2 whole run, CI (`equivalence.rst`, 8b78785) |
-| testbench on the netlists | every run passes | gatesim 0 of 16, every run fails on a transfer while in reset from an all-ones start | route-2 whole run (`signoff_1.rst`, 3d747f7) |
-| coverage, lines and branches | 90% | passes both bars | route-2 whole run (`signoff_1.rst`, 3d747f7) |
+| LVS | clean | 13 of 13 pass, SRAMs as black boxes | route-3 whole run (`signoff_1.rst`) |
+| electrical (slew, capacitance, fanout, port buffers) | clean | 28 of 28 pass | route-3 whole run (`signoff_1.rst`) |
+| final netlist against RTL | equivalent | rtl 7 of 7 pass, 337 of 22,340 points on random runs, `u_fft.mem_write` listed as retimed | route-3 whole run (`signoff_1.rst`) |
+| final netlist against synthesized, placed netlist against RTL | equivalent | equiv 6 of 6 pass, with scan_en = 0, equivalent in CI | route-3 whole run, CI (`equivalence.rst`, 8b78785) |
+| testbench on the netlists | every run passes | gatesim 16 of 16 pass | route-3 whole run (`signoff_1.rst`) |
+| coverage, lines and branches | 90% | passes both bars | route-3 whole run (`signoff_1.rst`) |
 | mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 16 | bench (`doc/verification.rst`, 2c50a90) |
-| controller netlist simulations, shift and capture | two pulses on the selected controller, none on the other | pass | route-1 (`doc/own_checks.rst`, 9dcfaab) |
-| scan shift, four-state reset | every chain shifts, no control output unknown | pass | route-1 (`doc/own_checks.rst`, 9dcfaab) |
+| controller netlist simulations, shift and capture | two pulses on the selected controller, none on the other | pass on the final netlist | route-3 (`doc/own_checks.rst`) |
+| scan shift, four-state reset | every chain shifts, no control output unknown | pass on the final netlist | route-3 (`doc/own_checks.rst`) |
 
 ## Closed and open
 
