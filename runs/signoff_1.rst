@@ -74,11 +74,11 @@ Diagnosis and fixes
   never reaches (the 3-bit state has five codes), and the equivalence check in CI proves the placed
   netlist equal to the RTL from reset. They are listed under ``[[retimed]]`` in ``signoff/bbrx.toml`` with that reason, so
   their next state is not compared and what they feed rests on the random runs.
-- **Netlist simulations.** Every run, on the synthesized as on the final netlist, fails in the first
-  clock edges when the flops start at one: a ready register of a register slice is one before the reset,
-  which the bench holds from time zero, has cleared it, and the bench's handshake monitor counts a
-  transfer while in reset. This is the same on the synthesized netlist, so it is not a layout fault. It
-  stands open in ``signoff/pending`` for the bench and the RTL.
+- **Netlist simulations.** Every run, on the synthesized as on the final netlist, failed in the first
+  clock edges when the flops start at one: the bench's handshake monitor counted a transfer while in
+  reset before the reset, held from time zero, had cleared the port slices. The synthesized netlist
+  failed alike, so it is not a layout fault; the bench now judges from the edge on which the slices
+  clear (commit 1191780).
 
 Route-3
 -------
@@ -154,8 +154,9 @@ run. The main rules run in full. The command ran for 58 minutes with ``-j 4``::
   SIGNOFF FAIL bbrx (not signed off): 29 passed; failed: record
 
 Every check of the design passed. The one failure is the record of figures, which no run had written
-yet. The netlist simulations passed this time on the bench of the working tree at the time of the run;
-their failure on route-2 was not a layout fault. Sign-off's own timing reads the worst setup slack as
+yet. The netlist simulations passed with the bench of commit 1191780, which judges a transfer in reset
+from the edge on which the port slices clear, as the interface specifies; their failure on route-2 was
+not a layout fault. Sign-off's own timing reads the worst setup slack as
 +0.433 ns and the worst hold slack as +0.067 ns over all modes and corners, against the flow's +0.413
 and +0.083 ns.
 
