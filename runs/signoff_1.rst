@@ -162,3 +162,11 @@ and +0.083 ns.
 
 Not checked by this run: the kit's extra DRC rules (five of their six decks found nothing on route-2,
 the sixth did not end), and the inside of the SRAMs, which DRC and LVS take as black boxes.
+
+The figures record was then written by ``signoff run signoff/bbrx.toml --only slack,electrical --record``
+on the same build (slack 57 of 57 and electrical pass; setup +0.433 ns, hold +0.067 ns), and
+``runs/signoff.csv`` is committed. The own checks that ``make signoff`` runs after the command all
+passed on the rebuilt route-3 (controllers, four-state reset on RTL and netlist, scan shift,
+utilization 52.24%, clock insertion and skew). ``make signoff`` took 67 minutes from an empty build
+folder. It still exits non-zero on this run, because of the record item; the next whole run judges the
+recorded figures.
