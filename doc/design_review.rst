@@ -96,8 +96,9 @@ the bench under sign-off (all eight runs pass on the RTL), the routed designs ro
        design, and the outline is fixed at RTL freeze.
      - ``make -f tools/checks.mk check-utilization`` on the routed design, and the die area goal at
        RTL freeze
-     - utilization passed, 52.24% on route-3. RTL freeze is not declared, so the die area goal is not
-       in the limits yet.
+     - open: 52.24% on route-3 against 52%. RTL freeze is declared at 93de12d
+       (``runs/rtl_freeze.rst``), which derives the 52% outline of 2,926.56 by 1,463.28 um for the next
+       layout run. The die area goal belongs in the locked limits, which the project does not edit.
    * - DR-9
      - The FIFO macros' read and write pins alternate along the edge, so reader flops grouped at one
        end put 118 fF on a 64 fF output.
