@@ -13,9 +13,11 @@ The picture is route-3, the routed block of commit b423191 (`runs/signoff_1.rst`
 `make picture-routed`. The symbol buffers are in the south-west, the FIFO macros in the south-east,
 and the traceback and staging macros with the Viterbi region between them in the east.
 
-**The block is not signed off.** No whole sign-off run has ended in SIGNOFF PASS. The first, on
-route-2 (commit dff564c), failed its electrical, RTL and netlist simulation checks and was stopped in
-DRC. The second, on route-3, was still running when this page was written.
+**The block is not signed off.** No whole sign-off run has ended in SIGNOFF PASS yet. The second
+whole run, on route-3, passed every check but one: `record`, because `runs/signoff.csv` had no row for
+the block (`runs/signoff_1.rst`). The routed utilization of 52.24% stands open against 52% in
+`signoff/pending`. DRC ran the kit's main rules only, because `[decks] extra_rules = false` leaves the
+extra rules out, as sign-off does at a release of a block over 10,000 cells.
 
 ## Targets and results
 
@@ -61,16 +63,18 @@ Closed:
 - the RTL of every unit with all nine SRAMs at full size and `ACS_UNITS` = 32 (`rtl/`)
 - the top-level testbench with eight runs, all passing, its coverage and mutants in `make test`
 - the constraints of the three modes (`constraints/`), the pin order and the flow from synthesis to
-  the GDS and the hand-off views, with the own checks passing on route-1
+  the GDS and the hand-off views, with the own checks passing on route-3
+- RTL freeze at 93de12d, with the routed area and the outline that 52% gives (`runs/rtl_freeze.rst`)
 
 Open:
 
-- the second whole sign-off run, on route-3, which had not ended
-- from the first whole run: the unbuffered scan_clk pin (buffered on route-3), the four FFT write
-  registers that the RTL check compares (listed as retimed since, with their reason), the netlist
-  simulations that fail from an all-ones start, and the DRC deck that did not end
-- `signoff/pending`, which does not exist yet although misses stand
-- RTL freeze with the routed area and the outline, not declared yet
+- a whole sign-off run that ends in SIGNOFF PASS with its figures recorded in `runs/signoff.csv`
+- routed utilization 52.24% against 52%: the 52% outline (2,926.56 x 1,463.28 um) is derived at RTL
+  freeze (`runs/rtl_freeze.rst`) and goes into the floorplan with the next layout run
+- the kit's extra DRC rules, left out of the sign-off runs (on route-2 five of their six decks found no
+  marker and the sixth had not ended after 58 minutes)
+- the top-level bench never stores a complete 512-symbol frame, so the complete flag, automatic decode
+  and slot release rest on the decoder front end's unit testbench (`doc/verification.rst`)
 
 ## Test
 
@@ -78,7 +82,8 @@ Open:
 make test
 ```
 
-CI runs it through `.ci/run` in about 10 minutes: the sign-off's lock, design, bench, coverage and
+CI runs it through `.ci/run` (10 minutes 6 seconds from a fresh clone with an empty HOME at commit
+2fd2c7e): the sign-off's lock, design, bench, coverage and
 mutant checks, the flow through placement with its timing in every mode, the floorplan check, the
 equivalence check of the placed netlist and the early sign-off run on the placed DEF.
 
@@ -87,8 +92,8 @@ make signoff
 ```
 
 builds every stage from a clean checkout to the GDS and the views, runs the whole sign-off in all three
-modes at both corners and then the own checks (`doc/own_checks.rst`). It runs outside CI, and the first
-whole sign-off run was stopped after 100 minutes with one DRC deck still running.
+modes at both corners and then the own checks (`doc/own_checks.rst`). It runs outside CI. From an empty
+build folder it took 67 minutes on route-3, most of them in DRC and the netlist simulations.
 
 ## Tools
 
