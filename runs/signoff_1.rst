@@ -170,3 +170,26 @@ passed on the rebuilt route-3 (controllers, four-state reset on RTL and netlist,
 utilization 52.24%, clock insertion and skew). ``make signoff`` took 67 minutes from an empty build
 folder. It still exits non-zero on this run, because of the record item; the next whole run judges the
 recorded figures.
+
+Third whole run, with --record
+------------------------------
+
+A third whole run on the same route-3 build recorded every main figure
+(``signoff run signoff/bbrx.toml -j 10 --record``, 34 minutes). The pending list still held the row
+``bbrx:record`` when it started, and that row was all that failed::
+
+  PASS  drc          3 of 3 items passed
+  PASS  gatesim      16 of 16 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  mutants      2 of 2 items passed
+  FAIL  record       0 of 1 items passed, 0 s
+          fail pending/*: nothing fails under the pending row bbrx:record: remove the row
+          note: 14 figures were written to runs/signoff.csv, not compared
+  figures: ... die_area_um2=4.2632e+06 core_area_um2=3.9426e+06 cell_area_um2=8.6426e+05
+  power_mw=74.056 period_ns=8.398 setup_slack_ns=0.43292 hold_slack_ns=0.066724
+  SIGNOFF FAIL bbrx (not signed off): 29 passed; failed: record
+
+Every other check passed, 29 of 30, with the same figures as the second run. The row had already been
+taken off the pending list, and ``runs/signoff.csv`` now holds the 14 figures of this run. No whole run
+has yet ended in SIGNOFF PASS; the next one, on this layout, judges the recorded figures with an
+empty sign-off part of the pending list.
