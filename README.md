@@ -13,9 +13,11 @@ The picture is route-3, the routed block of commit b423191 (`runs/signoff_1.rst`
 `make picture-routed`. The symbol buffers are in the south-west, the FIFO macros in the south-east,
 and the traceback and staging macros with the Viterbi region between them in the east.
 
-**The block is not signed off.** No whole sign-off run has ended in SIGNOFF PASS yet. The second
-whole run, on route-3, passed every check but one: `record`, because `runs/signoff.csv` had no row for
-the block (`runs/signoff_1.rst`). The routed utilization of 52.24% stands open against 52% in
+**The block is not signed off.** No whole sign-off run has ended in SIGNOFF PASS yet. The second and
+third whole runs, on route-3, passed 29 of 30 checks. The second failed `record` because
+`runs/signoff.csv` had no row for the block. The third wrote that row (committed at 013190d) and failed
+`record` only on a stale pending row for it, since removed (`runs/signoff_1.rst`). The next whole run on
+this layout is the first that can pass. The routed utilization of 52.24% stands open against 52% in
 `signoff/pending`. DRC ran the kit's main rules only, because `[decks] extra_rules = false` leaves the
 extra rules out, as sign-off does at a release of a block over 10,000 cells.
 
@@ -68,7 +70,7 @@ Closed:
 
 Open:
 
-- a whole sign-off run that ends in SIGNOFF PASS with its figures recorded in `runs/signoff.csv`
+- a whole sign-off run that ends in SIGNOFF PASS, judged against the figures now in `runs/signoff.csv`
 - routed utilization 52.24% against 52%: the 52% outline (2,926.56 x 1,463.28 um) is derived at RTL
   freeze (`runs/rtl_freeze.rst`) and goes into the floorplan with the next layout run
 - the kit's extra DRC rules, left out of the sign-off runs (on route-2 five of their six decks found no
