@@ -45,7 +45,7 @@ verdict = status=$$? ; { test $$status -eq 0 && grep -q '$(3)' $(2) && echo "$(1
 
 .PHONY: checks check-occ check-reset check-reset-rtl check-reset-netlist check-scan check-utilization \
         check-utilization-placed check-clock-tree fail-demos fail-demo-occ fail-demo-reset fail-demo-scan-length \
-        fail-demo-scan-link fail-demo-utilization fail-demo-clock-tree fail-demo-missing
+        fail-demo-scan-link fail-demo-utilization fail-demo-utilization-band fail-demo-clock-tree fail-demo-missing
 
 checks: check-occ check-reset check-scan check-utilization check-clock-tree
 
@@ -157,6 +157,12 @@ fail-demo-utilization:
 	@$(PYTHON) scripts/bad_inputs.py crowd-def $(PLACED_DEF) $(CHECKS_BUILD)/crowded.def --box 100 240 1500 390
 	@$(call UTILIZATION,$(CHECKS_BUILD)/crowded.def,$(CHECKS_BUILD)/utilization_crowded.log)
 
+# The routed design judged against a 55% target, outside the band.
+fail-demo-utilization-band:
+	@$(call need,$(LAYOUT_DEF),utilization)
+	@mkdir -p $(CHECKS_BUILD)
+	@TARGET_UTILIZATION=55 $(call UTILIZATION,$(LAYOUT_DEF),$(CHECKS_BUILD)/utilization_band.log)
+
 # CLOCK INSERTION AND SKEW
 check-clock-tree:
 	@$(PYTHON) scripts/check_clock_tree.py $(LAYOUT_DEF) --openroad $(OPENROAD) --threads $(CHECK_THREADS) \
@@ -173,7 +179,7 @@ fail-demo-missing:
 
 # Every demonstration must fail.
 FAIL_DEMOS = fail-demo-occ fail-demo-reset fail-demo-scan-length fail-demo-scan-link fail-demo-utilization \
-             fail-demo-clock-tree fail-demo-missing
+             fail-demo-utilization-band fail-demo-clock-tree fail-demo-missing
 
 fail-demos:
 	@mkdir -p $(CHECKS_BUILD)
