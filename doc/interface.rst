@@ -552,143 +552,66 @@ copy) when n mod 2D < D. With D = 0 every frame is decoded alone with copy B era
 Registers
 ---------
 
-Unused bits read as 0 and are ignored on writes. Settings (RW) are held in shadow registers on the ring
-and copied into their fast domain, as described under Settings transfer. Status registers are copies of
-counters that run in the fast domain that produces them, refreshed by every round trip of that domain's
-link. Each counter is 16 bits and saturates at 0xFFFF. A counter is cleared only by the reset of the
-domain that owns it.
+The ring node holds every register. Settings (RW) are shadow registers in the ring domain, copied into
+the fast domain that uses them as described under Settings transfer. Status registers (RO) are copies
+of counters and flags that run in the fast domain that produces them, refreshed by every round trip of
+that domain's link. Access is one of:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 6 18 26 7 10 33
+- RW: read and written over the ring. Only the ring writes a setting, so no hardware update can meet a
+  ring write on one.
+- RO: read only. A write sets the error bit of the answer and changes nothing.
+- WO: a bit that acts when it is written as 1 and reads as 0.
 
-   * - address
-     - name
-     - fields
-     - access
-     - reset value
-     - meaning
-   * - 0x00
-     - ID
-     - [31:0] 0x0BB50001
-     - RO
-     - 0x0BB50001
-     - block identity
-   * - 0x01
-     - CTRL
-     - [0] DSP_ENABLE, [1] FEC_ENABLE, [2] AUTO_DECODE
-     - RW
-     - 0x00000000
-     - DSP_ENABLE lets samples in. FEC_ENABLE lets soft bits be stored. AUTO_DECODE queues a decode for
-       every stored pair.
-   * - 0x02
-     - NCO_FREQ
-     - [31:0] phase step per sample
-     - RW
-     - 0x00000000
-     - 2^32 is one turn. Taken at sample 0 of every symbol.
-   * - 0x03
-     - SYM_OFFSET
-     - [11:0] samples skipped
-     - RW
-     - 0x00000000
-     - samples skipped after the sample port opens. Taken while the port is closed.
-   * - 0x04
-     - FRAME_ALIGN
-     - [8:0] row
-     - RW
-     - 0x00000000
-     - every write makes the next symbol to start take this row number
-   * - 0x05
-     - SOFT
-     - [3:0] SOFT_SHIFT, [5:4] SMOOTH
-     - RW
-     - 0x00000000
-     - soft-bit scaling 2^-(12+SOFT_SHIFT) and reference smoothing 2^-SMOOTH. Taken at the start of
-       each symbol.
-   * - 0x06
-     - FEC_MODE
-     - [5:0] PUNCT, [11:8] MODE (RO, 1 = MP1)
-     - RW
-     - 0x0000011F
-     - bit k of PUNCT keeps output k mod 3 of step k div 3 of each pair of trellis steps. Taken at
-       the start of each decode.
-   * - 0x07
-     - DRAM_BASE
-     - [31:0] byte address
-     - RW
-     - 0x00000000
-     - address of slot 0. Bits 6:0 read back as written but are taken as 0.
-   * - 0x08
-     - SLOT_STRIDE
-     - [31:0] bytes
-     - RW
-     - 0x00000000
-     - distance between slots, at least 365,440 (0x00059380). Bits 6:0 are taken as 0.
-   * - 0x09
-     - SLOTS
-     - [2:0] NUM_SLOTS, [5:4] DIV_DELAY
-     - RW
-     - 0x00000000
-     - slots 0 to NUM_SLOTS - 1 take received frames. DIV_DELAY is the diversity delay D in frames, 0
-       for decoding every frame alone.
-   * - 0x0A
-     - DEC_CMD
-     - [2:0] SLOT_A, [6:4] SLOT_B, [8] USE_B, [31] START (WO)
-     - RW
-     - 0x00000000
-     - a write with START set queues a decode of SLOT_A, and of SLOT_B with USE_B. START reads 0.
-   * - 0x0B
-     - STATUS
-     - [0] DSP_OPEN, [1] FEC_OPEN, [2] DEC_BUSY
-     - RO
-     - 0x00000000
-     - a domain is open once every setting has reached it after its reset. DEC_BUSY is set during a
-       decode.
-   * - 0x10
-     - SYM_DROPPED
-     - [15:0]
-     - RO
-     - 0x00000000
-     - symbols dropped because no symbol buffer was free (clk_dsp)
-   * - 0x11
-     - FIFO_OVERFLOW
-     - [15:0]
-     - RO
-     - 0x00000000
-     - overflow events of the soft-bit FIFO (clk_dsp)
-   * - 0x12
-     - FRAMES_WRITTEN
-     - [15:0]
-     - RO
-     - 0x00000000
-     - frames stored complete, counted at their last write response (clk_fec)
-   * - 0x13
-     - FRAMES_DECODED
-     - [15:0]
-     - RO
-     - 0x00000000
-     - decodes whose last word the stream has taken (clk_fec)
-   * - 0x14
-     - FRAMES_DROPPED
-     - [15:0]
-     - RO
-     - 0x00000000
-     - frames that found no free slot (clk_fec)
-   * - 0x15
-     - AXI_ERRORS
-     - [15:0]
-     - RO
-     - 0x00000000
-     - B responses and R bursts that were not OKAY (clk_fec)
-   * - 0x16
-     - LAST_DECODE_CYCLES
-     - [31:0]
-     - RO
-     - 0x00000000
-     - clk_fec cycles from the start of the last decode to the acceptance of its last word
+No register is cleared by a read or by writing ones to it. Bits outside the fields read as 0 and are
+ignored on writes. Addresses 0x0C to 0x0F and 0x17 to 0x1F are unmapped: a read returns 0 and a write
+changes nothing, and both set the error bit.
 
-Any other address is unmapped.
+The reset column gives the value read after the reset that the next column names. A shadow is cleared
+by rst_ring_n alone, and the fast domain's copy of it is reloaded from the shadow after its own reset.
+A status copy is cleared by rst_ring_n, and the counter behind it only by the reset of its own domain.
+Each counter is 16 bits and stops at 0xFFFF.
+
+.. csv-table::
+   :header: address, register, bits, field, access, reset, cleared by, meaning
+   :widths: 7, 13, 6, 12, 6, 10, 10, 36
+
+   0x00, ID, 31:0, ID, RO, 0x0BB50001, none, "block identity, a constant"
+   0x01, CTRL, 0, DSP_ENABLE, RW, 0, rst_ring_n, lets samples in (clk_dsp)
+   0x01, CTRL, 1, FEC_ENABLE, RW, 0, rst_ring_n, lets soft bits be stored (clk_fec)
+   0x01, CTRL, 2, AUTO_DECODE, RW, 0, rst_ring_n, queues a decode for every stored pair (clk_fec)
+   0x02, NCO_FREQ, 31:0, NCO_FREQ, RW, 0, rst_ring_n, phase step per sample with 2^32 a turn. Taken at sample 0 of every symbol.
+   0x03, SYM_OFFSET, 11:0, SYM_OFFSET, RW, 0, rst_ring_n, samples skipped after the sample port opens. Taken while the port is closed.
+   0x04, FRAME_ALIGN, 8:0, FRAME_ALIGN, RW, 0, rst_ring_n, row number. Every write gives it to the next symbol that starts.
+   0x05, SOFT, 3:0, SOFT_SHIFT, RW, 0, rst_ring_n, soft-bit scaling 2^-(12 + SOFT_SHIFT). Taken at the start of each symbol.
+   0x05, SOFT, 5:4, SMOOTH, RW, 0, rst_ring_n, reference smoothing 2^-SMOOTH. Taken at the start of each symbol.
+   0x06, FEC_MODE, 5:0, PUNCT, RW, 0x1F, rst_ring_n, bit k keeps output k mod 3 of step k div 3 of each pair of trellis steps. Taken at the start of each decode.
+   0x06, FEC_MODE, 11:8, MODE, RO, 1, none, "service mode, 1 for MP1, the only one. A write to these bits is ignored without an error."
+   0x07, DRAM_BASE, 31:0, DRAM_BASE, RW, 0, rst_ring_n, byte address of slot 0. Bits 6:0 read back as written but are taken as 0.
+   0x08, SLOT_STRIDE, 31:0, SLOT_STRIDE, RW, 0, rst_ring_n, "bytes between slots, at least 365,440 (0x00059380). Bits 6:0 are taken as 0."
+   0x09, SLOTS, 2:0, NUM_SLOTS, RW, 0, rst_ring_n, slots 0 to NUM_SLOTS - 1 take received frames
+   0x09, SLOTS, 5:4, DIV_DELAY, RW, 0, rst_ring_n, "diversity delay D in frames, 0 for decoding every frame alone"
+   0x0A, DEC_CMD, 2:0, SLOT_A, RW, 0, rst_ring_n, first slot of a commanded decode
+   0x0A, DEC_CMD, 6:4, SLOT_B, RW, 0, rst_ring_n, second slot of a commanded decode
+   0x0A, DEC_CMD, 8, USE_B, RW, 0, rst_ring_n, the commanded decode reads SLOT_B as copy B
+   0x0A, DEC_CMD, 31, START, WO, 0, none, a write with START set queues a decode of the fields written with it
+   0x0B, STATUS, 0, DSP_OPEN, RO, 0, "rst_ring_n, rst_dsp_n", every setting has reached clk_dsp since its last reset. Taken from the ring side of the link.
+   0x0B, STATUS, 1, FEC_OPEN, RO, 0, "rst_ring_n, rst_fec_n", every setting has reached clk_fec since its last reset. Taken from the ring side of the link.
+   0x0B, STATUS, 2, DEC_BUSY, RO, 0, "rst_ring_n, rst_fec_n", a decode runs (copy)
+   0x10, SYM_DROPPED, 15:0, SYM_DROPPED, RO, 0, "rst_ring_n, rst_dsp_n", symbols dropped because no symbol buffer was free (copy)
+   0x11, FIFO_OVERFLOW, 15:0, FIFO_OVERFLOW, RO, 0, "rst_ring_n, rst_dsp_n", overflow events of the soft-bit FIFO (copy)
+   0x12, FRAMES_WRITTEN, 15:0, FRAMES_WRITTEN, RO, 0, "rst_ring_n, rst_fec_n", frames stored complete counted at their last write response (copy)
+   0x13, FRAMES_DECODED, 15:0, FRAMES_DECODED, RO, 0, "rst_ring_n, rst_fec_n", decodes whose last word the stream has taken (copy)
+   0x14, FRAMES_DROPPED, 15:0, FRAMES_DROPPED, RO, 0, "rst_ring_n, rst_fec_n", frames that found no free slot (copy)
+   0x15, AXI_ERRORS, 15:0, AXI_ERRORS, RO, 0, "rst_ring_n, rst_fec_n", B responses and R bursts that were not OKAY (copy)
+   0x16, LAST_DECODE_CYCLES, 31:0, LAST_DECODE_CYCLES, RO, 0, "rst_ring_n, rst_fec_n", clk_fec cycles from the start of the last decode to the acceptance of its last word (copy). It does not saturate.
+
+DEC_CMD reads back SLOT_A, SLOT_B and USE_B as last written, with START as 0. A write to DEC_CMD without
+START changes the fields and starts nothing. FRAME_ALIGN is a command on every write, DEC_CMD only with
+START.
+
+LAST_DECODE_CYCLES counts from 1 at the start of a decode and is loaded when the pins take the decode's
+last word. It is 32 bits wide and wraps after 2^32 cycles (37 s at 115 MHz), which only a stream held
+back that long can reach.
 
 Settings transfer
 -----------------
@@ -742,12 +665,43 @@ Where requests meet
      - The capture is lost with the rest of that domain's settings and the reload replaces it. A
        command in that round, or a FRAME_ALIGN strobe already delivered, is lost with it.
    * - ring read of a register being written
-     - Packets pass the node one at a time. A read returns the value of every write packet whose last
-       byte came before the read's byte 1, and a 32-bit value is never split.
+     - Packets pass the node one at a time. A write takes effect in the idle cycle after its packet and a
+       read samples when its byte 1 arrives, so the two never fall in one cycle. A read returns the
+       value of every write packet whose last byte came before the read's byte 1, and a 32-bit value is
+       never split.
+   * - ring write in the cycle in which rst_ring_n takes effect
+     - The reset wins. The shadow takes its reset value and the write is lost.
+   * - ring write to a read-only register while hardware updates it
+     - The answer carries the error bit and the register is not changed. The hardware update goes on. A
+       write to FEC_MODE changes PUNCT and ignores MODE without an error.
+   * - CTRL written
+     - Each fast domain takes its own bits over its own link, so DSP_ENABLE and FEC_ENABLE can change at
+       different times, each within the six cycles above.
+   * - FRAME_ALIGN written twice before its transfer
+     - One strobe is delivered, with the second row number.
+   * - DEC_CMD written with START, and again before its transfer
+     - One decode is started, with the fields of the last write, whether or not that write set START.
    * - ring read of a setting just written
      - The read returns the shadow at once. The fast domain applies it within the six cycles above.
    * - ring read of a status register while its counter counts
      - The copy is at most one link round old and is read whole.
+   * - counter event in the cycle of the snapshot
+     - The snapshot takes the value before the event, and the event shows in the next round.
+   * - counter event in the cycle in which its domain's reset takes effect
+     - The reset wins and the event is not counted.
+   * - counter event at 0xFFFF
+     - The counter stays at 0xFFFF.
+   * - failed B response and the end of a failed R burst in one cycle
+     - AXI_ERRORS counts at most one a cycle. The B response is counted in that cycle and the R burst in
+       the first later cycle without a failed B response. A second failed R burst that ends while the
+       first still waits behind failed B responses is counted together with it, once.
+   * - ring read of a status register while its fast domain is in reset or reloads
+     - No round trip completes while the link is down, so the read returns the last copy taken before
+       the reset. DEC_BUSY can therefore read 1 while FEC_OPEN reads 0. Once the domain is open again,
+       its counters read from 0.
+   * - ring read of a status register after rst_ring_n
+     - The reload refreshes the copies before the node takes a packet. The copies of a fast domain that
+       is held in its own reset read 0 until its link is up.
    * - sample while the DSP domain is closed or disabled
      - Ignored. The framer is idle and the next accepted sample is stream sample 0.
    * - symbol start while no symbol buffer is free
@@ -773,7 +727,12 @@ Where requests meet
        complete flag. The pair is decoded with that copy read as erasures (zero). A pair with neither
        copy is not decoded.
    * - decode queue full
-     - The queue holds eight decodes. An automatic decode waits, and a command that finds it full is lost.
+     - The queue holds eight decodes. An automatic pair that finds it full is not decoded. Its slots are
+       freed and no counter counts it. A command waits for room in a holding register of one entry, and
+       in a cycle in which both are ready the automatic pair goes first. With at most seven slots the
+       automatic pairs alone never fill the queue, so it fills only with commands.
+   * - command arriving while the previous one waits for room in the queue
+     - The new command replaces the waiting one, which is lost.
    * - stream held back (dec_ready low)
      - The decoder stalls, the read-back stalls when staging is full, and later pairs wait in the queue.
        Received frames keep being stored while slots last, and are then dropped and counted.
