@@ -5,11 +5,91 @@ Integration notes
 ``bbrx`` is the FM IBOC layer-1 receive baseband, a flat hard block in IHP SG13G2 with nine SRAMs. It
 takes samples from the digital front end on clk_dsp, uses SoC DRAM through a 64-bit AXI4 master on
 clk_fec, sends decoded frames on a 32-bit stream on clk_fec and is controlled over the register ring on
-clk_ring. These notes give what the chip team must provide around it. The interface document gives
-every port, register and outcome, and the specification gives the design.
+clk_ring. These notes give what the chip team must provide around it and what it receives. The
+interface document gives every port, register and outcome, and the specification gives the design.
 
 The block is not signed off. The views below are built by the Makefile from the routed database, and
 the README lists what is still open.
+
+Layout figures
+==============
+
+Every figure in these notes that comes from a layout run stands in this table, with the run that
+measured it. A new layout run replaces the rows it measures. The other sections refer to the rows by
+name and repeat no figure.
+
+Corners: slow is 1.08 V and 125 C, fast is 1.32 V and -40 C (the SRAMs' views at -55 C), typical is
+1.2 V and 25 C. Clock figures run from the clock port through the controller and the tree to every
+register and SRAM clock pin, apart from the controllers' own flops, with derates of 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 22 32
+
+   * - figure
+     - corner
+     - value
+     - run (record, section)
+   * - clk_dsp insertion, latest pin
+     - slow / fast
+     - 2.130 / 0.899 ns
+     - route-3, b423191 (Own checks, Results)
+   * - clk_dsp earliest pin
+     - slow / fast
+     - 1.970 / 0.809 ns
+     - route-3, b423191 (Own checks, Results)
+   * - clk_dsp skew
+     - slow / fast
+     - 0.160 / 0.090 ns
+     - route-3, b423191 (First whole sign-off, Route-3)
+   * - clk_fec insertion, latest pin
+     - slow / fast
+     - 1.964 / 0.830 ns
+     - route-3, b423191 (Own checks, Results)
+   * - clk_fec earliest pin
+     - slow / fast
+     - 1.775 / 0.734 ns
+     - route-3, b423191 (Own checks, Results)
+   * - clk_fec skew
+     - slow / fast
+     - 0.189 / 0.095 ns
+     - route-3, b423191 (First whole sign-off, Route-3)
+   * - clk_ring insertion
+     - both
+     - not measured
+     - no check measures the ring's tree
+   * - scan_clk to the ring's flops, shift mode
+     - fast
+     - 0.52 ns
+     - route-1 (Clock trees, Shift-mode hold), not measured since
+   * - scan_clk to the fast domains' flops, shift mode
+     - fast
+     - 0.93 ns
+     - route-1 (Clock trees, Shift-mode hold), not measured since
+   * - static IR drop, VDD / VSS
+     - typical
+     - within 3% (ir 2 of 2 pass); drop not recorded
+     - route-3, second whole run (First whole sign-off, Second whole run)
+   * - static IR drop, VDD / VSS
+     - typical
+     - 0.74 mV (0.06%) / 0.82 mV (0.07%)
+     - route-2, first whole run (First whole sign-off, Route-2)
+   * - total power, workload activity
+     - typical
+     - 74.06 mW
+     - route-3, third whole run (First whole sign-off, Third whole run)
+   * - supply pin shapes in the LEF, each net
+     - none
+     - 25: two sides of the core ring and 23 straps
+     - route-3 views
+   * - north pin pitch
+     - none
+     - 8.74 um
+     - route-3 (die width 2,920 um)
+   * - clock pin heights above the die's south edge
+     - none
+     - clk_ring 808, scan_clk 796, clk_dsp 772, clk_fec 748 um
+     - route-3 (die height 1,460 um)
 
 Clocks
 ======
@@ -25,16 +105,23 @@ scan_clk   25 MHz      test controller       shift, and capture of the ring
 
 Each fast clock enters the block on the west edge and passes the block's own clock controller
 (``u_occ_dsp``, ``u_occ_fec``), which is the root of that clock tree. The SoC must not put another
-test clock controller in front of these clocks. It delivers the PLL clock to the pin, balanced to the
-pin only, because the block's insertion delay (at most 2.7 ns, controller included, with skew within
-0.6 ns) is counted from its clock port. On the routed design route-3 it is 2.130 ns (clk_dsp) and
-1.964 ns (clk_fec) at the slow corner and 0.899 and 0.830 ns at the fast corner, with skew of at most
-0.189 ns (``runs/signoff_1.rst``). The PLLs must run in test mode too, because the capture pulses are
-cut from them.
+test clock controller in front of these clocks. The PLLs must run in test mode too, because the capture
+pulses are cut from them.
 
 Each fast clock pin drives one port buffer, then the controller's muxes and a root buffer, and the
-block's own trunk on Metal4 and Metal5 takes the clock from there across the die. From route-3 on,
-scan_clk also has its own buffer at its pin, which the first whole sign-off run asked for.
+block's own trunk on Metal4 and Metal5 takes the clock from there across the die. scan_clk has its own
+buffer at its pin and reaches every flop through the same trees, behind the controllers' and the
+ring's muxes. The block's limits are 2.7 ns of insertion, controller included, and 0.6 ns of skew in
+each fast domain at both corners.
+
+Balancing. The port budgets of the constraints are counted from the clock edge at the block's port
+registers, not at its clock pin. Each port delay is set against the register whose clock arrival lies
+nearest the mean of its domain. The fabric tile's flops must therefore be balanced against the block's
+registers. To the SoC's tree builder the block's clock pin is a sink whose latency is the block's
+insertion, which lies between the earliest and the latest pin of the layout figures at each corner. A
+SoC that balances to the pin alone loses that insertion from the outside budget of every output (4.3 ns
+on AXI4, 4.0 ns on the stream) and from the hold margin of every input. The Liberty views hold the
+insertion in their port arcs, so the SoC's timing with them shows either case as it is.
 
 No phase relation between the clocks is assumed. Every crossing inside the block is synchronized, and
 the block's constraints bound each crossing path by the faster period.
@@ -43,23 +130,56 @@ Resets
 ======
 
 The block has one active-low reset per domain: rst_dsp_n, rst_fec_n and rst_ring_n. Each may be
-asserted asynchronously, alone or with the others, for any length, and a 1 ns pulse is caught. Release
-is synchronized inside the block, so the pins need no synchronizer. The outcome of each reset alone is
-given in the interface document.
+asserted asynchronously, alone or with the others, for any length, and a 1 ns pulse is caught. The pins
+need no synchronizer outside the block. Each pin feeds up to three resets inside:
 
-rst_fec_n is also the reset of everything the block talks to on clk_fec:
+- the unit reset (``reset_sync``), which asserts at once and releases two edges of the domain's clock
+  after the pin rises;
+- the port reset (``reset_edge_sync``), which asserts and releases on clock edges, so that no pin
+  changes between edges, and releases one edge after the unit reset;
+- the FIFO's flush, which either fast reset starts and each side of the FIFO takes through a reset of
+  its own clock edges.
 
-- It is the ARESETn of the AXI4 master port. The interconnect port that the block drives must take
-  the same reset. It must complete or abort every burst that the reset cuts, so that no response to a
-  transaction issued before the reset reaches the block after it.
-- It is the reset of the decoded stream. The stream's consumer must take the same reset, because a
-  frame cut by it never gets its last word, and dec_valid falls on a clock edge.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
 
-rst_dsp_n needs nothing from the sample source, because samples are ignored while the DSP domain is
-closed. rst_ring_n returns every setting to its reset value in both fast domains, including CTRL, so
-firmware must program the block again after it.
+   * - pin
+     - inside the block
+     - rule for the SoC
+   * - rst_dsp_n
+     - The framer, FFT and estimator reset at once. The sample port register clears on the second or
+       third clk_dsp edge. The FIFO is flushed on both sides, and the decoder domain drops words up to
+       the next frame start. The settings of the domain are reloaded from the ring before the sample
+       port opens again.
+     - clk_dsp must run while the pin is low and after it rises, because the port register clears and
+       the release ends on clock edges. The sample source needs no reset, since samples are ignored
+       while the domain is closed. Firmware needs control of this pin for the estimator (Firmware
+       duties).
+   * - rst_fec_n
+     - The decoder domain resets at once. The AXI slices and the stream slice clear on the second or
+       third clk_fec edge, so every valid and ready output falls on an edge. Every slot is freed and
+       the decode queue emptied. Settings are reloaded before the AXI port and the FIFO reader open.
+     - clk_fec must run while the pin is low and after it rises. The pin is the ARESETn of the AXI4
+       master port and the reset of the decoded stream, so the interconnect port and the stream's
+       consumer must take the same reset. The interconnect must complete or abort every burst that the
+       reset cuts, so that no response to a transaction issued before the reset reaches the block
+       after it. A frame cut by the reset never gets its last word.
+   * - rst_ring_n
+     - The node and its shadows clear on a clk_ring edge, since the assertion is synchronized too. The
+       reset values, CTRL included, are then sent to both fast domains, which close their ports while
+       the links are down. The node passes nothing until every setting has arrived and its input has
+       been idle for one cycle.
+     - clk_ring must run. A packet sent during the reset or the reload is dropped whole and never
+       returns, so the ring master reads ID (0x0BB50001) until it is answered. Firmware must then
+       program the block again.
 
-In test mode every reset synchronizer is bypassed and each domain is reset straight from its pin.
+The three resets may be released in any order. A fast domain that leaves reset while the ring is in
+reset, or the reverse, opens once its link is up and its settings are reloaded.
+
+In test mode every reset synchronizer is bypassed and each domain is reset straight from its pin. The
+tester holds every reset inactive through shift and capture, and the constraints bound each reset pin
+to one clk_dsp period in all three modes.
 
 Register ring
 =============
@@ -71,9 +191,7 @@ The block is one node of the SoC's daisy-chained register ring, with node ID 0x0
 - Packets of six bytes separated by at least one idle cycle.
 - Two clk_ring cycles of latency for its position in the ring.
 
-After rst_ring_n the node passes nothing until every setting has reached both fast domains and its
-input has then been idle for one cycle. A packet sent in that time is dropped whole and never returns.
-The ring master should therefore read ID (0x0BB50001) after a ring reset until it is answered.
+The register map and the outcome wherever two requests meet are in the interface document.
 
 Samples, DRAM and stream
 ========================
@@ -99,6 +217,39 @@ latency of 40 clk_fec cycles from the AR handshake to the first R beat.
 Stream. dec_valid, dec_data and dec_last with dec_ready, on clk_fec, 4.0 ns of the period outside the
 block. A P1 frame is 4,568 words. The decode time is counted with dec_ready held high, and a consumer
 that holds dec_ready low stalls the decoder and then the storing of new frames.
+
+Firmware duties
+===============
+
+The block runs no program of its own. Firmware on the SoC must do the following over the ring, and
+through the SoC's reset control for rst_dsp_n.
+
+Start-up, and after every rst_ring_n:
+
+1. Read ID until it is answered.
+2. Write NCO_FREQ, SYM_OFFSET, SOFT, FEC_MODE, DRAM_BASE, SLOT_STRIDE (at least 0x00059380, bits 6:0
+   are taken as 0) and SLOTS, with NUM_SLOTS at least DIV_DELAY + 2 for automatic decoding at full rate.
+3. Write CTRL last. Writes take effect in the order written at the specified clocks.
+4. Read STATUS until DSP_OPEN and FEC_OPEN are both set.
+
+Estimator reference polarity. The estimator takes the polarity of each reference subcarrier from the
+first symbol it sees after rst_dsp_n. If any reference of that symbol carries a flip of the control
+sequence, the soft bits of the partitions next to it are wrong, and if all carry one, every soft bit is
+inverted. This lasts until the next rst_dsp_n. The sync of the control sequence that would resolve it
+is not built, so firmware must reset the DSP domain and open it so that the first symbol framed has
+every reference unflipped. Clearing CTRL.DSP_ENABLE keeps the estimates, and so does a ring reset. Only
+rst_dsp_n starts them afresh, so the SoC must give firmware control of that pin.
+
+While running:
+
+- Steer the NCO with NCO_FREQ, which the framer takes at sample 0 of every symbol.
+- Set the symbol's row with FRAME_ALIGN once the frame position is known. Every write restarts the row
+  count at the next symbol.
+- Keep the DRAM region of the slots for the block alone. Slots at or above NUM_SLOTS are never written
+  by the receiver and can hold frames for replay through DEC_CMD.
+- Read the counters as differences. Each saturates at 0xFFFF and is cleared only by its own domain's
+  reset.
+- After rst_fec_n, expect the pairing of copies to start afresh from the next frame start.
 
 Test
 ====
@@ -132,35 +283,62 @@ clk_dsp and clk_fec are never captured at speed, because no pattern pulses both.
 Pins
 ====
 
-The north edge holds the samples, the AXI4 port and the stream, 326 pins in the fabric tile's order,
-which the interface document gives. The flow's generator writes that order from the tile's interface
-list, one pin a line from west to east. The list interleaves both fast domains' ports along the whole
-edge. The order is frozen with the RTL, so a
-change to the tile's list means a new layout of the block.
+The pin order is frozen with the RTL. The north edge holds the samples, the AXI4 port and the stream,
+326 pins in the fabric tile's order. The west edge holds the other 52. A change to either list means a
+new layout of the block.
 
-The west edge holds 52 pins on Metal3, 12 um apart and centred on the die's mid-height (730 um): the
-ring at the top, the clocks and resets near mid-height, the test pins below. The north pins are on
-Metal2, 8.74 um apart over the core's width. The LEF gives every pin's layer and position. The clock
-pins of the routed block stand at these heights above the die's south edge:
+North edge. The fabric tile's interface list, ``doc/fabric_interface.csv``, has one row a column of the
+tile from west to east, 72 in all: 64 bit slices with a control group after every eight. Slice s holds
+m_axi_rdata[s] and m_axi_wdata[s], even slices add dec_data[s/2], and every fourth slice adds
+smp_i[s/4] and smp_q[s/4]. The control groups hold, in order from west to east:
 
-=========  ==========
-pin        height (um)
-=========  ==========
-clk_ring   808
-scan_clk   796
-clk_dsp    772
-clk_fec    748
-=========  ==========
+1. smp_valid
+2. m_axi_wstrb[0:7], m_axi_wlast, m_axi_wvalid, m_axi_wready
+3. the AW channel, m_axi_awid[0:3] to m_axi_awready
+4. the B channel
+5. the AR channel, m_axi_arid[0:3] to m_axi_arready
+6. m_axi_rid[0:3], m_axi_rresp[0:1], m_axi_rlast, m_axi_rvalid, m_axi_rready
+7. dec_valid, dec_ready, dec_last
+8. none (the east end)
 
-Pin order files:
+The list interleaves both fast domains' ports along the whole edge. ``scripts/pin_order.py`` expands it
+into ``flow/pin_order.txt`` (``make pin-order``), one pin a line from west to east, with a first line
+that names the generator. The script refuses a list whose columns are out of sequence, that names a
+pin twice or that does not give exactly 326 pins. The generated file is committed, and make writes it
+again whenever the list or the script changes. The floorplan spreads the north pins on Metal2 over the
+core's width in that order, at (die width - 70 um) / 326, which the layout figures give.
 
-- ``doc/fabric_interface.csv`` is the fabric tile's interface list, one row a column of the tile from
-  west to east, each with its slice or control group and its signals.
-- ``scripts/pin_order.py`` writes the north order from it into ``flow/pin_order.txt`` (``make
-  pin-order``), one pin a line from west to east. The generated file says so in its first line. The
-  script refuses a list that repeats a pin or does not give exactly 326.
-- The floorplan places the north pins in that order, and ``scripts/check_floorplan.py`` holds the
-  placed design to it in CI.
+West edge. ``west_pins`` in ``flow/settings.tcl`` lists the 52 pins from top to bottom. They are on
+Metal3, 12 um apart and centred on the die's mid-height, so each pin's height is fixed against the
+middle of the edge:
+
+=========================================================  ===================================
+pins, top to bottom                                        height above mid-height (um)
+=========================================================  ===================================
+ring_out_valid, ring_out_data[7] to ring_out_data[0]       +306 to +210
+ring_in_valid, ring_in_data[7] to ring_in_data[0]          +198 to +102
+rst_ring_n, clk_ring, scan_clk, test_mode                  +90, +78, +66, +54
+clk_dsp, rst_dsp_n, clk_fec, rst_fec_n                     +42, +30, +18, +6
+scan_en, test_occ_sel                                      -6, -18
+scan_in[0], scan_out[0], ... scan_in[11], scan_out[11]     -30 to -306, in pairs
+=========================================================  ===================================
+
+The LEF gives every pin's layer and position. The clock pins' heights on route-3 are in the layout
+figures.
+
+Floorplan check. ``scripts/check_floorplan.py`` holds the placed design to these lists
+(``make check-floorplan``, in CI on every landing). Among its items:
+
+- pin_lists: every port is on one of the two lists, and every listed pin is a port;
+- pin_sides: each north pin lies within 5 um of the die's top edge, each west pin within 5 um of its
+  west edge;
+- pin_order: the north pins stand from west to east and the west pins from top to bottom, each in the
+  order of its list;
+- pin_layers: north pins on Metal2, west pins on Metal3;
+- supply_pins: VDD and VSS only, on TopMetal2 only.
+
+The check reads the placed DEF of CI's flow, not the final DEF, and it holds the order of the pins, not
+their pitch. The routed layout keeps the pins of the floorplan, because no later stage moves them.
 
 The SDC drives each input from sg13g2_buf_2 and loads each output with 10 fF, the tile's flop and a
 short wire. A stronger load or a weaker driver on the SoC side needs the budgets above to be agreed
@@ -169,43 +347,198 @@ again.
 Power
 =====
 
-The block has one supply, VDD, and its ground VSS. Their pins are on TopMetal2, 25 shapes for each
-net in the LEF: the north and south sides of the core ring (10 um wide) and 23 horizontal straps
-(3 um wide, 60 um pitch) that cross the whole block, VDD and VSS alternating 30 um apart. The SoC's
-grid can land on any of them. The grid inside uses TopMetal1 and TopMetal2, and signals use Metal1 to
-Metal5, so nothing of the block's own routing stands above Metal5 except the grid. The SRAMs' array
-supply is tied to VDD inside the block.
+The block has one supply, VDD, and its ground VSS. ``flow/power.tcl`` builds the grid with the sizes of
+``flow/settings.tcl``:
 
-The block is held to a static IR drop of 3% per rail from its own supply pins, at the typical corner
-with the activity of its workload. Drops of the levels add, so the SoC's grid must deliver the block's
-pins within the SoC's own share of the chip's budget.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - part
+     - layers
+     - size
+   * - core ring
+     - TopMetal1, TopMetal2
+     - 10 um wide, 5 um apart, 4 um outside the core, in the 35 um margin between core and die
+   * - straps
+     - TopMetal1 (vertical), TopMetal2 (horizontal)
+     - 3 um wide, 60 um pitch, VDD and VSS alternating 30 um apart over the whole core, joined to the
+       ring
+   * - rails
+     - Metal1
+     - 0.44 um, on every row, joined to the TopMetal1 straps by via stacks
+   * - SRAM grid
+     - Metal5
+     - 2 um stripes at 20 um pitch inside each macro's outline, crossing its Metal4 supply pins and
+       taking the TopMetal1 straps
+
+The supply pins are every TopMetal2 shape of the grid: the north and south sides of the core ring and
+the horizontal straps that cross the whole block. The SoC's grid can land on any of them. The SRAMs'
+VDD!, VDDARRAY! and VSS! are joined to VDD and VSS inside the block, so there is no separate array
+supply. Signals use Metal1 to Metal5, so nothing of the block stands above Metal5 but the grid.
+
+The block is held to a static IR drop of 3% per rail (36 mV of 1.2 V) from its own supply pins, at the
+typical corner with the activity of its workload. Its figures are in the layout figures. Drops of the
+levels add, so the SoC's grid must deliver the block's pins within the SoC's own share of the chip's
+budget, and the block's 3% comes on top of that share.
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout into ``build/bbrx/views/``. ``make gds`` merges
-the final DEF with the kit's cell and SRAM layouts (``scripts/merge_gds.py``) and ``make views``
-builds the rest, the GDS included. ``make signoff`` builds both before it runs the sign-off.
+The Makefile builds every view from a clean checkout into ``build/bbrx/views/``: ``make views`` builds
+them all, and each file can be made on its own by its path. ``make signoff`` builds them before it runs
+the sign-off. Nothing built is committed.
 
 .. list-table::
    :header-rows: 1
+   :widths: 17 9 20 54
 
    * - file
+     - corner
+     - built by
      - contents
    * - ``bbrx.gds``
-     - the routed block merged with the kit's cells and SRAMs. Pin shapes are on the pin datatype and
-       also drawn on the metal.
+     - none
+     - ``make gds``, then copied by ``make views``
+     - the final DEF merged with the kit's cell and SRAM layouts (``scripts/merge_gds.py``). Pin shapes
+       are on the pin datatype and also drawn on the metal.
    * - ``bbrx.lef``
-     - the abstract, with pins, obstructions and the supply pins
+     - none
+     - ``flow/abstract.tcl``
+     - the abstract: outline, pins, supply pins and obstructions, each used layer blocked whole
    * - ``bbrx_slow.lib``, ``bbrx_fast.lib``
-     - timing of the ports at the slow (1.08 V, 125 C) and the fast (1.32 V, -40 C) corner, each
-       written alone, without the constraints' input drivers
+     - slow, fast
+     - ``flow/views.tcl``, a session for each corner
+     - timing model of the ports, under the functional constraints without their input drivers, on
+       that corner's extracted wires
    * - ``bbrx.v``
-     - the routed netlist, scan chains included
+     - none
+     - copied from the final stage
+     - the routed netlist with scan chains, clock trees, repair buffers and fill
    * - ``bbrx_slow.spef``, ``bbrx_fast.spef``
-     - the extracted parasitics of each corner
+     - slow, fast
+     - ``flow/views.tcl`` with ``flow/extract.tcl``
+     - the routed wires extracted once with the kit's rules, with 12% more capacitance at the slow
+       corner and 12% less at the fast one
    * - ``bbrx_func.sdc``, ``bbrx_shift.sdc``, ``bbrx_capture.sdc``
+     - slow
+     - ``flow/abstract.tcl``
      - the constraints of each mode as the timer holds them after the clock tree
 
-The source constraints, each exception with its reason, are in ``constraints/`` (``func.sdc``,
-``shift.sdc``, ``capture.sdc``). The register map is in the interface document.
+No view is built at the typical corner. The source constraints are in ``constraints/``, and their
+exceptions are listed under Timing exceptions.
+
+What was checked on each view, on route-3. Only the GDS and two of the views are read again by a check.
+The sign-off command takes the synthesized netlist, the final DEF and the GDS, and it writes its own
+final netlist and extracts its own parasitics from that DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 41 42
+
+   * - view
+     - checked
+     - not checked
+   * - ``bbrx.gds``
+     - It is a copy of the GDS that sign-off reads. DRC with the kit's main rules (3 of 3) and LVS
+       (13 of 13) passed on it in the second and third whole runs.
+     - The kit's extra DRC rules, which the runs left out. The inside of the SRAMs, which DRC and LVS
+       take as black boxes. Nothing compares the copy with its source.
+   * - ``bbrx.lef``
+     - Nothing reads it.
+     - Its pins and obstructions against the GDS or the DEF. The floorplan check holds the pins of the
+       placed DEF, not of the LEF.
+   * - ``bbrx_slow.lib``, ``bbrx_fast.lib``
+     - Nothing reads them.
+     - Their arcs against sign-off's timing of the block. They model functional mode only, because
+       they are written under the functional constraints. No typical model is built.
+   * - ``bbrx.v``
+     - It is a copy of the final netlist on which the own checks ran and passed: the controllers'
+       simulation, the four-state reset and the scan shift through all 12 chains.
+     - Equivalence of this file with the RTL. Sign-off's equivalence, RTL and netlist simulation checks
+       passed on the netlist that it writes itself from the same DEF, and CI's equivalence check runs
+       on the placed netlist.
+   * - ``bbrx_slow.spef``, ``bbrx_fast.spef``
+     - The own clock insertion and skew check reads them and passed at both corners.
+     - Their agreement with sign-off's own extraction. Only capacitance is scaled between the corners,
+       so the resistance is that of the one extraction at both.
+   * - ``bbrx_*.sdc``
+     - Nothing reads them. Sign-off reads the source constraints.
+     - That they time the block as the sources do. They are written with the slow libraries and no
+       parasitics, so the register against which each port budget is set can differ from the one that
+       sign-off picks on extracted wires.
+
+Timing exceptions
+=================
+
+Sign-off reads ``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc``. Each sources the shared Tcl
+files of the same folder, and the sign-off's own ``sdc.tcl``, which only works out the reference
+register of the port delays and holds no exception. The table gives every exception that these files
+set, with the file and line of the command. The six crossing rows of a mode come from one loop in
+``crossings.tcl`` over that mode's pairs of clocks, and shift has no pairs. We read each mode into the
+timer with the synthesized netlist and wrote its constraints out again: they held exactly the commands
+of this table, with commands of equal value and kind merged (9 max delays and 6 hold false paths in
+func and in capture, 1 of each in shift).
+
+The constraints set no min delay, no multicycle path, no full false path, no clock groups and no
+disabled timing arc. Every max delay ignores clock latency and has a hold false path on the same
+paths beside it.
+
+.. csv-table::
+   :header: mode, kind, from, to, value, source, reason
+   :widths: 8, 11, 14, 12, 8, 12, 35
+
+   func, case analysis, test_mode, all, 0, func.sdc 7, Functional mode. Each controller passes its PLL clock and the ring mux selects clk_ring.
+   func, case analysis, scan_en, all, 0, func.sdc 8, Functional mode. The scan muxes take functional data and the controllers pass no test clock.
+   func, max delay, clk_dsp, clk_fec, 8.398 ns, crossings.tcl 8, The soft-bit FIFO's write pointer crosses in Gray code into a two-flop synchronizer. The faster period keeps its bits within one cycle of each other.
+   func, hold false path, clk_dsp, clk_fec, , crossings.tcl 9, Asynchronous clocks. The path ends in a synchronizer or in a held register that a synchronized toggle qualifies.
+   func, max delay, clk_fec, clk_dsp, 8.398 ns, crossings.tcl 8, The soft-bit FIFO's read pointer crosses in Gray code into a two-flop synchronizer. The faster period keeps its bits within one cycle of each other.
+   func, hold false path, clk_fec, clk_dsp, , crossings.tcl 9, Asynchronous clocks. The path ends in a synchronizer or in a held register that a synchronized toggle qualifies.
+   func, max delay, clk_ring, clk_dsp, 8.398 ns, crossings.tcl 8, The settings link. Its toggle request ends in a synchronizer and its held word is captured only after the request.
+   func, hold false path, clk_ring, clk_dsp, , crossings.tcl 9, Asynchronous clocks. The path ends in a synchronizer or in a held register that a synchronized toggle qualifies.
+   func, max delay, clk_dsp, clk_ring, 8.398 ns, crossings.tcl 8, The link's acknowledge and states end in synchronizers. The held status snapshot is copied only after the acknowledge.
+   func, hold false path, clk_dsp, clk_ring, , crossings.tcl 9, Asynchronous clocks. The path ends in a synchronizer or in a held register that a synchronized toggle qualifies.
+   func, max delay, clk_ring, clk_fec, 8.695 ns, crossings.tcl 8, The settings link. Its toggle request ends in a synchronizer and its held word is captured only after the request.
+   func, hold false path, clk_ring, clk_fec, , crossings.tcl 9, Asynchronous clocks. The path ends in a synchronizer or in a held register that a synchronized toggle qualifies.
+   func, max delay, clk_fec, clk_ring, 8.695 ns, crossings.tcl 8, The link's acknowledge and states end in synchronizers. The held status snapshot is copied only after the acknowledge.
+   func, hold false path, clk_fec, clk_ring, , crossings.tcl 9, Asynchronous clocks. The path ends in a synchronizer or in a held register that a synchronized toggle qualifies.
+   func, max delay, scan_in[*], all, 40.0 ns, test.tcl 13, "scan_en is 0, so no register samples scan_in. Its paths are bounded by one scan_clk period like a crossing."
+   func, hold false path, scan_in[*], all, , test.tcl 14, "scan_en is 0, so no register samples scan_in. Its paths are bounded by one scan_clk period like a crossing."
+   func, max delay, all, scan_out[*], 8.398 ns, test.tcl 15, The chain ends carry functional data and are bounded like asynchronous outputs.
+   func, hold false path, all, scan_out[*], , test.tcl 16, The chain ends carry functional data and are bounded like asynchronous outputs.
+   func, max delay, test_occ_sel, all, 8.398 ns, test.tcl 22, test_occ_sel is set before scan_en falls and held through the capture. The controller reads it only behind its own scan_en synchronizer.
+   func, hold false path, test_occ_sel, all, , test.tcl 23, test_occ_sel is set before scan_en falls and held through the capture. The controller reads it only behind its own scan_en synchronizer.
+   func, max delay, rst_dsp_n rst_fec_n rst_ring_n, all, 8.398 ns, test.tcl 29, Each reset asserts asynchronously into its domain's synchronizers. The bound is one clk_dsp period.
+   func, hold false path, rst_dsp_n rst_fec_n rst_ring_n, all, , test.tcl 30, Release passes a two-flop synchronizer in every domain that the pin clears.
+   shift, case analysis, test_mode, all, 1, shift.sdc 8, Shift mode. Both controllers and the ring mux pass scan_clk to every functional flop.
+   shift, case analysis, scan_en, all, 1, shift.sdc 9, Shift mode. Both controllers and the ring mux pass scan_clk to every functional flop.
+   shift, max delay, test_occ_sel, all, 8.398 ns, test.tcl 22, test_occ_sel is set before scan_en falls and held through the capture. The controller reads it only behind its own scan_en synchronizer.
+   shift, hold false path, test_occ_sel, all, , test.tcl 23, test_occ_sel is set before scan_en falls and held through the capture. The controller reads it only behind its own scan_en synchronizer.
+   shift, max delay, rst_dsp_n rst_fec_n rst_ring_n, all, 8.398 ns, test.tcl 29, "The synchronizers are bypassed, so the pin reaches every flop of its domain. The bound is one clk_dsp period across the die."
+   shift, hold false path, rst_dsp_n rst_fec_n rst_ring_n, all, , test.tcl 30, The tester holds the resets inactive through shift and capture.
+   capture, case analysis, test_mode, all, 1, capture.sdc 8, Capture mode. The selected controller passes two PLL pulses and the ring mux passes scan_clk.
+   capture, case analysis, scan_en, all, 0, capture.sdc 9, Capture mode. The selected controller passes two PLL pulses and the ring mux passes scan_clk.
+   capture, max delay, clk_dsp, clk_fec, 8.398 ns, crossings.tcl 8, "No capture pulses both fast domains, so the FIFO pointer keeps the functional bound and is not timed at speed."
+   capture, hold false path, clk_dsp, clk_fec, , crossings.tcl 9, Asynchronous clocks. The path ends in a synchronizer or in a held register that a synchronized toggle qualifies.
+   capture, max delay, clk_fec, clk_dsp, 8.398 ns, crossings.tcl 8, "No capture pulses both fast domains, so the FIFO pointer keeps the functional bound and is not timed at speed."
+   capture, hold false path, clk_fec, clk_dsp, , crossings.tcl 9, Asynchronous clocks. The path ends in a synchronizer or in a held register that a synchronized toggle qualifies.
+   capture, max delay, scan_clk, clk_dsp, 8.398 ns, crossings.tcl 8, "The ring runs on scan_clk and meets the fast domain through its settings link, as in func."
+   capture, hold false path, scan_clk, clk_dsp, , crossings.tcl 9, Asynchronous clocks. The path ends in a synchronizer or in a held register that a synchronized toggle qualifies.
+   capture, max delay, clk_dsp, scan_clk, 8.398 ns, crossings.tcl 8, "The link's acknowledge, states and status snapshot cross into the ring on scan_clk, as in func."
+   capture, hold false path, clk_dsp, scan_clk, , crossings.tcl 9, Asynchronous clocks. The path ends in a synchronizer or in a held register that a synchronized toggle qualifies.
+   capture, max delay, scan_clk, clk_fec, 8.695 ns, crossings.tcl 8, "The ring runs on scan_clk and meets the fast domain through its settings link, as in func."
+   capture, hold false path, scan_clk, clk_fec, , crossings.tcl 9, Asynchronous clocks. The path ends in a synchronizer or in a held register that a synchronized toggle qualifies.
+   capture, max delay, clk_fec, scan_clk, 8.695 ns, crossings.tcl 8, "The link's acknowledge, states and status snapshot cross into the ring on scan_clk, as in func."
+   capture, hold false path, clk_fec, scan_clk, , crossings.tcl 9, Asynchronous clocks. The path ends in a synchronizer or in a held register that a synchronized toggle qualifies.
+   capture, max delay, scan_in[*], all, 40.0 ns, test.tcl 13, "scan_en is 0, so no register samples scan_in. Its paths are bounded by one scan_clk period like a crossing."
+   capture, hold false path, scan_in[*], all, , test.tcl 14, "scan_en is 0, so no register samples scan_in. Its paths are bounded by one scan_clk period like a crossing."
+   capture, max delay, all, scan_out[*], 8.398 ns, test.tcl 15, The chain ends carry functional data and are bounded like asynchronous outputs.
+   capture, hold false path, all, scan_out[*], , test.tcl 16, The chain ends carry functional data and are bounded like asynchronous outputs.
+   capture, max delay, test_occ_sel, all, 8.398 ns, test.tcl 22, test_occ_sel is set before scan_en falls and held through the capture. The controller reads it only behind its own scan_en synchronizer.
+   capture, hold false path, test_occ_sel, all, , test.tcl 23, test_occ_sel is set before scan_en falls and held through the capture. The controller reads it only behind its own scan_en synchronizer.
+   capture, max delay, rst_dsp_n rst_fec_n rst_ring_n, all, 8.398 ns, test.tcl 29, "The synchronizers are bypassed, so the pin reaches every flop of its domain. The bound is one clk_dsp period across the die."
+   capture, hold false path, rst_dsp_n rst_fec_n rst_ring_n, all, , test.tcl 30, The tester holds the resets inactive through shift and capture.
+
+In shift mode the controllers' pulse logic alone runs on the PLL clocks, and it meets the chains' logic
+at no register, so shift has no crossing pairs. Its scan ports have the tester's budgets (14 ns on
+scan_in and scan_out against scan_clk) instead of bounds.
