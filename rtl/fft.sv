@@ -65,7 +65,7 @@ module fft (
   logic [1:0]    next_mask [4];
 
   logic          mem_enable [4];
-  logic          mem_write [4];
+  logic [1:0]    mem_write;         // both banks of a buffer take one write request
   logic [8:0]    mem_address [4];
   logic [63:0]   mem_data [4];
   logic [1:0]    mem_mask [4];
@@ -213,14 +213,23 @@ module fft (
   end
 
   // SYMBOL BUFFER MACROS, requests and read data registered at the pins
+  // The write request depends on the buffer state alone, so the two banks of a buffer share one register.
+  for (genvar b = 0; b < 2; b++) begin : g_write
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mem_write[b] <= 1'b0;
+      end else begin
+        mem_write[b] <= next_write[2 * b];
+      end
+    end
+  end
+
   for (genvar m = 0; m < 4; m++) begin : g_bank
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         mem_enable[m] <= 1'b0;
-        mem_write[m] <= 1'b0;
       end else begin
         mem_enable[m] <= next_enable[m];
-        mem_write[m] <= next_write[m];
       end
     end
 
@@ -234,7 +243,7 @@ module fft (
     sram_sp_512x64 u_sram (
       .clk   (clk),
       .en    (mem_enable[m]),
-      .we    (mem_write[m]),
+      .we    (mem_write[m/2]),
       .addr  (mem_address[m]),
       .wdata (mem_data[m]),
       .wmask ({{32{mem_mask[m][1]}}, {32{mem_mask[m][0]}}}),

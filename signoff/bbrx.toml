@@ -54,14 +54,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
 
-# EQUIVALENCE
-# The register-by-register check finds the FFT's registered write requests different from the RTL in
-# codes of the buffer state that reset never reaches. The equivalence check proves the placed netlist
-# equal to the RTL from reset (runs/equivalence.rst), and what they feed rests on the random runs.
-[[retimed]]
-registers = ["u_fft.mem_write*"]
-reason = "synthesis builds the write requests of the FFT's symbol buffers from the buffer states with codes that reset never reaches; the equivalence check proves the netlist equal to the RTL from reset"
-
 # STRUCTURE
 [[allow]]
 what = "unread_input"
