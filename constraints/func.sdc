@@ -15,8 +15,8 @@ source $here/stream.tcl
 source $here/ring.tcl
 source $here/test.tcl
 
-# The settings and status handshakes link the ring to both fast domains, and the soft-bit FIFO and the
-# combined crossing reset link clk_dsp and clk_fec.
+# The settings and status handshakes link the ring to both fast domains, and the soft-bit FIFO's pointers
+# link clk_dsp and clk_fec.
 set asynchronous_pairs {
     clk_dsp clk_fec
     clk_fec clk_dsp

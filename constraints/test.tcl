@@ -18,13 +18,16 @@ if {$mode eq "shift"} {
 
 # CONTROLLER SELECT
 # test_occ_sel is set before scan_en falls and held through the capture, and the controller reads it only
-# behind its own scan_en synchronizer, so it is bounded like a crossing and has no hold check.
+# behind its own scan_en synchronizer, so it is bounded like a crossing and has no hold check. In
+# functional mode test_mode holds the selection constant and the bound times nothing, but the port keeps
+# it so that every input has a bound in every mode.
 set_max_delay 8.398 -ignore_clock_latency -from [get_ports test_occ_sel]
 set_false_path -hold -from [get_ports test_occ_sel]
 
 # RESETS
-# Each reset asserts asynchronously and is released through its domain's synchronizer (bypassed in test modes).
-# The assertion is bounded to one clk_dsp period across the die, and it has no hold check.
+# The reset ports are asynchronous to every clock and enter through their domains' synchronizers. The
+# test modes bypass the synchronizers, and the tester then holds the resets inactive through shift and
+# capture. The ports' paths are bounded to one clk_dsp period across the die and have no hold check.
 set resets [get_ports {rst_dsp_n rst_fec_n rst_ring_n}]
 set_max_delay 8.398 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
