@@ -439,11 +439,17 @@ We take a die of 2,920 x 1,460 um with a core of 2,850 x 1,390 um (3.962 mm2), a
 gives 52.1%. Utilization is measured on the routed design, standard cells without fill and decap plus
 macros over the core, and the outline is fixed at RTL freeze from the first full pass.
 
-As built, the die is 2,920 by 1,460 um and the core, snapped to the site and row grid, 2,849.8 by
-1,383.5 um (3.943 mm2). The routed design route-1 measures 52.21% utilization, standard cells without
-fill plus macros over the core, and its densest region (the Viterbi region) 0.492
-(``runs/first_route.rst``). Route-3 measures 52.24% and 0.482 (``runs/signoff_1.rst``). RTL freeze,
-which fixes the outline, has not been declared.
+The first pass was built on a die of 2,920 by 1,460 um, whose core, snapped to the site and row grid,
+was 2,849.8 by 1,383.5 um (3.943 mm2). Its routed design route-3 measured 52.24% utilization. RTL
+freeze fixed the outline from that figure (``runs/rtl_freeze.rst``). At 52% the same cells and SRAMs need
+a core of 3.962 mm2, which a die of 2,926.56 by 1,463.28 um (4.282 mm2) gives with the same ring and
+margins. The die-area goal of 4,283,000 um2 holds that outline.
+
+The routed utilization must lie within 0.5 points of 52%. The band is needed because the routed cell
+area is not fixed by the outline. Clock tree and repair buffers change from one layout run to the next
+(route-1 and route-3 differed by 0.03 points), and an ECO adds hold and slew buffers. Half a point is
+about 20,000 um2 of cells, or 2% of the standard-cell area. ``scripts/utilization.tcl`` fails a routed
+design outside the band.
 
 Macros are placed R0 or MX only, never turned by 90 degrees, with their pin edge facing the logic they
 serve. Each region is sized for its logic at no more than 60% final density, with channels of at least

@@ -1,7 +1,7 @@
 # FLOORPLAN
-# A 2:1 die with a 35 um margin for the power ring round a core of about 2,850 by 1,390 um.
-set die_width 2920.0
-set die_height 1460.0
+# The 2:1 die at 52% utilization of the frozen design, with a 35 um margin for the power ring.
+set die_width 2926.56
+set die_height 1463.28
 set core_margin 35.0
 set site CoreSite
 set max_utilization 52.0

@@ -4,7 +4,8 @@ proc fail {reason} {
 }
 
 set max_density [expr {[info exists ::env(MAX_REGION_DENSITY)] ? $::env(MAX_REGION_DENSITY) : 0.60}]
-set target_utilization 52.0
+set target_utilization [expr {[info exists ::env(TARGET_UTILIZATION)] ? $::env(TARGET_UTILIZATION) : 52.0}]
+set utilization_band 0.5            ;# points either side; repair and tree buffers move the routed cell area
 set north_band 120.0                ;# port registers and slices under the north pins
 set viterbi_reach 600.0             ;# Viterbi region west of the traceback and staging macros
 
@@ -137,7 +138,11 @@ set routed [expr {[llength [lmap net [$block getNets] { if {[$net getWire] ne "N
 puts [format "utilization: %.2f%% = (cells %.0f um2 + macros %.0f um2) / core %.0f um2, %d cells, %s" \
     $utilization $cell_area $macro_area $core_area [llength $cells] [expr {$routed ? "routed" : "not routed"}]]
 if {$routed} {
-    puts [format "utilization: %+.2f points from the %.0f%% target" [expr {$utilization - $target_utilization}] $target_utilization]
+    set excess [expr {$utilization - $target_utilization}]
+    puts [format "utilization: %+.2f points from the %.1f%% target, band %.1f points" $excess $target_utilization $utilization_band]
+    if {abs($excess) > $utilization_band} {
+        fail [format "%.2f%% is outside %.1f%% +/- %.1f points" $utilization $target_utilization $utilization_band]
+    }
 } else {
     puts "utilization: the $target_utilization% target is judged on the routed design only"
 }
