@@ -125,11 +125,11 @@ $(BUILD)/6_final.%.timing.txt: $(BUILD)/6_final.odb flow/report.tcl flow/extract
 # PICTURES
 picture: runs/bbrx_placed.png
 runs/bbrx_placed.png: $(BUILD)/2_place.odb flow/picture.tcl
-	DEF=$(BUILD)/2_place.def PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	DEF=$(BUILD)/2_place.def PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen openroad -gui flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
 picture-routed: runs/bbrx_routed.png
 runs/bbrx_routed.png: $(BUILD)/6_final.odb flow/picture.tcl
-	DEF=$(BUILD)/6_final.def PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1
+	DEF=$(BUILD)/6_final.def PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen openroad -gui flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1
 
 # CHECKS
 check-floorplan: $(BUILD)/2_place.odb
