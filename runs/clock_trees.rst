@@ -54,7 +54,7 @@ the settings receivers became short::
 
 The functional constraints bound those crossings without a hold check, so functional repair never saw
 them. Each repairing stage now ends with hold repair under the shift constraints
-(``flow/shift_hold.tcl``).
+(``flow/shift_repair.tcl``).
 
 Results
 -------

@@ -137,8 +137,10 @@ is decoded alone with copy B erased.
 * With ``cfg_auto_decode`` low, the pair's slots are freed at that point instead.
 * ``cfg_dec_cmd_stb`` queues a decode of ``cfg_dec_slot_a`` and, with ``cfg_dec_use_b``, of
   ``cfg_dec_slot_b``, whatever their flags, and frees nothing. Any slot 0 to 7 can be named, so
-  firmware can replay frames kept in slots that the receiver never writes. A command that
-  finds the queue full (eight entries) is lost.
+  firmware can replay frames kept in slots that the receiver never writes.
+* The queue holds eight decodes. An automatic pair that finds it full is not decoded, and its
+  slots are freed without a count. A command waits for room in a holding register of one
+  entry, and a second command replaces the one waiting there.
 * An automatic decode reads a copy only if its complete flag is set at the decode start.
 
 Decodes run one at a time. A decode starts when the queue is not empty and the previous one

@@ -22,7 +22,7 @@ netlist in ``build/bbrx/``. The command lines stand in ``tools/`` and are driven
      - ``flow/place.tcl`` with ``scan_stitch.tcl``
      - ``2_place``
    * - clock trunks, leaf trees, repair at both corners
-     - ``flow/cts.tcl`` with ``clock_trunk.tcl``, ``shift_hold.tcl``
+     - ``flow/cts.tcl`` with ``clock_trunk.tcl``, ``shift_repair.tcl``
      - ``3_cts``
    * - global routing, antenna diodes, repair on global routes
      - ``flow/groute.tcl``
