@@ -23,7 +23,7 @@ proc cell_masters {} {
 set before [cell_masters]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.45
 repair_timing -hold -hold_margin 0.05
 source flow/shift_repair.tcl
 
