@@ -168,6 +168,20 @@ fanout limit of 8.
 Bad input: the placed DEF, which has no tree. The controllers' outputs drove 2,708 (clk_dsp) and 3,091
 (clk_fec) clock pins directly, and the check failed at both corners with "no clock tree".
 
+Long frame
+----------
+
+``tb/bbrx_long_tb.sv`` streams 1,588 symbols through the sample port of the RTL, enough to store
+complete frames of both copies across the diversity delay, and checks the stored frames and the
+automatic decodes against the model. It is built in Verilator with the bench's options.
+``scripts/gen_long_frame.py`` writes its stream and the model's slot contents and decoded words into
+the build folder first, so no large file is committed. The verification notes list what it checks, and
+``runs/long_frame.rst`` records its run: 98 s of simulation for 27.9 million clk_dsp cycles, and about
+three minutes for the whole check.
+
+Bad input: the expected paired decode with one word changed. The run stopped after the paired decode
+with "word 1000 is 2041f1c8 last 0, expected 2041f1c9".
+
 Scan chain structure
 --------------------
 
@@ -205,6 +219,9 @@ SPEF of each corner.
    * - clock insertion and skew
      - final DEF, extracted slow and fast SPEF
      - pass: see the table below
+   * - long frame
+     - RTL of fd0b8b4, 1,588 symbols
+     - pass, in 169 s (run on its own, ``runs/long_frame.rst``)
 
 .. list-table::
    :header-rows: 1

@@ -226,10 +226,25 @@ Runs
        that must apply from symbol 2, checked byte for byte.
      - DR-5
      - 0.9
+   * - long_frame
+     - Not one of sign-off's runs: a top of its own, ``bbrx_long_tb``, with the same neighbours, run by
+       the own checks. 1,588 symbols with D = 1, two slots and AUTO_DECODE. Frame 0 finds no slot,
+       FEC_ENABLE falls and rises, frames 1 and 2 (copies A and B of one frame) are stored whole and
+       decoded as a pair, frame 3 is dropped while the pair holds both slots, and frame 4, a copy B
+       whose copy A is missing, lands in the released slot 0 and is decoded alone. Every stored byte,
+       both decodes word by word against the model, the read-back order, the frame counters
+       (``runs/long_frame.rst``).
+     - DR-1, DR-17, DR-18
+     - 98
 
 The times are the simulator's CPU seconds of each run, 23 s together on a shared machine under
 load, and sign-off's bench check measured 27 s for all eight, against the 40 s that it allows. The four-state simulator runs all eight as well
 (``make -f tools/bench.mk bench-four-state``), and every run passes there too.
+
+The long_frame run simulates 234 ms (27.9 million clk_dsp cycles) and is built in Verilator with the
+bench's options. ``scripts/gen_long_frame.py`` writes its stream and the model's slot contents and
+decoded words into the build folder first, so the whole check (``make -f tools/checks.mk
+check-long-frame``) takes about three minutes.
 
 Throughput
 ----------
@@ -262,6 +277,7 @@ Each check was seen to fail once on a bad input:
   trips ``tb_handshake`` three times;
 - a sample left on the pins through the second capture pulse puts the stored rows of the dsp run one
   sample off;
+- one word changed in the long_frame run's expected paired decode fails that run;
 - the read-back order, the flush at a frame start, the capture and the weak-copy decode each fail on
   the mutant listed for them below.
 
@@ -299,7 +315,7 @@ bench can reach:
 - ``deint.sv`` 210, ``!s4_valid`` inverted for close_ok (all modules). The deinterleaver closes a
   frame as complete only after the 48th word of row 511, so only a complete frame of 512 symbols
   shows it. That takes 8.85 million clk_dsp cycles, about 80 s at the bench's speed, twice the
-  budget of all runs together.
+  budget of all runs together. The long_frame run fails on it, because frame 1 is never complete.
 - ``frame_slots.sv`` 129, mark_clear stuck at 1 for finish_present (all modules). The mutant sets
   finish_present only in cycles where finish equals mark_clear, and every reader of finish_present
   (the pair request, the free mask and the pairing history) also requires finish. No output can
@@ -312,22 +328,33 @@ bench can reach:
   other term compares the phase with DIV_DELAY, which is then false anyway. No output can change.
 - ``frame_slots.sv`` 262, period_started left set while FEC_ENABLE is low (control). Frames after
   FEC_ENABLE rises again pair one phase later. Pairing shows only in automatic decodes, and a pair is
-  decoded only when one of its copies is complete, which again needs a complete frame.
+  decoded only when one of its copies is complete, which again needs a complete frame. The
+  long_frame run clears FEC_ENABLE after frame 0 and fails on it, because frame 1 is then decoded
+  alone at once.
 - ``axi_master.sv`` 189, use_a stuck at 1 (control). A DEC_CMD decode always reads slot A, so use_a
-  is clear only in an automatic decode whose copy A is missing and copy B complete.
+  is clear only in an automatic decode whose copy A is missing and copy B complete. The long_frame
+  run decodes such a pair (frame 4) and fails on it, because copy A is then read from slot 1.
+
+Sign-off's mutant check runs only the runs of ``design.json``, so it still counts these three as
+survivors. Each of them, written into a copy of the RTL, fails the long_frame run
+(``runs/long_frame.rst``).
 
 Not covered
 ===========
 
 A complete frame through the front end takes 512 symbols, 8.85 million clk_dsp cycles, far beyond the
-bench's time budget. So the top level never stores a complete frame, and these cases rest on the
-decoder front end's unit testbench:
+bench's time budget. So sign-off's runs never store a complete frame, and these cases are covered at
+the top level only by the long_frame run, outside sign-off, and otherwise by the decoder front end's
+unit testbench:
 
 - the complete flag, FRAMES_WRITTEN and an automatic decode of a stored pair,
 - a read of a frame after the last write response of that frame (the DRAM model's check is armed in
-  every run, but only DEC_CMD decodes read),
+  every run, but sign-off's runs read only for DEC_CMD decodes),
 - a decode with one complete and one missing copy,
 - a slot kept from reuse until its last read beat, with the next frame dropped for want of a slot.
+
+The long_frame run uses D = 1 only, with every ready high. Pairing at D = 2 and 3 and a stored frame cut
+by lost data or a short row rest on the unit testbench alone.
 
 SYM_DROPPED never counts, because the FFT and the estimator keep up with one sample every 8 cycles,
 and no counter is driven to saturation. Of the test modes the bench runs one capture of the clk_dsp

@@ -79,6 +79,18 @@ def crowd_def(args):
     print(f"bad_inputs: {moved} cells moved into {args.box}")
 
 
+def hex_word(args):
+    """Copy a hex file of expected words with the lowest bit of one word inverted."""
+    lines = open(args.source).read().splitlines()
+    words = [number for number, line in enumerate(lines) if line.strip() and not line.startswith("//")]
+    if args.word >= len(words):
+        raise ValueError(f"{args.source} holds {len(words)} words")
+    line = lines[words[args.word]].strip()
+    lines[words[args.word]] = f"{int(line, 16) ^ 1:0{len(line)}x}"
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Deliberately bad inputs for the project's own checks.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -109,6 +121,12 @@ def main():
     command.add_argument("--box", type=float, nargs=4, required=True, metavar=("X0", "Y0", "X1", "Y1"))
     command.add_argument("--count", type=int, default=20000)
     command.set_defaults(run=crowd_def)
+
+    command = commands.add_parser("hex-word", help=hex_word.__doc__)
+    command.add_argument("source")
+    command.add_argument("out")
+    command.add_argument("--word", type=int, default=0)
+    command.set_defaults(run=hex_word)
 
     args = parser.parse_args()
     try:
