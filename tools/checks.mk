@@ -1,5 +1,6 @@
 # Own checks: controller netlist simulation, four-state reset, scan shift, utilization and region
-# density, clock insertion and skew. Each ends with one PASS or FAIL line and fails when it cannot run.
+# density, clock insertion and skew, and the long-frame run of the RTL. Each ends with one PASS or FAIL
+# line and fails when it cannot run.
 # Run from the repository root: make -f tools/checks.mk checks, and make -f tools/checks.mk fail-demos
 # to see each check fail on its bad input.
 
@@ -44,10 +45,11 @@ verdict = status=$$? ; { test $$status -eq 0 && grep -q '$(3)' $(2) && echo "$(1
           || { tail -n 20 $(2); echo "$(1): FAIL (exit $$status, see $(2))"; exit 1; }
 
 .PHONY: checks check-occ check-reset check-reset-rtl check-reset-netlist check-scan check-utilization \
-        check-utilization-placed check-clock-tree fail-demos fail-demo-occ fail-demo-reset fail-demo-scan-length \
-        fail-demo-scan-link fail-demo-utilization fail-demo-utilization-band fail-demo-clock-tree fail-demo-missing
+        check-utilization-placed check-clock-tree check-long-frame fail-demos fail-demo-occ fail-demo-reset \
+        fail-demo-scan-length fail-demo-scan-link fail-demo-utilization fail-demo-utilization-band \
+        fail-demo-clock-tree fail-demo-missing fail-demo-long-frame
 
-checks: check-occ check-reset check-scan check-utilization check-clock-tree
+checks: check-occ check-reset check-scan check-utilization check-clock-tree check-long-frame
 
 # CONTROLLERS
 # Both controllers' fan-in cones are cut out of the top netlist, with scan data pins left unknown, and
@@ -173,13 +175,52 @@ fail-demo-clock-tree:
 	@$(PYTHON) scripts/check_clock_tree.py $(PLACED_DEF) --openroad $(OPENROAD) --threads $(CHECK_THREADS) \
 	  --log-dir $(CHECKS_BUILD)/clock_tree_placed
 
+# LONG FRAME
+# Complete frames of both copies through the sample port, built in Verilator as the bench is. The stream
+# and the model's expected slots and decodes are written into the build folder first (about a minute).
+LONG_BUILD := $(CHECKS_BUILD)/long_frame
+LONG_KIT   := $(addprefix $(KIT)/sg13g2_sram/verilog/, RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                RM_IHPSG13_2P_512x32_c2_bm_bist.v) \
+              $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+LONG_TB    := tb/tb_dram.sv tb/tb_handshake.sv tb/tb_ring.sv tb/tb_samples.sv tb/tb_stream.sv tb/bbrx_long_tb.sv
+LONG_SIM    = timeout 3600 $(LONG_BUILD)/obj/long_frame +cases=$(1) > $(2) 2>&1
+
+$(LONG_BUILD)/cases/long_frame.svh: scripts/gen_long_frame.py scripts/gen_cases.py $(wildcard model/*.py)
+	@mkdir -p $(LONG_BUILD)/cases
+	@timeout 1200 $(PYTHON) scripts/gen_long_frame.py --out $(LONG_BUILD)/cases > $(LONG_BUILD)/cases.log 2>&1 \
+	  || { tail -n 20 $(LONG_BUILD)/cases.log; rm -f $@; echo "long_frame: FAIL (no inputs, see $(LONG_BUILD)/cases.log)"; exit 1; }
+
+$(LONG_BUILD)/obj/long_frame: $(LONG_BUILD)/cases/long_frame.svh $(RTL_FILES) $(LONG_TB)
+	@mkdir -p $(LONG_BUILD)/obj
+	@timeout 1200 verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique -I$(LONG_BUILD)/cases \
+	  --top-module bbrx_long_tb --Mdir $(LONG_BUILD)/obj -o long_frame -CFLAGS -O1 $(LONG_KIT) $(RTL_FILES) $(LONG_TB) \
+	  > $(LONG_BUILD)/build.log 2>&1 \
+	  || { tail -n 20 $(LONG_BUILD)/build.log; echo "long_frame: FAIL (no build, see $(LONG_BUILD)/build.log)"; exit 1; }
+
+check-long-frame: $(LONG_BUILD)/obj/long_frame
+	@($(call LONG_SIM,$(LONG_BUILD)/cases,$(LONG_BUILD)/sim.log)) ; \
+	  $(call verdict,long_frame,$(LONG_BUILD)/sim.log,LONG FRAME PASS)
+
+# One word of the expected paired decode changed.
+fail-demo-long-frame: $(LONG_BUILD)/obj/long_frame
+	@mkdir -p $(LONG_BUILD)/cases_bad
+	@for file in $(LONG_BUILD)/cases/*.hex; do ln -sf $$(realpath $$file) $(LONG_BUILD)/cases_bad/; done
+	@rm -f $(LONG_BUILD)/cases_bad/long_decoded_pair.hex
+	@$(PYTHON) scripts/bad_inputs.py hex-word $(LONG_BUILD)/cases/long_decoded_pair.hex \
+	  $(LONG_BUILD)/cases_bad/long_decoded_pair.hex --word 1000
+	@($(call LONG_SIM,$(LONG_BUILD)/cases_bad,$(LONG_BUILD)/sim_bad.log)) ; \
+	  $(call verdict,long_frame,$(LONG_BUILD)/sim_bad.log,LONG FRAME PASS)
+
 # A layout that does not exist.
 fail-demo-missing:
 	@$(MAKE) --no-print-directory -f tools/checks.mk check-utilization LAYOUT_DEF=$(CHECKS_BUILD)/missing.def
 
 # Every demonstration must fail.
 FAIL_DEMOS = fail-demo-occ fail-demo-reset fail-demo-scan-length fail-demo-scan-link fail-demo-utilization \
-             fail-demo-utilization-band fail-demo-clock-tree fail-demo-missing
+             fail-demo-utilization-band fail-demo-clock-tree fail-demo-missing fail-demo-long-frame
 
 fail-demos:
 	@mkdir -p $(CHECKS_BUILD)
