@@ -5,14 +5,14 @@ Design review
 Before design work began, the plan of ``bbrx`` was reviewed against the requirements, the reference
 paper and the kit's LEF and Liberty data. Each finding was shown by a concrete failing case, and the
 plan was fixed before the RTL was written. DR-1 to DR-15 are those findings. DR-16 to DR-19 came from
-a second review of the plan. No finding relaxed a requirement.
+a second review of the plan. R-1 to R-6 came from reading the landed design after the first full pass.
+No finding relaxed a requirement.
 
 Runs of the top-level testbench are named as in ``design.json`` and described in the verification
 notes. Unit testbenches and the own checks are named by their make target, and sign-off checks by the
 group name that the sign-off log prints. The status gives what was run on the design as it now stands:
-the bench under sign-off (all eight runs pass on the RTL), the routed designs route-1
-(``runs/first_route.rst``) and route-3, and the first whole sign-off run on route-2
-(``runs/signoff_1.rst``), which was stopped with one DRC deck still running.
+the bench under sign-off (all eight runs pass on the RTL), the long_frame run of the own checks, and
+the whole sign-off run on route-4, which ended in SIGNOFF PASS (``runs/closure.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +33,8 @@ the bench under sign-off (all eight runs pass on the RTL), the routed designs ro
      - workload (``FIGURE frame_decode_cycles``, at most 459,999), stalls, and the read-after-write
        check of the DRAM model in every run. ``make -f tools/fec_front.mk fec-unit`` for the automatic
        decode of a stored pair.
-     - passed: 390,338 cycles (3.39 ms). The top level decodes only on a command, so the automatic
-       order rests on the unit testbench.
+     - passed: 390,338 cycles (3.39 ms). The bench decodes only on a command. The automatic decode of
+       a stored pair is checked at the top level by the long_frame run (390,355 cycles).
    * - DR-2
      - A capture-mode false path between clk_dsp and clk_fec leaves the FIFO pointer crossings
        unbounded in that mode, which sign-off rejects.
@@ -175,8 +175,8 @@ the bench under sign-off (all eight runs pass on the RTL), the routed designs ro
        no free slot is dropped whole and counted in FRAMES_DROPPED.
      - stalls, overflow, the DRAM model's check of writes into a slot being read,
        ``make -f tools/fec_front.mk fec-unit``
-     - passed. Reuse of a slot after its last read beat rests on the unit testbench, because the top
-       level never stores a complete frame.
+     - passed. Reuse of a slot after its last read beat is checked at the top level by the long_frame
+       run, in which a frame is stored into a slot that the previous pair's read-back released.
    * - DR-18
      - After power-up or rst_fec_n, the earlier copy of the first pairs was never stored, yet both copies
        were read and added. Stale DRAM contents at full strength then cancel or reverse received soft
@@ -196,4 +196,55 @@ the bench under sign-off (all eight runs pass on the RTL), the routed designs ro
      - A ring reset restores the reset values in effect. Every shadow is copied into both fast domains
        before the node accepts a packet.
      - reset_ring, ``make -f tools/ring.mk unit-ring``
+     - passed
+   * - R-1
+     - ``[[retimed]]`` listed ``u_fft.mem_write*``, which took four registers' next states and eight
+       SRAM enable inputs out of the register-by-register RTL check. A netlist that wrote a symbol buffer
+       bank in a wrong cycle of a reachable state would have rested on the random runs alone.
+     - serious
+     - The synthesized logic was traced and equalled the RTL in every code of the buffer state, so the
+       entry's reason was not true. The two banks of a buffer took equal write requests from separate
+       registers of an unpacked array, which the RTL reading merged and numbered from the other end.
+       One packed register per buffer now feeds both banks, and the entry is removed.
+     - rtl check of the whole sign-off run on route-4 (``runs/closure.rst``), ``make -f tools/dsp.mk
+       fft-unit``, the bench
+     - passed: rtl 7 of 7 without the entry, 2,604 of 2,604 macro inputs proved
+   * - R-2
+     - Routed utilization was 52.24% on the first outline against the 52% target.
+     - serious
+     - The design is laid out on the 2:1 outline of 2,926.56 x 1,463.28 um that RTL freeze derived,
+       with the floorplan's structure kept. The specification gives a band of 0.5 points around 52%, and
+       ``scripts/utilization.tcl`` fails a routed design outside it.
+     - own utilization check, the die-area goal in the whole sign-off run (``runs/closure.rst``)
+     - passed: 51.96%, die 4,282,377 um2 against at most 4,283,000
+   * - R-3
+     - The top-level bench never stored a complete 512-symbol frame, so the complete flag, automatic
+       pairing, slot release and the mutant survivors at ``deint.sv`` 210, ``frame_slots.sv`` 262 and
+       ``axi_master.sv`` 189 rested on the decoder front end's unit bench.
+     - moderate
+     - The long_frame run streams 1,588 symbols through the sample port, stores complete frames of both
+       copies across the diversity delay and checks the automatic pair and single-copy decodes against
+       the model. It runs in ``make signoff``'s own checks, outside CI and the sign-off bench.
+     - ``make -f tools/checks.mk check-long-frame`` (``runs/long_frame.rst``)
+     - passed in 172 s (98 s of simulation, 283,000 clk_dsp cycles a second). Each of the three
+       survivors, written into a copy of the RTL by hand, fails it. The sign-off's own mutant counts do
+       not change, since it runs only the bench.
+   * - R-4
+     - The kit's extra DRC rules had not ended on any layout.
+     - moderate
+     - The extra rules run once on the release layout with a second configuration,
+       ``signoff/bbrx_extra_drc.toml``, in the background with its own output folder.
+     - ``signoff run signoff/bbrx_extra_drc.toml --only drc`` (``runs/release_1.0.rst``)
+     - EXTRA_DRC_STATUS
+   * - R-5
+     - The model and scripts import NumPy, which CI did not install.
+     - minor
+     - ``.ci/run`` installs NumPy when it is missing.
+     - CI
+     - passed
+   * - R-6
+     - The README's picture did not show which macro is which.
+     - minor
+     - ``make picture`` and ``make picture-routed`` label each SRAM by its role.
+     - ``runs/bbrx_placed.png``, ``runs/bbrx_routed.png``
      - passed

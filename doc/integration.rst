@@ -8,8 +8,8 @@ clk_fec, sends decoded frames on a 32-bit stream on clk_fec and is controlled ov
 clk_ring. These notes give what the chip team must provide around it and what it receives. The
 interface document gives every port, register and outcome, and the specification gives the design.
 
-The block is not signed off. The views below are built by the Makefile from the routed database, and
-the README lists what is still open.
+The block is signed off at release 1.0 on route-4. The views below are built by the Makefile from the
+routed database, and the README lists what is still open.
 
 Layout figures
 ==============
@@ -32,64 +32,56 @@ register and SRAM clock pin, apart from the controllers' own flops, with derates
      - run (record, section)
    * - clk_dsp insertion, latest pin
      - slow / fast
-     - 2.130 / 0.899 ns
-     - route-3, b423191 (Own checks, Results)
+     - 2.132 / 0.908 ns
+     - route-4, 8b55470 (Closure on the 52% outline, Sign-off run)
    * - clk_dsp earliest pin
      - slow / fast
-     - 1.970 / 0.809 ns
-     - route-3, b423191 (Own checks, Results)
+     - 1.931 / 0.799 ns
+     - route-4, 8b55470 (Closure on the 52% outline, Sign-off run)
    * - clk_dsp skew
      - slow / fast
-     - 0.160 / 0.090 ns
-     - route-3, b423191 (First whole sign-off, Route-3)
+     - 0.201 / 0.109 ns
+     - route-4, 8b55470 (Closure on the 52% outline, Sign-off run)
    * - clk_fec insertion, latest pin
      - slow / fast
-     - 1.964 / 0.830 ns
-     - route-3, b423191 (Own checks, Results)
+     - 2.069 / 0.867 ns
+     - route-4, 8b55470 (Closure on the 52% outline, Sign-off run)
    * - clk_fec earliest pin
      - slow / fast
-     - 1.775 / 0.734 ns
-     - route-3, b423191 (Own checks, Results)
+     - 1.860 / 0.761 ns
+     - route-4, 8b55470 (Closure on the 52% outline, Sign-off run)
    * - clk_fec skew
      - slow / fast
-     - 0.189 / 0.095 ns
-     - route-3, b423191 (First whole sign-off, Route-3)
-   * - clk_ring insertion
-     - both
-     - not measured
-     - no check measures the ring's tree
-   * - scan_clk to the ring's flops, shift mode
-     - fast
-     - 0.52 ns
-     - route-1 (Clock trees, Shift-mode hold), not measured since
-   * - scan_clk to the fast domains' flops, shift mode
-     - fast
-     - 0.93 ns
-     - route-1 (Clock trees, Shift-mode hold), not measured since
+     - 0.210 / 0.106 ns
+     - route-4, 8b55470 (Closure on the 52% outline, Sign-off run)
+   * - clk_ring latest arrival, functional mode
+     - slow / fast
+     - 1.145 / 0.504 ns
+     - route-4 whole run, sign-off's clock arrival figures; the own clock check does not measure the ring's tree
+   * - scan_clk latest arrival, shift mode
+     - slow / fast
+     - 2.187 / 0.994 ns
+     - route-4 whole run, sign-off's clock arrival figures
    * - static IR drop, VDD / VSS
      - typical
-     - within 3% (ir 2 of 2 pass); drop not recorded
-     - route-3, second whole run (First whole sign-off, Second whole run)
-   * - static IR drop, VDD / VSS
-     - typical
-     - 0.74 mV (0.06%) / 0.82 mV (0.07%)
-     - route-2, first whole run (First whole sign-off, Route-2)
+     - 1.04 mV (0.087%) / 0.81 mV (0.068%)
+     - route-4 whole run (ir)
    * - total power, workload activity
      - typical
-     - 74.06 mW
-     - route-3, third whole run (First whole sign-off, Third whole run)
-   * - supply pin shapes in the LEF, each net
+     - 74.17 mW
+     - route-4 whole run (power)
+   * - supply pin shapes, each net
      - none
-     - 25: two sides of the core ring and 23 straps
-     - route-3 views
+     - 25 on TopMetal2
+     - route-4 whole run (ir)
    * - north pin pitch
      - none
-     - 8.74 um
-     - route-3 (die width 2,920 um)
+     - 8.64 um median, on the 0.48 um grid
+     - route-4 (die width 2,926.56 um)
    * - clock pin heights above the die's south edge
      - none
-     - clk_ring 808, scan_clk 796, clk_dsp 772, clk_fec 748 um
-     - route-3 (die height 1,460 um)
+     - clk_ring 809.8, scan_clk 797.6, clk_dsp 773.6, clk_fec 749.7 um
+     - route-4 (die height 1,463.28 um)
 
 Clocks
 ======
@@ -323,7 +315,7 @@ scan_en, test_occ_sel                                      -6, -18
 scan_in[0], scan_out[0], ... scan_in[11], scan_out[11]     -30 to -306, in pairs
 =========================================================  ===================================
 
-The LEF gives every pin's layer and position. The clock pins' heights on route-3 are in the layout
+The LEF gives every pin's layer and position. The clock pins' heights on route-4 are in the layout
 figures.
 
 Floorplan check. ``scripts/check_floorplan.py`` holds the placed design to these lists
@@ -428,7 +420,7 @@ the sign-off. Nothing built is committed.
 No view is built at the typical corner. The source constraints are in ``constraints/``, and their
 exceptions are listed under Timing exceptions.
 
-What was checked on each view, on route-3. Only the GDS and two of the views are read again by a check.
+What was checked on each view, on route-4. Only the GDS and two of the views are read again by a check.
 The sign-off command takes the synthesized netlist, the final DEF and the GDS, and it writes its own
 final netlist and extracts its own parasitics from that DEF.
 
@@ -506,16 +498,16 @@ paths beside it.
    func, hold false path, scan_in[*], all, , test.tcl 14, "scan_en is 0, so no register samples scan_in. Its paths are bounded by one scan_clk period like a crossing."
    func, max delay, all, scan_out[*], 8.398 ns, test.tcl 15, The chain ends carry functional data and are bounded like asynchronous outputs.
    func, hold false path, all, scan_out[*], , test.tcl 16, The chain ends carry functional data and are bounded like asynchronous outputs.
-   func, max delay, test_occ_sel, all, 8.398 ns, test.tcl 22, test_occ_sel is set before scan_en falls and held through the capture. The controller reads it only behind its own scan_en synchronizer.
-   func, hold false path, test_occ_sel, all, , test.tcl 23, test_occ_sel is set before scan_en falls and held through the capture. The controller reads it only behind its own scan_en synchronizer.
-   func, max delay, rst_dsp_n rst_fec_n rst_ring_n, all, 8.398 ns, test.tcl 29, Each reset asserts asynchronously into its domain's synchronizers. The bound is one clk_dsp period.
-   func, hold false path, rst_dsp_n rst_fec_n rst_ring_n, all, , test.tcl 30, Release passes a two-flop synchronizer in every domain that the pin clears.
+   func, max delay, test_occ_sel, all, 8.398 ns, test.tcl 24, "test_mode holds the selection constant, so the bound times nothing. It is kept so that every input has a bound in every mode."
+   func, hold false path, test_occ_sel, all, , test.tcl 25, "test_mode holds the selection constant, so no hold path exists."
+   func, max delay, rst_dsp_n rst_fec_n rst_ring_n, all, 8.398 ns, test.tcl 32, The reset ports are asynchronous to every clock and enter through their domains' synchronizers. The bound is one clk_dsp period across the die.
+   func, hold false path, rst_dsp_n rst_fec_n rst_ring_n, all, , test.tcl 33, The reset ports are asynchronous to every clock and enter through their domains' synchronizers.
    shift, case analysis, test_mode, all, 1, shift.sdc 8, Shift mode. Both controllers and the ring mux pass scan_clk to every functional flop.
    shift, case analysis, scan_en, all, 1, shift.sdc 9, Shift mode. Both controllers and the ring mux pass scan_clk to every functional flop.
-   shift, max delay, test_occ_sel, all, 8.398 ns, test.tcl 22, test_occ_sel is set before scan_en falls and held through the capture. The controller reads it only behind its own scan_en synchronizer.
-   shift, hold false path, test_occ_sel, all, , test.tcl 23, test_occ_sel is set before scan_en falls and held through the capture. The controller reads it only behind its own scan_en synchronizer.
-   shift, max delay, rst_dsp_n rst_fec_n rst_ring_n, all, 8.398 ns, test.tcl 29, "The synchronizers are bypassed, so the pin reaches every flop of its domain. The bound is one clk_dsp period across the die."
-   shift, hold false path, rst_dsp_n rst_fec_n rst_ring_n, all, , test.tcl 30, The tester holds the resets inactive through shift and capture.
+   shift, max delay, test_occ_sel, all, 8.398 ns, test.tcl 24, test_occ_sel is set before scan_en falls and held through the capture. The controller reads it only behind its own scan_en synchronizer.
+   shift, hold false path, test_occ_sel, all, , test.tcl 25, test_occ_sel is set before scan_en falls and held through the capture. The controller reads it only behind its own scan_en synchronizer.
+   shift, max delay, rst_dsp_n rst_fec_n rst_ring_n, all, 8.398 ns, test.tcl 32, "The synchronizers are bypassed, so the pin reaches every flop of its domain. The bound is one clk_dsp period across the die."
+   shift, hold false path, rst_dsp_n rst_fec_n rst_ring_n, all, , test.tcl 33, The tester holds the resets inactive through shift and capture.
    capture, case analysis, test_mode, all, 1, capture.sdc 8, Capture mode. The selected controller passes two PLL pulses and the ring mux passes scan_clk.
    capture, case analysis, scan_en, all, 0, capture.sdc 9, Capture mode. The selected controller passes two PLL pulses and the ring mux passes scan_clk.
    capture, max delay, clk_dsp, clk_fec, 8.398 ns, crossings.tcl 8, "No capture pulses both fast domains, so the FIFO pointer keeps the functional bound and is not timed at speed."
@@ -534,10 +526,10 @@ paths beside it.
    capture, hold false path, scan_in[*], all, , test.tcl 14, "scan_en is 0, so no register samples scan_in. Its paths are bounded by one scan_clk period like a crossing."
    capture, max delay, all, scan_out[*], 8.398 ns, test.tcl 15, The chain ends carry functional data and are bounded like asynchronous outputs.
    capture, hold false path, all, scan_out[*], , test.tcl 16, The chain ends carry functional data and are bounded like asynchronous outputs.
-   capture, max delay, test_occ_sel, all, 8.398 ns, test.tcl 22, test_occ_sel is set before scan_en falls and held through the capture. The controller reads it only behind its own scan_en synchronizer.
-   capture, hold false path, test_occ_sel, all, , test.tcl 23, test_occ_sel is set before scan_en falls and held through the capture. The controller reads it only behind its own scan_en synchronizer.
-   capture, max delay, rst_dsp_n rst_fec_n rst_ring_n, all, 8.398 ns, test.tcl 29, "The synchronizers are bypassed, so the pin reaches every flop of its domain. The bound is one clk_dsp period across the die."
-   capture, hold false path, rst_dsp_n rst_fec_n rst_ring_n, all, , test.tcl 30, The tester holds the resets inactive through shift and capture.
+   capture, max delay, test_occ_sel, all, 8.398 ns, test.tcl 24, test_occ_sel is set before scan_en falls and held through the capture. The controller reads it only behind its own scan_en synchronizer.
+   capture, hold false path, test_occ_sel, all, , test.tcl 25, test_occ_sel is set before scan_en falls and held through the capture. The controller reads it only behind its own scan_en synchronizer.
+   capture, max delay, rst_dsp_n rst_fec_n rst_ring_n, all, 8.398 ns, test.tcl 32, "The synchronizers are bypassed, so the pin reaches every flop of its domain. The bound is one clk_dsp period across the die."
+   capture, hold false path, rst_dsp_n rst_fec_n rst_ring_n, all, , test.tcl 33, The tester holds the resets inactive through shift and capture.
 
 In shift mode the controllers' pulse logic alone runs on the PLL clocks, and it meets the chains' logic
 at no register, so shift has no crossing pairs. Its scan ports have the tester's budgets (14 ns on

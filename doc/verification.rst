@@ -356,6 +356,12 @@ unit testbench:
 The long_frame run uses D = 1 only, with every ready high. Pairing at D = 2 and 3 and a stored frame cut
 by lost data or a short row rest on the unit testbench alone.
 
+The bench starts the sample stream as soon as the reply to the CTRL write returns, while a ring write
+takes effect up to six clk_ring cycles after its packet. Every run passes because the first samples
+happen to arrive after the write has taken effect, not because the bench waits for it. The long_frame
+run waits eight clk_ring cycles first, and its first attempt without the wait lost the first two
+samples. The sign-off bench is left as it is, and this is a known weakness of it.
+
 SYM_DROPPED never counts, because the FFT and the estimator keep up with one sample every 8 cycles,
 and no counter is driven to saturation. Of the test modes the bench runs one capture of the clk_dsp
 controller. Shift through the chains, the clk_fec controller's capture and the controllers' netlists
