@@ -115,8 +115,9 @@ Utilization and region density
 
 ``scripts/utilization.tcl`` reads a DEF with the kit's LEFs in OpenROAD. Utilization is the standard-cell
 area, without fill, decap and tap cells, plus the macro area, over the core area. It says whether the DEF
-is routed: the 52% target is judged on the routed design only, and until then the figure is printed for
-the record.
+is routed. A routed design fails outside 52% +/- 0.5 points, the band that the specification gives, and
+before routing the figure is printed for the record. ``fail-demo-utilization-band`` judges the routed
+design against a 55% target and fails.
 
 The regions are rectangles found from the macros, which are identified by master and by the unit that holds
 them, as the floorplan places them.
@@ -192,7 +193,7 @@ no separate script repeats them.
 Results
 -------
 
-The figures below come from the routed design of route-3 (``runs/signoff_1.rst``), run by
+The figures below come from the routed design of route-4 (``runs/closure.rst``), run by
 ``make checks``, which ``make signoff`` calls after the sign-off command. The controllers, the
 four-state reset and the scan shift ran on the final netlist with its clock trees, hold buffers and
 fill cells, and the utilization and clock checks on the final DEF, the clock check with the hand-off
@@ -215,13 +216,13 @@ SPEF of each corner.
      - pass
    * - utilization and region density
      - final DEF
-     - pass: 52.24% routed, densest region fifo_channel at 0.482
+     - pass: 51.96% routed, densest region viterbi at 0.522
    * - clock insertion and skew
      - final DEF, extracted slow and fast SPEF
      - pass: see the table below
    * - long frame
-     - RTL of fd0b8b4, 1,588 symbols
-     - pass, in 169 s (run on its own, ``runs/long_frame.rst``)
+     - RTL, 1,588 symbols
+     - pass (169 s when run on its own, ``runs/long_frame.rst``)
 
 .. list-table::
    :header-rows: 1
@@ -234,28 +235,28 @@ SPEF of each corner.
      - skew (ns)
    * - slow
      - clk_dsp
-     - 2,736 (7)
-     - 1.970
-     - 2.130
-     - 0.160
+     - 2,734 (7)
+     - 1.931
+     - 2.132
+     - 0.201
    * - slow
      - clk_fec
      - 3,284 (4)
-     - 1.775
-     - 1.964
-     - 0.189
+     - 1.860
+     - 2.069
+     - 0.210
    * - fast
      - clk_dsp
-     - 2,736 (7)
-     - 0.809
-     - 0.899
-     - 0.090
+     - 2,734 (7)
+     - 0.799
+     - 0.908
+     - 0.109
    * - fast
      - clk_fec
      - 3,284 (4)
-     - 0.734
-     - 0.830
-     - 0.095
+     - 0.761
+     - 0.867
+     - 0.106
 
 On route-2 the same check failed clk_fec at the slow corner with 0.665 ns of skew, because the tree
 builder had delayed one tap's leaf tree; the flow now balances the taps (``doc/units/flow.rst``).
