@@ -188,6 +188,10 @@ cells) at 32 units and 44,913 (37,397) at 64, so 32 came nearer the planned 31,0
      - 55,638
      - 6,474
      - 2.060
+   * - routed, without fill, on the 52% outline (route-4, ``runs/closure.rst``)
+     - 55,834
+     - 6,472
+     - 2.059
 
 Every count includes the nine SRAMs.
 
@@ -544,12 +548,12 @@ chains of at most 700 flops, and no chain ends on a synchronizer's first stage. 
 enable is scan_en.
 
 Chains. The flow shares the chains out by flop count within each domain. Its chain report for
-route-3 gives 6,464 flops in all 12 chains:
+route-4 gives 6,462 flops in all 12 chains:
 
 =======  =======  =========  ===============
 domain   flops    chains     flops a chain
 =======  =======  =========  ===============
-dsp      2,729    0 to 4     545 to 546
+dsp      2,727    0 to 4     545 to 546
 fec      3,280    5 to 10    546 to 547
 ring     455      11         455
 =======  =======  =========  ===============

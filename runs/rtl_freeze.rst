@@ -31,3 +31,15 @@ on the 0.48 um grid) gives 52.0%. That outline is 6.6 um wider and 3.3 um taller
 Route-3 was built on the first outline and its sign-off run was already under way at the freeze, so
 the routed block still sits at 52.24%. The larger outline goes into the floorplan settings with the
 next layout run; until then the 0.24-point excess stands in ``signoff/pending``.
+
+Route-4 carries that outline and measures 51.96% (``runs/closure.rst``).
+
+Change after the freeze
+=======================
+
+One change entered the RTL after the freeze, at 5a61a5e. The FFT's symbol buffers take one packed
+write-request register per buffer, feeding both banks, in place of one register per bank. Both banks of
+a buffer always took the same request, and the register-by-register RTL check could not pair the four
+registers of the unpacked array with the netlist's (``runs/closure.rst``). The change removes two
+registers and no function. The FFT unit test, lint, the bench, the equivalence check and the rtl check
+pass on it. Sign-off counted 42,813 synthesized cells on route-3 and 42,748 on route-4.
