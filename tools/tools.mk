@@ -32,23 +32,5 @@ endef
 define check_overflow
 	grep -E '^Total ' $(1) | tail -1 | awk '{ if ($$NF != 0) { print "global route: " $$NF " gcell edges over capacity"; exit 1 } print "global route: no overflow" }'
 endef
-# EQUIVALENCE
-# eqcheck refuses inputs through a link or in its own folder, so it runs in the real build folder with
-# its inputs one folder below. The scan outputs leave both designs, and scan_en is held low. With four
-# threads the search ended without an answer on the netlist of 5a61a5e, and with eight it proved it, so
-# the job takes eight threads on EQ_CPUS.
-EQ_DIR = $(realpath $(BUILD))/eqcheck
-EQ_CPUS ?= 0-7
-define run_equivalence
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top bbrx $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -o $(EQ_DIR)/in/ref.v \
-	  $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
-	python3 tools/scan_out_removed.py $(1) $(EQ_DIR)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
-	sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'"'"'$(lib)'"'"',)|; s|,\]|]|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && taskset -c $(EQ_CPUS) eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
-	tail -3 $(EQ_DIR)/run.log
-endef
-
 # SIGN-OFF
 SIGNOFF = signoff run signoff/bbrx.toml

@@ -1,0 +1,29 @@
+# Equivalence of a layout netlist with the RTL, included by the Makefile. It is kept out of tools.mk,
+# which the flow's stages take as an input, so that a change here rebuilds no stage.
+
+# eqcheck refuses inputs through a link or in its own folder, so it runs in the real build folder with
+# its inputs one folder below. The scan outputs leave every design, and scan_en is held low.
+#
+# The proof goes in two steps, RTL to synthesized netlist under the synthesis stages' hints, then
+# synthesized netlist to the layout netlist. In one step, on the netlist of 5a61a5e, the search ended with
+# no answer in six runs of nine (u_chest.u_interp.step not decided), while each step alone was proved
+# in every run. Both steps are in mode replace, so together they give the one-step claim.
+EQ_DIR = $(realpath $(BUILD))/eqcheck
+EQ_CPUS ?= 0-7
+EQ_LIBS = sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'"'"'$(lib)'"'"',)|; s|,\]|]|'
+
+# run_equivalence LAYOUT_NETLIST
+define run_equivalence
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top bbrx $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -o $(EQ_DIR)/in/ref.v \
+	  $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
+	python3 tools/scan_out_removed.py $(BUILD)/synth/bbrx.v $(EQ_DIR)/in/synth.v
+	python3 tools/scan_out_removed.py $(1) $(EQ_DIR)/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	$(EQ_LIBS) tools/eqcheck.yaml > $(EQ_DIR)/rtl.yaml
+	$(EQ_LIBS) tools/eqcheck_layout.yaml > $(EQ_DIR)/layout.yaml
+	cd $(EQ_DIR) && taskset -c $(EQ_CPUS) eqcheck --config rtl.yaml > rtl.log 2>&1 || { tail -20 rtl.log; exit 1; }
+	tail -1 $(EQ_DIR)/rtl.log
+	cd $(EQ_DIR) && taskset -c $(EQ_CPUS) eqcheck --config layout.yaml > layout.log 2>&1 || { tail -20 layout.log; exit 1; }
+	tail -1 $(EQ_DIR)/layout.log
+endef
