@@ -6,6 +6,7 @@ STAGE_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS)
 PYTHON_KLAYOUT ?= python3
 
 include tools/tools.mk
+include tools/equivalence.mk
 export FLOW_BUILD := $(BUILD)
 
 .PHONY: all test bench synth floorplan place cts groute route final gds views reports route-reports early \
