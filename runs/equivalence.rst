@@ -1,8 +1,9 @@
 Equivalence of the placed netlist
 =================================
 
-CI proves the placed netlist (scan flops, stitched chains, repair buffers) equal to the RTL in one job,
-with scan_en held low and scan_out taken off both designs. The synthesis stages guide the search.
+CI proves the placed netlist (scan flops, stitched chains, repair buffers) equal to the RTL, with
+scan_en held low and scan_out taken off both designs. Until commit 8ec8cfc this was one job guided by
+the synthesis stages. It is now two, through the synthesized netlist, as the last section explains.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +47,70 @@ The second row failed for a reason of its own: its hints came from a synthesis o
 reference. The Makefile now takes reference, hints and netlist from one build. Shift and capture
 behaviour are not compared, since scan_en is held low, and glitches on clocks and resets are not
 looked for.
+
+After the FFT's write requests were packed
+==========================================
+
+CI on commit ede74f6, the first with one packed write-request register per symbol buffer, failed the
+equivalence target. The search on four threads ended after about nine minutes with no answer, well
+inside its 900 s budget, and it did so again when run alone::
+
+  diagnosis: registers without partner (none found): golden _6210_[0], golden _6210_[1], ... and 4 more
+  diagnosis: not decided (no-proof): _6210_[10]:data (1017 gates over 20 inputs and registers), ...
+  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+``_6210_`` is the estimator's ``u_chest.u_interp.step``, a 21 x 9 bit product whose low eight bits
+synthesis drops as unread. The same RTL unit passed at ab3e1cd, which was run again here and proved
+equal in three runs of three. So the failure was in the search and not a difference that it had found.
+The search is not repeatable on this netlist: of nine runs on four, eight and twelve threads, three
+proved it in under a minute and six gave up after 450 to 560 s. A run on a bad input says what ends
+them, the search's share of the budget (about 500 s).
+
+Proved in two steps, each passed in every run: the RTL against the synthesized netlist under the
+synthesis stages' hints (15 s, two runs), and the synthesized against the placed netlist with no hints
+(3 s, two runs). Both steps are in mode replace, so together they give the one-step claim. The
+equivalence target now runs the two steps (commit 8ec8cfc).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - threads
+     - verdict
+     - time
+   * - ab3e1cd (earlier RTL), placed netlist
+     - 4
+     - equivalent in three runs of three
+     - 37 to 46 s
+   * - ede74f6, placed netlist, CI
+     - 4
+     - no answer (exit 2)
+     - 9 min
+   * - ede74f6, placed netlist, alone
+     - 4
+     - no answer (exit 2)
+     - 9 min 20 s
+   * - ede74f6, placed netlist
+     - 8
+     - equivalent in three runs, no answer in three (one of them in CI)
+     - 42 to 50 s, or 7.5 to 9 min
+   * - ede74f6, placed netlist
+     - 12
+     - no answer (exit 2)
+     - 9 min
+   * - 70e57b5, RTL against synthesized netlist
+     - 8
+     - equivalent (two runs)
+     - 15 s
+   * - 70e57b5, synthesized against placed netlist
+     - 8
+     - equivalent (two runs)
+     - 3 s
+
+Seen to fail: the second step on a copy of the placed netlist with one ``sg13g2_nand2_1`` (``_36873_``)
+made an ``sg13g2_nor2_1`` did not pass. It gave up after 503 s with a difference under a pairing that
+it had guessed (``u_xfifo.u_ram_low.u_macro.A_WEN``), exit 2, which fails the target::
+
+  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 503 s
+  (EQCHECK_SEARCH_S sets it); difference-under-a-guessed-pairing u_xfifo.u_ram_low.u_macro.A_WEN differs
+  under a pairing that names do not give
