@@ -61,7 +61,7 @@ inside its 900 s budget, and it did so again when run alone::
 
 ``_6210_`` is the estimator's ``u_chest.u_interp.step``, a 21 x 9 bit product whose low eight bits
 synthesis drops as unread. The same RTL unit passed at ab3e1cd, which was run again here and proved
-equal in three runs of three. So the failure was in the search and not a difference that it had found.
+equal in four runs of four. So the failure was in the search and not a difference that it had found.
 The search is not repeatable on this netlist: of nine runs on four, eight and twelve threads, three
 proved it in under a minute and six gave up after 450 to 560 s. A run on a bad input says what ends
 them, the search's share of the budget (about 500 s).
@@ -80,7 +80,7 @@ equivalence target now runs the two steps (commit 8ec8cfc).
      - time
    * - ab3e1cd (earlier RTL), placed netlist
      - 4
-     - equivalent in three runs of three
+     - equivalent in four runs of four
      - 37 to 46 s
    * - ede74f6, placed netlist, CI
      - 4
