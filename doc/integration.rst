@@ -374,6 +374,10 @@ typical corner with the activity of its workload. Its figures are in the layout 
 levels add, so the SoC's grid must deliver the block's pins within the SoC's own share of the chip's
 budget, and the block's 3% comes on top of that share.
 
+Fill and density. The rows are filled with the kit's plain fill cells, and no metal fill is drawn. No
+run has checked layer density on the block, since sign-off's DRC leaves density out. The chip's fill and
+density check must cover the block's area, including the SRAMs' outlines.
+
 Hand-off views
 ==============
 

@@ -9,74 +9,82 @@ hierarchy and no separate flat timing run.
 
 <img src="runs/bbrx_routed.png" width="480" alt="routed bbrx">
 
-The picture is route-3, the routed block of commit b423191 (`runs/signoff_1.rst`), drawn by
-`make picture-routed`. The symbol buffers are in the south-west, the FIFO macros in the south-east,
-and the traceback and staging macros with the Viterbi region between them in the east.
+The picture is route-4, the routed block on the 52% outline, drawn by `make picture-routed` with each
+SRAM labelled by its role. `runs/bbrx_placed.png` shows the placed design.
 
-**The block is not signed off.** No whole sign-off run has ended in SIGNOFF PASS yet. The second and
-third whole runs, on route-3, passed 29 of 30 checks. The second failed `record` because
-`runs/signoff.csv` had no row for the block. The third wrote that row (committed at 013190d) and failed
-`record` only on a stale pending row for it, since removed (`runs/signoff_1.rst`). The next whole run on
-this layout is the first that can pass. The routed utilization of 52.24% stands open against 52% in
-`signoff/pending`. DRC ran the kit's main rules only, because `[decks] extra_rules = false` leaves the
-extra rules out, as sign-off does at a release of a block over 10,000 cells.
+**Release 1.0 is signed off at commit 8709867.** A clean checkout of that commit builds route-4 with
+`make signoff`, whose whole sign-off run ends in SIGNOFF PASS with every own check passing, and the
+release run (`signoff run signoff/bbrx.toml --release`) on that layout ends in SIGNOFF PASS with nothing
+open (`runs/release_1.0.rst`). The commits after 8709867 add records and documents only.
 
 ## Targets and results
 
-Route-3 is the current routed database and route-2 the one that the first whole sign-off run judged,
-both recorded in `runs/signoff_1.rst` (commit 3d747f7). Sign-off groups are named as its log prints
-them.
+Every figure comes from route-4, the layout that `make signoff` builds from a clean checkout of 8709867.
+The layout is the same DEF, byte for byte, as the closing run's (`runs/closure.rst`). The "release
+run" figures are from the release run at 8709867 and the own checks' figures from the `make signoff`
+run before it (`runs/release_1.0.rst`). Sign-off groups are named as its log prints them.
 
-| target | limit | measured | run (record, commit) |
+| target | limit | measured | run (record) |
 |---|---|---|---|
-| clk_dsp setup, slow corner, func and capture | 8.398 ns, 0.25 ns uncertainty, 5% OCV | +0.439 ns | route-3 (`signoff_1.rst`, 3d747f7) |
-| clk_fec setup, slow corner, func and capture | 8.695 ns, 0.3 ns uncertainty, 5% OCV | +0.413 ns | route-3 (`signoff_1.rst`, 3d747f7) |
-| scan_clk setup, shift | 40 ns, 1 ns uncertainty | +3.115 ns | route-3 (`signoff_1.rst`, 3d747f7) |
-| hold, fast corner, every mode | 0.05 ns uncertainty | +0.083 ns | route-3 (`signoff_1.rst`, 3d747f7) |
-| setup and hold, every mode at three corners, sign-off | no failing endpoint | slack 57 of 57, corners 15 of 15 pass; worst setup +0.433 ns, worst hold +0.067 ns | route-3 whole run (`signoff_1.rst`) |
-| clock skew, slow / fast | 0.6 ns | clk_dsp 0.160 / 0.090 ns, clk_fec 0.189 / 0.095 ns | route-3 (`signoff_1.rst`, 3d747f7) |
-| insertion delay, controller included, slow / fast | 2.7 ns | clk_dsp 2.130 / 0.899 ns, clk_fec 1.964 / 0.830 ns | route-3 (`signoff_1.rst`, 3d747f7) |
-| utilization, routed, cells without fill and SRAMs over the core | 52% | 52.24%, densest region 0.482 | route-3 (`signoff_1.rst`, 3d747f7) |
-| outline | 2:1 rectangle | die 2,920 x 1,460 um, core 3.943 mm2 | flow notes (`doc/units/flow.rst`, ad110bf) |
-| static IR drop, each rail | 3% | ir 2 of 2 pass (route-2: VDD 0.06%, VSS 0.07%) | route-3 whole run (`signoff_1.rst`), route-2 whole run |
-| signals on Metal1 to Metal5 | no signal above Metal5 | none above Metal5, routing 6 of 6 pass | route-3 whole run (`signoff_1.rst`) |
-| scan chains | at most 12 of at most 700 flops, one domain each | 12 chains of 455 to 547 flops, one domain each | placement log of route-3 (b423191) |
-| `frame_decode_cycles`, one P1 frame with both copies | at most 459,999 clk_fec cycles (4 ms) | 390,338 (3.39 ms) | workload run (`doc/verification.rst`, 2c50a90) |
-| cells | about 31,000 planned, 62,000 in the limits | 41,425 synthesized, 55,638 routed (SRAMs included) | synth-acs32 (`first_synthesis.rst`, 93de12d), route-3 (`signoff_1.rst`, 3d747f7) |
-| DRC | clean, no waiver | drc 3 of 3 pass on the main rules; the extra rules were left out as at a release (on route-2 five of their six decks found 0 markers, the sixth did not end) | route-3 whole run (`signoff_1.rst`) |
-| router and antenna violations | none | 0 and 0 | route-3 (`signoff_1.rst`, 3d747f7) |
-| LVS | clean | 13 of 13 pass, SRAMs as black boxes | route-3 whole run (`signoff_1.rst`) |
-| electrical (slew, capacitance, fanout, port buffers) | clean | 28 of 28 pass | route-3 whole run (`signoff_1.rst`) |
-| final netlist against RTL | equivalent | rtl 7 of 7 pass, 337 of 22,340 points on random runs, `u_fft.mem_write` listed as retimed | route-3 whole run (`signoff_1.rst`) |
-| final netlist against synthesized, placed netlist against RTL | equivalent | equiv 6 of 6 pass, with scan_en = 0, equivalent in CI | route-3 whole run, CI (`equivalence.rst`, 8b78785) |
-| testbench on the netlists | every run passes | gatesim 16 of 16 pass | route-3 whole run (`signoff_1.rst`) |
-| coverage, lines and branches | 90% | passes both bars | route-3 whole run (`signoff_1.rst`) |
-| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 16 | bench (`doc/verification.rst`, 2c50a90) |
-| controller netlist simulations, shift and capture | two pulses on the selected controller, none on the other | pass on the final netlist | route-3 (`doc/own_checks.rst`) |
-| scan shift, four-state reset | every chain shifts, no control output unknown | pass on the final netlist | route-3 (`doc/own_checks.rst`) |
+| setup, every mode at slow, typical and fast | no failing endpoint | slack 57 of 57, corners 15 of 15; worst +0.387 ns (clk_dsp, func and capture, slow) | release run |
+| hold, every mode at slow, typical and fast | no failing endpoint | worst +0.081 ns (shift, fast) | release run |
+| clock skew, controller included, slow / fast | 0.6 ns | clk_dsp 0.201 / 0.109 ns, clk_fec 0.210 / 0.106 ns | own checks at 8709867 (`release_1.0.rst`) |
+| insertion delay, controller included, slow / fast | 2.7 ns | clk_dsp 2.132 / 0.908 ns, clk_fec 2.069 / 0.867 ns | own checks at 8709867 (`release_1.0.rst`) |
+| die area | at most 4,283,000 um2 | 4,282,377 um2 (2,926.56 x 1,463.28 um), goals 2 of 2 pass | release run |
+| utilization, routed, cells without fill and SRAMs over the core | 52% +/- 0.5 points | 51.96%, densest region 0.522 | own checks at 8709867 (`release_1.0.rst`) |
+| static IR drop, each rail | 3% | VDD 0.087%, VSS 0.068% | release run |
+| power, workload activity, typical | none | 74.2 mW | release run |
+| signals on Metal1 to Metal5 | no signal above Metal5 | routing 6 of 6 pass | release run |
+| scan chains | at most 12 of at most 700 flops, one domain each | 12 chains of 455 to 547 flops, one domain each | placement log, own scan shift check |
+| `frame_decode_cycles`, one P1 frame with both copies | at most 459,999 clk_fec cycles (4 ms) | 390,338 (3.39 ms) | workload run, release run |
+| cells | about 31,000 planned, 62,000 in the limits | 42,748 synthesized, 55,834 routed | release run |
+| DRC, main rules | clean, no waiver | drc 3 of 3 pass | release run |
+| DRC, the kit's extra rules | clean | drc 3 of 3 pass in 51 minutes; metal density not checked | route-4, `signoff/bbrx_extra_drc.toml` (`release_1.0.rst`) |
+| router and antenna violations | none | 0 and 0 | release run |
+| LVS | clean | 13 of 13 pass, SRAMs as black boxes | release run |
+| electrical (slew, capacitance, fanout, port buffers) | clean | 28 of 28 pass | release run |
+| final netlist against RTL | equivalent | rtl 7 of 7 pass, nothing listed as retimed | release run |
+| final netlist against synthesized, placed netlist against RTL | equivalent | equiv 6 of 6 pass, with scan_en = 0 | release run |
+| testbench on the netlists | every run passes | gatesim 16 of 16 pass | release run |
+| coverage, lines / branches | 90% | 96.5% / 94.8% | release run |
+| mutants caught, all modules / control logic | 26 of 30 / 14 of 20 | 28 / 16 | release run |
+| controllers, scan shift, four-state reset | two pulses on the selected controller, every chain shifts, no control output unknown | pass on the final netlist | own checks at 8709867 (`release_1.0.rst`) |
+| long top-level run, complete frames of both copies | automatic decodes equal the model | pass, 1,588 symbols (172 s alone) | own checks at 8709867 (`release_1.0.rst`, `long_frame.rst`) |
 
 ## Closed and open
 
 Closed:
 
-- the specification, the interface with the register map, the integration notes and the design review
-  table, with every finding covered by a named run or check (`doc/`)
-- the bit-exact Python model of every unit (`model/`)
-- the RTL of every unit with all nine SRAMs at full size and `ACS_UNITS` = 32 (`rtl/`)
-- the top-level testbench with eight runs, all passing, its coverage and mutants in `make test`
-- the constraints of the three modes (`constraints/`), the pin order and the flow from synthesis to
-  the GDS and the hand-off views, with the own checks passing on route-3
-- RTL freeze at 93de12d, with the routed area and the outline that 52% gives (`runs/rtl_freeze.rst`)
+- the specification, the interface with the complete register map, the integration notes with the
+  exception table, the frozen pin order and the hand-off views, and the design review with every
+  finding covered by a named run or check (`doc/`)
+- the bit-exact Python model of every unit (`model/`) and the RTL of every unit with all nine SRAMs at
+  full size and `ACS_UNITS` = 32 (`rtl/`), frozen at 93de12d with one later change to the FFT's write
+  requests (`runs/rtl_freeze.rst`)
+- the top-level testbench with eight runs, its coverage and mutants in `make test`, and the long run
+  with complete frames in the own checks
+- route-4 on the 52% outline, whose whole sign-off ends in SIGNOFF PASS with every own check passing
+  and nothing in `signoff/pending`, and the release run at 8709867
+- the kit's extra DRC rules, run once on route-4 with no marker (`runs/release_1.0.rst`)
+- the findings R-1 to R-6 of the design review: no register is listed as retimed, utilization is within
+  its band, the long run stores complete frames, CI installs NumPy and the pictures label each SRAM
 
 Open:
 
-- a whole sign-off run that ends in SIGNOFF PASS, judged against the figures now in `runs/signoff.csv`
-- routed utilization 52.24% against 52%: the 52% outline (2,926.56 x 1,463.28 um) is derived at RTL
-  freeze (`runs/rtl_freeze.rst`) and goes into the floorplan with the next layout run
-- the kit's extra DRC rules, left out of the sign-off runs (on route-2 five of their six decks found no
-  marker and the sixth had not ended after 58 minutes)
-- the top-level bench never stores a complete 512-symbol frame, so the complete flag, automatic decode
-  and slot release rest on the decoder front end's unit testbench (`doc/verification.rst`)
+- Metal density is not checked by any run: sign-off's DRC says so, and the flow inserts fill cells but no
+  metal fill. The chip's fill and density check are left to integration (`doc/integration.rst`).
+- The equivalence of the layout netlist with the RTL in one step gave no answer in six runs of nine on
+  this netlist. CI proves it in two steps through the synthesized netlist (`runs/equivalence.rst`).
+- Sign-off's rtl check leaves 271 of 22,192 compare points, in the estimator's multipliers, to 20,000
+  random cycles, and its crossings check takes the resets in capture and the controller select with their
+  reasons, not verified.
+- The sign-off bench starts the sample stream before a ring write has surely taken effect and passes by
+  timing (`doc/verification.rst`). Pairing at diversity delays 2 and 3 and frames cut by lost data rest
+  on the decoder front end's unit testbench.
+- The estimator takes each reference's polarity from its first symbol after reset, so firmware must reset
+  the DSP domain on a known-good symbol (`doc/integration.rst`).
+- Six mutants survive sign-off's bench (28 of 30 and 16 of 20 caught, both above their bars); three of
+  them fail the long run, and the other three change no output (`doc/verification.rst`).
 
 ## Test
 
@@ -84,18 +92,26 @@ Open:
 make test
 ```
 
-CI runs it through `.ci/run` (10 minutes 6 seconds from a fresh clone with an empty HOME at commit
-2fd2c7e): the sign-off's lock, design, bench, coverage and
-mutant checks, the flow through placement with its timing in every mode, the floorplan check, the
-equivalence check of the placed netlist and the early sign-off run on the placed DEF.
+CI runs it through `.ci/run` (6 minutes 1 second from a fresh clone with an empty HOME at commit
+8709867): the sign-off's lock, design, bench, coverage and mutant checks, the flow through placement
+with its timing in every mode, the floorplan check, the equivalence of the placed netlist with the RTL
+(in two steps through the synthesized netlist, `runs/equivalence.rst`) and the early sign-off run on the
+placed DEF.
 
 ```
 make signoff
 ```
 
 builds every stage from a clean checkout to the GDS and the views, runs the whole sign-off in all three
-modes at both corners and then the own checks (`doc/own_checks.rst`). It runs outside CI. From an empty
-build folder it took 67 minutes on route-3, most of them in DRC and the netlist simulations.
+modes at the slow, typical and fast corners and then the own checks (`doc/own_checks.rst`), the long
+top-level run with complete frames among them. It runs outside CI. From an empty build folder it took
+34 minutes at 8709867, most of them in the sign-off's netlist simulations, LVS and DRC.
+
+The kit's extra DRC rules run apart from it, for about an hour:
+
+```
+signoff run signoff/bbrx_extra_drc.toml --only drc --out build/so_extra_drc
+```
 
 ## Tools
 
