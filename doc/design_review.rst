@@ -235,7 +235,8 @@ the whole sign-off run on route-4, which ended in SIGNOFF PASS (``runs/closure.r
      - The extra rules run once on the release layout with a second configuration,
        ``signoff/bbrx_extra_drc.toml``, in the background with its own output folder.
      - ``signoff run signoff/bbrx_extra_drc.toml --only drc`` (``runs/release_1.0.rst``)
-     - EXTRA_DRC_STATUS
+     - passed: drc 3 of 3 with the extra rules, in 51 minutes, every deck ended; layer density was not
+       checked
    * - R-5
      - The model and scripts import NumPy, which CI did not install.
      - minor
