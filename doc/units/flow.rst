@@ -345,7 +345,8 @@ part runs and any failure fails CI.
   endpoint that no mode times.
 - The placement stage checks that every supply shape of VDD and VSS is connected, and the floorplan
   check holds the macros to R0 or MX, inside the core and clear of each other.
-- The equivalence check holds scan_en low, takes an unknown value of the RTL as free and lets a
+- The equivalence check goes in two steps, the RTL against the synthesized netlist and the synthesized
+  against the placed netlist. It holds scan_en low, takes an unknown value of the RTL as free and lets a
   register without a reset take any value after the reset (``runs/equivalence.rst``).
 
 From a clean build folder, synthesis, layout, reports, the floorplan check, the equivalence check and
