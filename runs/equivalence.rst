@@ -36,12 +36,7 @@ the synthesis stages. It is now two, through the synthesized netlist, as the las
 The reference holds values that the RTL leaves unknown (a constant x and reads past the end of an
 array), which the reference's findings name, so an x of the RTL may take any value. Registers without
 a reset (wide data pipelines) may take the value that suits after the reset has been seen. Both keys
-weaken the claim, and the verdict line names them::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with
-  registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts
-  from a reset ... golden_x: dont_care ... unset_registers: chosen_after_reset ... control_rule: off
-  (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 9
+weaken the claim, and the verdict line names them (``tools/logs/equivalence.txt``, first excerpt).
 
 The second row failed for a reason of its own: its hints came from a synthesis of older RTL than its
 reference. The Makefile now takes reference, hints and netlist from one build. Shift and capture
@@ -53,22 +48,21 @@ After the FFT's write requests were packed
 
 CI on commit ede74f6, the first with one packed write-request register per symbol buffer, failed the
 equivalence target. The search on four threads ended after about nine minutes with no answer, well
-inside its 900 s budget, and it did so again when run alone::
+inside its 900 s budget, and it did so again when run alone. Its diagnosis named registers of the
+reference without a partner and compare points that it had not decided (``tools/logs/equivalence.txt``,
+second excerpt).
 
-  diagnosis: registers without partner (none found): golden _6210_[0], golden _6210_[1], ... and 4 more
-  diagnosis: not decided (no-proof): _6210_[10]:data (1017 gates over 20 inputs and registers), ...
-  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-``_6210_`` is the estimator's ``u_chest.u_interp.step``, a 21 x 9 bit product whose low eight bits
-synthesis drops as unread. The same RTL unit passed at ab3e1cd, which was run again here and proved
+The unpaired and undecided register ``_6210_`` of the reference is the estimator's
+``u_chest.u_interp.step``, a 21 x 9 bit product whose low eight bits synthesis drops as unread. The same RTL unit passed at ab3e1cd, which was run again here and proved
 equal in four runs of four. So the failure was in the search and not a difference that it had found.
 The search is not repeatable on this netlist: of nine runs on four, eight and twelve threads, three
-proved it in under a minute and six gave up after 450 to 560 s. A run on a bad input says what ends
-them, the search's share of the budget (about 500 s).
+proved it in under a minute and six gave up after 450 to 560 s. The run on a bad input below shows what
+ends them, a share of the budget given to the search (about 500 s).
 
 Proved in two steps, each passed in every run: the RTL against the synthesized netlist under the
 synthesis stages' hints (15 s, two runs), and the synthesized against the placed netlist with no hints
-(3 s, two runs). Both steps are in mode replace, so together they give the one-step claim. The
+(3 s, two runs). Each step claims that every start of its candidate acts as one of its reference, so
+together they give the one-step claim. The
 equivalence target now runs the two steps (commit 8ec8cfc).
 
 .. list-table::
@@ -109,8 +103,5 @@ equivalence target now runs the two steps (commit 8ec8cfc).
 
 Seen to fail: the second step on a copy of the placed netlist with one ``sg13g2_nand2_1`` (``_36873_``)
 made an ``sg13g2_nor2_1`` did not pass. It gave up after 503 s with a difference under a pairing that
-it had guessed (``u_xfifo.u_ram_low.u_macro.A_WEN``), exit 2, which fails the target::
-
-  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 503 s
-  (EQCHECK_SEARCH_S sets it); difference-under-a-guessed-pairing u_xfifo.u_ram_low.u_macro.A_WEN differs
-  under a pairing that names do not give
+it had guessed (``u_xfifo.u_ram_low.u_macro.A_WEN``), exit 2, which fails the target
+(``tools/logs/equivalence.txt``, third excerpt).
