@@ -14,9 +14,12 @@ set tap_buffer sg13g2_buf_16
 set max_repeater_spacing 650.0
 set taps_per_domain 8
 set tap_sink_limit 480              ;# three levels of fanout 8 below the tap
-set balance_buffer sg13g2_buf_2
-set balance_tolerance 0.06          ;# ns a tap may end before the domain's latest
-set balance_limit 8                 ;# buffers ahead of one tap at most
+set clock_gate_cell sg13g2_slgcp_1
+set balance_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
+set tap_trim_cells {sg13g2_buf_8 sg13g2_buf_4}
+set balance_tolerance 0.03          ;# ns a tap's latest register may end before the domain's latest
+set balance_limit 8                 ;# cells ahead of one tap at most
+set gate_balance_tolerance 0.08     ;# ns a gate copy's latest register may end before the domain's
 source flow/clock_trunk.tcl
 detailed_placement
 

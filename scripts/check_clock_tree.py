@@ -9,6 +9,12 @@ MAX_INSERTION = 2.7
 MAX_SKEW = 0.6
 CLOCKS = ("clk_dsp", "clk_fec")
 
+# Release 1.2 balances the gate stage across each fast tree: skew at the slow corner at most 0.35 ns, and
+# no insertion above release 1.1's (route-9) at either corner.
+RELEASE_SKEW = {"slow": 0.35}
+RELEASE_INSERTION = {("slow", "clk_dsp"): 2.411, ("slow", "clk_fec"): 2.451,
+                     ("fast", "clk_dsp"): 0.993, ("fast", "clk_fec"): 1.010}
+
 
 def measure(args, corner):
     environment = dict(os.environ, DEF=args.def_file, CORNER=corner, SDC=args.sdc)
@@ -44,6 +50,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--log-dir", default="build/checks")
+    parser.add_argument("--skew-slow", type=float, default=RELEASE_SKEW["slow"],
+                        help="skew bar at the slow corner, ns")
     args = parser.parse_args()
 
     for path in [args.def_file, args.sdc] + [spef for spef in (args.spef_slow, args.spef_fast) if spef]:
@@ -85,6 +93,11 @@ def main():
                 failures.append(f"{corner} {clock}: insertion {figures['insertion']:.3f} ns over {MAX_INSERTION} ns")
             if figures["skew"] > MAX_SKEW:
                 failures.append(f"{corner} {clock}: skew {figures['skew']:.3f} ns over {MAX_SKEW} ns")
+            if corner == "slow" and figures["skew"] > args.skew_slow:
+                failures.append(f"{corner} {clock}: skew {figures['skew']:.3f} ns over the release target {args.skew_slow} ns")
+            if figures["insertion"] > RELEASE_INSERTION[(corner, clock)]:
+                failures.append(f"{corner} {clock}: insertion {figures['insertion']:.3f} ns over release 1.1's "
+                                f"{RELEASE_INSERTION[(corner, clock)]} ns")
 
     print(f"{'corner':6s} {'clock':8s} {'sinks':>6s} {'srams':>5s} {'widest':>6s} {'min_ns':>7s} {'max_ns':>7s} {'skew_ns':>7s}")
     for corner, clock, figures in rows:
@@ -93,9 +106,11 @@ def main():
     if failures:
         for failure in failures:
             print(f"clock_tree: {failure}")
-        print(f"clock_tree: FAIL ({len(failures)} failed; insertion at most {MAX_INSERTION} ns, skew at most {MAX_SKEW} ns)")
+        print(f"clock_tree: FAIL ({len(failures)} failed; insertion at most {MAX_INSERTION} ns and release 1.1's, "
+              f"skew at most {MAX_SKEW} ns, {args.skew_slow} ns slow)")
         sys.exit(1)
-    print(f"clock_tree: PASS (insertion at most {MAX_INSERTION} ns, skew at most {MAX_SKEW} ns, both corners)")
+    print(f"clock_tree: PASS (insertion at most {MAX_INSERTION} ns and release 1.1's, skew at most {MAX_SKEW} ns, "
+          f"{args.skew_slow} ns slow, both corners)")
 
 
 if __name__ == "__main__":
