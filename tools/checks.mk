@@ -49,7 +49,7 @@ verdict = status=$$? ; { test $$status -eq 0 && grep -q '$(3)' $(2) && echo "$(1
 .PHONY: checks check-occ check-reset check-reset-rtl check-reset-netlist check-scan check-utilization \
         check-utilization-placed check-clock-tree check-long-frame fail-demos fail-demo-occ fail-demo-reset \
         fail-demo-scan-length fail-demo-scan-link fail-demo-utilization fail-demo-utilization-band \
-        fail-demo-clock-tree fail-demo-missing fail-demo-long-frame power-receive fail-demo-power-scope \
+        fail-demo-clock-tree fail-demo-clock-skew fail-demo-missing fail-demo-long-frame power-receive fail-demo-power-scope \
         fail-demo-power-nets check-gating check-scan-enable fail-demo-gating fail-demo-scan-enable
 
 checks: check-occ check-reset check-scan check-utilization check-clock-tree check-long-frame check-gating \
@@ -178,6 +178,12 @@ check-clock-tree:
 fail-demo-clock-tree:
 	@$(PYTHON) scripts/check_clock_tree.py $(PLACED_DEF) --openroad $(OPENROAD) --threads $(CHECK_THREADS) \
 	  --log-dir $(CHECKS_BUILD)/clock_tree_placed
+
+# The routed trees judged against a slow-corner skew bar of 0.2 ns, under what they reach.
+fail-demo-clock-skew:
+	@$(PYTHON) scripts/check_clock_tree.py $(LAYOUT_DEF) --openroad $(OPENROAD) --threads $(CHECK_THREADS) \
+	  $(if $(SPEF_SLOW),--spef-slow $(SPEF_SLOW)) $(if $(SPEF_FAST),--spef-fast $(SPEF_FAST)) --skew-slow 0.2 \
+	  --log-dir $(CHECKS_BUILD)/clock_skew_tight
 
 # LONG FRAME
 # Complete frames of both copies through the sample port, built in Verilator as the bench is. The stream
@@ -314,7 +320,7 @@ fail-demo-missing:
 
 # Every demonstration must fail.
 FAIL_DEMOS = fail-demo-occ fail-demo-reset fail-demo-scan-length fail-demo-scan-link fail-demo-utilization \
-             fail-demo-utilization-band fail-demo-clock-tree fail-demo-missing fail-demo-long-frame \
+             fail-demo-utilization-band fail-demo-clock-tree fail-demo-clock-skew fail-demo-missing fail-demo-long-frame \
              fail-demo-gating fail-demo-scan-enable fail-demo-power-scope fail-demo-power-nets
 
 fail-demos:
