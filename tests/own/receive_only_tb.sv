@@ -44,10 +44,11 @@ module receive_only_tb;
   always #20.0 clk_ring = ~clk_ring;
 
   // RESETS AND TEST PINS
-  // scan_clk is a tester clock and stays low in operation.
-  logic        rst_dsp_n = 1'b0;
-  logic        rst_fec_n = 1'b0;
-  logic        rst_ring_n = 1'b0;
+  // scan_clk is a tester clock and stays low in operation. Each reset starts released and falls at
+  // 68 ns, so that every flop with an asynchronous reset sees a falling edge.
+  logic        rst_dsp_n = 1'b1;
+  logic        rst_fec_n = 1'b1;
+  logic        rst_ring_n = 1'b1;
   logic        scan_clk = 1'b0;
   logic        test_mode = 1'b0;
   logic        scan_en = 1'b0;
@@ -204,29 +205,37 @@ module receive_only_tb;
   endfunction
 
   // SET-UP
+  // The resets are asserted at 68 ns, once the reset synchronizers have come up released, and
+  // released 2 ns after a rising edge of their own clocks. The ring comes out first, and its node
+  // answers while both fast domains are still held.
   task automatic reset_all();
-    logic [31:0] status;
+    logic [31:0] value;
+    bit          ok = 0;
     int          tries = 0;
+    #68;
+    rst_dsp_n = 1'b0;
+    rst_fec_n = 1'b0;
+    rst_ring_n = 1'b0;
     #200;
+    @(posedge clk_ring);
+    #2;
     rst_ring_n = 1'b1;
-    #7.3;
-    rst_fec_n = 1'b1;
-    #3.1;
-    rst_dsp_n = 1'b1;
     repeat (4) @(posedge clk_ring);
-    do begin
-      bit ok;
-      u_ring.try_read(REG_STATUS, status, ok);
+    while (!ok && tries < 40) begin
+      u_ring.try_read(REG_STATUS, value, ok);
       tries++;
-    end while ((status & 32'h3) != 32'h3 && tries < 50);
-    if ((status & 32'h3) != 32'h3)
-      fail($sformatf("ports not open after reset, STATUS %08h", status));
+    end
+    if (!ok)
+      fail("the ring node did not open after reset");
   endtask
 
   // Settings as firmware gives them for reception: the case stream's carrier offset and symbol
-  // position, two slots with a diversity delay of one frame, and automatic decodes.
+  // position, two slots with a diversity delay of one frame, and automatic decodes. They are written
+  // while both fast domains are held in reset. A domain opens only after the ring has sent it every
+  // setting and then its marker, so STATUS showing both open confirms them.
   task automatic configure();
     logic [31:0] status;
+    int          tries = 0;
     u_ring.write(REG_NCO_FREQ, CASE_LOOP_NCO);
     u_ring.write(REG_SYM_OFFSET, CASE_SYM_OFFSET);
     u_ring.write(REG_SOFT, (CASE_SMOOTH << 4) | CASE_SOFT_SHIFT);
@@ -236,9 +245,16 @@ module receive_only_tb;
     u_ring.write(REG_SLOTS, (1 << 4) | 2);
     u_ring.write(REG_CTRL, CTRL_DSP | CTRL_FEC | CTRL_AUTO);
 
-    // A write takes effect up to six clk_ring cycles after its packet.
-    repeat (8) @(posedge clk_ring);
-    u_ring.read(REG_STATUS, status);
+    @(posedge clk_fec);
+    #2;
+    rst_fec_n = 1'b1;
+    @(posedge clk_dsp);
+    #2;
+    rst_dsp_n = 1'b1;
+    do begin
+      u_ring.read(REG_STATUS, status);
+      tries++;
+    end while ((status & 32'h3) != 32'h3 && tries < 50);
     if ((status & 32'h3) != 32'h3)
       fail($sformatf("ports not open after the settings, STATUS %08h", status));
   endtask

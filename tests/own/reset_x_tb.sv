@@ -9,9 +9,9 @@ module reset_x_tb;
   logic        clk_dsp = 1'b0;
   logic        clk_fec = 1'b0;
   logic        clk_ring = 1'b0;
-  logic        rst_dsp_n = 1'b0;
-  logic        rst_fec_n = 1'b0;
-  logic        rst_ring_n = 1'b0;
+  logic        rst_dsp_n = 1'b1;                     // released at the start, asserted at 68 ns
+  logic        rst_fec_n = 1'b1;
+  logic        rst_ring_n = 1'b1;
 
   always #(DSP_HALF) clk_dsp = ~clk_dsp;
   always #(FEC_HALF) clk_fec = ~clk_fec;
@@ -172,7 +172,22 @@ module reset_x_tb;
   end
 
   // RESET SEQUENCE
-  task automatic pulse(string name, ref logic reset, input realtime width);
+  // Wait until a given time after the next rising edge of a clock with the given half period. Every
+  // clock starts low at time 0.
+  task automatic after_edge(input realtime half, input realtime offset);
+    realtime period;
+    realtime next;
+    period = 2.0 * half;
+    next = half + $ceil(($realtime - half) / period) * period;
+    #(next - $realtime + offset);
+  endtask
+
+  // A pulse falls 1 ns after a rising edge of its clock and rises 2 ns after the edge a whole number
+  // of cycles later, so neither change meets an edge.
+  task automatic pulse(string name, ref logic reset, input realtime half, input int cycles);
+    realtime width;
+    width = cycles * 2.0 * half + 1.0;
+    after_edge(half, 1.0);
     phase = $sformatf("%s low for %0.1f ns", name, width);
     reset = 1'b0;
     #(width);
@@ -187,24 +202,31 @@ module reset_x_tb;
   end
 
   initial begin
-    // Every domain's reset has acted after five of its slowest clock's edges.
-    #(5.0 * 2.0 * RING_HALF + 3.0);
+    // The resets fall once the reset synchronizers have come up released, so that every flop with an
+    // asynchronous reset sees the edge, and every domain's reset has acted after five of its slowest
+    // clock's edges.
+    #(68.0);
+    rst_dsp_n = 1'b0;
+    rst_fec_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #(5.0 * 2.0 * RING_HALF + 1.0);
     watching = 1'b1;
     #(300.0);
+    after_edge(DSP_HALF, 2.0);
     rst_dsp_n = 1'b1;
-    #(13.1);
+    after_edge(FEC_HALF, 2.0);
     rst_fec_n = 1'b1;
-    #(27.3);
+    after_edge(RING_HALF, 2.0);
     rst_ring_n = 1'b1;
     phase = "after all resets";
     #(2000.0);
 
-    pulse("rst_dsp_n", rst_dsp_n, 200.0);
-    pulse("rst_fec_n", rst_fec_n, 200.0);
-    pulse("rst_ring_n", rst_ring_n, 200.0);
-    pulse("rst_dsp_n", rst_dsp_n, 1.0);
-    pulse("rst_fec_n", rst_fec_n, 1.0);
-    pulse("rst_ring_n", rst_ring_n, 1.0);
+    pulse("rst_dsp_n", rst_dsp_n, DSP_HALF, 24);
+    pulse("rst_fec_n", rst_fec_n, FEC_HALF, 23);
+    pulse("rst_ring_n", rst_ring_n, RING_HALF, 5);
+    pulse("rst_dsp_n", rst_dsp_n, DSP_HALF, 0);
+    pulse("rst_fec_n", rst_fec_n, FEC_HALF, 0);
+    pulse("rst_ring_n", rst_ring_n, RING_HALF, 0);
 
     if (errors == 0 && checks > 0) begin
       $display("RESET X PASS: %0d output samples known", checks);
