@@ -1,5 +1,5 @@
 # Top-level testbench in Verilator (as sign-off builds it) and in Poppy.
-# Run from the repository root: make -f tools/bench.mk bench, bench-four-state or cases.
+# Run from the repository root: make -f tools/bench.mk bench, bench-four-state, bench-drive-demo or cases.
 
 BENCH_BUILD ?= $(CURDIR)/build/tb
 BENCH_RUNS  ?= workload dsp reset_dsp reset_fec reset_ring stalls overflow ring
@@ -14,12 +14,13 @@ BENCH_KIT   := $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v
 
-.PHONY: bench bench-four-state cases
+.PHONY: bench bench-four-state bench-drive-demo cases
 
 cases:
 	python3 scripts/gen_cases.py
 
 $(BENCH_BUILD)/obj/bench: $(BENCH_RTL) $(BENCH_TB) tests/cases/cases.svh
+	mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
 	  -DFUNCTIONAL --x-initial unique --x-assign unique -I. --top-module bbrx_tb --Mdir $(BENCH_BUILD)/obj -o bench \
 	  -CFLAGS -O1 $(BENCH_KIT) $(BENCH_RTL) $(BENCH_TB)
@@ -38,3 +39,10 @@ bench-four-state:
 	    +test=$$run +period_ns=8.398 > $(BENCH_BUILD)/poppy/run.$$run.log 2>&1; \
 	  grep -q 'BENCH PASS' $(BENCH_BUILD)/poppy/run.$$run.log && echo "$$run: pass" || echo "$$run: FAIL"; \
 	done
+
+# The sample source moved onto the clock edge: the bench's drive timing check must fail the ring run.
+bench-drive-demo: $(BENCH_BUILD)/obj/bench
+	$(BENCH_BUILD)/obj/bench +test=ring +sample_delay_ns=0 +period_ns=8.398 > $(BENCH_BUILD)/run.drive_demo.log 2>&1; \
+	if grep -q '^ERROR drive' $(BENCH_BUILD)/run.drive_demo.log && grep -qx 'BENCH FAIL' $(BENCH_BUILD)/run.drive_demo.log; \
+	then echo "bench-drive-demo: failed as it must ($$(grep -m 1 '^ERROR drive' $(BENCH_BUILD)/run.drive_demo.log))"; \
+	else echo "bench-drive-demo: passed on its bad input"; exit 1; fi
