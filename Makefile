@@ -28,7 +28,8 @@ INPUTS_2_place := $(STAGE_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/gate_
 INPUTS_3_cts := $(STAGE_COMMON) flow/cts.tcl flow/clock_trunk.tcl flow/tap_balance.tcl flow/shift_repair.tcl
 INPUTS_4_groute := $(STAGE_COMMON) flow/groute.tcl flow/shift_repair.tcl
 INPUTS_5_route := $(STAGE_COMMON) flow/route.tcl
-INPUTS_6_final := $(STAGE_COMMON) flow/eco.tcl flow/shift_repair.tcl flow/extract.tcl flow/tie_check.tcl
+INPUTS_6_final := $(STAGE_COMMON) flow/eco.tcl flow/shift_repair.tcl flow/extract.tcl flow/tie_check.tcl \
+                  flow/fill.tcl flow/fill_rules.json
 INPUTS_gds := scripts/merge_gds.py
 INPUTS_views := $(STAGE_COMMON) flow/views.tcl flow/abstract.tcl flow/extract.tcl
 
@@ -77,12 +78,17 @@ $(BUILD)/5_route.odb: $(BUILD)/4_groute.odb $(BUILD)/sums/5_route.sum
 	$(call run_layout,flow/route.tcl,$(BUILD)/5_route.log,$(ROUTE_THREADS))
 
 # ECO, FILL AND THE FINAL DATABASE
+# The ECO writes the final database with its fill cells, and the metal fill is then added to it in a
+# session of its own.
 final: $(BUILD)/6_final.odb
 $(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(BUILD)/sums/6_final.sum
 	$(call run_layout,flow/eco.tcl,$(BUILD)/6_final.log,$(ROUTE_THREADS))
+	$(call run_layout,flow/fill.tcl,$(BUILD)/6_final.fill.log)
+	grep '^fill:' $(BUILD)/6_final.fill.log
 
 # GDS
-# The routed DEF merged with the kit's cell and SRAM layouts.
+# The routed DEF with its metal fill, merged with the kit's cell and SRAM layouts, and Activ fill added
+# in the top cell.
 gds: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/sums/gds.sum
 	$(PYTHON_KLAYOUT) scripts/merge_gds.py $(BUILD)/6_final.def $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }

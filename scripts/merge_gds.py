@@ -15,6 +15,18 @@ MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist",
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
 DRAWN, PIN = 0, 2
 
+# Activ fill in um: squares and bars within the kit's 1 to 5 um filler widths, 0.6 um apart (0.42 is
+# the least), kept off the die edge and the cells.
+ACTIV_FILL = (1, 22)
+ACTIV_SHAPES = [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0), (1.0, 1.0)]
+ACTIV_SPACE = 0.6
+ACTIV_KEEP_OUT = 1.1
+DIE_MARGIN = 1.0
+
+
+def um(value, layout):
+    return int(round(value / layout.dbu))
+
 
 def first_existing(*paths):
     for path in paths:
@@ -49,6 +61,19 @@ def main():
     top = layout.cell(args.top)
     if top is None:
         sys.exit(f"merge_gds: no cell {args.top} in {args.def_file}")
+    die = top.bbox()
+
+    # METAL FILL
+    # The reader puts the DEF's fill into a cell of its own. Its shapes are moved into the top cell, because
+    # the design's cells must be exactly those of the database.
+    fill_cell = layout.cell(f"{args.top}_DEF_FILL")
+    metal_fill = 0
+    if fill_cell is not None:
+        metal_fill = sum(fill_cell.shapes(index).size() for index in layout.layer_indexes())
+        for instance in list(top.each_inst()):
+            if instance.cell_index == fill_cell.cell_index():
+                instance.flatten()
+        layout.delete_cell(fill_cell.cell_index())
 
     # CELL LAYOUTS
     # The abstracts that the LEF gave each cell are emptied, and the kit's layouts fill them by name.
@@ -81,6 +106,35 @@ def main():
         top.shapes(drawn).insert(region)
         copied += region.count()
 
+    # ACTIV FILL
+    # The database holds no front-end fill, so Activ fill is drawn here, in the top cell only. It stays
+    # 1.1 um outside every cell's outline (the widest Activ filler spacing, to Cont and GatPoly), so it
+    # meets no layer of a cell and covers none. The largest squares go first and smaller ones fill what
+    # they leave, each polygon with its own origin, since most of the free area is the SRAM halos and the
+    # margin of the power ring.
+    outlines = db.Region()
+    for instance in top.each_inst():
+        outlines.insert(instance.bbox())
+    free = db.Region(die).sized(-um(DIE_MARGIN, layout)) - outlines.sized(um(ACTIV_KEEP_OUT, layout))
+    activ_fill = layout.layer(*ACTIV_FILL)
+    activ_area = 0.0
+    for width, height in ACTIV_SHAPES:
+        pattern = layout.create_cell(f"{args.top}_ACTIV_FILL")
+        box = db.Box(0, 0, um(width, layout), um(height, layout))
+        pattern.shapes(activ_fill).insert(box)
+        left = db.Region()
+        pitch = um(ACTIV_SPACE, layout)
+        top.fill_region(free, pattern.cell_index(), box, db.Vector(box.width() + pitch, 0),
+                        db.Vector(0, box.height() + pitch), None, left, db.Vector(pitch, pitch), None)
+        for instance in top.each_inst():
+            if instance.cell_index == pattern.cell_index():
+                for placement in instance.cell_inst.each_trans():
+                    top.shapes(activ_fill).insert(box.transformed(placement))
+                    activ_area += width * height
+        layout.delete_cell(pattern.cell_index())
+        free = left
+    die_area = die.area() * layout.dbu ** 2
+
     # TOP CELL ONLY
     # The written file holds the design's top cell and what it calls, nothing else the kit files brought.
     result = db.Layout()
@@ -89,6 +143,7 @@ def main():
     result_top.copy_tree(top)
     result.write(args.gds_file)
     print(f"merge_gds: {len(used)} cells from {len(gds_files)} files, {copied} pin shapes on drawn metal")
+    print(f"merge_gds: {metal_fill} metal fill shapes from the DEF, Activ fill over {100 * activ_area / die_area:.2f}% of the die")
     print(f"merge_gds: wrote {args.gds_file}")
 
 
