@@ -113,6 +113,8 @@ reason = "status is held in its snapshot and captured by the ring only after the
 
 # DECKS
 # The kit's extra rules are left out, as at a release of a block over 10,000 cells, because on this
-# 4.3 mm2 die they alone ran past an hour; the main rules run in full.
+# 4.3 mm2 die they alone ran past an hour. The main rules and the density rules run in full on the
+# filled GDS.
 [decks]
+density = true
 extra_rules = false

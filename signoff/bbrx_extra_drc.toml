@@ -20,4 +20,5 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [decks]
+density = true
 extra_rules = true
