@@ -87,6 +87,22 @@ register and SRAM clock pin, apart from the controllers' own flops, with derates
      - none
      - clk_ring 800.5, scan_clk 788.3, clk_dsp 764.4, clk_fec 740.5 um
      - route-9, make signoff at 7dba369 (die height 1,444.80 um)
+   * - global density after fill, Activ / GatPoly
+     - none
+     - 36.34% / 22.76%
+     - route-9 filled by make final gds at 9e4b9bc, sign-off (drc, density deck)
+   * - global density after fill, Metal1 to Metal5
+     - none
+     - 44.14% / 42.32% / 42.79% / 43.67% / 42.22%
+     - route-9 filled by make final gds at 9e4b9bc, sign-off (drc, density deck)
+   * - global density after fill, TopMetal1 / TopMetal2
+     - none
+     - 36.43% / 36.65%
+     - route-9 filled by make final gds at 9e4b9bc, sign-off (drc, density deck)
+   * - worst setup slack on the router's extraction, with / without fill
+     - slow
+     - +0.260 / +0.334 ns (clk_dsp, func and capture)
+     - route-9 at 9e4b9bc, the flow's route reports on the final database with and without fill
 
 Clocks
 ======
@@ -384,9 +400,81 @@ typical corner with the activity of its workload. Its figures are in the layout 
 levels add, so the SoC's grid must deliver the block's pins within the SoC's own share of the chip's
 budget, and the block's 3% comes on top of that share.
 
-Fill and density. The rows are filled with the kit's plain fill cells, and no metal fill is drawn. No
-run has checked layer density on the block, since sign-off's DRC leaves density out. The chip's fill and
-density check must cover the block's area, including the SRAMs' outlines.
+Fill and density
+================
+
+The block is filled to the kit's density rules on its own, so the chip's fill should leave its outline
+alone. Metal fill is part of the final database: ``flow/fill.tcl`` adds it in the final stage, after the
+ECO, with the router's density fill on Metal1 to Metal5, TopMetal1 and TopMetal2. The final DEF, the
+sign-off and the views therefore all hold it, and ``scripts/merge_gds.py`` moves it into the GDS's top
+cell on the kit's filler datatype (22). Activ fill is drawn by the same script in the GDS alone, also
+in the top cell. GatPoly needs no fill, because the rows' fill cells carry poly of their own.
+
+The fill rules are the project's own (``flow/fill_rules.json``). The platform's rules, with the SRAMs
+kept clear, left Metal1, Metal2, Metal3 and Metal5 under the kit's global minimum of 35%. Every value
+below lies within the kit's filler rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 18 22
+
+   * - layer
+     - fill shapes (um), largest first
+     - space between fills (um)
+     - space to other shapes (um)
+   * - Metal1
+     - 5 x 2, 3 x 1.2
+     - 0.6
+     - 0.6
+   * - Metal2, Metal3, Metal5
+     - 5 x 5, 5 x 2, 3 x 1.2
+     - 0.6
+     - 1.0
+   * - Metal4
+     - 5 x 2
+     - 0.8
+     - 1.0
+   * - TopMetal1, TopMetal2
+     - 10 x 10, 10 x 5
+     - 3.0
+     - 3.0
+   * - Activ
+     - 5 x 5, 5 x 2, 2 x 5, 2 x 2, 1 x 1
+     - 0.6
+     - 1.1 to every cell outline
+
+Metal1 keeps 0.6 um from other shapes so that a 2 um bar fits between the rails over the fill cells,
+where most of its fill lies. Metal4 takes the bar alone, because it carries little over the logic and
+with the square it reached 53%, 7 points under the 60% maximum.
+
+Fill is kept out of these places:
+
+- The SRAMs. No fill lies on any layer within 1 um of an SRAM outline. The SRAMs' abstracts block
+  Metal1 and Metal3 whole but give Metal2 and Metal4 shape by shape, and nothing above Metal4, so fill
+  there would land between the memory's own wires and over its array, which its timing views do not
+  allow for.
+- The cells. Activ fill stays 1.1 um outside every cell outline, the widest of the kit's Activ filler
+  spacings, so it covers no cell and meets none of a cell's layers. It lies in the SRAMs' halos and in
+  the margin of the power ring.
+- The die edge, by 1 um for Activ and Metal1 to Metal5 and by 3 um for the top metals.
+
+The kit's density deck holds the GDS to these limits (the layout figures give the densities after fill):
+
+============================  =============  ==========================
+layer                         global         any 800 x 800 um window
+============================  =============  ==========================
+Activ                         35% to 55%     25% to 65%
+GatPoly                       at least 15%   none
+Metal1 to Metal5              35% to 60%     25% to 75%
+TopMetal1, TopMetal2          25% to 70%     none
+============================  =============  ==========================
+
+Timing with fill. Sign-off's extraction does not see the fill. Its SPEF of the filled DEF is the same,
+byte for byte apart from the date, as that of the unfilled one, so sign-off's slack is the slack
+without fill. The router's extraction, which the flow's route reports and the SPEF and Liberty views
+use, does see it: on route-9 it adds 5.9% to the total wire capacitance, and 3.8% to 8.4% on the five
+nets of most capacitance. With fill, the route reports keep positive setup and hold slack in every mode
+at both corners, and the layout figures give their worst setup slack with and without fill.
 
 Hand-off views
 ==============
@@ -406,8 +494,9 @@ the sign-off. Nothing built is committed.
    * - ``bbrx.gds``
      - none
      - ``make gds``, then copied by ``make views``
-     - the final DEF merged with the kit's cell and SRAM layouts (``scripts/merge_gds.py``). Pin shapes
-       are on the pin datatype and also drawn on the metal.
+     - the final DEF with its metal fill, merged with the kit's cell and SRAM layouts, and Activ fill
+       added in the top cell (``scripts/merge_gds.py``). Pin shapes are on the pin datatype and also
+       drawn on the metal.
    * - ``bbrx.lef``
      - none
      - ``flow/abstract.tcl``
@@ -447,9 +536,10 @@ final netlist and extracts its own parasitics from that DEF.
      - not checked
    * - ``bbrx.gds``
      - It is a copy of the GDS that sign-off reads. DRC with the kit's main rules (3 of 3) and LVS
-       (13 of 13) passed on it in the whole runs of each release.
-     - The kit's extra DRC rules, which ran on route-4 only. The inside of the SRAMs, which DRC and LVS
-       take as black boxes. Nothing compares the copy with its source.
+       (13 of 13) passed on it in the whole runs of each release. Route-9's filled GDS passed sign-off's
+       drc with the main and the density rules (3 of 3) in a run of that check alone.
+     - The kit's extra DRC rules, which ran on route-4 only. LVS on the filled GDS. The inside of the
+       SRAMs, which DRC and LVS take as black boxes. Nothing compares the copy with its source.
    * - ``bbrx.lef``
      - Nothing reads it.
      - Its pins and obstructions against the GDS or the DEF. The floorplan check holds the pins of the
