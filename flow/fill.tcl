@@ -13,9 +13,9 @@ density_fill -rules flow/fill_rules.json \
     -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 
 # SRAM KEEP-OUT
-# No fill on any layer within 1 um of an SRAM outline. The SRAMs' abstracts give Metal2 to Metal4 as the
-# memory's own wires and nothing above Metal4, so the fill would otherwise land between those wires and
-# over the array, which the abstract and the memory's timing views do not show.
+# No fill on any layer within 1 um of an SRAM outline. The SRAMs' abstracts block Metal1 and Metal3
+# whole but give Metal2 and Metal4 shape by shape, and nothing above Metal4, so the fill would otherwise
+# land between the memory's own wires and over its array, which its timing views do not allow for.
 set keep_out [expr {round(1.0 * $dbu)}]
 set outlines {}
 foreach inst [$block getInsts] {
