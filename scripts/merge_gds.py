@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stream a routed DEF to GDS and merge in the kit's layouts of the standard cells and SRAMs."""
+"""Stream a routed DEF to GDS, merge in the kit's layouts of the standard cells and SRAMs, and add Activ fill."""
 import argparse
 import os
 import sys
@@ -117,15 +117,15 @@ def main():
         outlines.insert(instance.bbox())
     free = db.Region(die).sized(-um(DIE_MARGIN, layout)) - outlines.sized(um(ACTIV_KEEP_OUT, layout))
     activ_fill = layout.layer(*ACTIV_FILL)
+    space = um(ACTIV_SPACE, layout)
     activ_area = 0.0
     for width, height in ACTIV_SHAPES:
         pattern = layout.create_cell(f"{args.top}_ACTIV_FILL")
         box = db.Box(0, 0, um(width, layout), um(height, layout))
         pattern.shapes(activ_fill).insert(box)
         left = db.Region()
-        pitch = um(ACTIV_SPACE, layout)
-        top.fill_region(free, pattern.cell_index(), box, db.Vector(box.width() + pitch, 0),
-                        db.Vector(0, box.height() + pitch), None, left, db.Vector(pitch, pitch), None)
+        top.fill_region(free, pattern.cell_index(), box, db.Vector(box.width() + space, 0),
+                        db.Vector(0, box.height() + space), None, left, db.Vector(space, space), None)
         for instance in top.each_inst():
             if instance.cell_index == pattern.cell_index():
                 for placement in instance.cell_inst.each_trans():
