@@ -143,6 +143,30 @@ module ring_tb;
     end
   end
 
+  // LINK RULE
+  // The ring side of a link toggles its request only in a cycle in which it has seen the receiver
+  // enabled (ring notes, Link states). A request sent earlier is still captured once the receiver
+  // enables, one round late, so no output but the timing of the settings shows it.
+  logic dsp_req_last = 1'b0;
+  logic dsp_enable_last = 1'b0;
+  logic dsp_hold_last = 1'b1;
+  logic fec_req_last = 1'b0;
+  logic fec_enable_last = 1'b0;
+  logic fec_hold_last = 1'b1;
+
+  always @(posedge clk) begin
+    if (dut.u_tx_dsp.xfer_req !== dsp_req_last && !dsp_hold_last)
+      check(dsp_enable_last === 1'b1, "dsp link request sent before the receiver was seen enabled");
+    if (dut.u_tx_fec.xfer_req !== fec_req_last && !fec_hold_last)
+      check(fec_enable_last === 1'b1, "fec link request sent before the receiver was seen enabled");
+    dsp_req_last = dut.u_tx_dsp.xfer_req;
+    dsp_enable_last = dut.u_tx_dsp.enable_s;
+    dsp_hold_last = dut.u_tx_dsp.hold;
+    fec_req_last = dut.u_tx_fec.xfer_req;
+    fec_enable_last = dut.u_tx_fec.enable_s;
+    fec_hold_last = dut.u_tx_fec.hold;
+  end
+
   // GATE ACTIVITY
   // Rising edges of every gated clock whose group must stay shut while no
   // packet, write or counter event comes. The link's own groups (transfer
