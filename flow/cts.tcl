@@ -19,7 +19,8 @@ set balance_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
 set tap_trim_cells {sg13g2_buf_8 sg13g2_buf_4}
 set balance_tolerance 0.03          ;# ns a tap's latest register may end before the domain's latest
 set balance_limit 8                 ;# cells ahead of one tap at most
-set gate_balance_tolerance 0.08     ;# ns a gate copy's latest register may end before the domain's
+set gate_balance_tolerance 0.08     ;# ns a gate copy's or a leaf's latest register may end before the domain's
+set free_balance_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 source flow/clock_trunk.tcl
 detailed_placement
 

@@ -5,6 +5,11 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $trunk_layers
+# PARASITICS WITH FILL
+# The metal fill of the final stage is drawn here too, so that the last repair sees the wires' load with
+# fill. It is taken out again before the repair's cells are placed and routed.
+source flow/fill_shapes.tcl
+add_fill
 source flow/extract.tcl
 extract_corners $build/5_route
 report_worst_slack -max
@@ -26,6 +31,7 @@ repair_design
 repair_timing -setup -setup_margin 0.45
 repair_timing -hold -hold_margin 0.05
 source flow/shift_repair.tcl
+remove_fill
 
 set block [ord::get_db_block]
 set changed {}

@@ -24,7 +24,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 30
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
 source flow/shift_repair.tcl
 detailed_placement

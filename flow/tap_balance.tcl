@@ -32,19 +32,20 @@ proc latest_arrival {pins} {
     tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]
 }
 
-# Inserts cells ahead of load_pin until the latest of the sinks comes within the tolerance of the target.
+# Inserts cells ahead of load_pins until the latest of the sinks comes within the tolerance of the target.
 # Each new cell takes whichever of the balance cells brings the sinks latest without passing the target; a
 # cell that passes it with every choice is taken out again.
-proc delay_to_target {name load_pin location sinks target tolerance limit} {
+proc delay_to_target {name load_pins location sinks target tolerance limit {cells {}}} {
     set db [ord::get_db]
+    if {![llength $cells]} { set cells $::balance_cells }
     set added 0
     while {$target - [latest_arrival $sinks] > $tolerance && $added < $limit} {
-        set delay [insert_buffer -load_pins [get_pins $load_pin] -buffer_cell [lindex $::balance_cells 0] \
+        set delay [insert_buffer -load_pins [get_pins $load_pins] -buffer_cell [lindex $cells 0] \
             -buffer_name ${name}_delay -net_name ${name}_delay -location $location]
         set inst [[ord::get_db_block] findInst [get_full_name $delay]]
         set best ""
         set best_arrival -1
-        foreach cell $::balance_cells {
+        foreach cell $cells {
             $inst swapMaster [$db findMaster $cell]
             estimate_parasitics -placement
             set arrival [latest_arrival $sinks]
@@ -121,23 +122,28 @@ foreach domain {dsp fec} {
     }
 }
 
-# GATE BALANCE
+# GATE AND REGISTER BALANCE
 # A gate copy whose registers still end more than $gate_balance_tolerance before their domain's latest
-# gets a delay cell between the gate and its buffer. The gate then drives one light load, as before. The
-# cells take a plain name with a number, since a name built from a generate block's brackets reached the
-# parasitics file in a form that its reader refused.
+# gets a delay cell between the gate and its buffer, so the gate still drives one light load. Free
+# registers on one leaf net that end that early get a cell ahead of them, from $free_balance_cells, which
+# drive 8 clock pins within the slew limit. SRAM clock pins are left where the tree put them, since their
+# read paths are the domain's longest. The cells take a plain name with a number, since a name built from
+# a generate block's brackets reached the parasitics file in a form that its reader refused.
 foreach domain {dsp fec} {
     set taps [lmap inst [$block getInsts] {
         if {[regexp "^clock_tap_${domain}_\[0-9\]+\$" [$inst getName]]} { set inst } else continue
     }]
     set domain_sinks [concat {*}[lmap tap $taps { tree_sinks [[$tap findITerm X] getNet] }]]
     set latest [latest_arrival $domain_sinks]
-    set delayed 0
+    set gates 0
+    set free 0
     foreach tap $taps {
         set front [list [[$tap findITerm X] getNet]]
         while {[llength $front]} {
             set net [lindex $front 0]
             set front [lrange $front 1 end]
+            set registers {}
+            set places {}
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} continue
                 set inst [$iterm getInst]
@@ -146,7 +152,12 @@ foreach domain {dsp fec} {
                     lappend front [[$inst findITerm X] getNet]
                     continue
                 }
-                if {$master ne $clock_gate_cell} continue
+                if {[[$inst getMaster] isBlock]} continue
+                if {$master ne $clock_gate_cell} {
+                    lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
+                    lappend places [$inst getLocation]
+                    continue
+                }
                 set gate_net [[$inst findITerm GCLK] getNet]
                 set buffers [lmap load [$gate_net getITerms] {
                     if {[$load isOutputSignal] || ![string match {sg13g2_buf_*} [[[$load getInst] getMaster] getName]]} continue
@@ -158,13 +169,22 @@ foreach domain {dsp fec} {
                 if {$latest - [latest_arrival $group] <= $gate_balance_tolerance} continue
                 lassign [$buffer getLocation] x y
                 set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-                incr delayed [delay_to_target clock_gate_delay [$buffer getName]/A $location $group \
+                incr gates [delay_to_target clock_gate_delay [$buffer getName]/A $location $group \
                     $latest $gate_balance_tolerance 2]
             }
+            if {![llength $registers]} continue
+            set group [get_pins $registers]
+            if {$latest - [latest_arrival $group] <= $gate_balance_tolerance} continue
+            set xs [lmap place $places { lindex $place 0 }]
+            set ys [lmap place $places { lindex $place 1 }]
+            set location [list [expr {[::tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+                               [expr {[::tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]]
+            incr free [delay_to_target clock_register_delay $registers $location $group $latest \
+                $gate_balance_tolerance 2 $free_balance_cells]
         }
     }
-    incr balance_total $delayed
-    puts [format "gate balance: %s %d delay cells, domain latest %.3f -> %.3f ns" $domain $delayed $latest \
-        [latest_arrival $domain_sinks]]
+    incr balance_total [expr {$gates + $free}]
+    puts [format "gate balance: %s %d cells behind gates, %d ahead of free registers, domain latest %.3f -> %.3f ns" \
+        $domain $gates $free $latest [latest_arrival $domain_sinks]]
 }
 puts "balance: $balance_total delay cells in all"
