@@ -111,21 +111,24 @@ def main():
     # 1.1 um outside every cell's outline (the widest Activ filler spacing, to Cont and GatPoly), so it
     # meets no layer of a cell and covers none. The largest squares go first and smaller ones fill what
     # they leave, each polygon with its own origin, since most of the free area is the SRAM halos and the
-    # margin of the power ring.
+    # margin of the power ring. Each square is placed with half the spacing round it: fills of two
+    # neighbouring polygons, each on its own origin, came 0.40 um apart when only the squares had to fit.
     outlines = db.Region()
     for instance in top.each_inst():
         outlines.insert(instance.bbox())
-    free = db.Region(die).sized(-um(DIE_MARGIN, layout)) - outlines.sized(um(ACTIV_KEEP_OUT, layout))
+    half_space = um(ACTIV_SPACE / 2, layout)
+    free = (db.Region(die).sized(half_space - um(DIE_MARGIN, layout))
+            - outlines.sized(um(ACTIV_KEEP_OUT, layout) - half_space))
     activ_fill = layout.layer(*ACTIV_FILL)
-    space = um(ACTIV_SPACE, layout)
     activ_area = 0.0
     for width, height in ACTIV_SHAPES:
         pattern = layout.create_cell(f"{args.top}_ACTIV_FILL")
         box = db.Box(0, 0, um(width, layout), um(height, layout))
         pattern.shapes(activ_fill).insert(box)
+        spaced = box.enlarged(half_space, half_space)
         left = db.Region()
-        top.fill_region(free, pattern.cell_index(), box, db.Vector(box.width() + space, 0),
-                        db.Vector(0, box.height() + space), None, left, db.Vector(space, space), None)
+        top.fill_region(free, pattern.cell_index(), spaced, db.Vector(spaced.width(), 0),
+                        db.Vector(0, spaced.height()), None, left, db.Vector(0, 0), None)
         for instance in top.each_inst():
             if instance.cell_index == pattern.cell_index():
                 for placement in instance.cell_inst.each_trans():
