@@ -47,11 +47,11 @@ proc add_fill {} {
     puts "fill: $removed shapes removed over [llength $outlines] SRAMs"
 
     # CLOCK KEEP-OUT
-    # No fill within 2 um of a clock wire, on the wire's own layer or the layers above and below it.
-    # Fill there added about 0.05 ns to the insertion of clk_dsp, whose trees are balanced before the
-    # fill exists. The wires are sorted into 20 um buckets by layer, so each fill shape is held only
-    # to the wires near it.
-    set margin [expr {round(2.0 * $dbu)}]
+    # No fill within 2 um of a clock wire on the wire's own layer, or within 0.5 um of it on the layers
+    # above and below. Fill there added about 0.05 ns to the insertion of clk_dsp, whose trees are
+    # balanced before the fill exists. The wires are sorted into 20 um buckets by layer, so each fill
+    # shape is held only to the wires near it.
+    set margins [list [expr {round(0.5 * $dbu)}] [expr {round(2.0 * $dbu)}] [expr {round(0.5 * $dbu)}]]
     set bucket [expr {20 * $dbu}]
     set zones [dict create]
     set shape [odb::dbShape]
@@ -62,10 +62,10 @@ proc add_fill {} {
         while {[$iterator next $shape]} {
             if {[$shape isVia]} continue
             set level [[$shape getTechLayer] getRoutingLevel]
-            set box [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
-                          [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
-            lassign $box x0 y0 x1 y1
-            foreach near [list [expr {$level - 1}] $level [expr {$level + 1}]] {
+            foreach near [list [expr {$level - 1}] $level [expr {$level + 1}]] margin $margins {
+                set box [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                              [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+                lassign $box x0 y0 x1 y1
                 for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
                     for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
                         dict lappend zones $near,$bx,$by $box
