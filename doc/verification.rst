@@ -21,7 +21,7 @@ The design stands once, as ``dut``, among these neighbours, each in a file of it
      - role
    * - ``tb_samples``
      - front end. Plays a stored stream of 16-bit I/Q samples, one every 8 clk_dsp cycles, looping or
-       once. A probe sample can be put on the pins between two edges.
+       once. A probe sample can be put on the pins for chosen edges.
    * - ``tb_dram``
      - SoC DRAM behind an AXI4 slave port, 8 MB of 64-bit words, reset by rst_fec_n as the
        interconnect port is. Checks every burst and records every byte written and every beat read.
@@ -38,6 +38,60 @@ Clocks run at their stated periods in every run: clk_dsp at 8.398 ns (or ``+peri
 8.695 ns, clk_ring and scan_clk at 40 ns. The test inputs are held in functional mode, except for one
 capture in the dsp run (below). Every run has a watchdog (6 ms of simulated time unless
 ``+watchdog_us`` says otherwise).
+
+Inputs and resets
+-----------------
+
+Each neighbour drives its pins as the flops of a real neighbour would, at the external budget of the
+port after the rising edge of the port's clock (specification, Clocks and modes, port budgets), and
+never on the edge. In RTL simulation a gated clock rises a delta after the clock it comes from, so an
+input that changed on the edge could reach a gated register one cycle early.
+
+==============================================  ==========  ===============
+inputs                                          clock       driven by
+==============================================  ==========  ===============
+smp_valid, smp_i, smp_q                         clk_dsp     ``tb_samples``
+AXI4 readies and the B and R channels           clk_fec     ``tb_dram``
+dec_ready                                       clk_fec     ``tb_stream``
+ring_in_valid, ring_in_data                     clk_ring    ``tb_ring``
+==============================================  ==========  ===============
+
+A neighbour's state changes on the edge, and its pins follow at the next drive point, the budget after
+an edge. A change that the bench makes between edges, such as a probe sample or a held ready, also
+waits for the next drive point. The sample source, the DRAM model and the stream consumer schedule a
+drive point only when their state changes, so an idle port costs no simulation time.
+
+The DRAM model and the stream consumer share rst_fec_n, as the interconnect and the consumer of the
+SoC do. They stay in reset from the start until the pin has first fallen, because the design runs
+unreset before that, and their pins follow a reset at the drive point too. A reset released before
+the drive point of its cycle therefore leaves the readies high for the first edge after it.
+
+Every reset pin starts released and falls at 68 ns. By then each reset synchronizer has seen two
+edges of its clock and come up released, so the fall of the pin gives every flop with an asynchronous
+reset a falling edge. Verilator, as the bench builds it, starts every flop at zero and applies an
+asynchronous reset only on such an edge or on a clock edge, so a reset held from time 0 reached a
+gated register only because its gate opens during reset. Each reset is released 2 ns after a rising edge of its own
+clock, and the reset runs release theirs 1 to 3 ns after an edge, before that cycle's drive points.
+
+``bbrx_tb`` checks the timing of every drive. A run fails when an input changes at any time other
+than its port's budget after a rising edge of its clock, or when a reset is released within 1 ns of
+an edge of its own clock. ``make -f tools/bench.mk bench-drive-demo`` moves the sample source onto
+the clock edge (``+sample_delay_ns=0``), and the ring run then fails on the first sample.
+
+Settings before the stream
+--------------------------
+
+Every run writes its settings while both fast domains are still held in reset, once the ring node
+answers. A fast domain opens only after the ring has sent it every setting and then its marker
+(interface, Settings transfer), so the bench releases the domains and starts the sample stream only
+when STATUS shows both open. The stream therefore never meets a setting that is not yet in effect.
+
+Two runs write settings while the domains are open and then start the stream: the ring run before its
+NCO case, and the reset_ring run after each ring reset. They read CTRL back after the last write. The
+reply comes 13 clk_ring cycles after the idle cycle that ends the last write's packet, while a write
+is in effect within six and writes take effect in the order written, so the read confirms every
+setting before it. The long_frame and receive-only runs write their settings during reset in the same
+way.
 
 DRAM model
 ----------
@@ -95,7 +149,8 @@ its own:
 2. scan_en rises (shift with scan_clk stopped, so no chain moves) and a sample is put on the pins,
    which no edge may take, because no PLL pulse passes in shift.
 3. scan_en falls 2 ns after a clk_dsp edge. The infrastructure notes place the two capture pulses on
-   the fourth and fifth clk_dsp edges after that. The sample leaves the pins 1 ns after the fourth.
+   the fourth and fifth clk_dsp edges after that. The sample leaves the pins at the drive point after
+   the fourth.
 4. test_mode falls with all clocks low again, and scan_clk restarts.
 
 The first pulse alone sees the sample, so it is stream sample 0, one of the SYM_OFFSET samples
@@ -237,14 +292,20 @@ Runs
      - DR-1, DR-17, DR-18
      - 98
 
-The times are the simulator's CPU seconds of each run, 23 s together on a shared machine under
-load, and sign-off's bench check measured 27 s for all eight, against the 40 s that it allows. The four-state simulator runs all eight as well
-(``make -f tools/bench.mk bench-four-state``), and every run passes there too.
+The times are the simulator's CPU seconds of each run with release 1.1's bench, which drove its
+inputs on the clock edge, 23 s together on a shared machine under load, when sign-off's bench check
+measured 27 s for all eight against the 40 s that it advises. The drive points add evaluations of the
+design: the first 400 us of the workload run take 8.10 billion instructions against 6.72 billion
+before, about a fifth more. On the day of the change the machine was busier, and sign-off's bench
+check measured 53 and 55 s for this bench and 54 and 65 s for release 1.1's bench, so it now notes
+that gatesim and mutants run slower. The four-state simulator runs all eight as well (``make -f
+tools/bench.mk bench-four-state``), and every run passes there too.
 
 The long_frame run simulates 234 ms (27.9 million clk_dsp cycles) and is built in Verilator with the
 bench's options. ``scripts/gen_long_frame.py`` writes its stream and the model's slot contents and
-decoded words into the build folder first, so the whole check (``make -f tools/checks.mk
-check-long-frame``) takes about three minutes.
+decoded words into the build folder first. The whole check (``make -f tools/checks.mk
+check-long-frame``) took about three minutes with release 1.1's bench and about 16 minutes with this
+one on a loaded machine, where release 1.1's bench took 9 (``runs/bench_races.rst``).
 
 Throughput
 ----------
@@ -278,13 +339,15 @@ Each check was seen to fail once on a bad input:
 - a sample left on the pins through the second capture pulse puts the stored rows of the dsp run one
   sample off;
 - one word changed in the long_frame run's expected paired decode fails that run;
+- the sample source moved onto the clock edge fails the ring run on the drive timing check
+  (``bench-drive-demo``);
 - the read-back order, the flush at a frame start, the capture and the weak-copy decode each fail on
   the mutant listed for them below.
 
 Clock gating
 ------------
 
-The locked top-level testbench cannot see a gate that opens too often, since the function does not
+The top-level testbench cannot see a gate that opens too often, since the function does not
 change, and a gate that opens too seldom shows only where a run reaches the lost load. Each unit's
 testbench therefore checks its gates: every gated clock stays still over idle windows, every gate opens
 at least once, and each secondary term of an enable (a clear without an event, a restart, a flush, a
@@ -310,11 +373,23 @@ the gated groups and their tests.
 Mutants
 -------
 
-On release 1.1 (route-9) sign-off's mutant check on the RTL catches 27 of 30 mutants drawn over all
-modules (90%, bar 85%, one more proved equivalent) and 16 of 20 in control logic (80%, bar 70%, two
-more proved equivalent). It set aside 13 mutants without proof, each of which changes only an SRAM's
-idle pins, unused reads, the order of words or scan mode, and drew others in their place. Seven
-survive the bench:
+With the bench of this document, sign-off's coverage and mutant checks on the RTL (``signoff run
+signoff/bbrx.toml --only lock,design,bench,coverage,mutants -j 4`` at commit 0f9fdd4,
+``runs/bench_races.rst``) give:
+
+==============================================  ==========  ===========  ==========
+figure                                          bar         release 1.1  this bench
+==============================================  ==========  ===========  ==========
+lines covered                                   90%         96.6%        96.6%
+branches covered                                90%         94.5%        94.5%
+mutants caught, all modules                     85% of 30   27 (90%)     26 (86.7%)
+mutants caught, control logic                   70% of 20   16 (80%)     16 (80%)
+==============================================  ==========  ===========  ==========
+
+One mutant of all modules and two of control logic were proved equivalent and replaced. Three of the
+26 and three of the 16 were caught by a run that hung rather than failed. The check set aside 13
+mutants without proof, each of which changes only an SRAM's idle pins, unused reads, the order of
+words or scan mode, and drew others in their place. Eight survive the bench:
 
 .. list-table::
    :header-rows: 1
@@ -349,9 +424,17 @@ survive the bench:
    * - ``frame_slots.sv`` 155, ``!role_alone`` stuck at 0 for role_a (control)
      - as release 1.0's survivor at line 142: no output can change
      - none
+   * - ``cfg_tx.sv`` 101, enable_s stuck at 1 for the dsp link's link_up (all modules)
+     - when the link comes up, the ring side sends its first round before it has seen the receiver
+       enabled. The receiver captures it once enabled, so every later round, and with it each
+       setting, moves by about a clk_ring cycle, still within the six cycles in which a write takes
+       effect
+     - ``make -f tools/ring.mk unit-ring``, whose link rule fails on both links
 
-The first three are new with the clock gating. Sign-off's mutant check runs only the runs of
-``design.json`` and the testbench is locked, so it still counts all seven as survivors.
+The first three are new with the clock gating. The last one was caught by the earlier bench only
+because that bench started the sample stream before a CTRL write had surely taken effect, and the
+shifted round then lost the first sample. Sign-off's mutant check runs only the runs of
+``design.json``, so it still counts all eight as survivors.
 
 Release 1.0's draw, on its own RTL, caught 28 of 30 and 16 of 20 and left six survivors, described
 below with the runs that catch them where one does.
@@ -425,12 +508,6 @@ unit testbench:
 
 The long_frame run uses D = 1 only, with every ready high. Pairing at D = 2 and 3 and a stored frame cut
 by lost data or a short row rest on the unit testbench alone.
-
-The bench starts the sample stream as soon as the reply to the CTRL write returns, while a ring write
-takes effect up to six clk_ring cycles after its packet. Every run passes because the first samples
-happen to arrive after the write has taken effect, not because the bench waits for it. The long_frame
-run waits eight clk_ring cycles first, and its first attempt without the wait lost the first two
-samples. The sign-off bench is left as it is, and this is a known weakness of it.
 
 SYM_DROPPED never counts, because the FFT and the estimator keep up with one sample every 8 cycles,
 and no counter is driven to saturation. Of the test modes the bench runs one capture of the clk_dsp
