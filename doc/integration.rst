@@ -89,20 +89,24 @@ register and SRAM clock pin, apart from the controllers' own flops, with derates
      - route-9, make signoff at 7dba369 (die height 1,444.80 um)
    * - global density after fill, Activ / GatPoly
      - none
-     - 36.34% / 22.76%
-     - route-9 filled by make final gds at 9e4b9bc, sign-off (drc, density deck)
+     - 36.41% / 22.77%
+     - make final gds from a clean checkout of 8e87efa, sign-off (drc, density deck)
    * - global density after fill, Metal1 to Metal5
      - none
-     - 44.14% / 42.32% / 42.79% / 43.67% / 42.22%
-     - route-9 filled by make final gds at 9e4b9bc, sign-off (drc, density deck)
+     - 43.82% / 41.12% / 41.31% / 46.41% / 38.99%
+     - make final gds from a clean checkout of 8e87efa, sign-off (drc, density deck)
    * - global density after fill, TopMetal1 / TopMetal2
      - none
-     - 36.43% / 36.65%
-     - route-9 filled by make final gds at 9e4b9bc, sign-off (drc, density deck)
-   * - worst setup slack on the router's extraction, with / without fill
+     - 31.43% / 36.65%
+     - make final gds from a clean checkout of 8e87efa, sign-off (drc, density deck)
+   * - worst setup slack on the router's extraction, without / with fill, no repair with fill
      - slow
-     - +0.260 / +0.334 ns (clk_dsp, func and capture)
-     - route-9 at 9e4b9bc, the flow's route reports on the final database with and without fill
+     - +0.334 / +0.260 ns (clk_dsp, func and capture)
+     - route-9, the flow's route reports on its final database and on that database filled at 9e4b9bc
+   * - worst setup / hold slack on the router's extraction, with fill
+     - slow / fast
+     - +0.431 / +0.094 ns (clk_dsp)
+     - make final gds route-reports from a clean checkout of 8e87efa
 
 Clocks
 ======
@@ -405,10 +409,12 @@ Fill and density
 
 The block is filled to the kit's density rules on its own, so the chip's fill should leave its outline
 alone. Metal fill is part of the final database: ``flow/fill.tcl`` adds it in the final stage, after the
-ECO, with the router's density fill on Metal1 to Metal5, TopMetal1 and TopMetal2. The final DEF, the
-sign-off and the views therefore all hold it, and ``scripts/merge_gds.py`` moves it into the GDS's top
-cell on the kit's filler datatype (22). Activ fill is drawn by the same script in the GDS alone, also
-in the top cell. GatPoly needs no fill, because the rows' fill cells carry poly of their own.
+ECO, with the router's density fill on Metal1 to Metal5, TopMetal1 and TopMetal2. The ECO draws the same
+fill (``flow/fill_shapes.tcl``) before its extraction, so that its last repair sees the wires' load with
+fill, and takes it out before it places and routes its own cells. The final DEF, the sign-off and the
+views therefore all hold the fill, and ``scripts/merge_gds.py`` moves it into the GDS's top cell on the
+kit's filler datatype (22). Activ fill is drawn by the same script in the GDS alone, also in the top
+cell. GatPoly needs no fill, because the rows' fill cells carry poly of their own.
 
 The fill rules are the project's own (``flow/fill_rules.json``). The platform's rules, with the SRAMs
 kept clear, left Metal1, Metal2, Metal3 and Metal5 under the kit's global minimum of 35%. Every value
@@ -426,13 +432,9 @@ below lies within the kit's filler rules.
      - 5 x 2, 3 x 1.2
      - 0.6
      - 0.6
-   * - Metal2, Metal3, Metal5
+   * - Metal2 to Metal5
      - 5 x 5, 5 x 2, 3 x 1.2
      - 0.6
-     - 1.0
-   * - Metal4
-     - 5 x 2
-     - 0.8
      - 1.0
    * - TopMetal1, TopMetal2
      - 10 x 10, 10 x 5
@@ -444,8 +446,7 @@ below lies within the kit's filler rules.
      - 1.1 to every cell outline
 
 Metal1 keeps 0.6 um from other shapes so that a 2 um bar fits between the rails over the fill cells,
-where most of its fill lies. Metal4 takes the bar alone, because it carries little over the logic and
-with the square it reached 53%, 7 points under the 60% maximum.
+where most of its fill lies.
 
 Fill is kept out of these places:
 
@@ -456,6 +457,9 @@ Fill is kept out of these places:
 - The cells. Activ fill stays 1.1 um outside every cell outline, the widest of the kit's Activ filler
   spacings, so it covers no cell and meets none of a cell's layers. It lies in the SRAMs' halos and in
   the margin of the power ring.
+- The clock wires. No metal fill lies within 2 um of a clock wire on its own layer, or within 0.5 um
+  of it on the layers above and below. The clock trees are balanced before the fill exists, and fill
+  there added about 0.05 ns to the insertion of clk_dsp.
 - The die edge, by 1 um for Activ and Metal1 to Metal5 and by 3 um for the top metals.
 
 The kit's density deck holds the GDS to these limits (the layout figures give the densities after fill):
@@ -469,12 +473,12 @@ Metal1 to Metal5              35% to 60%     25% to 75%
 TopMetal1, TopMetal2          25% to 70%     none
 ============================  =============  ==========================
 
-Timing with fill. Sign-off's extraction does not see the fill. Its SPEF of the filled DEF is the same,
-byte for byte apart from the date, as that of the unfilled one, so sign-off's slack is the slack
-without fill. The router's extraction, which the flow's route reports and the SPEF and Liberty views
-use, does see it: on route-9 it adds 5.9% to the total wire capacitance, and 3.8% to 8.4% on the five
-nets of most capacitance. With fill, the route reports keep positive setup and hold slack in every mode
-at both corners, and the layout figures give their worst setup slack with and without fill.
+Timing with fill. Sign-off's extraction does not see the fill. Its SPEF of route-9's filled DEF is the
+same, byte for byte apart from the date, as that of the unfilled one, so sign-off's slack is the slack
+without fill. The router's extraction, which the ECO's last repair, the flow's route reports and the
+SPEF and Liberty views use, does see it: on route-9 it adds 5.9% to the total wire capacitance, and
+3.8% to 8.4% on the five nets of most capacitance. With fill, the route reports keep positive setup and
+hold slack in every mode at both corners. The layout figures give their worst slack.
 
 Hand-off views
 ==============
@@ -536,8 +540,9 @@ final netlist and extracts its own parasitics from that DEF.
      - not checked
    * - ``bbrx.gds``
      - It is a copy of the GDS that sign-off reads. DRC with the kit's main rules (3 of 3) and LVS
-       (13 of 13) passed on it in the whole runs of each release. Route-9's filled GDS passed sign-off's
-       drc with the main and the density rules (3 of 3) in a run of that check alone.
+       (13 of 13) passed on it in the whole runs of each release. The filled GDS built from a clean
+       checkout of 8e87efa passed sign-off's drc with the main and the density rules (3 of 3) in a run
+       of that check alone.
      - The kit's extra DRC rules, which ran on route-4 only. LVS on the filled GDS. The inside of the
        SRAMs, which DRC and LVS take as black boxes. Nothing compares the copy with its source.
    * - ``bbrx.lef``
