@@ -546,6 +546,18 @@ a few gates at most, and never from SRAM read data or an arithmetic result, beca
 closes at the gate's own clock pin, about 0.35 ns ahead of its registers. Every enable is known while
 its domain's reset is asserted, so no gated clock is unknown after reset.
 
+Reset. Every gate also opens while its domain's reset is asserted (the ``reset_n`` input of
+``clock_gate``). Release 1.1 added this for a testbench that held the resets low from time 0: a
+two-state simulator starts every flop at zero and never sees such a reset fall, so a gated register
+took its reset only at a clock edge through an open gate. Without the term the descrambler of the
+decoder front end kept its zero start, and four of the eight bench runs failed. The bench of release
+1.2 asserts every reset with a falling edge after time 0 (verification notes, Inputs and resets), and
+an RTL copy without the term passed all eight runs in both simulators and the four-state reset check
+(``runs/bench_races.rst``). The term is no longer needed by any run of the project. We keep it, because
+it changes nothing once the reset is released and keeps gated registers reset in any simulation that
+holds a reset from time 0, which a chip-level bench may do. Taking it out is an RTL change that this
+release does not otherwise need, and would call for the synthesis, equivalence and netlist runs again.
+
 The following stay ungated: the two-flop synchronizers, the reset synchronizers and edge-synchronized
 resets, the controllers' pulse logic, the 33 sample port registers at the top, and registers that
 load on nearly every cycle of a unit that works nearly all the time. The unit notes list every gated
@@ -625,8 +637,27 @@ margin to 2.7                          0.25 to 0.65
 =====================================  ===============
 
 A free register is still reached through three buffer levels. The tree builder balances the gated
-registers against the free ones within the 0.6 ns skew limit. The routed figures are in the
-integration notes (Layout figures).
+registers against the free ones inside each tap's leaf tree. The routed figures are in the integration
+notes (Layout figures).
+
+Balance across the tree. In release 1.1 the taps were balanced by the latest gate clock pin or free
+register under each, which left the gate and its buffer out. A tap whose registers were all gated then
+ended up to 0.3 ns later than a tap with free registers, and clk_fec reached 0.511 ns of skew at the slow
+corner (route-9). Release 1.2 balances by the register and SRAM clock pins at the ends of each tree,
+through the gates and their buffers (``flow/tap_balance.tcl``), at the clock tree stage:
+
+- The tap whose latest register ends last sets the domain's insertion and gets nothing.
+- Every other tap gets buffers ahead of it (sg13g2_buf_1, _2 or _8, whichever brings its latest
+  register closest to the domain's without passing it), and then a weaker tap cell (sg13g2_buf_8 or
+  _4) for the rest of a step, until its latest register is within 0.03 ns of the domain's.
+- A gate copy whose registers still end more than 0.08 ns before the domain's latest gets one or two
+  buffers between the gate and its own buffer, so the gate still drives a single pin.
+
+Nothing is added ahead of the latest tap, so the insertion is that tap's own, which is lower than in
+release 1.1, where the old balance had overshot. Skew at the slow corner must be at most 0.35 ns in each
+fast domain, with insertion no higher than release 1.1's at either corner (2.411 and 2.451 ns slow, 0.993
+and 1.010 ns fast), and ``scripts/check_clock_tree.py`` holds both. The earliest pins are now free
+registers, which the tree builder places ahead of the gated ones inside a tap.
 
 Enable timing. In functional and capture modes each enable must reach its gate's GATE pin before the
 gate's clock edge less the latch's setup, a clock-gating check that the timer takes from the cell's

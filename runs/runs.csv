@@ -19,3 +19,8 @@ route-6,52% outline of release 1.1 (2889.60 x 1444.80 um); whole sign-off FAIL (
 route-7,a buffer behind each gate copy; packed arrays in the FFT and bin buffer; flow reports,32,46513,6475,+0.509 (clk_dsp func slow),0,+0.023 (clk_dsp func fast),0,0 (router),2.010,release_1.1.rst
 route-8,shift-mode hold cut at the scan flops' data pins; a tie moved in the final stage; whole sign-off FAIL (constrained: 83 input ports lost their hold check),32,46216,6475,+0.459 (sign-off),0,+0.100 (sign-off),0,0 (DRC main rules),2.007,release_1.1.rst
 release-1.1,route-9: make signoff with --record from a clean checkout of 7dba369 (SIGNOFF PASS) and the release run,32,46702,6475,+0.402 (sign-off clk_dsp func slow),0,+0.101 (sign-off func fast),0,0 (DRC main rules),2.011,release_1.1.rst
+route-10,"gate stage balanced across each fast tree: taps by their registers, gates and buffers included, and early gate copies; own clock check slow skew 0.279 / 0.275 ns, insertion 2.372 / 2.223 ns; sign-off slack, clocks and electrical pass",32,,6475,+0.450 (route report; sign-off +0.503),0,+0.094 (route report; sign-off +0.102),0,0 (router),,release_1.2.rst
+route-11,"route-10 with metal fill in the final database and Activ fill in the GDS; slack from the route reports on the router's extraction with fill",32,,6475,+0.225 (with fill),0,+0.100 (with fill),0,0 (router),,release_1.2.rst
+route-12,"free registers balanced too; with fill clk_dsp insertion 2.427 ns, over release 1.1's 2.411",32,,6475,-0.090 (with fill; derotator),-0.090,+0.101 (with fill),0,0 (router),,release_1.2.rst
+route-13,"fill kept 2 um off clock wires; the final stage repairs with fill drawn; global-route setup margin 0.3 ns; sign-off drc FAIL on M4Fil.h (one 800 um window of Metal4 at 24.2%)",32,,6475,+0.388 (with fill; sign-off +0.439),0,+0.098 (with fill; sign-off +0.097),0,1 (density M4Fil.h),,release_1.2.rst
+route-14,"Metal4 fill with the square; clock keep-out 0.5 um on the layers next to a clock wire; sign-off drc with the density deck passes; with fill insertion 2.361 / 2.230 ns",32,,6475,+0.431 (with fill),0,+0.094 (with fill),0,0 (DRC main and density rules),,release_1.2.rst
