@@ -17,7 +17,8 @@ the stage log, by these rules.
   ``rebuffer`` and ``split`` for setup repair, ``remap`` for rebuilt logic, ``hold`` for hold repair,
   and ``input`` and ``output`` for the port buffers.
 - Our scripts name the trunks ``clock_root``, ``clock_trunk`` and ``clock_tap``, the tap balance
-  buffers ``clock_tap_*_delay`` and the clock port buffers ``*_port``. The tree builder's cells start
+  buffers ``clock_tap_*_delay``, the gate and register balance buffers ``clock_gate_delay*`` and
+  ``clock_register_delay*``, and the clock port buffers ``*_port``. The tree builder's cells start
   with ``clkbuf``.
 - A name that the synthesized netlist holds is a synthesis cell, whatever its size now.
 - A repair buffer or inverter whose chain of repeaters starts at the scan_en port is in the scan-enable
@@ -608,6 +609,17 @@ gated registers went. Routing adds 11,200 cells against 13,086, and the routed d
 
 The scan-enable tree (1,299 buffers) and the reset trees (417) keep their reasons: scan_en now reaches
 the gates' test enables as well, and the scan_en check times it (latest pin 6.86 ns of 25.19 ns).
+
+Release 1.2
+-----------
+
+Release 1.2 (route-14) keeps the RTL and the synthesized netlist of release 1.1 (35,502 cells). Its
+routed design has 46,566 cells and 813,178 um2 of cell area, against 46,702 and 815,137. The tree is
+now balanced by its registers (specification, Balance across the tree), which adds two rows: 16 buffers
+ahead of the taps (``clock_tap_*_delay``, against 21 in release 1.1), and 347 buffers behind gates or ahead of free registers (``clock_gate_delay*``, ``clock_register_delay*``)
+in the row "clock tree: gate and register balance". The global-route repair now aims at 0.3 ns of
+setup margin, because the fill costs up to 0.25 ns on the longest paths of clk_dsp. The counts come
+from ``python3 scripts/cell_growth.py build/bbrx`` on a build of the release commit's flow.
 
 Not run or failing
 ------------------

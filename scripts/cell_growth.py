@@ -23,6 +23,7 @@ ROWS = [
     ("buffers", "reset trees"),
     ("buffers", "clock tree: trunks and taps"),
     ("buffers", "clock tree: tap balance"),
+    ("buffers", "clock tree: gate and register balance"),
     ("buffers", "clock tree: leaf trees"),
     ("buffers", "clock tree: behind the gates"),
     ("buffers", "setup repair"),
@@ -60,6 +61,7 @@ HOLD = re.compile(r"^hold(\d+)$")
 PORT_BUFFER = re.compile(r"^(input|output)\d+$|^(clk_dsp|clk_fec|scan_clk)_port\d*$")
 TRUNK = re.compile(r"^clock_(root|trunk|tap)_\w+?$")
 TAP_BALANCE = re.compile(r"^clock_tap_\w+_delay\d*$")
+LEAF_BALANCE = re.compile(r"^clock_(gate|register)_delay(_delay)?\d*$")
 LEAF_TREE = re.compile(r"^clkbuf_")
 GATE_BUFFER = re.compile(r"u_cell(_copy\d+)?_buffer$")     # placement puts one behind each gate
 CONTROLLERS = ("u_occ_dsp.", "u_occ_fec.", "u_ring_clock_mux.")
@@ -289,6 +291,8 @@ def classify(name, master, stage, synthesized, hold_modes):
             return (kind, "port buffers")
         if TAP_BALANCE.match(name):
             return (kind, "clock tree: tap balance")
+        if LEAF_BALANCE.match(name):
+            return (kind, "clock tree: gate and register balance")
         if TRUNK.match(name):
             return (kind, "clock tree: trunks and taps")
         if LEAF_TREE.match(name):
