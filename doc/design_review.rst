@@ -8,14 +8,16 @@ plan was fixed before the RTL was written. DR-1 to DR-15 are those findings. DR-
 a second review of the plan. R-1 to R-6 came from reading the landed design after the first full pass.
 R-7 to R-10 came from reading release 1.0's routed netlist, DEF and power report. The clock gating that
 R-7 asks for changed the clock structure, so its plan had a review of its own, with only the
-requirements and that plan, and DR-20 to DR-25 are its findings. No finding relaxed a requirement.
+requirements and that plan, and DR-20 to DR-25 are its findings. R-11 to R-13 came from reading
+release 1.1's README, run records, specification and pictures. No finding relaxed a requirement.
 
 Runs of the top-level testbench are named as in ``design.json`` and described in the verification
 notes. Unit testbenches and the own checks are named by their make target, and sign-off checks by the
 group name that the sign-off log prints. The status gives what was run on the design as it now stands:
 the bench under sign-off (all eight runs pass on the RTL), the long_frame run of the own checks, and
-the whole sign-off run on route-9, release 1.1's layout, which ended in SIGNOFF PASS
-(``runs/release_1.1.rst``). Rows whose status names route-3 or route-4 were last run on release 1.0.
+the whole sign-off run on route-14, release 1.2's layout, which ended in SIGNOFF PASS
+(``runs/release_1.2.rst``). Rows whose status names route-3 or route-4 were last run on release 1.0,
+and rows that name route-9 on release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -291,6 +293,44 @@ the whole sign-off run on route-9, release 1.1's layout, which ended in SIGNOFF 
      - ``make picture`` colours the cells by unit.
      - ``runs/bbrx_placed.png``
      - passed: seven units in their own colours, SRAMs labelled, drawn by ``make picture``
+   * - R-11
+     - The GDS of release 1.1 had no metal fill, no run judged its density, and the kit's extra DRC rules
+       had run on release 1.0's layout alone. The timing that was signed off saw no fill.
+     - serious
+     - Metal fill on Metal1 to TopMetal2 in the final database, kept off the SRAMs and the clock wires,
+       and Activ fill in the GDS (integration notes, Fill and density). The final stage's repair is
+       timed with the fill drawn. Sign-off's drc runs the kit's density rules, and the extra rules run
+       on the release GDS in a configuration of their own.
+     - sign-off (drc with the density deck), ``signoff/bbrx_extra_drc.toml``, the flow's route reports
+       on the router's extraction with fill
+     - passed on route-14, the release 1.2 layout: drc 3 of 3 with the density deck (590 rules) in the
+       whole sign-off and 3 of 3 with the extra rules (862 rules) on the same layout, densities 31.43%
+       to 46.41% on the metals and 36.41% on Activ; with fill the route reports give setup +0.431 ns
+       and hold +0.094 ns. Sign-off's own slack leaves the fill out, which stands open in
+       ``signoff/pending`` (``runs/release_1.2.rst``)
+   * - R-12
+     - The gate stage was balanced only inside each tap, so clk_fec's skew rose from 0.210 to 0.511 ns
+       at the slow corner, 85% of its budget.
+     - moderate
+     - Taps, gate copies and free registers are balanced by the registers at the ends of the tree,
+       gates and buffers included (specification, Balance across the tree).
+     - ``scripts/check_clock_tree.py`` with release 1.2's bars (0.35 ns of slow skew, no insertion above
+       release 1.1's), and its fail demo at 0.2 ns
+     - passed on route-14: slow skew 0.272 ns (clk_dsp) and 0.274 ns (clk_fec), insertion 2.361 and
+       2.230 ns slow, 0.974 and 0.927 ns fast, all with fill, against release 1.1's 0.292, 0.511, 2.411,
+       2.451, 0.993 and 1.010 ns; met at the first attempt
+   * - R-13
+     - The top-level bench held its resets from time 0, drove inputs on the active clock edge and
+       started the sample stream before the ring's settings had surely taken effect.
+     - moderate
+     - Resets fall after time 0 and rise away from their clock's edges, every input moves at its port's
+       input delay after the edge, and the stream starts once STATUS shows both fast domains open
+       (verification notes, Inputs and resets; ``runs/bench_races.rst``).
+     - the bench's drive timing check and ``bench-drive-demo``, sign-off's bench, coverage and mutants
+     - passed: all eight runs on the RTL and gatesim 16 of 16 on route-14's netlists, coverage 96.6% /
+       94.5%, mutants 26 of 30 and 16 of 20. The one mutant that now survives (the ring link's early
+       start) was caught before only through the race, and fails the ring's unit bench. The drive
+       demo fails as it must
    * - DR-20
      - Gates copied at the clock-tree stage come after placement has buffered the enable and scan_en nets
        for one gate each. The path metrics' gate, copied 80 times, would leave an enable net of 80 GATE

@@ -8,8 +8,8 @@ clk_fec, sends decoded frames on a 32-bit stream on clk_fec and is controlled ov
 clk_ring. These notes give what the chip team must provide around it and what it receives. The
 interface document gives every port, register and outcome, and the specification gives the design.
 
-The block is signed off at release 1.1 on route-9, and release 1.0 (route-4) stays signed off at its own
-commit. The views below are built by the Makefile from the routed database, and the README lists what
+The block is signed off at release 1.2 on route-14, and releases 1.1 (route-9) and 1.0 (route-4) stay
+signed off at their own commits. The views below are built by the Makefile from the routed database, and the README lists what
 is still open.
 
 Layout figures
@@ -33,48 +33,48 @@ register and SRAM clock pin, apart from the controllers' own flops, with derates
      - run (record, section)
    * - clk_dsp insertion, latest pin
      - slow / fast
-     - 2.411 / 0.993 ns
-     - route-9, make signoff at 7dba369, own clock tree check
+     - 2.361 / 0.974 ns
+     - route-14, make signoff at 6310f60, own clock tree check, hand-off SPEF with fill
    * - clk_dsp earliest pin
      - slow / fast
-     - 2.119 / 0.868 ns
-     - route-9, make signoff at 7dba369, own clock tree check
+     - 2.089 / 0.852 ns
+     - route-14, make signoff at 6310f60, own clock tree check, hand-off SPEF with fill
    * - clk_dsp skew
      - slow / fast
-     - 0.292 / 0.125 ns
-     - route-9, make signoff at 7dba369, own clock tree check
+     - 0.272 / 0.122 ns
+     - route-14, make signoff at 6310f60, own clock tree check, hand-off SPEF with fill
    * - clk_fec insertion, latest pin
      - slow / fast
-     - 2.451 / 1.010 ns
-     - route-9, make signoff at 7dba369, own clock tree check
+     - 2.230 / 0.927 ns
+     - route-14, make signoff at 6310f60, own clock tree check, hand-off SPEF with fill
    * - clk_fec earliest pin
      - slow / fast
-     - 1.940 / 0.797 ns
-     - route-9, make signoff at 7dba369, own clock tree check
+     - 1.956 / 0.795 ns
+     - route-14, make signoff at 6310f60, own clock tree check, hand-off SPEF with fill
    * - clk_fec skew
      - slow / fast
-     - 0.511 / 0.213 ns
-     - route-9, make signoff at 7dba369, own clock tree check
+     - 0.274 / 0.132 ns
+     - route-14, make signoff at 6310f60, own clock tree check, hand-off SPEF with fill
    * - clk_ring mean arrival at its port registers, functional mode
      - slow / fast
-     - 1.560 / 0.653 ns
-     - route-9, make signoff at 7dba369, sign-off's clock arrival figures; the own clock check does not measure the ring's tree
+     - 1.534 / 0.641 ns
+     - route-14, make signoff at 6310f60, sign-off's clock arrival figures; the own clock check does not measure the ring's tree
    * - scan_clk mean arrival at the port registers, shift mode
      - slow / fast
-     - 2.375 / 1.049 ns
-     - route-9, make signoff at 7dba369, sign-off's clock arrival figures
+     - 2.325 / 1.025 ns
+     - route-14, make signoff at 6310f60, sign-off's clock arrival figures
    * - static IR drop, VDD / VSS
      - typical
-     - 1.48 mV (0.124%) / 0.74 mV (0.062%)
-     - route-9, make signoff at 7dba369, sign-off (ir)
+     - 1.50 mV (0.125%) / 0.75 mV (0.062%)
+     - route-14, make signoff at 6310f60, sign-off (ir)
    * - total power, workload activity
      - typical
-     - 41.19 mW (50.96 mW with the SRAMs' accesses counted)
-     - route-9, make signoff at 7dba369, sign-off (power), ``scripts/macro_access_power.py``
+     - 42.28 mW (52.10 mW with the SRAMs' accesses counted)
+     - route-14, make signoff at 6310f60, sign-off (power), ``scripts/macro_access_power.py``
    * - total power, receive only at the real sample rate
      - typical
-     - 12.57 mW
-     - route-9, make signoff at 7dba369, own checks (power-receive)
+     - 12.84 mW
+     - route-14, make signoff at 6310f60, own checks (power-receive)
    * - supply pin shapes, VDD / VSS
      - none
      - 24 / 25 on TopMetal2

@@ -160,14 +160,18 @@ For clk_dsp and clk_fec it takes every register and SRAM clock pin that the cloc
 controllers' own flops, which run on the PLL clock ahead of the controller. The insertion delay is the
 latest arrival at these pins from the clock port, through the controller and the tree, and the skew is
 its difference from the earliest. Both fast domains must have insertion at most 2.7 ns and skew at most
-0.6 ns at both corners.
+0.6 ns at both corners. Release 1.2's targets are held as well: skew at most 0.35 ns at the slow corner
+(``--skew-slow``), and insertion no higher than release 1.1's route-9 at either corner (2.411 and 0.993
+ns for clk_dsp, 2.451 and 1.010 ns for clk_fec).
 
 A design without a tree fails with the reason "no clock tree": either every arrival is ideal (zero), or
 one net drives more than 32 of the domain's clock pins, which no leaf of a built tree does with the kit's
 fanout limit of 8.
 
 Bad input: the placed DEF, which has no tree. The controllers' outputs drove 2,708 (clk_dsp) and 3,091
-(clk_fec) clock pins directly, and the check failed at both corners with "no clock tree".
+(clk_fec) clock pins directly, and the check failed at both corners with "no clock tree". A second bad
+input, ``fail-demo-clock-skew``, holds the routed trees to a slow-corner skew of 0.2 ns; on route-10 both
+domains failed it (0.279 and 0.275 ns).
 
 Long frame
 ----------
@@ -252,12 +256,14 @@ edges that the functional gates pass to their flops.
 Results
 -------
 
-The figures below come from route-9, release 1.1's layout, run by ``make checks``, which
-``make signoff`` called after the sign-off command on a clean checkout of 7dba369
-(``runs/release_1.1.rst``). The controllers, the four-state reset, the scan shift, the gated share and
+The figures below come from route-14, release 1.2's layout, run by ``make checks``, which
+``make signoff`` called after the sign-off command on a clean checkout of 6310f60
+(``runs/release_1.2.rst``). The controllers, the four-state reset, the scan shift, the gated share and
 the scan_en check ran on the final netlist with its clock trees, hold buffers and fill cells, the
 utilization and clock checks on the final DEF, the clock check with the hand-off SPEF of each corner,
-and the receive-only power with the nominal SPEF.
+and the receive-only power with the nominal SPEF. The hand-off SPEF and the nominal SPEF include the
+metal fill. The clock check holds release 1.2's bars too: at most 0.35 ns of skew at the slow corner,
+and no insertion above release 1.1's at either corner.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +282,7 @@ and the receive-only power with the nominal SPEF.
      - pass
    * - utilization and region density
      - final DEF
-     - pass: 52.11% routed, densest region viterbi at 0.511
+     - pass: 52.06% routed, densest region viterbi at 0.512
    * - clock insertion and skew
      - final DEF, extracted slow and fast SPEF
      - pass: see the table below
@@ -288,13 +294,13 @@ and the receive-only power with the nominal SPEF.
      - pass: 96.6% (6,248 of 6,465), lowest unit the FIFO at 76.4%
    * - scan_en distribution
      - final netlist, slow SPEF
-     - pass: 6,465 scan flops and 1,196 gates, latest pin 6.86 ns against 25.19 ns
+     - pass: 6,465 scan flops and 1,196 gates, latest pin 7.01 ns against 25.19 ns
    * - receive-only power
      - final netlist, nominal SPEF
-     - pass: 12.57 mW, 162,449 of 162,449 pins annotated
+     - pass: 12.84 mW, 164,894 of 164,894 pins annotated
    * - tie cells (final stage)
      - final database
-     - pass: 2,654 ties, 6,533 loads, longest 33.7 um
+     - pass: 2,654 ties, 6,533 loads, longest 33.2 um
 
 .. list-table::
    :header-rows: 1
@@ -308,27 +314,27 @@ and the receive-only power with the nominal SPEF.
    * - slow
      - clk_dsp
      - 2,738 (7)
-     - 2.119
-     - 2.411
-     - 0.292
+     - 2.089
+     - 2.361
+     - 0.272
    * - slow
      - clk_fec
      - 3,283 (4)
-     - 1.940
-     - 2.451
-     - 0.511
+     - 1.956
+     - 2.230
+     - 0.274
    * - fast
      - clk_dsp
      - 2,738 (7)
-     - 0.868
-     - 0.993
-     - 0.125
+     - 0.852
+     - 0.974
+     - 0.122
    * - fast
      - clk_fec
      - 3,283 (4)
-     - 0.797
-     - 1.010
-     - 0.213
+     - 0.795
+     - 0.927
+     - 0.132
 
 Release 1.0's route-4 gave 2.132 and 2.069 ns of insertion and 0.201 and 0.210 ns of skew at the slow
 corner, and 51.96% utilization (``runs/release_1.0.rst``). The gates and their buffers took the place of
