@@ -540,11 +540,12 @@ final netlist and extracts its own parasitics from that DEF.
      - not checked
    * - ``bbrx.gds``
      - It is a copy of the GDS that sign-off reads. DRC with the kit's main rules (3 of 3) and LVS
-       (13 of 13) passed on it in the whole runs of each release. The filled GDS built from a clean
-       checkout of 8e87efa passed sign-off's drc with the main and the density rules (3 of 3) in a run
-       of that check alone.
-     - The kit's extra DRC rules, which ran on route-4 only. LVS on the filled GDS. The inside of the
-       SRAMs, which DRC and LVS take as black boxes. Nothing compares the copy with its source.
+       (13 of 13) passed on it in the whole runs of each release, with the density rules too on
+       release 1.2's filled GDS. The kit's extra rules, with the density rules, passed (3 of 3, 862
+       rules) on the filled GDS built from a clean checkout of 8e87efa, whose stage inputs are those of
+       route-14, in a run of sign-off's drc alone.
+     - The inside of the SRAMs, which DRC and LVS take as black boxes. Nothing compares the copy with
+       its source.
    * - ``bbrx.lef``
      - Nothing reads it.
      - Its pins and obstructions against the GDS or the DEF. The floorplan check holds the pins of the
