@@ -24,3 +24,4 @@ route-11,"route-10 with metal fill in the final database and Activ fill in the G
 route-12,"free registers balanced too; with fill clk_dsp insertion 2.427 ns, over release 1.1's 2.411",32,,6475,-0.090 (with fill; derotator),-0.090,+0.101 (with fill),0,0 (router),,release_1.2.rst
 route-13,"fill kept 2 um off clock wires; the final stage repairs with fill drawn; global-route setup margin 0.3 ns; sign-off drc FAIL on M4Fil.h (one 800 um window of Metal4 at 24.2%)",32,,6475,+0.388 (with fill; sign-off +0.439),0,+0.098 (with fill; sign-off +0.097),0,1 (density M4Fil.h),,release_1.2.rst
 route-14,"Metal4 fill with the square; clock keep-out 0.5 um on the layers next to a clock wire; sign-off drc with the density deck passes; with fill insertion 2.361 / 2.230 ns",32,,6475,+0.431 (with fill),0,+0.094 (with fill),0,0 (DRC main and density rules),,release_1.2.rst
+release-1.2,"route-14: make signoff with --record from a clean checkout of 6310f60 (SIGNOFF PASS), the release run at f7f1897 (SIGNOFF PASS) and the extra DRC rules on the same layout (pass)",32,46566,6475,+0.435 (sign-off clk_dsp func slow; +0.431 with fill),0,+0.088 (sign-off func fast; +0.094 with fill),0,0 (DRC main rules with density; extra rules 0),2.009,release_1.2.rst

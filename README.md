@@ -22,7 +22,8 @@ signoff` builds route-14, its whole sign-off run (with `--record`) ends in SIGNO
 check passes. The release run (`signoff run signoff/bbrx.toml --release`) on that build ends in
 SIGNOFF PASS, and the extra rules pass on the same layout (`runs/release_1.2.rst`). Timing with the
 fill is the one item in `signoff/pending`: sign-off's extraction leaves the fill out, and the flow's
-route reports on the router's extraction with fill stand in for it.
+route reports on the router's extraction with fill stand in for it. The commits after f7f1897 add records and
+documents only: the release run's log, the README and the CI time.
 
 Release 1.1 stays signed off at commit 7dba369 (`runs/release_1.1.rst`) and release 1.0 at commit
 8709867 (`runs/release_1.0.rst`). Each builds from its own commit.
@@ -128,7 +129,7 @@ Open:
 make test
 ```
 
-CI runs it through `.ci/run` (10 minutes 49 seconds from a fresh clone with an empty HOME at 3e7a1d2, most of it the mutants): the
+CI runs it through `.ci/run` (15 minutes 33 seconds from a fresh clone with an empty HOME at f7f1897, beside the release run, most of it the mutants): the
 sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its timing
 in every mode, the floorplan check, the equivalence of the placed netlist with the RTL (in two steps
 through the synthesized netlist, `runs/equivalence.rst`) and the early sign-off run on the placed DEF.
