@@ -174,7 +174,8 @@ The master has 64-bit data, 32-bit addresses and 4-bit IDs. Writes use ID 0 and 
      - in
      - clk_fec
      - north
-     - response. Anything but OKAY counts in AXI_ERRORS.
+     - response. Anything but OKAY counts in AXI_ERRORS and marks the slot of its write in
+       FAILED_SLOTS.
      - input
    * - m_axi_bvalid
      - 1
@@ -549,6 +550,28 @@ Frames are numbered from the first frame start after rst_fec_n or after FEC_ENAB
 D = DIV_DELAY above 0, frame n is copy A and is decoded with frame n + D (copy B, the diversity-delayed
 copy) when n mod 2D < D. With D = 0 every frame is decoded alone with copy B erased.
 
+Every frame that was stored in a slot, whole or cut short, waits for the write responses of all its
+writes before the next frame can start. Each write response therefore belongs to the frame that was
+given a slot last.
+
+Failed writes
+-------------
+
+A write that the memory answers with SLVERR or DECERR may not have been stored, so the slot can still
+hold an older frame at that byte. Such a response marks the slot of the frame that the write belongs
+to, and FAILED_SLOTS shows the marks, bit s for slot s.
+
+- Every decode, automatic or commanded, takes a copy from a marked slot as erasures over the whole
+  frame, the same outcome as a copy whose every read beat is not OKAY. No beat of that copy is read.
+- A decode takes the marks as they stand in the cycle in which it starts, the cycle from which
+  LAST_DECODE_CYCLES counts. A mark set later applies to every decode that starts after it.
+- A mark is cleared when its slot starts to take a new frame, at the frame start that gives the slot
+  to that frame, and by a reset of clk_fec. Nothing else clears it, so a mark can outlive a change of
+  NUM_SLOTS.
+- Marks change nothing else. The complete flags, the pairing, the decode queue and the slot
+  allocation work as before, a frame with failed writes still counts in FRAMES_WRITTEN at its last
+  response, and AXI_ERRORS counts every response that is not OKAY.
+
 Registers
 ---------
 
@@ -563,7 +586,7 @@ that domain's link. Access is one of:
 - WO: a bit that acts when it is written as 1 and reads as 0.
 
 No register is cleared by a read or by writing ones to it. Bits outside the fields read as 0 and are
-ignored on writes. Addresses 0x0C to 0x0F and 0x17 to 0x1F are unmapped: a read returns 0 and a write
+ignored on writes. Addresses 0x0C to 0x0F and 0x18 to 0x1F are unmapped: a read returns 0 and a write
 changes nothing, and both set the error bit.
 
 The reset column gives the value read after the reset that the next column names. A shadow is cleared
@@ -604,6 +627,7 @@ Each counter is 16 bits and stops at 0xFFFF.
    0x14, FRAMES_DROPPED, 15:0, FRAMES_DROPPED, RO, 0, "rst_ring_n, rst_fec_n", frames that found no free slot (copy)
    0x15, AXI_ERRORS, 15:0, AXI_ERRORS, RO, 0, "rst_ring_n, rst_fec_n", B responses and R bursts that were not OKAY (copy)
    0x16, LAST_DECODE_CYCLES, 31:0, LAST_DECODE_CYCLES, RO, 0, "rst_ring_n, rst_fec_n", clk_fec cycles from the start of the last decode to the acceptance of its last word (copy). It does not saturate.
+   0x17, FAILED_SLOTS, 6:0, FAILED_SLOTS, RO, 0, "rst_ring_n, rst_fec_n", "bit s: slot s is marked, because a write of the frame last given that slot had a response that was not OKAY (copy)"
 
 DEC_CMD reads back SLOT_A, SLOT_B and USE_B as last written, with START as 0. A write to DEC_CMD without
 START changes the fields and starts nothing. FRAME_ALIGN is a command on every write, DEC_CMD only with
@@ -715,13 +739,41 @@ Where requests meet
    * - decode reading DRAM while the next frame is written
      - They use different slots. A slot is allocated only when free, and a slot of an automatic decode is
        freed only after its last read beat, so no write reaches a slot that is being read.
+   * - failed write response
+     - The slot of the frame that the write belongs to is marked, and AXI_ERRORS counts the response.
+       See Failed writes under the register ring.
+   * - failed write response of a frame that is cut short
+     - Its slot is freed at the cut, as before, and marked by the response. The next frame starts only
+       after the last response of the cut frame, so a late response never marks the slot of a later
+       frame. The next frame given that slot clears the mark.
+   * - failed write response and the frame start that clears the same slot
+     - They never fall in one cycle, because a frame starts only after every response of the frames
+       before it has returned.
+   * - failed write response while a decode reads the same slot
+     - The mark is set, and the running decode goes on with the data that the memory returns, because
+       it took the marks when it started. Every later decode of the slot takes it as erasures until
+       the mark is cleared. An automatic decode reads only complete slots, whose responses have all
+       returned, so only a command can meet this case.
+   * - mark cleared by a new frame while a queued decode names the slot
+     - An automatic decode keeps its slots busy until its read-back ends, so no new frame can start in
+       them. A queued command can name a slot that takes a new frame before the command starts. The
+       command then takes the mark as it stands at its start, cleared, and reads what the new frame
+       has written so far. The order is free, as for any command naming a slot that is being written.
+   * - both copies of a decode marked
+     - Both copies are erasures. The decode runs, sends its 4,568 words, which are the decode of an
+       all-erasure frame, and counts in FRAMES_DECODED. An automatic pair is queued exactly as
+       without the marks.
+   * - ring read of FAILED_SLOTS in the cycle in which a mark is set
+     - FAILED_SLOTS is a status copy. A mark set in the cycle of the snapshot shows in the next round,
+       and the read returns the copy, at most one link round old.
    * - both AXI directions at once
      - AW/W and AR/R run independently and the interconnect may order them freely. The block itself
        reads a frame only after the write responses of all its writes have returned (the complete flag),
        so its own reads never pass its own writes.
    * - decode command naming a slot that is being written
-     - The order is free. A command decode reads its slots whatever their flags and frees nothing, so
-       firmware should replay only slots at or above NUM_SLOTS, which the receiver never writes.
+     - The order is free. A command decode reads its slots whatever their complete flags and frees
+       nothing, so firmware should replay only slots at or above NUM_SLOTS, which the receiver never
+       writes. The marks apply as they stand at the decode start.
    * - incomplete copy
      - A copy whose frame was cut, lost data, or was never received before a reset or enable has no
        complete flag. The pair is decoded with that copy read as erasures (zero). A pair with neither
@@ -764,8 +816,9 @@ behind it releases two edges of its own clock after the pin rises.
    * - rst_fec_n
      - The decoder domain resets at once. Every AXI valid and ready output and dec_valid fall on the
        second or third clk_fec edge. Bursts in flight are abandoned, and the interconnect must complete or
-       abort them, because it takes the same reset. Every slot is freed, every complete flag cleared and
-       the decode queue emptied. A decoded frame cut part way is not finished, and the stream's consumer
+       abort them, because it takes the same reset. Every slot is freed, every complete flag and every
+       mark cleared and the decode queue emptied. FAILED_SLOTS, like every status copy, keeps its last
+       value until the link is up again and then reads the cleared marks. A decoded frame cut part way is not finished, and the stream's consumer
        takes the same reset. Settings in clk_fec are reloaded before the AXI port and the FIFO reader
        open again. FRAMES_WRITTEN, FRAMES_DECODED, FRAMES_DROPPED and AXI_ERRORS restart from 0. The FIFO is flushed on both sides and the
        words that the estimator delivers meanwhile are dropped without counting an overflow. Frames are
@@ -779,8 +832,8 @@ behind it releases two edges of its own clock after the pin rises.
        frames until firmware sets CTRL again. The node passes nothing, and drops whole every packet that
        arrives, until every setting has reached each domain not held in its own reset and ring_in_valid
        has then been low for one cycle, so the first byte it takes is a header (39 clk_ring cycles after
-       release in the same testbench). The counters keep counting in their domains and read their
-       values again once the links are up.
+       release in the same testbench). The counters keep counting in their domains, the marks
+       stay set in clk_fec, and both read their values again once the links are up.
 
 In test mode every reset synchronizer is bypassed and each domain's logic is reset straight from its pin.
 

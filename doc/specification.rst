@@ -287,6 +287,15 @@ writes have returned (its complete flag), and a slot is freed only after the las
 decode, so reads never pass the writes of their own frame and no new frame is written into a slot that
 is being read.
 
+Failed writes. A write answered with SLVERR or DECERR may not have been stored, and the slot then holds
+an older frame at that byte, which the combiner cannot tell from good soft bits. Release 1.3 therefore
+marks the slot of every write whose response is not OKAY, and every decode reads a copy from a marked
+slot as erasures (the interface document gives the rule and where it meets other events). The marks
+need an owner for every response. All writes use one ID, so responses return in write order, and a
+frame, whole or cut short, holds the next frame start until its last response has returned. Every
+response then belongs to the slot that was given out last, and one register of seven marks is enough.
+Waiting after a cut frame costs at most the 240 outstanding writes, as at the end of every whole frame.
+
 Memories
 ========
 
@@ -767,6 +776,9 @@ Where the unit notes and the plan differ we follow the notes.
   their last read beat, and a frame that finds no free slot is dropped whole and counted.
 - Complete flags. A copy that was not stored whole is read as erasures, so stale DRAM contents never
   enter the decode.
+- Failed writes (release 1.3). A copy whose slot had a write response that was not OKAY is read as
+  erasures as well, and FAILED_SLOTS shows the marked slots. A frame cut short now waits for its write
+  responses before the next frame starts.
 - Ring reset. The plan reloaded settings only when a fast domain left reset. A ring reset now restores
   the reset values in both domains before the node accepts a packet.
 - Reset assertion. Resets that clear crossing state or ports in a running domain assert on a clock edge
