@@ -13,6 +13,7 @@ module axi_master (
   output logic        wr_idle,
   output logic [7:0]  write_outstanding,
   output logic        write_response,
+  output logic        write_error,
   input  logic        decode_start,
   input  logic [2:0]  decode_slot_a,
   input  logic [2:0]  decode_slot_b,
@@ -96,6 +97,7 @@ module axi_master (
   assign b_fire = m_axi_bvalid && m_axi_bready;
   assign b_error = b_fire && (m_axi_bresp != 2'b00);
   assign write_response = b_fire;
+  assign write_error = b_error;
   assign write_accept = wr_valid && wr_ready;
 
   // Held high from the first cycle after reset, so it stays on the free clock.

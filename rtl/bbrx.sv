@@ -200,6 +200,7 @@ module bbrx #(
   logic        st_axi_error_inc;
   logic [31:0] st_last_decode_cycles;
   logic        st_dec_busy;
+  logic [6:0]  st_failed_slots;
 
   ring_top u_ring (
     .clk                   (clk_ring_root),
@@ -241,7 +242,8 @@ module bbrx #(
     .st_frame_dropped_inc  (st_frame_dropped_inc),
     .st_axi_error_inc      (st_axi_error_inc),
     .st_last_decode_cycles (st_last_decode_cycles),
-    .st_dec_busy           (st_dec_busy)
+    .st_dec_busy           (st_dec_busy),
+    .st_failed_slots       (st_failed_slots)
   );
 
   // ---------------------------------------------------------------------------
@@ -471,7 +473,8 @@ module bbrx #(
     .st_axi_error_inc      (st_axi_error_inc),
     .st_frame_decoded_inc  (st_frame_decoded_inc),
     .st_last_decode_cycles (st_last_decode_cycles),
-    .st_dec_busy           (st_dec_busy)
+    .st_dec_busy           (st_dec_busy),
+    .st_failed_slots       (st_failed_slots)
   );
 
   logic bit_valid;

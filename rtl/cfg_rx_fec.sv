@@ -13,7 +13,7 @@ module cfg_rx_fec (
   output logic        xfer_ack,
   output logic        rx_ready,
   output logic        rx_enable,
-  output logic [96:0] snapshot,       // dec_busy, last_decode_cycles, four frame counters
+  output logic [103:0] snapshot,      // failed slots, dec_busy, last_decode_cycles, four frame counters
 
   output logic        cfg_fec_enable,
   output logic        cfg_auto_decode,
@@ -33,7 +33,8 @@ module cfg_rx_fec (
   input  logic        st_frame_dropped_inc,
   input  logic        st_axi_error_inc,
   input  logic [31:0] st_last_decode_cycles,
-  input  logic        st_dec_busy
+  input  logic        st_dec_busy,
+  input  logic [6:0]  st_failed_slots
 );
 
   localparam logic [2:0] CTRL        = 3'd0;
@@ -50,7 +51,7 @@ module cfg_rx_fec (
   logic [DEC_CMD:FEC_MODE] setting_load;
   logic [DEC_CMD:FEC_MODE] setting_clk;
   logic                    held_clk;
-  logic [32:0]             held;
+  logic [39:0]             held;
 
   // LINK
   cfg_link_rx u_link (
@@ -166,9 +167,9 @@ module cfg_rx_fec (
   );
 
   always_ff @(posedge held_clk) begin
-    held <= {st_dec_busy, st_last_decode_cycles};
+    held <= {st_failed_slots, st_dec_busy, st_last_decode_cycles};
   end
 
-  assign snapshot[96:64] = held;
+  assign snapshot[103:64] = held;
 
 endmodule

@@ -59,7 +59,9 @@ module deint (
   logic        emit;
   logic        bad_sequence;
   logic        cut_frame;
+  logic        cut_held;                   // a cut taken in DECIDE, kept while its writes drain
   logic        last_word_of_frame;
+  logic        writes_drained;
   logic [3:0]  soft_value;
 
   logic        s1_valid;
@@ -103,6 +105,7 @@ module deint (
   assign cut_frame = in_frame && (!cfg_fec_enable || tag_frame || tag_lost || bad_sequence);
   assign last_word_of_frame = (row == 9'(LAST_ROW)) && (row_words == 6'(WORDS_PER_ROW));
   assign emit = (state == EMIT) && advance;
+  assign writes_drained = !s1_valid && !s2_valid && !s3_valid && !s4_valid && wr_idle;
 
   always_comb begin
     soft_value = 4'd0;
@@ -139,6 +142,7 @@ module deint (
       frame_open <= 1'b0;
       frame_close <= 1'b0;
       close_ok <= 1'b0;
+      cut_held <= 1'b0;
       base_start <= 1'b0;
     end else begin
       frame_open <= 1'b0;
@@ -155,10 +159,16 @@ module deint (
         DECIDE: begin
           if (frame_open || frame_close) begin
             state <= DECIDE;
-          end else if (cut_frame) begin
-            if (event_ready) begin
+          end else if (cut_frame || cut_held) begin
+            // A cut frame closes only with its writes out of the pipeline, so that the
+            // slot logic counts every response still owed to it. The cut is held, because
+            // cfg_fec_enable can rise again during the wait.
+            if (event_ready && writes_drained) begin
               frame_close <= 1'b1;
               in_frame <= 1'b0;
+              cut_held <= 1'b0;
+            end else begin
+              cut_held <= 1'b1;
             end
           end else if (!cfg_fec_enable) begin
             state <= IDLE;
@@ -222,7 +232,7 @@ module deint (
         end
 
         DRAIN: begin
-          if (!s1_valid && !s2_valid && !s3_valid && !s4_valid && wr_idle && event_ready && !frame_close) begin
+          if (writes_drained && event_ready && !frame_close) begin
             frame_close <= 1'b1;
             close_ok <= 1'b1;
             in_frame <= 1'b0;

@@ -58,7 +58,8 @@ module fec_front (
   output logic        st_axi_error_inc,
   output logic        st_frame_decoded_inc,
   output logic [31:0] st_last_decode_cycles,
-  output logic        st_dec_busy
+  output logic        st_dec_busy,
+  output logic [6:0]  st_failed_slots
 );
 
   logic        event_ready;
@@ -75,6 +76,7 @@ module fec_front (
   logic        wr_idle;
   logic [7:0]  write_outstanding;
   logic        write_response;
+  logic        write_error;
   logic        decode_start;
   logic [2:0]  decode_slot_a;
   logic [2:0]  decode_slot_b;
@@ -140,6 +142,7 @@ module fec_front (
     .open_slot             (open_slot),
     .write_outstanding     (write_outstanding),
     .write_response        (write_response),
+    .write_error           (write_error),
     .decode_start          (decode_start),
     .decode_slot_a         (decode_slot_a),
     .decode_slot_b         (decode_slot_b),
@@ -151,7 +154,8 @@ module fec_front (
     .st_frame_dropped_inc  (st_frame_dropped_inc),
     .st_frame_decoded_inc  (st_frame_decoded_inc),
     .st_last_decode_cycles (st_last_decode_cycles),
-    .st_dec_busy           (st_dec_busy)
+    .st_dec_busy           (st_dec_busy),
+    .st_failed_slots       (st_failed_slots)
   );
 
   // AXI4 MASTER
@@ -169,6 +173,7 @@ module fec_front (
     .wr_idle           (wr_idle),
     .write_outstanding (write_outstanding),
     .write_response    (write_response),
+    .write_error       (write_error),
     .decode_start      (decode_start),
     .decode_slot_a     (decode_slot_a),
     .decode_slot_b     (decode_slot_b),

@@ -20,6 +20,7 @@ module frame_slots (
   output logic [2:0]  open_slot,
   input  logic [7:0]  write_outstanding,
   input  logic        write_response,
+  input  logic        write_error,
   output logic        decode_start,
   output logic [2:0]  decode_slot_a,
   output logic [2:0]  decode_slot_b,
@@ -31,7 +32,8 @@ module frame_slots (
   output logic        st_frame_dropped_inc,
   output logic        st_frame_decoded_inc,
   output logic [31:0] st_last_decode_cycles,
-  output logic        st_dec_busy
+  output logic        st_dec_busy,
+  output logic [6:0]  st_failed_slots
 );
 
   localparam int SLOTS = 7;
@@ -56,8 +58,14 @@ module frame_slots (
   logic [2:0]  cur_slot;
   logic        cur_stored;
   logic        mark_pending;
+  logic        mark_complete;              // the frame behind the mark closed whole
   logic [7:0]  mark;
   logic        mark_clear;
+
+  logic [SLOTS-1:0] failed;
+  logic [7:0]       failed_any;            // slot 7 is never written
+  logic             failed_load;
+  logic             failed_clk;
 
   logic        period_started;
   logic [2:0]  phase;
@@ -140,7 +148,7 @@ module frame_slots (
       finish = 1'b1;
     end else if (frame_close && !(close_ok && cur_stored)) begin
       finish = 1'b1;
-    end else if (mark_clear) begin
+    end else if (mark_clear && mark_complete) begin
       finish = 1'b1;
       finish_present = 1'b1;
     end
@@ -239,6 +247,7 @@ module frame_slots (
       cur_slot <= 3'd0;
       cur_stored <= 1'b0;
       mark_pending <= 1'b0;
+      mark_complete <= 1'b0;
       mark <= 8'd0;
       open_done <= 1'b0;
       open_stored <= 1'b0;
@@ -255,7 +264,7 @@ module frame_slots (
       busy <= (busy & ~free_mask) | alloc_mask;
       complete <= complete & ~free_mask & ~alloc_mask;
       open_done <= frame_open;
-      st_frame_written_inc <= mark_clear;
+      st_frame_written_inc <= mark_clear && mark_complete;
       st_frame_dropped_inc <= frame_open && !found;
 
       if (frame_open) begin
@@ -267,15 +276,20 @@ module frame_slots (
         phase <= phase_next;
       end
 
+      // A cut frame waits for its responses too, so that the next frame starts
+      // only when every response belongs to it.
       if (frame_close) begin
-        if (close_ok && cur_stored) begin
+        if (cur_stored) begin
           mark_pending <= 1'b1;
+          mark_complete <= close_ok;
           mark <= write_outstanding - {7'd0, write_response};
         end
         cur_stored <= 1'b0;
       end else if (mark_clear) begin
         mark_pending <= 1'b0;
-        complete[cur_slot] <= 1'b1;
+        if (mark_complete) begin
+          complete[cur_slot] <= 1'b1;
+        end
       end else if (mark_pending && write_response) begin
         mark <= mark - 8'd1;
       end
@@ -294,6 +308,35 @@ module frame_slots (
       end
     end
   end
+
+  // FAILED WRITES
+  // Every response belongs to cur_slot, because a frame starts only after the
+  // responses of the frames before it have returned.
+  assign failed_load = frame_open || write_error;
+
+  clock_gate u_failed_gate (
+    .clk         (clk),
+    .enable      (failed_load),
+    .test_enable (scan_en),
+    .reset_n     (rst_n),
+    .gclk        (failed_clk)
+  );
+
+  always_ff @(posedge failed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      failed <= '0;
+    end else begin
+      if (frame_open && found) begin
+        failed[found_slot] <= 1'b0;
+      end
+      if (write_error) begin
+        failed[cur_slot] <= 1'b1;
+      end
+    end
+  end
+
+  assign failed_any = {1'b0, failed};
+  assign st_failed_slots = failed;
 
   // DECODE QUEUE
   assign queue_full = (queue_write[2:0] == queue_read[2:0]) && (queue_write[3] != queue_read[3]);
@@ -376,9 +419,11 @@ module frame_slots (
       decode_slot_a <= queue[queue_read[2:0]].slot_a;
       decode_slot_b <= queue[queue_read[2:0]].slot_b;
       decode_use_a <= queue[queue_read[2:0]].valid_a
-                      && (!queue[queue_read[2:0]].automatic_decode || complete[queue[queue_read[2:0]].slot_a]);
+                      && (!queue[queue_read[2:0]].automatic_decode || complete[queue[queue_read[2:0]].slot_a])
+                      && !failed_any[queue[queue_read[2:0]].slot_a];
       decode_use_b <= queue[queue_read[2:0]].valid_b
-                      && (!queue[queue_read[2:0]].automatic_decode || complete[queue[queue_read[2:0]].slot_b]);
+                      && (!queue[queue_read[2:0]].automatic_decode || complete[queue[queue_read[2:0]].slot_b])
+                      && !failed_any[queue[queue_read[2:0]].slot_b];
     end
   end
 

@@ -22,7 +22,7 @@ module regs (
 
   input  logic [31:0]   dsp_snapshot,
   input  logic          dsp_load,
-  input  logic [96:0]   fec_snapshot,
+  input  logic [103:0]  fec_snapshot,
   input  logic          fec_load,
   input  logic          dsp_open,
   input  logic          fec_open
@@ -47,6 +47,7 @@ module regs (
   localparam logic [4:0] FRAMES_DROPPED     = 5'h14;
   localparam logic [4:0] AXI_ERRORS         = 5'h15;
   localparam logic [4:0] LAST_DECODE_CYCLES = 5'h16;
+  localparam logic [4:0] FAILED_SLOTS       = 5'h17;
 
   localparam logic [31:0] ID_VALUE      = 32'h0BB5_0001;
   localparam logic [3:0]  MODE_MP1      = 4'd1;
@@ -70,7 +71,7 @@ module regs (
   logic        use_b;
 
   logic [31:0] dsp_status;      // fifo_overflow, sym_dropped
-  logic [96:0] fec_status;      // dec_busy, last_decode_cycles, four frame counters
+  logic [103:0] fec_status;     // failed slots, dec_busy, last_decode_cycles, four frame counters
 
   logic [31:0] ctrl_value;
   logic [31:0] soft_value;
@@ -253,7 +254,7 @@ module regs (
 
   always_ff @(posedge fec_status_clk) begin
     if (clear) begin
-      fec_status <= 97'd0;
+      fec_status <= 104'd0;
     end else begin
       fec_status <= fec_snapshot;
     end
@@ -329,6 +330,10 @@ module regs (
       end
       LAST_DECODE_CYCLES: begin
         read_data = fec_status[95:64];
+        writable = 1'b0;
+      end
+      FAILED_SLOTS: begin
+        read_data = {25'd0, fec_status[103:97]};
         writable = 1'b0;
       end
       default: begin

@@ -45,7 +45,8 @@ module ring_top (
   input  logic        st_frame_dropped_inc,
   input  logic        st_axi_error_inc,
   input  logic [31:0] st_last_decode_cycles,
-  input  logic        st_dec_busy
+  input  logic        st_dec_busy,
+  input  logic [6:0]  st_failed_slots
 );
 
   localparam int DSP_ENTRIES = 5;
@@ -93,7 +94,7 @@ module ring_top (
   logic                      fec_load;
   logic                      fec_open_ring;
   logic                      fec_settled;
-  logic [96:0]               fec_snapshot;
+  logic [103:0]              fec_snapshot;
 
   // RING RESET
   // Assertion is synchronized as well as release, so the node's outputs and
@@ -261,7 +262,8 @@ module ring_top (
     .st_frame_dropped_inc  (st_frame_dropped_inc),
     .st_axi_error_inc      (st_axi_error_inc),
     .st_last_decode_cycles (st_last_decode_cycles),
-    .st_dec_busy           (st_dec_busy)
+    .st_dec_busy           (st_dec_busy),
+    .st_failed_slots       (st_failed_slots)
   );
 
 endmodule

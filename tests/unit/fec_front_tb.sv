@@ -119,6 +119,7 @@ module fec_front_tb;
   logic        st_frame_decoded_inc;
   logic [31:0] st_last_decode_cycles;
   logic        st_dec_busy;
+  logic [6:0]  st_failed_slots;
 
   logic        bit_valid;
   logic        bit_value;
@@ -149,7 +150,8 @@ module fec_front_tb;
     .bm_ready (bm_ready), .dec_last_accepted (dec_last_accepted),
     .st_frame_written_inc (st_frame_written_inc), .st_frame_dropped_inc (st_frame_dropped_inc),
     .st_axi_error_inc (st_axi_error_inc), .st_frame_decoded_inc (st_frame_decoded_inc),
-    .st_last_decode_cycles (st_last_decode_cycles), .st_dec_busy (st_dec_busy)
+    .st_last_decode_cycles (st_last_decode_cycles), .st_dec_busy (st_dec_busy),
+    .st_failed_slots (st_failed_slots)
   );
 
   // The stream packer has its own stimulus and checks, on the same clock and reset.
@@ -169,6 +171,8 @@ module fec_front_tb;
   int          stream_ready_percent = 50;
   int          bresp_error_every = 0;
   int          read_error_slot = -1;
+  logic [7:0]  write_error_slots = 8'h00;      // every response of these slots fails
+  logic        reject_failed = 1'b0;           // and the write is not stored
   localparam int READ_ERROR_BYTE = 4096;
   int          b_count = 0;
   int          expected_axi_errors = 0;
@@ -264,7 +268,9 @@ module fec_front_tb;
         if (beat[64 + address[2:0]] != 1'b1) begin
           fail($sformatf("strobe %02x for address %08x", beat[71:64], address));
         end
-        dram[address - DRAM_BASE] = beat[8 * address[2:0] +: 8];
+        if (!(reject_failed && write_error_slots[slot_of(address)])) begin
+          dram[address - DRAM_BASE] = beat[8 * address[2:0] +: 8];
+        end
         b_queue.push_back(cycle + $urandom_range(latency_max, 2));
         b_slot_queue.push_back(slot_of(address));
       end
@@ -280,8 +286,9 @@ module fec_front_tb;
         if ((b_queue.size() > 0) && (b_queue[0] <= cycle)) begin
           b_count++;
         end
-        if (bresp_error_every != 0 && (b_queue.size() > 0) && (b_queue[0] <= cycle)
-            && (b_count % bresp_error_every == 0)) begin
+        if ((b_queue.size() > 0) && (b_queue[0] <= cycle)
+            && ((bresp_error_every != 0 && (b_count % bresp_error_every == 0))
+                || write_error_slots[b_slot_queue[0]])) begin
           bresp <= 2'b10;
         end else begin
           bresp <= 2'b00;
@@ -684,6 +691,12 @@ module fec_front_tb;
     end
   endtask
 
+  task automatic expect_failed(input logic [6:0] wanted);
+    if (st_failed_slots !== wanted) begin
+      fail($sformatf("failed slots %07b, expected %07b", st_failed_slots, wanted));
+    end
+  endtask
+
   task automatic wait_decoded(input int count);
     while (decoded_count < count && cycle < CYCLE_LIMIT) begin
       @(posedge clk);
@@ -733,9 +746,6 @@ module fec_front_tb;
     // Settings change after a clock edge, as the settings registers do.
     case (test_name)
       "pair": begin
-        if (bresp_error_every == 0) begin
-          bresp_error_every = 5000;
-        end
         load_words("frame_a.hex", -1, -1);
         load_words("frame_b.hex", -1, -1);
         load_expected("steps_pair.hex");
@@ -750,6 +760,88 @@ module fec_front_tb;
         load_image("image_b.hex");
         check_slot(1, "copy B");
         expect_counts(2, 0, 1);
+      end
+
+      // Every write of copy A fails and is not stored, so slot 0 keeps copy B's image and
+      // copy A must be read as erasures.
+      "write_error": begin
+        write_error_slots = 8'h01;
+        reject_failed = 1'b1;
+        load_image("image_b.hex");
+        preload_slot(0);
+        load_words("frame_a.hex", -1, -1);
+        load_words("frame_b.hex", -1, -1);
+        load_expected("steps_b.hex");
+        next_fec_open <= 1'b1;
+        wait_decoded(1);
+        expect_counts(2, 0, 1);
+        expect_failed(7'b0000001);
+      end
+
+      // Failed responses scattered over both copies: both are erasures and the decode still runs.
+      "write_error_both": begin
+        if (bresp_error_every == 0) begin
+          bresp_error_every = 5000;
+        end
+        load_words("frame_a.hex", -1, -1);
+        load_words("frame_b.hex", -1, -1);
+        // all-erasure steps, with the first and last flags
+        for (int n = 0; n < SENT_STEPS; n++) begin
+          expected[n] = '0;
+        end
+        expected[0] = 17'h08000;
+        expected[SENT_STEPS - 1] = 17'h10000;
+        step_index = 0;
+        next_fec_open <= 1'b1;
+        wait_decoded(1);
+        expect_counts(2, 0, 1);
+        expect_failed(7'b0000011);
+      end
+
+      // One slot and D = 0: a marked frame decodes as erasures and still releases its slot,
+      // which the next frame takes cleanly, clearing the mark.
+      "write_error_alone": begin
+        next_div_delay <= 2'd0;
+        next_num_slots <= 3'd1;
+        write_error_slots = 8'h01;
+        load_words("frame_a.hex", -1, -1);
+        for (int n = 0; n < SENT_STEPS; n++) begin
+          expected[n] = '0;
+        end
+        expected[0] = 17'h08000;
+        expected[SENT_STEPS - 1] = 17'h10000;
+        step_index = 0;
+        next_fec_open <= 1'b1;
+        wait_decoded(1);
+        if (step_index != SENT_STEPS) begin
+          fail($sformatf("%0d steps in the first decode", step_index));
+        end
+        expect_failed(7'b0000001);
+        write_error_slots = 8'h00;
+        load_expected("steps_b.hex");
+        load_words("frame_b.hex", -1, -1);
+        wait_decoded(2);
+        expect_counts(2, 0, 2);
+        expect_failed(7'b0000000);
+      end
+
+      // A cut copy A with failed writes marks slot 0. Copy B then takes slot 0 cleanly,
+      // which clears the mark, and is decoded alone.
+      "cut_error": begin
+        write_error_slots = 8'h01;
+        load_word_range("frame_a.hex", 0, 12000);
+        next_fec_open <= 1'b1;
+        while (expected_axi_errors == 0 && cycle < CYCLE_LIMIT) begin
+          @(posedge clk);
+        end
+        repeat (5) @(posedge clk);
+        expect_failed(7'b0000001);
+        write_error_slots = 8'h00;
+        load_words("frame_b.hex", -1, -1);
+        load_expected("steps_b.hex");
+        wait_decoded(1);
+        expect_counts(1, 0, 1);
+        expect_failed(7'b0000000);
       end
 
       "damaged": begin

@@ -67,6 +67,7 @@ module ring_tb;
   logic        st_axi_error_inc = 1'b0;
   logic [31:0] st_last_decode_cycles = 32'd0;
   logic        st_dec_busy = 1'b0;
+  logic [6:0]  st_failed_slots = 7'd0;
 
   int errors = 0;
 
@@ -642,6 +643,7 @@ module ring_tb;
         st_axi_error_inc <= 1'b0;
         st_last_decode_cycles <= 32'd438_528;
         st_dec_busy <= 1'b1;
+        st_failed_slots <= 7'b101_0011;
       end
     join
     repeat (20) @(posedge clk);
@@ -659,6 +661,8 @@ module ring_tb;
     check(value == 32'd10, $sformatf("AXI_ERRORS %0d", value));
     read_reg(5'h16, value);
     check(value == 32'd438_528, $sformatf("LAST_DECODE_CYCLES %0d", value));
+    read_reg(5'h17, value);
+    check(value == 32'h53, $sformatf("FAILED_SLOTS %0h", value));
     read_reg(A_STATUS, value);
     check(value == 32'h7, $sformatf("STATUS %0h", value));
 
