@@ -174,8 +174,8 @@ The master has 64-bit data, 32-bit addresses and 4-bit IDs. Writes use ID 0 and 
      - in
      - clk_fec
      - north
-     - response. Anything but OKAY counts in AXI_ERRORS and marks the slot of its write in
-       FAILED_SLOTS.
+     - response. Anything but OKAY (SLVERR, DECERR, and EXOKAY, which a write without exclusive
+       access must not get) counts in AXI_ERRORS and marks the slot of its write in FAILED_SLOTS.
      - input
    * - m_axi_bvalid
      - 1
@@ -558,16 +558,19 @@ Failed writes
 -------------
 
 A write that the memory answers with SLVERR or DECERR may not have been stored, so the slot can still
-hold an older frame at that byte. Such a response marks the slot of the frame that the write belongs
-to, and FAILED_SLOTS shows the marks, bit s for slot s.
+hold an older frame at that byte. Every write response other than OKAY marks the slot of the frame
+that the write belongs to, and FAILED_SLOTS shows the marks, bit s for slot s.
 
 - Every decode, automatic or commanded, takes a copy from a marked slot as erasures over the whole
   frame, the same outcome as a copy whose every read beat is not OKAY. No beat of that copy is read.
 - A decode takes the marks as they stand in the cycle in which it starts, the cycle from which
-  LAST_DECODE_CYCLES counts. A mark set later applies to every decode that starts after it.
+  LAST_DECODE_CYCLES counts. A mark set by a response in that same cycle or later does not change
+  that decode, and applies to every decode that starts after it.
 - A mark is cleared when its slot starts to take a new frame, at the frame start that gives the slot
   to that frame, and by a reset of clk_fec. Nothing else clears it, so a mark can outlive a change of
-  NUM_SLOTS.
+  NUM_SLOTS. A slot that firmware keeps at or above NUM_SLOTS for replays stays marked until
+  rst_fec_n, whatever firmware writes into it, so replays should use a slot that has not been marked
+  since the last reset of clk_fec. Slot 7 never is.
 - Marks change nothing else. The complete flags, the pairing, the decode queue and the slot
   allocation work as before, a frame with failed writes still counts in FRAMES_WRITTEN at its last
   response, and AXI_ERRORS counts every response that is not OKAY.
@@ -720,9 +723,11 @@ Where requests meet
        the first later cycle without a failed B response. A second failed R burst that ends while the
        first still waits behind failed B responses is counted together with it, once.
    * - ring read of a status register while its fast domain is in reset or reloads
-     - No round trip completes while the link is down, so the read returns the last copy taken before
-       the reset. DEC_BUSY can therefore read 1 while FEC_OPEN reads 0. Once the domain is open again,
-       its counters read from 0.
+     - No round trip completes while the domain is in reset, so the read returns the last copy taken
+       before the reset. DEC_BUSY can therefore read 1 while FEC_OPEN reads 0. Each round of the
+       reload refreshes the copies, so during the reload a read returns either that copy or the
+       values after the reset. Once the domain is open, its counters read from 0 and FAILED_SLOTS
+       has no mark from before the reset.
    * - ring read of a status register after rst_ring_n
      - The reload refreshes the copies before the node takes a packet. The copies of a fast domain that
        is held in its own reset read 0 until its link is up.
@@ -818,7 +823,9 @@ behind it releases two edges of its own clock after the pin rises.
        second or third clk_fec edge. Bursts in flight are abandoned, and the interconnect must complete or
        abort them, because it takes the same reset. Every slot is freed, every complete flag and every
        mark cleared and the decode queue emptied. FAILED_SLOTS, like every status copy, keeps its last
-       value until the link is up again and then reads the cleared marks. A decoded frame cut part way is not finished, and the stream's consumer
+       value while the domain is in reset. Each round of the reload refreshes the copies, so during
+       the reload a read returns either that last value or the cleared marks, and from the time
+       STATUS.FEC_OPEN reads 1 it returns the cleared marks or marks set since. A decoded frame cut part way is not finished, and the stream's consumer
        takes the same reset. Settings in clk_fec are reloaded before the AXI port and the FIFO reader
        open again. FRAMES_WRITTEN, FRAMES_DECODED, FRAMES_DROPPED and AXI_ERRORS restart from 0. The FIFO is flushed on both sides and the
        words that the estimator delivers meanwhile are dropped without counting an overflow. Frames are
