@@ -181,10 +181,35 @@ puts "tie cells: $before ties replaced by $tie_count"
 # Repair and the legalizer move loads and ties by a few microns. The loads of a tie that ends up too far
 # from one of them are grouped again within half the reach, and the new ties wait for the legalizer. A tie
 # of one load stays.
+# A tie of one load that the legalizer pushed out of reach is put back on the row site nearest its load's
+# tie site and held FIRM through the next legalization, which moves its neighbours instead. The ties held
+# by the previous round are released first, since they are legal by then.
+proc row_site {x y} {
+    global block dbu
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site_width [[$row getSite] getWidth]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        set row_y [expr {[$box yMin] / $dbu + $height / $dbu / 2.0}]
+        if {$x * $dbu < [$box xMin] || $x * $dbu > [$box xMax]} continue
+        set distance [expr {abs($row_y - $y)}]
+        if {[llength $best] && $distance >= [lindex $best 0]} continue
+        set steps [expr {round(($x * $dbu - [$box xMin]) / $site_width)}]
+        set best [list $distance [expr {[$box xMin] + $steps * $site_width}] [$box yMin]]
+    }
+    lrange $best 1 2
+}
+
 proc settle_tie_cells {max_loads max_distance} {
     global block dbu tie_reach
     set regrouped 0
     set start $::tie_count
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![string match sg13g2_tie* $master]} continue
@@ -199,7 +224,16 @@ proc settle_tie_cells {max_loads max_distance} {
             lappend points [list [expr {$x / $dbu}] [expr {$y / $dbu}] $iterm]
             set longest [expr {max($longest, (abs($x - $tie_x) + abs($y - $tie_y)) / $dbu)}]
         }
-        if {$longest <= $max_distance || [llength $points] == 1} continue
+        if {$longest <= $max_distance} continue
+        if {[llength $points] == 1} {
+            lassign [lindex $points 0] x y
+            lassign [row_site {*}[tie_site $x $y]] site_x site_y
+            if {$site_x eq ""} continue
+            $inst setLocation $site_x $site_y
+            $inst setPlacementStatus FIRM
+            incr regrouped
+            continue
+        }
         $net setDoNotTouch 0
         $inst setDoNotTouch 0
         foreach point $points { [lindex $point 2] disconnect }
