@@ -117,9 +117,14 @@ crosses a 4 KB boundary. A slot holds 365,440 bytes, so the stride must be at le
   no new frame start. The slot's complete flag is set once the write responses of all its
   writes have returned, and ``st_frame_written_inc`` pulses then.
 * A frame cut short (lost-data tag, a row of the wrong length, a frame start, or
-  ``cfg_fec_enable`` falling) frees its slot at once and counts as missing. Writes still in
-  flight to it are ordered before any later write to the same slot, because all writes use
-  one ID.
+  ``cfg_fec_enable`` falling) frees its slot at once and counts as missing. The cut is taken
+  only once the address pipeline and the AXI entry are empty, and is held meanwhile
+  (``cut_held``), because ``cfg_fec_enable`` can rise again during the wait. The cut frame then
+  waits for its outstanding responses, like a whole frame, before the next frame can start.
+* Every B response therefore belongs to ``cur_slot``. One that is not OKAY (``write_error``)
+  sets the slot's bit in ``failed``, and a frame start that is given a slot clears that slot's
+  bit. The two never meet in one cycle, because the last response of the earlier frame returns
+  at least a cycle before ``mark_pending`` falls.
 * A slot is freed after the last read beat of its automatic decode.
 
 Reset clears every flag and frees every slot. While ``cfg_fec_enable`` is low, words are
@@ -142,7 +147,10 @@ is decoded alone with copy B erased.
 * The queue holds eight decodes. An automatic pair that finds it full is not decoded, and its
   slots are freed without a count. A command waits for room in a holding register of one
   entry, and a second command replaces the one waiting there.
-* An automatic decode reads a copy only if its complete flag is set at the decode start.
+* An automatic decode reads a copy only if its complete flag is set at the decode start, and
+  no decode reads a copy whose slot is in ``failed`` then. Slot 7 is never marked. The entry's
+  slots are freed by its valid bits, not by the use bits, so a marked copy still releases its
+  slot, and with neither copy used ``read_done`` pulses as soon as the read-back reaches R_RUN.
 
 Decodes run one at a time. A decode starts when the queue is not empty and the previous one
 has ended, that is, its last read beat has arrived and ``dec_last_accepted`` has pulsed.
@@ -197,6 +205,8 @@ Status
      - cycles from decode start to ``dec_last_accepted``
    * - st_dec_busy
      - a decode is running
+   * - st_failed_slots
+     - the marks, one bit a slot (``failed``)
 
 Port rules
 ----------
@@ -223,17 +233,18 @@ Deinterleaver and frame slots
 group           registers                                                  flops  enable
 ==============  =========================================================  =====  ======================================
 word            ``soft_word``, ``tag_row``, ``tag_frame``, ``tag_lost``    63     a word taken (``rd_valid & rd_ready``)
-control         ``state``, ``bit_index``, ``in_frame``, ``row``,           38     a word taken, ``state`` not IDLE, or
+control         ``state``, ``bit_index``, ``in_frame``, ``row``,           39     a word taken, ``state`` not IDLE, or
                 ``row_words``, ``partition``, ``part_column``, the four           ``frame_close``
-                event pulses
+                event pulses, ``cut_held``
 pipeline        ``s1_*`` to ``s4_*`` with their valid bits                 111    ``advance`` while EMIT or a stage holds
                                                                                   a bit
 slot address    ``u_slot_address``: ``running``, ``step``, ``slot_q``,     38     ``start`` or ``running``
                 ``address`` (the same in ``axi_master``)
-slot state      ``busy``, ``complete``, the current slot and mark,         50     a frame event, ``mark_pending``,
+slot state      ``busy``, ``complete``, the current slot and mark,         51     a frame event, ``mark_pending``,
                 pairing phase and history, ``open_*``, written and                ``read_done``, a pulse to clear, or
                 dropped pulses                                                    ``cfg_fec_enable`` low with pairing
                                                                                   state to clear
+failed          ``failed``                                                 7      a frame start or ``write_error``
 queue           ``queue``, ``queue_write``, the command register           84     a frame event, ``mark_pending``, a
                                                                                   waiting command or its strobe
 request         ``queue_read``, ``active``, ``decode_slot_*``,             21     ``pop``
@@ -288,7 +299,7 @@ shift           ``packed_bits``, ``count``, ``padding``                    37   
 word            ``dec_data_o``, ``dec_last_o``                             33     ``complete``
 ==============  =========================================================  =====  ======================================
 
-The groups hold 1,130 of the 1,135 flops of ``fec_front`` (27 gates) and 81 of the 82 of
+The groups hold 1,139 of the 1,144 flops of ``fec_front`` (28 gates) and 81 of the 82 of
 ``outstream`` (3 gates). Six stay on the free clock:
 
 - ``done`` of both ``slot_address`` instances, which must fall in the cycle after the gate has closed.

@@ -179,6 +179,11 @@ zero, ignore writes and set E. Fields not listed read zero.
      - RO
      - [31:0] clk_fec cycles of the last decode
      - 0
+   * - 0x17
+     - FAILED_SLOTS
+     - RO
+     - [6:0] slots marked by a failed write response
+     - 0
 
 Bit k of punct keeps output k mod 3 (g0, g1, g2) of trellis step k div 3 of
 each pair of steps. The default 0b011111 keeps all three outputs of the first
@@ -353,7 +358,7 @@ capture of) that register alone, so no other register holds by a multiplexer.
      - 144
      - ring clear, or a write to that address
    * - status copies, dsp and fec
-     - 32, 97
+     - 32, 104
      - ring clear, or the round trip of that link (``status_load``)
    * - transfer registers (``xfer_index``, ``xfer_data``, ``xfer_cmd``),
        dsp and fec
