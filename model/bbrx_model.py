@@ -50,11 +50,58 @@ def dram_writes(received, slot_base):
 
 # DRAM TO DECODED STREAM
 
-def decode(copy_a, copy_b, punct=viterbi.P1_PUNCT, use_b=True):
-    """Decoded bits of one frame from two stored copies (None reads as erasures)."""
+def decode(copy_a, copy_b, punct=viterbi.P1_PUNCT, use_b=True, marked_a=False, marked_b=False):
+    """Decoded bits of one frame from two stored copies (None reads as erasures).
+
+    A copy whose slot was marked when the decode started reads as erasures too,
+    whatever its slot holds.
+    """
+    if marked_a:
+        copy_a = None
+    if marked_b:
+        copy_b = None
     steps = combine.combine(copy_a, copy_b, punct, use_b)
     return outstream.scramble(viterbi.decode(steps))
 
 
 def stream_words(bits):
     return outstream.pack(bits)
+
+
+# FAILED WRITES
+
+class SlotMarks:
+    """FAILED_SLOTS: slots marked by a write response that was not OKAY.
+
+    Every response belongs to the slot given out last, because a frame starts
+    only after the responses of the frames before it. A decode takes the marks
+    as they stand in its first cycle.
+    """
+
+    SLOTS = 7
+
+    def __init__(self):
+        self.value = 0
+        self.current = None
+
+    def frame_start(self, slot):
+        """A frame start that found a slot (None for a dropped frame)."""
+        if slot is not None:
+            self.value &= ~(1 << slot)
+            self.current = slot
+
+    def write_response(self, okay):
+        if not okay and self.current is not None:
+            self.value |= 1 << self.current
+
+    def reset(self):
+        self.value = 0
+        self.current = None
+
+    def marked(self, slot):
+        return slot < self.SLOTS and bool((self.value >> slot) & 1)
+
+    def decode(self, images, slot_a, slot_b, use_b=True, punct=viterbi.P1_PUNCT):
+        """Decoded bits of a decode that starts now, from the slot images (slot: bytes)."""
+        return decode(images.get(slot_a), images.get(slot_b), punct, use_b,
+                      self.marked(slot_a), use_b and self.marked(slot_b))

@@ -36,6 +36,7 @@ REGISTERS = {
     "FRAMES_DROPPED": (0x14, 0x00000000, 0x00000000, "RO"),
     "AXI_ERRORS": (0x15, 0x00000000, 0x00000000, "RO"),
     "LAST_DECODE_CYCLES": (0x16, 0x00000000, 0x00000000, "RO"),
+    "FAILED_SLOTS": (0x17, 0x00000000, 0x00000000, "RO"),
 }
 
 BY_ADDRESS = {address: name for name, (address, _, _, _) in REGISTERS.items()}
@@ -72,6 +73,7 @@ class RingNode:
         self.counters = {}
         self.last_decode_cycles = 0
         self.dec_busy = 0
+        self.failed_slots = 0
         self.dsp_open = 1
         self.fec_open = 1
         self.frame_align_strobes = 0
@@ -93,6 +95,7 @@ class RingNode:
     def reset_fec(self):
         for name in COUNTERS[2:]:
             self.counters[name] = 0
+        self.failed_slots = 0
 
     # status inputs
     def count(self, name, events=1):
@@ -111,6 +114,8 @@ class RingNode:
             return self.counters[name]
         if name == "LAST_DECODE_CYCLES":
             return self.last_decode_cycles
+        if name == "FAILED_SLOTS":
+            return self.failed_slots & 0x7F
         if name == "FEC_MODE":
             return (MODE_MP1 << 8) | self.shadow[name]
         return self.shadow[name]
@@ -188,7 +193,7 @@ def random_value(rng):
 
 
 def random_packet(rng, node):
-    addresses = [a for a, _, _, _ in REGISTERS.values()] + [0x0C, 0x17, 0x1F]
+    addresses = [a for a, _, _, _ in REGISTERS.values()] + [0x0C, 0x18, 0x1F]
     address = rng.choice(addresses)
     kind = rng.randrange(10)
     if kind < 4:
