@@ -34,6 +34,7 @@ NCO_CHANGE = 2                       # first symbol of the new word
 AMPLITUDE = 300.0
 NOISE = 900.0
 WEAK_AMPLITUDE = 2.5
+MARK_WORDS = 300                     # words that the bench compares of a decode it cuts short
 
 
 def write_hex(path, values, digits):
@@ -79,6 +80,40 @@ def decoder_cases(folder, rng, params):
     params["FRAME_WORDS"] = len(bbrx_model.stream_words(both))
     params["COPY_WORDS"] = len(image_words(copy_a))
     params["ALONE_ERRORS"] = sum(x != y for x, y in zip(alone, bits))
+    failed_write_cases(folder, {0: stale, 6: copy_a, 7: copy_b}, alone, params)
+
+
+def first_difference(words, other):
+    return next((n for n, (x, y) in enumerate(zip(words, other)) if x != y), len(words))
+
+
+def failed_write_cases(folder, images, alone, params):
+    """Decodes of the failed-writes runs: slot 0 holds the stale copy, slots 6 and 7 copies A and B.
+
+    A decode of slot 0 starts first, then a frame whose every write fails goes into slot 0
+    and marks it. Each decode that the bench cuts short must leave the outcome of the other
+    rule within its first MARK_WORDS words.
+    """
+    marks = bbrx_model.SlotMarks()
+    stale_words = bbrx_model.stream_words(marks.decode(images, 0, 0, use_b=False))
+    marks.frame_start(0)
+    marks.write_response(okay=False)
+    b_alone = bbrx_model.stream_words(marks.decode(images, 0, 7))
+    erased = bbrx_model.stream_words(marks.decode(images, 0, 0))
+    a_alone = bbrx_model.stream_words(marks.decode(images, 6, 0))
+    if a_alone != bbrx_model.stream_words(alone):
+        sys.exit("copy A with a marked copy B does not decode as copy A alone")
+    unmarked = bbrx_model.SlotMarks()
+    for name, words, other in [
+            ("copy A marked", b_alone, unmarked.decode(images, 0, 7)),
+            ("copy B marked", a_alone, unmarked.decode(images, 6, 0)),
+            ("slot 0 cleared", stale_words, marks.decode(images, 0, 0, use_b=False))]:
+        if first_difference(words, bbrx_model.stream_words(other)) >= MARK_WORDS:
+            sys.exit(f"{name}: the other outcome matches the first {MARK_WORDS} words")
+    write_hex(folder / "decoded_stale.hex", stale_words, 8)
+    write_hex(folder / "decoded_b_alone.hex", b_alone, 8)
+    write_hex(folder / "decoded_erased.hex", erased, 8)
+    params["MARK_WORDS"] = MARK_WORDS
 
 
 def soft_words(received):
