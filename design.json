@@ -118,7 +118,9 @@
       "+test=reset_ring",
       "+test=stalls +seed=3",
       "+test=overflow",
-      "+test=ring"
+      "+test=ring",
+      "+test=failed_writes",
+      "+test=mark_clear"
     ]
   },
   "spec": "doc/specification.rst",
