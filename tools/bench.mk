@@ -2,7 +2,7 @@
 # Run from the repository root: make -f tools/bench.mk bench, bench-four-state, bench-drive-demo or cases.
 
 BENCH_BUILD ?= $(CURDIR)/build/tb
-BENCH_RUNS  ?= workload dsp reset_dsp reset_fec reset_ring stalls overflow ring
+BENCH_RUNS  ?= workload dsp reset_dsp reset_fec reset_ring stalls overflow ring failed_writes mark_clear
 KIT_CELLS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
