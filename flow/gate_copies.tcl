@@ -4,9 +4,18 @@
 # $gate_copy_limit clock pins spread over more than $gate_copy_span um (width plus height): the pins are
 # cut in halves across the longer side of their spread, and each copy stands at the centre of its pins. Every copy shares the gate's clock, enable and test enable.
 # The controllers' pulse gates are left alone. A second call splits the copies of a first one further.
+# A group whose pins' box overlaps an SRAM is cut as well, whatever its spread: its wire would have to
+# go round the macro. On release 1.3's first route one copy with pins above and below the estimates
+# SRAM, 126 um apart, reached 230 ps of slew at the typical corner.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
+set macro_boxes [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+}]
 
 proc pin_location {iterm} {
     global dbu
@@ -19,6 +28,17 @@ proc pin_location {iterm} {
     list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
 }
 
+proc crosses_macro {left bottom right top} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        lassign $box macro_left macro_bottom macro_right macro_top
+        if {$left < $macro_right && $right > $macro_left && $bottom < $macro_top && $top > $macro_bottom} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc split_pins {pins limit span} {
     set done {}
     set open [list $pins]
@@ -27,9 +47,12 @@ proc split_pins {pins limit span} {
         set open [lrange $open 1 end]
         set xs [lmap pin $group { lindex $pin 1 0 }]
         set ys [lmap pin $group { lindex $pin 1 1 }]
-        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {[llength $group] == 1 || ([llength $group] <= $limit && $width + $height <= $span)} {
+        set left [tcl::mathfunc::min {*}$xs]
+        set bottom [tcl::mathfunc::min {*}$ys]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - $left}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - $bottom}]
+        if {[llength $group] == 1 || ([llength $group] <= $limit && $width + $height <= $span
+                                      && ![crosses_macro $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]])} {
             lappend done $group
             continue
         }
