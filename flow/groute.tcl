@@ -33,14 +33,9 @@ global_connect
 check_placement -verbose
 
 # The incremental update routes only the nets that repair touched. A full route after it gives every
-# net its guide with the whole search for a route without overflow. That route takes no net first by
-# its slack: with the critical nets first, release 1.3's route kept one Metal4 edge a track over, where the
-# clk_dsp trunk turns round the estimates SRAM's pin corner, and by congestion alone it ended clean with
-# no loss of slack.
-global_route -critical_nets_percentage 0 -congestion_iterations 100 \
-    -congestion_report_file $build/4_groute.congestion.rpt -verbose
+# net its guide with the whole search for a route without overflow.
+global_route -congestion_iterations 100 -congestion_report_file $build/4_groute.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-report_worst_slack -max
 report_worst_slack -min
 save_stage 4_groute
