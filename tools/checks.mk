@@ -1,5 +1,5 @@
 # Own checks: controller netlist simulation, four-state reset, scan shift, utilization and region
-# density, clock insertion and skew, and the long-frame run of the RTL. Each ends with one PASS or FAIL
+# density, clock insertion and skew, and the two long-frame runs of the RTL. Each ends with one PASS or FAIL
 # line and fails when it cannot run.
 # Run from the repository root: make -f tools/checks.mk checks, and make -f tools/checks.mk fail-demos
 # to see each check fail on its bad input. The receive-only power measurement (power-receive) runs on its
@@ -47,13 +47,14 @@ verdict = status=$$? ; { test $$status -eq 0 && grep -q '$(3)' $(2) && echo "$(1
           || { tail -n 20 $(2); echo "$(1): FAIL (exit $$status, see $(2))"; exit 1; }
 
 .PHONY: checks check-occ check-reset check-reset-rtl check-reset-netlist check-scan check-utilization \
-        check-utilization-placed check-clock-tree check-long-frame fail-demos fail-demo-occ fail-demo-reset \
-        fail-demo-scan-length fail-demo-scan-link fail-demo-utilization fail-demo-utilization-band \
-        fail-demo-clock-tree fail-demo-clock-skew fail-demo-missing fail-demo-long-frame power-receive fail-demo-power-scope \
+        check-utilization-placed check-clock-tree check-long-frame check-long-frame-failed-writes fail-demos fail-demo-occ \
+        fail-demo-reset fail-demo-scan-length fail-demo-scan-link fail-demo-utilization fail-demo-utilization-band \
+        fail-demo-clock-tree fail-demo-clock-skew fail-demo-missing fail-demo-long-frame \
+        fail-demo-long-frame-failed-writes power-receive fail-demo-power-scope \
         fail-demo-power-nets check-gating check-scan-enable fail-demo-gating fail-demo-scan-enable
 
-checks: check-occ check-reset check-scan check-utilization check-clock-tree check-long-frame check-gating \
-        check-scan-enable power-receive
+checks: check-occ check-reset check-scan check-utilization check-clock-tree check-long-frame \
+        check-long-frame-failed-writes check-gating check-scan-enable power-receive
 
 # CONTROLLERS
 # Both controllers' fan-in cones are cut out of the top netlist, with scan data pins left unknown, and
@@ -197,18 +198,20 @@ LONG_KIT   := $(addprefix $(KIT)/sg13g2_sram/verilog/, RM_IHPSG13_1P_core_behavi
 LONG_TB    := tb/tb_dram.sv tb/tb_handshake.sv tb/tb_ring.sv tb/tb_samples.sv tb/tb_stream.sv tb/bbrx_long_tb.sv
 LONG_SIM    = timeout 3600 $(LONG_BUILD)/obj/long_frame +cases=$(1) > $(2) 2>&1
 
+# LONG_VERILATE BUILD NAME EXTRA: the top with the inputs in BUILD/cases, into BUILD/obj
+LONG_VERILATE = mkdir -p $(1)/obj && timeout 1200 verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint \
+                  -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique \
+                  --x-assign unique $(3) -I$(1)/cases --top-module bbrx_long_tb --Mdir $(1)/obj -o long_frame -CFLAGS -O1 \
+                  $(LONG_KIT) $(RTL_FILES) $(LONG_TB) > $(1)/build.log 2>&1 \
+                  || { tail -n 20 $(1)/build.log; echo "$(2): FAIL (no build, see $(1)/build.log)"; exit 1; }
+
 $(LONG_BUILD)/cases/long_frame.svh: scripts/gen_long_frame.py scripts/gen_cases.py $(wildcard model/*.py)
 	@mkdir -p $(LONG_BUILD)/cases
 	@timeout 1200 $(PYTHON) scripts/gen_long_frame.py --out $(LONG_BUILD)/cases > $(LONG_BUILD)/cases.log 2>&1 \
 	  || { tail -n 20 $(LONG_BUILD)/cases.log; rm -f $@; echo "long_frame: FAIL (no inputs, see $(LONG_BUILD)/cases.log)"; exit 1; }
 
 $(LONG_BUILD)/obj/long_frame: $(LONG_BUILD)/cases/long_frame.svh $(RTL_FILES) $(LONG_TB)
-	@mkdir -p $(LONG_BUILD)/obj
-	@timeout 1200 verilator --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique -I$(LONG_BUILD)/cases \
-	  --top-module bbrx_long_tb --Mdir $(LONG_BUILD)/obj -o long_frame -CFLAGS -O1 $(LONG_KIT) $(RTL_FILES) $(LONG_TB) \
-	  > $(LONG_BUILD)/build.log 2>&1 \
-	  || { tail -n 20 $(LONG_BUILD)/build.log; echo "long_frame: FAIL (no build, see $(LONG_BUILD)/build.log)"; exit 1; }
+	@$(call LONG_VERILATE,$(LONG_BUILD),long_frame,)
 
 check-long-frame: $(LONG_BUILD)/obj/long_frame
 	@($(call LONG_SIM,$(LONG_BUILD)/cases,$(LONG_BUILD)/sim.log)) ; \
@@ -223,6 +226,34 @@ fail-demo-long-frame: $(LONG_BUILD)/obj/long_frame
 	  $(LONG_BUILD)/cases_bad/long_decoded_pair.hex --word 1000
 	@($(call LONG_SIM,$(LONG_BUILD)/cases_bad,$(LONG_BUILD)/sim_bad.log)) ; \
 	  $(call verdict,long_frame,$(LONG_BUILD)/sim_bad.log,LONG FRAME PASS)
+
+# FAILED WRITES
+# The same top built with FAILED_WRITES: six frames into four slots with D = 1, where the DRAM rejects
+# every write of four of them. The run takes far longer than the one above (see its run record).
+FAILED_BUILD := $(CHECKS_BUILD)/long_failed_writes
+FAILED_SIM    = timeout 5400 $(FAILED_BUILD)/obj/long_frame +cases=$(1) > $(2) 2>&1
+
+$(FAILED_BUILD)/cases/long_frame.svh: scripts/gen_long_frame.py scripts/gen_cases.py $(wildcard model/*.py)
+	@mkdir -p $(FAILED_BUILD)/cases
+	@timeout 1200 $(PYTHON) scripts/gen_long_frame.py --scenario failed_writes --out $(FAILED_BUILD)/cases \
+	  > $(FAILED_BUILD)/cases.log 2>&1 \
+	  || { tail -n 20 $(FAILED_BUILD)/cases.log; rm -f $@; echo "long_frame_failed_writes: FAIL (no inputs, see $(FAILED_BUILD)/cases.log)"; exit 1; }
+
+$(FAILED_BUILD)/obj/long_frame: $(FAILED_BUILD)/cases/long_frame.svh $(RTL_FILES) $(LONG_TB)
+	@$(call LONG_VERILATE,$(FAILED_BUILD),long_frame_failed_writes,-DFAILED_WRITES)
+
+check-long-frame-failed-writes: $(FAILED_BUILD)/obj/long_frame
+	@($(call FAILED_SIM,$(FAILED_BUILD)/cases,$(FAILED_BUILD)/sim.log)) ; \
+	  $(call verdict,long_frame_failed_writes,$(FAILED_BUILD)/sim.log,LONG FRAME PASS)
+
+# The expected decode of frames 2 and 3 replaced by the decode that slot 2's stale frame gives with
+# frame 3, as if the slot had not been marked.
+fail-demo-long-frame-failed-writes: $(FAILED_BUILD)/obj/long_frame
+	@mkdir -p $(FAILED_BUILD)/cases_bad
+	@for file in $(FAILED_BUILD)/cases/*.hex; do ln -sf $$(realpath $$file) $(FAILED_BUILD)/cases_bad/; done
+	@ln -sf $$(realpath $(FAILED_BUILD)/cases/long_unmarked_3.hex) $(FAILED_BUILD)/cases_bad/long_decoded_3.hex
+	@($(call FAILED_SIM,$(FAILED_BUILD)/cases_bad,$(FAILED_BUILD)/sim_bad.log)) ; \
+	  $(call verdict,long_frame_failed_writes,$(FAILED_BUILD)/sim_bad.log,LONG FRAME PASS)
 
 # RECEIVE-ONLY POWER
 # The routed netlist receives at the real sample rate, one sample every 160 clk_dsp cycles, and the
@@ -318,10 +349,18 @@ fail-demo-scan-enable:
 fail-demo-missing:
 	@$(MAKE) --no-print-directory -f tools/checks.mk check-utilization LAYOUT_DEF=$(CHECKS_BUILD)/missing.def
 
+# The global route's gate on a log whose last route left an edge short of tracks.
+fail-demo-overflow:
+	@mkdir -p $(CHECKS_BUILD)
+	@printf '%s\n' 'Total          3451760        376965           10.92%             0 /  2 /  2' \
+	  '[INFO GRT-9038] Overflow: 2 tracks on 2 gcell edges, 1 edges short of tracks.' > $(CHECKS_BUILD)/groute_short.log
+	@python3 tools/check_overflow.py $(CHECKS_BUILD)/groute_short.log
+
 # Every demonstration must fail.
-FAIL_DEMOS = fail-demo-occ fail-demo-reset fail-demo-scan-length fail-demo-scan-link fail-demo-utilization \
+FAIL_DEMOS = fail-demo-overflow fail-demo-occ fail-demo-reset fail-demo-scan-length fail-demo-scan-link fail-demo-utilization \
              fail-demo-utilization-band fail-demo-clock-tree fail-demo-clock-skew fail-demo-missing fail-demo-long-frame \
-             fail-demo-gating fail-demo-scan-enable fail-demo-power-scope fail-demo-power-nets
+             fail-demo-long-frame-failed-writes fail-demo-gating fail-demo-scan-enable fail-demo-power-scope \
+             fail-demo-power-nets
 
 fail-demos:
 	@mkdir -p $(CHECKS_BUILD)

@@ -27,10 +27,9 @@ define run_layout
 	! grep -E $(LAYOUT_LOG_FAULTS) $(2)
 endef
 
-# The last global route must leave no gcell edge over its capacity: the last column of the router's
-# final Total row counts those edges.
+# The last global route must leave no gcell edge short of tracks (tools/check_overflow.py).
 define check_overflow
-	grep -E '^Total ' $(1) | tail -1 | awk '{ if ($$NF != 0) { print "global route: " $$NF " gcell edges over capacity"; exit 1 } print "global route: no overflow" }'
+	python3 tools/check_overflow.py $(1)
 endef
 # SIGN-OFF
 SIGNOFF = signoff run signoff/bbrx.toml
