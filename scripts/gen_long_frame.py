@@ -35,6 +35,18 @@ ROWS = deint.ROWS
 FIRST = 4                            # frame 1 starts here, after a dropped frame 0 and a decoder disable
 DROPPED_SYMBOLS = 48                 # symbols of frame 3 before the frame start of frame 4
 
+# FAILED WRITES
+# Six frames after the same start-up, with D = 1 and four slots. The DRAM rejects every write of frames
+# 0, 2, 4 and 5, so those slots keep what they held. Frames 0 and 1, 2 and 3, 4 and 5 carry one
+# transfer frame each. Every received copy is weak (soft values of 1 or 2), and the slots start with
+# strong copies (about 7) of other transfer frames, so a stale slot that entered a decode would decide it.
+FAILED_FRAMES = 6
+FAILED_SOFT_SHIFT = 4
+STALE_SLOTS = 3
+STALE_AMPLITUDE = 7.0
+STALE_SIGMA = 0.5
+SEPARATION = 0.25                    # least share of bits by which a stale decode must differ
+
 
 def schedule():
     first = FIRST
@@ -63,14 +75,14 @@ def wrong_soft_bits(received, first, matrix):
     return wrong
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--seed", type=int, default=11)
-    args = parser.parse_args()
-    folder = pathlib.Path(args.out)
-    folder.mkdir(parents=True, exist_ok=True)
-    rng = np.random.default_rng(args.seed)
+def write_params(folder, params):
+    with open(folder / "long_frame.svh", "w", encoding="ascii") as out:
+        out.write(HEADER + "\n")
+        for key, value in params.items():
+            out.write(f"localparam int unsigned LONG_{key} = 32'd{value};\n")
+
+
+def pairing(folder, rng):
     first, second, dropped, alone, symbols = schedule()
 
     # TRANSMITTED STREAM
@@ -120,10 +132,90 @@ def main():
         "SAMPLES": len(samples), "COPY_WORDS": len(image_words(images["copy_a"])),
         "FRAME_WORDS": len(bbrx_model.stream_words(decoded_pair)), "ALONE_ERRORS": alone_errors,
     }
-    with open(folder / "long_frame.svh", "w", encoding="ascii") as out:
-        out.write(HEADER + "\n")
-        for key, value in params.items():
-            out.write(f"localparam int unsigned LONG_{key} = 32'd{value};\n")
+    write_params(folder, params)
+
+
+def differing(bits, other):
+    return sum(x != y for x, y in zip(bits, other))
+
+
+def failed_writes(folder, rng):
+    first = FIRST
+    symbols = first + FAILED_FRAMES * ROWS
+
+    # TRANSMITTED STREAM
+    transfer = [tx.transfer_frame(rng) for _ in range(FAILED_FRAMES // 2)]
+    matrices = [tx.interleave(tx.coded_bits(bits), rng) for bits in transfer]
+    rows = np.empty((symbols, deint.COLUMNS), dtype=np.uint8)
+    for symbol in range(symbols):
+        if symbol < first:
+            rows[symbol] = matrices[-1][(symbol + 7) % ROWS]
+        else:
+            frame, row = divmod(symbol - first, ROWS)
+            rows[symbol] = matrices[frame // 2][row]
+    samples = tx.sample_stream(rows, range(symbols), rng, AMPLITUDE, SYM_OFFSET, (NCO,), NOISE)
+
+    # RECEIVER MODEL
+    received = bbrx_model.receive(samples, NCO, SYM_OFFSET, 0, FAILED_SOFT_SHIFT, SMOOTH)
+    if len(received) != symbols:
+        sys.exit(f"the model received {len(received)} symbols, expected {symbols}")
+    stored = {frame: slot_image(received, first + frame * ROWS) for frame in (1, 3)}
+    stale = [tx.slot_image(tx.soft_copy(tx.coded_bits(tx.transfer_frame(rng)), rng, STALE_AMPLITUDE, STALE_SIGMA))
+             for _ in range(STALE_SLOTS)]
+
+    # DECODES
+    # Frame 0 in slot 0 and frame 2 in slot 2 are marked, so each pair decodes its copy B alone. Frames 4
+    # and 5 are both marked. Without the marks slot 0 would give stale frame 0, slot 2 stale frame 2,
+    # and the last pair the clean frames 1 and 3 that slots 1 and 0 still hold.
+    expected = {1: bbrx_model.decode(None, stored[1]), 3: bbrx_model.decode(None, stored[3]),
+                5: bbrx_model.decode(None, None)}
+    unmarked = {1: bbrx_model.decode(stale[0], stored[1]), 3: bbrx_model.decode(stale[2], stored[3]),
+                5: bbrx_model.decode(stored[1], stored[3])}
+    for frame in (1, 3):
+        wrong = differing(expected[frame], transfer[frame // 2])
+        if wrong:
+            sys.exit(f"frame {frame} alone decodes with {wrong} bit errors; choose another seed")
+    for frame, bits in unmarked.items():
+        apart = differing(bits, expected[frame])
+        if apart < SEPARATION * len(bits):
+            sys.exit(f"the pair ending with frame {frame} decodes only {apart} bits apart without the marks")
+    print(f"gen_long_frame: failed writes, {symbols} symbols, {len(samples)} samples, wrong soft bits "
+          f"{wrong_soft_bits(received, first + ROWS, matrices[0])} (frame 1), "
+          f"{wrong_soft_bits(received, first + 3 * ROWS, matrices[1])} (frame 3); bits apart without the marks "
+          + ", ".join(f"{differing(unmarked[frame], expected[frame])} (pair of frame {frame})" for frame in unmarked))
+
+    # FILES
+    write_hex(folder / "long_samples.hex", sample_words(samples), 8)
+    for frame, image in stored.items():
+        write_hex(folder / f"long_frame_{frame}.hex", image_words(image), 16)
+    for slot, image in enumerate(stale):
+        write_hex(folder / f"long_stale_{slot}.hex", image_words(image), 16)
+    for frame, bits in expected.items():
+        write_hex(folder / f"long_decoded_{frame}.hex", bbrx_model.stream_words(bits), 8)
+        write_hex(folder / f"long_unmarked_{frame}.hex", bbrx_model.stream_words(unmarked[frame]), 8)
+
+    params = {
+        "SOFT_SHIFT": FAILED_SOFT_SHIFT, "SMOOTH": SMOOTH, "SYM_OFFSET": SYM_OFFSET, "NCO": NCO,
+        "PUNCT": viterbi.P1_PUNCT, "CODED_BITS": deint.CODED_BITS, "FIRST": first, "FRAMES": FAILED_FRAMES,
+        "SYMBOLS": symbols, "SAMPLES": len(samples), "COPY_WORDS": len(image_words(stale[0])),
+        "FRAME_WORDS": len(bbrx_model.stream_words(expected[1])), "STALE_SLOTS": STALE_SLOTS,
+    }
+    write_params(folder, params)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--seed", type=int, default=11)
+    parser.add_argument("--scenario", choices=("pairing", "failed_writes"), default="pairing")
+    args = parser.parse_args()
+    folder = pathlib.Path(args.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    rng = np.random.default_rng(args.seed)
+    if args.scenario == "failed_writes":
+        failed_writes(folder, rng)
+    else:
+        pairing(folder, rng)
 
 
 if __name__ == "__main__":
