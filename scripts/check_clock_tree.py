@@ -9,12 +9,11 @@ MAX_INSERTION = 2.7
 MAX_SKEW = 0.6
 CLOCKS = ("clk_dsp", "clk_fec")
 
-# Since release 1.2 the gate stage is balanced across each fast tree, with skew at the slow corner at most
-# 0.35 ns. Release 1.2 also held insertion to release 1.1's. Release 1.3 holds it to the specification's
-# 2.7 ns and prints release 1.2's figures (route-14) beside its own.
+# Release 1.2 balances the gate stage across each fast tree: skew at the slow corner at most 0.35 ns, and
+# no insertion above release 1.1's (route-9) at either corner.
 RELEASE_SKEW = {"slow": 0.35}
-EARLIER_INSERTION = {("slow", "clk_dsp"): 2.361, ("slow", "clk_fec"): 2.230,
-                     ("fast", "clk_dsp"): 0.974, ("fast", "clk_fec"): 0.927}
+RELEASE_INSERTION = {("slow", "clk_dsp"): 2.411, ("slow", "clk_fec"): 2.451,
+                     ("fast", "clk_dsp"): 0.993, ("fast", "clk_fec"): 1.010}
 
 
 def measure(args, corner):
@@ -96,20 +95,21 @@ def main():
                 failures.append(f"{corner} {clock}: skew {figures['skew']:.3f} ns over {MAX_SKEW} ns")
             if corner == "slow" and figures["skew"] > args.skew_slow:
                 failures.append(f"{corner} {clock}: skew {figures['skew']:.3f} ns over the release target {args.skew_slow} ns")
+            if figures["insertion"] > RELEASE_INSERTION[(corner, clock)]:
+                failures.append(f"{corner} {clock}: insertion {figures['insertion']:.3f} ns over release 1.1's "
+                                f"{RELEASE_INSERTION[(corner, clock)]} ns")
 
-    print(f"{'corner':6s} {'clock':8s} {'sinks':>6s} {'srams':>5s} {'widest':>6s} {'min_ns':>7s} {'max_ns':>7s} {'skew_ns':>7s} "
-          f"{'max_1.2':>7s}")
+    print(f"{'corner':6s} {'clock':8s} {'sinks':>6s} {'srams':>5s} {'widest':>6s} {'min_ns':>7s} {'max_ns':>7s} {'skew_ns':>7s}")
     for corner, clock, figures in rows:
         print(f"{corner:6s} {clock:8s} {figures['sinks']:6d} {figures['srams']:5d} {figures['widest']:6d} "
-              f"{figures['earliest']:7.3f} {figures['insertion']:7.3f} {figures['skew']:7.3f} "
-              f"{EARLIER_INSERTION[(corner, clock)]:7.3f}")
+              f"{figures['earliest']:7.3f} {figures['insertion']:7.3f} {figures['skew']:7.3f}")
     if failures:
         for failure in failures:
             print(f"clock_tree: {failure}")
-        print(f"clock_tree: FAIL ({len(failures)} failed; insertion at most {MAX_INSERTION} ns, "
+        print(f"clock_tree: FAIL ({len(failures)} failed; insertion at most {MAX_INSERTION} ns and release 1.1's, "
               f"skew at most {MAX_SKEW} ns, {args.skew_slow} ns slow)")
         sys.exit(1)
-    print(f"clock_tree: PASS (insertion at most {MAX_INSERTION} ns, skew at most {MAX_SKEW} ns, "
+    print(f"clock_tree: PASS (insertion at most {MAX_INSERTION} ns and release 1.1's, skew at most {MAX_SKEW} ns, "
           f"{args.skew_slow} ns slow, both corners)")
 
 
