@@ -126,6 +126,15 @@ is never read.
 The memory is filled with a non-zero pattern at the start, so a copy read without its flag would not
 act as erasures by chance (DR-18).
 
+Failed writes are chosen by slot. The bench sets a mask of slots (``failed_slots``), and every write
+whose AW lands in one of them is answered with the response that the bench picks (SLVERR, DECERR or
+EXOKAY). The decision is taken when AW is taken, so changing the mask never splits a write. With
+``reject_failed`` set such a write is not stored and its bytes are counted apart, so the slot keeps
+what it held before. A rejected write cannot race a read of its slot, so it is left out of the two
+order checks above, and a command decode may read a slot while the receiver's failed writes to it go
+on. The older ``error_slot`` setting, used by the stalls run, still answers SLVERR and stores the
+write.
+
 Protocol checks
 ---------------
 
@@ -199,6 +208,16 @@ prefix. ``model/bbrx_model.py`` chains the unit models into the receiver's expec
    * - ``decoded_both.hex``, ``decoded_alone.hex``, ``decoded_weak.hex``
      - the 4,568 words that the model decodes from both copies, from copy A with copy B erased (three
        bit errors against the frame sent), and from the weak copy alone
+   * - ``decoded_stale.hex``, ``decoded_b_alone.hex``, ``decoded_erased.hex``
+     - the decodes of the failed-write runs, with the stale copy in slot 0, copy A in slot 6 and copy
+       B in slot 7: slot 0 alone while it is not marked, copy B with slot 0 marked as copy A, and
+       slot 0 marked as both copies, which is the decode of an all-erasure frame
+
+The generator takes the failed-write decodes from the model's marks (``SlotMarks`` in
+``model/bbrx_model.py``), which set a mark on a failed response and clear it at the frame start that
+gives the slot out. It also checks that copy A with a marked copy B equals ``decoded_alone.hex``, and
+that every decode the bench compares only in part (its first 300 words) differs within those words
+from the outcome that the other rule would give.
 
 The bench checks DRAM contents byte for byte. For each row it maps every column to its coded bit with
 the plan's P1 interleaver (forward, computed by the bench at start), so the design's inverse is
@@ -224,7 +243,7 @@ Runs
        the 91,440 read beats, FRAMES_DECODED, and the 24 rows stored. Prints ``FIGURE
        frame_decode_cycles`` and fails above 459,999.
      - DR-1
-     - 4.5
+     - 17.4
    * - dsp
      - One capture of the DSP controller that takes a sample as stream sample 0 (below). Then six
        symbols through framer, FFT, estimator, FIFO and deinterleaver at a base address other
@@ -232,7 +251,7 @@ Runs
        weak copy with read errors on a stale copy B, whose first 1,000 words must match the model's
        decode of the weak copy alone, and which must count in AXI_ERRORS.
      - DR-10, DR-18
-     - 2.4
+     - 9.3
    * - reset_dsp
      - rst_dsp_n for 1 ns and for 3 us in mid-symbol, with a probe sample on the pins in the first
        cycle after each. The 1 ns pulse comes while the FIFO reader holds a frame-start word: the
@@ -242,7 +261,7 @@ Runs
        firmware's word and the next frame matches the model byte for byte, so the word in effect is
        that word, the probe was not taken and no stale FIFO word was stored.
      - DR-3, DR-4
-     - 2.3
+     - 8.4
    * - reset_fec
      - rst_fec_n for 1 ns and for 3 us while a decode (copy B stale and not used) runs and a frame is
        being stored. AXI and stream outputs fall within three edges, the DRAM model and the stream's
@@ -251,21 +270,21 @@ Runs
        frame start, that frame lands byte for byte at the firmware's base, and a new decode starts from
        word 0.
      - DR-3, DR-4, DR-11, DR-12, DR-18
-     - 2.5
+     - 8.0
    * - reset_ring
      - rst_ring_n for 1 ns and for 3 us in the middle of a write packet, with a second packet starting
        in the first cycle after the release. Neither is applied or forwarded, every register reads its
        reset value, the receiver stops with CTRL at 0, and once CTRL is set again the stored rows match
        the model with NCO_FREQ, SYM_OFFSET and SOFT at their reset values and slot 0 at address 0.
      - DR-4, DR-5, DR-16, DR-19
-     - 3.4
+     - 11.0
    * - stalls
      - Random ready and gaps on AW, W, AR, R and B, random dec_ready, a decode of both copies and a
        frame stored at the same time. FEC_MODE changes in mid-decode, which must not touch the
        decode under way. Then dec_ready is held low: the read-back must stop and the decode resume
        intact. Then every write of one phase gets SLVERR, and AXI_ERRORS must count each.
      - DR-1, DR-6, DR-17
-     - 2.1
+     - 6.4
    * - overflow
      - DRAM refuses writes until the FIFO overflows. The stored rows of the cut frame must be whole
        rows, then a prefix of whole words, then nothing. The frame forced by FRAME_ALIGN after the
@@ -273,14 +292,39 @@ Runs
        counted, even when slots come back in its middle. With AUTO_DECODE set, pairs without a complete
        copy are never read and nothing leaves on the stream.
      - DR-10, DR-17, DR-18
-     - 5.1
+     - 17.6
    * - ring
      - Every register at reset, every setting written with three patterns and read back through its
-       mask, errors on a read-only and unmapped addresses, forwarding of a foreign packet and of an
-       answered one, a short and a long write that change nothing, then an NCO word written in symbol 1
-       that must apply from symbol 2, checked byte for byte.
-     - DR-5
-     - 0.9
+       mask, errors on writes to read-only registers (ID, FAILED_SLOTS), which change nothing, and on
+       reads and writes of every unmapped address (0x0C to 0x0F, 0x18 to 0x1F), forwarding of a
+       foreign packet and of an answered one, a short and a long write that change nothing, then an NCO
+       word written in symbol 1 that must apply from symbol 2, checked byte for byte.
+     - DR-5, R-14
+     - 3.2
+   * - failed_writes
+     - Slot 0 (NUM_SLOTS = 1) holds the stale copy, and the DRAM model answers every write to it with
+       SLVERR and stores none. A DEC_CMD decode of slot 0 alone starts before the stream, so the
+       receiver's frame fails its writes while the decode runs. FAILED_SLOTS must show slot 0 while
+       STATUS shows the decode busy, and the decode must still equal the model's decode of the stale
+       copy, all 4,568 words and every read burst. Every failed byte was rejected, and AXI_ERRORS
+       counts every response. Then slot 0 as both copies: no read at all, the 4,568 words of an
+       all-erasure frame, FRAMES_DECODED at 2. Then slot 0 as copy A and slot 7 as copy B: only copy
+       B is read, and the first 300 words equal copy B decoded alone.
+     - R-14
+     - 27.7
+   * - mark_clear
+     - The same slots, with DECERR and then EXOKAY answers. The mark must survive a frame dropped with
+       NUM_SLOTS at 0, FEC_ENABLE falling and rst_ring_n for 1 ns and for 3 us in mid-frame. A read of
+       FAILED_SLOTS starting in the first cycle after each ring reset is dropped, and the first read
+       after the node reopens shows the mark. A decode of copy A with slot 0 as copy B then reads only
+       copy A and decodes it alone. rst_fec_n for 3 us while that decode runs and slot 0 takes failed
+       writes: FAILED_SLOTS keeps the mark during the reset, a read starting in the first cycle after
+       it returns the mark or 0, and once FEC_OPEN reads 1 the register and AXI_ERRORS read 0 and a
+       decode reads slot 0 again. rst_fec_n for 1 ns while a decode reads, with the same outcome. Last,
+       a frame that takes slot 0 with no failed write clears the mark at its frame start, before any of
+       its writes is answered, and a decode then reads slot 0.
+     - R-14
+     - 22.5
    * - long_frame
      - Not one of sign-off's runs: a top of its own, ``bbrx_long_tb``, with the same neighbours, run by
        the own checks. 1,588 symbols with D = 1, two slots and AUTO_DECODE. Frame 0 finds no slot,
@@ -292,14 +336,15 @@ Runs
      - DR-1, DR-17, DR-18
      - 98
 
-The times are the simulator's CPU seconds of each run with release 1.1's bench, which drove its
-inputs on the clock edge, 23 s together on a shared machine under load, when sign-off's bench check
-measured 27 s for all eight against the 40 s that it advises. The drive points add evaluations of the
-design: the first 400 us of the workload run take 8.10 billion instructions against 6.72 billion
-before, about a fifth more. On the day of the change the machine was busier, and sign-off's bench
-check measured 53 and 55 s for this bench and 54 and 65 s for release 1.1's bench, so it now notes
-that gatesim and mutants run slower. The four-state simulator runs all eight as well (``make -f
-tools/bench.mk bench-four-state``), and every run passes there too.
+The times are the simulator's CPU seconds of each run on release 1.3's RTL, four runs at a time on
+a shared machine, 131 s for the ten together. Sign-off's bench check measured 96 s for them, against
+the 40 s that it advises, and 53 to 55 s for release 1.2's eight. The two failed-write runs add about
+half, nearly all of it in decodes: a decode takes about 390,000 clk_fec cycles whatever it reads, and
+failed_writes needs two whole ones. Release 1.1's bench, which drove its inputs on the clock edge,
+took 23 s for its eight runs. The drive points add evaluations of the design: the first 400 us of
+the workload run take 8.10 billion instructions against 6.72 billion before, about a fifth more. The
+four-state simulator runs all ten as well (``make -f tools/bench.mk bench-four-state``), and every
+run passes there too.
 
 The long_frame run simulates 234 ms (27.9 million clk_dsp cycles) and is built in Verilator with the
 bench's options. ``scripts/gen_long_frame.py`` writes its stream and the model's slot contents and
@@ -342,7 +387,15 @@ Each check was seen to fail once on a bad input:
 - the sample source moved onto the clock edge fails the ring run on the drive timing check
   (``bench-drive-demo``);
 - the read-back order, the flush at a frame start, the capture and the weak-copy decode each fail on
-  the mutant listed for them below.
+  the mutant listed for them below;
+- release 1.2's RTL (f7f1897), built with this bench outside the repository, fails the three runs
+  that check failed writes. The ring run gets the error bit on both reads of 0x17. In failed_writes
+  FAILED_SLOTS never shows the mark, the decode of two marked copies reads slot 0 and differs in all
+  4,568 words, and so does the decode of copy B with copy A marked in its first 300. In mark_clear no
+  mark shows, the reads in the first cycle after each decoder reset come back with the error bit,
+  and the decode of copy A with copy B marked reads slot 0 and differs in its first 300 words. The
+  running decode of failed_writes matches on release 1.2, which has no marks at all. It is there for
+  a design that applied a mark to a decode already under way.
 
 Clock gating
 ------------
@@ -373,23 +426,26 @@ the gated groups and their tests.
 Mutants
 -------
 
-With the bench of this document, sign-off's coverage and mutant checks on the RTL (``signoff run
-signoff/bbrx.toml --only lock,design,bench,coverage,mutants -j 4`` at commit 0f9fdd4,
-``runs/bench_races.rst``) give:
+With the bench of this document, sign-off's coverage and mutant checks on release 1.3's RTL
+(``signoff run signoff/bbrx.toml --only lock,design,bench,coverage,mutants -j 4`` at commit 3962589,
+every check passing) give the figures below. Release 1.2's column is from the same command at commit
+0f9fdd4, whose RTL and bench are release 1.2's (``runs/bench_races.rst``).
 
-==============================================  ==========  ===========  ==========
-figure                                          bar         release 1.1  this bench
-==============================================  ==========  ===========  ==========
-lines covered                                   90%         96.6%        96.6%
-branches covered                                90%         94.5%        94.5%
-mutants caught, all modules                     85% of 30   27 (90%)     26 (86.7%)
+==============================================  ==========  ===========  ===========
+figure                                          bar         release 1.2  release 1.3
+==============================================  ==========  ===========  ===========
+lines covered                                   90%         96.6%        97.1%
+branches covered                                90%         94.5%        95.0%
+mutants caught, all modules                     85% of 30   26 (86.7%)   27 (90%)
 mutants caught, control logic                   70% of 20   16 (80%)     16 (80%)
-==============================================  ==========  ===========  ==========
+==============================================  ==========  ===========  ===========
 
-One mutant of all modules and two of control logic were proved equivalent and replaced. Three of the
-26 and three of the 16 were caught by a run that hung rather than failed. The check set aside 13
-mutants without proof, each of which changes only an SRAM's idle pins, unused reads, the order of
-words or scan mode, and drew others in their place. Eight survive the bench:
+Coverage reached 2,524 of 2,599 lines and 1,344 of 1,414 branches. The mutant check took 23
+minutes. One mutant of all modules and three of control logic were proved
+equivalent and replaced. Four of the 27 and two of the 16 were caught by a run that hung rather than
+failed. The check set aside 13 mutants without proof, each of which changes only an SRAM's idle
+pins, unused reads, the order of words or scan mode, and drew others in their place. Seven survive
+the bench:
 
 .. list-table::
    :header-rows: 1
@@ -412,16 +468,16 @@ words or scan mode, and drew others in their place. Eight survive the bench:
        the symbol buffer holds that input for the whole symbol, so no output of the block changes
      - ``make -f tools/chest.mk chest-unit``, whose frame tag cases change the input in mid-symbol at
        the estimator's port (commit fe6486f)
-   * - ``deint.sv`` 225, ``!s4_valid`` inverted for close_ok (all modules)
-     - as release 1.0's survivor at line 210: only a complete frame of 512 symbols shows it
-     - the long_frame run
-   * - ``frame_slots.sv`` 142, mark_clear stuck at 1 for finish_present (all modules)
-     - as release 1.0's survivor at line 129: no output can change
+   * - ``frame_slots.sv`` 150, ``mark_clear && mark_complete`` stuck at 1 for finish_present (all
+       modules)
+     - as release 1.0's survivor at line 129: no output can change. Every reader of finish_present
+       also requires finish, which still follows the condition as written, and a frame cut short
+       finishes at its cut, not at its last response
      - none
-   * - ``axi_master.sv`` 291, the R_RUN arm not taken for the master's R ready (control)
+   * - ``axi_master.sv`` 293, the R_RUN arm not taken for the master's R ready (control)
      - as release 1.0's survivor at line 250: m_axi_rready at the pin does not change
      - none
-   * - ``frame_slots.sv`` 155, ``!role_alone`` stuck at 0 for role_a (control)
+   * - ``frame_slots.sv`` 163, ``!role_alone`` stuck at 0 for role_a (control)
      - as release 1.0's survivor at line 142: no output can change
      - none
    * - ``cfg_tx.sv`` 101, enable_s stuck at 1 for the dsp link's link_up (all modules)
@@ -431,10 +487,55 @@ words or scan mode, and drew others in their place. Eight survive the bench:
        effect
      - ``make -f tools/ring.mk unit-ring``, whose link rule fails on both links
 
-The first three are new with the clock gating. The last one was caught by the earlier bench only
+The first three came with the clock gating. The last one was caught by release 1.1's bench only
 because that bench started the sample stream before a CTRL write had surely taken effect, and the
 shifted round then lost the first sample. Sign-off's mutant check runs only the runs of
-``design.json``, so it still counts all eight as survivors.
+``design.json``, so it still counts all seven as survivors. Release 1.2's draw also left
+``deint.sv`` 225 (``!s4_valid`` inverted for close_ok), which only a complete frame shows and the
+long_frame run catches. This draw does not take it.
+
+The draw took three mutants from the failed-write logic: a bit of the deinterleaver's state in the
+cut that now waits for its writes (caught by the ring run), mark_complete inverted (proved
+equivalent) and the survivor at ``frame_slots.sv`` 150 above. We therefore also ran hand-made
+mutants of that logic, each in a copy of the RTL outside the repository, against the three runs
+that check it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - hand-made mutant
+     - failing runs
+     - first error
+   * - marks not taken for copy A at the decode start
+     - failed_writes
+     - the decode of two marked copies reads slot 0
+   * - marks not taken for copy B
+     - failed_writes, mark_clear
+     - the same, and copy B read with copy A in mark_clear
+   * - copy B takes the mark of copy A's slot
+     - failed_writes, mark_clear
+     - copy B read in mark_clear, and copy B with copy A marked decodes as two marked copies
+   * - no clear at a frame start
+     - mark_clear
+     - FAILED_SLOTS still 1 after the clean frame start
+   * - marks kept through rst_fec_n
+     - mark_clear
+     - FAILED_SLOTS still 1 after the 3 us decoder reset
+   * - the marks' clock gate opened by failed responses only
+     - mark_clear
+     - FAILED_SLOTS still 1 after the clean frame start
+   * - FAILED_SLOTS read one bit low in the status copy
+     - failed_writes, mark_clear
+     - FAILED_SLOTS reads 2 for slot 0
+   * - FAILED_SLOTS writable
+     - ring
+     - the write to 0x17 is answered without the error bit
+   * - marks left out of the status snapshot
+     - failed_writes, mark_clear
+     - FAILED_SLOTS never shows the mark
+
+Every one of them fails at least one run, and none needed a new test.
 
 Release 1.0's draw, on its own RTL, caught 28 of 30 and 16 of 20 and left six survivors, described
 below with the runs that catch them where one does.
@@ -506,6 +607,14 @@ unit testbench:
 - a decode with one complete and one missing copy,
 - a slot kept from reuse until its last read beat, with the next frame dropped for want of a slot.
 
+The receiver always takes the lowest free slot, and a cut frame frees its slot at once, so in
+sign-off's runs every frame lands in slot 0. Marks on two slots at once, a mark on any other slot, a
+marked slot in an automatic pair and a complete frame with failed writes need complete frames at
+the top level, as the long_frame top stores them, and here rest on the decoder front end's unit
+testbench (its write_error, write_error_both and cut_error tests). The two marked copies of
+failed_writes are one slot named twice. No run aims a ring read of FAILED_SLOTS at the cycle in
+which a mark is set.
+
 The long_frame run uses D = 1 only, with every ready high. Pairing at D = 2 and 3 and a stored frame cut
 by lost data or a short row rest on the unit testbench alone.
 
@@ -522,5 +631,12 @@ The specification leaves these points open, or settles them only in a unit's not
 - A sample that follows the previous one by fewer than 8 cycles loses the earlier one, but whether
   the lost sample still counts toward SYM_OFFSET and the symbol position is not said. The bench does
   not test it, and the capture shows its sample to one pulse only.
+- The AW valid falls only on the second or third clk_fec edge of a decoder reset, so after a 1 ns
+  pulse in mid-frame the DRAM model, which leaves its own reset with the pin, can take one more
+  write at the first edge after it. Its response then returns after the reset. The interface does
+  not give the outcome. The design counts a failed one in AXI_ERRORS and marks slot 0, the reset
+  value of its current slot, whichever slot the write went to. In an early version of mark_clear
+  this left slot 0 marked after the reset. The run now stops the receiver's writes before its 1 ns
+  decoder reset, and the 3 us reset clears the slice before it ends.
 - The order in which the writes of one FIFO word's soft bits leave is not given. The flush check
   stops the writes at the first one of the word, whichever it is.
