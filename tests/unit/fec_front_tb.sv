@@ -173,6 +173,7 @@ module fec_front_tb;
   int          read_error_slot = -1;
   logic [7:0]  write_error_slots = 8'h00;      // every response of these slots fails
   logic        reject_failed = 1'b0;           // and the write is not stored
+  logic        hold_writes = 1'b0;             // awready and wready low
   localparam int READ_ERROR_BYTE = 4096;
   int          b_count = 0;
   int          expected_axi_errors = 0;
@@ -350,8 +351,8 @@ module fec_front_tb;
       end
       rid <= 4'd1;
 
-      awready <= chance(ready_percent);
-      wready <= chance(ready_percent);
+      awready <= !hold_writes && chance(ready_percent);
+      wready <= !hold_writes && chance(ready_percent);
       arready <= chance(ready_percent);
     end
   end
@@ -823,6 +824,33 @@ module fec_front_tb;
         wait_decoded(2);
         expect_counts(2, 0, 2);
         expect_failed(7'b0000000);
+      end
+
+      // cfg_fec_enable falls as a word reaches DECIDE with its predecessor's last writes still in
+      // the pipeline, and rises again while the AXI port holds them back. The cut is kept, so the
+      // frame is never stored whole.
+      "disable_wait": begin
+        next_div_delay <= 2'd0;
+        load_words("frame_a.hex", -1, -1);
+        next_fec_open <= 1'b1;
+        repeat (20000) @(posedge clk);
+        while (!(dut.u_deint.state == 3'd4 && dut.u_deint.bit_index == 4'd14 && dut.u_deint.advance)
+               && cycle < CYCLE_LIMIT) begin
+          @(posedge clk);
+        end
+        hold_writes = 1'b1;
+        next_fec_enable <= 1'b0;
+        repeat (20) @(posedge clk);
+        if (!dut.u_deint.cut_held) begin
+          fail("no cut waiting in DECIDE");
+        end
+        next_fec_enable <= 1'b1;
+        repeat (30) @(posedge clk);
+        hold_writes = 1'b0;
+        repeat (2000000) @(posedge clk);
+        if (written_count != 0 || decoded_count != 0) begin
+          fail($sformatf("frame stored %0d and decoded %0d after its cut", written_count, decoded_count));
+        end
       end
 
       // A cut copy A with failed writes marks slot 0. Copy B then takes slot 0 cleanly,
