@@ -2,7 +2,7 @@
 # Run from the repository root: make -f tools/fec_front.mk fec-unit
 
 FEC_BUILD ?= $(CURDIR)/build/fec
-FEC_TESTS ?= pair write_error write_error_both write_error_alone cut_error damaged drop alone replay read_error idle disable release cut reset stream
+FEC_TESTS ?= pair write_error write_error_both write_error_alone cut_error disable_wait damaged drop alone replay read_error idle disable release cut reset stream
 KIT_CELLS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 FEC_SRAM_SIM := -DFUNCTIONAL -v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
