@@ -821,7 +821,10 @@ behind it releases two edges of its own clock after the pin rises.
    * - rst_fec_n
      - The decoder domain resets at once. Every AXI valid and ready output and dec_valid fall on the
        second or third clk_fec edge. Bursts in flight are abandoned, and the interconnect must complete or
-       abort them, because it takes the same reset. Every slot is freed, every complete flag and every
+       abort them, because it takes the same reset. A response
+       to a request from before the reset must not reach the block after it, and the outcome of one
+       that does is not specified. A write that the AXI port offered in the edges before its outputs
+       fall belongs to that case. Every slot is freed, every complete flag and every
        mark cleared and the decode queue emptied. FAILED_SLOTS, like every status copy, keeps its last
        value while the domain is in reset. Each round of the reload refreshes the copies, so during
        the reload a read returns either that last value or the cleared marks, and from the time
