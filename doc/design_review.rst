@@ -9,15 +9,18 @@ a second review of the plan. R-1 to R-6 came from reading the landed design afte
 R-7 to R-10 came from reading release 1.0's routed netlist, DEF and power report. The clock gating that
 R-7 asks for changed the clock structure, so its plan had a review of its own, with only the
 requirements and that plan, and DR-20 to DR-25 are its findings. R-11 to R-13 came from reading
-release 1.1's README, run records, specification and pictures. No finding relaxed a requirement.
+release 1.1's README, run records, specification and pictures. R-14 came from reading release 1.2's
+interface. Its fix, a late change of function, had a review of its own with only the requirements, the
+specification and interface changes and the RTL plan, and DR-26 to DR-33 are its findings. R-15 was
+found by the bench of that change. No finding relaxed a requirement.
 
 Runs of the top-level testbench are named as in ``design.json`` and described in the verification
 notes. Unit testbenches and the own checks are named by their make target, and sign-off checks by the
 group name that the sign-off log prints. The status gives what was run on the design as it now stands:
-the bench under sign-off (all eight runs pass on the RTL), the long_frame run of the own checks, and
-the whole sign-off run on route-14, release 1.2's layout, which ended in SIGNOFF PASS
-(``runs/release_1.2.rst``). Rows whose status names route-3 or route-4 were last run on release 1.0,
-and rows that name route-9 on release 1.1.
+the bench under sign-off (all ten runs pass on the RTL), the two long-frame runs of the own checks, and
+the whole sign-off run of release 1.3's layout (``runs/release_1.3.rst``). Rows whose status names
+route-3 or route-4 were last run on release 1.0, rows that name route-9 on release 1.1, and rows that
+name route-14 on release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +334,101 @@ and rows that name route-9 on release 1.1.
        94.5%, mutants 26 of 30 and 16 of 20. The one mutant that now survives (the ring link's early
        start) was caught before only through the race, and fails the ring's unit bench. The drive
        demo fails as it must
+   * - R-14
+     - A write response that is not OKAY only counted in AXI_ERRORS, so a copy whose writes the memory
+       refused was paired and decoded as if stored. With NUM_SLOTS 4, DIV_DELAY 1 and AUTO_DECODE 1,
+       slot 2 holding a strong stale frame and every write of the next frame into slot 2 refused, the
+       pair combined the stale frame with a weak good copy and decoded differently from the good copy
+       alone. Firmware could not tell which slot was hit.
+     - serious
+     - A failed write response marks the slot of its frame, every decode takes a copy from a marked slot
+       as erasures, FAILED_SLOTS (0x17) shows the marks, and a cut frame waits for its responses so that
+       every response has one owner (interface, Failed writes; specification, DRAM traffic).
+     - bench runs failed_writes and mark_clear, the ring run's register checks, the long-frame
+       failed-writes scenario (``make -f tools/checks.mk check-long-frame-failed-writes``), the front
+       end's unit tests write_error, write_error_both, write_error_alone and cut_error
+     - passed on release 1.3's RTL; the bench runs, the ring run and the long-frame scenario fail on
+       release 1.2's RTL (``runs/rtl_freeze.rst``, ``runs/long_frame.rst``)
+   * - R-15
+     - An AXI write offered in the clk_fec edges before the port's outputs fall after rst_fec_n can be
+       taken by an interconnect that is not in reset, and its response then arrives after the reset. The
+       block counts it, marks slot 0, and its count of outstanding writes wraps, which stops the
+       receiver's writes until the next reset.
+     - minor
+     - None in the RTL: the interconnect takes the same reset, and the interface now says that no
+       response to a request from before the reset may reach the block after it and that the outcome
+       of one that does is not specified.
+     - interface, Resets
+     - open as stated; the bench's mark_clear run stops the receiver's writes before its 1 ns decoder
+       reset, so the case is not simulated as a pass
+   * - DR-26
+     - A copy with use 0 used to mean a slot already freed, and no decode ran with neither copy. With a
+       marked complete copy, if the slots were freed by the use bits or the read-back never signalled
+       its end, an automatic decode of a marked frame would hold its slot for ever and every later frame
+       would be dropped.
+     - serious
+     - Not a fault of the RTL: the slots of an automatic entry are freed by its valid bits, and the
+       read-back signals its end as soon as it reaches its run state with neither copy used. The unit
+       notes now say so.
+     - front end unit tests write_error_both and write_error_alone (one slot, D = 0: a marked frame is
+       decoded as erasures, releases its slot, and the next frame is stored and decoded), the bench's
+       failed_writes run (two marked copies, no read), the long-frame failed-writes scenario
+     - passed: no frame dropped in the unit tests, 4,568 words of the all-erasure decode in the bench
+   * - DR-27
+     - A mark outlives a change of NUM_SLOTS. A slot that firmware then keeps above NUM_SLOTS for a
+       replay stays marked until rst_fec_n, whatever firmware writes into it, so every replay from it
+       decodes as erasures.
+     - moderate
+     - None in the RTL: the clearing rule is part of the interface as specified (a new frame in the slot,
+       or the decoder's reset). The interface tells firmware to replay from a slot not marked since the
+       last decoder reset; slot 7 never is.
+     - interface, Failed writes
+     - open as stated (README, Open items)
+   * - DR-28
+     - The cut on FEC_ENABLE low is taken in DECIDE from the setting as it stands. Once a cut waits for
+       the pipeline and the AXI port, FEC_ENABLE can rise again during a long AXI stall, and the word
+       taken while storing was disabled would be stored and the frame go on uncut.
+     - moderate
+     - The cut is held (``cut_held``) from the cycle it is seen until the frame closes.
+     - front end unit test disable_wait
+     - passed; the test fails with the held cut taken out
+   * - DR-29
+     - The plan named no gate enable or reset for the new flops. A mark_pending gated by a whole frame's
+       close alone would let a cut frame's late response mark the next frame's slot.
+     - minor
+     - The slot state's gate already opens on every frame close and while mark_pending is set; the marks
+       have their own gate (a frame start or a failed response) and the unit reset. The unit notes list
+       both.
+     - own gating check, both equivalence steps, the four-state reset check, the bench
+     - passed with release 1.3's sign-off and own checks (``runs/release_1.3.rst``)
+   * - DR-30
+     - The cut on rst_dsp_n was not shown to take the same wait.
+     - minor
+     - None needed: every cut, the one after a DSP reset's flush included, is taken in DECIDE on the next
+       word (its lost-data or frame-start tag), so it takes the same wait.
+     - bench run reset_dsp, the front end's unit tests damaged and cut
+     - passed
+   * - DR-31
+     - "The marks as they stand in the cycle in which it starts" did not settle a failed response in
+       the decode's start cycle.
+     - minor
+     - The interface says that a mark set in that cycle does not apply to that decode; the RTL registers
+       the use bits at the start.
+     - interface, Failed writes
+     - no run produces that exact cycle; the outcome rests on the RTL's registered use bits
+   * - DR-32
+     - The port table said any response but OKAY marks, the Failed writes section only SLVERR and DECERR.
+     - minor
+     - Both say every response other than OKAY, EXOKAY included.
+     - bench run mark_clear (marks made with DECERR and with EXOKAY)
+     - passed
+   * - DR-33
+     - A read of FAILED_SLOTS during the decoder's reload could not be decided: the rows spoke of no round
+       trip while the link is down, but reload rounds refresh the copies.
+     - minor
+     - The interface gives either value during the reload and the cleared marks once FEC_OPEN reads 1.
+     - bench run mark_clear (first-cycle reads after each reset)
+     - passed; the first-cycle read after rst_fec_n accepts either value, as the interface allows
    * - DR-20
      - Gates copied at the clock-tree stage come after placement has buffered the enable and scan_en nets
        for one gate each. The path metrics' gate, copied 80 times, would leave an enable net of 80 GATE
