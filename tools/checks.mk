@@ -1,6 +1,6 @@
 # Own checks: controller netlist simulation, four-state reset, scan shift, utilization and region
-# density, clock insertion and skew, and the two long-frame runs of the RTL. Each ends with one PASS or FAIL
-# line and fails when it cannot run.
+# density, clock insertion and skew, and the two long-frame runs of the RTL. Each ends with one PASS or
+# FAIL line and fails when it cannot run.
 # Run from the repository root: make -f tools/checks.mk checks, and make -f tools/checks.mk fail-demos
 # to see each check fail on its bad input. The receive-only power measurement (power-receive) runs on its
 # own and is in neither list.
@@ -229,7 +229,7 @@ fail-demo-long-frame: $(LONG_BUILD)/obj/long_frame
 
 # FAILED WRITES
 # The same top built with FAILED_WRITES: six frames into four slots with D = 1, where the DRAM rejects
-# every write of four of them. The run takes far longer than the one above (see its run record).
+# every write of four of them. Its simulation takes about half an hour, twice the one above.
 FAILED_BUILD := $(CHECKS_BUILD)/long_failed_writes
 FAILED_SIM    = timeout 5400 $(FAILED_BUILD)/obj/long_frame +cases=$(1) > $(2) 2>&1
 
