@@ -67,3 +67,25 @@ testbench checks its gates closed over idle windows and its secondary enable ter
 copy of the RTL with one enable broken (the unit notes list the demonstrations). Synthesis counts
 35,511 cells against release 1.0's 42,757, with 6,475 registers. The outline follows from the routed
 design of this RTL (specification, Floorplan and clocking).
+
+Release 1.3 change
+==================
+
+Release 1.3 changes the RTL late, for one reason, R-14 of the design review. A write response that was
+not OKAY only counted in AXI_ERRORS. The frame still counted in FRAMES_WRITTEN, the automatic pairing
+still paired it, and the decode read its slot back as if the frame were there. Where the memory had
+not stored the writes, the slot still held an older frame, and that frame entered the decode.
+
+The failed-write scenario of the long-frame run (long-frame run record, Failed writes) shows the fault
+on release 1.2's RTL (f7f1897). Slot 2 holds a strong stale frame, the memory answers SLVERR to every
+write of frame 2 into it and stores none, and frame 3, a weak copy, is stored cleanly in slot 0. The
+pair of slots 2 and 0 must decode as frame 3 alone. Release 1.2 decodes it with the stale frame, word
+for word as the model does without the marks::
+
+  ERROR 301336802000: decode of frames 2 and 3 (slot 2 marked): 4568 wrong words of 4568
+  failed_writes: decode of frames 2 and 3 (slot 2 marked): 4568 of 4568 words equal the decode without the marks
+  ERROR 301336802000: read beats after the decode of frames 2 and 3 (slot 2 marked) is 182880 (2ca60), expected 91440 (16530)
+  LONG FRAME FAIL
+
+The other two pairs of the run, one with copy A marked and one with both copies marked, fail on release
+1.2 in the same way, and FAILED_SLOTS is not mapped there. The run passes on the RTL of ce0f472.
