@@ -742,8 +742,9 @@ Where requests meet
    * - frame start while no slot is free
      - The whole frame is skipped and FRAMES_DROPPED counts one. Slots in use are untouched.
    * - decode reading DRAM while the next frame is written
-     - They use different slots. A slot is allocated only when free, and a slot of an automatic decode is
-       freed only after its last read beat, so no write reaches a slot that is being read.
+     - They use different slots. A slot is allocated only when free, and both slots of an automatic decode
+       are freed only at the end of its read-back, after the last read beat of every copy that it reads,
+       so no write reaches a slot that is being read.
    * - failed write response
      - The slot of the frame that the write belongs to is marked, and AXI_ERRORS counts the response.
        See Failed writes under the register ring.
@@ -767,7 +768,8 @@ Where requests meet
    * - both copies of a decode marked
      - Both copies are erasures. The decode runs, sends its 4,568 words, which are the decode of an
        all-erasure frame, and counts in FRAMES_DECODED. An automatic pair is queued exactly as
-       without the marks.
+       without the marks. It reads nothing, so its read-back ends, and its slots are freed, within
+       a few clk_fec cycles of its start.
    * - ring read of FAILED_SLOTS in the cycle in which a mark is set
      - FAILED_SLOTS is a status copy. A mark set in the cycle of the snapshot shows in the next round,
        and the read returns the copy, at most one link round old.
