@@ -187,6 +187,31 @@ three minutes for the whole check.
 Bad input: the expected paired decode with one word changed. The run stopped after the paired decode
 with "word 1000 is 2041f1c8 last 0, expected 2041f1c9".
 
+Long frame with failed writes
+-----------------------------
+
+The same top, built with ``FAILED_WRITES`` (``make -f tools/checks.mk check-long-frame-failed-writes``),
+streams six weak frames into four slots with D = 1 and AUTO_DECODE set while the DRAM model refuses
+every write of frames 0, 2, 4 and 5, and checks each automatic decode against the model's decode with
+the marks: the pair of slots 2 and 0 is R-14's failing case, and the last pair has both copies marked.
+``gen_long_frame.py --scenario failed_writes`` writes its inputs and first checks in the model that each
+pair decodes far apart with and without the marks. ``runs/long_frame.rst`` records it: 1,746 s of
+simulation, about half an hour for the whole check, and a fail on release 1.2's RTL at all three pairs.
+
+Bad input: the expected decode of frames 2 and 3 replaced by the decode that slot 2's stale frame gives
+with frame 3, as if the slot had not been marked. The run failed at that pair alone.
+
+Global route
+------------
+
+``tools/check_overflow.py`` ends the global-route stage of the flow. It fails when the last global route
+leaves a gcell edge short of tracks, or when the router's figures are missing from the log. An edge
+over the capacity left after the 5% booked for the detailed router passes only when the router reports
+free tracks on it.
+
+Bad input: a log whose last route left two edges over capacity, one of them short of tracks
+(``fail-demo-overflow``). The check failed with "2 gcell edges over capacity, 1 short of tracks".
+
 Scan chain structure
 --------------------
 
