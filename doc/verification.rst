@@ -335,6 +335,16 @@ Runs
        (``runs/long_frame.rst``).
      - DR-1, DR-17, DR-18
      - 98
+   * - long_frame, failed writes
+     - The same top built with ``FAILED_WRITES``, also in the own checks. 3,076 weak symbols into four
+       slots with D = 1 and AUTO_DECODE, while the DRAM model refuses and does not store every write of
+       frames 0, 2, 4 and 5, and slots 0 to 2 start with strong stale frames. The pairs of slots 0 and
+       1 and of slots 2 and 0 (R-14's case, slot 0 cleared by frame 3's clean rewrite) must decode as
+       their copy B alone, and the last pair, both copies marked, as the all-erasure frame with no read.
+       The slot of each frame, FAILED_SLOTS and AXI_ERRORS at settled points, the frame counters, every
+       stored byte and the stale bytes left in place (``runs/long_frame.rst``).
+     - R-14, DR-26
+     - 1,746
 
 The times are the simulator's CPU seconds of each run on release 1.3's RTL, four runs at a time on
 a shared machine, 131 s for the ten together. Sign-off's bench check measured 96 s for them, against
