@@ -89,3 +89,15 @@ for word as the model does without the marks::
 
 The other two pairs of the run, one with copy A marked and one with both copies marked, fail on release
 1.2 in the same way, and FAILED_SLOTS is not mapped there. The run passes on the RTL of ce0f472.
+
+The change stays in the clk_fec units that already tracked frames, slots and read errors, and in the
+status path to the ring. ``axi_master`` passes each failed B response to ``frame_slots``, which marks the
+slot of the current frame, clears a slot's mark when a frame start gives it out, and takes a marked copy
+out of a decode at its start. ``deint`` closes a cut frame only with its writes out of the pipeline and
+holds the cut meanwhile, and ``frame_slots`` makes a cut frame wait for its responses like a whole one,
+so every response has one owner. The marks cross to the ring in the fec status snapshot through the
+existing link and synchronizer wrappers, and ``regs`` maps them at 0x17. The change adds 23 flops, all
+gated and on the scan chains of their domains. There is no new port, so the pin order, the die, the
+macros, the power grid and the clock plan are release 1.2's, and ``ACS_UNITS`` stays 32. The front end's
+unit bench gained five tests (write_error, write_error_both, write_error_alone, cut_error,
+disable_wait), and the top-level bench two runs (failed_writes, mark_clear).
