@@ -8,8 +8,9 @@ clk_fec, sends decoded frames on a 32-bit stream on clk_fec and is controlled ov
 clk_ring. These notes give what the chip team must provide around it and what it receives. The
 interface document gives every port, register and outcome, and the specification gives the design.
 
-The block is signed off at release 1.2 on route-14, and releases 1.1 (route-9) and 1.0 (route-4) stay
-signed off at their own commits. The views below are built by the Makefile from the routed database, and the README lists what
+The block is signed off at release 1.3 on route-16, and releases 1.2 (route-14), 1.1 (route-9) and 1.0
+(route-4) stay signed off at their own commits. Release 1.3 adds the failed-write marks and the
+read-only register FAILED_SLOTS (0x17) to the register map, with no new port. The views below are built by the Makefile from the routed database, and the README lists what
 is still open.
 
 Layout figures
@@ -33,48 +34,48 @@ register and SRAM clock pin, apart from the controllers' own flops, with derates
      - run (record, section)
    * - clk_dsp insertion, latest pin
      - slow / fast
-     - 2.361 / 0.974 ns
-     - route-14, make signoff at 6310f60, own clock tree check, hand-off SPEF with fill
+     - 2.285 / 0.945 ns
+     - route-16, make signoff at 7a9527d, own clock tree check, hand-off SPEF with fill
    * - clk_dsp earliest pin
      - slow / fast
-     - 2.089 / 0.852 ns
-     - route-14, make signoff at 6310f60, own clock tree check, hand-off SPEF with fill
+     - 2.031 / 0.834 ns
+     - route-16, make signoff at 7a9527d, own clock tree check, hand-off SPEF with fill
    * - clk_dsp skew
      - slow / fast
-     - 0.272 / 0.122 ns
-     - route-14, make signoff at 6310f60, own clock tree check, hand-off SPEF with fill
+     - 0.255 / 0.112 ns
+     - route-16, make signoff at 7a9527d, own clock tree check, hand-off SPEF with fill
    * - clk_fec insertion, latest pin
      - slow / fast
-     - 2.230 / 0.927 ns
-     - route-14, make signoff at 6310f60, own clock tree check, hand-off SPEF with fill
+     - 2.192 / 0.911 ns
+     - route-16, make signoff at 7a9527d, own clock tree check, hand-off SPEF with fill
    * - clk_fec earliest pin
      - slow / fast
-     - 1.956 / 0.795 ns
-     - route-14, make signoff at 6310f60, own clock tree check, hand-off SPEF with fill
+     - 1.874 / 0.761 ns
+     - route-16, make signoff at 7a9527d, own clock tree check, hand-off SPEF with fill
    * - clk_fec skew
      - slow / fast
-     - 0.274 / 0.132 ns
-     - route-14, make signoff at 6310f60, own clock tree check, hand-off SPEF with fill
+     - 0.317 / 0.151 ns
+     - route-16, make signoff at 7a9527d, own clock tree check, hand-off SPEF with fill
    * - clk_ring mean arrival at its port registers, functional mode
      - slow / fast
-     - 1.534 / 0.641 ns
-     - route-14, make signoff at 6310f60, sign-off's clock arrival figures; the own clock check does not measure the ring's tree
+     - 1.627 / 0.679 ns
+     - route-16, make signoff at 7a9527d, sign-off's clock arrival figures; the own clock check does not measure the ring's tree
    * - scan_clk mean arrival at the port registers, shift mode
      - slow / fast
-     - 2.325 / 1.025 ns
-     - route-14, make signoff at 6310f60, sign-off's clock arrival figures
+     - 2.269 / 0.998 ns
+     - route-16, make signoff at 7a9527d, sign-off's clock arrival figures
    * - static IR drop, VDD / VSS
      - typical
-     - 1.50 mV (0.125%) / 0.75 mV (0.062%)
-     - route-14, make signoff at 6310f60, sign-off (ir)
+     - 0.71 mV (0.059%) / 0.97 mV (0.081%)
+     - route-16, make signoff at 7a9527d, sign-off (ir)
    * - total power, workload activity
      - typical
-     - 42.28 mW (52.10 mW with the SRAMs' accesses counted)
-     - route-14, make signoff at 6310f60, sign-off (power), ``scripts/macro_access_power.py``
+     - 42.27 mW (52.09 mW with the SRAMs' accesses counted)
+     - route-16, make signoff at 7a9527d, sign-off (power), ``scripts/macro_access_power.py``
    * - total power, receive only at the real sample rate
      - typical
-     - 12.84 mW
-     - route-14, make signoff at 6310f60, own checks (power-receive)
+     - 13.01 mW
+     - route-16, make signoff at 7a9527d, own checks (power-receive)
    * - supply pin shapes, VDD / VSS
      - none
      - 24 / 25 on TopMetal2
@@ -89,24 +90,24 @@ register and SRAM clock pin, apart from the controllers' own flops, with derates
      - route-9, make signoff at 7dba369 (die height 1,444.80 um)
    * - global density after fill, Activ / GatPoly
      - none
-     - 36.41% / 22.77%
-     - make final gds from a clean checkout of 8e87efa, sign-off (drc, density deck)
+     - 36.40% / 22.77%
+     - route-16, make signoff at 7a9527d, sign-off (drc, density deck)
    * - global density after fill, Metal1 to Metal5
      - none
-     - 43.82% / 41.12% / 41.31% / 46.41% / 38.99%
-     - make final gds from a clean checkout of 8e87efa, sign-off (drc, density deck)
+     - 43.73% / 40.98% / 41.45% / 45.98% / 37.78%
+     - route-16, make signoff at 7a9527d, sign-off (drc, density deck)
    * - global density after fill, TopMetal1 / TopMetal2
      - none
-     - 31.43% / 36.65%
-     - make final gds from a clean checkout of 8e87efa, sign-off (drc, density deck)
+     - 31.33% / 36.65%
+     - route-16, make signoff at 7a9527d, sign-off (drc, density deck)
    * - worst setup slack on the router's extraction, without / with fill, no repair with fill
      - slow
      - +0.334 / +0.260 ns (clk_dsp, func and capture)
      - route-9, the flow's route reports on its final database and on that database filled at 9e4b9bc
    * - worst setup / hold slack on the router's extraction, with fill
      - slow / fast
-     - +0.431 / +0.094 ns (clk_dsp)
-     - make final gds route-reports from a clean checkout of 8e87efa
+     - +0.417 ns (capture, clk_fec) / +0.026 ns (shift, scan_clk)
+     - route-16, make signoff at 7a9527d, the flow's route reports
 
 Clocks
 ======
@@ -541,9 +542,9 @@ final netlist and extracts its own parasitics from that DEF.
    * - ``bbrx.gds``
      - It is a copy of the GDS that sign-off reads. DRC with the kit's main rules (3 of 3) and LVS
        (13 of 13) passed on it in the whole runs of each release, with the density rules too on
-       release 1.2's filled GDS. The kit's extra rules, with the density rules, passed (3 of 3, 862
-       rules) on the filled GDS built from a clean checkout of 8e87efa, whose stage inputs are those of
-       route-14, in a run of sign-off's drc alone.
+       the filled GDS of releases 1.2 and 1.3. The kit's extra rules, with the density rules, passed
+       (3 of 3, 862 rules) on route-16's GDS, the build of make signoff at 7a9527d, in a run of
+       sign-off's drc alone.
      - The inside of the SRAMs, which DRC and LVS take as black boxes. Nothing compares the copy with
        its source.
    * - ``bbrx.lef``

@@ -281,13 +281,13 @@ edges that the functional gates pass to their flops.
 Results
 -------
 
-The figures below come from route-14, release 1.2's layout, run by ``make checks``, which
-``make signoff`` called after the sign-off command on a clean checkout of 6310f60
-(``runs/release_1.2.rst``). The controllers, the four-state reset, the scan shift, the gated share and
+The figures below come from route-16, release 1.3's layout, run by ``make checks``, which
+``make signoff`` called after the sign-off command on a clean checkout of 7a9527d
+(``runs/release_1.3.rst``). The controllers, the four-state reset, the scan shift, the gated share and
 the scan_en check ran on the final netlist with its clock trees, hold buffers and fill cells, the
 utilization and clock checks on the final DEF, the clock check with the hand-off SPEF of each corner,
 and the receive-only power with the nominal SPEF. The hand-off SPEF and the nominal SPEF include the
-metal fill. The clock check holds release 1.2's bars too: at most 0.35 ns of skew at the slow corner,
+metal fill. The clock check holds release 1.2's bars: at most 0.35 ns of skew at the slow corner,
 and no insertion above release 1.1's at either corner.
 
 .. list-table::
@@ -307,25 +307,28 @@ and no insertion above release 1.1's at either corner.
      - pass
    * - utilization and region density
      - final DEF
-     - pass: 52.06% routed, densest region viterbi at 0.512
+     - pass: 52.12% routed, densest region viterbi at 0.512
    * - clock insertion and skew
      - final DEF, extracted slow and fast SPEF
      - pass: see the table below
    * - long frame
      - RTL, 1,588 symbols
      - pass
+   * - long frame with failed writes
+     - RTL, 3,076 symbols
+     - pass
    * - gated share
      - final netlist
-     - pass: 96.6% (6,248 of 6,465), lowest unit the FIFO at 76.4%
+     - pass: 96.7% (6,271 of 6,488), lowest unit the FIFO at 76.4%
    * - scan_en distribution
      - final netlist, slow SPEF
-     - pass: 6,465 scan flops and 1,196 gates, latest pin 7.01 ns against 25.19 ns
+     - pass: 6,488 scan flops and 1,200 gates, latest pin 7.17 ns against 25.19 ns
    * - receive-only power
      - final netlist, nominal SPEF
-     - pass: 12.84 mW, 164,894 of 164,894 pins annotated
+     - pass: 13.01 mW, 164,572 of 164,572 pins annotated
    * - tie cells (final stage)
      - final database
-     - pass: 2,654 ties, 6,533 loads, longest 33.2 um
+     - pass: 2,715 ties, 6,547 loads, longest 32.9 um
 
 .. list-table::
    :header-rows: 1
@@ -339,27 +342,27 @@ and no insertion above release 1.1's at either corner.
    * - slow
      - clk_dsp
      - 2,738 (7)
-     - 2.089
-     - 2.361
-     - 0.272
+     - 2.031
+     - 2.285
+     - 0.255
    * - slow
      - clk_fec
-     - 3,283 (4)
-     - 1.956
-     - 2.230
-     - 0.274
+     - 3,299 (4)
+     - 1.874
+     - 2.192
+     - 0.317
    * - fast
      - clk_dsp
      - 2,738 (7)
-     - 0.852
-     - 0.974
-     - 0.122
+     - 0.834
+     - 0.945
+     - 0.112
    * - fast
      - clk_fec
-     - 3,283 (4)
-     - 0.795
-     - 0.927
-     - 0.132
+     - 3,299 (4)
+     - 0.761
+     - 0.911
+     - 0.151
 
 Release 1.0's route-4 gave 2.132 and 2.069 ns of insertion and 0.201 and 0.210 ns of skew at the slow
 corner, and 51.96% utilization (``runs/release_1.0.rst``). The gates and their buffers took the place of

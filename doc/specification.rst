@@ -585,7 +585,8 @@ estimator                   bin buffer on a write, multiplier, smoother, interpo
 FIFO                        write and read words on a transfer, pointers on an increment
 decoder front end           slices on a handshake, AXI master on its requests,
                             deinterleaver on a soft word, combiner and frame slots on their
-                            steps, the decode cycle count while a frame decodes
+                            steps, the decode cycle count while a frame decodes, the
+                            failed-write marks on a frame start or a failed response
 Viterbi                     path metrics, decisions and branch metrics on a trellis step,
                             reorder buffer on a fill, traceback on its reads
 ring                        node on a ring byte, settings on a write, status counts on an
@@ -594,20 +595,20 @@ ring                        node on a ring byte, settings on a write, status cou
 
 At least 70% of the functional flops (every scan flop, taken from the routed netlist) must sit behind a
 functional gate, in each unit. ``scripts/gated_share.py`` counts them by unit and fails below that.
-On route-9, release 1.1's layout, it counts:
+On route-16, release 1.3's layout, it counts:
 
 ==========================  =======  =======  ======  ==================
 unit                        flops    gated    share   gates and copies
 ==========================  =======  =======  ======  ==================
-framer                      317      313      98.7%   59
-FFT                         1,181    1,164    98.6%   233
+framer                      317      313      98.7%   60
+FFT                         1,181    1,164    98.6%   229
 estimator                   946      944      99.8%   177
-FIFO                        225      172      76.4%   43
-decoder front end           1,717    1,693    98.6%   321
-Viterbi                     1,201    1,192    99.3%   234
-ring                        832      770      92.5%   129
+FIFO                        225      172      76.4%   36
+decoder front end           1,726    1,702    98.6%   341
+Viterbi                     1,201    1,192    99.3%   225
+ring                        846      784      92.7%   132
 top level                   46       0        0%      0
-all                         6,465    6,248    96.6%   1,196
+all                         6,488    6,271    96.7%   1,200
 ==========================  =======  =======  ======  ==================
 
 The FIFO is lowest because its 40 synchronizer flops and 6 reset flops stay free. The top level holds
