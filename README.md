@@ -164,7 +164,8 @@ builds every stage from a clean checkout to the GDS and the views, runs the whol
 modes at the slow, typical and fast corners and then the own checks (`doc/own_checks.rst`): the
 controllers, scan shift, four-state reset, utilization, clock trees, the two long top-level runs, the gated
 share, the scan_en distribution and the receive-only power. It runs outside CI. From an empty build
-folder it took 75 minutes at 6310f60, beside the extra DRC run below.
+folder it took 139 minutes at 7a9527d, beside the extra DRC run below and a CI run; the gate-level
+runs, the mutants and the failed-write long run take most of it.
 
 The kit's extra DRC rules run apart from it, for about an hour:
 
