@@ -151,7 +151,7 @@ Open:
 make test
 ```
 
-CI runs it through `.ci/run` (17 minutes 37 seconds from a fresh clone with an empty HOME at 2a82e91, beside the make signoff run, most of it the mutants): the
+CI runs it through `.ci/run` (15 minutes 7 seconds from a fresh clone with an empty HOME at 1c494ce, most of it the mutants; 17 minutes 37 seconds at 2a82e91 beside the make signoff run): the
 sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its timing
 in every mode, the floorplan check, the equivalence of the placed netlist with the RTL (in two steps
 through the synthesized netlist, `runs/equivalence.rst`) and the early sign-off run on the placed DEF.
