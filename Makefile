@@ -1,8 +1,15 @@
-BUILD := build/bbrx
+# OUTLINE
+# wide is the block's 2:1 release outline; OUTLINE=square builds its derivative from the same netlist in
+# a build folder of its own (flow/outline_NAME.tcl). Both outlines share the wide build's synthesis.
+OUTLINE ?= wide
+OUTLINE_SUFFIX := $(if $(filter-out wide,$(OUTLINE)),-$(OUTLINE))
+BUILD ?= build/bbrx$(OUTLINE_SUFFIX)
+SYNTH_BUILD ?= $(if $(OUTLINE_SUFFIX),build/bbrx,$(BUILD))/synth
+export OUTLINE
 include flow/config.mk
 RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv rtl/gen/*.sv))
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
-STAGE_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS)
+STAGE_COMMON := flow/common.tcl flow/settings.tcl flow/outline_$(OUTLINE).tcl $(CONSTRAINTS)
 PYTHON_KLAYOUT ?= python3
 
 include tools/tools.mk
@@ -44,17 +51,22 @@ flow/pin_order.txt: doc/fabric_interface.csv scripts/pin_order.py
 	python3 scripts/pin_order.py $< $@
 
 # SYNTHESIS
-synth: $(BUILD)/synth/bbrx.v
-$(BUILD)/synth/bbrx.v: $(BUILD)/sums/synth.sum
-	mkdir -p $(BUILD)/synth
-	$(call run_synthesis,$(BUILD)/synth,$(SDC_FILE))
+synth: $(SYNTH_BUILD)/bbrx.v
+$(SYNTH_BUILD)/bbrx.v: $(SYNTH_BUILD)/synth.sum
+	mkdir -p $(SYNTH_BUILD)
+	$(call run_synthesis,$(SYNTH_BUILD),$(SDC_FILE))
+
+$(SYNTH_BUILD)/synth.sum: FORCE
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(INPUTS_synth) && echo "$(VALUES_synth)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # FLOORPLAN, POWER GRID AND SCAN FLOPS
 floorplan: $(BUILD)/1_floorplan.odb
-$(BUILD)/1_floorplan.odb: $(BUILD)/synth/bbrx.v $(BUILD)/sums/1_floorplan.sum
+$(BUILD)/1_floorplan.odb: $(SYNTH_BUILD)/bbrx.v $(BUILD)/sums/1_floorplan.sum
 	$(call run_layout,flow/floorplan.tcl,$(BUILD)/1_floorplan.log)
 
-$(BUILD)/1_floorplan.odb: export NETLIST = $(BUILD)/synth/bbrx.v
+$(BUILD)/1_floorplan.odb: export NETLIST = $(SYNTH_BUILD)/bbrx.v
 
 # PLACEMENT AND SCAN CHAINS
 place: $(BUILD)/2_place.odb reports

@@ -7,6 +7,7 @@ set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
 
 set by_master {}
 foreach inst [$block getInsts] {
@@ -66,25 +67,46 @@ foreach bottom [list 0.0 $upper_row] {
         [expr {round($right * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 
-# SOUTH-EAST: SOFT-BIT FIFO
-# The two-port macros face each other across one channel, which holds the writer and reader flops under
-# their pins. They stand a gap from the east edge.
+# EAST COLUMN: SOFT-BIT FIFO, TRACEBACK AND STAGING
+# From the foot up: the FIFO pair, the traceback macro, the Viterbi region and the staging macro, each a
+# gap from the east edge. On the wide outline the column stands on the core's south edge beside the
+# symbol buffers. Where it cannot (east_column north), it is hung from the north: the staging macro's top
+# edge stands north_clearance below the core's top, and the column must then clear the symbol buffers.
 lassign [size_of [lindex $fifos 0]] fifo_width fifo_height
-set x [expr {$core_width - $macro_gap - $fifo_width}]
-place [lindex $fifos 0] $x 0 MX
-place [lindex $fifos 1] $x [expr {$fifo_height + $fifo_channel}] R0
-set fifo_top [expr {2 * $fifo_height + $fifo_channel}]
-
-# EAST: TRACEBACK AND STAGING
-# The Viterbi region lies between the traceback macro (pins up) and the staging macro (pins down).
 lassign [size_of $traceback] traceback_width traceback_height
+lassign [size_of $staging] staging_width staging_height
+if {$east_column eq "south"} {
+    set fifo_y 0.0
+} elseif {$east_column eq "north"} {
+    set column_height [expr {2 * $fifo_height + $fifo_channel + $macro_gap + $traceback_height + $viterbi_height + $staging_height}]
+    set fifo_y [expr {$core_height - $north_clearance - $column_height}]
+    if {$fifo_y < $buffers_top + $macro_gap} {
+        error [format "macros: the east column needs %.1f um above the symbol buffers and has %.1f" \
+            [expr {$column_height + $macro_gap}] [expr {$core_height - $north_clearance - $buffers_top}]]
+    }
+} else {
+    error "macros: east_column is south or north, not $east_column"
+}
+
+# The two-port macros face each other across one channel, which holds the writer and reader flops under
+# their pins.
+set fifo_x [expr {$core_width - $macro_gap - $fifo_width}]
+place [lindex $fifos 0] $fifo_x $fifo_y MX
+place [lindex $fifos 1] $fifo_x [expr {$fifo_y + $fifo_height + $fifo_channel}] R0
+set fifo_top [expr {$fifo_y + 2 * $fifo_height + $fifo_channel}]
+
+# The Viterbi region lies between the traceback macro (pins up) and the staging macro (pins down).
 set traceback_y [expr {$fifo_top + $macro_gap}]
 place $traceback [expr {$core_width - $macro_gap - $traceback_width}] $traceback_y MX
-lassign [size_of $staging] staging_width staging_height
 place $staging [expr {$core_width - $macro_gap - $staging_width}] [expr {$traceback_y + $traceback_height + $viterbi_height}] R0
 
 # MIDDLE: ESTIMATOR
-# Its pins face down to the estimator's logic, between it and the symbol buffers.
+# Its pins face down to the estimator's logic, between it and the symbol buffers. chest_x is a distance
+# from the core's west edge, or centred: midway between that edge and the FIFO pair.
+if {$chest_x eq "centred"} {
+    lassign [size_of $chest] chest_width chest_height
+    set chest_x [expr {($fifo_x - $macro_gap - $chest_width) / 2.0}]
+}
 place $chest $chest_x [expr {$buffers_top + $chest_channel}] R0
 
 foreach name [concat $symbol_buffers $staging $chest $fifos $traceback] {

@@ -1,7 +1,11 @@
 # FLOORPLAN
-# The 2:1 die at 52% utilization of release 1.1, with a 35 um margin for the power ring.
-set die_width 2889.60
-set die_height 1444.80
+# The die and the macro arrangement come from the outline, chosen by OUTLINE: wide, the block's 2:1
+# release outline (the default), or square, its derivative. Each outline's values stand in
+# flow/outline_NAME.tcl; every other setting is common to both. A 35 um margin for the power ring.
+set outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "wide"}]
+if {![file exists flow/outline_$outline.tcl]} {
+    error "settings: no outline $outline (flow/outline_$outline.tcl)"
+}
 set core_margin 35.0
 set site CoreSite
 set max_utilization 52.0
@@ -13,8 +17,7 @@ set fft_channel 170.0               ;# between the two rows of symbol buffers
 set bank_gap 100.0                  ;# between the two columns of symbol buffers, a way out of the FFT channel
 set fifo_channel 120.0              ;# between the two FIFO macros
 set viterbi_height 360.0            ;# between the traceback and staging macros
-set chest_x 650.0                   ;# estimator macro, above the symbol buffers
-set chest_channel 172.0
+set chest_channel 172.0             ;# estimator macro above the symbol buffers
 set macro_orientations {R0 MX}
 
 # PINS
@@ -58,3 +61,6 @@ set scan_skip {u_occ_dsp.* u_occ_fec.*}   ;# controller pulse logic runs on the 
 # PLACEMENT
 set place_density 0.58
 set max_region_density 0.60
+
+# OUTLINE: die size and the outline's own macro arrangement
+source flow/outline_$outline.tcl

@@ -1,10 +1,19 @@
 include = "signoff/bbrx.limits.toml"
 design = "design.json"
 
+# OUTLINES
+# The block's release is the wide 2:1 outline, judged as bbrx from build/bbrx. Its derivative in a square
+# outline is judged as bbrx-square from its own build folder with -D variant=-square (make OUTLINE=square),
+# against the same limits, with the same synthesized netlist, constraints and settings.
+name = "bbrx$variant"
+
+[vars]
+variant = ""
+
 [files]
 synth = "build/bbrx/synth/bbrx.v"
-def = "build/bbrx/6_final.def"
-gds = "build/bbrx/6_final.gds"
+def = "build/bbrx$variant/6_final.def"
+gds = "build/bbrx$variant/6_final.gds"
 
 # MODES
 [[mode]]
