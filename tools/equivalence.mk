@@ -20,9 +20,9 @@ define run_equivalence
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top bbrx $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out -o $(EQ_DIR)/in/ref.v \
 	  $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
-	python3 tools/scan_out_removed.py $(BUILD)/synth/bbrx.v $(EQ_DIR)/in/synth.v
+	python3 tools/scan_out_removed.py $(SYNTH_BUILD)/bbrx.v $(EQ_DIR)/in/synth.v
 	python3 tools/scan_out_removed.py $(1) $(EQ_DIR)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	cp -r $(SYNTH_BUILD)/stages $(EQ_DIR)/in/stages
 	$(EQ_LIBS) tools/eqcheck.yaml > $(EQ_DIR)/rtl.yaml
 	$(EQ_LIBS) tools/eqcheck_layout.yaml > $(EQ_DIR)/layout.yaml
 	cd $(EQ_DIR) && taskset -c $(EQ_CPUS) eqcheck --config rtl.yaml > rtl.log 2>&1 || { tail -20 rtl.log; exit 1; }
@@ -57,5 +57,5 @@ define run_release_equivalence
 endef
 
 .PHONY: equivalence-release
-equivalence-release: $(BUILD)/synth/bbrx.v
-	$(call run_release_equivalence,$(BUILD)/synth/bbrx.v)
+equivalence-release: $(SYNTH_BUILD)/bbrx.v
+	$(call run_release_equivalence,$(SYNTH_BUILD)/bbrx.v)

@@ -32,4 +32,4 @@ define check_overflow
 	python3 tools/check_overflow.py $(1)
 endef
 # SIGN-OFF
-SIGNOFF = signoff run signoff/bbrx.toml
+SIGNOFF = signoff run signoff/bbrx.toml $(if $(OUTLINE_SUFFIX),-D variant=$(OUTLINE_SUFFIX))
