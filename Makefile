@@ -17,7 +17,7 @@ include tools/equivalence.mk
 export FLOW_BUILD := $(BUILD)
 
 .PHONY: all test bench synth floorplan place cts groute route final gds views reports route-reports early \
-        check-floorplan check-ties equivalence pin-order picture picture-routed checks signoff clean FORCE
+        check-floorplan check-ties equivalence pin-order picture picture-routed checks signoff clean FORCE test-square
 .DELETE_ON_ERROR:
 
 all: place
@@ -143,12 +143,13 @@ $(BUILD)/6_final.%.timing.txt: $(BUILD)/6_final.odb flow/report.tcl flow/extract
 	MODE=$* STAGE=6_final $(call run_layout,flow/report.tcl,$(BUILD)/6_final.$*.log)
 
 # PICTURES
-picture: runs/bbrx_placed.png
-runs/bbrx_placed.png: $(BUILD)/2_place.odb flow/picture.tcl
+PICTURES := runs/bbrx$(subst -,_,$(OUTLINE_SUFFIX))
+picture: $(PICTURES)_placed.png
+$(PICTURES)_placed.png: $(BUILD)/2_place.odb flow/picture.tcl
 	DEF=$(BUILD)/2_place.def PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen openroad -gui flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
-picture-routed: runs/bbrx_routed.png
-runs/bbrx_routed.png: $(BUILD)/6_final.odb flow/picture.tcl
+picture-routed: $(PICTURES)_routed.png
+$(PICTURES)_routed.png: $(BUILD)/6_final.odb flow/picture.tcl
 	DEF=$(BUILD)/6_final.def PICTURE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen openroad -gui flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1
 
 # CHECKS
@@ -170,7 +171,11 @@ early: $(BUILD)/2_place.odb
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 
-test: bench place check-floorplan equivalence early
+test: bench place check-floorplan equivalence early test-square
+
+# The square derivative's floorplan and placement, with timing in every mode and the floorplan check.
+test-square:
+	$(MAKE) OUTLINE=square BUILD=$(patsubst %$(OUTLINE_SUFFIX),%,$(BUILD))-square SYNTH_BUILD=$(SYNTH_BUILD) place check-floorplan
 
 # OWN CHECKS ON THE ROUTED DESIGN
 # Controllers, four-state reset and scan shift run on the final netlist, utilization and the clock trees
