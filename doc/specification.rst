@@ -676,6 +676,108 @@ Capture mode times it exactly as functional mode, since the selected controller 
 the functional period. Hold of the enable has margin, because the launching registers are clocked after
 the gate's clock pin.
 
+Derivative in a square outline
+==============================
+
+The block is also built in a square outline for floorplan slots that the 2:1 die does not fit. The
+derivative has the RTL, synthesized netlist, constraints of all three modes, scan limits, routing
+layers, grid layers, clock plan and flow settings of release 1.3. Only the outline, the macro
+arrangement and what follows from them (pin pitch, trunk lengths, chains, ties and fill) change. The
+2:1 layout stays the block's release. ``make OUTLINE=square`` builds the derivative in its own build
+folder from the 2:1 build's synthesized netlist, and sign-off judges it as ``bbrx-square`` against the
+same limits. Every stage script is shared. ``flow/outline_square.tcl`` gives the die and the two choices
+below where the arrangement differs, and every macro position is derived from the core and the macro
+sizes.
+
+Outline. Release 1.3's routed design (route-16) has 815,524 um2 of cells and 1,195,482 um2 of SRAMs over
+a core of 3,858,118 um2, at 52.12%. A square core of the same area is 1,964.2 um a side. The die side
+must be a multiple of 3.36 um so that both track pitches (0.48 um across, 0.42 um up) start on the die
+edge. With the same 35 um margin, since the ring is as wide as on the 2:1 die, a die of 2,036.16 um a side
+gives a core of 1,966.08 by 1,961.82 um on the site and row grid (3,857,106 um2). Route-16's cells and
+SRAMs would stand at 52.14% on it. The die area is 4,145,948 um2, under the goal of 4,283,000 um2.
+
+Macros. Only two 784 um columns fit across a 1,966 um core, so the east column of the 2:1 layout (FIFO
+pair, traceback and staging) cannot stand beside the symbol buffers, whose two columns take 1,669 um.
+
+- South: the four symbol buffers in two rows facing the FFT channel, with the 100 um gap between the
+  columns kept free of cells, exactly as on the 2:1 die (1,669 by 551 um).
+- East column, above the buffers' east column: from the foot, the FIFO pair facing each other across
+  their channel, the traceback macro (MX), the Viterbi region and the staging macro (R0), each 20 um
+  from the east edge. The column is hung from the north: the staging macro's top edge stands 122.4 um
+  below the core's top, as on the 2:1 die, so the north band keeps its depth for the port registers.
+  The FIFO pair then sits just above the buffers, at the boundary between the DSP logic to the west and
+  south and the FEC logic above it. Staging is under the middle and east of the north edge, where most
+  of the AXI pins' port registers lie.
+- Middle: the estimator macro (R0) centred between the core's west edge and the FIFO pair, 171.5 um
+  above the buffers as on the 2:1 die, with its logic between them. The framer, the ring and the sample
+  front end fill the west half above it, beside the west pins.
+
+=========================  ======  ============================  =====================================
+macro                      orient  lower left to upper right     faces
+=========================  ======  ============================  =====================================
+symbol buffers 0 and 2     MX      (35.5, 37.8), (919.6, 37.8)   FFT channel above
+symbol buffers 1 and 3     R0      (35.5, 396.9), (919.6, 396.9) FFT channel below
+soft-bit FIFO, high        MX      (1295.6, 627.5)               FIFO channel above
+soft-bit FIFO, low         R0      (1295.6, 963.9)               FIFO channel below
+traceback                  MX      (1197.1, 1205.8)              Viterbi region above
+staging                    R0      (1197.1, 1685.9)              Viterbi region below
+estimator                  R0      (263.5, 759.8)                estimator logic below
+=========================  ======  ============================  =====================================
+
+Channels and gaps (um), from the macros' placed outlines:
+
+=========================================  =======  ===================================================
+channel                                    size     notes
+=========================================  =======  ===================================================
+FFT channel between the buffer rows        167.8    1,669 um long, both rows' pins
+gap between the buffer columns             99.7     no cells, routing from the FFT channel to the north
+strip east of the buffers                  297.0    free for logic, 550 um tall
+buffers' upper row to the FIFO pair        39.2     no pins on either edge
+FIFO channel                               116.7    both macros' pins, open to the west only
+FIFO pair to traceback                     22.2     no pins on either edge
+Viterbi region                             361.3    784 um wide, open to the west
+staging to the core's top (north band)     122.4    port registers under the north pins
+under the estimator                        171.5    its pins, above the buffers
+west and east of the estimator             228.4    and 247.7 to the FIFO pair
+=========================================  =======  ===================================================
+
+Pins. The 326 north pins keep the fabric tile's order and are spread over the core's width at 1,966.16 /
+326 = 6.03 um (8.65 um on the 2:1 die), still 12 Metal2 tracks apart. The 54 west pins keep their 12 um
+pitch, centred on the die's mid-height (1,018.1 um). The supply pins are the ring's TopMetal2 shapes, as
+on the 2:1 die.
+
+Clock trunks. The controllers stand beside their clock pins near mid-height on the west edge, as on the
+2:1 die. The farthest sinks now lie about 1,950 um east and 950 um south or north of them, where the 2:1
+die had 2,450 um east, so the trunks come out shorter. A first placement of the square (square-1) gave
+trunks of 2,446 um (clk_dsp) and 2,341 um (clk_fec) from the root to every tap, against 2,870 and 2,913 um
+on route-16, whose slow insertion was 2.285 and 2.192 ns.
+
+=====================================  ===============
+part                                   budget (ns)
+=====================================  ===============
+controller                             0.6
+trunk on Metal4 and Metal5             0.6 to 0.95
+two levels under the tap               0.4
+gate copy and buffer to 8 clock pins   0.35
+total                                  1.95 to 2.3
+margin to 2.7                          0.4 to 0.75
+=====================================  ===============
+
+The derivative holds the 2:1 layout's clock targets: skew at most 0.35 ns at the slow corner and within
+0.6 ns at the fast corner, and insertion within 2.7 ns, in both fast domains, controller and gates
+included. The bar of release 1.1's insertion belongs to the 2:1 layout only.
+
+Grid. The ring, the TopMetal1 and TopMetal2 straps (3 um every 60 um), the Metal1 rails and the SRAMs'
+Metal5 grid follow the core, so they come out of the same script. The core's centre is 981 um from the
+ring, against 684 um across the 2:1 core's short side. Fed from the ring alone, a square mesh of side a
+drops about 0.074 J R a2 at its centre (J the current per unit area, R the mesh's sheet resistance),
+and the 2:1 core, fed across its short side w, about J R w2 / 8. At the same current density the
+square's drop comes out about 1.2 times the 2:1 layout's (0.081% at route-16), far within the 3% limit.
+
+Scan, ties and fill. The chains are stitched by location after the first placement, so their order
+follows the new placement, with the same limit of 12 chains of at most 700 flops of one domain each.
+Ties are placed beside their loads and fill is drawn over the new outline by the same scripts.
+
 Power
 =====
 
