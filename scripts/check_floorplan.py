@@ -112,7 +112,10 @@ def overlap(a, b):
 def check_outline(design, masters, settings, report):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
-    report.check("die_aspect", abs(width - 2 * height) < 1.0, f"{width:.2f} x {height:.2f} um")
+    want_width, want_height = settings["die"]
+    report.check("die_size", abs(width - want_width) < 0.01 and abs(height - want_height) < 0.01,
+                 f"{width:.2f} x {height:.2f} um, {settings['outline']} outline",
+                 f"the outline's die is {want_width:.2f} x {want_height:.2f} um")
     core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
             max(row[2] for row in design["rows"]), max(row[1] for row in design["rows"]) + masters_row_height(masters))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -345,14 +348,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="the placed design")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--outline", default=os.environ.get("OUTLINE") or "wide",
+                        help="reads flow/outline_OUTLINE.tcl beside the settings (default $OUTLINE, else wide)")
     parser.add_argument("--pin-order", default="flow/pin_order.txt")
     args = parser.parse_args()
     try:
         settings = read_settings(args.settings)
+        outline = read_settings(os.path.join(os.path.dirname(args.settings), f"outline_{args.outline}.tcl"))
+        settings.update(outline, outline=args.outline, die=(float(outline["die_width"]), float(outline["die_height"])))
         masters = read_lefs(LEFS)
         design = read_def(args.def_file)
-    except (OSError, TypeError, KeyError) as error:
-        sys.exit(f"check_floorplan: cannot read the inputs: {error}")
+    except (OSError, TypeError, KeyError, ValueError) as error:
+        sys.exit(f"check_floorplan: FAIL: cannot read the inputs: {error}")
     report = Report()
     core = check_outline(design, masters, settings, report)
     check_macros(design, masters, settings, core, report)
