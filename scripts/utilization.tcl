@@ -9,6 +9,13 @@ set utilization_band 0.5            ;# points either side; repair and tree buffe
 set north_band 120.0                ;# port registers and slices under the north pins
 set viterbi_reach 600.0             ;# Viterbi region west of the traceback and staging macros
 
+# OUTLINE
+# The die and the macro arrangement of the outline that the layout was built in (OUTLINE, default wide).
+set outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "wide"}]
+if {[catch { source flow/outline_$outline.tcl } error]} {
+    fail "cannot read the $outline outline: $error"
+}
+
 # INPUTS
 if {![info exists ::env(DEF)] || ![file readable $::env(DEF)]} {
     fail "no readable DEF (DEF=[expr {[info exists ::env(DEF)] ? $::env(DEF) : {}}])"
@@ -33,6 +40,14 @@ set dbu [expr {double([$block getDefUnits])}]
 set core [$block getCoreArea]
 set core_box [list [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]]
 lassign $core_box core_left core_bottom core_right core_top
+
+# The regions below hold only for the outline's own die, so a layout of another outline is refused.
+set die [$block getDieArea]
+set die_x [expr {[$die dx] / $dbu}]
+set die_y [expr {[$die dy] / $dbu}]
+if {abs($die_x - $die_width) >= 0.01 || abs($die_y - $die_height) >= 0.01} {
+    fail [format "the die is %.2f x %.2f um, the %s outline's is %.2f x %.2f um" $die_x $die_y $outline $die_width $die_height]
+}
 
 proc box_of {inst} {
     global dbu
@@ -125,11 +140,27 @@ set viterbi_left [expr {min($traceback_left, $staging_left) - $viterbi_reach}]
 
 set regions [list \
     symbol_buffers [list $buffers_left $buffers_bottom $buffers_right $buffers_top] \
-    fifo_channel   [list $fifo_left $fifo_bottom $fifo_right $fifo_top] \
-    middle         [list $core_left $buffers_top $viterbi_left $north_bottom] \
-    viterbi        [list $viterbi_left $traceback_top $core_right $staging_bottom] \
-    deint_axi      [list $viterbi_left $staging_bottom $staging_left $north_bottom] \
-    north_band     [list $core_left $north_bottom $core_right $core_top]]
+    fifo_channel   [list $fifo_left $fifo_bottom $fifo_right $fifo_top]]
+
+# With the east column hung from the north, the Viterbi region and deint_axi lie above the middle
+# instead of beside it, so the middle stops at the FIFO pair and the foot of the Viterbi region. The
+# corner west of them gets a region of its own, and so does the strip east of the symbol buffers under
+# the FIFO pair.
+if {$east_column eq "south"} {
+    lappend regions middle [list $core_left $buffers_top $viterbi_left $north_bottom]
+} elseif {$east_column eq "north"} {
+    lappend regions \
+        east_strip [list $buffers_right $core_bottom $core_right $fifo_bottom] \
+        middle     [list $core_left $buffers_top $fifo_left $traceback_top] \
+        north_west [list $core_left $traceback_top $viterbi_left $north_bottom]
+} else {
+    fail "the $outline outline's east column is south or north, not $east_column"
+}
+
+lappend regions \
+    viterbi    [list $viterbi_left $traceback_top $core_right $staging_bottom] \
+    deint_axi  [list $viterbi_left $staging_bottom $staging_left $north_bottom] \
+    north_band [list $core_left $north_bottom $core_right $core_top]
 
 # UTILIZATION
 set core_area [area $core_box]
