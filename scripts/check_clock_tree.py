@@ -10,10 +10,32 @@ MAX_SKEW = 0.6
 CLOCKS = ("clk_dsp", "clk_fec")
 
 # Release 1.2 balances the gate stage across each fast tree: skew at the slow corner at most 0.35 ns, and
-# no insertion above release 1.1's (route-9) at either corner.
+# no insertion above release 1.1's (route-9) at either corner. Release 1.1 was laid out in the wide
+# outline, so its insertion figures bind that outline alone, and the square keeps the other bars.
 RELEASE_SKEW = {"slow": 0.35}
-RELEASE_INSERTION = {("slow", "clk_dsp"): 2.411, ("slow", "clk_fec"): 2.451,
-                     ("fast", "clk_dsp"): 0.993, ("fast", "clk_fec"): 1.010}
+RELEASE_INSERTION = {"wide": {("slow", "clk_dsp"): 2.411, ("slow", "clk_fec"): 2.451,
+                              ("fast", "clk_dsp"): 0.993, ("fast", "clk_fec"): 1.010}}
+
+
+# OUTLINE
+def outline_die(outline):
+    text = open(os.path.join("flow", f"outline_{outline}.tcl")).read()
+    return tuple(float(re.search(rf"^set {name} ([\d.]+)", text, re.M)[1]) for name in ("die_width", "die_height"))
+
+
+def layout_die(path):
+    scale = None
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(line.split()[3])
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match and scale:
+                x0, y0, x1, y1 = map(int, match.groups())
+                return (x1 - x0) / scale, (y1 - y0) / scale
+            if line.startswith("COMPONENTS"):
+                break
+    raise ValueError(f"no DIEAREA in {path}")
 
 
 def measure(args, corner):
@@ -52,11 +74,22 @@ def main():
     parser.add_argument("--log-dir", default="build/checks")
     parser.add_argument("--skew-slow", type=float, default=RELEASE_SKEW["slow"],
                         help="skew bar at the slow corner, ns")
+    parser.add_argument("--outline", default=os.environ.get("OUTLINE") or "wide",
+                        help="the layout's outline, whose die it must have (default $OUTLINE, else wide)")
     args = parser.parse_args()
 
     for path in [args.def_file, args.sdc] + [spef for spef in (args.spef_slow, args.spef_fast) if spef]:
         if not os.path.isfile(path):
             sys.exit(f"clock_tree: FAIL: no file {path}")
+    try:
+        want, die = outline_die(args.outline), layout_die(args.def_file)
+    except (OSError, TypeError, ValueError) as error:
+        sys.exit(f"clock_tree: FAIL: cannot read the {args.outline} outline's die or the layout's: {error}")
+    if abs(die[0] - want[0]) >= 0.01 or abs(die[1] - want[1]) >= 0.01:
+        sys.exit(f"clock_tree: FAIL: the die is {die[0]:.2f} x {die[1]:.2f} um, "
+                 f"the {args.outline} outline's is {want[0]:.2f} x {want[1]:.2f} um")
+    release_insertion = RELEASE_INSERTION.get(args.outline, {})
+    bars = f"insertion at most {MAX_INSERTION} ns" + (" and release 1.1's" if release_insertion else "")
     os.makedirs(args.log_dir, exist_ok=True)
 
     failures = []
@@ -95,9 +128,9 @@ def main():
                 failures.append(f"{corner} {clock}: skew {figures['skew']:.3f} ns over {MAX_SKEW} ns")
             if corner == "slow" and figures["skew"] > args.skew_slow:
                 failures.append(f"{corner} {clock}: skew {figures['skew']:.3f} ns over the release target {args.skew_slow} ns")
-            if figures["insertion"] > RELEASE_INSERTION[(corner, clock)]:
+            if release_insertion and figures["insertion"] > release_insertion[(corner, clock)]:
                 failures.append(f"{corner} {clock}: insertion {figures['insertion']:.3f} ns over release 1.1's "
-                                f"{RELEASE_INSERTION[(corner, clock)]} ns")
+                                f"{release_insertion[(corner, clock)]} ns")
 
     print(f"{'corner':6s} {'clock':8s} {'sinks':>6s} {'srams':>5s} {'widest':>6s} {'min_ns':>7s} {'max_ns':>7s} {'skew_ns':>7s}")
     for corner, clock, figures in rows:
@@ -106,11 +139,9 @@ def main():
     if failures:
         for failure in failures:
             print(f"clock_tree: {failure}")
-        print(f"clock_tree: FAIL ({len(failures)} failed; insertion at most {MAX_INSERTION} ns and release 1.1's, "
-              f"skew at most {MAX_SKEW} ns, {args.skew_slow} ns slow)")
+        print(f"clock_tree: FAIL ({len(failures)} failed; {bars}, skew at most {MAX_SKEW} ns, {args.skew_slow} ns slow)")
         sys.exit(1)
-    print(f"clock_tree: PASS (insertion at most {MAX_INSERTION} ns and release 1.1's, skew at most {MAX_SKEW} ns, "
-          f"{args.skew_slow} ns slow, both corners)")
+    print(f"clock_tree: PASS ({bars}, skew at most {MAX_SKEW} ns, {args.skew_slow} ns slow, both corners)")
 
 
 if __name__ == "__main__":
