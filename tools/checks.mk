@@ -8,14 +8,20 @@
 PYTHON        ?= python3
 OPENROAD      ?= openroad
 STA           ?= sta
-CHECKS_BUILD  ?= build/checks
-FLOW_BUILD    ?= build/flow
 CHECK_THREADS ?= 4
 
+# OUTLINE
+# The floorplan, utilization and clock checks take the die, the regions and the bars of this outline
+# (flow/outline_NAME.tcl), which the top Makefile exports. Its build folder is the Makefile's.
+OUTLINE       ?= wide
+OTHER_OUTLINE := $(if $(filter wide,$(OUTLINE)),square,wide)
+FLOW_BUILD    ?= build/bbrx$(if $(filter-out wide,$(OUTLINE)),-$(OUTLINE))
+CHECKS_BUILD  ?= $(FLOW_BUILD)/checks
+
 # FLOW OUTPUTS
-SYNTH_NETLIST    ?= $(FLOW_BUILD)/bbrx.v
+SYNTH_NETLIST    ?= build/bbrx/synth/bbrx.v
 STITCHED_NETLIST ?= $(FLOW_BUILD)/2_place.v
-SCAN_CHAINS      ?= $(FLOW_BUILD)/place.log
+SCAN_CHAINS      ?= $(FLOW_BUILD)/2_place.log
 PLACED_DEF       ?= $(FLOW_BUILD)/2_place.def
 FINAL_DEF        ?= $(FLOW_BUILD)/6_final.def
 FINAL_NETLIST    ?= $(FLOW_BUILD)/6_final.v
@@ -49,7 +55,8 @@ verdict = status=$$? ; { test $$status -eq 0 && grep -q '$(3)' $(2) && echo "$(1
 .PHONY: checks check-occ check-reset check-reset-rtl check-reset-netlist check-scan check-utilization \
         check-utilization-placed check-clock-tree check-long-frame check-long-frame-failed-writes fail-demos fail-demo-occ \
         fail-demo-reset fail-demo-scan-length fail-demo-scan-link fail-demo-utilization fail-demo-utilization-band \
-        fail-demo-clock-tree fail-demo-clock-skew fail-demo-missing fail-demo-long-frame \
+        fail-demo-clock-tree fail-demo-clock-skew fail-demo-missing fail-demo-long-frame fail-demo-utilization-outline \
+        fail-demo-clock-tree-outline fail-demo-floorplan-outline \
         fail-demo-long-frame-failed-writes power-receive fail-demo-power-scope \
         fail-demo-power-nets check-gating check-scan-enable fail-demo-gating fail-demo-scan-enable
 
@@ -143,7 +150,7 @@ fail-demo-scan-link: $(CHECKS_BUILD)/cells_liberty.v
 	  $(call verdict,scan_shift,$(CHECKS_BUILD)/scan_link/sim.log,SCAN SHIFT PASS)
 
 # UTILIZATION AND REGION DENSITY
-UTILIZATION = DEF=$(1) timeout 600 $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/utilization.tcl > $(2) 2>&1 ; \
+UTILIZATION = OUTLINE=$(or $(3),$(OUTLINE)) DEF=$(1) timeout 600 $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/utilization.tcl > $(2) 2>&1 ; \
               status=$$? ; grep '^utilization\|^region' $(2) ; \
               test $$status -eq 0 || { grep -q '^utilization: FAIL' $(2) || echo "utilization: FAIL (exit $$status, see $(2))"; exit 1; }
 
@@ -170,21 +177,39 @@ fail-demo-utilization-band:
 	@mkdir -p $(CHECKS_BUILD)
 	@TARGET_UTILIZATION=55 $(call UTILIZATION,$(LAYOUT_DEF),$(CHECKS_BUILD)/utilization_band.log)
 
+# The routed design judged as the other outline, whose die and regions it does not have.
+fail-demo-utilization-outline:
+	@$(call need,$(LAYOUT_DEF),utilization)
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call UTILIZATION,$(LAYOUT_DEF),$(CHECKS_BUILD)/utilization_outline.log,$(OTHER_OUTLINE))
+
 # CLOCK INSERTION AND SKEW
+# Release 1.1's insertion bars apply to the wide outline only.
+CLOCK_TREE = $(PYTHON) scripts/check_clock_tree.py --outline $(or $(1),$(OUTLINE)) --openroad $(OPENROAD) --threads $(CHECK_THREADS)
+
 check-clock-tree:
-	@$(PYTHON) scripts/check_clock_tree.py $(LAYOUT_DEF) --openroad $(OPENROAD) --threads $(CHECK_THREADS) \
-	  $(if $(SPEF_SLOW),--spef-slow $(SPEF_SLOW)) $(if $(SPEF_FAST),--spef-fast $(SPEF_FAST)) --log-dir $(CHECKS_BUILD)/clock_tree
+	@$(call CLOCK_TREE) $(LAYOUT_DEF) $(if $(SPEF_SLOW),--spef-slow $(SPEF_SLOW)) $(if $(SPEF_FAST),--spef-fast $(SPEF_FAST)) \
+	  --log-dir $(CHECKS_BUILD)/clock_tree
 
 # The placed design has no clock tree yet.
 fail-demo-clock-tree:
-	@$(PYTHON) scripts/check_clock_tree.py $(PLACED_DEF) --openroad $(OPENROAD) --threads $(CHECK_THREADS) \
-	  --log-dir $(CHECKS_BUILD)/clock_tree_placed
+	@$(call CLOCK_TREE) $(PLACED_DEF) --log-dir $(CHECKS_BUILD)/clock_tree_placed
 
 # The routed trees judged against a slow-corner skew bar of 0.2 ns, under what they reach.
 fail-demo-clock-skew:
-	@$(PYTHON) scripts/check_clock_tree.py $(LAYOUT_DEF) --openroad $(OPENROAD) --threads $(CHECK_THREADS) \
-	  $(if $(SPEF_SLOW),--spef-slow $(SPEF_SLOW)) $(if $(SPEF_FAST),--spef-fast $(SPEF_FAST)) --skew-slow 0.2 \
-	  --log-dir $(CHECKS_BUILD)/clock_skew_tight
+	@$(call CLOCK_TREE) $(LAYOUT_DEF) $(if $(SPEF_SLOW),--spef-slow $(SPEF_SLOW)) $(if $(SPEF_FAST),--spef-fast $(SPEF_FAST)) \
+	  --skew-slow 0.2 --log-dir $(CHECKS_BUILD)/clock_skew_tight
+
+# The routed design judged as the other outline.
+fail-demo-clock-tree-outline:
+	@$(call CLOCK_TREE,$(OTHER_OUTLINE)) $(LAYOUT_DEF) --log-dir $(CHECKS_BUILD)/clock_tree_outline
+
+# FLOORPLAN
+# The floorplan check itself runs in CI from the top Makefile (check-floorplan). Here the placed design
+# is judged as the other outline.
+fail-demo-floorplan-outline:
+	@$(call need,$(PLACED_DEF),check_floorplan)
+	@$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) --outline $(OTHER_OUTLINE)
 
 # LONG FRAME
 # Complete frames of both copies through the sample port, built in Verilator as the bench is. The stream
@@ -358,7 +383,8 @@ fail-demo-overflow:
 
 # Every demonstration must fail.
 FAIL_DEMOS = fail-demo-overflow fail-demo-occ fail-demo-reset fail-demo-scan-length fail-demo-scan-link fail-demo-utilization \
-             fail-demo-utilization-band fail-demo-clock-tree fail-demo-clock-skew fail-demo-missing fail-demo-long-frame \
+             fail-demo-utilization-band fail-demo-utilization-outline fail-demo-clock-tree fail-demo-clock-skew \
+             fail-demo-clock-tree-outline fail-demo-floorplan-outline fail-demo-missing fail-demo-long-frame \
              fail-demo-long-frame-failed-writes fail-demo-gating fail-demo-scan-enable fail-demo-power-scope \
              fail-demo-power-nets
 
