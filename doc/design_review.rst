@@ -12,7 +12,9 @@ requirements and that plan, and DR-20 to DR-25 are its findings. R-11 to R-13 ca
 release 1.1's README, run records, specification and pictures. R-14 came from reading release 1.2's
 interface. Its fix, a late change of function, had a review of its own with only the requirements, the
 specification and interface changes and the RTL plan, and DR-26 to DR-33 are its findings. R-15 was
-found by the bench of that change. No finding relaxed a requirement.
+found by the bench of that change. The square derivative's floorplan plan (specification, Derivative in
+a square outline) had a review of its own with only the requirements, the specification and that
+plan, and DR-34 to DR-38 are its findings. No finding relaxed a requirement.
 
 Runs of the top-level testbench are named as in ``design.json`` and described in the verification
 notes. Unit testbenches and the own checks are named by their make target, and sign-off checks by the
@@ -484,3 +486,46 @@ name route-14 on release 1.2.
        order and the regions, and the north pins' pitch is recomputed.
      - own utilization check, the die-area goal
      - passed: 2,889.60 x 1,444.80 um, 52.11% on route-9, north pins 8.65 um apart
+   * - DR-34
+     - The Viterbi region between traceback and staging is 784 by 361 um (0.283 mm2), about half of the
+       2:1 die's, so the decoder alone would fill it to 53% to 60% before the combiner, and the decoder
+       front end, the unit with the most flops (1,726), had no region at all in the square's plan.
+     - moderate
+     - The plan extends the decoder side west of the east column over about 600 um, from the FIFO pair's
+       top to the north band, as the Viterbi region did on the 2:1 die. The own utilization check
+       judges that ground as its viterbi and deint_axi regions on the square.
+     - own utilization check (regions at most 0.60), sign-off slack
+     - passed on square-1: viterbi region (x 597 to 2,001 um) 0.541, deint_axi 0.482, every mode met
+   * - DR-35
+     - The plan's north band (122.4 um under the staging macro, "as on the 2:1 die") disagreed by one row
+       with the 2:1 section's 118.6 um.
+     - minor
+     - Both sections give 122.4 um, measured from route-16's staging macro to the core's top row edge.
+     - the floorplan stage's macro listing
+     - passed: 122.40 um on route-16 and on square-1
+   * - DR-36
+     - The north pin pitch was derived from 1,966.16 um, the die less its margins, and called 12 Metal2
+       tracks on both dies; it is 12 or 13 tracks on the square and 18 on the 2:1 die, and the west
+       pins' 12 um is 28 or 29 Metal3 tracks.
+     - minor
+     - The plan gives the pitch from the die less its margins, as the pin script spreads them, and the
+       track counts of both dies.
+     - floorplan check (pin items), the routed DEF's pins
+     - passed on square-1: north pins 5.76 to 6.24 um apart, every pin item passing
+   * - DR-37
+     - The plan put the 2:1 die's farthest sinks 2,450 um east of the controllers; its core is 2,820 um
+       wide and both trees reach the whole north edge, so they lie about 2,780 um east.
+     - minor
+     - The plan gives about 2,950 um Manhattan on the square against about 3,490 um on the 2:1 die.
+     - the clock tree stage's trunk report, own clock tree check
+     - passed on square-1: trunks of 2,446 and 2,341 um against 2,870 and 2,913 um on route-16
+   * - DR-38
+     - The estimator was called centred between the west edge and the FIFO pair but stands 9.6 um west of
+       that midpoint, staging was said to lie under the middle of the north edge, and the core area and
+       several channel widths were rounded from other edges than the script's.
+     - minor
+     - The estimator is centred between the west edge and the FIFO pair's 20 um gap, staging lies under
+       the east 40% of the north edge, and every figure is taken from the placed macros on the core of
+       x 35.04 to 2,001.12 um and y 37.8 to 1,999.62 um.
+     - the floorplan stage's macro listing
+     - passed: the table's figures equal square-1's placed outlines

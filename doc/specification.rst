@@ -462,8 +462,8 @@ Release 1.1 took out the hold multiplexers behind the new clock gates and shared
 same outline gave 50.62% on route-5 (810,384 um2 of cells and 1,195,482 um2 of SRAMs over a 3,962,680
 um2 core). At 52% these need a core of 3,857,435 um2, which the same ring and margins give on a die of
 2,889.60 by 1,444.80 um (4.175 mm2). The macro order, the pin order and the regions are kept, and the
-staging macro's top edge stays 118.6 um below the core's, so the north band keeps its place for the
-port registers (``runs/release_1.1.rst``).
+staging macro's top edge stays 122.4 um below the core's top row edge (measured on route-16), so the
+north band keeps its place for the port registers (``runs/release_1.1.rst``).
 
 The routed utilization must lie within 0.5 points of 52%. The band is needed because the routed cell
 area is not fixed by the outline. Clock tree and repair buffers change from one layout run to the next
@@ -693,8 +693,8 @@ Outline. Release 1.3's routed design (route-16) has 815,524 um2 of cells and 1,1
 a core of 3,858,118 um2, at 52.12%. A square core of the same area is 1,964.2 um a side. The die side
 must be a multiple of 3.36 um so that both track pitches (0.48 um across, 0.42 um up) start on the die
 edge. With the same 35 um margin, since the ring is as wide as on the 2:1 die, a die of 2,036.16 um a side
-gives a core of 1,966.08 by 1,961.82 um on the site and row grid (3,857,106 um2). Route-16's cells and
-SRAMs would stand at 52.14% on it. The die area is 4,145,948 um2, under the goal of 4,283,000 um2.
+gives a core of 1,966.08 by 1,961.82 um on the site and row grid (4,096 sites by 519 rows, 3,857,095
+um2). Route-16's cells and SRAMs would stand at 52.14% on it. The die area is 4,145,948 um2, under the goal of 4,283,000 um2.
 
 Macros. Only two 784 um columns fit across a 1,966 um core, so the east column of the 2:1 layout (FIFO
 pair, traceback and staging) cannot stand beside the symbol buffers, whose two columns take 1,669 um.
@@ -706,11 +706,15 @@ pair, traceback and staging) cannot stand beside the symbol buffers, whose two c
   from the east edge. The column is hung from the north: the staging macro's top edge stands 122.4 um
   below the core's top, as on the 2:1 die, so the north band keeps its depth for the port registers.
   The FIFO pair then sits just above the buffers, at the boundary between the DSP logic to the west and
-  south and the FEC logic above it. Staging is under the middle and east of the north edge, where most
-  of the AXI pins' port registers lie.
-- Middle: the estimator macro (R0) centred between the core's west edge and the FIFO pair, 171.5 um
-  above the buffers as on the 2:1 die, with its logic between them. The framer, the ring and the sample
-  front end fill the west half above it, beside the west pins.
+  south and the FEC logic above it. Staging lies under the east 40% of the north edge.
+- Decoder side: the Viterbi region between traceback and staging is 784 by 361 um, about half of the
+  2:1 die's 1,400 by 360 um, and the decoder front end, which has the most flops of any unit, has no
+  room beside staging. Both therefore extend west of the east column, from the FIFO pair's top to the
+  north band, over about 600 um (x 597 to 1,197 um), as the Viterbi region did on the 2:1 die. The
+  ring's logic shares part of that ground, and the own utilization check holds it to 60% density.
+- Middle: the estimator macro (R0), centred between the core's west edge and the FIFO pair's 20 um gap,
+  171.5 um above the buffers as on the 2:1 die, with its logic between them. The framer, the ring and
+  the sample front end fill the west half above it, beside the west pins.
 
 =========================  ======  ============================  =====================================
 macro                      orient  lower left to upper right     faces
@@ -724,31 +728,34 @@ staging                    R0      (1197.1, 1685.9)              Viterbi region 
 estimator                  R0      (263.5, 759.8)                estimator logic below
 =========================  ======  ============================  =====================================
 
-Channels and gaps (um), from the macros' placed outlines:
+Channels and gaps (um), from the macros' placed outlines on the core of x 35.04 to 2,001.12 um and y
+37.8 to 1,999.62 um:
 
 =========================================  =======  ===================================================
 channel                                    size     notes
 =========================================  =======  ===================================================
-FFT channel between the buffer rows        167.8    1,669 um long, both rows' pins
-gap between the buffer columns             99.7     no cells, routing from the FFT channel to the north
-strip east of the buffers                  297.0    free for logic, 550 um tall
-buffers' upper row to the FIFO pair        39.2     no pins on either edge
-FIFO channel                               116.7    both macros' pins, open to the west only
-FIFO pair to traceback                     22.2     no pins on either edge
-Viterbi region                             361.3    784 um wide, open to the west
-staging to the core's top (north band)     122.4    port registers under the north pins
-under the estimator                        171.5    its pins, above the buffers
-west and east of the estimator             228.4    and 247.7 to the FIFO pair
+FFT channel between the buffer rows        167.76   1,669 um long, both rows' pins
+gap between the buffer columns             99.68    no cells, routing from the FFT channel to the north
+strip east of the buffers                  297.02   free for logic, 550 um tall
+buffers' upper row to the FIFO pair        39.24    no pins on either edge
+FIFO channel                               116.65   both macros' pins, open to the west only
+FIFO pair to traceback                     22.15    no pins on either edge
+Viterbi region                             361.28   784 um wide, open to the west
+staging to the core's top (north band)     122.40   port registers under the north pins
+under the estimator                        171.54   its pins, above the buffers
+west and east of the estimator             228.42   and 247.66 to the FIFO pair
 =========================================  =======  ===================================================
 
-Pins. The 326 north pins keep the fabric tile's order and are spread over the core's width at 1,966.16 /
-326 = 6.03 um (8.65 um on the 2:1 die), still 12 Metal2 tracks apart. The 54 west pins keep their 12 um
-pitch, centred on the die's mid-height (1,018.1 um). The supply pins are the ring's TopMetal2 shapes, as
+Pins. The 326 north pins keep the fabric tile's order and are spread over the die's width less the two
+margins at 1,966.16 / 326 = 6.03 um, so on the 0.48 um Metal2 tracks they stand 12 or 13 tracks apart
+(18 on the 2:1 die). The 54 west pins keep their 12 um pitch (28 or 29 Metal3 tracks), centred on the
+die's mid-height (1,018.1 um). The supply pins are the ring's TopMetal2 shapes, as
 on the 2:1 die.
 
 Clock trunks. The controllers stand beside their clock pins near mid-height on the west edge, as on the
-2:1 die. The farthest sinks now lie about 1,950 um east and 950 um south or north of them, where the 2:1
-die had 2,450 um east, so the trunks come out shorter. A first placement of the square (square-1) gave
+2:1 die. The farthest sinks now lie about 1,950 um east and 950 um south or north of them (about 2,950
+um Manhattan), where on the 2:1 die they lay about 2,780 um east and 690 um north or south (about 3,490
+um), so the trunks come out shorter. A first placement of the square (square-1) gave
 trunks of 2,446 um (clk_dsp) and 2,341 um (clk_fec) from the root to every tap, against 2,870 and 2,913 um
 on route-16, whose slow insertion was 2.285 and 2.192 ns.
 
