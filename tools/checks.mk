@@ -121,7 +121,7 @@ $(CHECKS_BUILD)/cells_liberty.v: $(LIBERTY)
 	mv $@.part $@
 
 SCAN_SIM = cd $(1) && $(POPPY) $(SRAM_MODELS) -I . $(CURDIR)/tests/own/scan_shift_tb.sv $(2) \
-             $(CURDIR)/$(CHECKS_BUILD)/cells_liberty.v $(CURDIR)/tests/own/clock_gate_cells.v \
+             $(abspath $(CHECKS_BUILD)/cells_liberty.v) $(CURDIR)/tests/own/clock_gate_cells.v \
              --top scan_shift_tb --seed 1 > sim.log 2>&1
 
 check-scan: $(CHECKS_BUILD)/cells_liberty.v
