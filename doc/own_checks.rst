@@ -15,8 +15,10 @@ all of these and passes only if each of them fails.
 Inputs
 ------
 
-The checks read the flow's outputs from ``FLOW_BUILD``. Each input can also be given on the make command
-line.
+The checks read the flow's outputs from ``FLOW_BUILD``, the top Makefile's build folder of the outline
+that ``OUTLINE`` names (``build/bbrx`` for the wide outline, ``build/bbrx-square`` for the square). The top
+Makefile passes both on, so ``make checks`` judges the wide layout and ``make OUTLINE=square checks`` the
+square. Each input can also be given on the make command line.
 
 .. list-table::
    :header-rows: 1
@@ -24,11 +26,14 @@ line.
    * - variable
      - default
      - used by
+   * - OUTLINE
+     - wide
+     - floorplan, utilization and region density, clock insertion and skew
    * - SYNTH_NETLIST
-     - ``$(FLOW_BUILD)/bbrx.v``
+     - ``build/bbrx/synth/bbrx.v``, shared by both outlines
      - controllers, four-state reset on the netlist
    * - STITCHED_NETLIST, SCAN_CHAINS
-     - ``2_place.v``, ``place.log``
+     - ``2_place.v``, ``2_place.log``
      - scan shift
    * - PLACED_DEF
      - ``2_place.def``
@@ -120,7 +125,9 @@ before routing the figure is printed for the record. ``fail-demo-utilization-ban
 design against a 55% target and fails.
 
 The regions are rectangles found from the macros, which are identified by master and by the unit that holds
-them, as the floorplan places them.
+them, as the floorplan places them. The script reads ``flow/outline_NAME.tcl`` of ``OUTLINE`` and fails
+on a DEF whose die is not that outline's to 0.01 um, because the regions of one outline mean nothing on
+the other. On the wide outline the regions are:
 
 .. list-table::
    :header-rows: 1
@@ -142,10 +149,31 @@ them, as the floorplan places them.
    * - north_band
      - the top 120 um of the core, the whole width
 
+On the square the east column hangs from the north above the symbol buffers, so the Viterbi region and
+deint_axi lie above the middle and not beside it. symbol_buffers, fifo_channel, viterbi, deint_axi and
+north_band keep the rectangles above. The middle changes and two regions are added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - rectangle on the square
+   * - middle
+     - from the west edge of the core to the FIFO pair, from the top of the symbol buffers to the foot of
+       the Viterbi region (framer, estimator and its macro)
+   * - north_west
+     - from the west edge of the core to the Viterbi region, from its foot to the north band
+   * - east_strip
+     - the strip east of the symbol buffers, from the foot of the core to the FIFO pair (297 um wide)
+
 A region's density is the cell area inside it (cells on its edge count in part) over its area without
 macros. The check passes when every region is at most 60%.
 
-Bad input: the placed DEF with 20,000 cells moved into the FFT channel. The symbol_buffers region read 0.993.
+Bad inputs:
+
+- the placed DEF with 20,000 cells moved into the FFT channel. The symbol_buffers region read 0.993;
+- the square's routed DEF judged as the wide outline (``fail-demo-utilization-outline``). The check failed
+  with "the die is 2036.16 x 2036.16 um, the wide outline's is 2889.60 x 1444.80 um".
 
 Clock insertion and skew
 ------------------------
@@ -164,6 +192,12 @@ its difference from the earliest. Both fast domains must have insertion at most 
 (``--skew-slow``), and insertion no higher than release 1.1's route-9 at either corner (2.411 and 0.993
 ns for clk_dsp, 2.451 and 1.010 ns for clk_fec).
 
+Release 1.1 was laid out in the wide outline, so its insertion figures bind the wide layout only. The
+square is held to the other bars: skew at most 0.35 ns at the slow corner and 0.6 ns at the fast corner,
+and insertion at most 2.7 ns. The outline comes from ``--outline`` (``OUTLINE`` by default, else wide),
+and the check fails when the DEF's die is not that outline's, so a wide layout cannot leave the release
+bars behind by being judged as the square.
+
 A design without a tree fails with the reason "no clock tree": either every arrival is ideal (zero), or
 one net drives more than 32 of the domain's clock pins, which no leaf of a built tree does with the kit's
 fanout limit of 8.
@@ -171,7 +205,9 @@ fanout limit of 8.
 Bad input: the placed DEF, which has no tree. The controllers' outputs drove 2,708 (clk_dsp) and 3,091
 (clk_fec) clock pins directly, and the check failed at both corners with "no clock tree". A second bad
 input, ``fail-demo-clock-skew``, holds the routed trees to a slow-corner skew of 0.2 ns; on route-10 both
-domains failed it (0.279 and 0.275 ns).
+domains failed it (0.279 and 0.275 ns). A third, ``fail-demo-clock-tree-outline``, judges the routed
+design as the other outline. Route-16's final DEF judged as the square failed before any timing with
+"the die is 2889.60 x 1444.80 um, the square outline's is 2036.16 x 2036.16 um".
 
 Long frame
 ----------
@@ -211,6 +247,19 @@ free tracks on it.
 
 Bad input: a log whose last route left two edges over capacity, one of them short of tracks
 (``fail-demo-overflow``). The check failed with "2 gcell edges over capacity, 1 short of tracks".
+
+Floorplan
+---------
+
+``scripts/check_floorplan.py`` holds the placed design and the flow's settings to the floorplan and scan
+targets in CI (``make check-floorplan``, and ``make test-square`` for the square). It reads
+``flow/settings.tcl`` and the outline's own file, ``flow/outline_NAME.tcl`` (``--outline``, ``OUTLINE``
+by default, else wide). The die must be that outline's ``die_width`` by ``die_height`` to 0.01 um. Its
+other items are common to both outlines, and the integration notes list those on the pins.
+
+Bad input: the square's placed DEF judged as the wide outline (``fail-demo-floorplan-outline`` judges
+the placed design as the other outline). The check failed on die_size alone, with "2036.16 x 2036.16 um,
+wide outline" against "2889.60 x 1444.80 um".
 
 Scan chain structure
 --------------------
@@ -363,6 +412,117 @@ and no insertion above release 1.1's at either corner.
      - 0.761
      - 0.911
      - 0.151
+
+The square's first layout, square-1 (final DEF sha256 e688a1db), was built by ``make OUTLINE=square``
+with the flow of 80433a3. We ran the checks on copies of its files with ``OUTLINE=square``: the floorplan
+check on the placed DEF, the tie check on the final DEF, and through ``make -f tools/checks.mk``
+utilization and the clock trees on the final DEF with its hand-off SPEF of each corner, and the
+controllers, the four-state reset, the scan shift, the gated share, the scan_en check and the
+receive-only power on its final netlist. The long-frame runs read the RTL alone, so they were not
+repeated. On route-16's files the
+same make run with ``OUTLINE=wide`` gave the figures above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result on square-1
+   * - floorplan
+     - placed DEF
+     - pass: 2,036.16 x 2,036.16 um, pin channels at most 0.57 dense, 12 chains, longest 550
+   * - utilization and region density
+     - placed and final DEF
+     - pass: 52.31% routed, densest region viterbi at 0.541
+   * - clock insertion and skew
+     - final DEF, hand-off slow and fast SPEF
+     - pass without release 1.1's bars: see the table below
+   * - controllers, four-state reset, scan shift
+     - final netlist, 12 chains
+     - pass
+   * - gated share
+     - final netlist
+     - pass: 96.7% (6,271 of 6,488)
+   * - scan_en distribution
+     - final netlist, slow SPEF
+     - pass: 6,488 scan flops and 1,160 gates, worst slack 19.656 ns against 25.194 ns
+   * - receive-only power
+     - final netlist, nominal SPEF
+     - pass: 12.24 mW, 166,800 of 166,800 pins annotated
+   * - tie cells (final stage)
+     - final DEF
+     - pass: 2,683 ties, 6,547 loads, longest 30.5 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - region on square-1
+     - placed
+     - routed
+   * - symbol_buffers
+     - 0.288
+     - 0.315
+   * - fifo_channel
+     - 0.397
+     - 0.445
+   * - east_strip
+     - 0.000
+     - 0.000
+   * - middle
+     - 0.304
+     - 0.317
+   * - north_west
+     - 0.041
+     - 0.042
+   * - viterbi
+     - 0.517
+     - 0.541
+   * - deint_axi
+     - 0.463
+     - 0.482
+   * - north_band
+     - 0.262
+     - 0.288
+
+The placement left the strip east of the symbol buffers empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - sinks (SRAM pins)
+     - earliest (ns)
+     - insertion (ns)
+     - skew (ns)
+   * - slow
+     - clk_dsp
+     - 2,738 (7)
+     - 1.994
+     - 2.274
+     - 0.280
+   * - slow
+     - clk_fec
+     - 3,299 (4)
+     - 1.754
+     - 2.040
+     - 0.286
+   * - fast
+     - clk_dsp
+     - 2,738 (7)
+     - 0.805
+     - 0.944
+     - 0.139
+   * - fast
+     - clk_fec
+     - 3,299 (4)
+     - 0.723
+     - 0.865
+     - 0.142
+
+Each new fail demo failed on both layouts, judged as the other outline, and the existing utilization
+and clock demos failed on square-1 as on route-16 (the FFT channel crowded to 0.824, 52.31% against a
+55% target, no clock tree on the placed DEF, and 0.280 and 0.286 ns of slow skew against 0.2 ns).
 
 Release 1.0's route-4 gave 2.132 and 2.069 ns of insertion and 0.201 and 0.210 ns of skew at the slow
 corner, and 51.96% utilization (``runs/release_1.0.rst``). The gates and their buffers took the place of
