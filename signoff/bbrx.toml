@@ -7,6 +7,10 @@ design = "design.json"
 # against the same limits, with the same synthesized netlist, constraints and settings.
 name = "bbrx$variant"
 
+# The failed_writes run takes about 1,040 s of CPU time on the final netlist against the 20-minute time-out
+# of a gate-level run, so two of its seeds ran out of time on a loaded machine. Every time-out is doubled.
+patience = 2
+
 [vars]
 variant = ""
 
