@@ -171,7 +171,7 @@ macros. The check passes when every region is at most 60%.
 
 Bad inputs:
 
-- the placed DEF with 20,000 cells moved into the FFT channel. The symbol_buffers region read 0.993;
+- the placed DEF with 20,000 cells moved into the FFT channel. The symbol_buffers region read 0.993 when the demo was first run, and 0.822 on route-16's placed DEF;
 - the square's routed DEF judged as the wide outline (``fail-demo-utilization-outline``). The check failed
   with "the die is 2036.16 x 2036.16 um, the wide outline's is 2889.60 x 1444.80 um".
 

@@ -785,6 +785,11 @@ Scan, ties and fill. The chains are stitched by location after the first placeme
 follows the new placement, with the same limit of 12 chains of at most 700 flops of one domain each.
 Ties are placed beside their loads and fill is drawn over the new outline by the same scripts.
 
+As built, square-1 (``runs/derivative_square.rst``) has trunks of 2,446 um (clk_dsp) and 2,341 um
+(clk_fec), slow insertion of 2.274 and 2.040 ns with skew of 0.280 and 0.286 ns, 52.31% utilization with
+the decoder side's regions at 0.541 and 0.482 density, and a static drop of 0.062% on VDD and 0.050% on
+VSS. Sign-off feeds the grid from every TopMetal2 pin shape, not from the ring alone.
+
 Power
 =====
 
