@@ -8,8 +8,10 @@ clk_fec, sends decoded frames on a 32-bit stream on clk_fec and is controlled ov
 clk_ring. These notes give what the chip team must provide around it and what it receives. The
 interface document gives every port, register and outcome, and the specification gives the design.
 
-The block is signed off at release 1.3 on route-16, and releases 1.2 (route-14), 1.1 (route-9) and 1.0
-(route-4) stay signed off at their own commits. Release 1.3 adds the failed-write marks and the
+The block is signed off at release 1.4 on route-16, release 1.3's layout, which the flow of release 1.4
+rebuilds byte for byte, and a derivative in a square outline is signed off on square-1 (Square
+derivative, below). Releases 1.3 (route-16), 1.2 (route-14), 1.1 (route-9) and 1.0 (route-4) stay
+signed off at their own commits. Release 1.3 adds the failed-write marks and the
 read-only register FAILED_SLOTS (0x17) to the register map, with no new port. The views below are built by the Makefile from the routed database, and the README lists what
 is still open.
 
@@ -570,6 +572,77 @@ final netlist and extracts its own parasitics from that DEF.
      - That they time the block as the sources do. They are written with the slow libraries and no
        parasitics, so the register against which each port budget is set can differ from the one that
        sign-off picks on extracted wires.
+
+Square derivative
+=================
+
+The block is also built on a square die, for floorplan slots that the 2:1 die does not fit. It has the
+same RTL, netlist, constraints, ports, pin order and supplies as the 2:1 block; only the outline, the
+macro placement and what follows from them differ. ``make OUTLINE=square views`` builds its views, the
+same files as the table above, into ``build/bbrx-square/views/``, and sign-off judges it as
+``bbrx-square``. The 2:1 block stays the release, and ``runs/derivative_square.rst`` gives the
+derivative's runs and figures beside the 2:1 block's.
+
+Outline and pins. The die is 2,036.16 um a side with the same 35 um margin. The 326 north pins keep the
+fabric tile's order on Metal2, spread over the die's width less the margins, and the 52 west pins keep
+their order, layer and 12 um pitch about the die's mid-height, so only their absolute positions change.
+
+Power. The grid is built by the same script over the square core: the same ring, straps and SRAM grid.
+The supply pins are again every TopMetal2 shape, the ring's north and south sides and the horizontal
+straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 22 32
+
+   * - figure
+     - corner
+     - value
+     - run (record, section)
+   * - die, width x height
+     - none
+     - 2,036.16 x 2,036.16 um (core 1,966.08 x 1,961.82 um)
+     - square-1, make OUTLINE=square signoff at 55cd966, sign-off (size)
+   * - north pin pitch
+     - none
+     - 6.24 um median (5.76 to 6.24), on the 0.48 um grid
+     - square-1, the final DEF's pins
+   * - clock pin heights above the die's south edge
+     - none
+     - clk_ring 1,096.2, scan_clk 1,084.0, clk_dsp 1,060.1, clk_fec 1,036.1 um
+     - square-1, the final DEF's pins (die height 2,036.16 um)
+   * - supply pin shapes, VDD / VSS
+     - none
+     - 34 / 35 on TopMetal2
+     - square-1, make OUTLINE=square signoff at 55cd966, sign-off (ir)
+   * - clk_dsp insertion, latest pin / skew
+     - slow / fast
+     - 2.274 / 0.944 ns; 0.280 / 0.139 ns
+     - square-1, make OUTLINE=square signoff at 55cd966, own clock tree check, hand-off SPEF with fill
+   * - clk_fec insertion, latest pin / skew
+     - slow / fast
+     - 2.040 / 0.865 ns; 0.286 / 0.142 ns
+     - square-1, make OUTLINE=square signoff at 55cd966, own clock tree check, hand-off SPEF with fill
+   * - static IR drop, VDD / VSS
+     - typical
+     - 0.75 mV (0.062%) / 0.60 mV (0.050%)
+     - square-1, make OUTLINE=square signoff at 55cd966, sign-off (ir)
+   * - total power, workload activity
+     - typical
+     - 41.72 mW (51.54 mW with the SRAMs' accesses counted)
+     - square-1, make OUTLINE=square signoff at 55cd966, sign-off (power), ``scripts/macro_access_power.py``
+   * - total power, receive only at the real sample rate
+     - typical
+     - 12.24 mW
+     - square-1, make OUTLINE=square signoff at 55cd966, own checks (power-receive)
+   * - global density after fill, Activ / Metal1 to Metal5 / TopMetal1, TopMetal2
+     - none
+     - 35.94% / 43.57, 40.64, 41.78, 45.77, 38.59% / 32.00, 36.58%
+     - square-1, make OUTLINE=square signoff at 55cd966, sign-off (drc, density deck)
+   * - worst setup / hold slack on the router's extraction, with fill
+     - slow / fast
+     - +0.294 ns (func and capture, clk_dsp) / +0.093 ns
+     - square-1, make OUTLINE=square signoff at 55cd966, the flow's route reports
 
 Timing exceptions
 =================

@@ -486,6 +486,11 @@ same make run with ``OUTLINE=wide`` gave the figures above.
 
 The placement left the strip east of the symbol buffers empty.
 
+``make OUTLINE=square signoff`` from a clean checkout of 55cd966 then ran every own check of ``make
+checks`` on square-1's own build, the two long-frame runs included, and all passed with the figures of
+these tables: 96.7% of 6,488 functional flops gated (lowest unit the FIFO, 76.4%), the latest scan_en
+pin at 5.54 ns against 25.19 ns, and 12.24 mW of receive-only power (``runs/derivative_square.rst``).
+
 .. list-table::
    :header-rows: 1
 
