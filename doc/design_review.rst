@@ -20,7 +20,8 @@ Runs of the top-level testbench are named as in ``design.json`` and described in
 notes. Unit testbenches and the own checks are named by their make target, and sign-off checks by the
 group name that the sign-off log prints. The status gives what was run on the design as it now stands:
 the bench under sign-off (all ten runs pass on the RTL), the two long-frame runs of the own checks, and
-the whole sign-off run of release 1.3's layout (``runs/release_1.3.rst``). Rows whose status names
+the whole sign-off run of release 1.3's layout (``runs/release_1.3.rst``), and for DR-34 to DR-38 the
+square derivative's square-1 (``runs/derivative_square.rst``). Rows whose status names
 route-3 or route-4 were last run on release 1.0, rows that name route-9 on release 1.1, and rows that
 name route-14 on release 1.2.
 
