@@ -577,7 +577,7 @@ Square derivative
 =================
 
 The block is also built on a square die, for floorplan slots that the 2:1 die does not fit. It has the
-same RTL, netlist, constraints, ports, pin order and supplies as the 2:1 block; only the outline, the
+same RTL, netlist, constraints, ports, pin order and supplies as the 2:1 block. Only the outline, the
 macro placement and what follows from them differ. ``make OUTLINE=square views`` builds its views, the
 same files as the table above, into ``build/bbrx-square/views/``, and sign-off judges it as
 ``bbrx-square``. The 2:1 block stays the release, and ``runs/derivative_square.rst`` gives the
