@@ -716,17 +716,17 @@ pair, traceback and staging) cannot stand beside the symbol buffers, whose two c
   171.5 um above the buffers as on the 2:1 die, with its logic between them. The framer, the ring and
   the sample front end fill the west half above it, beside the west pins.
 
-=========================  ======  ============================  =====================================
-macro                      orient  lower left to upper right     faces
-=========================  ======  ============================  =====================================
-symbol buffers 0 and 2     MX      (35.5, 37.8), (919.6, 37.8)   FFT channel above
-symbol buffers 1 and 3     R0      (35.5, 396.9), (919.6, 396.9) FFT channel below
-soft-bit FIFO, high        MX      (1295.6, 627.5)               FIFO channel above
-soft-bit FIFO, low         R0      (1295.6, 963.9)               FIFO channel below
-traceback                  MX      (1197.1, 1205.8)              Viterbi region above
-staging                    R0      (1197.1, 1685.9)              Viterbi region below
-estimator                  R0      (263.5, 759.8)                estimator logic below
-=========================  ======  ============================  =====================================
+=========================  ======  ==============================  ===========================
+macro                      orient  lower left corners (um)         faces
+=========================  ======  ==============================  ===========================
+symbol buffers 0 and 2     MX      (35.5, 37.8), (919.6, 37.8)     FFT channel above
+symbol buffers 1 and 3     R0      (35.5, 396.9), (919.6, 396.9)   FFT channel below
+soft-bit FIFO, high        MX      (1295.6, 627.5)                 FIFO channel above
+soft-bit FIFO, low         R0      (1295.6, 963.9)                 FIFO channel below
+traceback                  MX      (1197.1, 1205.8)                Viterbi region above
+staging                    R0      (1197.1, 1685.9)                Viterbi region below
+estimator                  R0      (263.5, 759.8)                  estimator logic below
+=========================  ======  ==============================  ===========================
 
 Channels and gaps (um), from the macros' placed outlines on the core of x 35.04 to 2,001.12 um and y
 37.8 to 1,999.62 um:
