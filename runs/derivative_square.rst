@@ -209,7 +209,9 @@ What failed or went unchecked
   checks first ran on copies of square-1's files beside the first record run, CI and the extra rules.
 - Commit 69ac472 says that the floorplan check gives the wide outline's placed design "the same lines";
   its first line changed from die_aspect to die_size, and every other line is the same.
-- The 2:1 layout was not run through sign-off again. Its final DEF, rebuilt from synthesis with the
+- The 2:1 layout's make signoff was not repeated. Its final DEF, rebuilt from synthesis with the
   outline scripts, is byte-identical to route-16's (sha256 c47e746b, the input that release 1.3's
-  release run recorded), and so are the floorplan, placement, clock tree, global route and detailed
-  route DEFs.
+  release run recorded), and so are the synthesized netlist and the floorplan, placement, clock tree,
+  global route and detailed route DEFs. Its release run with release 1.4's configuration (the outline
+  variable and the doubled time-outs) at dcd0e7a on route-16's build ended in SIGNOFF PASS (30 passed,
+  record 16 of 16) in 73 minutes. Its own checks stand from release 1.3's make signoff.

@@ -29,3 +29,4 @@ route-15,"release 1.3's RTL through the whole flow with release 1.2's floorplan,
 route-16,"gate copies split where their pins straddle an SRAM; the global-route gate passes an edge over the booked capacity that still has free tracks (1 edge); clocks 27 of 27",32,46503,6498,+0.417 (with fill; sign-off +0.582),0,+0.026 (with fill; sign-off +0.059),1 edge over the booked capacity with free tracks,0 (router),,release_1.3.rst
 release-1.3,"route-16: make signoff with --record from a clean checkout of 7a9527d (SIGNOFF PASS, every own check passing), the release run at 8366b45 (SIGNOFF PASS, record 16 of 16) and the extra DRC rules on the same layout (pass)",32,46503,6498,+0.582 (sign-off clk_dsp func slow; +0.417 with fill),0,+0.059 (sign-off func fast; +0.026 with fill),1 edge over the booked capacity with free tracks,0 (DRC main rules with density; extra rules 0),2.011,release_1.3.rst
 square-1,"the square outline (die 2036.16 um a side) through the whole flow with release 1.3's netlist, constraints and settings, the east column hung from the north; placement setup +0.707 (estimate), global route no edge short of tracks (tightest 106%), routed 0 violations; route reports pass, own clock check passes",32,47693,6498,+0.294 (with fill; sign-off +0.389),0,+0.093 (with fill; sign-off +0.079),0 (no edge short of tracks),0 (router),2.018,derivative_square.rst
+release-1.4,"route-16 (2:1, final DEF rebuilt byte for byte) and square-1: make OUTLINE=square signoff with --record from a clean checkout of 55cd966 (SIGNOFF PASS, every own check passing; a first run at 74ebde7 failed gatesim by time-out), the square's release run at dcd0e7a (SIGNOFF PASS, record 16 of 16), the extra DRC rules on its GDS (pass), the 2:1 release run at dcd0e7a (SIGNOFF PASS, record 16 of 16)",32,47693,6498,+0.389 (sign-off square clk_dsp func slow; +0.294 with fill),0,+0.079 (sign-off square func fast; +0.093 with fill),0 (no edge short of tracks),0 (DRC main rules with density; extra rules 0),2.018,derivative_square.rst

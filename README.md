@@ -9,34 +9,45 @@ hierarchy and no separate flat timing run.
 
 <img src="runs/bbrx_routed.png" width="480" alt="routed bbrx">
 
-The picture is route-16, release 1.3's layout on its 52% outline with its metal fill (the blue ground),
-drawn by `make picture-routed` with each SRAM labelled by its role. `runs/bbrx_placed.png` shows the
-placed design with the cells coloured by unit.
+The picture is route-16, the 2:1 block's layout on its 52% outline with its metal fill (the blue
+ground), drawn by `make picture-routed` with each SRAM labelled by its role. `runs/bbrx_placed.png` shows the
+placed design with the cells coloured by unit. The square derivative's routed layout is
+[runs/bbrx_square_routed.png](runs/bbrx_square_routed.png) (`make OUTLINE=square picture-routed`).
 
-**Release 1.3 is signed off at commit 8366b45.** It is a late change of function: a DRAM write whose
-response is not OKAY now marks the slot of its frame, every decode reads a copy from a marked slot as
-erasures, and the new read-only register FAILED_SLOTS (0x17) shows the marked slots (`doc/interface.rst`,
-Failed writes; R-14 in `doc/design_review.rst`). The specification and the interface came first, then a
-review of the change, the model, the bench and the RTL; the failing case fails on release 1.2's RTL and
-passes on release 1.3's (`runs/rtl_freeze.rst`). There is no new port, and the floorplan, pins, power
-grid, clock plan and settings are release 1.2's. From a clean checkout of 7a9527d, `make signoff` builds
-route-16, its whole sign-off run (with `--record`) ends in SIGNOFF PASS and every own check passes. The
-release run (`signoff run signoff/bbrx.toml --release`) on that build ends in SIGNOFF PASS, and the
-kit's extra DRC rules pass on the same GDS (`runs/release_1.3.rst`). Timing with the fill stays the one
-item in `signoff/pending`, tried again with this sign-off version: sign-off's extraction still leaves
-the fill out, and the flow's route reports with fill stand in for it. The commits after 7a9527d change
-no flow stage, constraint, RTL or testbench.
+**Release 1.4 is signed off at commit dcd0e7a.** It adds a derivative of the block in a square outline, for
+floorplan slots that a 2:1 rectangle does not fit, built from the same RTL, synthesized netlist,
+constraints and flow settings. The outline is now a parameter of the flow: `make` builds the 2:1 block,
+the release, in `build/bbrx`, and `make OUTLINE=square` builds the derivative in `build/bbrx-square`,
+with every stage script shared and each outline's die and macro arrangement in `flow/outline_wide.tcl`
+and `flow/outline_square.tcl`. Its plan is in the specification (Derivative in a square outline), and
+its review's findings DR-34 to DR-38 are in `doc/design_review.rst`.
 
-Release 1.2 stays signed off at commit f7f1897 (`runs/release_1.2.rst`), release 1.1 at 7dba369
-(`runs/release_1.1.rst`) and release 1.0 at 8709867 (`runs/release_1.0.rst`). Each builds from its own
-commit.
+- The 2:1 block is release 1.3's layout, route-16. Rebuilt from synthesis with the outline scripts, its
+  final DEF is byte-identical to route-16's (sha256 c47e746b, the input of release 1.3's release run),
+  so its figures below stand. The release run with release 1.4's configuration (`signoff run
+  signoff/bbrx.toml --release`) at dcd0e7a on route-16's build ended in SIGNOFF PASS (30 passed,
+  record 16 of 16).
+- The square derivative is square-1. From a clean checkout of 55cd966, `make OUTLINE=square signoff`
+  builds it, its whole sign-off run (with `--record`) ends in SIGNOFF PASS and every own check passes.
+  The release run (`signoff run signoff/bbrx.toml -D variant=-square --release`) on that build ends in
+  SIGNOFF PASS, and the kit's extra DRC rules pass on the same GDS (`runs/derivative_square.rst`).
 
-## Targets and results
+Timing with the fill stays the one item in `signoff/pending`, tried again on the square: sign-off's
+extraction still leaves the fill out, and the flow's route reports with fill stand in for it.
 
-Every figure comes from route-16, built by `make signoff` from a clean checkout of 7a9527d. "Release
-run" figures are from the release run on that build, the others from the make signoff run and its own
-checks (`runs/release_1.3.rst`, which gives release 1.2's figures beside them). Sign-off groups are
-named as its log prints them.
+Release 1.3 stays signed off at commit 8366b45 (`runs/release_1.3.rst`). It was the last change of
+function: a refused DRAM write marks its frame's slot, a marked copy is decoded as erasures, and the
+register FAILED_SLOTS (0x17) shows the marks (R-14). Release 1.2 stays signed off at f7f1897
+(`runs/release_1.2.rst`), release 1.1 at 7dba369 (`runs/release_1.1.rst`) and release 1.0 at 8709867
+(`runs/release_1.0.rst`). Each builds from its own commit.
+
+## Targets and results: the 2:1 block
+
+Every figure comes from route-16, built by `make signoff` from a clean checkout of 7a9527d (release
+1.3), whose final DEF the flow of release 1.4 rebuilds byte for byte. "Release run" figures are from
+the release run on that build, the others from the make signoff run and its own checks
+(`runs/release_1.3.rst`, which gives release 1.2's figures beside them). Sign-off groups are named as
+its log prints them.
 
 | target | limit | measured | run (record) |
 |---|---|---|---|
@@ -74,6 +85,34 @@ named as its log prints them.
 | long top-level run, complete frames of both copies | automatic decodes equal the model | pass, 1,588 symbols | own checks (`long_frame.rst`) |
 | failed DRAM writes (R-14): a refused copy decoded as erasures | the failing case decodes as the good copy alone | pass, and fails on release 1.2's RTL: bench runs failed_writes and mark_clear, long run of six frames with refused writes | release run, own checks (`rtl_freeze.rst`, `long_frame.rst`) |
 
+## Square derivative
+
+The same block on a square die of 2,036.16 um a side, square-1, built by `make OUTLINE=square signoff`
+from a clean checkout of 55cd966. Its limits are the 2:1 block's, and every row of the table above that
+this one leaves out has the same result on both (the bench, coverage, mutants, equivalence, the
+netlist simulations, LVS, electrical and clocks checks, the long runs, the synthesized cells and the
+frame cycles). The picture is
+[runs/bbrx_square_routed.png](runs/bbrx_square_routed.png), and `runs/derivative_square.rst` gives the
+derivation, the runs and a table against the 2:1 block.
+
+| target | limit | measured on square-1 | run |
+|---|---|---|---|
+| setup, every mode at slow, typical and fast | no failing endpoint | worst +0.389 ns (clk_dsp, func and capture, slow), without fill | record and release runs |
+| hold, every mode at slow, typical and fast | no failing endpoint | worst +0.079 ns (fast), without fill | record and release runs |
+| setup and hold with the metal fill | no failing endpoint | +0.294 ns / +0.093 ns, every mode at slow and fast | the flow's route reports (`fill_timing` in `signoff/pending`) |
+| clock skew, slow / fast | at most 0.35 ns / 0.6 ns | clk_dsp 0.280 / 0.139 ns, clk_fec 0.286 / 0.142 ns | own checks |
+| insertion delay, slow / fast | 2.7 ns | clk_dsp 2.274 / 0.944 ns, clk_fec 2.040 / 0.865 ns | own checks |
+| die area | at most 4,283,000 um2 | 4,145,948 um2 | record run (goals) |
+| utilization, routed | 52% +/- 0.5 points | 52.31%, densest region 0.541 | own checks |
+| layer density after fill | the kit's density rules | Activ 35.94%, Metal1 to Metal5 38.59 to 45.77%, TopMetal1 32.00%, TopMetal2 36.58% | record run (drc) |
+| DRC, main rules / extra rules | clean, no waiver | 0 / 0 (862 rules with density) | record run, `signoff/bbrx_extra_drc.toml -D variant=-square` |
+| static IR drop, VDD / VSS | 3% | 0.062% / 0.050% | record run (ir) |
+| power, workload / receive only, typical | at most 63 mW / 24.33 mW | 41.72 mW (51.54 mW counted) / 12.24 mW | record run, own checks |
+| functional flops gated | at least 70% in every unit | 96.7% (6,271 of 6,488), lowest unit 76.4% (FIFO) | own checks |
+| scan chains, scan_en | 12 of at most 700, one domain each; within 25.19 ns | 12 chains of 462 to 550 flops; latest pin 5.54 ns | floorplan check, own checks |
+| cells, routed / tie cells | as for the 2:1 block | 47,693 / 2,683 ties, longest 30.5 um | record run (placement), final stage's check |
+| controllers, scan shift, four-state reset on the final netlist | as for the 2:1 block | pass | own checks |
+
 ## Closed and open
 
 Closed:
@@ -96,15 +135,35 @@ Closed:
 - the gate stage balanced across each fast tree: slow skew 0.255 and 0.317 ns with insertion below
   release 1.1's at both corners
 - route-16, whose whole sign-off ends in SIGNOFF PASS with every own check passing, and the release run
-- the findings R-7 to R-14 and DR-20 to DR-26, DR-28 to DR-30, DR-32 and DR-33 of the design review
+- the outline as a parameter of the flow (`OUTLINE=wide`, the default, or `square`), with one set of
+  stage scripts: the 2:1 block's final DEF rebuilt byte for byte, the own floorplan, utilization and
+  clock checks taking the outline's figures from the same parameter, each with a fail demo that judges a
+  layout as the other outline, and CI placing and checking the square's floorplan
+- the square derivative square-1: its plan in the specification and its review (DR-34 to DR-38, each
+  fixed in the plan), its whole sign-off with `--record` and its release run in SIGNOFF PASS, the extra
+  DRC rules on its GDS, every own check passing, and its views in `build/bbrx-square/views/`
+- the findings R-7 to R-14, DR-20 to DR-26, DR-28 to DR-30 and DR-32 to DR-38 of the design review
 
 Open:
 
 - Sign-off's extraction leaves out the metal fill: the filled and the unfilled DEF give it the same
   parasitics, so its slack is that without fill. Tried again with sign-off 1.6d on release 1.3's first
-  layout, with the same result. The item stands in `signoff/pending` with a reason that starts with
-  'tool:'. The flow's route reports, on the router's extraction, which does see the fill, stand in for
-  it: worst setup +0.417 ns and hold +0.026 ns in every mode at slow and fast.
+  layout and on square-1 (423.158 pF of wire at slow either way), with the same result. The item stands
+  in `signoff/pending` with a reason that starts with 'tool:'. The flow's route reports, on the router's
+  extraction, which does see the fill, stand in for it: worst setup +0.417 ns and hold +0.026 ns on
+  route-16, +0.294 ns and +0.093 ns on square-1, in every mode at slow and fast.
+- The square's first record run failed sign-off's gatesim by time-out: two seeds of failed_writes on
+  the final netlist, which need about 1,040 s of CPU time against the 20-minute time-out, ran out of it
+  beside other runs. Sign-off's time-outs are now doubled (`patience = 2`) for both outlines, and the
+  second run is the record. The 2:1 block's release 1.3 runs passed that check with 17 to 19 minutes of
+  wall time. The own receive-only power run, 4 minutes alone, came within a minute of its 30-minute
+  time-out on a loaded machine.
+- The 2:1 block's make signoff was not repeated at release 1.4: its final DEF is byte-identical to
+  route-16's, its own checks stand from 7a9527d, and only its release run was made again.
+- On the square, the strip east of the symbol buffers and the north-west corner took almost no cells
+  (densities 0.000 and 0.042), so the core is larger than the cells need; the specification holds the
+  outline at the 2:1 die's utilization. The plan's IR estimate for a grid fed from its ring alone is not
+  tested by sign-off, which feeds it from every TopMetal2 pin shape.
 - A mark outlives a change of NUM_SLOTS, so a slot that firmware keeps above NUM_SLOTS for replays stays
   marked until the decoder's reset, whatever is written into it (DR-27). The interface tells firmware to
   replay from a slot not marked since that reset; slot 7 never is.
@@ -151,10 +210,13 @@ Open:
 make test
 ```
 
-CI runs it through `.ci/run` (15 minutes 7 seconds from a fresh clone with an empty HOME at 1c494ce, most of it the mutants; 17 minutes 37 seconds at 2a82e91 beside the make signoff run): the
-sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its timing
-in every mode, the floorplan check, the equivalence of the placed netlist with the RTL (in two steps
-through the synthesized netlist, `runs/equivalence.rst`) and the early sign-off run on the placed DEF.
+CI runs it through `.ci/run` (18 minutes 58 seconds from a fresh clone with an empty HOME at 5f37246,
+beside the 2:1 block's release run, most of it the mutants; 20 minutes 7 seconds at 8b58475 beside the
+square's first record run): the sign-off's lock, design, bench, coverage and mutant checks, the
+flow through placement with its timing in every mode, the floorplan check, the equivalence of the placed
+netlist with the RTL (in two steps through the synthesized netlist, `runs/equivalence.rst`), the early
+sign-off run on the placed DEF, and then the square derivative's floorplan and placement with its timing
+in every mode and its floorplan check (`make test-square`).
 
 ```
 make signoff
@@ -167,7 +229,16 @@ share, the scan_en distribution and the receive-only power. It runs outside CI. 
 folder it took 139 minutes at 7a9527d, beside the extra DRC run below and a CI run; the gate-level
 runs, the mutants and the failed-write long run take most of it.
 
-The kit's extra DRC rules run apart from it, for about an hour:
+```
+make OUTLINE=square signoff
+```
+
+does the same for the square derivative in `build/bbrx-square`, with the 2:1 build's synthesis, and
+judges it as `bbrx-square` (`signoff run signoff/bbrx.toml -D variant=-square`). From an empty build
+folder at 55cd966 it took 130 minutes, the last 50 beside the release run and the extra DRC run.
+
+The kit's extra DRC rules run apart from them, for about an hour each (add `-D variant=-square` for the
+square):
 
 ```
 signoff run signoff/bbrx_extra_drc.toml --only drc --out build/so_extra_drc
@@ -191,7 +262,7 @@ signoff run signoff/bbrx_extra_drc.toml --only drc --out build/so_extra_drc
 | `tb/` | top-level testbench and its DRAM, stream, sample and ring models |
 | `tests/` | cases written by `scripts/gen_cases.py`, unit testbenches, own-check testbenches |
 | `constraints/` | SDC of the three modes, by clock and interface |
-| `flow/` | the layout's stages and settings, the pin order |
+| `flow/` | the layout's stages and settings, each outline's die and macro arrangement (`outline_*.tcl`), the pin order |
 | `scripts/` | pin order generator, floorplan, utilization, clock, scan, gating, tie and power checks, GDS merge |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration and limits |
