@@ -192,6 +192,20 @@ in the FFT's butterfly, a path of logic depth whose capture register's clock arr
 launch register's. The east strip beside the symbol buffers took no cells (density 0.000), and the
 north-west corner almost none (0.042), so the square has room the placer did not need.
 
+Lines of the square's release run at dcd0e7a:
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed, 265 s
+   PASS  clocks       27 of 27 items passed, 565 s
+   PASS  drc          3 of 3 items passed, 2028 s
+   PASS  ir           2 of 2 items passed, 2067 s
+   PASS  gatesim      20 of 20 items passed, 3738 s
+   PASS  mutants      2 of 2 items passed, 4164 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bbrx-square: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 What failed or went unchecked
 =============================
 
