@@ -589,8 +589,9 @@ that domain's link. Access is one of:
 - WO: a bit that acts when it is written as 1 and reads as 0.
 
 No register is cleared by a read or by writing ones to it. Bits outside the fields read as 0 and are
-ignored on writes. Addresses 0x0C to 0x0F and 0x18 to 0x1F are unmapped: a read returns 0 and a write
-changes nothing, and both set the error bit.
+ignored on writes. Addresses 0x0F and 0x18 to 0x1F are unmapped: a read returns 0 and a write
+changes nothing, and both set the error bit. The self-test's registers at 0x0C to 0x0E are given under
+Memory self-test.
 
 The reset column gives the value read after the reset that the next column names. A shadow is cleared
 by rst_ring_n alone, and the fast domain's copy of it is reloaded from the shadow after its own reset.
@@ -601,7 +602,7 @@ Each counter is 16 bits and stops at 0xFFFF.
    :header: address, register, bits, field, access, reset, cleared by, meaning
    :widths: 7, 13, 6, 12, 6, 10, 10, 36
 
-   0x00, ID, 31:0, ID, RO, 0x0BB50001, none, "block identity, a constant"
+   0x00, ID, 31:0, ID, RO, 0x0BB50002, none, "block identity and revision, a constant (0x0BB50001 up to release 1.4)"
    0x01, CTRL, 0, DSP_ENABLE, RW, 0, rst_ring_n, lets samples in (clk_dsp)
    0x01, CTRL, 1, FEC_ENABLE, RW, 0, rst_ring_n, lets soft bits be stored (clk_fec)
    0x01, CTRL, 2, AUTO_DECODE, RW, 0, rst_ring_n, queues a decode for every stored pair (clk_fec)
@@ -848,6 +849,139 @@ behind it releases two edges of its own clock after the pin rises.
        stay set in clk_fec, and both read their values again once the links are up.
 
 In test mode every reset synchronizer is bypassed and each domain's logic is reset straight from its pin.
+
+Memory self-test
+================
+
+Each fast domain can test its SRAMs with its own controller at its functional clock (specification,
+Memory self-test). Firmware or the tester starts a test with MBIST_START and reads the result in
+MBIST_DSP and MBIST_FEC. A test takes 12,294 cycles of its clock once it runs: 103.2 us for the DSP
+and 106.9 us for the FEC.
+
+Registers
+---------
+
+MBIST_START is a command register like DEC_CMD's START. Each bit written as 1 is sent to its domain
+as a command, once the domain is open, and reads as 0. MBIST_DSP and MBIST_FEC are status copies,
+refreshed by every round of their domain's link.
+
+.. csv-table::
+   :header: address, register, bits, field, access, reset, cleared by, meaning
+   :widths: 7, 13, 6, 12, 6, 10, 10, 36
+
+   0x0C, MBIST_START, 0, DSP, WO, 0, none, starts the DSP domain's test
+   0x0C, MBIST_START, 1, FEC, WO, 0, none, starts the FEC domain's test
+   0x0D, MBIST_DSP, 0, BUSY, RO, 0, "rst_ring_n, rst_dsp_n", a start was accepted and the test has not ended (copy)
+   0x0D, MBIST_DSP, 1, DONE, RO, 0, "rst_ring_n, rst_dsp_n", the last accepted test ran to its end (copy)
+   0x0D, MBIST_DSP, 2, REFUSED, RO, 0, "rst_ring_n, rst_dsp_n", the last start was refused (copy)
+   0x0D, MBIST_DSP, 3, WAITING, RO, 0, "rst_ring_n, rst_dsp_n", the accepted test waits for the chain to drain or for the FIFO lock (copy)
+   0x0D, MBIST_DSP, 14:8, FAIL, RO, 0, "rst_ring_n, rst_dsp_n", "bit p: port p failed in the last accepted test. Ports 0 to 3 are the symbol buffers, 4 the estimates, 5 and 6 port A of the low and high FIFO macros (copy)"
+   0x0D, MBIST_DSP, 19:16, FIRST_ELEMENT, RO, 0, "rst_ring_n, rst_dsp_n", element of the first failing read (copy)
+   0x0D, MBIST_DSP, 22:20, FIRST_PORT, RO, 0, "rst_ring_n, rst_dsp_n", port of the first failing read, the lowest when several fail in one cycle (copy)
+   0x0D, MBIST_DSP, 31:23, FIRST_ADDRESS, RO, 0, "rst_ring_n, rst_dsp_n", word address of the first failing read (copy)
+   0x0E, MBIST_FEC, 3:0, "BUSY, DONE, REFUSED, WAITING", RO, 0, "rst_ring_n, rst_fec_n", as in MBIST_DSP for the FEC domain's test (copy)
+   0x0E, MBIST_FEC, 11:8, FAIL, RO, 0, "rst_ring_n, rst_fec_n", "bit p: port p failed. Ports 0 and 1 are port B of the low and high FIFO macros, 2 staging, 3 the traceback decisions (copy)"
+   0x0E, MBIST_FEC, "19:16, 22:20, 31:23", "FIRST_ELEMENT, FIRST_PORT, FIRST_ADDRESS", RO, 0, "rst_ring_n, rst_fec_n", as in MBIST_DSP (copy)
+
+The FIRST fields hold 0 while FAIL is 0. PASS for a domain is DONE with FAIL all 0. An accepted start
+clears DONE, REFUSED, FAIL and the FIRST fields and sets BUSY. A refused start sets REFUSED and changes
+nothing else, so the result of the last test that ran is kept. BUSY falls in the cycle DONE rises.
+
+The ID register reads 0x0BB50002 from this release on (0x0BB50001 before), so firmware can tell
+whether the self-test is there. Addresses 0x0F and 0x18 to 0x1F stay unmapped.
+
+A start is refused when, in the cycle the command arrives:
+
+- the domain's enable bit in CTRL is set, as its domain has taken it,
+- the domain's own test is not idle (BUSY), or
+- for the FEC, a decode runs (DEC_BUSY) or a decode or command waits in the queue.
+
+Test program
+------------
+
+1. Clear CTRL (DSP_ENABLE, FEC_ENABLE, AUTO_DECODE) and wait until STATUS.DEC_BUSY reads 0.
+2. Write MBIST_START with both bits set, or with one bit for one domain.
+3. Poll MBIST_DSP and MBIST_FEC until each started domain reads BUSY 0. DONE 1 and FAIL 0 is a pass,
+   REFUSED 1 means that step 1 was not complete. With both started the tests take their turns on the
+   FIFO macros, so allow 215 us from the start plus the time that the DSP chain needs to drain.
+4. On a fail, FAIL names each failing port and the FIRST fields the first failing read.
+5. Write CTRL and the other settings as for first use. No reset is needed.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - case
+     - outcome
+   * - start while the domain's enable is set
+     - Refused. The enable is judged as the domain has taken it, so a write that clears the enable
+       before the start always reaches the domain first: pending registers go out lowest index first
+       and MBIST_START comes after CTRL.
+   * - DSP start while a symbol is in the chain (enable already clear)
+     - Accepted. The sample port closes at once, the test waits (WAITING) until the symbols in the
+       buffers and the estimator have reached the FIFO and the FIFO has been read empty, then runs.
+   * - FEC start while a decode runs or is queued
+     - Refused.
+   * - start while the domain's own test is busy
+     - Refused. The running test goes on and its result is not changed.
+   * - both domains started, or one started while the other's test is busy
+     - Both run in full, one after the other. The order is free when both start within a few cycles.
+       The second waits (WAITING) while the first holds the FIFO lock.
+   * - FEC test while DSP_ENABLE is set
+     - The FEC test waits (WAITING) until DSP_ENABLE is cleared and the DSP chain has drained. It runs
+       only while the DSP sample port is closed.
+   * - DSP_ENABLE set during a DSP test or while a FEC test holds the FIFO
+     - Samples stay ignored until the test ends, then the port opens and the next accepted sample is
+       stream sample 0. SYM_DROPPED does not count them.
+   * - FEC_ENABLE set during a FEC test
+     - Frames may be stored while the test waits. From the time the test runs until it ends the FIFO
+       is not read. Decodes, automatic or commanded, are queued and start after the test.
+   * - DEC_CMD with START during a FEC test
+     - The command is queued as usual and its decode starts after DONE.
+   * - write to MBIST_START during a test
+     - A bit for the busy domain is refused as above. A bit for the other domain is a start of its own.
+   * - write to MBIST_DSP or MBIST_FEC
+     - The answer carries the error bit and nothing changes.
+   * - ring read of MBIST_DSP or MBIST_FEC during a test
+     - The copy is at most one link round old and is read whole, so BUSY, FAIL and the FIRST fields
+       belong to one cycle.
+   * - start written while its domain is in reset or reloads
+     - Kept and delivered once, right after the domain opens, and judged then. Two such starts merge.
+   * - rst_dsp_n during a DSP test
+     - The test stops and the domain resets. MBIST_DSP reads its last copy until the link is up, then
+       0 (no DONE). The memories hold undefined data. A FEC test waiting for the FIFO lock may take it
+       after the DSP domain leaves reset.
+   * - rst_dsp_n during a FEC test
+     - The FEC test goes on and its result is valid. The DSP side grants the lock again two cycles
+       after its reset ends, before its port can open.
+   * - rst_fec_n during a FEC test
+     - The test stops and the domain resets. MBIST_FEC reads its last copy until the link is up, then
+       0. The lock is released and a waiting DSP test runs.
+   * - rst_fec_n during a DSP test
+     - The DSP test goes on and its result is valid.
+   * - rst_ring_n during a test
+     - The test goes on. The copies read 0 after the ring reset and the result once the link is up.
+       A start not yet delivered is lost with the other pending commands.
+   * - reset one cycle before DONE
+     - The reset wins: the domain's status is cleared and DONE never reads 1 for that test.
+   * - ring access in the first cycle after a reset ends
+     - As for every register (Resets). After rst_dsp_n or rst_fec_n the node answers at once, with the
+       last copy until the link is up. After rst_ring_n the node takes no packet until the settings have
+       reached both domains.
+
+What the test leaves
+--------------------
+
+- Memories: the checkerboard of element 12 (specification, Memory self-test) after a test that ran to
+  DONE, undefined after a reset in mid-test.
+- FIFO: empty as it was, pointers unchanged.
+- FAILED_SLOTS, the complete flags, the slots, the decode queue and every counter: unchanged.
+- Estimator: its reference estimates are dropped, so the next symbol loads its references as after
+  rst_dsp_n.
+- Settings and shadows: unchanged.
 
 Throughput and the DRAM model
 =============================

@@ -850,6 +850,283 @@ Capture. The controller synchronizes scan_en into its PLL clock and opens its cl
 two PLL edges, so the capture pulses come at the functional period and every path of the selected
 domain is timed at speed through the scan muxes.
 
+Memory self-test
+================
+
+Release 1.5 adds an at-speed self-test of the nine SRAMs that the tester or firmware runs over the
+register ring, with no new port. The SoC's test plan asks it of every block with memories, because
+scan treats the macros as black boxes and no functional pattern reaches every cell of every array.
+
+Controllers and ports
+---------------------
+
+Each fast domain has one controller (``u_mbist_dsp``, ``u_mbist_fec``, both ``mbist_controller``) that
+runs on the domain's root clock at the functional rate and tests every SRAM port of its domain through
+the macro's own BIST pins. The functional pins keep their logic, so the 8.4 ns paths into and out of
+the macros are unchanged. Each port has a number, which the status register uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 34 22 24
+
+   * - domain
+     - port
+     - macro
+     - words x bits
+     - read data taken by
+   * - dsp
+     - 0 to 3
+     - ``u_fft`` buffers 0 to 3, port A
+     - 512 x 64
+     - ``u_fft.bank_data``
+   * - dsp
+     - 4
+     - ``u_chest`` estimates, port A
+     - 64 x 64
+     - ``u_chest.estimate`` and its upper bits
+   * - dsp
+     - 5, 6
+     - ``u_xfifo.u_ram_low``, ``u_ram_high``, port A
+     - 512 x 32
+     - new registers in ``u_xfifo``
+   * - fec
+     - 0, 1
+     - ``u_xfifo.u_ram_low``, ``u_ram_high``, port B
+     - 512 x 32
+     - ``u_xfifo.out_word``
+   * - fec
+     - 2
+     - ``u_fec_front.u_staging``, port A
+     - 512 x 64
+     - ``u_combine.stage_q``
+   * - fec
+     - 3
+     - ``u_viterbi`` decisions, port A
+     - 256 x 64
+     - ``u_traceback.held_word``
+
+A controller drives one set of BIST signals to every macro of its domain: BIST_EN, MEN (one net for
+each macro depth, high only for addresses below that depth), WEN, REN, the address, and the data and
+mask words. Every data word that the test writes or expects is one value on the even bits and one on
+the odd bits, so the data and mask words are two nets each, and the expected word is two bits.
+
+Read data arrives too late for a compare in the cycle after the access (the 512-word macros leave
+about 1.1 ns of the period, Memories above), so each port's read data is taken by the registers
+that take it in functional use. Their clock gate also opens on the controller's capture signal.
+Port A of the FIFO macros and the estimator's upper 24 bits have no such register, so they get new
+ones (88 flops). A compare beside those registers (``mbist_compare``) reduces each port's word to
+one fail bit in the next cycle, and the controller registers it:
+
+=====  =============================================================================
+edge   event
+=====  =============================================================================
+E0     the controller's registers issue a read (address, REN, MEN)
+E1     the macro takes the read
+E2     the read data registers take the word (capture signal registered at E1)
+E3     the controller takes the fail bits of the compare (expected bits registered at E2)
+=====  =============================================================================
+
+The controller keeps the address and element of each read for two edges, so that it can record the
+read that failed. A fail bit is the OR of the port's mismatches, each group of bits compared with its
+expected value as "all ones" or "any one", which takes about half the gates of a bitwise compare.
+
+Algorithm
+---------
+
+The test is March C- on a solid and on a checkerboard background, with an element that checks the
+write mask between them. Addresses run from 0 to 511 in every element for all macros at once; a
+macro of 64 or 256 words takes only the operations below its depth, so each sees the elements in
+order over its own words. Each operation takes one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 46 30
+
+   * - element
+     - order
+     - operations
+     - background
+   * - 0
+     - up
+     - w0
+     - solid, 0 = all zeros
+   * - 1
+     - up
+     - r0, w1
+     - solid
+   * - 2
+     - up
+     - r1, w0
+     - solid
+   * - 3
+     - down
+     - r0, w1
+     - solid
+   * - 4
+     - down
+     - r1, w0
+     - solid
+   * - 5
+     - up
+     - r0
+     - solid
+   * - 6
+     - up
+     - w1 under mask P, rP, w~P under mask ~P, r1
+     - P = even bits (0x5555...)
+   * - 7 to 12
+     - as 0 to 5
+     - as 0 to 5
+     - checkerboard, 0 = C(a)
+
+C(a) has bit i set where i + a is even, so even addresses hold 0x5555... and odd ones 0xAAAA....
+"1" is the complement of "0" in each background. The checkerboard is logical, because the
+datasheet gives no bit or row scrambling.
+
+Element 6 starts from all zeros. Its first write sets exactly the even bits and its second sets the
+odd bits while the even bits, already 1, are written with 0 under a masked bit. Each bit is thus
+written once through an open mask and once under a closed one with data that differs from its
+content, so the read fails when a masked bit is written or an open bit is not.
+
+Per address the elements take 10 + 4 + 10 = 24 operations, so the test runs 24 x 512 = 12,288
+operation cycles. With two cycles of BIST_EN before the first operation, two after the last read to
+take its fail bits, and two with BIST_EN low before the end, a test takes 12,294 cycles from the
+cycle it leaves its wait to DONE: 103.2 us at 119.07 MHz and 106.9 us at 115 MHz.
+
+Faults detected
+---------------
+
+At the macro's pins and inside the array, for every word and bit of every port:
+
+- stuck-at faults of a cell, its read path and its write path (elements 1 to 5);
+- transition faults in both directions (elements 1 to 4);
+- address-decoder faults: an address that reaches no word, a word reached by no address, an address
+  that reaches two words and a word reached by two addresses (the up and down elements);
+- coupling faults between words, inversion, idempotent and state, between any two words and so
+  between neighbouring ones, as March C- detects them;
+- coupling and stuck faults between neighbouring bits of one word that only an alternating pattern
+  shows (the checkerboard elements);
+- write-mask faults: a bit written while its mask bit is 0, or not written while it is 1 (element 6).
+
+Not tested: data retention (no pause is taken), faults that need two operations on one port in one
+cycle, the functional inputs and the macro's internal BIST multiplexer (the test drives the BIST
+pins), and for the two-port macros every fault that needs both ports at once.
+
+Two-port macros. Port A is tested by the DSP controller and port B by the FEC controller, each with
+the whole algorithm, reads and writes. The two tests never overlap (FIFO lock below). A fault that
+appears only when both ports access the array in one cycle, such as a read of one port disturbed by
+a write of the other to the same column or word, is therefore not tested. Functional use writes only
+on A and reads only on B, so the test also rejects a part whose port A reads or port B writes fail,
+which functional use would not notice.
+
+Sequencing
+----------
+
+A start is a command over the ring (interface document, Memory self-test). Each controller is in one
+of these states:
+
+=========  ====================================================================================
+state      what it does
+=========  ====================================================================================
+IDLE       waits for a start. BIST_EN is low.
+WAIT       after an accepted start. Holds the domain's functional work (below) and waits until
+           its memories are quiet and it holds the FIFO lock.
+ENTER      BIST_EN high for two cycles, no operation
+RUN        the 12,288 operations
+FLUSH      two cycles for the last fail bits, BIST_EN high
+LEAVE      BIST_EN low for two cycles, then DONE and IDLE
+=========  ====================================================================================
+
+A start is refused when the domain's enable bit (CTRL.DSP_ENABLE or CTRL.FEC_ENABLE) is set, when
+the domain's own test is not IDLE, or, for the FEC, when a decode runs or waits in the queue. A
+refused start only sets REFUSED.
+
+Holding functional work. From WAIT to the end of LEAVE:
+
+- DSP: the sample port is closed, as when CTRL.DSP_ENABLE is clear, so every sample is ignored and
+  the next accepted sample after the test is stream sample 0. WAIT ends once no symbol buffer is full,
+  being transformed or read, the estimator is idle, no soft-bit word is on its way into the FIFO and
+  the FIFO is empty as seen from its write side. A symbol that was being written into a buffer when
+  the port closed is abandoned, as on any disable.
+- FEC: no decode starts. Commands and automatic pairs are queued as usual and start after the test.
+  From ENTER on, the FIFO's read side issues no read. WAIT ends once the FIFO is empty as seen from
+  its read side, with no read in flight and its output register empty.
+
+FIFO lock. Both controllers test the FIFO macros, so the tests take turns. The lock is held in clk_dsp:
+a FEC test raises a request flop as it enters WAIT and drops it when it leaves LEAVE, the request
+crosses through a two-flop synchronizer, and the DSP side answers with a grant flop, which crosses back
+through another. The DSP side grants only while its own test is IDLE, DSP_ENABLE is clear and its
+chain is quiet, and while the grant stands the sample port is closed. A DSP test leaves WAIT only
+while no grant stands, and a FEC test leaves WAIT only once it sees the grant. So port A is never
+accessed, by functional writes or by its BIST pins, while a FEC test runs, and port B is accessed by
+no FEC test while a DSP test runs. When both domains are started, the order is free and both tests
+run in full, one after the other.
+
+After the test. The memories hold the checkerboard background of element 12. The FIFO was empty and
+its pointers are untouched. No counter, flag, slot or mark changes. At the DSP test's end the
+estimator forgets its reference estimates, as after rst_dsp_n, so that the next symbol loads its
+references as they are. Staging and traceback words are written before they are read in every decode,
+so the FEC needs nothing. Firmware then sets CTRL again and the block runs as before.
+
+Clocks, gating, scan and reset
+------------------------------
+
+Every macro clock pin is on its domain's root clock tree with no clock gate, because the macros gate
+themselves with MEN. The wrapper connects each BIST clock pin to the net of the same port's clock pin,
+so the test runs on the functional clock at full rate and no clock changes when BIST_EN rises. The
+trees gain 11 sinks, 7 in clk_dsp and 4 in clk_fec, which the clock-tree check counts.
+
+The controllers' registers sit behind one clock gate each that opens on a start command and while the
+test is not IDLE, and the compare and capture registers open only for the test's reads, so the gated
+share of each unit stays above 70%. The controllers' flops are scan flops on their own domain's chains.
+Every BIST enable comes from a flop cleared by its domain's reset, so it is low and known from
+reset, which the four-state reset check shows. In scan shift BIST_EN takes shifted values and the
+macros may then write, which matters no more than the functional MEN during shift.
+
+Timing. No timing exception covers a self-test path. In func and capture they are timed at full rate
+like every other path. The BIST inputs need 0.38 to 1.05 ns of setup at the slow corner, the data and
+mask pins the most. From a controller flop to the farthest macro of its domain is at most about 2.5 mm
+Manhattan (clk_dsp from the estimator's region to the buffers' west end and the FIFO pair), which
+buffers cross in under 2 ns, against 8.398 - 0.25 - 0.6 - 0.27 - 1.05 = 6.2 ns. Hold at those pins needs
+up to 0.63 ns at the slow corner and is repaired like the functional pins. The capture signal joins
+the enable of the read data registers' gates, and the compare adds one load to each of those
+registers.
+
+Size
+----
+
+The estimate counts flops at 63.5 um2 (sg13g2_sdfrbpq_1) and other cells at about 9 um2:
+
+==============================================  =======  =======  ============
+item                                            flops    cells    area (um2)
+==============================================  =======  =======  ============
+two controllers with their pipelines and lock   185      700      18,000
+eleven compares                                 0        500      4,500
+new read data registers (FIFO port A, chest)    88       100      6,500
+status snapshots and ring copies (51 bits x 2)  102      150      7,800
+link entries and register decode                0        150      1,400
+fan-out buffers for the BIST nets               0        300      2,700
+total                                           375      1,900    40,900
+==============================================  =======  =======  ============
+
+Route-16 has 2,011,006 um2 of cells and SRAMs on a core of 3,858,118 um2 (52.12%). The self-test would
+put it at 53.2%, outside the band, so the outline grows. The 2:1 die stays on the 3.36 um grid with
+height 3.36 n and width 6.72 n, and each step of n adds about 18,700 um2 of core. The largest die within
+the goal of 4,283,000 um2 is n = 435 (2,923.20 x 1,461.60 um, 4,272,530 um2), with a core of about
+3,951,600 um2. The budget for the self-test's routed cell area is therefore 43,800 um2 at 52.0% and
+63,600 um2 at 52.5% on that die. The estimate's 40,900 um2 would give n = 435 at 51.9%, so the die is
+re-derived from the first placement's cell area as the smallest n whose utilization is at most 52.0%
+plus half the band's slack for ECO buffers, which is n = 434 or 435 for the estimate.
+
+The square derivative takes the same rule. Its 2,018,000 um2 of square-1 plus the estimate need a core
+of about 3,963,000 um2 at 52%, which a side of 614 steps (2,063.04 um, 4,256,134 um2) gives. Both dies
+stay within the goal.
+
+Power. During the test every SRAM port of a domain is accessed in every operation cycle, except the
+64-word and 256-word macros above their depth. The figure is measured at the typical corner from the
+self-test run's activity, with the SRAM accesses counted as for the workload figure, and the IR
+margin at that power is derived from sign-off's drop in proportion to power (Power above).
+
 Verification
 ============
 
