@@ -14,7 +14,10 @@ interface. Its fix, a late change of function, had a review of its own with only
 specification and interface changes and the RTL plan, and DR-26 to DR-33 are its findings. R-15 was
 found by the bench of that change. The square derivative's floorplan plan (specification, Derivative in
 a square outline) had a review of its own with only the requirements, the specification and that
-plan, and DR-34 to DR-38 are its findings. No finding relaxed a requirement.
+plan, and DR-34 to DR-38 are its findings. Release 1.5's memory self-test (specification and interface,
+Memory self-test) had a review of its own with only the requirements, the specification and the
+interface, before its RTL was written, and DR-39 to DR-49 are its findings. No finding relaxed a
+requirement.
 
 Runs of the top-level testbench are named as in ``design.json`` and described in the verification
 notes. Unit testbenches and the own checks are named by their make target, and sign-off checks by the
@@ -530,3 +533,95 @@ name route-14 on release 1.2.
        x 35.04 to 2,001.12 um and y 37.8 to 1,999.62 um.
      - the floorplan stage's macro listing
      - passed: the table's figures equal square-1's placed outlines
+   * - DR-39
+     - Both domains started: the FEC test drops its request at LEAVE and the DSP side's grant,
+       seen through two synchronizers, is still high when a later FEC request rises, so a FEC test
+       could leave WAIT on the old grant while a DSP test holds port A of the FIFO macros.
+     - major
+     - The lock is a four-phase handshake. The request rises only once the synchronized grant has been
+       seen low, and a FEC test counts as granted only while the grant it sees and its own request
+       are both high.
+     - bench run mbist (both domains started together), mbist_lock's assertions
+     - open: not yet run
+   * - DR-40
+     - The grant flop sat behind the DSP controller's clock gate, which is closed while that test is
+       IDLE, so the grant could never rise for a FEC test.
+     - moderate
+     - The lock's flops and synchronizers are a module of their own (``mbist_lock``) outside the
+       controllers' gates.
+     - bench run mbist, own gated-share count (lock flops listed as ungated)
+     - open: not yet run
+   * - DR-41
+     - Opening the read data registers' gate groups on the capture signal also opened their flag and
+       state registers, which then loaded during the test and left the unit in another state.
+     - moderate
+     - Each gate that the capture signal opens holds the read data register alone. The traceback's
+       read word gets its own gate for this.
+     - bench run mbist (decode after the test), unit benches
+     - open: not yet run
+   * - DR-42
+     - rst_dsp_n in mid FEC test flushes the FIFO's crossing reset into port B's read data registers
+       and compares, so the FEC test would fail a good part.
+     - moderate
+     - The read data registers and compares have no reset. The interface gives the outcome of each
+       reset during the other domain's test.
+     - bench run mbist_resets
+     - open: not yet run
+   * - DR-43
+     - A poll right after a start read the copy of the previous test (DONE 1, FAIL 0) before the
+       domain had answered, so the test program took a stale pass.
+     - moderate
+     - The ring node tracks each start until the second status round after it was sent, and the
+       domain's register reads BUSY 1 and all else 0 meanwhile. The test program covers the DONE,
+       REFUSED and reset outcomes.
+     - bench runs mbist and mbist_resets (poll in the first rounds), ring unit bench
+     - open: not yet run
+   * - DR-44
+     - Deriving the die from placed area ignores the clock trees and hold repair, which added about
+       24,000 um2 between placement and routing on route-16, so the routed utilization could leave
+       the band.
+     - moderate
+     - The die is derived from the synthesized area scaled by route-16's growth from synthesis to
+       routing (1.38) and derived again from the first routed pass if it leaves the band.
+     - own utilization check on both outlines
+     - open: not yet run
+   * - DR-45
+     - A 64-word or 256-word macro compared above its depth reads the wrapped or undefined word and
+       fails a good part.
+     - minor
+     - Capture and compare are split by depth like MEN, so a small macro is neither captured nor
+       compared above its depth.
+     - fault runs (estimates and traceback faults at the last word), bench run mbist
+     - open: not yet run
+   * - DR-46
+     - The DSP side could grant while a soft-bit word was still on its way to the FIFO's write port,
+       which the FEC test's read-side check does not see.
+     - minor
+     - The DSP chain counts as quiet only with the FIFO empty as seen from its write side.
+     - bench run mbist (DSP start while symbols are in the chain)
+     - open: not yet run
+   * - DR-47
+     - Port A's read data now ends in clk_dsp registers. With the macro's derated 7.21 ns that path
+       leaves about 0.94 ns at slow, the least of the macro read paths.
+     - minor
+     - The 64 new flops must sit under the port A pins, and the layout reports the path's slack.
+     - sign-off slack, the layout's route reports
+     - open: not yet run
+   * - DR-48
+     - The lock's request and grant crossings were missing from the crossings table, so sign-off's
+       crossing check would not know their scheme.
+     - minor
+     - Both are listed as two-flop synchronizers and take the bound of every crossing between the fast
+       clocks.
+     - sign-off crossing check, sign-off slack
+     - open: not yet run
+   * - DR-49
+     - Text contradicted itself: an own-reset row against the resets table, the estimator rule under
+       outcomes left open, the FEC start in the cycle a decode enters the queue, DSP_ENABLE in the
+       grant's cycle, the settings that a ring reset sends, a square text that named the wrong
+       release, the FEC test's wait without a limit, and the four-state check's place.
+     - minor
+     - Each text gives one rule, the interface's table of cases states the order where it is free,
+       and the four-state check is stated at the macros' pins.
+     - own four-state reset check, bench run mbist_resets
+     - open: not yet run

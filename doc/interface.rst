@@ -650,8 +650,9 @@ synchronizer. The fast domain captures the word only into the register that the 
 transfer never touches another register. Idle rounds carry no register and refresh the status copies.
 
 - A write marks its register pending for every domain that uses it (CTRL for both). Pending registers
-  go out lowest index first: CTRL, NCO_FREQ, SYM_OFFSET, FRAME_ALIGN, SOFT to clk_dsp, and CTRL,
-  FEC_MODE, DRAM_BASE, SLOT_STRIDE, SLOTS, DEC_CMD to clk_fec.
+  go out lowest index first: CTRL, NCO_FREQ, SYM_OFFSET, FRAME_ALIGN, SOFT, MBIST_START to clk_dsp,
+  and CTRL, FEC_MODE, DRAM_BASE, SLOT_STRIDE, SLOTS, DEC_CMD, MBIST_START to clk_fec. MBIST_START
+  goes only to the domains whose bit is written as 1, and a reload does not send it.
 - A write that meets the transfer of its own register keeps it pending, so the newer value follows.
   Two writes to one register before its transfer send only the second.
 - A round of the link takes four clk_ring cycles plus about four cycles of the fast clock, and a write
@@ -659,7 +660,7 @@ transfer never touches another register. Idle rounds carry no register and refre
   cycles of the idle cycle that ends its packet (180 ns in the ring's unit testbench, ``tests/unit/ring_tb.sv``). A packet takes at
   least seven cycles, so at the specified clocks writes take effect in the order written, although
   registers that are pending together go out in index order.
-- FRAME_ALIGN and DEC_CMD with START are commands as well as values. A command is sent with its value
+- FRAME_ALIGN, DEC_CMD with START and MBIST_START are commands as well as values. A command is sent with its value
   once the domain is open, and the receiver pulses its strobe in the cycle in which the new fields
   appear. A reload never strobes. Commands written while the domain is in reset or reloading are kept
   and merge into one, delivered right after the domain opens with the latest field values.
@@ -887,6 +888,12 @@ The FIRST fields hold 0 while FAIL is 0. PASS for a domain is DONE with FAIL all
 clears DONE, REFUSED, FAIL and the FIRST fields and sets BUSY. A refused start sets REFUSED and changes
 nothing else, so the result of the last test that ran is kept. BUSY falls in the cycle DONE rises.
 
+From the write of a start bit until its domain's copy shows the answer to it, the domain's register
+reads BUSY 1 and every other field 0, so a poll never returns the result of an earlier test. The ring
+node takes the answer from the second status round after the command was sent, the first whose
+snapshot the domain took after acting on it. A start held while its domain is in reset or reloads
+reads the same way until it has been delivered and answered, and a ring reset ends the wait.
+
 The ID register reads 0x0BB50002 from this release on (0x0BB50001 before), so firmware can tell
 whether the self-test is there. Addresses 0x0F and 0x18 to 0x1F stay unmapped.
 
@@ -899,11 +906,19 @@ A start is refused when, in the cycle the command arrives:
 Test program
 ------------
 
-1. Clear CTRL (DSP_ENABLE, FEC_ENABLE, AUTO_DECODE) and wait until STATUS.DEC_BUSY reads 0.
-2. Write MBIST_START with both bits set, or with one bit for one domain.
-3. Poll MBIST_DSP and MBIST_FEC until each started domain reads BUSY 0. DONE 1 and FAIL 0 is a pass,
-   REFUSED 1 means that step 1 was not complete. With both started the tests take their turns on the
-   FIFO macros, so allow 215 us from the start plus the time that the DSP chain needs to drain.
+1. Clear CTRL (DSP_ENABLE, FEC_ENABLE, AUTO_DECODE), and wait until STATUS.DEC_BUSY reads 0 with no
+   decode command outstanding.
+2. Write MBIST_START with both bits set, or with one bit for one domain, and no further start until
+   step 3 ends.
+3. Poll MBIST_DSP and MBIST_FEC until each started domain reads BUSY 0. Then:
+
+   - DONE 1, REFUSED 0 and FAIL 0 is a pass.
+   - DONE 1 with FAIL not 0 is a fail (step 4).
+   - REFUSED 1 with DONE 0 means that step 1 was not complete, and the test did not run.
+   - DONE 0 and REFUSED 0 means that the domain was reset during the test, which must be run again.
+
+   With both started the tests take their turns on the FIFO macros, so allow 215 us from the start
+   plus the time that the DSP chain needs to drain.
 4. On a fail, FAIL names each failing port and the FIRST fields the first failing read.
 5. Write CTRL and the other settings as for first use. No reset is needed.
 
@@ -924,15 +939,21 @@ Where requests meet
      - Accepted. The sample port closes at once, the test waits (WAITING) until the symbols in the
        buffers and the estimator have reached the FIFO and the FIFO has been read empty, then runs.
    * - FEC start while a decode runs or is queued
-     - Refused.
+     - Refused. A start that arrives in the cycle in which an automatic pair or a command enters the
+       empty queue is accepted, and that decode waits in the queue until the test ends.
    * - start while the domain's own test is busy
-     - Refused. The running test goes on and its result is not changed.
+     - Refused. The running test goes on, and it ends with DONE and its result as usual and with
+       REFUSED 1 as well.
    * - both domains started, or one started while the other's test is busy
      - Both run in full, one after the other. The order is free when both start within a few cycles.
        The second waits (WAITING) while the first holds the FIFO lock.
    * - FEC test while DSP_ENABLE is set
      - The FEC test waits (WAITING) until DSP_ENABLE is cleared and the DSP chain has drained. It runs
-       only while the DSP sample port is closed.
+       only while the DSP sample port is closed. While it waits no decode starts, and only rst_fec_n
+       ends the wait early.
+   * - DSP_ENABLE set in the cycle in which the DSP side would grant the FIFO lock
+     - Either the grant is given first, and the samples wait until the FEC test ends, or the enable
+       is taken first, and the FEC test waits. The order is free.
    * - DSP_ENABLE set during a DSP test or while a FEC test holds the FIFO
      - Samples stay ignored until the test ends, then the port opens and the next accepted sample is
        stream sample 0. SYM_DROPPED does not count them.
@@ -955,18 +976,20 @@ Where requests meet
        0 (no DONE). The memories hold undefined data. A FEC test waiting for the FIFO lock may take it
        after the DSP domain leaves reset.
    * - rst_dsp_n during a FEC test
-     - The FEC test goes on and its result is valid. The DSP side grants the lock again two cycles
-       after its reset ends, before its port can open.
+     - The FEC test goes on and its result is valid, because its read data registers and compares
+       take no reset from the FIFO's flush. The DSP side grants the lock again within a few clk_dsp
+       cycles after its reset ends, long before its port can open after the reload's link rounds.
    * - rst_fec_n during a FEC test
      - The test stops and the domain resets. MBIST_FEC reads its last copy until the link is up, then
        0. The lock is released and a waiting DSP test runs.
    * - rst_fec_n during a DSP test
-     - The DSP test goes on and its result is valid.
+     - The DSP test goes on and its result is valid, for the same reason.
    * - rst_ring_n during a test
      - The test goes on. The copies read 0 after the ring reset and the result once the link is up.
        A start not yet delivered is lost with the other pending commands.
-   * - reset one cycle before DONE
-     - The reset wins: the domain's status is cleared and DONE never reads 1 for that test.
+   * - the domain's own reset one cycle before DONE
+     - The reset wins: the domain's status is cleared and DONE never reads 1 for that test. A ring
+       reset at that time does not stop the test (row above).
    * - ring access in the first cycle after a reset ends
      - As for every register (Resets). After rst_dsp_n or rst_fec_n the node answers at once, with the
        last copy until the link is up. After rst_ring_n the node takes no packet until the settings have

@@ -145,6 +145,12 @@ Units and pipeline
      - 1,200
      - 846
      - packets, register map, settings and status links
+   * - ``mbist_controller`` (two), ``mbist_lock``, ``mbist_compare`` (eleven)
+     - dsp and fec
+     - every SRAM port (BIST pins)
+     - 1,900
+     - 375 (plan)
+     - memory self-test, release 1.5 (Memory self-test below)
    * - ``occ``, resets, port registers and slices
      - each
      - none
@@ -328,8 +334,9 @@ Memories
      - clk_fec
      - traceback decisions
 
-Each macro sits behind a wrapper (instance ``u_macro``) that ties A_DLY and B_DLY high and every BIST
-input low.
+Each macro sits behind a wrapper (instance ``u_macro``) that ties A_DLY and B_DLY high. Up to release
+1.4 the wrappers tied every BIST input low. From release 1.5 they take the self-test's BIST signals,
+and each BIST clock pin is the net of its port's clock pin (Memory self-test below).
 
 Access time against the period. The macros' slow-corner Liberty (1.08 V, 125 C) gives the data output
 delay over its whole table of input slew and output load. With the 5% late derate on that delay, the
@@ -409,6 +416,8 @@ ring to dsp and fec settings      held word and index, toggle request and acknow
 dsp and fec status to ring        held snapshot taken at each capture, copied at each round trip
 resets                            one synchronizer per domain, edge-synchronized resets on
                                   crossing state and ports
+self-test FIFO lock, fec to dsp   four-phase request and grant, each through a two-flop
+                                  synchronizer
 ================================  ============================================================
 
 Every path between two asynchronous clocks ends in one of these schemes. Each is constrained with
@@ -908,14 +917,20 @@ the macros are unchanged. Each port has a number, which the status register uses
 A controller drives one set of BIST signals to every macro of its domain: BIST_EN, MEN (one net for
 each macro depth, high only for addresses below that depth), WEN, REN, the address, and the data and
 mask words. Every data word that the test writes or expects is one value on the even bits and one on
-the odd bits, so the data and mask words are two nets each, and the expected word is two bits.
+the odd bits, so the data and mask words are two nets each, and the expected word is two bits. The
+capture and compare signals are split by depth in the same way, so that a 64-word or 256-word macro
+is neither captured nor compared above its depth.
 
 Read data arrives too late for a compare in the cycle after the access (the 512-word macros leave
 about 1.1 ns of the period, Memories above), so each port's read data is taken by the registers
-that take it in functional use. Their clock gate also opens on the controller's capture signal.
-Port A of the FIFO macros and the estimator's upper 24 bits have no such register, so they get new
-ones (88 flops). A compare beside those registers (``mbist_compare``) reduces each port's word to
-one fail bit in the next cycle, and the controller registers it:
+that take it in functional use. Their clock gate also opens on the controller's capture signal, and
+each such gate holds the read data register alone (the traceback's read word gets a gate of its own
+for this), so no flag or state register loads during the test. Port A of the FIFO macros and the
+estimator's upper 24 bits have no such register, so they get new ones (88 flops). The read data
+registers and the compares have no reset, so that the crossing reset that a reset of the other
+domain sends into the FIFO leaves a running test alone. A compare beside those registers
+(``mbist_compare``) reduces each port's word to one fail bit in the next cycle, and the controller
+registers it:
 
 =====  =============================================================================
 edge   event
@@ -1044,29 +1059,38 @@ refused start only sets REFUSED.
 Holding functional work. From WAIT to the end of LEAVE:
 
 - DSP: the sample port is closed, as when CTRL.DSP_ENABLE is clear, so every sample is ignored and
-  the next accepted sample after the test is stream sample 0. WAIT ends once no symbol buffer is full,
-  being transformed or read, the estimator is idle, no soft-bit word is on its way into the FIFO and
-  the FIFO is empty as seen from its write side. A symbol that was being written into a buffer when
-  the port closed is abandoned, as on any disable.
+  the next accepted sample after the test is stream sample 0. The chain is quiet once no sample is in
+  the derotator, no symbol buffer is full, being transformed or read, no buffer access is in flight,
+  the estimator is idle, no soft-bit word is on its way into the FIFO and the FIFO is empty as seen
+  from its write side, which means that the read side has taken every word. WAIT ends once the chain
+  is quiet and no FIFO grant stands. A symbol that was being written into a buffer when the port
+  closed is abandoned, as on any disable.
 - FEC: no decode starts. Commands and automatic pairs are queued as usual and start after the test.
   From ENTER on, the FIFO's read side issues no read. WAIT ends once the FIFO is empty as seen from
   its read side, with no read in flight and its output register empty.
 
-FIFO lock. Both controllers test the FIFO macros, so the tests take turns. The lock is held in clk_dsp:
-a FEC test raises a request flop as it enters WAIT and drops it when it leaves LEAVE, the request
-crosses through a two-flop synchronizer, and the DSP side answers with a grant flop, which crosses back
-through another. The DSP side grants only while its own test is IDLE, DSP_ENABLE is clear and its
-chain is quiet, and while the grant stands the sample port is closed. A DSP test leaves WAIT only
-while no grant stands, and a FEC test leaves WAIT only once it sees the grant. So port A is never
-accessed, by functional writes or by its BIST pins, while a FEC test runs, and port B is accessed by
-no FEC test while a DSP test runs. When both domains are started, the order is free and both tests
-run in full, one after the other.
+FIFO lock. Both controllers test the FIFO macros, so the tests take turns. The lock (``mbist_lock``)
+is held in clk_dsp and works as a four-phase handshake. A FEC test in WAIT to LEAVE wants the lock,
+and its request flop rises only once the synchronized grant of the last request has been seen low,
+so a grant seen high always answers the request that stands. The request crosses through a two-flop
+synchronizer, and the DSP side answers with a grant flop, which crosses back through another. The
+DSP side grants only while its own test is IDLE, DSP_ENABLE is clear and its chain is quiet, keeps
+the grant until the request falls, and closes the sample port while it stands. A DSP test leaves
+WAIT only while no grant stands, and a FEC test leaves WAIT only once it sees the grant with its
+request standing. So port A is never accessed, by functional writes or by its BIST pins, while a FEC
+test runs, and port B is accessed by no FEC test while a DSP test runs. When both domains are
+started, the order is free and both tests run in full, one after the other. The lock's flops are
+not behind the controllers' gates, since the grant must move while the DSP test is IDLE.
+
+A FEC test waits without a limit while DSP_ENABLE is set, rst_dsp_n is held or clk_dsp stops, and it
+holds every decode start meanwhile. The test program clears both enables first, WAITING shows the
+wait, and rst_fec_n ends it.
 
 After the test. The memories hold the checkerboard background of element 12. The FIFO was empty and
 its pointers are untouched. No counter, flag, slot or mark changes. At the DSP test's end the
 estimator forgets its reference estimates, as after rst_dsp_n, so that the next symbol loads its
-references as they are. Staging and traceback words are written before they are read in every decode,
-so the FEC needs nothing. Firmware then sets CTRL again and the block runs as before.
+references as they are. Staging and traceback words are written before they are read in every
+decode, so the FEC needs nothing. Firmware then sets CTRL again and the block runs as before.
 
 Clocks, gating, scan and reset
 ------------------------------
@@ -1077,20 +1101,25 @@ so the test runs on the functional clock at full rate and no clock changes when 
 trees gain 11 sinks, 7 in clk_dsp and 4 in clk_fec, which the clock-tree check counts.
 
 The controllers' registers sit behind one clock gate each that opens on a start command and while the
-test is not IDLE, and the compare and capture registers open only for the test's reads, so the gated
-share of each unit stays above 70%. The controllers' flops are scan flops on their own domain's chains.
-Every BIST enable comes from a flop cleared by its domain's reset, so it is low and known from
-reset, which the four-state reset check shows. In scan shift BIST_EN takes shifted values and the
-macros may then write, which matters no more than the functional MEN during shift.
+test is not IDLE, and the new read data registers open only for the test's reads, so the gated share
+of each unit stays above 70%. The lock's three flops and its synchronizers are not gated. The
+controllers' flops are scan flops on their own domain's chains. Every BIST enable comes from a flop
+cleared by its domain's reset, so it is low and known from reset, which the four-state reset check
+shows at the macros' pins. In scan shift BIST_EN takes shifted values and the macros may then
+write, which matters no more than the functional MEN during shift.
 
-Timing. No timing exception covers a self-test path. In func and capture they are timed at full rate
-like every other path. The BIST inputs need 0.38 to 1.05 ns of setup at the slow corner, the data and
+Timing. No timing exception covers a self-test path inside a domain. In func and capture they are
+timed at full rate like every other path. The lock's request and grant are crossings between the two
+fast clocks and take the bound of every such crossing (Crossings above). The BIST inputs need 0.38 to 1.05 ns of setup at the slow corner, the data and
 mask pins the most. From a controller flop to the farthest macro of its domain is at most about 2.5 mm
 Manhattan (clk_dsp from the estimator's region to the buffers' west end and the FIFO pair), which
 buffers cross in under 2 ns, against 8.398 - 0.25 - 0.6 - 0.27 - 1.05 = 6.2 ns. Hold at those pins needs
 up to 0.63 ns at the slow corner and is repaired like the functional pins. The capture signal joins
 the enable of the read data registers' gates, and the compare adds one load to each of those
-registers.
+registers. Port A of the FIFO macros now drives read data registers in clk_dsp. With the macro's
+worst delay of 6.86 ns (7.21 ns derated) that path leaves 8.398 - 0.25 - 7.21 = 0.94 ns, the
+tightest of the macro read paths, so the 64 new flops must sit under the port A pins, and the path's
+slack is reported with the layout.
 
 Size
 ----
@@ -1114,13 +1143,16 @@ put it at 53.2%, outside the band, so the outline grows. The 2:1 die stays on th
 height 3.36 n and width 6.72 n, and each step of n adds about 18,700 um2 of core. The largest die within
 the goal of 4,283,000 um2 is n = 435 (2,923.20 x 1,461.60 um, 4,272,530 um2), with a core of about
 3,951,600 um2. The budget for the self-test's routed cell area is therefore 43,800 um2 at 52.0% and
-63,600 um2 at 52.5% on that die. The estimate's 40,900 um2 would give n = 435 at 51.9%, so the die is
-re-derived from the first placement's cell area as the smallest n whose utilization is at most 52.0%
-plus half the band's slack for ECO buffers, which is n = 434 or 435 for the estimate.
+63,600 um2 at 52.5% on that die (the snapped core comes to 3,958,040 um2, so these are conservative).
+The estimate's 40,900 um2 would give 51.9% at n = 435 and 52.1% at n = 434. Cells grow between
+placement and routing by the clock tree and hold repair (route-16 by about 24,000 um2), so the die is
+derived from the synthesized area scaled by route-16's growth from synthesis to routing (1.38), as
+the n whose routed utilization lands nearest 52%, and derived again from the first routed pass if
+that leaves the band.
 
 The square derivative takes the same rule. Its 2,018,000 um2 of square-1 plus the estimate need a core
-of about 3,963,000 um2 at 52%, which a side of 614 steps (2,063.04 um, 4,256,134 um2) gives. Both dies
-stay within the goal.
+of about 3,963,000 um2 at 52%, which a side of 614 steps (2,063.04 um, 4,256,134 um2) gives, and 615
+steps is the largest square within the goal. Both dies stay within the goal.
 
 Power. During the test every SRAM port of a domain is accessed in every operation cycle, except the
 64-word and 256-word macros above their depth. The figure is measured at the typical corner from the
@@ -1150,7 +1182,7 @@ The verification notes list points that the plan did not settle. They are settle
 - Estimates while the DSP is disabled. Clearing CTRL.DSP_ENABLE stops the samples and idles the
   framer, but the estimator keeps its reference estimates in the 64x64 macro. When DSP_ENABLE is set
   again, the first symbol is smoothed against those estimates. A ring reset, which clears CTRL, keeps
-  them as well. Only rst_dsp_n starts the estimates afresh.
+  them as well. Only rst_dsp_n and the end of a DSP memory self-test start the estimates afresh.
 - Writes of one FIFO word. The order in which the 15 soft bits of one word are written to DRAM is free.
 
 Changes from the plan

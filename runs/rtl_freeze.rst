@@ -101,3 +101,28 @@ gated and on the scan chains of their domains. There is no new port, so the pin 
 macros, the power grid and the clock plan are release 1.2's, and ``ACS_UNITS`` stays 32. The front end's
 unit bench gained five tests (write_error, write_error_both, write_error_alone, cut_error,
 disable_wait), and the top-level bench two runs (failed_writes, mark_clear).
+
+Release 1.5 change
+==================
+
+Release 1.5 adds the memory self-test of the nine SRAMs (specification, Memory self-test), for one
+reason. Every wrapper tied the macros' BIST pins low, scan treats the macros as black boxes and no
+functional pattern reaches every cell of every array, so a production test program could not screen
+the memories, which hold most of the block's area. The plan, the interface's registers and cases and
+their review (DR-39 to DR-49) came before this RTL.
+
+New modules are ``mbist_controller`` (one instance in each fast domain), ``mbist_compare`` (eleven
+instances, one beside each port's read data register) and ``mbist_lock`` (the four-phase FIFO lock in
+clk_dsp). The four wrappers take the BIST signals and connect each BIST clock pin to its port's clock
+net. The units that hold a port's read data register (``fft``, ``chest``, ``xfifo``, ``combine``,
+``viterbi``, ``viterbi_traceback``) open its gate on the capture signal, and ``chest`` and ``xfifo``
+gain the 88 read data flops that port A of the FIFO macros and the estimator's upper bits lacked.
+``framer``, ``framer_derotator`` and ``frame_slots`` report when the chain is quiet and hold work
+during a test. In the ring, ``cfg_tx``, ``cfg_link_rx``, ``cfg_rx_dsp``, ``cfg_rx_fec``, ``ring_top``
+and ``regs`` carry the start commands and the two status words, and track each start until it is
+answered. ``bbrx`` instantiates the controllers and the lock.
+
+Synthesis counts 37,228 cells and 6,910 registers against release 1.4's 35,482 and 6,498, so the
+change adds 412 flops, the controllers' and new read data registers gated and on the scan chains of
+their domains. The ports, the pin order, the macros' arrangement and edges and the clock plan are
+release 1.4's, and ``ACS_UNITS`` stays 32. The ID register reads 0x0BB50002.
