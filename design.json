@@ -30,6 +30,9 @@
     "rtl/framer.sv",
     "rtl/framer_derotator.sv",
     "rtl/framer_nco.sv",
+    "rtl/mbist_compare.sv",
+    "rtl/mbist_controller.sv",
+    "rtl/mbist_lock.sv",
     "rtl/occ.sv",
     "rtl/outstream.sv",
     "rtl/regs.sv",

@@ -201,6 +201,10 @@ module bbrx #(
   logic [31:0] st_last_decode_cycles;
   logic        st_dec_busy;
   logic [6:0]  st_failed_slots;
+  logic        cfg_mbist_dsp_start;
+  logic        cfg_mbist_fec_start;
+  logic [26:0] st_mbist_dsp;
+  logic [23:0] st_mbist_fec;
 
   ring_top u_ring (
     .clk                   (clk_ring_root),
@@ -223,6 +227,7 @@ module bbrx #(
     .cfg_soft_shift        (cfg_soft_shift),
     .cfg_smooth            (cfg_smooth),
     .dsp_open              (dsp_open),
+    .cfg_mbist_dsp_start   (cfg_mbist_dsp_start),
     .cfg_fec_enable        (cfg_fec_enable),
     .cfg_auto_decode       (cfg_auto_decode),
     .cfg_dram_base         (cfg_dram_base),
@@ -235,6 +240,7 @@ module bbrx #(
     .cfg_dec_slot_b        (cfg_dec_slot_b),
     .cfg_dec_use_b         (cfg_dec_use_b),
     .fec_open              (fec_open),
+    .cfg_mbist_fec_start   (cfg_mbist_fec_start),
     .st_sym_dropped_inc    (st_sym_dropped_inc),
     .st_fifo_overflow_inc  (st_fifo_overflow_inc),
     .st_frame_written_inc  (st_frame_written_inc),
@@ -243,7 +249,152 @@ module bbrx #(
     .st_axi_error_inc      (st_axi_error_inc),
     .st_last_decode_cycles (st_last_decode_cycles),
     .st_dec_busy           (st_dec_busy),
-    .st_failed_slots       (st_failed_slots)
+    .st_failed_slots       (st_failed_slots),
+    .st_mbist_dsp          (st_mbist_dsp),
+    .st_mbist_fec          (st_mbist_fec)
+  );
+
+  // ---------------------------------------------------------------------------
+  // MEMORY SELF-TEST
+  // ---------------------------------------------------------------------------
+
+  logic        dsp_bist_en;
+  logic        dsp_bist_men_full;
+  logic        dsp_bist_men_small;
+  logic        dsp_bist_wen;
+  logic        dsp_bist_ren;
+  logic [8:0]  dsp_bist_addr;
+  logic [1:0]  dsp_bist_data;
+  logic [1:0]  dsp_bist_mask;
+  logic        dsp_capture_full;
+  logic        dsp_capture_small;
+  logic        dsp_compare_full;
+  logic        dsp_compare_small;
+  logic [1:0]  dsp_expect;
+  logic [3:0]  fft_bist_fail;
+  logic        chest_bist_fail;
+  logic [1:0]  fifo_a_bist_fail;
+  logic        dsp_mbist_hold;
+  logic        dsp_mbist_finished;
+  logic        dsp_quiet;
+  logic        framer_busy;
+  logic        fft_quiet;
+  logic        chest_quiet;
+  logic        fifo_wr_quiet;
+  logic        fifo_grant;
+
+  logic        fec_bist_en;
+  logic        fec_bist_men_full;
+  logic        fec_bist_men_small;
+  logic        fec_bist_wen;
+  logic        fec_bist_ren;
+  logic [8:0]  fec_bist_addr;
+  logic [1:0]  fec_bist_data;
+  logic [1:0]  fec_bist_mask;
+  logic        fec_capture_full;
+  logic        fec_capture_small;
+  logic        fec_compare_full;
+  logic        fec_compare_small;
+  logic [1:0]  fec_expect;
+  logic [1:0]  fifo_b_bist_fail;
+  logic        staging_bist_fail;
+  logic        traceback_bist_fail;
+  logic        fec_mbist_hold;
+  logic        fec_mbist_active;
+  logic        fifo_rd_quiet;
+  logic        fifo_granted;
+  logic        decode_idle;
+
+  // A sample must not reach the symbol buffers while a test holds the DSP chain or the FIFO macros.
+  assign dsp_quiet = ~framer_busy & fft_quiet & chest_quiet & fifo_wr_quiet;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  // The DSP side holds no FIFO reads and the FEC side has no estimates to drop.
+  mbist_controller #(
+    .PORTS      (7),
+    .SMALL_BITS (6)
+  ) u_mbist_dsp (
+    .clk              (clk_dsp_root),
+    .rst_n            (rst_dsp_sync_n),
+    .scan_en          (scan_en),
+    .start            (cfg_mbist_dsp_start),
+    .refuse           (cfg_dsp_enable),
+    .may_run          (dsp_quiet & ~fifo_grant),
+    .hold             (dsp_mbist_hold),
+    .active           (),
+    .finished         (dsp_mbist_finished),
+    .bist_en          (dsp_bist_en),
+    .bist_men_full    (dsp_bist_men_full),
+    .bist_men_small   (dsp_bist_men_small),
+    .bist_wen         (dsp_bist_wen),
+    .bist_ren         (dsp_bist_ren),
+    .bist_addr        (dsp_bist_addr),
+    .bist_data        (dsp_bist_data),
+    .bist_mask        (dsp_bist_mask),
+    .capture_full     (dsp_capture_full),
+    .capture_small    (dsp_capture_small),
+    .compare_full     (dsp_compare_full),
+    .compare_small    (dsp_compare_small),
+    .expect_bits      (dsp_expect),
+    .fail             ({fifo_a_bist_fail, chest_bist_fail, fft_bist_fail}),
+    .st_busy          (st_mbist_dsp[0]),
+    .st_done          (st_mbist_dsp[1]),
+    .st_refused       (st_mbist_dsp[2]),
+    .st_waiting       (st_mbist_dsp[3]),
+    .st_fail          (st_mbist_dsp[10:4]),
+    .st_first_element (st_mbist_dsp[14:11]),
+    .st_first_port    (st_mbist_dsp[17:15]),
+    .st_first_address (st_mbist_dsp[26:18])
+  );
+
+  // The FEC test is refused while a decode runs or waits, since it shares the decoder's memories.
+  mbist_controller #(
+    .PORTS      (4),
+    .SMALL_BITS (8)
+  ) u_mbist_fec (
+    .clk              (clk_fec_root),
+    .rst_n            (rst_fec_sync_n),
+    .scan_en          (scan_en),
+    .start            (cfg_mbist_fec_start),
+    .refuse           (cfg_fec_enable | ~decode_idle),
+    .may_run          (fifo_granted & fifo_rd_quiet),
+    .hold             (fec_mbist_hold),
+    .active           (fec_mbist_active),
+    .finished         (),
+    .bist_en          (fec_bist_en),
+    .bist_men_full    (fec_bist_men_full),
+    .bist_men_small   (fec_bist_men_small),
+    .bist_wen         (fec_bist_wen),
+    .bist_ren         (fec_bist_ren),
+    .bist_addr        (fec_bist_addr),
+    .bist_data        (fec_bist_data),
+    .bist_mask        (fec_bist_mask),
+    .capture_full     (fec_capture_full),
+    .capture_small    (fec_capture_small),
+    .compare_full     (fec_compare_full),
+    .compare_small    (fec_compare_small),
+    .expect_bits      (fec_expect),
+    .fail             ({traceback_bist_fail, staging_bist_fail, fifo_b_bist_fail}),
+    .st_busy          (st_mbist_fec[0]),
+    .st_done          (st_mbist_fec[1]),
+    .st_refused       (st_mbist_fec[2]),
+    .st_waiting       (st_mbist_fec[3]),
+    .st_fail          (st_mbist_fec[7:4]),
+    .st_first_element (st_mbist_fec[11:8]),
+    .st_first_port    (st_mbist_fec[14:12]),
+    .st_first_address (st_mbist_fec[23:15])
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  mbist_lock u_mbist_lock (
+    .dsp_clk   (clk_dsp_root),
+    .dsp_rst_n (rst_dsp_sync_n),
+    .dsp_free  (~dsp_mbist_hold & ~cfg_dsp_enable & dsp_quiet),
+    .grant     (fifo_grant),
+    .fec_clk   (clk_fec_root),
+    .fec_rst_n (rst_fec_sync_n),
+    .fec_want  (fec_mbist_hold),
+    .granted   (fifo_granted)
   );
 
   // ---------------------------------------------------------------------------
@@ -280,7 +431,7 @@ module bbrx #(
     .clk                 (clk_dsp_root),
     .rst_n               (rst_dsp_sync_n),
     .scan_en             (scan_en),
-    .cfg_dsp_enable      (cfg_dsp_enable),
+    .cfg_dsp_enable      (cfg_dsp_enable & ~dsp_mbist_hold & ~fifo_grant),
     .dsp_open            (dsp_open),
     .cfg_nco_freq        (cfg_nco_freq),
     .cfg_sym_offset      (cfg_sym_offset),
@@ -296,7 +447,8 @@ module bbrx #(
     .sym_wr_frame_start  (sym_wr_frame_start),
     .sym_wr_row          (sym_wr_row),
     .sym_buf_ready       (sym_buf_ready),
-    .st_sym_dropped_inc  (st_sym_dropped_inc)
+    .st_sym_dropped_inc  (st_sym_dropped_inc),
+    .busy                (framer_busy)
   );
 
   logic        bins_valid;
@@ -326,7 +478,19 @@ module bbrx #(
     .bin_rd_index       (bin_rd_index),
     .bin_rd_valid       (bin_rd_valid),
     .bin_rd_data        (bin_rd_data),
-    .bins_release       (bins_release)
+    .bins_release       (bins_release),
+    .quiet              (fft_quiet),
+    .bist_en            (dsp_bist_en),
+    .bist_men           (dsp_bist_men_full),
+    .bist_wen           (dsp_bist_wen),
+    .bist_ren           (dsp_bist_ren),
+    .bist_addr          (dsp_bist_addr),
+    .bist_data          (dsp_bist_data),
+    .bist_mask          (dsp_bist_mask),
+    .bist_capture       (dsp_capture_full),
+    .bist_compare       (dsp_compare_full),
+    .bist_expect        (dsp_expect),
+    .bist_fail          (fft_bist_fail)
   );
 
   logic        sb_valid;
@@ -347,7 +511,20 @@ module bbrx #(
     .bin_rd_data      (bin_rd_data),
     .bins_release     (bins_release),
     .sb_valid         (sb_valid),
-    .sb_word          (sb_word)
+    .sb_word          (sb_word),
+    .quiet            (chest_quiet),
+    .forget           (dsp_mbist_finished),
+    .bist_en          (dsp_bist_en),
+    .bist_men         (dsp_bist_men_small),
+    .bist_wen         (dsp_bist_wen),
+    .bist_ren         (dsp_bist_ren),
+    .bist_addr        (dsp_bist_addr[5:0]),
+    .bist_data        (dsp_bist_data),
+    .bist_mask        (dsp_bist_mask),
+    .bist_capture     (dsp_capture_small),
+    .bist_compare     (dsp_compare_small),
+    .bist_expect      (dsp_expect),
+    .bist_fail        (chest_bist_fail)
   );
 
   // ---------------------------------------------------------------------------
@@ -369,7 +546,32 @@ module bbrx #(
     .st_fifo_overflow_inc (st_fifo_overflow_inc),
     .rd_valid             (rd_valid),
     .rd_word              (rd_word),
-    .rd_ready             (rd_ready)
+    .rd_ready             (rd_ready),
+    .wr_quiet             (fifo_wr_quiet),
+    .a_bist_en            (dsp_bist_en),
+    .a_bist_men           (dsp_bist_men_full),
+    .a_bist_wen           (dsp_bist_wen),
+    .a_bist_ren           (dsp_bist_ren),
+    .a_bist_addr          (dsp_bist_addr),
+    .a_bist_data          (dsp_bist_data),
+    .a_bist_mask          (dsp_bist_mask),
+    .a_bist_capture       (dsp_capture_full),
+    .a_bist_compare       (dsp_compare_full),
+    .a_bist_expect        (dsp_expect),
+    .a_bist_fail          (fifo_a_bist_fail),
+    .rd_quiet             (fifo_rd_quiet),
+    .rd_hold              (fec_mbist_active),
+    .b_bist_en            (fec_bist_en),
+    .b_bist_men           (fec_bist_men_full),
+    .b_bist_wen           (fec_bist_wen),
+    .b_bist_ren           (fec_bist_ren),
+    .b_bist_addr          (fec_bist_addr),
+    .b_bist_data          (fec_bist_data),
+    .b_bist_mask          (fec_bist_mask),
+    .b_bist_capture       (fec_capture_full),
+    .b_bist_compare       (fec_compare_full),
+    .b_bist_expect        (fec_expect),
+    .b_bist_fail          (fifo_b_bist_fail)
   );
 
   // ---------------------------------------------------------------------------
@@ -474,7 +676,20 @@ module bbrx #(
     .st_frame_decoded_inc  (st_frame_decoded_inc),
     .st_last_decode_cycles (st_last_decode_cycles),
     .st_dec_busy           (st_dec_busy),
-    .st_failed_slots       (st_failed_slots)
+    .st_failed_slots       (st_failed_slots),
+    .mbist_hold            (fec_mbist_hold),
+    .decode_idle           (decode_idle),
+    .bist_en               (fec_bist_en),
+    .bist_men              (fec_bist_men_full),
+    .bist_wen              (fec_bist_wen),
+    .bist_ren              (fec_bist_ren),
+    .bist_addr             (fec_bist_addr),
+    .bist_data             (fec_bist_data),
+    .bist_mask             (fec_bist_mask),
+    .bist_capture          (fec_capture_full),
+    .bist_compare          (fec_compare_full),
+    .bist_expect           (fec_expect),
+    .bist_fail             (staging_bist_fail)
   );
 
   logic bit_valid;
@@ -499,7 +714,18 @@ module bbrx #(
     .bit_value (bit_value),
     .bit_last  (bit_last),
     .bit_ready (bit_ready),
-    .busy      ()
+    .busy      (),
+    .bist_en      (fec_bist_en),
+    .bist_men     (fec_bist_men_small),
+    .bist_wen     (fec_bist_wen),
+    .bist_ren     (fec_bist_ren),
+    .bist_addr    (fec_bist_addr[7:0]),
+    .bist_data    (fec_bist_data),
+    .bist_mask    (fec_bist_mask),
+    .bist_capture (fec_capture_small),
+    .bist_compare (fec_compare_small),
+    .bist_expect  (fec_expect),
+    .bist_fail    (traceback_bist_fail)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -5,7 +5,7 @@ module cfg_link_rx (
   input  logic       test_mode,
 
   input  logic       xfer_req,
-  input  logic [2:0] xfer_index,
+  input  logic [3:0] xfer_index,
   input  logic       ring_enable,
   output logic       xfer_ack,
   output logic       rx_ready,
@@ -16,7 +16,7 @@ module cfg_link_rx (
   output logic       open
 );
 
-  localparam logic [2:0] MARKER = 3'd6;
+  localparam logic [3:0] MARKER = 4'd14;
 
   logic rst_q;
   logic ring_enable_s;

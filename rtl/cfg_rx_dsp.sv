@@ -6,14 +6,14 @@ module cfg_rx_dsp (
   input  logic        scan_en,
 
   input  logic        xfer_req,
-  input  logic [2:0]  xfer_index,
+  input  logic [3:0]  xfer_index,
   input  logic [31:0] xfer_data,
   input  logic        xfer_cmd,
   input  logic        ring_enable,
   output logic        xfer_ack,
   output logic        rx_ready,
   output logic        rx_enable,
-  output logic [31:0] snapshot,       // fifo_overflow, sym_dropped
+  output logic [58:0] snapshot,       // self-test, fifo_overflow, sym_dropped
 
   output logic        cfg_dsp_enable,
   output logic [31:0] cfg_nco_freq,
@@ -23,21 +23,26 @@ module cfg_rx_dsp (
   output logic [3:0]  cfg_soft_shift,
   output logic [1:0]  cfg_smooth,
   output logic        dsp_open,
+  output logic        cfg_mbist_start,
 
   input  logic        st_sym_dropped_inc,
-  input  logic        st_fifo_overflow_inc
+  input  logic        st_fifo_overflow_inc,
+  input  logic [26:0] st_mbist           // address, port, element, fail bits, flags
 );
 
-  localparam logic [2:0] CTRL        = 3'd0;
-  localparam logic [2:0] NCO_FREQ    = 3'd1;
-  localparam logic [2:0] SYM_OFFSET  = 3'd2;
-  localparam logic [2:0] FRAME_ALIGN = 3'd3;
-  localparam logic [2:0] SOFT        = 3'd4;
+  localparam logic [3:0] CTRL        = 4'd0;
+  localparam logic [3:0] NCO_FREQ    = 4'd1;
+  localparam logic [3:0] SYM_OFFSET  = 4'd2;
+  localparam logic [3:0] FRAME_ALIGN = 4'd3;
+  localparam logic [3:0] SOFT        = 4'd4;
+  localparam logic [3:0] MBIST_START = 4'd5;
 
   logic                  clear;
   logic                  capture;
   logic [SOFT:NCO_FREQ]  setting_load;
   logic [SOFT:NCO_FREQ]  setting_clk;
+  logic                  held_clk;
+  logic [26:0]           held;
 
   // LINK
   cfg_link_rx u_link (
@@ -61,7 +66,7 @@ module cfg_rx_dsp (
   // but the one-bit CTRL copy has its own gate, open on the local clear and
   // on a capture of its index.
   for (genvar k = int'(NCO_FREQ); k <= int'(SOFT); k++) begin : g_setting
-    assign setting_load[k] = clear || (capture && (xfer_index == 3'(k)));
+    assign setting_load[k] = clear || (capture && (xfer_index == 4'(k)));
 
     clock_gate u_setting_gate (
       .clk         (clk),
@@ -122,6 +127,14 @@ module cfg_rx_dsp (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      cfg_mbist_start <= 1'b0;
+    end else begin
+      cfg_mbist_start <= capture && xfer_cmd && (xfer_index == MBIST_START);
+    end
+  end
+
   // STATUS
   status_tx #(.COUNTERS(2)) u_status (
     .clk       (clk),
@@ -129,7 +142,21 @@ module cfg_rx_dsp (
     .scan_en   (scan_en),
     .increment ({st_fifo_overflow_inc, st_sym_dropped_inc}),
     .load      (capture),
-    .snapshot  (snapshot)
+    .snapshot  (snapshot[31:0])
   );
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .reset_n     (1'b1),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= st_mbist;
+  end
+
+  assign snapshot[58:32] = held;
 
 endmodule

@@ -6,14 +6,14 @@ module cfg_rx_fec (
   input  logic        scan_en,
 
   input  logic        xfer_req,
-  input  logic [2:0]  xfer_index,
+  input  logic [3:0]  xfer_index,
   input  logic [31:0] xfer_data,
   input  logic        xfer_cmd,
   input  logic        ring_enable,
   output logic        xfer_ack,
   output logic        rx_ready,
   output logic        rx_enable,
-  output logic [103:0] snapshot,      // failed slots, dec_busy, last_decode_cycles, four frame counters
+  output logic [127:0] snapshot,      // self-test, failed slots, dec_busy, last_decode_cycles, four frame counters
 
   output logic        cfg_fec_enable,
   output logic        cfg_auto_decode,
@@ -27,6 +27,7 @@ module cfg_rx_fec (
   output logic [2:0]  cfg_dec_slot_b,
   output logic        cfg_dec_use_b,
   output logic        fec_open,
+  output logic        cfg_mbist_start,
 
   input  logic        st_frame_written_inc,
   input  logic        st_frame_decoded_inc,
@@ -34,15 +35,17 @@ module cfg_rx_fec (
   input  logic        st_axi_error_inc,
   input  logic [31:0] st_last_decode_cycles,
   input  logic        st_dec_busy,
-  input  logic [6:0]  st_failed_slots
+  input  logic [6:0]  st_failed_slots,
+  input  logic [23:0] st_mbist           // address, port, element, fail bits, flags
 );
 
-  localparam logic [2:0] CTRL        = 3'd0;
-  localparam logic [2:0] FEC_MODE    = 3'd1;
-  localparam logic [2:0] DRAM_BASE   = 3'd2;
-  localparam logic [2:0] SLOT_STRIDE = 3'd3;
-  localparam logic [2:0] SLOTS       = 3'd4;
-  localparam logic [2:0] DEC_CMD     = 3'd5;
+  localparam logic [3:0] CTRL        = 4'd0;
+  localparam logic [3:0] FEC_MODE    = 4'd1;
+  localparam logic [3:0] DRAM_BASE   = 4'd2;
+  localparam logic [3:0] SLOT_STRIDE = 4'd3;
+  localparam logic [3:0] SLOTS       = 4'd4;
+  localparam logic [3:0] DEC_CMD     = 4'd5;
+  localparam logic [3:0] MBIST_START = 4'd6;
 
   localparam logic [5:0] PUNCT_DEFAULT = 6'b011111;
 
@@ -51,7 +54,7 @@ module cfg_rx_fec (
   logic [DEC_CMD:FEC_MODE] setting_load;
   logic [DEC_CMD:FEC_MODE] setting_clk;
   logic                    held_clk;
-  logic [39:0]             held;
+  logic [63:0]             held;
 
   // LINK
   cfg_link_rx u_link (
@@ -72,7 +75,7 @@ module cfg_rx_fec (
   // QUALIFIED CAPTURE
   // As in the dsp receiver, every register but the CTRL copy has its own gate.
   for (genvar k = int'(FEC_MODE); k <= int'(DEC_CMD); k++) begin : g_setting
-    assign setting_load[k] = clear || (capture && (xfer_index == 3'(k)));
+    assign setting_load[k] = clear || (capture && (xfer_index == 4'(k)));
 
     clock_gate u_setting_gate (
       .clk         (clk),
@@ -148,6 +151,14 @@ module cfg_rx_fec (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      cfg_mbist_start <= 1'b0;
+    end else begin
+      cfg_mbist_start <= capture && xfer_cmd && (xfer_index == MBIST_START);
+    end
+  end
+
   // STATUS
   status_tx #(.COUNTERS(4)) u_status (
     .clk       (clk),
@@ -167,9 +178,9 @@ module cfg_rx_fec (
   );
 
   always_ff @(posedge held_clk) begin
-    held <= {st_failed_slots, st_dec_busy, st_last_decode_cycles};
+    held <= {st_mbist, st_failed_slots, st_dec_busy, st_last_decode_cycles};
   end
 
-  assign snapshot[103:64] = held;
+  assign snapshot[127:64] = held;
 
 endmodule

@@ -1,7 +1,9 @@
 // Ring side of one settings link: queue, transfer register and link states.
 module cfg_tx #(
   parameter int                 ENTRIES  = 5,
-  parameter logic [ENTRIES-1:0] CMD_MASK = '0
+  parameter logic [ENTRIES-1:0] CMD_MASK = '0,
+  parameter logic [ENTRIES-1:0] RELOAD   = '1,     // entries sent again after each reset
+  parameter logic [ENTRIES-1:0] ANSWER   = '0      // commands whose answer the status copy shows
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -14,7 +16,7 @@ module cfg_tx #(
   input  logic [ENTRIES-1:0]      command,
 
   output logic                    xfer_req,
-  output logic [2:0]              xfer_index,
+  output logic [3:0]              xfer_index,
   output logic [31:0]             xfer_data,
   output logic                    xfer_cmd,
   output logic                    ring_enable,
@@ -24,11 +26,12 @@ module cfg_tx #(
 
   output logic                    status_load,
   output logic                    open,
-  output logic                    settled
+  output logic                    settled,
+  output logic [ENTRIES-1:0]      unanswered
 );
 
-  localparam logic [2:0] MARKER = 3'd6;
-  localparam logic [2:0] NOP    = 3'd7;
+  localparam logic [3:0] MARKER = 4'd14;
+  localparam logic [3:0] NOP    = 4'd15;
 
   logic               ready_s;
   logic               enable_s;
@@ -46,7 +49,7 @@ module cfg_tx #(
   logic [ENTRIES-1:0] commands;
 
   logic [ENTRIES-1:0] candidates;
-  logic [2:0]         select;
+  logic [3:0]         select;
   logic               found;
   logic [ENTRIES-1:0] select_mask;
   logic [31:0]        select_value;
@@ -133,7 +136,7 @@ module cfg_tx #(
     found = 1'b0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (candidates[i]) begin
-        select = 3'(i);
+        select = 4'(i);
         found = 1'b1;
       end
     end
@@ -143,7 +146,7 @@ module cfg_tx #(
     select_mask = '0;
     select_value = 32'd0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (found && (select == 3'(i))) begin
+      if (found && (select == 4'(i))) begin
         select_mask[i] = 1'b1;
         select_value = values[32*i +: 32];
       end
@@ -183,7 +186,7 @@ module cfg_tx #(
   // leave the queue as it is, and while the link is down it needs a clock only
   // until every entry is marked again.
   assign queue_load = clear || (idle && found) || (done && (xfer_index == MARKER)) || (|written)
-                      || (|command) || (!link_up && ((pending != '1) || marker_done));
+                      || (|command) || (!link_up && ((pending != RELOAD) || marker_done));
 
   clock_gate u_queue_gate (
     .clk         (clk),
@@ -195,7 +198,7 @@ module cfg_tx #(
 
   always_ff @(posedge queue_clk) begin
     if (clear || !link_up) begin
-      pending <= '1;
+      pending <= RELOAD;
       marker_done <= 1'b0;
     end else begin
       pending <= (pending & ~issued) | written;
@@ -208,6 +211,31 @@ module cfg_tx #(
       commands <= '0;
     end else begin
       commands <= (commands & ~issued_cmd) | (command & CMD_MASK);
+    end
+  end
+
+  // COMMANDS IN FLIGHT
+  // A command of ANSWER is unanswered from its write until the second status copy after it is sent.
+  // The copy of its own round was taken as the receiver captured it, before the receiver could act.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_answer
+    if (ANSWER[i]) begin : g_tracked
+      logic [1:0] answer_state;         // 0 answered, 1 queued, 2 sent, 3 one copy later
+
+      always_ff @(posedge clk) begin
+        if (clear) begin
+          answer_state <= 2'd0;
+        end else if (command[i]) begin
+          answer_state <= 2'd1;
+        end else if ((answer_state == 2'd1) && issued_cmd[i]) begin
+          answer_state <= 2'd2;
+        end else if ((answer_state != 2'd1) && done) begin
+          answer_state <= (answer_state == 2'd2) ? 2'd3 : 2'd0;
+        end
+      end
+
+      assign unanswered[i] = (answer_state != 2'd0);
+    end else begin : g_untracked
+      assign unanswered[i] = 1'b0;
     end
   end
 

@@ -16,7 +16,22 @@ module chest (
   input  logic [31:0] bin_rd_data,
   output logic        bins_release,
   output logic        sb_valid,
-  output logic [63:0] sb_word
+  output logic [63:0] sb_word,
+
+  // self-test
+  output logic        quiet,
+  input  logic        forget,               // the self-test has overwritten the estimates
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [5:0]  bist_addr,
+  input  logic [1:0]  bist_data,
+  input  logic [1:0]  bist_mask,
+  input  logic        bist_capture,
+  input  logic        bist_compare,
+  input  logic [1:0]  bist_expect,
+  output logic        bist_fail
 );
 
   localparam logic [5:0] LAST_REFERENCE  = 6'd60;
@@ -58,9 +73,7 @@ module chest (
   logic        interp_read;
   logic [5:0]  read_address;
   logic        write_en;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] estimate_rdata;              // bits 63:40 are written as zero
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [39:0] estimate;
   logic [31:0] channel;
   logic [31:0] operand_channel;
@@ -79,6 +92,8 @@ module chest (
   logic        write_address_clk;
   logic        estimate_load;
   logic        estimate_clk;
+  logic [63:40] estimate_upper;             // taken only by the self-test
+  logic        upper_clk;
 
   assign start = (state == IDLE) && bins_valid;
   // A slot claims the oldest bin at its start and takes it two cycles later.
@@ -112,7 +127,7 @@ module chest (
   // SEQUENCE
   // Every sequence and stage register holds while the estimator is idle, and start is
   // the only way out of idle.
-  assign sequence_load = start || (state != IDLE);
+  assign sequence_load = start || (state != IDLE) || forget;
   assign settings_load = start;
 
   clock_gate u_sequence_gate (
@@ -168,6 +183,8 @@ module chest (
             reference <= '0;
             upper <= 1'b0;
             partition <= '0;
+          end else if (forget) begin
+            primed <= 1'b0;
           end
         end
         REFERENCES: begin
@@ -298,7 +315,15 @@ module chest (
     .addr  (write_en ? write_reference : read_address),
     .wdata ({24'd0, updated}),
     .wmask ({64{1'b1}}),
-    .rdata (estimate_rdata)
+    .rdata (estimate_rdata),
+
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_data (bist_data),
+    .bist_mask (bist_mask)
   );
 
   // The read data is taken in the cycle after a read, which refill[1] marks for the
@@ -307,7 +332,7 @@ module chest (
 
   clock_gate u_estimate_gate (
     .clk         (clk),
-    .enable      (estimate_load),
+    .enable      (estimate_load | bist_capture),
     .test_enable (scan_en),
     .reset_n     (1'b1),
     .gclk        (estimate_clk)
@@ -316,6 +341,28 @@ module chest (
   always_ff @(posedge estimate_clk) begin
     estimate <= estimate_rdata[39:0];
   end
+
+  // The upper bits are written as zero in use, so only the self-test reads them.
+  clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      (bist_capture),
+    .test_enable (scan_en),
+    .reset_n     (1'b1),
+    .gclk        (upper_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
+    estimate_upper <= estimate_rdata[63:40];
+  end
+
+  mbist_compare #(.WIDTH(64)) u_compare (
+    .data        ({estimate_upper, estimate}),
+    .compare     (bist_compare),
+    .expect_bits (bist_expect),
+    .fail        (bist_fail)
+  );
+
+  assign quiet = (state == IDLE) && (stage_valid == '0) && !sb_valid;
 
   // INTERPOLATION
   // The weighted slope of a slot is formed from the cycle before it starts to its

@@ -18,7 +18,13 @@ module combine (
   output logic [14:0] bm_soft,
   output logic        bm_first,
   output logic        bm_last,
-  input  logic        bm_ready
+  input  logic        bm_ready,
+
+  // self-test of the staging macro
+  input  logic        bist_capture,
+  input  logic        bist_compare,
+  input  logic [1:0]  bist_expect,
+  output logic        bist_fail
 );
 
   localparam int WRAP = 64;
@@ -146,7 +152,7 @@ module combine (
   // The gate opens only in the cycle after a granted read.
   clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (tag1_valid),
+    .enable      (tag1_valid | bist_capture),
     .test_enable (scan_en),
     .reset_n     (1'b1),
     .gclk        (stage_clk)
@@ -155,6 +161,13 @@ module combine (
   always_ff @(posedge stage_clk) begin
     stage_q <= stage_rdata;
   end
+
+  mbist_compare #(.WIDTH(64)) u_compare (
+    .data        (stage_q),
+    .compare     (bist_compare),
+    .expect_bits (bist_expect),
+    .fail        (bist_fail)
+  );
 
   // STEP SELECTION
   logic        half;                       // second step of a pair

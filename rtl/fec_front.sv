@@ -59,7 +59,22 @@ module fec_front (
   output logic        st_frame_decoded_inc,
   output logic [31:0] st_last_decode_cycles,
   output logic        st_dec_busy,
-  output logic [6:0]  st_failed_slots
+  output logic [6:0]  st_failed_slots,
+
+  // self-test
+  input  logic        mbist_hold,
+  output logic        decode_idle,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic [1:0]  bist_data,
+  input  logic [1:0]  bist_mask,
+  input  logic        bist_capture,
+  input  logic        bist_compare,
+  input  logic [1:0]  bist_expect,
+  output logic        bist_fail
 );
 
   logic        event_ready;
@@ -155,7 +170,9 @@ module fec_front (
     .st_frame_decoded_inc  (st_frame_decoded_inc),
     .st_last_decode_cycles (st_last_decode_cycles),
     .st_dec_busy           (st_dec_busy),
-    .st_failed_slots       (st_failed_slots)
+    .st_failed_slots       (st_failed_slots),
+    .hold                  (mbist_hold),
+    .decode_idle           (decode_idle)
   );
 
   // AXI4 MASTER
@@ -229,7 +246,15 @@ module fec_front (
     .addr  (stage_wr_en ? stage_wr_addr : stage_rd_addr),
     .wdata (stage_wr_data),
     .wmask ({64{1'b1}}),
-    .rdata (stage_rdata)
+    .rdata (stage_rdata),
+
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_data (bist_data),
+    .bist_mask (bist_mask)
   );
 
   // COMBINER
@@ -252,7 +277,11 @@ module fec_front (
     .bm_soft         (bm_soft),
     .bm_first        (bm_first),
     .bm_last         (bm_last),
-    .bm_ready        (bm_ready)
+    .bm_ready        (bm_ready),
+    .bist_capture    (bist_capture),
+    .bist_compare    (bist_compare),
+    .bist_expect     (bist_expect),
+    .bist_fail       (bist_fail)
   );
 
 endmodule

@@ -17,7 +17,21 @@ module fft (
   input  logic [10:0] bin_rd_index,
   output logic        bin_rd_valid,
   output logic [31:0] bin_rd_data,
-  input  logic        bins_release
+  input  logic        bins_release,
+
+  // self-test
+  output logic        quiet,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic [1:0]  bist_data,
+  input  logic [1:0]  bist_mask,
+  input  logic        bist_capture,
+  input  logic        bist_compare,
+  input  logic [1:0]  bist_expect,
+  output logic [3:0]  bist_fail
 );
 
   typedef enum logic [2:0] {
@@ -80,6 +94,12 @@ module fft (
   logic          request_clk [2];
   logic          bank_read [4];     // macro read in the cycle before
   logic          bank_clk [4];
+
+  // A buffer that is only being filled holds nothing that a self-test could lose.
+  assign quiet = ((state[0] == Free) | (state[0] == Filling))
+               & ((state[1] == Free) | (state[1] == Filling))
+               & ~engine_busy
+               & ~(mem_enable[0] | mem_enable[1] | mem_enable[2] | mem_enable[3]);
 
   // FILL FROM THE FRAMER
   assign fill_open = (state[fill_select] == Free) | (state[fill_select] == Filling);
@@ -293,7 +313,7 @@ module fft (
 
     clock_gate u_bank_gate (
       .clk         (clk),
-      .enable      (bank_read[m]),
+      .enable      (bank_read[m] | bist_capture),
       .test_enable (scan_en),
       .reset_n     (1'b1),
       .gclk        (bank_clk[m])
@@ -310,7 +330,22 @@ module fft (
       .addr  (mem_address[m]),
       .wdata (mem_data[m]),
       .wmask ({{32{mem_mask[m][1]}}, {32{mem_mask[m][0]}}}),
-      .rdata (mem_rdata[m])
+      .rdata (mem_rdata[m]),
+
+      .bist_en   (bist_en),
+      .bist_men  (bist_men),
+      .bist_wen  (bist_wen),
+      .bist_ren  (bist_ren),
+      .bist_addr (bist_addr),
+      .bist_data (bist_data),
+      .bist_mask (bist_mask)
+    );
+
+    mbist_compare #(.WIDTH(64)) u_compare (
+      .data        (bank_data[m]),
+      .compare     (bist_compare),
+      .expect_bits (bist_expect),
+      .fail        (bist_fail[m])
     );
   end
 

@@ -33,7 +33,11 @@ module frame_slots (
   output logic        st_frame_decoded_inc,
   output logic [31:0] st_last_decode_cycles,
   output logic        st_dec_busy,
-  output logic [6:0]  st_failed_slots
+  output logic [6:0]  st_failed_slots,
+
+  // self-test
+  input  logic        hold,
+  output logic        decode_idle
 );
 
   localparam int SLOTS = 7;
@@ -353,7 +357,9 @@ module frame_slots (
 
   assign push = auto_push || cmd_push;
   assign push_request = auto_push ? pair_request : cmd_request;
-  assign pop = !running && !queue_empty;
+  // A self-test holds every decode start, and the queue keeps its entries meanwhile.
+  assign pop = !running && !queue_empty && !hold;
+  assign decode_idle = !running && queue_empty && !cmd_pending;
 
   // A push needs a frame event, a pending mark or a waiting command. The push
   // itself comes from the pairing logic, too deep for a gate enable, so the

@@ -19,7 +19,8 @@ module framer (
   output logic        sym_wr_frame_start,
   output logic [8:0]  sym_wr_row,
   input  logic        sym_buf_ready,
-  output logic        st_sym_dropped_inc
+  output logic        st_sym_dropped_inc,
+  output logic        busy              // a sample is on its way to the symbol buffers
 );
 
   localparam logic [11:0] LastSample = 12'd2159;
@@ -51,6 +52,7 @@ module framer (
   logic        row_clk;
   logic        tag_clk;
   logic        output_clk;
+  logic        derotating;
 
   assign run = cfg_dsp_enable & dsp_open;
   assign accept = smp_valid & run;
@@ -164,6 +166,7 @@ module framer (
     .sample_q    (smp_q),
     .phase_index (phase_index),
     .finishing   (finishing),
+    .busy        (derotating),
     .result_i    (result_i),
     .result_q    (result_q)
   );
@@ -217,5 +220,6 @@ module framer (
   end
 
   assign sym_wr_data = {result_q, result_i};
+  assign busy = derotating | sym_wr_valid;
 
 endmodule

@@ -8,6 +8,7 @@ module framer_derotator (
   input  logic [15:0] sample_q,
   input  logic [9:0]  phase_index,
   output logic        finishing,
+  output logic        busy,
   output logic [15:0] result_i,
   output logic [15:0] result_q
 );
@@ -61,6 +62,7 @@ module framer_derotator (
   end
 
   assign finishing = (step == 3'd7);
+  assign busy = (step != 3'd0);
 
   // SINE TABLE, sine at step 1, cosine at step 2
   assign lookup_angle = (step == 3'd1) ? angle : angle + 10'd256;

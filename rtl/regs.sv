@@ -13,19 +13,21 @@ module regs (
   input  logic [4:0]    write_address,
   input  logic [31:0]   write_data,
 
-  output logic [159:0]  dsp_values,     // five entries in register layout, entry 0 lowest
-  output logic [4:0]    dsp_written,
-  output logic [4:0]    dsp_command,
-  output logic [191:0]  fec_values,     // six entries in register layout, entry 0 lowest
-  output logic [5:0]    fec_written,
-  output logic [5:0]    fec_command,
+  output logic [191:0]  dsp_values,     // six entries in register layout, entry 0 lowest
+  output logic [5:0]    dsp_written,
+  output logic [5:0]    dsp_command,
+  output logic [223:0]  fec_values,     // seven entries in register layout, entry 0 lowest
+  output logic [6:0]    fec_written,
+  output logic [6:0]    fec_command,
 
-  input  logic [31:0]   dsp_snapshot,
+  input  logic [58:0]   dsp_snapshot,
   input  logic          dsp_load,
-  input  logic [103:0]  fec_snapshot,
+  input  logic [127:0]  fec_snapshot,
   input  logic          fec_load,
   input  logic          dsp_open,
-  input  logic          fec_open
+  input  logic          fec_open,
+  input  logic          dsp_mbist_unanswered,
+  input  logic          fec_mbist_unanswered
 );
 
   localparam logic [4:0] ID                 = 5'h00;
@@ -40,6 +42,9 @@ module regs (
   localparam logic [4:0] SLOTS              = 5'h09;
   localparam logic [4:0] DEC_CMD            = 5'h0A;
   localparam logic [4:0] STATUS             = 5'h0B;
+  localparam logic [4:0] MBIST_START        = 5'h0C;
+  localparam logic [4:0] MBIST_DSP          = 5'h0D;
+  localparam logic [4:0] MBIST_FEC          = 5'h0E;
   localparam logic [4:0] SYM_DROPPED        = 5'h10;
   localparam logic [4:0] FIFO_OVERFLOW      = 5'h11;
   localparam logic [4:0] FRAMES_WRITTEN     = 5'h12;
@@ -49,7 +54,7 @@ module regs (
   localparam logic [4:0] LAST_DECODE_CYCLES = 5'h16;
   localparam logic [4:0] FAILED_SLOTS       = 5'h17;
 
-  localparam logic [31:0] ID_VALUE      = 32'h0BB5_0001;
+  localparam logic [31:0] ID_VALUE      = 32'h0BB5_0002;
   localparam logic [3:0]  MODE_MP1      = 4'd1;
   localparam logic [5:0]  PUNCT_DEFAULT = 6'b011111;
 
@@ -70,8 +75,8 @@ module regs (
   logic [2:0]  slot_b;
   logic        use_b;
 
-  logic [31:0] dsp_status;      // fifo_overflow, sym_dropped
-  logic [103:0] fec_status;     // failed slots, dec_busy, last_decode_cycles, four frame counters
+  logic [58:0] dsp_status;      // self-test, fifo_overflow, sym_dropped
+  logic [127:0] fec_status;     // self-test, failed slots, dec_busy, last_decode_cycles, four frame counters
 
   logic [31:0] ctrl_value;
   logic [31:0] soft_value;
@@ -79,6 +84,8 @@ module regs (
   logic [31:0] slots_value;
   logic [31:0] dec_cmd_value;
   logic [31:0] status_value;
+  logic [31:0] mbist_dsp_value;
+  logic [31:0] mbist_fec_value;
 
   logic [DEC_CMD:CTRL] shadow_load;
   logic [DEC_CMD:CTRL] shadow_clk;
@@ -202,8 +209,14 @@ module regs (
   assign dec_cmd_value = {23'd0, use_b, 1'b0, slot_b, 1'b0, slot_a};
   assign status_value = {29'd0, fec_status[96], fec_open, dsp_open};
 
-  assign dsp_values = {soft_value, 23'd0, frame_align, 20'd0, sym_offset, nco_freq, ctrl_value};
-  assign fec_values = {dec_cmd_value, slots_value, slot_stride, dram_base, fec_mode_value, ctrl_value};
+  // Self-test words come as address, port, element, fail bits and the four flags, lowest last. Until
+  // the copy answers a start written for its domain, the word reads as BUSY alone.
+  assign mbist_dsp_value = {dsp_status[58:43], 1'b0, dsp_status[42:36], 4'd0, dsp_status[35:32]};
+  assign mbist_fec_value = {fec_status[127:112], 4'd0, fec_status[111:108], 4'd0, fec_status[107:104]};
+
+  // The self-test entries are commands only and carry no value.
+  assign dsp_values = {32'd0, soft_value, 23'd0, frame_align, 20'd0, sym_offset, nco_freq, ctrl_value};
+  assign fec_values = {32'd0, dec_cmd_value, slots_value, slot_stride, dram_base, fec_mode_value, ctrl_value};
 
   // TRANSFER REQUESTS
   // CTRL feeds both domains. FRAME_ALIGN always strobes, DEC_CMD only with start.
@@ -212,7 +225,8 @@ module regs (
   assign dsp_written[2] = write && (write_address == SYM_OFFSET);
   assign dsp_written[3] = write && (write_address == FRAME_ALIGN);
   assign dsp_written[4] = write && (write_address == SOFT);
-  assign dsp_command = {1'b0, dsp_written[3], 3'b000};
+  assign dsp_written[5] = write && (write_address == MBIST_START) && write_data[0];
+  assign dsp_command = {dsp_written[5], 1'b0, dsp_written[3], 3'b000};
 
   assign fec_written[0] = write && (write_address == CTRL);
   assign fec_written[1] = write && (write_address == FEC_MODE);
@@ -220,7 +234,8 @@ module regs (
   assign fec_written[3] = write && (write_address == SLOT_STRIDE);
   assign fec_written[4] = write && (write_address == SLOTS);
   assign fec_written[5] = write && (write_address == DEC_CMD);
-  assign fec_command = {fec_written[5] && write_data[31], 5'b00000};
+  assign fec_written[6] = write && (write_address == MBIST_START) && write_data[1];
+  assign fec_command = {fec_written[6], fec_written[5] && write_data[31], 5'b00000};
 
   // STATUS COPIES
   // Loaded only when a link round trip completes, while the snapshot is held.
@@ -236,7 +251,7 @@ module regs (
 
   always_ff @(posedge dsp_status_clk) begin
     if (clear) begin
-      dsp_status <= 32'd0;
+      dsp_status <= 59'd0;
     end else begin
       dsp_status <= dsp_snapshot;
     end
@@ -254,7 +269,7 @@ module regs (
 
   always_ff @(posedge fec_status_clk) begin
     if (clear) begin
-      fec_status <= 104'd0;
+      fec_status <= 128'd0;
     end else begin
       fec_status <= fec_snapshot;
     end
@@ -302,6 +317,17 @@ module regs (
       end
       STATUS: begin
         read_data = status_value;
+        writable = 1'b0;
+      end
+      MBIST_START: begin
+        read_data = 32'd0;
+      end
+      MBIST_DSP: begin
+        read_data = dsp_mbist_unanswered ? 32'd1 : mbist_dsp_value;
+        writable = 1'b0;
+      end
+      MBIST_FEC: begin
+        read_data = fec_mbist_unanswered ? 32'd1 : mbist_fec_value;
         writable = 1'b0;
       end
       SYM_DROPPED: begin

@@ -23,6 +23,7 @@ module ring_top (
   output logic [3:0]  cfg_soft_shift,
   output logic [1:0]  cfg_smooth,
   output logic        dsp_open,
+  output logic        cfg_mbist_dsp_start,
 
   output logic        cfg_fec_enable,
   output logic        cfg_auto_decode,
@@ -36,6 +37,7 @@ module ring_top (
   output logic [2:0]  cfg_dec_slot_b,
   output logic        cfg_dec_use_b,
   output logic        fec_open,
+  output logic        cfg_mbist_fec_start,
 
   input  logic        st_sym_dropped_inc,
   input  logic        st_fifo_overflow_inc,
@@ -46,11 +48,13 @@ module ring_top (
   input  logic        st_axi_error_inc,
   input  logic [31:0] st_last_decode_cycles,
   input  logic        st_dec_busy,
-  input  logic [6:0]  st_failed_slots
+  input  logic [6:0]  st_failed_slots,
+  input  logic [26:0] st_mbist_dsp,
+  input  logic [23:0] st_mbist_fec
 );
 
-  localparam int DSP_ENTRIES = 5;
-  localparam int FEC_ENTRIES = 6;
+  localparam int DSP_ENTRIES = 6;
+  localparam int FEC_ENTRIES = 7;
 
   logic                      ring_rst_q;
   logic                      ring_clear;
@@ -71,7 +75,7 @@ module ring_top (
   logic [FEC_ENTRIES-1:0]    fec_command;
 
   logic                      dsp_req;
-  logic [2:0]                dsp_index;
+  logic [3:0]                dsp_index;
   logic [31:0]               dsp_data;
   logic                      dsp_cmd;
   logic                      dsp_ring_enable;
@@ -81,10 +85,13 @@ module ring_top (
   logic                      dsp_load;
   logic                      dsp_open_ring;
   logic                      dsp_settled;
-  logic [31:0]               dsp_snapshot;
+  logic [58:0]               dsp_snapshot;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [DSP_ENTRIES-1:0]    dsp_unanswered;     // the self-test start alone is tracked
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic                      fec_req;
-  logic [2:0]                fec_index;
+  logic [3:0]                fec_index;
   logic [31:0]               fec_data;
   logic                      fec_cmd;
   logic                      fec_ring_enable;
@@ -94,7 +101,10 @@ module ring_top (
   logic                      fec_load;
   logic                      fec_open_ring;
   logic                      fec_settled;
-  logic [103:0]              fec_snapshot;
+  logic [127:0]              fec_snapshot;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [FEC_ENTRIES-1:0]    fec_unanswered;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // RING RESET
   // Assertion is synchronized as well as release, so the node's outputs and
@@ -150,13 +160,18 @@ module ring_top (
     .fec_snapshot       (fec_snapshot),
     .fec_load           (fec_load),
     .dsp_open           (dsp_open_ring),
-    .fec_open           (fec_open_ring)
+    .fec_open           (fec_open_ring),
+    .dsp_mbist_unanswered (dsp_unanswered[5]),
+    .fec_mbist_unanswered (fec_unanswered[6])
   );
 
   // SENDERS, RING SIDE
+  // The self-test start is a command alone, so a reload does not send it.
   cfg_tx #(
     .ENTRIES  (DSP_ENTRIES),
-    .CMD_MASK (5'b01000)
+    .CMD_MASK (6'b101000),
+    .RELOAD   (6'b011111),
+    .ANSWER   (6'b100000)
   ) u_tx_dsp (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -176,12 +191,15 @@ module ring_top (
     .rx_enable    (dsp_rx_enable),
     .status_load  (dsp_load),
     .open         (dsp_open_ring),
-    .settled      (dsp_settled)
+    .settled      (dsp_settled),
+    .unanswered   (dsp_unanswered)
   );
 
   cfg_tx #(
     .ENTRIES  (FEC_ENTRIES),
-    .CMD_MASK (6'b100000)
+    .CMD_MASK (7'b1100000),
+    .RELOAD   (7'b0111111),
+    .ANSWER   (7'b1000000)
   ) u_tx_fec (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -201,7 +219,8 @@ module ring_top (
     .rx_enable    (fec_rx_enable),
     .status_load  (fec_load),
     .open         (fec_open_ring),
-    .settled      (fec_settled)
+    .settled      (fec_settled),
+    .unanswered   (fec_unanswered)
   );
 
   // RECEIVERS, FAST SIDE
@@ -227,8 +246,10 @@ module ring_top (
     .cfg_soft_shift       (cfg_soft_shift),
     .cfg_smooth           (cfg_smooth),
     .dsp_open             (dsp_open),
+    .cfg_mbist_start      (cfg_mbist_dsp_start),
     .st_sym_dropped_inc   (st_sym_dropped_inc),
-    .st_fifo_overflow_inc (st_fifo_overflow_inc)
+    .st_fifo_overflow_inc (st_fifo_overflow_inc),
+    .st_mbist             (st_mbist_dsp)
   );
 
   cfg_rx_fec u_rx_fec (
@@ -257,13 +278,15 @@ module ring_top (
     .cfg_dec_slot_b        (cfg_dec_slot_b),
     .cfg_dec_use_b         (cfg_dec_use_b),
     .fec_open              (fec_open),
+    .cfg_mbist_start       (cfg_mbist_fec_start),
     .st_frame_written_inc  (st_frame_written_inc),
     .st_frame_decoded_inc  (st_frame_decoded_inc),
     .st_frame_dropped_inc  (st_frame_dropped_inc),
     .st_axi_error_inc      (st_axi_error_inc),
     .st_last_decode_cycles (st_last_decode_cycles),
     .st_dec_busy           (st_dec_busy),
-    .st_failed_slots       (st_failed_slots)
+    .st_failed_slots       (st_failed_slots),
+    .st_mbist              (st_mbist_fec)
   );
 
 endmodule

@@ -14,7 +14,20 @@ module viterbi #(
   output logic        bit_value,
   output logic        bit_last,
   input  logic        bit_ready,
-  output logic        busy
+  output logic        busy,
+
+  // self-test of the decision memory
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [7:0]  bist_addr,
+  input  logic [1:0]  bist_data,
+  input  logic [1:0]  bist_mask,
+  input  logic        bist_capture,
+  input  logic        bist_compare,
+  input  logic [1:0]  bist_expect,
+  output logic        bist_fail
 );
 
   localparam int WRAP = 64;             // steps sent again on each side of a frame
@@ -147,7 +160,18 @@ module viterbi #(
     .fill_valid  (fill_valid),
     .fill_bit    (fill_bit),
     .fill_end    (fill_end),
-    .fill_final  (fill_final)
+    .fill_final  (fill_final),
+    .bist_en     (bist_en),
+    .bist_men    (bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .bist_mask   (bist_mask),
+    .bist_capture(bist_capture),
+    .bist_compare(bist_compare),
+    .bist_expect (bist_expect),
+    .bist_fail   (bist_fail)
   );
 
   // OUTPUT ORDER

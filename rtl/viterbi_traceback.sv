@@ -14,7 +14,20 @@ module viterbi_traceback #(
   output logic        fill_valid,     // one decoded bit, newest step first
   output logic        fill_bit,
   output logic        fill_end,       // last bit of the block
-  output logic        fill_final      // the block ends the frame
+  output logic        fill_final,     // the block ends the frame
+
+  // self-test
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [7:0]  bist_addr,
+  input  logic [1:0]  bist_data,
+  input  logic [1:0]  bist_mask,
+  input  logic        bist_capture,
+  input  logic        bist_compare,
+  input  logic [1:0]  bist_expect,
+  output logic        bist_fail
 );
 
   // The convergence depth equals WRAP, so that the last traceback of a frame
@@ -183,7 +196,15 @@ module viterbi_traceback #(
     .addr (ram_addr),
     .wdata(word),
     .wmask({64{1'b1}}),
-    .rdata(ram_rdata)
+    .rdata(ram_rdata),
+
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_data (bist_data),
+    .bist_mask (bist_mask)
   );
 
   // READ PIPELINE
@@ -243,8 +264,29 @@ module viterbi_traceback #(
     held_decode <= issue_decode;
     held_end <= issue_end;
     held_final <= issue_final;
+  end
+
+  // The read word has a gate of its own, which the self-test's reads open too.
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (issue_valid | bist_capture),
+    .test_enable (scan_en),
+    .reset_n     (1'b1),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     held_word <= ram_rdata;
   end
+
+  mbist_compare #(.WIDTH(64)) u_compare (
+    .data        (held_word),
+    .compare     (bist_compare),
+    .expect_bits (bist_expect),
+    .fail        (bist_fail)
+  );
 
   // STATE RECURSION
   // Every traceback starts from state 0. The decoded bit of a step is the

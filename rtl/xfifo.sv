@@ -14,7 +14,36 @@ module xfifo (
   // read side (rd_clk)
   output logic        rd_valid,
   output logic [63:0] rd_word,
-  input  logic        rd_ready
+  input  logic        rd_ready,
+
+  // self-test of port A (wr_clk)
+  output logic        wr_quiet,
+  input  logic        a_bist_en,
+  input  logic        a_bist_men,
+  input  logic        a_bist_wen,
+  input  logic        a_bist_ren,
+  input  logic [8:0]  a_bist_addr,
+  input  logic [1:0]  a_bist_data,
+  input  logic [1:0]  a_bist_mask,
+  input  logic        a_bist_capture,
+  input  logic        a_bist_compare,
+  input  logic [1:0]  a_bist_expect,
+  output logic [1:0]  a_bist_fail,     // high macro, low macro
+
+  // self-test of port B (rd_clk)
+  output logic        rd_quiet,
+  input  logic        rd_hold,
+  input  logic        b_bist_en,
+  input  logic        b_bist_men,
+  input  logic        b_bist_wen,
+  input  logic        b_bist_ren,
+  input  logic [8:0]  b_bist_addr,
+  input  logic [1:0]  b_bist_data,
+  input  logic [1:0]  b_bist_mask,
+  input  logic        b_bist_capture,
+  input  logic        b_bist_compare,
+  input  logic [1:0]  b_bist_expect,
+  output logic [1:0]  b_bist_fail
 );
 
   localparam int TAG_FRAME_START = 61;
@@ -156,12 +185,18 @@ module xfifo (
     wr_data[TAG_AFTER_DROP] = wr_mark;
   end
 
+  // The self-test may start only with nothing stored and nothing on its way in.
+  assign wr_quiet = (wptr_gray == rptr_gray_sync) & ~in_valid;
+
   // ---------------------------------------------------------------------------
   // MEMORY
   // ---------------------------------------------------------------------------
 
   logic        rd_issue;
   logic [63:0] ram_data;
+  logic [63:0] a_bist_rdata;
+  logic [63:0] a_bist_word;
+  logic        a_bist_clk;
 
   sram_2p_512x32 u_ram_low (
     .wr_clk  (wr_clk),
@@ -171,7 +206,23 @@ module xfifo (
     .rd_clk  (rd_clk),
     .rd_en   (rd_issue),
     .rd_addr (rptr_bin[8:0]),
-    .rd_data (ram_data[31:0])
+    .rd_data (ram_data[31:0]),
+
+    .a_bist_en    (a_bist_en),
+    .a_bist_men   (a_bist_men),
+    .a_bist_wen   (a_bist_wen),
+    .a_bist_ren   (a_bist_ren),
+    .a_bist_addr  (a_bist_addr),
+    .a_bist_data  (a_bist_data),
+    .a_bist_mask  (a_bist_mask),
+    .a_bist_rdata (a_bist_rdata[31:0]),
+    .b_bist_en    (b_bist_en),
+    .b_bist_men   (b_bist_men),
+    .b_bist_wen   (b_bist_wen),
+    .b_bist_ren   (b_bist_ren),
+    .b_bist_addr  (b_bist_addr),
+    .b_bist_data  (b_bist_data),
+    .b_bist_mask  (b_bist_mask)
   );
 
   sram_2p_512x32 u_ram_high (
@@ -182,7 +233,50 @@ module xfifo (
     .rd_clk  (rd_clk),
     .rd_en   (rd_issue),
     .rd_addr (rptr_bin[8:0]),
-    .rd_data (ram_data[63:32])
+    .rd_data (ram_data[63:32]),
+
+    .a_bist_en    (a_bist_en),
+    .a_bist_men   (a_bist_men),
+    .a_bist_wen   (a_bist_wen),
+    .a_bist_ren   (a_bist_ren),
+    .a_bist_addr  (a_bist_addr),
+    .a_bist_data  (a_bist_data),
+    .a_bist_mask  (a_bist_mask),
+    .a_bist_rdata (a_bist_rdata[63:32]),
+    .b_bist_en    (b_bist_en),
+    .b_bist_men   (b_bist_men),
+    .b_bist_wen   (b_bist_wen),
+    .b_bist_ren   (b_bist_ren),
+    .b_bist_addr  (b_bist_addr),
+    .b_bist_data  (b_bist_data),
+    .b_bist_mask  (b_bist_mask)
+  );
+
+  // port A read data, used by the self-test alone
+  clock_gate u_a_bist_gate (
+    .clk         (wr_clk),
+    .enable      (a_bist_capture),
+    .test_enable (scan_en),
+    .reset_n     (1'b1),
+    .gclk        (a_bist_clk)
+  );
+
+  always_ff @(posedge a_bist_clk) begin
+    a_bist_word <= a_bist_rdata;
+  end
+
+  mbist_compare #(.WIDTH(32)) u_a_low_compare (
+    .data        (a_bist_word[31:0]),
+    .compare     (a_bist_compare),
+    .expect_bits (a_bist_expect),
+    .fail        (a_bist_fail[0])
+  );
+
+  mbist_compare #(.WIDTH(32)) u_a_high_compare (
+    .data        (a_bist_word[63:32]),
+    .compare     (a_bist_compare),
+    .expect_bits (a_bist_expect),
+    .fail        (a_bist_fail[1])
   );
 
   // ---------------------------------------------------------------------------
@@ -248,7 +342,10 @@ module xfifo (
   assign out_free = ~out_valid | discard | rd_ready;
 
   // One read is in flight at most, which is ample for one word in 360 cycles.
-  assign rd_issue = ~rd_flush & ~empty & ~rd_pending & out_free;
+  // A running self-test of port B holds every read.
+  assign rd_issue = ~rd_flush & ~empty & ~rd_pending & out_free & ~rd_hold;
+
+  assign rd_quiet = empty & ~rd_pending & ~out_valid;
 
   assign rptr_bin_next = rptr_bin + 10'd1;
 
@@ -277,7 +374,7 @@ module xfifo (
   // the register holds the same word as when it loaded on every cycle.
   clock_gate u_out_word_gate (
     .clk         (rd_clk),
-    .enable      (rd_pending),
+    .enable      (rd_pending | b_bist_capture),
     .test_enable (scan_en),
     .reset_n     (1'b1),
     .gclk        (out_word_clk)
@@ -306,5 +403,20 @@ module xfifo (
   end
 
   assign rd_word = out_word;
+
+  // The self-test reads port B into the same output register, with out_valid left low.
+  mbist_compare #(.WIDTH(32)) u_b_low_compare (
+    .data        (out_word[31:0]),
+    .compare     (b_bist_compare),
+    .expect_bits (b_bist_expect),
+    .fail        (b_bist_fail[0])
+  );
+
+  mbist_compare #(.WIDTH(32)) u_b_high_compare (
+    .data        (out_word[63:32]),
+    .compare     (b_bist_compare),
+    .expect_bits (b_bist_expect),
+    .fail        (b_bist_fail[1])
+  );
 
 endmodule

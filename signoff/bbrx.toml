@@ -104,8 +104,9 @@ scheme = "synchroniser"
 from = ["u_xfifo.wptr_gray", "u_xfifo.rptr_gray",
         "u_ring.u_rx_dsp.u_link.rx_enable", "u_ring.u_rx_dsp.u_link.rx_ready", "u_ring.u_rx_dsp.u_link.xfer_ack",
         "u_ring.u_rx_fec.u_link.rx_enable", "u_ring.u_rx_fec.u_link.rx_ready", "u_ring.u_rx_fec.u_link.xfer_ack",
-        "u_ring.u_tx_dsp.up", "u_ring.u_tx_dsp.xfer_req", "u_ring.u_tx_fec.up", "u_ring.u_tx_fec.xfer_req"]
-reason = "Gray-coded FIFO pointers and the ring's handshake toggles, each bit through its own two-flop synchronizer"
+        "u_ring.u_tx_dsp.up", "u_ring.u_tx_dsp.xfer_req", "u_ring.u_tx_fec.up", "u_ring.u_tx_fec.xfer_req",
+        "u_mbist_lock.request", "u_mbist_lock.grant"]
+reason = "Gray-coded FIFO pointers, the ring's handshake toggles and the self-test's FIFO lock request and grant, each bit through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -121,7 +122,8 @@ reason = "a setting is held in the ring's transfer register and captured in the 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_rx_dsp.u_status.snapshot", "u_ring.u_rx_fec.u_status.snapshot", "u_ring.u_rx_fec.held"]
+from = ["u_ring.u_rx_dsp.u_status.snapshot", "u_ring.u_rx_dsp.held", "u_ring.u_rx_fec.u_status.snapshot",
+        "u_ring.u_rx_fec.held"]
 reason = "status is held in its snapshot and captured by the ring only after the synchronized toggle"
 
 # DECKS
