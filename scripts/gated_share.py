@@ -18,6 +18,7 @@ UNITS = [
     ("decoder front end", ("u_fec_front.", "u_slice_", "u_outstream.")),
     ("Viterbi", ("u_viterbi.",)),
     ("ring", ("u_ring.",)),
+    ("self-test", ("u_mbist_dsp.", "u_mbist_fec.", "u_mbist_lock.")),
 ]
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
