@@ -58,7 +58,7 @@ verdict = status=$$? ; { test $$status -eq 0 && grep -q '$(3)' $(2) && echo "$(1
         fail-demo-clock-tree fail-demo-clock-skew fail-demo-missing fail-demo-long-frame fail-demo-utilization-outline \
         fail-demo-clock-tree-outline fail-demo-floorplan-outline \
         fail-demo-long-frame-failed-writes power-receive fail-demo-power-scope \
-        fail-demo-power-nets check-gating check-scan-enable fail-demo-gating fail-demo-scan-enable
+        fail-demo-power-nets check-gating check-scan-enable fail-demo-gating fail-demo-gating-self-test fail-demo-scan-enable
 
 checks: check-occ check-reset check-scan check-utilization check-clock-tree check-long-frame \
         check-long-frame-failed-writes check-gating check-scan-enable power-receive
@@ -355,6 +355,14 @@ check-gating:
 fail-demo-gating:
 	@$(MAKE) --no-print-directory -f tools/checks.mk check-gating GATED_TARGET=100
 
+# Every clock gate of the self-test drives a net that no flop is on, so its flops count as ungated.
+fail-demo-gating-self-test:
+	@$(call need,$(FINAL_NETLIST),gated_share)
+	@mkdir -p $(CHECKS_BUILD)/gating_self_test
+	@$(PYTHON) scripts/bad_inputs.py rewire $(FINAL_NETLIST) $(CHECKS_BUILD)/gating_self_test/netlist.v \
+	  $$(grep -o 'sg13g2_slgcp_1 \\u_mbist_[^ ]*' $(FINAL_NETLIST) | sed 's/.*\\\(.*\)/--pin \1\/GCLK=unused_gclk/')
+	@$(PYTHON) scripts/gated_share.py $(CHECKS_BUILD)/gating_self_test/netlist.v --target $(GATED_TARGET)
+
 # SCAN ENABLE DISTRIBUTION
 # scan_en to every scan flop and gate within three clk_dsp periods at the slow corner.
 check-scan-enable:
@@ -385,7 +393,7 @@ fail-demo-overflow:
 FAIL_DEMOS = fail-demo-overflow fail-demo-occ fail-demo-reset fail-demo-scan-length fail-demo-scan-link fail-demo-utilization \
              fail-demo-utilization-band fail-demo-utilization-outline fail-demo-clock-tree fail-demo-clock-skew \
              fail-demo-clock-tree-outline fail-demo-floorplan-outline fail-demo-missing fail-demo-long-frame \
-             fail-demo-long-frame-failed-writes fail-demo-gating fail-demo-scan-enable fail-demo-power-scope \
+             fail-demo-long-frame-failed-writes fail-demo-gating fail-demo-gating-self-test fail-demo-scan-enable fail-demo-power-scope \
              fail-demo-power-nets
 
 fail-demos:
