@@ -295,8 +295,9 @@ Runs
      - 17.6
    * - ring
      - Every register at reset, every setting written with three patterns and read back through its
-       mask, errors on writes to read-only registers (ID, FAILED_SLOTS), which change nothing, and on
-       reads and writes of every unmapped address (0x0C to 0x0F, 0x18 to 0x1F), forwarding of a
+       mask, errors on writes to read-only registers (ID, FAILED_SLOTS, MBIST_DSP, MBIST_FEC), which
+       change nothing, a write to MBIST_START without a start bit, which starts nothing, and errors on
+       reads and writes of every unmapped address (0x0F, 0x18 to 0x1F), forwarding of a
        foreign packet and of an answered one, a short and a long write that change nothing, then an NCO
        word written in symbol 1 that must apply from symbol 2, checked byte for byte.
      - DR-5, R-14

@@ -11,7 +11,7 @@ DONE = 0x40
 ERROR = 0x20
 ADDRESS = 0x1F
 
-ID_VALUE = 0x0BB50001
+ID_VALUE = 0x0BB50002
 MODE_MP1 = 1
 PUNCT_DEFAULT = 0b011111
 
@@ -29,6 +29,9 @@ REGISTERS = {
     "SLOTS": (0x09, 0x00000000, 0x00000037, "RW"),
     "DEC_CMD": (0x0A, 0x00000000, 0x00000177, "RW"),
     "STATUS": (0x0B, 0x00000000, 0x00000000, "RO"),
+    "MBIST_START": (0x0C, 0x00000000, 0x00000003, "WO"),
+    "MBIST_DSP": (0x0D, 0x00000000, 0x00000000, "RO"),
+    "MBIST_FEC": (0x0E, 0x00000000, 0x00000000, "RO"),
     "SYM_DROPPED": (0x10, 0x00000000, 0x00000000, "RO"),
     "FIFO_OVERFLOW": (0x11, 0x00000000, 0x00000000, "RO"),
     "FRAMES_WRITTEN": (0x12, 0x00000000, 0x00000000, "RO"),
@@ -74,6 +77,7 @@ class RingNode:
         self.last_decode_cycles = 0
         self.dec_busy = 0
         self.failed_slots = 0
+        self.mbist_status = 0
         self.dsp_open = 1
         self.fec_open = 1
         self.frame_align_strobes = 0
@@ -116,13 +120,19 @@ class RingNode:
             return self.last_decode_cycles
         if name == "FAILED_SLOTS":
             return self.failed_slots & 0x7F
+        if access == "WO":
+            return 0
+        if name in ("MBIST_DSP", "MBIST_FEC"):
+            return self.mbist_status
         if name == "FEC_MODE":
             return (MODE_MP1 << 8) | self.shadow[name]
         return self.shadow[name]
 
     def write(self, address, value):
         name = BY_ADDRESS[address]
-        _, _, mask, _ = REGISTERS[name]
+        _, _, mask, access = REGISTERS[name]
+        if access == "WO":
+            return
         self.shadow[name] = value & mask
         if name == "FRAME_ALIGN":
             self.frame_align_strobes += 1
@@ -131,7 +141,7 @@ class RingNode:
 
     def writable(self, address):
         name = BY_ADDRESS.get(address)
-        return name is not None and REGISTERS[name][3] == "RW"
+        return name is not None and REGISTERS[name][3] in ("RW", "WO")
 
     def packet(self, data):
         """Bytes the node sends for one packet of len(data) bytes; applies a complete write."""
@@ -193,11 +203,15 @@ def random_value(rng):
 
 
 def random_packet(rng, node):
-    addresses = [a for a, _, _, _ in REGISTERS.values()] + [0x0C, 0x18, 0x1F]
+    addresses = [a for a, _, _, _ in REGISTERS.values()] + [0x0F, 0x18, 0x1F]
     address = rng.choice(addresses)
     kind = rng.randrange(10)
     if kind < 4:
         data = write_packet(address, random_value(rng))
+        # A start bit would make the status words read busy for a few link rounds, which the
+        # vectors cannot time, so writes to MBIST_START carry none.
+        if address == REGISTERS["MBIST_START"][0]:
+            data[5] &= 0xFC
         if rng.randrange(8) == 0 and address == REGISTERS["DEC_CMD"][0]:
             data[2] |= 0x80
     elif kind < 7:

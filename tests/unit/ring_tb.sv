@@ -58,6 +58,8 @@ module ring_tb;
   logic [2:0]  cfg_dec_slot_b;
   logic        cfg_dec_use_b;
   logic        fec_open;
+  logic        cfg_mbist_dsp_start;
+  logic        cfg_mbist_fec_start;
 
   logic        st_sym_dropped_inc = 1'b0;
   logic        st_fifo_overflow_inc = 1'b0;
@@ -68,6 +70,8 @@ module ring_tb;
   logic [31:0] st_last_decode_cycles = 32'd0;
   logic        st_dec_busy = 1'b0;
   logic [6:0]  st_failed_slots = 7'd0;
+  logic [26:0] st_mbist_dsp = 27'd0;
+  logic [23:0] st_mbist_fec = 24'd0;
 
   int errors = 0;
 
@@ -325,7 +329,7 @@ module ring_tb;
       transact(1'b0, A_ID, 32'd0, length, answer);
       cycles += 13;
       if (length == 6) begin
-        check(answer == 32'h0BB5_0001, "ID value");
+        check(answer == 32'h0BB5_0002, "ID value");
         break;
       end
       if (cycles > 4000) begin
