@@ -9,6 +9,11 @@ MAX_INSERTION = 2.7
 MAX_SKEW = 0.6
 CLOCKS = ("clk_dsp", "clk_fec")
 
+# Release 1.5 puts each macro's BIST clock pin on its port's clock net: clk_dsp reaches A_CLK and
+# A_BIST_CLK of the four symbol buffers, the estimator and both FIFO macros, clk_fec B_CLK and B_BIST_CLK
+# of the FIFO macros and A_CLK and A_BIST_CLK of the staging and traceback macros.
+SRAM_PINS = {"clk_dsp": 14, "clk_fec": 8}
+
 # Release 1.2 balances the gate stage across each fast tree: skew at the slow corner at most 0.35 ns, and
 # no insertion above release 1.1's (route-9) at either corner. Release 1.1 was laid out in the wide
 # outline, so its insertion figures bind that outline alone, and the square keeps the other bars.
@@ -115,10 +120,27 @@ def main():
                 match = re.match(rf"clock_tree: {corner} {clock} no clock tree: (.*)", line)
                 if match:
                     figures["no_tree"] = match[1]
+                match = re.match(rf"clock_tree: {corner} {clock} sram_pin (\S+) net (\S+) arrival (-?[\d.]+)", line)
+                if match:
+                    figures.setdefault("sram_pins", []).append((match[1], match[2], float(match[3])))
+                match = re.match(rf"clock_tree: {corner} {clock} bist_net (\S+) (same|differs) (\S+) (\S+) (\S+)", line)
+                if match:
+                    figures.setdefault("bist", []).append(match.groups())
             if not {"insertion", "earliest", "skew", "sinks"} <= set(figures):
                 failures.append(f"{corner} {clock}: figures missing from the timer's report")
                 continue
             rows.append((corner, clock, figures))
+            pins = figures.get("sram_pins", [])
+            if figures["srams"] != len(pins):
+                failures.append(f"{corner} {clock}: {figures['srams']} SRAM clock pins counted, {len(pins)} listed")
+            if len(pins) != SRAM_PINS[clock]:
+                failures.append(f"{corner} {clock}: {len(pins)} SRAM clock pins, {SRAM_PINS[clock]} expected")
+            bist = figures.get("bist", [])
+            if len(bist) != SRAM_PINS[clock] // 2:
+                failures.append(f"{corner} {clock}: {len(bist)} BIST clock pins, {SRAM_PINS[clock] // 2} expected")
+            for pin, verdict, net, partner, partner_net in bist:
+                if verdict != "same":
+                    failures.append(f"{corner} {clock}: {pin} on {net}, {partner} on {partner_net}")
             if "no_tree" in figures:
                 failures.append(f"{corner} {clock}: no clock tree ({figures['no_tree']})")
                 continue
@@ -132,6 +154,12 @@ def main():
                 failures.append(f"{corner} {clock}: insertion {figures['insertion']:.3f} ns over release 1.1's "
                                 f"{release_insertion[(corner, clock)]} ns")
 
+    for corner, clock, figures in rows:
+        if corner != "slow":
+            continue
+        print(f"{'clock':8s} {'SRAM clock pin':56s} {'net':40s} {'slow_ns':>7s}")
+        for pin, net, arrival in sorted(figures.get("sram_pins", [])):
+            print(f"{clock:8s} {pin:56s} {net:40s} {arrival:7.3f}")
     print(f"{'corner':6s} {'clock':8s} {'sinks':>6s} {'srams':>5s} {'widest':>6s} {'min_ns':>7s} {'max_ns':>7s} {'skew_ns':>7s}")
     for corner, clock, figures in rows:
         print(f"{corner:6s} {clock:8s} {figures['sinks']:6d} {figures['srams']:5d} {figures['widest']:6d} "

@@ -61,6 +61,20 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
+proc clocks_at {pin} {
+    lmap each [get_property $pin clocks] { get_full_name $each }
+}
+
+# SRAM CLOCK PINS
+# Every clock pin of every macro, the BIST clocks included, found by name and not through the timer's
+# registers, so that a BIST clock pin that no clock reaches is still seen.
+set sram_pins {}
+foreach cell [get_cells -filter "ref_name =~ RM_*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[regexp {^[AB]_(BIST_)?CLK$} [get_property $pin lib_pin_name]]} { lappend sram_pins $pin }
+    }
+}
+
 # SINKS BY DOMAIN
 # Every register and SRAM clock pin that a fast clock reaches, apart from the controllers' own flops,
 # which sit ahead of the controller on the PLL clock.
@@ -70,9 +84,27 @@ foreach clock {clk_dsp clk_fec} {
     foreach pin [all_registers -clock $clock -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {[string match u_occ_* [get_full_name $cell]]} continue
-        if {$clock ni [lmap each [get_property $pin clocks] { get_full_name $each }]} continue
+        if {[string match RM_* [get_property $cell ref_name]]} continue
+        if {$clock ni [clocks_at $pin]} continue
         lappend sinks $pin
-        if {[string match RM_* [get_property $cell ref_name]]} { incr srams }
+    }
+    foreach pin $sram_pins {
+        if {$clock ni [clocks_at $pin]} continue
+        lappend sinks $pin
+        incr srams
+        set net [get_full_name [get_nets -of_objects $pin]]
+        puts [format "clock_tree: %s %s sram_pin %s net %s arrival %.3f" $corner $clock [get_full_name $pin] $net \
+            [get_property $pin arrival_max_rise]]
+
+        # A BIST clock pin must share its port's leaf net, so that both pins see one edge.
+        set name [get_property $pin lib_pin_name]
+        if {[regsub {_BIST_CLK$} $name _CLK functional]} {
+            set cell [get_cells -of_objects $pin]
+            set partner [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $functional"]
+            set partner_net [expr {[llength $partner] ? [get_full_name [get_nets -quiet -of_objects $partner]] : "none"}]
+            set verdict [expr {$partner_net eq $net ? "same" : "differs"}]
+            puts "clock_tree: $corner $clock bist_net [get_full_name $pin] $verdict $net [get_full_name $cell]/$functional $partner_net"
+        }
     }
     if {![llength $sinks]} { fail "$clock reaches no register" }
 
