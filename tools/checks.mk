@@ -56,7 +56,7 @@ verdict = status=$$? ; { test $$status -eq 0 && grep -q '$(3)' $(2) && echo "$(1
         check-utilization-placed check-clock-tree check-long-frame check-long-frame-failed-writes fail-demos fail-demo-occ \
         fail-demo-reset fail-demo-scan-length fail-demo-scan-link fail-demo-utilization fail-demo-utilization-band \
         fail-demo-clock-tree fail-demo-clock-skew fail-demo-missing fail-demo-long-frame fail-demo-utilization-outline \
-        fail-demo-clock-tree-outline fail-demo-floorplan-outline \
+        fail-demo-clock-tree-outline fail-demo-clock-bist-net fail-demo-clock-sram-pins fail-demo-floorplan-outline \
         fail-demo-long-frame-failed-writes power-receive fail-demo-power-scope \
         fail-demo-power-nets check-gating check-scan-enable fail-demo-gating fail-demo-gating-self-test fail-demo-scan-enable
 
@@ -203,6 +203,23 @@ fail-demo-clock-skew:
 # The routed design judged as the other outline.
 fail-demo-clock-tree-outline:
 	@$(call CLOCK_TREE,$(OTHER_OUTLINE)) $(LAYOUT_DEF) --log-dir $(CHECKS_BUILD)/clock_tree_outline
+
+# The estimator macro's BIST clock pin moved onto the leaf net of the first symbol buffer's clock pin.
+# The moved pin has no wire, so the parasitics are estimated from the placement.
+fail-demo-clock-bist-net:
+	@$(call need,$(LAYOUT_DEF),clock_tree)
+	@mkdir -p $(CHECKS_BUILD)/clock_bist_net
+	@$(PYTHON) scripts/move_def_pin.py $(LAYOUT_DEF) $(CHECKS_BUILD)/clock_bist_net/layout.def \
+	  --pin u_chest.u_estimates.u_macro/A_BIST_CLK --onto "u_fft.g_bank[0].u_sram.u_macro/A_CLK"
+	@$(call CLOCK_TREE) $(CHECKS_BUILD)/clock_bist_net/layout.def --log-dir $(CHECKS_BUILD)/clock_bist_net
+
+# The staging macro's BIST clock pin left unconnected, so clk_fec reaches one SRAM clock pin too few.
+fail-demo-clock-sram-pins:
+	@$(call need,$(LAYOUT_DEF),clock_tree)
+	@mkdir -p $(CHECKS_BUILD)/clock_sram_pins
+	@$(PYTHON) scripts/move_def_pin.py $(LAYOUT_DEF) $(CHECKS_BUILD)/clock_sram_pins/layout.def \
+	  --pin u_fec_front.u_staging.u_macro/A_BIST_CLK
+	@$(call CLOCK_TREE) $(CHECKS_BUILD)/clock_sram_pins/layout.def --log-dir $(CHECKS_BUILD)/clock_sram_pins
 
 # FLOORPLAN
 # The floorplan check itself runs in CI from the top Makefile (check-floorplan). Here the placed design
@@ -392,7 +409,8 @@ fail-demo-overflow:
 # Every demonstration must fail.
 FAIL_DEMOS = fail-demo-overflow fail-demo-occ fail-demo-reset fail-demo-scan-length fail-demo-scan-link fail-demo-utilization \
              fail-demo-utilization-band fail-demo-utilization-outline fail-demo-clock-tree fail-demo-clock-skew \
-             fail-demo-clock-tree-outline fail-demo-floorplan-outline fail-demo-missing fail-demo-long-frame \
+             fail-demo-clock-tree-outline fail-demo-clock-bist-net fail-demo-clock-sram-pins fail-demo-floorplan-outline \
+             fail-demo-missing fail-demo-long-frame \
              fail-demo-long-frame-failed-writes fail-demo-gating fail-demo-gating-self-test fail-demo-scan-enable fail-demo-power-scope \
              fail-demo-power-nets
 
