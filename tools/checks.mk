@@ -57,11 +57,12 @@ verdict = status=$$? ; { test $$status -eq 0 && grep -q '$(3)' $(2) && echo "$(1
         fail-demo-reset fail-demo-scan-length fail-demo-scan-link fail-demo-utilization fail-demo-utilization-band \
         fail-demo-clock-tree fail-demo-clock-skew fail-demo-missing fail-demo-long-frame fail-demo-utilization-outline \
         fail-demo-clock-tree-outline fail-demo-clock-bist-net fail-demo-clock-sram-pins fail-demo-floorplan-outline \
-        fail-demo-long-frame-failed-writes power-receive fail-demo-power-scope \
+        fail-demo-long-frame-failed-writes power-receive fail-demo-power-scope power-mbist \
+        fail-demo-power-mbist-window fail-demo-power-mbist-report \
         fail-demo-power-nets check-gating check-scan-enable fail-demo-gating fail-demo-gating-self-test fail-demo-scan-enable
 
 checks: check-occ check-reset check-scan check-utilization check-clock-tree check-long-frame \
-        check-long-frame-failed-writes check-gating check-scan-enable power-receive
+        check-long-frame-failed-writes check-gating check-scan-enable power-receive power-mbist
 
 # CONTROLLERS
 # Both controllers' fan-in cones are cut out of the top netlist, with scan data pins left unknown, and
@@ -360,6 +361,81 @@ fail-demo-power-nets:
 	@$(call POWER_RUN,$(POWER_BUILD)/nets.saif,$(POWER_SCOPE),$(POWER_BUILD)/nets_bad) > $(POWER_BUILD)/nets_bad/power.log 2>&1 ; \
 	  $(call POWER_PASS,receive_power,$(POWER_BUILD)/nets_bad/power.log)
 
+# SELF-TEST POWER
+# The routed netlist runs one domain's memory self-test, and the simulator writes the activity over a
+# window inside its RUN state, as for the receive-only power. The FIFO lock lets only one test run at
+# a time, so three runs are made: the idle block with both enables clear, the DSP test and the FEC
+# test, each over the same window after the same start. Their typical-corner power, with the SRAM
+# accesses counted from the BIST enables, bounds both tests at once, and the static drop at that
+# power is derived from sign-off's in proportion to power.
+MBIST_POWER_BUILD   ?= $(CHECKS_BUILD)/power_mbist
+MBIST_START_NS      ?= 10000
+MBIST_WINDOW_FROM_NS ?= 12000
+MBIST_WINDOW_CYCLES ?= 11520
+MBIST_WINDOWS       := idle dsp fec
+MBIST_SCOPE         := mbist_power_tb/dut
+MBIST_TB            := tb/tb_ring.sv tests/own/mbist_power_tb.sv
+SIGNOFF_REPORT      ?= $(FLOW_BUILD)/signoff/report.json
+MBIST_IR_GIVEN      ?=
+MBIST_IR_SOURCE     ?=
+MBIST_IR            = $(if $(MBIST_IR_GIVEN),--given $(MBIST_IR_GIVEN) --source "$(MBIST_IR_SOURCE)",--signoff-report $(SIGNOFF_REPORT))
+MBIST_POWER_RUN      = NETLIST=$(abspath $(POWER_NETLIST)) SPEF=$(abspath $(POWER_SPEF)) ACTIVITY=$(1)/pins.saif \
+                       SCOPE=$(MBIST_SCOPE) WINDOW_CYCLES=$(MBIST_WINDOW_CYCLES) REPORTS=$(1) \
+                       timeout 1200 $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/receive_power.tcl
+
+.PRECIOUS: $(MBIST_POWER_BUILD)/%/nets.saif $(MBIST_POWER_BUILD)/%/pins.saif
+
+# The window start is given in the simulator's ticks of 1 ps.
+$(MBIST_POWER_BUILD)/%/nets.saif: $(POWER_NETLIST) $(MBIST_TB) $(CHECKS_BUILD)/cells_liberty.v
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	@(cd $(dir $@) && timeout 1800 poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	  --timescale 1ns/1ps $(SRAM_MODELS) $(addprefix $(CURDIR)/,$(MBIST_TB)) $(abspath $(POWER_NETLIST)) \
+	  -v $(abspath $(CHECKS_BUILD)/cells_liberty.v) -v $(CURDIR)/tests/own/clock_gate_cells.v -nospecify \
+	  --top mbist_power_tb +domain=$* +start_ns=$(MBIST_START_NS) +window_from_ns=$(MBIST_WINDOW_FROM_NS) \
+	  +window_cycles=$(MBIST_WINDOW_CYCLES) --activity nets.saif.part --activity-scope $(subst /,.,$(MBIST_SCOPE)) \
+	  --activity-from $$(( $(MBIST_WINDOW_FROM_NS) * 1000 )) > sim.log 2>&1) ; \
+	  $(call verdict,mbist_power_sim_$*,$(dir $@)sim.log,MBIST POWER PASS)
+	@grep '^mbist_power: \(BIST_EN\|window\)' $(dir $@)sim.log
+	@mv $@.part $@
+
+$(MBIST_POWER_BUILD)/%/pins.saif: $(MBIST_POWER_BUILD)/%/nets.saif scripts/saif_pins.py
+	@$(PYTHON) scripts/saif_pins.py $(POWER_NETLIST) $< -o $@.part --scope $(MBIST_SCOPE) > $(dir $@)pins.log \
+	  || { rm -f $@.part; cat $(dir $@)pins.log; echo "mbist_power: FAIL (no pin activity for $*)"; exit 1; }
+	@mv $@.part $@
+
+# Each window's typical-corner power and its SRAM accesses counted from the BIST enables.
+$(MBIST_POWER_BUILD)/%/macro.log: $(MBIST_POWER_BUILD)/%/pins.saif $(POWER_SPEF) scripts/receive_power.tcl \
+                                  scripts/macro_access_power.py
+	@($(call MBIST_POWER_RUN,$(dir $@))) > $(dir $@)power.log 2>&1 \
+	  || { grep '^receive_power: FAIL' $(dir $@)power.log || tail -n 20 $(dir $@)power.log; \
+	       echo "mbist_power: FAIL (no power for the $* window)"; exit 1; }
+	@$(PYTHON) scripts/macro_access_power.py --bist $< $(dir $@)instances.tsv > $@.part 2>&1 \
+	  || { cat $@.part; rm -f $@.part; echo "mbist_power: FAIL (no SRAM access count for the $* window)"; exit 1; }
+	@mv $@.part $@
+
+power-mbist:
+	@$(call need,$(POWER_NETLIST),mbist_power)
+	@$(call need,$(POWER_SPEF),mbist_power)
+	@$(if $(MBIST_IR_GIVEN),,$(call need,$(SIGNOFF_REPORT),mbist_power))
+	@$(MAKE) --no-print-directory -f tools/checks.mk $(foreach window,$(MBIST_WINDOWS),$(MBIST_POWER_BUILD)/$(window)/macro.log)
+	@$(PYTHON) scripts/mbist_power.py $(MBIST_POWER_BUILD) $(MBIST_IR) > $(MBIST_POWER_BUILD)/mbist_power.log 2>&1 ; \
+	  status=$$? ; cat $(MBIST_POWER_BUILD)/mbist_power.log ; exit $$status
+
+# The window opens before the DSP test's start, so the activity is not that of its RUN state.
+fail-demo-power-mbist-window:
+	@$(call need,$(POWER_NETLIST),mbist_power)
+	@$(MAKE) --no-print-directory -f tools/checks.mk $(CHECKS_BUILD)/power_mbist_early/dsp/nets.saif \
+	  MBIST_POWER_BUILD=$(CHECKS_BUILD)/power_mbist_early MBIST_WINDOW_FROM_NS=8000
+
+# A sign-off report without the ir check's drops: the derived figure cannot be made.
+fail-demo-power-mbist-report:
+	@mkdir -p $(CHECKS_BUILD)/power_mbist_report
+	@echo '{"figures": {"power_mw": 42.27}, "checks": {"power": {"status": "pass", "items": []}}}' \
+	  > $(CHECKS_BUILD)/power_mbist_report/report.json
+	@$(MAKE) --no-print-directory -f tools/checks.mk power-mbist MBIST_IR_GIVEN= \
+	  SIGNOFF_REPORT=$(CHECKS_BUILD)/power_mbist_report/report.json
+
 # GATED SHARE
 # Functional flops behind a functional clock gate, by unit, on the final netlist.
 GATED_TARGET ?= 70
@@ -412,7 +488,7 @@ FAIL_DEMOS = fail-demo-overflow fail-demo-occ fail-demo-reset fail-demo-scan-len
              fail-demo-clock-tree-outline fail-demo-clock-bist-net fail-demo-clock-sram-pins fail-demo-floorplan-outline \
              fail-demo-missing fail-demo-long-frame \
              fail-demo-long-frame-failed-writes fail-demo-gating fail-demo-gating-self-test fail-demo-scan-enable fail-demo-power-scope \
-             fail-demo-power-nets
+             fail-demo-power-nets fail-demo-power-mbist-window fail-demo-power-mbist-report
 
 fail-demos:
 	@mkdir -p $(CHECKS_BUILD)
