@@ -123,7 +123,8 @@
       "+test=overflow",
       "+test=ring",
       "+test=failed_writes",
-      "+test=mark_clear"
+      "+test=mark_clear",
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",

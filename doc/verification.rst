@@ -86,8 +86,8 @@ answers. A fast domain opens only after the ring has sent it every setting and t
 (interface, Settings transfer), so the bench releases the domains and starts the sample stream only
 when STATUS shows both open. The stream therefore never meets a setting that is not yet in effect.
 
-Two runs write settings while the domains are open and then start the stream: the ring run before its
-NCO case, and the reset_ring run after each ring reset. They read CTRL back after the last write. The
+Three runs write settings while the domains are open and then start the stream: the ring run before
+its NCO case, the reset_ring run after each ring reset, and the mbist run after the self-test. They read CTRL back after the last write. The
 reply comes 13 clk_ring cycles after the idle cycle that ends the last write's packet, while a write
 is in effect within six and writes take effect in the order written, so the read confirms every
 setting before it. The long_frame and receive-only runs write their settings during reset in the same
@@ -326,6 +326,16 @@ Runs
        its writes is answered, and a decode then reads slot 0.
      - R-14
      - 22.5
+   * - mbist
+     - The test program, through the ring alone. CTRL is cleared while symbol 0 is in the FFT, both
+       tests start with one MBIST_START write, and both registers are polled to their end (Memory
+       self-test below). Both end with DONE and no REFUSED, FAIL or FIRST field, the DSP test waits
+       for its chain to drain, and the FEC test waits for the DSP test. Then the settings are written
+       as for first use, with no reset: the first 300 words of a decode of both copies match the
+       model, and the restarted stream's first two rows match the model's stream from its first
+       symbol byte for byte, so the estimator has dropped its references.
+     - DR-39, DR-40, DR-41, DR-43, DR-45
+     - 6.8
    * - long_frame
      - Not one of sign-off's runs: a top of its own, ``bbrx_long_tb``, with the same neighbours, run by
        the own checks. 1,588 symbols with D = 1, two slots and AUTO_DECODE. Frame 0 finds no slot,
@@ -355,7 +365,9 @@ failed_writes needs two whole ones. Release 1.1's bench, which drove its inputs 
 took 23 s for its eight runs. The drive points add evaluations of the design: the first 400 us of
 the workload run take 8.10 billion instructions against 6.72 billion before, about a fifth more. The
 four-state simulator runs all ten as well (``make -f tools/bench.mk bench-four-state``), and every
-run passes there too.
+run passes there too. The self-test's runs were timed on release 1.5's RTL, one at a time on a CPU of
+their own, in wall seconds. The mbist run simulates 949 us and takes 45 s in the four-state simulator,
+its compile included, where it passes with the same figures.
 
 The long_frame run simulates 234 ms (27.9 million clk_dsp cycles) and is built in Verilator with the
 bench's options. ``scripts/gen_long_frame.py`` writes its stream and the model's slot contents and
@@ -380,6 +392,44 @@ limit (4 ms at 115 MHz)                459,999
 
 That is 3.39 ms, with 15% left. Both simulators give the same count, and it does not move with the
 random start state.
+
+Memory self-test
+----------------
+
+The bench sees a self-test only through the ring, so it judges each test by polls of MBIST_DSP and
+MBIST_FEC, one register at a time, in turn while both tests are busy. A poll is placed in time by its
+byte 1 on the pins, and these figures from the ring's rules (interface, Register ring) relate it to
+the domain's state:
+
+===================================================  ========  =============================================
+quantity                                             value     reason
+===================================================  ========  =============================================
+value taken after byte 1 is on the pins              80 ns     two clk_ring cycles through the node
+age of the copy that a poll reads                    480 ns    one link round and its crossing, with margin
+time after the start in which polls read BUSY alone  320 ns    the answer comes from the second status
+                                                               round, at least eight clk_ring cycles later
+answer to an uncontested start seen by a poll        2.5 us    delivery, two rounds, one poll of each
+===================================================  ========  =============================================
+
+From the start until BUSY falls every poll must read BUSY, with or without WAITING, and nothing else,
+so no field of an earlier test shows. A test leaves its wait between its last poll with WAITING and
+the next without, or within 2.5 us of a start that nothing holds, and ends between its last poll
+with BUSY and its first without. The specification's 12,294 cycles must lie in the range that these
+polls leave. The second of two tests must not leave its wait before the first has ended, both must be
+done within the interface's 215 us plus the drain (the 4.9 us beyond their 2 x 12,294 cycles is kept
+at other clk_dsp periods), and a test that waits for the DSP chain must not leave its wait before the
+FFT of symbol 0 (11,342 cycles) can have ended.
+
+======  ==========================================  ==================  ==========================
+run     test                                        length by polls     DONE seen after the start
+======  ==========================================  ==================  ==========================
+mbist   DSP, after 26.7 us of drain                 12,089 to 12,432    129.6 us
+mbist   FEC, after the DSP test                     12,131 to 12,412    236.5 us
+======  ==========================================  ==================  ==========================
+
+The DSP test ran first, which the lock's rules give: the DSP side grants only while its own test is
+idle and its chain quiet, and the DSP test was already waiting when the chain became quiet. The bench
+does not rely on it and takes whichever ended first as the first.
 
 Seen to fail
 ------------
