@@ -124,7 +124,8 @@
       "+test=ring",
       "+test=failed_writes",
       "+test=mark_clear",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mbist_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1165,8 +1165,8 @@ Verification
 The bit-exact Python model (``model/``) came before the RTL, one file a unit and ``model/bbrx_model.py``
 for the chain. Each unit's notes list its own unit testbench and what it covers. The self-checking
 top-level testbench was written from this specification and the interface document by another author
-than the RTL's. ``design.json`` names its eleven runs (workload, dsp, reset_dsp, reset_fec, reset_ring,
-stalls, overflow, ring, failed_writes, mark_clear, mbist), and the verification notes describe them, with the throughput, the mutants
+than the RTL's. ``design.json`` names its twelve runs (workload, dsp, reset_dsp, reset_fec, reset_ring,
+stalls, overflow, ring, failed_writes, mark_clear, mbist, mbist_resets), and the verification notes describe them, with the throughput, the mutants
 and what stays uncovered.
 
 Outcomes left open by the plan

@@ -336,6 +336,19 @@ Runs
        symbol byte for byte, so the estimator has dropped its references.
      - DR-39, DR-40, DR-41, DR-43, DR-45
      - 6.8
+   * - mbist_resets
+     - Starts while both enables are set are refused, with REFUSED alone. The FEC test alone, started
+       while symbol 0 is in the FFT, waits until the DSP chain is quiet, runs while a DSP test waits
+       for the lock, and goes on through a 3 us rst_dsp_n to DONE with FAIL 0 and its full length. A
+       FEC start while a decode runs is refused and keeps the last DONE. A DSP test goes on through a
+       3 us rst_fec_n and a 3 us rst_ring_n to DONE. rst_dsp_n in mid DSP test ends it and the waiting
+       FEC test then takes the lock. rst_fec_n in mid FEC test ends that test, and the waiting DSP
+       test then runs in full, with a second start of it refused. Around each fast reset the status
+       word keeps its last copy during the reset, a read in the first clk_ring cycle after it gets
+       that copy or 0, and once the domain is open it reads 0. A read in the first cycle after the
+       ring reset is dropped. Writes to MBIST_DSP and MBIST_FEC get the error bit and change nothing.
+     - DR-42, DR-43, DR-46, DR-49
+     - 4.4
    * - long_frame
      - Not one of sign-off's runs: a top of its own, ``bbrx_long_tb``, with the same neighbours, run by
        the own checks. 1,588 symbols with D = 1, two slots and AUTO_DECODE. Frame 0 finds no slot,
@@ -366,8 +379,9 @@ took 23 s for its eight runs. The drive points add evaluations of the design: th
 the workload run take 8.10 billion instructions against 6.72 billion before, about a fifth more. The
 four-state simulator runs all ten as well (``make -f tools/bench.mk bench-four-state``), and every
 run passes there too. The self-test's runs were timed on release 1.5's RTL, one at a time on a CPU of
-their own, in wall seconds. The mbist run simulates 949 us and takes 45 s in the four-state simulator,
-its compile included, where it passes with the same figures.
+their own, in wall seconds. The mbist run simulates 949 us and mbist_resets 676 us. In the
+four-state simulator they take 45 s and 23 s, compile included, and pass with the same figures. All
+twelve runs took 199 s one after the other on one CPU.
 
 The long_frame run simulates 234 ms (27.9 million clk_dsp cycles) and is built in Verilator with the
 bench's options. ``scripts/gen_long_frame.py`` writes its stream and the model's slot contents and
@@ -420,16 +434,26 @@ done within the interface's 215 us plus the drain (the 4.9 us beyond their 2 x 1
 at other clk_dsp periods), and a test that waits for the DSP chain must not leave its wait before the
 FFT of symbol 0 (11,342 cycles) can have ended.
 
-======  ==========================================  ==================  ==========================
-run     test                                        length by polls     DONE seen after the start
-======  ==========================================  ==================  ==========================
-mbist   DSP, after 26.7 us of drain                 12,089 to 12,432    129.6 us
-mbist   FEC, after the DSP test                     12,131 to 12,412    236.5 us
-======  ==========================================  ==================  ==========================
+============  ==========================================  ==================  ==========================
+run           test                                        length by polls     DONE seen after the start
+============  ==========================================  ==================  ==========================
+mbist         DSP, after 26.7 us of drain                 12,089 to 12,432    129.6 us
+mbist         FEC, after the DSP test                     12,131 to 12,412    236.5 us
+mbist_resets  FEC, after the drain, through rst_dsp_n      12,173 to 12,403    133.9 us
+mbist_resets  DSP, through rst_fec_n and rst_ring_n        11,953 to 12,370    103.8 us
+mbist_resets  DSP, after the FEC test was reset            12,131 to 12,470    141.3 us
+============  ==========================================  ==================  ==========================
 
 The DSP test ran first, which the lock's rules give: the DSP side grants only while its own test is
 idle and its chain quiet, and the DSP test was already waiting when the chain became quiet. The bench
 does not rely on it and takes whichever ended first as the first.
+
+In mbist_resets each reset lasts 3 us and starts about a third of the way into the test it cuts.
+While a fast domain is in reset the bench polls the other domain's test, so that its wait and run are
+placed closely, and stops 16 clk_ring cycles before the release to leave the ring free for the read
+in the first cycle after it. A FEC test that waits for a DSP test being reset must show WAITING up to
+the reset and must not leave its wait before the release. A DSP test that waits for a FEC test being
+reset must not leave its wait before the reset falls, since the lock is released then.
 
 Seen to fail
 ------------
@@ -683,6 +707,17 @@ SYM_DROPPED never counts, because the FFT and the estimator keep up with one sam
 and no counter is driven to saturation. Of the test modes the bench runs one capture of the clk_dsp
 controller. Shift through the chains, the clk_fec controller's capture and the controllers' netlists
 are left to the project's own scan shift and controller simulations.
+
+The self-test runs see passing parts only. FAIL and the FIRST fields are read as 0 throughout, so
+the bench does not show that a fault is reported, or in which port, element or address. The length
+of a test is bounded by polls to a range about 300 to 500 cycles wide, not counted. These cases of the
+interface's table are not run: a start written while its domain is in reset or reloads, the domain's
+own reset one cycle before DONE, DSP_ENABLE set during a test or in the cycle of the grant,
+FEC_ENABLE set or a DEC_CMD start during a FEC test, a FEC start in the cycle in which a decode enters
+the queue, a FEC test waiting while DSP_ENABLE is set, and a start lost to a ring reset before its
+delivery. The memories' contents after a test are not read. The sample stream is stopped during the
+tests, so the sample port held closed is not shown. Both drain cases run with FEC_ENABLE clear, so the
+drained words are dropped, and the bench sees the wait but not where the words went.
 
 The specification leaves these points open, or settles them only in a unit's notes:
 
