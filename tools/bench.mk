@@ -1,8 +1,11 @@
 # Top-level testbench in Verilator (as sign-off builds it) and in Poppy.
-# Run from the repository root: make -f tools/bench.mk bench, bench-four-state, bench-drive-demo or cases.
+# Run from the repository root: make -f tools/bench.mk bench, bench-four-state, bench-drive-demo,
+# bench-mbist-demo or cases.
 
 BENCH_BUILD ?= $(CURDIR)/build/tb
-BENCH_RUNS  ?= workload dsp reset_dsp reset_fec reset_ring stalls overflow ring failed_writes mark_clear
+BENCH_JOBS  ?= 4
+BENCH_RUNS  ?= workload dsp reset_dsp reset_fec reset_ring stalls overflow ring failed_writes mark_clear mbist \
+               mbist_resets
 KIT_CELLS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -14,14 +17,14 @@ BENCH_KIT   := $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v
 
-.PHONY: bench bench-four-state bench-drive-demo cases
+.PHONY: bench bench-four-state bench-drive-demo bench-mbist-demo cases
 
 cases:
 	python3 scripts/gen_cases.py
 
 $(BENCH_BUILD)/obj/bench: $(BENCH_RTL) $(BENCH_TB) tests/cases/cases.svh
 	mkdir -p $(BENCH_BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
 	  -DFUNCTIONAL --x-initial unique --x-assign unique -I. --top-module bbrx_tb --Mdir $(BENCH_BUILD)/obj -o bench \
 	  -CFLAGS -O1 $(BENCH_KIT) $(BENCH_RTL) $(BENCH_TB)
 
@@ -46,3 +49,17 @@ bench-drive-demo: $(BENCH_BUILD)/obj/bench
 	if grep -q '^ERROR drive' $(BENCH_BUILD)/run.drive_demo.log && grep -qx 'BENCH FAIL' $(BENCH_BUILD)/run.drive_demo.log; \
 	then echo "bench-drive-demo: failed as it must ($$(grep -m 1 '^ERROR drive' $(BENCH_BUILD)/run.drive_demo.log))"; \
 	else echo "bench-drive-demo: passed on its bad input"; exit 1; fi
+
+# The self-test run expects port 0 of the DSP test to fail, and the resets run expects tests of
+# 12,600 cycles, about 300 beyond the bound that its polls give: both must fail.
+bench-mbist-demo: $(BENCH_BUILD)/obj/bench
+	$(BENCH_BUILD)/obj/bench +test=mbist +mbist_expect_dsp=00000102 +period_ns=8.398 > $(BENCH_BUILD)/run.mbist_demo.log 2>&1; \
+	if grep -q '^ERROR.*MBIST_DSP reads 00000002 at the end of its test, expected 00000102' $(BENCH_BUILD)/run.mbist_demo.log \
+	  && grep -qx 'BENCH FAIL' $(BENCH_BUILD)/run.mbist_demo.log; \
+	then echo "bench-mbist-demo: mbist failed as it must ($$(grep -m 1 '^ERROR' $(BENCH_BUILD)/run.mbist_demo.log))"; \
+	else echo "bench-mbist-demo: mbist passed on its bad expectation"; exit 1; fi
+	$(BENCH_BUILD)/obj/bench +test=mbist_resets +mbist_cycles=12600 +period_ns=8.398 > $(BENCH_BUILD)/run.mbist_cycles_demo.log 2>&1; \
+	if grep -q '^ERROR.*MBIST_FEC: a test of .* cycles, not 12600' $(BENCH_BUILD)/run.mbist_cycles_demo.log \
+	  && grep -qx 'BENCH FAIL' $(BENCH_BUILD)/run.mbist_cycles_demo.log; \
+	then echo "bench-mbist-demo: mbist_resets failed as it must ($$(grep -m 1 '^ERROR' $(BENCH_BUILD)/run.mbist_cycles_demo.log))"; \
+	else echo "bench-mbist-demo: mbist_resets passed on its bad expectation"; exit 1; fi
