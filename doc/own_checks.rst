@@ -84,12 +84,20 @@ every output is sampled each nanosecond:
   ``ring_out_valid``), ``m_axi_wlast``, ``dec_last`` and the AXI control fields (``*id``, ``*len``,
   ``*size``, ``*burst``, ``m_axi_wstrb``) must never be unknown;
 - addresses and data (``m_axi_awaddr``, ``m_axi_araddr``, ``m_axi_wdata``, ``dec_data``,
-  ``ring_out_data``) must be known whenever their valid is high.
+  ``ring_out_data``) must be known whenever their valid is high;
+- the BIST enables at the macros' pins (``A_BIST_EN`` of all nine macros and ``B_BIST_EN`` of the two
+  FIFO macros) must be low and known.
 
-The run takes about 1 s on the RTL and 3 s on the synthesized netlist.
+A watcher is bound to each BIST enable by the kit's module name, so the same bench reaches the pins in
+the RTL and in a netlist, and the check fails unless exactly 11 watchers ran. The run takes about 1 s
+on the RTL and took 3 s on the synthesized netlist before the watchers were added. With them it has
+run on release 1.5's RTL only.
 
 Bad input: the synthesized netlist with the flop that drives ``m_axi_awvalid`` cut from its reset and fed
-back from its own output. The check reported ``m_axi_awvalid`` unknown at 203 ns.
+back from its own output. The check reported ``m_axi_awvalid`` unknown at 203 ns. For the BIST enables,
+a copy of release 1.5's RTL outside the repository with the DSP controller's ``bist_en`` output left
+unconnected: on the RTL the check reported the enables of the seven DSP macro ports unknown at 269 ns.
+That copy was run by hand once and has no target.
 
 Scan shift
 ----------

@@ -1,4 +1,4 @@
-// Four-state check that no control output of bbrx is unknown once each domain's reset has acted.
+// Four-state check that no control output or BIST enable of bbrx is unknown once its reset has acted.
 `timescale 1ns/1ps
 module reset_x_tb;
 
@@ -149,6 +149,12 @@ module reset_x_tb;
   bit  watching;
   bit  reported [string];
 
+  // BIST ENABLES
+  // One watcher is bound to each BIST enable pin of the nine macros (below), and each counts
+  // itself, so that a pin that no watcher reached fails the check.
+  localparam int BIST_PINS = 11;
+  int  bist_pins;
+
   always #(1.0) begin
     if (watching) begin
       output_sample list [$];
@@ -228,12 +234,45 @@ module reset_x_tb;
     pulse("rst_fec_n", rst_fec_n, FEC_HALF, 0);
     pulse("rst_ring_n", rst_ring_n, RING_HALF, 0);
 
-    if (errors == 0 && checks > 0) begin
-      $display("RESET X PASS: %0d output samples known", checks);
+    if (bist_pins != BIST_PINS) begin
+      $error("RESET X FAIL: %0d BIST enable pins watched, %0d expected", bist_pins, BIST_PINS);
+    end else if (errors == 0 && checks > 0) begin
+      $display("RESET X PASS: %0d samples of outputs and %0d BIST enables known and low", checks, bist_pins);
     end else begin
-      $error("RESET X FAIL: %0d unknown of %0d output samples", errors, checks);
+      $error("RESET X FAIL: %0d unknown of %0d samples", errors, checks);
     end
     $finish;
   end
 
 endmodule
+
+// A BIST enable at a macro pin must be low and known whenever the outputs are judged.
+module reset_x_bist_pin (
+  input logic enable
+);
+
+  bit reported = 1'b0;
+
+  initial
+    reset_x_tb.bist_pins++;
+
+  always #(1.0) begin
+    if (reset_x_tb.watching) begin
+      reset_x_tb.checks++;
+      if (enable !== 1'b0) begin
+        reset_x_tb.errors++;
+        if (!reported) begin
+          reported = 1'b1;
+          $error("BIST enable %m is %b at %0.1f ns, %s", enable, $realtime, reset_x_tb.phase);
+        end
+      end
+    end
+  end
+
+endmodule
+
+bind RM_IHPSG13_1P_512x64_c2_bm_bist reset_x_bist_pin u_reset_x_a (.enable(A_BIST_EN));
+bind RM_IHPSG13_1P_64x64_c2_bm_bist reset_x_bist_pin u_reset_x_a (.enable(A_BIST_EN));
+bind RM_IHPSG13_1P_256x64_c2_bm_bist reset_x_bist_pin u_reset_x_a (.enable(A_BIST_EN));
+bind RM_IHPSG13_2P_512x32_c2_bm_bist reset_x_bist_pin u_reset_x_a (.enable(A_BIST_EN));
+bind RM_IHPSG13_2P_512x32_c2_bm_bist reset_x_bist_pin u_reset_x_b (.enable(B_BIST_EN));
