@@ -542,7 +542,9 @@ name route-14 on release 1.2.
        seen low, and a FEC test counts as granted only while the grant it sees and its own request
        are both high.
      - bench run mbist (both domains started together), mbist_lock's assertions
-     - open: not yet run
+     - passed on fdd80c7's RTL in bench run mbist, in Verilator and the four-state simulator: both
+       started together, the FEC test showed WAITING through the DSP test and left its wait after
+       the DSP test's last busy poll. ``mbist_lock.sv`` holds no assertion to run
    * - DR-40
      - The grant flop sat behind the DSP controller's clock gate, which is closed while that test is
        IDLE, so the grant could never rise for a FEC test.
@@ -550,7 +552,9 @@ name route-14 on release 1.2.
      - The lock's flops and synchronizers are a module of their own (``mbist_lock``) outside the
        controllers' gates.
      - bench run mbist, own gated-share count (lock flops listed as ungated)
-     - open: not yet run
+     - passed in bench runs mbist and mbist_resets: the FEC test was granted with the DSP test idle,
+       alone and after a DSP reset, and after a DSP test. The gated-share count is not part of
+       this status
    * - DR-41
      - Opening the read data registers' gate groups on the capture signal also opened their flag and
        state registers, which then loaded during the test and left the unit in another state.
@@ -558,7 +562,9 @@ name route-14 on release 1.2.
      - Each gate that the capture signal opens holds the read data register alone. The traceback's
        read word gets its own gate for this.
      - bench run mbist (decode after the test), unit benches
-     - open: not yet run
+     - passed in bench run mbist: after both tests and new settings, the first 300 words of a decode
+       and the first two stored rows match the model. The unit benches are not part of this
+       status
    * - DR-42
      - rst_dsp_n in mid FEC test flushes the FIFO's crossing reset into port B's read data registers
        and compares, so the FEC test would fail a good part.
@@ -566,7 +572,8 @@ name route-14 on release 1.2.
      - The read data registers and compares have no reset. The interface gives the outcome of each
        reset during the other domain's test.
      - bench run mbist_resets
-     - open: not yet run
+     - passed in bench run mbist_resets: the FEC test ran through a 3 us rst_dsp_n to DONE with
+       FAIL 0, 12,173 to 12,403 cycles by its polls
    * - DR-43
      - A poll right after a start read the copy of the previous test (DONE 1, FAIL 0) before the
        domain had answered, so the test program took a stale pass.
@@ -575,7 +582,9 @@ name route-14 on release 1.2.
        domain's register reads BUSY 1 and all else 0 meanwhile. The test program covers the DONE,
        REFUSED and reset outcomes.
      - bench runs mbist and mbist_resets (poll in the first rounds), ring unit bench
-     - open: not yet run
+     - passed in bench runs mbist and mbist_resets: every poll within 320 ns of a start read BUSY
+       alone, also after a DONE and after a REFUSED result, and no poll showed an earlier result.
+       The ring unit bench passes on the new map, but its vectors send no start
    * - DR-44
      - Deriving the die from placed area ignores the clock trees and hold repair, which added about
        24,000 um2 between placement and routing on route-16, so the routed utilization could leave
@@ -592,14 +601,17 @@ name route-14 on release 1.2.
      - Capture and compare are split by depth like MEN, so a small macro is neither captured nor
        compared above its depth.
      - fault runs (estimates and traceback faults at the last word), bench run mbist
-     - open: not yet run
+     - passed in bench run mbist: FAIL 0 in both domains, so no small macro failed above its depth.
+       The fault runs are not part of this status
    * - DR-46
      - The DSP side could grant while a soft-bit word was still on its way to the FIFO's write port,
        which the FEC test's read-side check does not see.
      - minor
      - The DSP chain counts as quiet only with the FIFO empty as seen from its write side.
      - bench run mbist (DSP start while symbols are in the chain)
-     - open: not yet run
+     - passed in bench run mbist_resets: the FEC test started alone while symbol 0 was in the FFT
+       showed WAITING, left its wait no earlier than the FFT could end and ended with FAIL 0. mbist
+       shows the DSP test's own wait for the drain (26.7 us)
    * - DR-47
      - Port A's read data now ends in clk_dsp registers. With the macro's derated 7.21 ns that path
        leaves about 0.94 ns at slow, the least of the macro read paths.
@@ -624,4 +636,5 @@ name route-14 on release 1.2.
      - Each text gives one rule, the interface's table of cases states the order where it is free,
        and the four-state check is stated at the macros' pins.
      - own four-state reset check, bench run mbist_resets
-     - open: not yet run
+     - passed on the RTL in the own four-state reset check, with the 11 BIST enables at the macros'
+       pins low and known (netlist not yet run), and in bench run mbist_resets

@@ -471,6 +471,12 @@ Each check was seen to fail once on a bad input:
 - one word changed in the long_frame run's expected paired decode fails that run;
 - the sample source moved onto the clock edge fails the ring run on the drive timing check
   (``bench-drive-demo``);
+- the mbist run told to expect a failing port 0 of the DSP test (``+mbist_expect_dsp=00000102``) fails
+  on the final MBIST_DSP word, and the mbist_resets run told to expect tests of 12,600 cycles
+  (``+mbist_cycles=12600``) fails on its first test's bound of 12,173 to 12,403 (``bench-mbist-demo``).
+  The other self-test checks (BUSY alone right after a start, the values allowed while busy, the
+  turns on the lock, the drain's bound and the status words around a reset) have not been seen to
+  fail;
 - the read-back order, the flush at a frame start, the capture and the weak-copy decode each fail on
   the mutant listed for them below;
 - release 1.2's RTL (f7f1897), built with this bench outside the repository, fails the three runs
