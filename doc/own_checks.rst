@@ -44,6 +44,9 @@ square. Each input can also be given on the make command line.
    * - SPEF_SLOW, SPEF_FAST
      - none
      - clock insertion and skew
+   * - SIGNOFF_REPORT
+     - ``signoff/report.json`` in the build folder
+     - self-test power (the static drop from which its drop is derived)
 
 Clock controllers
 -----------------
@@ -210,12 +213,48 @@ A design without a tree fails with the reason "no clock tree": either every arri
 one net drives more than 32 of the domain's clock pins, which no leaf of a built tree does with the kit's
 fanout limit of 8.
 
+SRAM clock pins. Since release 1.5 each wrapper connects the macro's BIST clock pin to the net of the
+same port's clock pin, so the trees have 22 SRAM clock pins. The check finds every clock pin of every
+macro by name, not through the timer's registers, so that a BIST clock pin that no clock reaches is
+still seen, and counts it in the domain whose clock reaches it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SRAM clock pins
+     - pins
+   * - clk_dsp
+     - 14
+     - A_CLK and A_BIST_CLK of the four symbol buffers, the estimator macro and both FIFO macros
+   * - clk_fec
+     - 8
+     - B_CLK and B_BIST_CLK of both FIFO macros, A_CLK and A_BIST_CLK of the staging and traceback macros
+
+Every SRAM clock pin is printed with its leaf net and its slow-corner arrival. The check fails when a
+domain has another count, when half of them are not BIST clock pins, or when a BIST clock pin is not on
+the same leaf net as its port's clock pin. The tree builder takes the two pins as two sinks and may
+give them different leaves, so this rule is held by the check alone.
+
 Bad input: the placed DEF, which has no tree. The controllers' outputs drove 2,708 (clk_dsp) and 3,091
 (clk_fec) clock pins directly, and the check failed at both corners with "no clock tree". A second bad
 input, ``fail-demo-clock-skew``, holds the routed trees to a slow-corner skew of 0.2 ns; on route-10 both
 domains failed it (0.279 and 0.275 ns). A third, ``fail-demo-clock-tree-outline``, judges the routed
 design as the other outline. Route-16's final DEF judged as the square failed before any timing with
 "the die is 2889.60 x 1444.80 um, the square outline's is 2036.16 x 2036.16 um".
+
+Two bad inputs hold the SRAM clock pins. ``scripts/move_def_pin.py`` writes each as a copy of the final
+DEF, and the moved pin has no wire, so both run with parasitics estimated from the placement:
+
+- ``fail-demo-clock-bist-net`` moves the estimator macro's A_BIST_CLK onto the leaf net of the first
+  symbol buffer's A_CLK. The count stays 14, and the check failed with "u_chest.u_estimates.u_macro/A_BIST_CLK
+  on clknet_leaf_24_clock_tap_dsp_7_out, u_chest.u_estimates.u_macro/A_CLK on
+  clknet_leaf_47_clock_tap_dsp_5_out" at both corners;
+- ``fail-demo-clock-sram-pins`` leaves the staging macro's A_BIST_CLK unconnected. The check failed
+  with "7 SRAM clock pins, 8 expected" and "3 BIST clock pins, 4 expected" for clk_fec at both corners.
+
+Both were run on the first routed 2:1 layout of release 1.5, which fails the rule on its own as well
+(Results below), so each demo failed for its own reason and for the layout's.
 
 Long frame
 ----------
@@ -284,7 +323,18 @@ flop, that is every flop but the controllers') whose clock pin is driven by a fu
 through buffers if any. It fails when the whole block or any unit is below 70% (``GATED_TARGET``), and
 prints each unit's flops, gated flops and gates.
 
-Bad input: the same netlist against a target of 100%, which no unit reaches.
+Release 1.5 adds the memory self-test as a unit of its own, ``u_mbist_dsp``, ``u_mbist_fec`` and
+``u_mbist_lock``, which fell under "top" before and was not judged. It is one unit, as in the
+specification's units table, because both controllers are one module and the lock sits between the two
+domains. The lock's request and grant flops and their two-flop synchronizers (six flops) are not gated
+by design, and they stand in the list of ungated flops (``ungated_flops.txt`` in the checks folder).
+
+Bad inputs:
+
+- the same netlist against a target of 100%, which no unit reaches;
+- the final netlist with every clock gate of the self-test (``sg13g2_slgcp_1`` under ``u_mbist_``)
+  driving a net of its own (``fail-demo-gating-self-test``). The self-test's flops then counted as
+  ungated, and the check failed with "below 70.0% in self-test" at 0.0%.
 
 Scan enable distribution
 ------------------------
@@ -332,11 +382,177 @@ counted power beside the timer's. It fails where the two enables do not add up t
 where a macro or one of its pins has no activity. It reads the receive-only run's activity and sign-off's
 ``activity/activity.tcl`` of the workload run.
 
+With ``--bist`` a port whose BIST_EN is high over the whole window is counted from its BIST enables,
+with the energies that the Liberty gives its BIST clock pin under conditions on A_BIST_MEN, A_BIST_REN
+and A_BIST_WEN. A port whose BIST_EN stays low is counted as without the option, so the functional
+figures do not change, and a port whose BIST_EN is high for part of the window fails, because duties
+cannot tell which enables a cycle used. The self-test drives one read and one write enable for every
+macro of its domain and one memory enable for each depth, so on the estimator and traceback macros the
+two enables add up to more than the memory enable. There the enabled cycles are split between reads
+and writes as the enables are, which holds over whole March elements, and the cycles with an enable but
+no memory enable are counted at the Liberty's energies for that case (2.59 pJ for a write enable of the
+64x64 macro, 0.25 pJ for a read enable). In the DSP window of the 2:1 layout below the split gave the
+estimator 6.688 reads and 7.084 writes a microsecond, where the testbench counted 6.884 of each at its
+pins (666 and 666), and the traceback macro in the FEC window 26.241 and 27.907 against 26.627 and
+27.526. Both change their macro's power by less than 0.01 mW.
+
+Self-test power
+---------------
+
+During the memory self-test every SRAM port of the tested domain is accessed in every cycle of RUN,
+which makes it the block's heaviest SRAM load. ``tests/own/mbist_power_tb.sv`` runs the final netlist
+with the kit's SRAM models and the cells of the scan check. It opens both domains with CTRL clear, as
+the test program's first step asks, writes MBIST_START for one domain at 10 us, and ends with the
+window. The FIFO lock never lets the two tests run at once, so ``make -f tools/checks.mk power-mbist``
+makes three runs with the same start and the same window of 11,520 clk_dsp cycles (96.745 us) from 12 us:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - start written
+     - other domain
+   * - idle
+     - none
+     - idle
+   * - dsp
+     - MBIST_START.DSP
+     - FEC idle
+   * - fec
+     - MBIST_START.FEC
+     - DSP idle
+
+The testbench checks that the window starts after the first operation and ends before the last, from
+the time BIST_EN of the tested domain rose (RUN has 12,288 cycles from the second cycle after it). In
+every cycle of the window each tested port must have BIST_EN high, and each 512-word port must take
+exactly one read or write. No port of the other domain may have BIST_EN high and no functional memory
+enable may be high. It prints each port's reads and writes counted at its pins. In the 2:1 layout
+BIST_EN rose at 10.460 us (DSP) and 10.499 us (FEC), so the window ends 4.9 and 8.6 us before the last
+operation.
+
+Each window's activity goes through ``scripts/saif_pins.py`` and ``scripts/receive_power.tcl`` with the
+nominal parasitics at the typical corner, under the same rules as the receive-only power, and
+``scripts/macro_access_power.py --bist`` counts its SRAM accesses. A window's total is the timer's
+total with the counted SRAM correction, and its SRAM power is the timer's macro group with the same
+correction. ``scripts/mbist_power.py`` bounds both tests at once by dsp + fec - idle, that is each
+test's rise over the idle block added to the idle block once. The tests never overlap, so the bound
+lies above any power that the block takes during a test.
+
+The static drop at that power is derived, not analysed. Sign-off's drop on each rail (the items
+drop/VDD and drop/VSS of its ir check in ``signoff/report.json``) is scaled by the bound over sign-off's
+``power_mw``, the workload power at which that drop was analysed, and each rail is held to 3%. Sign-off's
+power_mw leaves out the counted SRAM accesses and the bound includes them, so the ratio is the larger of
+the two ways to take it. The scaling holds only where the current keeps its distribution over the die,
+and during the test the SRAMs draw three quarters of the power, so the derived figure gives the order
+of the drop and its margin, not an analysis. ``MBIST_IR_GIVEN`` gives sign-off's figures by hand where
+the layout has no sign-off report yet, and the output then names them as given by hand.
+
+The check fails when a simulation does not print MBIST POWER PASS, when the annotation or parasitic
+rules of the receive-only power fail, when the sign-off report has no drop on either rail or no
+power_mw, when a test window takes no more power than the idle one, and when a derived drop is over 3%.
+
+Bad inputs:
+
+- the window opened at 8 us, before the DSP test's start (``fail-demo-power-mbist-window``). The
+  testbench failed with "the window starts before the first operation" and "BIST_EN high in 11227 of
+  11232 cycles" on every DSP port;
+- a sign-off report without the ir check (``fail-demo-power-mbist-report``). The check failed with "no
+  power_mw or no static drop on VDD, VSS (ir check: absent)".
+
+Not covered: both tests running at once (the lock forbids it), the first and last 2 to 9 us of each
+test, glitch power (the simulation has no cell delays), and a drop analysed at the test's own currents.
+
 ``scripts/gate_activity.py`` reads the same sign-off activity and prints, by unit, the share of clock
 edges that the functional gates pass to their flops.
 
 Results
 -------
+
+Release 1.5's first routed layouts, from the RTL of fdd80c7 (final DEF sha256 22da51ed on the 2:1 die
+and 4ba44b85 on the square), were judged by the checks that this release changed or added. We ran
+them through ``make -f tools/checks.mk`` on each build folder, apart from the clock check on the
+square, which ran as ``scripts/check_clock_tree.py`` with the same arguments. The hand-off views were
+not yet written, so the clock check read the flow's own slow and fast SPEF of the final stage, and the
+power runs read its nominal SPEF. Sign-off had not yet run on these layouts, so the derived drop was
+taken from release 1.4's sign-off figures, given by hand (route-16: 0.71 and 0.97 mV at 42.27 mW;
+square-1: 0.747 and 0.597 mV at 41.72 mW). Of the other own checks only the receive-only power ran, on
+the 2:1 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - 2:1 layout
+     - square layout
+   * - gated share
+     - final netlist
+     - pass: 96.7% (6,671 of 6,900), self-test 97.1% (203 of 209)
+     - pass: the same counts
+   * - SRAM clock pins
+     - final DEF, flow SPEF
+     - clk_dsp 14, clk_fec 8, as expected
+     - clk_dsp 14, clk_fec 8, as expected
+   * - BIST clock pin on its port's leaf net
+     - final DEF
+     - fail: ``u_fft.g_bank[3]`` port A, ``u_xfifo.u_ram_low`` port B
+     - fail: ``u_fft.g_bank[1]`` and ``[3]`` port A, ``u_xfifo.u_ram_low`` port A, the staging and
+       traceback macros
+   * - clock insertion and skew
+     - final DEF, flow SPEF
+     - fail on release 1.1's insertion: 2.495 ns (clk_dsp, slow) against 2.411 ns and 1.025 ns
+       (fast) against 0.993 ns. Skew 0.291 and 0.291 ns at slow
+     - pass on the bars: insertion 2.252 and 2.046 ns, skew 0.260 and 0.238 ns at slow
+   * - self-test power
+     - final netlist, nominal SPEF
+     - pass: 85.68 mW for both tests, SRAMs 66.38 mW (77.5%), derived drop 0.120% on VDD and 0.164%
+       on VSS
+     - pass: 84.96 mW, SRAMs 66.38 mW (78.1%), derived drop 0.127% and 0.101%
+   * - receive-only power
+     - final netlist, nominal SPEF
+     - pass: 13.53 mW, 173,647 of 173,647 pins annotated
+     - not run
+
+The tree builder put each of the failing BIST clock pins on a leaf of its own beside its port's clock
+pin, under the same tap. The two arrivals differ by at most 5 ps on the 2:1 layout (2.274 and 2.279 ns
+at ``u_fft.g_bank[3]``), but the wrappers' rule that both pins sit on one net does not hold, so the check
+fails until the flow keeps each pair together.
+
+Self-test power by window on the 2:1 layout, in mW at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - timer
+     - SRAM accesses counted
+     - total
+     - SRAMs
+   * - idle
+     - 13.532
+     - +0.000
+     - 13.532
+     - 0.003
+   * - DSP test
+     - 59.365
+     - +3.635
+     - 63.000
+     - 45.663
+   * - FEC test
+     - 34.578
+     - +1.632
+     - 36.210
+     - 20.715
+   * - both tests, bound (DSP + FEC - idle)
+     -
+     -
+     - 85.678
+     - 66.375
+
+On the square the idle block takes 12.919 mW and the bound 84.959 mW, with the same SRAM figures,
+since the same accesses are counted. The idle block is almost all clock tree (9.5 of 13.5 mW), as in
+the receive-only run. Derived at route-16's sign-off drop, the bound gives 0.71 x 85.678 / 42.27 =
+1.44 mV on VDD and 1.97 mV on VSS, against 36 mV.
 
 The figures below come from route-16, release 1.3's layout, run by ``make checks``, which
 ``make signoff`` called after the sign-off command on a clean checkout of 7a9527d
