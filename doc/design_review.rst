@@ -22,7 +22,7 @@ requirement.
 Runs of the top-level testbench are named as in ``design.json`` and described in the verification
 notes. Unit testbenches and the own checks are named by their make target, and sign-off checks by the
 group name that the sign-off log prints. The status gives what was run on the design as it now stands:
-the bench under sign-off (all ten runs pass on the RTL), the two long-frame runs of the own checks, and
+the bench under sign-off (all its runs pass on the RTL), the two long-frame runs of the own checks, and
 the whole sign-off run of release 1.3's layout (``runs/release_1.3.rst``), and for DR-34 to DR-38 the
 square derivative's square-1 (``runs/derivative_square.rst``). Rows whose status names
 route-3 or route-4 were last run on release 1.0, rows that name route-9 on release 1.1, and rows that
@@ -541,10 +541,11 @@ name route-14 on release 1.2.
      - The lock is a four-phase handshake. The request rises only once the synchronized grant has been
        seen low, and a FEC test counts as granted only while the grant it sees and its own request
        are both high.
-     - bench run mbist (both domains started together), mbist_lock's assertions
+     - bench run mbist (both domains started together)
      - passed on fdd80c7's RTL in bench run mbist, in Verilator and the four-state simulator: both
        started together, the FEC test showed WAITING through the DSP test and left its wait after
-       the DSP test's last busy poll. ``mbist_lock.sv`` holds no assertion to run
+       the DSP test's last busy poll. The handshake has no assertion of its own, so the run sees
+       only its outcome
    * - DR-40
      - The grant flop sat behind the DSP controller's clock gate, which is closed while that test is
        IDLE, so the grant could never rise for a FEC test.

@@ -12,7 +12,9 @@ The block is signed off at release 1.4 on route-16, release 1.3's layout, which 
 rebuilds byte for byte, and a derivative in a square outline is signed off on square-1 (Square
 derivative, below). Releases 1.3 (route-16), 1.2 (route-14), 1.1 (route-9) and 1.0 (route-4) stay
 signed off at their own commits. Release 1.3 adds the failed-write marks and the
-read-only register FAILED_SLOTS (0x17) to the register map, with no new port. The views below are built by the Makefile from the routed database, and the README lists what
+read-only register FAILED_SLOTS (0x17) to the register map, with no new port. Release 1.5 adds the
+memory self-test (Memory self-test program, below) and its registers 0x0C to 0x0E, with no new port,
+and ID reads 0x0BB50002. The views below are built by the Makefile from the routed database, and the README lists what
 is still open.
 
 Layout figures
@@ -191,7 +193,7 @@ need no synchronizer outside the block. Each pin feeds up to three resets inside
        the links are down. The node passes nothing until every setting has arrived and its input has
        been idle for one cycle.
      - clk_ring must run. A packet sent during the reset or the reload is dropped whole and never
-       returns, so the ring master reads ID (0x0BB50001) until it is answered. Firmware must then
+       returns, so the ring master reads ID (0x0BB50002) until it is answered. Firmware must then
        program the block again.
 
 The three resets may be released in any order. A fast domain that leaves reset while the ring is in
@@ -304,6 +306,50 @@ pulse.
 The two capture pulses come on the fourth and fifth PLL edges after scan_en falls, or one edge later
 when the controller's synchronizer resolves late. No PLL pulse passes during shift. Paths between
 clk_dsp and clk_fec are never captured at speed, because no pattern pulses both.
+
+Memory self-test program
+------------------------
+
+Since release 1.5 the nine SRAMs are tested by the block's own controllers at the functional clocks,
+over the register ring and with no test pin (interface and specification, Memory self-test). The
+test runs in functional mode: test_mode low, the PLL clocks running at rate and clk_ring running. The
+tester or firmware runs this sequence on the ring:
+
+1. Write CTRL to 0 and read STATUS until DEC_BUSY is 0 with no decode command outstanding.
+2. Write MBIST_START (0x0C) with 0x3 to start both domains, or 0x1 (clk_dsp) or 0x2 (clk_fec) for one.
+3. Read MBIST_DSP (0x0D) and MBIST_FEC (0x0E) until each started domain reads BUSY (bit 0) as 0.
+4. Judge each started domain by its register.
+5. Write the settings and CTRL as at start-up (Firmware duties). No reset is needed.
+
+===========================  ==================  ==========================================
+register value               meaning             action
+===========================  ==================  ==========================================
+0x00000002                   pass                none
+DONE 1, FAIL (bits 14:8 or   fail                log FAIL, FIRST_ELEMENT, FIRST_PORT and
+11:8) not 0                                      FIRST_ADDRESS, reject the part
+REFUSED 1, DONE 0            not run             clear CTRL (step 1) and start again
+DONE 0, REFUSED 0, BUSY 0    reset during test   start again
+===========================  ==================  ==========================================
+
+Each domain's test takes 12,294 cycles of its clock once it runs.
+
+=======  ==========  =======  ==========
+domain   clock       cycles   time
+=======  ==========  =======  ==========
+dsp      119.07 MHz  12,294   103.25 us
+fec      115 MHz     12,294   106.90 us
+=======  ==========  =======  ==========
+
+Both domains take turns on the soft-bit FIFO macros, so a start of both takes about 210 us, plus the
+time that the DSP chain needs to drain when symbols were in it (at most a few symbol periods) and a
+few ring rounds for the start and the last status. A tester that polls at once reads BUSY 1 until the
+domain has answered. The memories hold a checkerboard afterwards, the FIFO is empty, and no counter,
+slot or mark changes. The estimator starts its reference estimates afresh from the next symbol, as
+after rst_dsp_n, so the reference polarity rule of Firmware duties applies to the first symbol after
+the test as well.
+
+A FEC test waits without limit while CTRL.DSP_ENABLE is set or clk_dsp is stopped, and only rst_fec_n
+ends that wait, so both PLL clocks must run for the test even when only the FEC domain is started.
 
 Pins
 ====

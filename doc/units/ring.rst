@@ -87,7 +87,7 @@ zero, ignore writes and set E. Fields not listed read zero.
      - ID
      - RO
      - [31:0] block identifier
-     - 0x0BB5_0001
+     - 0x0BB5_0002 (0x0BB5_0001 up to release 1.4)
    * - 0x01
      - CTRL
      - RW
