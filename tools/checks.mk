@@ -1,6 +1,6 @@
 # Own checks: controller netlist simulation, four-state reset, scan shift, utilization and region
-# density, clock insertion and skew, and the two long-frame runs of the RTL. Each ends with one PASS or
-# FAIL line and fails when it cannot run.
+# density, clock insertion and skew, the two long-frame runs of the RTL and the memory self-test's fault
+# runs. Each ends with one PASS or FAIL line and fails when it cannot run.
 # Run from the repository root: make -f tools/checks.mk checks, and make -f tools/checks.mk fail-demos
 # to see each check fail on its bad input. The receive-only power measurement (power-receive) runs on its
 # own and is in neither list.
@@ -62,7 +62,8 @@ verdict = status=$$? ; { test $$status -eq 0 && grep -q '$(3)' $(2) && echo "$(1
         fail-demo-power-nets check-gating check-scan-enable fail-demo-gating fail-demo-gating-self-test fail-demo-scan-enable
 
 checks: check-occ check-reset check-scan check-utilization check-clock-tree check-long-frame \
-        check-long-frame-failed-writes check-gating check-scan-enable power-receive power-mbist
+        check-long-frame-failed-writes check-gating check-scan-enable power-receive power-mbist \
+        mbist-faults mbist-faults-netlist
 
 # CONTROLLERS
 # Both controllers' fan-in cones are cut out of the top netlist, with scan data pins left unknown, and
@@ -482,13 +483,17 @@ fail-demo-overflow:
 	  '[INFO GRT-9038] Overflow: 2 tracks on 2 gcell edges, 1 edges short of tracks.' > $(CHECKS_BUILD)/groute_short.log
 	@python3 tools/check_overflow.py $(CHECKS_BUILD)/groute_short.log
 
+# MEMORY SELF-TEST FAULT RUNS
+include tools/mbist.mk
+
 # Every demonstration must fail.
 FAIL_DEMOS = fail-demo-overflow fail-demo-occ fail-demo-reset fail-demo-scan-length fail-demo-scan-link fail-demo-utilization \
              fail-demo-utilization-band fail-demo-utilization-outline fail-demo-clock-tree fail-demo-clock-skew \
              fail-demo-clock-tree-outline fail-demo-clock-bist-net fail-demo-clock-sram-pins fail-demo-floorplan-outline \
              fail-demo-missing fail-demo-long-frame \
              fail-demo-long-frame-failed-writes fail-demo-gating fail-demo-gating-self-test fail-demo-scan-enable fail-demo-power-scope \
-             fail-demo-power-nets fail-demo-power-mbist-window fail-demo-power-mbist-report
+             fail-demo-power-nets fail-demo-power-mbist-window fail-demo-power-mbist-report \
+             fail-demo-mbist-faults fail-demo-mbist-faults-netlist
 
 fail-demos:
 	@mkdir -p $(CHECKS_BUILD)
