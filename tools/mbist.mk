@@ -75,7 +75,7 @@ mbist-mutant-compare-half: MUTANT_CASE = stuck0_staging
 # Elements 3, 4, 10 and 11 run up from address 0.
 mbist-mutant-address-up: MUTANT_FILE = mbist_controller.sv
 mbist-mutant-address-up: MUTANT_EDIT = s/assign down = .*;/assign down = 1'b0;/; s/first_address = 9'd511;/first_address = 9'd0;/
-mbist-mutant-address-up: MUTANT_CASE = idempotent_low_a
+mbist-mutant-address-up: MUTANT_CASE = idempotent_two_buffer0
 
 # Elements 7 to 12 use the solid background.
 mbist-mutant-solid-background: MUTANT_FILE = mbist_controller.sv
