@@ -684,6 +684,243 @@ Sign-off's mutant check runs only the runs of ``design.json``, so it still count
 survivors. Each of them, written into a copy of the RTL, fails the long_frame run
 (``runs/long_frame.rst``).
 
+Memory self-test fault runs
+===========================
+
+The bench's self-test runs see good memories only. ``tests/own/mbist_fault_tb.sv`` puts one fault into
+one macro's kit model at a time and runs the self-test of that macro's domain. Each test must report
+the port, element and address that the algorithm gives for that fault. ``tests/cases/mbist_faults.csv``
+holds one test a row, with the expected FAIL field and first failing read worked out by hand from the
+specification's element table (Memory self-test, Algorithm).
+
+Testbench
+---------
+
+The testbench instantiates ``bbrx`` with ``tb_ring`` as its only active neighbour. Samples, AXI and the
+stream are idle, CTRL keeps its reset value, so both enables are clear, and the resets are applied once
+as in the bench. The rows then run one after the other in one simulation. For each row the testbench
+clears the faulty macro's array, arms the fault, writes MBIST_START for the row's domain, waits 100 us
+and polls the domain's status word every 2 us until BUSY reads 0. A row passes only if:
+
+- DONE is 1, REFUSED and WAITING are 0 and no bit is unknown;
+- FAIL equals the row's field, one port for a fault and none for the two clean runs;
+- FIRST_ELEMENT, FIRST_PORT and FIRST_ADDRESS equal the row's, or read 0 in a clean run;
+- the other domain's status word is unchanged;
+- the fault changed the model at least once.
+
+A row that names an unknown fault, leaves out a field that its fault uses or fills one that it does not
+use, or places a word or bit outside its macro fails the run, and so does a table that cannot be read.
+
+Fault injection
+---------------
+
+The kit's models are not changed. The testbench reads each model's multiplexed port signals
+(``ADDR_MUX``, ``DIN_MUX``, ``BM_MUX`` and the enables, those of port A or B for a two-port macro), its
+array and its read register through hierarchical references. At every falling edge of the port's clock
+it takes the access that the macro made at the rising edge before, corrects the array or the read
+register as the fault would have left them, and notes the access that the macro will make at the next
+rising edge. The next read therefore sees the faulty memory. In the flat netlist each macro keeps its
+RTL path as one escaped name, so the testbench changes only the prefix of its paths (the define
+``NETLIST``).
+
+The array is cleared before every row. A real part starts at random, so element 0 would make
+transitions of its own, and a cell that cannot fall could fail in element 1 instead of element 3.
+Clearing keeps the first failing read of each row fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 48 34
+
+   * - fault
+     - model
+     - first failing read
+   * - ``stuck``
+     - the cell holds the value
+     - element 1 at the word for 1, element 2 for 0
+   * - ``read_stuck``
+     - one bit of the port's read register holds the value at every address
+     - element 1 or 2 at address 0
+   * - ``write_stuck``
+     - every write through the port puts the value into one bit
+     - element 1 or 2 at address 0
+   * - ``transition``
+     - the cell cannot rise (value 1) or cannot fall (value 0)
+     - element 2 or 3 at the word
+   * - ``decoder``
+     - the address reaches the other word in place of its own, so one word has no address and another
+       has two
+     - element 1, at the higher of the two addresses
+   * - ``decoder_double``
+     - the address reaches its own word and the other one, and a read gives the AND of both
+     - element 1 at the other word if it lies above, element 2 at the address if below
+   * - ``inversion``
+     - a write that takes the aggressor cell to the trigger value inverts the victim cell
+     - table below
+   * - ``idempotent``
+     - such a write sets the victim to the value
+     - table below
+   * - ``state``
+     - the victim holds the value while the aggressor holds the trigger value
+     - table below
+   * - ``mask_written``
+     - the bit of that word is written while its mask bit is 0
+     - element 6 at the word
+   * - ``mask_not_written``
+     - the bit of that word is written only when its neighbour's mask bit is 1 as well, as a short
+       between the two mask lines would give
+     - element 6 at the word
+
+A coupling fault shows at its victim, at the first read after the aggressor has acted. Which element
+that is depends on whether the aggressor lies below or above the victim, because the up and down
+elements reach them in opposite orders:
+
+============  ==================  =========================  =========================
+fault         trigger, value      aggressor below victim     aggressor above victim
+============  ==================  =========================  =========================
+inversion     rise                1                          2
+inversion     fall                2                          3
+idempotent    rise, 1             1                          3
+idempotent    rise, 0             4                          2
+idempotent    fall, 1             5                          3
+idempotent    fall, 0             2                          4
+state         1, 1                1                          3
+state         1, 0                2                          2
+state         0, 1                1                          1
+state         0, 0                2                          2
+============  ==================  =========================  =========================
+
+The two rows named ``idempotent_two`` couple words two addresses apart. Such words have the same
+checkerboard value, so for them the checkerboard elements repeat the solid ones, and only the order
+of the down elements finds the fault.
+
+The rows named ``intra`` are state faults between neighbouring bits of one word, in which the
+aggressor holds its trigger value only in the word 0xAAAA... (odd bits 1, even bits 0). No solid
+element and no step of element 6 (all zeros, 0x5555..., all ones) writes that word, so only the
+checkerboard shows these faults: element 8 at an odd address, where element 7 writes it, and element
+9 at an even one, where element 8 does.
+
+Cases
+-----
+
+Every fault is placed on each macro kind and on both ports of the FIFO macros:
+
+===========================  ==================  =========  ==========  ============  ============
+fault                        512 x 64            64 x 64    256 x 64    FIFO port A   FIFO port B
+===========================  ==================  =========  ==========  ============  ============
+stuck cell                   buffer 2, staging   estimates  traceback   low           high
+read path stuck              buffer 0            estimates  traceback   high          low
+write path stuck             staging             estimates  traceback   low           high
+transition, rise             staging             estimates  traceback   high          low
+transition, fall             buffer 3            estimates  traceback   high          low
+decoder                      staging, buffer 1   estimates  traceback   low, high     high, low
+inversion                    buffer 0, staging   estimates  traceback   low           high
+idempotent                   buffers 0, 2 and    estimates  traceback   low           low, high
+                             3, staging
+state                        buffer 3, staging   estimates  traceback   high          low
+neighbouring bits (intra)    buffer 1, staging   estimates  traceback   low           high
+mask bit written             buffer 1, staging   estimates  traceback   low           high
+mask bit not written         buffer 0, staging   estimates  traceback   high          low
+===========================  ==================  =========  ==========  ============  ============
+
+Port B of the FIFO macros is reached by the FEC test (ports 0 and 1), port A by the DSP test (ports 5
+and 6), and the read and write path faults act on that port alone. The rows follow as the testbench
+reads them. A trigger of 1 is a rising aggressor, and "-" marks a field that the fault does not use.
+
+.. csv-table::
+   :file: ../tests/cases/mbist_faults.csv
+   :header-rows: 1
+
+Results
+-------
+
+All 77 rows pass on the RTL and on the routed netlist, and every first failing read is the one that
+the table gives. The RTL runs in Verilator, built with the bench's options. The netlists run in the
+four-state simulator with the cells from the Liberty file as in the scan check, ``-nospecify``, from
+an unknown start. The read data registers and the compares have no reset, so an unknown that reached
+a fail bit would show there. Times are on two threads unless noted.
+
+==========================================  ====  ======  ============================================
+design                                      rows  result  time
+==========================================  ====  ======  ============================================
+RTL of fdd80c7 (``mbist-faults``)           77    pass    40 s to build, 29 s to run
+synthesized netlist                         75    pass    71 s
+routed netlist (``mbist-faults-netlist``)   77    pass    145 s on four threads, 5.3 minutes for 73
+                                                          rows on two threads beside other runs
+==========================================  ====  ======  ============================================
+
+The netlists were the flow's outputs of the RTL of fdd80c7 (``build/bbrx/synth/bbrx.v`` and
+``build/bbrx/6_final.v``), copied out of the build folder before each run because the flow was
+rewriting them. The two rows added last had not been written when the synthesized netlist ran.
+
+Both targets are among the own checks (``make -f tools/checks.mk checks``), so ``make checks`` and
+``make signoff`` run them. Their fail demos are among ``fail-demos``:
+
+- ``fail-demo-mbist-faults``: stuck0_buffer2 expected at address 301. The run failed with
+  "first failing read element 2, port 2, address 301 expected" against address 300.
+- ``fail-demo-mbist-faults-netlist``: rise_high_a expected on port 5, the low macro. The run on the
+  routed netlist failed with FIRST_PORT 6.
+
+Mutants
+-------
+
+``make -f tools/checks.mk mbist-mutants`` copies the RTL, makes one edit in the self-test, runs every
+row in Verilator and passes only if the named row fails. Every mutant was caught:
+
+======================  =========================================  ============================  ===========
+mutant                  edit                                       named row                     rows failed
+======================  =========================================  ============================  ===========
+``compare-half``        ``mbist_compare``: the all-ones check of   ``stuck0_staging``            11 of 77
+                        the even bits looks at their lower half
+``address-up``          elements 3, 4, 10 and 11 run up from       ``idempotent_two_buffer0``    6 of 77
+                        address 0
+``solid-background``    elements 7 to 12 on the solid background   ``intra_estimates``           6 of 77
+``mask-open``           element 6 writes under an open mask        ``clean_dsp``                 77 of 77
+``mask-data``           element 6 writes under an open mask the    ``mask_written_staging``      12 of 77
+                        word that its next read expects
+======================  =========================================  ============================  ===========
+
+- compare-half fails the rows whose faulty bit is an even bit in the upper half of the word and reads
+  0 where a 1 is expected: stuck0_staging, read_stuck0_buffer0, write_stuck0_high_b, rise_estimates,
+  rise_low_b, inversion_high_b, inversion_staging, idempotent_estimates, mask_written_high_b,
+  mask_kept_estimates and mask_kept_staging. Nine of them end with FAIL 0, and the two inversion rows
+  are reported late, in elements 3 and 5.
+- address-up fails only the idempotent rows whose first failing read is in a down element. Four of
+  them are still reported, in element 8 or 9, because the checkerboard gives neighbouring words the
+  transitions that the down order would. The two idempotent_two rows end with FAIL 0. Every other row
+  fails in the same element and address with either order, since an inversion, stuck or transition
+  fault stays in its cell until the next read, whichever way the addresses run.
+- solid-background fails the six intra rows and no other. Their aggressors never reach the trigger
+  value, so each ends with FAIL 0.
+- mask-open fails every row, the clean runs included, because element 6 then writes all ones before
+  it reads 0x5555.... A good memory would fail too, so mask-data also writes the word that the
+  following read expects. A good memory then passes, and only the twelve mask rows fail, each with
+  FAIL 0.
+
+Each mutant takes about 40 s to build and 30 s to run, and the five took 325 s. They are not among
+the own checks.
+
+What the fault runs do not cover
+--------------------------------
+
+- One fault at a time, one aggressor and victim pair for each fault and macro, at chosen words and
+  bits. No row sweeps all neighbouring words or all bits. Two orders of the state fault (trigger 0
+  with the aggressor above for value 1, below for value 0) have no row. They give the same elements
+  as the other order.
+- Faults are modelled in the behavioural model's array and read register, corrected after each
+  access. Faults inside an access, such as a read that disturbs its cell, and retention faults are not
+  modelled. Faults that need both ports of a FIFO macro at once are not tested by the design either
+  (specification, Memory self-test, Faults detected).
+- Coupling between bits of one word is run as state faults only. Inversion and idempotent faults
+  between such bits have no row.
+- The mask faults are modelled at one word, not on a whole mask line.
+- No fault is placed in the self-test logic itself: the BIST pins' wiring, the read data registers, the
+  compares or the controller's status. The mutants cover four kinds of such errors in the RTL, and run
+  on the RTL only.
+- The array is cleared before each row, so a fault that would show in element 1 from random starting
+  contents is not run that way.
+- Each row runs the test of one domain. A fault while both domains' tests run, one after the other, is
+  not run.
+
 Not covered
 ===========
 
