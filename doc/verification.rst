@@ -951,8 +951,9 @@ and no counter is driven to saturation. Of the test modes the bench runs one cap
 controller. Shift through the chains, the clk_fec controller's capture and the controllers' netlists
 are left to the project's own scan shift and controller simulations.
 
-The self-test runs see passing parts only. FAIL and the FIRST fields are read as 0 throughout, so
-the bench does not show that a fault is reported, or in which port, element or address. The length
+The bench's self-test runs see passing parts only. FAIL and the FIRST fields are read as 0 throughout
+there. That a fault is reported, and in which port, element and address, is shown by the fault runs
+(Memory self-test fault runs), one fault at a time, outside the bench. The length
 of a test is bounded by polls to a range about 300 to 500 cycles wide, not counted. These cases of the
 interface's table are not run: a start written while its domain is in reset or reloads, the domain's
 own reset one cycle before DONE, DSP_ENABLE set during a test or in the cycle of the grant,
