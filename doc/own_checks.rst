@@ -396,6 +396,17 @@ estimator 6.688 reads and 7.084 writes a microsecond, where the testbench counte
 pins (666 and 666), and the traceback macro in the FEC window 26.241 and 27.907 against 26.627 and
 27.526. Both change their macro's power by less than 0.01 mW.
 
+Memory self-test faults
+-----------------------
+
+``make -f tools/checks.mk mbist-faults`` runs the self-test on the RTL with one fault at a time in one
+macro's kit model, and ``mbist-faults-netlist`` does the same on the final netlist. Each case must end
+with FAIL naming exactly its memory and port and with the first failing element, port and address
+that the table gives. The cases, the way faults are injected and the hand-made mutants
+(``mbist-mutants``, not in ``checks``) are described in the verification notes (Memory self-test fault
+runs). ``fail-demo-mbist-faults`` and ``fail-demo-mbist-faults-netlist`` expect a wrong address and a
+wrong macro and must fail.
+
 Self-test power
 ---------------
 
