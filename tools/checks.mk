@@ -2,8 +2,7 @@
 # density, clock insertion and skew, the two long-frame runs of the RTL and the memory self-test's fault
 # runs. Each ends with one PASS or FAIL line and fails when it cannot run.
 # Run from the repository root: make -f tools/checks.mk checks, and make -f tools/checks.mk fail-demos
-# to see each check fail on its bad input. The receive-only power measurement (power-receive) runs on its
-# own and is in neither list.
+# to see each check fail on its bad input.
 
 PYTHON        ?= python3
 OPENROAD      ?= openroad
