@@ -234,7 +234,7 @@ foreach {domain prefix} {dsp u_occ_dsp fec u_occ_fec} {
     set root [sink_point [$controller findITerm X]]
     set root [list [expr {[lindex $root 0] + $root_buffer_offset}] [lindex $root 1]]
 
-    set groups [clusters $points $taps_per_domain 12 $tap_sink_limit $root]
+    set groups [clusters $points $taps_per_domain 12 [dict get $tap_sink_limit $domain] $root]
     set taps {}
     foreach group $groups {
         set sx 0.0; set sy 0.0

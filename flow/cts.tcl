@@ -13,7 +13,11 @@ set trunk_buffer sg13g2_buf_16
 set tap_buffer sg13g2_buf_16
 set max_repeater_spacing 650.0
 set taps_per_domain 8
-set tap_sink_limit 480              ;# three levels of fanout 8 below the tap
+
+# clk_dsp's taps take at most 40 pins, so that every leaf tree there needs two levels of fanout 8. With
+# the self-test's registers under the FIFO's port A its trunk is 100 um longer, and a tap of 158 pins a
+# level deeper took the insertion over release 1.1's. More taps would lengthen clk_fec's trunk instead.
+set tap_sink_limit {dsp 40 fec 480}
 set clock_gate_cell sg13g2_slgcp_1
 set balance_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
 set tap_trim_cells {sg13g2_buf_8 sg13g2_buf_4}
@@ -30,10 +34,31 @@ detailed_placement
 set ring_net [[[$block findInst u_ring_clock_mux.u_cell] findITerm X] getNet]
 set leaf_nets [concat [lmap net $tap_nets { $net getName }] [$ring_net getName]]
 # No tree is delayed to spare hold buffers: on one run the builder held back a clk_fec tap's tree by
-# 450 ps for the shift-mode paths from the ring, which took the domain's skew to 0.67 ns.
+# 450 ps for the shift-mode paths from the ring, which took the domain's skew to 0.67 ns. The builder
+# looks at no data path either: timing its trees, it put two more levels under a clk_dsp tap and took
+# the domain 0.3 ns over release 1.1's insertion, where setup and hold repair follow anyway.
 clock_tree_synthesis -clk_nets $leaf_nets -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15 -no_tree_balance
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15 -no_tree_balance -no_timing
+
+# BIST CLOCK PINS
+# The tree builder takes a macro's BIST clock pin as a sink of its own and can hang it on another leaf
+# than the port's clock pin. Each goes back onto its port's leaf net, so that both see one edge.
+set moved_bist_clocks 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach port {A B} {
+        set clock_pin [$inst findITerm ${port}_CLK]
+        set bist_pin [$inst findITerm ${port}_BIST_CLK]
+        if {$clock_pin eq "NULL" || $bist_pin eq "NULL"} continue
+        set leaf [$clock_pin getNet]
+        if {[$bist_pin getNet] eq $leaf} continue
+        $bist_pin disconnect
+        $bist_pin connect $leaf
+        incr moved_bist_clocks
+    }
+}
+puts "bist clocks: $moved_bist_clocks moved onto their port's leaf net"
 source flow/tap_balance.tcl
 detailed_placement
 

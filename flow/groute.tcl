@@ -16,15 +16,20 @@ global_route -congestion_iterations 100 -congestion_report_file $build/4_groute.
 
 # REPAIR ON ROUTED WIRES
 # Antenna diodes first, then setup and hold on the global routes' parasitics, in one incremental session.
-# Setup is repaired to 0.05 ns of margin, since extraction and sign-off read the ready inputs' paths to
-# their slices up to 0.2 ns worse than the global routes do.
+# Setup is repaired to 0.9 ns of margin. The routed wires of the symbol buffers' read data registers,
+# which stand at the SRAM pins 600 to 800 um from the butterfly, read up to 0.8 ns worse than their
+# global routes, and the last repair after routing only resizes.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 30
 repair_design
-repair_timing -setup -setup_margin 0.3
+
+# Hold is repaired before setup too. Setup repair takes its whole work back when it leaves hold worse,
+# and with the self-test's BIST data pins still short of hold it did so at -1.7 ns.
+repair_timing -hold -hold_margin 0.1
+repair_timing -setup -setup_margin 0.9
 repair_timing -hold -hold_margin 0.1
 source flow/shift_repair.tcl
 detailed_placement

@@ -1,10 +1,10 @@
 # SQUARE OUTLINE: THE DERIVATIVE
 # A square die of the wide outline's core area, so that the same cells and SRAMs stand at the same 52%
-# (specification, Derivative in a square outline): a core of 1,966.08 by 1,961.82 um on the site and
-# row grid inside the 35 um margin, on a die of 2,036.16 um a side (606 steps of 3.36 um, the common
-# multiple of the 0.48 um and 0.42 um track pitches).
-set die_width 2036.16
-set die_height 2036.16
+# (specification, Derivative in a square outline), derived again for release 1.5's self-test: a die of
+# 2,059.68 um a side (613 steps of 3.36 um, the common multiple of the 0.48 um and 0.42 um track
+# pitches) with the core inside the 35 um margin on the site and row grid.
+set die_width 2059.68
+set die_height 2059.68
 
 # With 784 um wide SRAMs only two macro columns fit across the core, so the east column cannot stand
 # beside the symbol buffers as on the wide outline. It is hung from the north instead: the staging
