@@ -472,7 +472,8 @@ same outline gave 50.62% on route-5 (810,384 um2 of cells and 1,195,482 um2 of S
 um2 core). At 52% these need a core of 3,857,435 um2, which the same ring and margins give on a die of
 2,889.60 by 1,444.80 um (4.175 mm2). The macro order, the pin order and the regions are kept, and the
 staging macro's top edge stays 122.4 um below the core's top row edge (measured on route-16), so the
-north band keeps its place for the port registers (``runs/release_1.1.rst``).
+north band keeps its place for the port registers (``runs/release_1.1.rst``). Release 1.5's self-test
+grows the die to 2,916.48 by 1,458.24 um (4.253 mm2, Memory self-test, Size).
 
 The routed utilization must lie within 0.5 points of 52%. The band is needed because the routed cell
 area is not fixed by the outline. Clock tree and repair buffers change from one layout run to the next
@@ -678,6 +679,13 @@ fast domain, with insertion no higher than release 1.1's at either corner (2.411
 and 1.010 ns fast), and ``scripts/check_clock_tree.py`` holds both. The earliest pins are now free
 registers, which the tree builder places ahead of the gated ones inside a tap.
 
+Release 1.5 changes the tree stage in three ways. The self-test's read data registers under the FIFO's
+port A moved clk_dsp's farthest tap 110 um east, and its trunk grew from 2,865 to 2,969 um. Its taps
+now take at most 40 pins, so that every leaf tree under them needs two levels of fanout 8, and clk_fec
+keeps the limit of 480, since more taps lengthen its trunk instead. The tree builder looks at no data
+path, because timing its trees it had put two more levels under one clk_dsp tap. Each macro's BIST
+clock pin is then moved onto its port's leaf net, where the builder had put some on a neighbouring leaf.
+
 Enable timing. In functional and capture modes each enable must reach its gate's GATE pin before the
 gate's clock edge less the latch's setup, a clock-gating check that the timer takes from the cell's
 Liberty. The budget is about 8.398 - 0.25 - 0.35 - 0.3 = 7.5 ns in clk_dsp and 7.75 ns in clk_fec.
@@ -704,6 +712,7 @@ must be a multiple of 3.36 um so that both track pitches (0.48 um across, 0.42 u
 edge. With the same 35 um margin, since the ring is as wide as on the 2:1 die, a die of 2,036.16 um a side
 gives a core of 1,966.08 by 1,961.82 um on the site and row grid (4,096 sites by 519 rows, 3,857,095
 um2). Route-16's cells and SRAMs would stand at 52.14% on it. The die area is 4,145,948 um2, under the goal of 4,283,000 um2.
+From release 1.5 the square die is 2,059.68 um a side (Memory self-test, Size).
 
 Macros. Only two 784 um columns fit across a 1,966 um core, so the east column of the 2:1 layout (FIFO
 pair, traceback and staging) cannot stand beside the symbol buffers, whose two columns take 1,669 um.
@@ -1153,6 +1162,14 @@ that leaves the band.
 The square derivative takes the same rule. Its 2,018,000 um2 of square-1 plus the estimate need a core
 of about 3,963,000 um2 at 52%, which a side of 614 steps (2,063.04 um, 4,256,134 um2) gives, and 615
 steps is the largest square within the goal. Both dies stay within the goal.
+
+Synthesis of the self-test's RTL gave 37,228 cells and 1,819,506.4 um2, of which 608,202 um2 are
+standard cells, 33,245 um2 more than release 1.4's. Scaled by 1.38 the cells come to 839,319 um2, and
+with the SRAMs the design to 2,050,623 um2. That is 52.07% of the 2:1 core at n = 434 (2,916.48 x
+1,458.24 um, 4,252,929 um2, core 3,937,937 um2) and 51.81% at n = 435, so the die is n = 434. On the
+square it is 51.94% at 613 steps (2,059.68 um, 4,242,282 um2, core 3,948,361 um2) against 51.76% at
+614, so the square has 613 steps. The routed figures are in the release record (route-22: 52.25%,
+square-7: 52.18%), both within the band, so neither die was derived again.
 
 Power. During the test every SRAM port of a domain is accessed in every operation cycle, except the
 64-word and 256-word macros above their depth. The figure is measured at the typical corner from the
