@@ -594,7 +594,9 @@ name route-14 on release 1.2.
      - The die is derived from the synthesized area scaled by route-16's growth from synthesis to
        routing (1.38) and derived again from the first routed pass if it leaves the band.
      - own utilization check on both outlines
-     - open: not yet run
+     - passed: synthesis 1,819,506 um2 gave 52.07% at n = 434 and 51.94% on the square at 613 steps;
+       routed, route-22 stands at 52.25% and square-7 at 52.18% (own utilization check in make
+       signoff and in the square's own checks at 84bb4aa)
    * - DR-45
      - A 64-word or 256-word macro compared above its depth reads the wrapped or undefined word and
        fails a good part.
@@ -603,7 +605,8 @@ name route-14 on release 1.2.
        compared above its depth.
      - fault runs (estimates and traceback faults at the last word), bench run mbist
      - passed in bench run mbist: FAIL 0 in both domains, so no small macro failed above its depth.
-       The fault runs are not part of this status
+       The fault runs pass on the RTL and the final netlist with faults at the estimates' last word
+       (63) and the traceback's (255), each reported at its own port and address
    * - DR-46
      - The DSP side could grant while a soft-bit word was still on its way to the FIFO's write port,
        which the FEC test's read-side check does not see.
@@ -619,7 +622,9 @@ name route-14 on release 1.2.
      - minor
      - The 64 new flops must sit under the port A pins, and the layout reports the path's slack.
      - sign-off slack, the layout's route reports
-     - open: not yet run
+     - passed: the new flops stand at the port A pins, and the path leaves +0.751 ns on route-22 and
+       +0.729 ns on square-7 at slow (the flow's extraction with fill); sign-off's slack passes on
+       route-22 with its worst data path elsewhere (+0.507 ns)
    * - DR-48
      - The lock's request and grant crossings were missing from the crossings table, so sign-off's
        crossing check would not know their scheme.
@@ -627,7 +632,7 @@ name route-14 on release 1.2.
      - Both are listed as two-flop synchronizers and take the bound of every crossing between the fast
        clocks.
      - sign-off crossing check, sign-off slack
-     - open: not yet run
+     - passed on route-22: crossings 10 of 10 and slack 57 of 57 in the record run
    * - DR-49
      - Text contradicted itself: an own-reset row against the resets table, the estimator rule under
        outcomes left open, the FEC start in the cycle a decode enters the queue, DSP_ENABLE in the

@@ -628,6 +628,20 @@ that check it:
 
 Every one of them fails at least one run, and none needed a new test.
 
+Release 1.5's record run (``make signoff`` at 84bb4aa, route-22) gives 97.1% of lines (2,738 of
+2,821) and 95.2% of branches (1,439 of 1,512), and catches 27 of 30 mutants over all modules (one
+proved equivalent, one set aside) and 16 of 20 in control logic (four proved equivalent), with the
+bench's twelve runs. The draw took five mutants from the self-test's logic. Two in
+``mbist_controller`` (an inverted bit of the first failing element, and the test's end taken whenever
+its two-cycle count reads 1, in any state) and one in
+``mbist_compare`` (an odd half's all-ones check stuck at 0) were caught by mbist_resets, and so was the
+FIFO lock's grant condition in ``bbrx`` with its hold term inverted. A third in ``mbist_controller``
+(bit 1 of the next state stuck at 1 where the two-cycle count ends) was proved equivalent. The seven survivors are
+the seven of the table above at their new line numbers (``framer.sv`` 183, ``viterbi_traceback.sv``
+145, ``chest_packer.sv`` 58, ``frame_slots.sv`` 154 and 167, ``axi_master.sv`` 293, ``cfg_tx.sv``
+104). The unit benches that catch four of them were run with those mutants on release 1.3's RTL and
+were not run with them again on release 1.5's.
+
 Release 1.0's draw, on its own RTL, caught 28 of 30 and 16 of 20 and left six survivors, described
 below with the runs that catch them where one does.
 
