@@ -374,7 +374,7 @@ MBIST_WINDOW_FROM_NS ?= 12000
 MBIST_WINDOW_CYCLES ?= 11520
 MBIST_WINDOWS       := idle dsp fec
 MBIST_SCOPE         := mbist_power_tb/dut
-MBIST_TB            := tb/tb_ring.sv tests/own/mbist_power_tb.sv
+MBIST_POWER_TB      := tb/tb_ring.sv tests/own/mbist_power_tb.sv
 SIGNOFF_REPORT      ?= $(FLOW_BUILD)/signoff/report.json
 MBIST_IR_GIVEN      ?=
 MBIST_IR_SOURCE     ?=
@@ -386,11 +386,11 @@ MBIST_POWER_RUN      = NETLIST=$(abspath $(POWER_NETLIST)) SPEF=$(abspath $(POWE
 .PRECIOUS: $(MBIST_POWER_BUILD)/%/nets.saif $(MBIST_POWER_BUILD)/%/pins.saif
 
 # The window start is given in the simulator's ticks of 1 ps.
-$(MBIST_POWER_BUILD)/%/nets.saif: $(POWER_NETLIST) $(MBIST_TB) $(CHECKS_BUILD)/cells_liberty.v
+$(MBIST_POWER_BUILD)/%/nets.saif: $(POWER_NETLIST) $(MBIST_POWER_TB) $(CHECKS_BUILD)/cells_liberty.v
 	@mkdir -p $(dir $@)
 	@rm -f $@
 	@(cd $(dir $@) && timeout 1800 poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
-	  --timescale 1ns/1ps $(SRAM_MODELS) $(addprefix $(CURDIR)/,$(MBIST_TB)) $(abspath $(POWER_NETLIST)) \
+	  --timescale 1ns/1ps $(SRAM_MODELS) $(addprefix $(CURDIR)/,$(MBIST_POWER_TB)) $(abspath $(POWER_NETLIST)) \
 	  -v $(abspath $(CHECKS_BUILD)/cells_liberty.v) -v $(CURDIR)/tests/own/clock_gate_cells.v -nospecify \
 	  --top mbist_power_tb +domain=$* +start_ns=$(MBIST_START_NS) +window_from_ns=$(MBIST_WINDOW_FROM_NS) \
 	  +window_cycles=$(MBIST_WINDOW_CYCLES) --activity nets.saif.part --activity-scope $(subst /,.,$(MBIST_SCOPE)) \
