@@ -14,10 +14,12 @@ set tap_buffer sg13g2_buf_16
 set max_repeater_spacing 650.0
 set taps_per_domain 8
 
-# clk_dsp's taps take at most 40 pins, so that every leaf tree there needs two levels of fanout 8. With
-# the self-test's registers under the FIFO's port A its trunk is 100 um longer, and a tap of 158 pins a
-# level deeper took the insertion over release 1.1's. More taps would lengthen clk_fec's trunk instead.
-set tap_sink_limit {dsp 40 fec 480}
+# On the wide outline clk_dsp's taps take at most 40 pins, so that every leaf tree there needs two
+# levels of fanout 8. With the self-test's registers under the FIFO's port A its trunk is 100 um longer,
+# and a tap of 158 pins a level deeper took the insertion over release 1.1's. More taps would lengthen
+# clk_fec's trunk instead. The square keeps 480 in both domains: its trunks are shorter, and with taps
+# of 40 pins one of its branch repeaters drove 13 taps, over the fanout limit of 8.
+set tap_sink_limit [dict get {wide {dsp 40 fec 480} square {dsp 480 fec 480}} $outline]
 set clock_gate_cell sg13g2_slgcp_1
 set balance_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
 set tap_trim_cells {sg13g2_buf_8 sg13g2_buf_4}
