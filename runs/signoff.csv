@@ -1,18 +1,18 @@
 name,figure,value
 bbrx,bench_frame_decode_cycles,390338
-bbrx,cell_area_um2,815524
-bbrx,core_area_um2,3.85812e+06
-bbrx,die_area_um2,4.17489e+06
-bbrx,excepted_endpoints,19682
+bbrx,cell_area_um2,862021
+bbrx,core_area_um2,3.93794e+06
+bbrx,die_area_um2,4.25293e+06
+bbrx,excepted_endpoints,21486
 bbrx,exceptions,17
-bbrx,hold_slack_ns,0.059497
+bbrx,hold_slack_ns,0.081885
 bbrx,max_delays_ns,57.093
 bbrx,period_ns,8.398
-bbrx,power_mw,42.2748
-bbrx,setup_slack_ns,0.58205
-bbrx,synth_cells,35473
-bbrx,timed_endpoints,50903
-bbrx,wire_length_um,2.64607e+06
+bbrx,power_mw,44.1729
+bbrx,setup_slack_ns,0.421908
+bbrx,synth_cells,37219
+bbrx,timed_endpoints,57968
+bbrx,wire_length_um,2.9446e+06
 bbrx-square,bench_frame_decode_cycles,390338
 bbrx-square,cell_area_um2,822043
 bbrx-square,core_area_um2,3.8571e+06
