@@ -8,10 +8,9 @@ clk_fec, sends decoded frames on a 32-bit stream on clk_fec and is controlled ov
 clk_ring. These notes give what the chip team must provide around it and what it receives. The
 interface document gives every port, register and outcome, and the specification gives the design.
 
-The block is signed off at release 1.4 on route-16, release 1.3's layout, which the flow of release 1.4
-rebuilds byte for byte, and a derivative in a square outline is signed off on square-1 (Square
-derivative, below). Releases 1.3 (route-16), 1.2 (route-14), 1.1 (route-9) and 1.0 (route-4) stay
-signed off at their own commits. Release 1.3 adds the failed-write marks and the
+The block is signed off at release 1.5 on route-22, and its derivative in a square outline is
+square-8 (Square derivative, below). Releases 1.4 (route-16 and square-1), 1.3 (route-16), 1.2
+(route-14), 1.1 (route-9) and 1.0 (route-4) stay signed off at their own commits. Release 1.3 adds the failed-write marks and the
 read-only register FAILED_SLOTS (0x17) to the register map, with no new port. Release 1.5 adds the
 memory self-test (Memory self-test program, below) and its registers 0x0C to 0x0E, with no new port,
 and ID reads 0x0BB50002. The views below are built by the Makefile from the routed database, and the README lists what
@@ -38,80 +37,88 @@ register and SRAM clock pin, apart from the controllers' own flops, with derates
      - run (record, section)
    * - clk_dsp insertion, latest pin
      - slow / fast
-     - 2.285 / 0.945 ns
-     - route-16, make signoff at 7a9527d, own clock tree check, hand-off SPEF with fill
+     - 2.357 / 0.977 ns
+     - route-22, make signoff at 84bb4aa, own clock tree check, hand-off SPEF with fill
    * - clk_dsp earliest pin
      - slow / fast
-     - 2.031 / 0.834 ns
-     - route-16, make signoff at 7a9527d, own clock tree check, hand-off SPEF with fill
+     - 2.091 / 0.854 ns
+     - route-22, make signoff at 84bb4aa, own clock tree check, hand-off SPEF with fill
    * - clk_dsp skew
      - slow / fast
-     - 0.255 / 0.112 ns
-     - route-16, make signoff at 7a9527d, own clock tree check, hand-off SPEF with fill
+     - 0.267 / 0.123 ns
+     - route-22, make signoff at 84bb4aa, own clock tree check, hand-off SPEF with fill
    * - clk_fec insertion, latest pin
      - slow / fast
-     - 2.192 / 0.911 ns
-     - route-16, make signoff at 7a9527d, own clock tree check, hand-off SPEF with fill
+     - 2.135 / 0.894 ns
+     - route-22, make signoff at 84bb4aa, own clock tree check, hand-off SPEF with fill
    * - clk_fec earliest pin
      - slow / fast
-     - 1.874 / 0.761 ns
-     - route-16, make signoff at 7a9527d, own clock tree check, hand-off SPEF with fill
+     - 1.920 / 0.789 ns
+     - route-22, make signoff at 84bb4aa, own clock tree check, hand-off SPEF with fill
    * - clk_fec skew
      - slow / fast
-     - 0.317 / 0.151 ns
-     - route-16, make signoff at 7a9527d, own clock tree check, hand-off SPEF with fill
+     - 0.215 / 0.105 ns
+     - route-22, make signoff at 84bb4aa, own clock tree check, hand-off SPEF with fill
+   * - SRAM clock pins, BIST clock pins included
+     - none
+     - clk_dsp 14, clk_fec 8, each BIST clock pin on its port's leaf net
+     - route-22, make signoff at 84bb4aa, own clock tree check
    * - clk_ring mean arrival at its port registers, functional mode
      - slow / fast
-     - 1.627 / 0.679 ns
-     - route-16, make signoff at 7a9527d, sign-off's clock arrival figures; the own clock check does not measure the ring's tree
+     - 1.718 / 0.713 ns
+     - route-22, make signoff at 84bb4aa, sign-off's clock arrival figures; the own clock check does not measure the ring's tree
    * - scan_clk mean arrival at the port registers, shift mode
      - slow / fast
-     - 2.269 / 0.998 ns
-     - route-16, make signoff at 7a9527d, sign-off's clock arrival figures
+     - 2.280 / 1.013 ns
+     - route-22, make signoff at 84bb4aa, sign-off's clock arrival figures
    * - static IR drop, VDD / VSS
      - typical
-     - 0.71 mV (0.059%) / 0.97 mV (0.081%)
-     - route-16, make signoff at 7a9527d, sign-off (ir)
+     - 0.93 mV (0.078%) / 0.64 mV (0.054%)
+     - route-22, make signoff at 84bb4aa, sign-off (ir)
    * - total power, workload activity
      - typical
-     - 42.27 mW (52.09 mW with the SRAMs' accesses counted)
-     - route-16, make signoff at 7a9527d, sign-off (power), ``scripts/macro_access_power.py``
+     - 44.17 mW (54.00 mW with the SRAMs' accesses counted)
+     - route-22, make signoff at 84bb4aa, sign-off (power), ``scripts/macro_access_power.py``
    * - total power, receive only at the real sample rate
      - typical
-     - 13.01 mW
-     - route-16, make signoff at 7a9527d, own checks (power-receive)
+     - 14.66 mW
+     - route-22, make signoff at 84bb4aa, own checks (power-receive)
+   * - total power, memory self-test (both domains, bound)
+     - typical
+     - 86.83 mW (bound for both tests; DSP alone 64.15 mW, FEC alone 37.34 mW), SRAMs 66.38 mW
+     - route-22, make signoff at 84bb4aa, own checks (power-mbist)
    * - supply pin shapes, VDD / VSS
      - none
-     - 24 / 25 on TopMetal2
-     - route-9, make signoff at 7dba369, sign-off (ir)
+     - 25 / 25 on TopMetal2
+     - route-22, make signoff at 84bb4aa, sign-off (ir)
    * - north pin pitch
      - none
      - 8.64 um median (8.64 to 9.12), on the 0.48 um grid
-     - route-9, make signoff at 7dba369 (die width 2,889.60 um)
+     - route-22, the final DEF's pins (die width 2,916.48 um)
    * - clock pin heights above the die's south edge
      - none
-     - clk_ring 800.5, scan_clk 788.3, clk_dsp 764.4, clk_fec 740.5 um
-     - route-9, make signoff at 7dba369 (die height 1,444.80 um)
+     - clk_ring 807.2, scan_clk 795.1, clk_dsp 771.1, clk_fec 747.2 um
+     - route-22, the final DEF's pins (die height 1,458.24 um)
    * - global density after fill, Activ / GatPoly
      - none
-     - 36.40% / 22.77%
-     - route-16, make signoff at 7a9527d, sign-off (drc, density deck)
+     - 36.33% / 22.80%
+     - route-22, make signoff at 84bb4aa, sign-off (drc, density deck)
    * - global density after fill, Metal1 to Metal5
      - none
-     - 43.73% / 40.98% / 41.45% / 45.98% / 37.78%
-     - route-16, make signoff at 7a9527d, sign-off (drc, density deck)
+     - 43.84% / 40.68% / 40.66% / 44.80% / 38.68%
+     - route-22, make signoff at 84bb4aa, sign-off (drc, density deck)
    * - global density after fill, TopMetal1 / TopMetal2
      - none
-     - 31.33% / 36.65%
-     - route-16, make signoff at 7a9527d, sign-off (drc, density deck)
+     - 31.30% / 36.79%
+     - route-22, make signoff at 84bb4aa, sign-off (drc, density deck)
    * - worst setup slack on the router's extraction, without / with fill, no repair with fill
      - slow
      - +0.334 / +0.260 ns (clk_dsp, func and capture)
      - route-9, the flow's route reports on its final database and on that database filled at 9e4b9bc
    * - worst setup / hold slack on the router's extraction, with fill
      - slow / fast
-     - +0.417 ns (capture, clk_fec) / +0.026 ns (shift, scan_clk)
-     - route-16, make signoff at 7a9527d, the flow's route reports
+     - +0.260 ns (func and capture, clk_dsp) / +0.090 ns (capture, clk_fec)
+     - route-22, make signoff at 84bb4aa, the flow's route reports
 
 Clocks
 ======
@@ -626,10 +633,10 @@ The block is also built on a square die, for floorplan slots that the 2:1 die do
 same RTL, netlist, constraints, ports, pin order and supplies as the 2:1 block. Only the outline, the
 macro placement and what follows from them differ. ``make OUTLINE=square views`` builds its views, the
 same files as the table above, into ``build/bbrx-square/views/``, and sign-off judges it as
-``bbrx-square``. The 2:1 block stays the release, and ``runs/derivative_square.rst`` gives the
-derivative's runs and figures beside the 2:1 block's.
+``bbrx-square``. The 2:1 block stays the release. ``runs/derivative_square.rst`` gives the
+derivative's runs and figures up to release 1.4, and ``runs/release_1.5.rst`` those of release 1.5.
 
-Outline and pins. The die is 2,036.16 um a side with the same 35 um margin. The 326 north pins keep the
+Outline and pins. The die is 2,059.68 um a side (release 1.5; 2,036.16 um up to release 1.4) with the same 35 um margin. The 326 north pins keep the
 fabric tile's order on Metal2, spread over the die's width less the margins, and the 52 west pins keep
 their order, layer and 12 um pitch about the die's mid-height, so only their absolute positions change.
 
@@ -647,48 +654,31 @@ straps.
      - run (record, section)
    * - die, width x height
      - none
-     - 2,036.16 x 2,036.16 um (core 1,966.08 x 1,961.82 um)
-     - square-1, make OUTLINE=square signoff at 55cd966, sign-off (size)
+     - 2,059.68 x 2,059.68 um (4,242,282 um2, core 3,948,361 um2)
+     - square-8, outline script and own utilization check at 3049b5a
    * - north pin pitch
      - none
      - 6.24 um median (5.76 to 6.24), on the 0.48 um grid
-     - square-1, the final DEF's pins
+     - square-8, the final DEF's pins
    * - clock pin heights above the die's south edge
      - none
-     - clk_ring 1,096.2, scan_clk 1,084.0, clk_dsp 1,060.1, clk_fec 1,036.1 um
-     - square-1, the final DEF's pins (die height 2,036.16 um)
-   * - supply pin shapes, VDD / VSS
-     - none
-     - 34 / 35 on TopMetal2
-     - square-1, make OUTLINE=square signoff at 55cd966, sign-off (ir)
+     - clk_ring 1,108.0, scan_clk 1,095.8, clk_dsp 1,071.8, clk_fec 1,047.9 um
+     - square-8, the final DEF's pins (die height 2,059.68 um)
    * - clk_dsp insertion, latest pin / skew
      - slow / fast
-     - 2.274 / 0.944 ns; 0.280 / 0.139 ns
-     - square-1, make OUTLINE=square signoff at 55cd966, own clock tree check, hand-off SPEF with fill
+     - 2.272 / 0.939 ns; 0.279 / 0.126 ns
+     - square-8, own clock tree check on the flow's SPEF with fill at 3049b5a
    * - clk_fec insertion, latest pin / skew
      - slow / fast
-     - 2.040 / 0.865 ns; 0.286 / 0.142 ns
-     - square-1, make OUTLINE=square signoff at 55cd966, own clock tree check, hand-off SPEF with fill
-   * - static IR drop, VDD / VSS
-     - typical
-     - 0.75 mV (0.062%) / 0.60 mV (0.050%)
-     - square-1, make OUTLINE=square signoff at 55cd966, sign-off (ir)
-   * - total power, workload activity
-     - typical
-     - 41.72 mW (51.54 mW with the SRAMs' accesses counted)
-     - square-1, make OUTLINE=square signoff at 55cd966, sign-off (power), ``scripts/macro_access_power.py``
-   * - total power, receive only at the real sample rate
-     - typical
-     - 12.24 mW
-     - square-1, make OUTLINE=square signoff at 55cd966, own checks (power-receive)
-   * - global density after fill, Activ / Metal1 to Metal5 / TopMetal1, TopMetal2
-     - none
-     - 35.94% / 43.57, 40.64, 41.78, 45.77, 38.59% / 32.00, 36.58%
-     - square-1, make OUTLINE=square signoff at 55cd966, sign-off (drc, density deck)
+     - 2.026 / 0.845 ns; 0.200 / 0.100 ns
+     - square-8, own clock tree check on the flow's SPEF with fill at 3049b5a
    * - worst setup / hold slack on the router's extraction, with fill
      - slow / fast
-     - +0.294 ns (func and capture, clk_dsp) / +0.093 ns
-     - square-1, make OUTLINE=square signoff at 55cd966, the flow's route reports
+     - +0.237 ns (func and capture, clk_dsp) / +0.002 ns (shift, scan_clk)
+     - square-8, the flow's route reports at 3049b5a
+
+Square-8's sign-off figures (IR drop, power, density and the supply pin shapes) come with its record
+run (``runs/release_1.5.rst``). Square-1's, for release 1.4, are in ``runs/derivative_square.rst``.
 
 Timing exceptions
 =================

@@ -30,3 +30,12 @@ route-16,"gate copies split where their pins straddle an SRAM; the global-route 
 release-1.3,"route-16: make signoff with --record from a clean checkout of 7a9527d (SIGNOFF PASS, every own check passing), the release run at 8366b45 (SIGNOFF PASS, record 16 of 16) and the extra DRC rules on the same layout (pass)",32,46503,6498,+0.582 (sign-off clk_dsp func slow; +0.417 with fill),0,+0.059 (sign-off func fast; +0.026 with fill),1 edge over the booked capacity with free tracks,0 (DRC main rules with density; extra rules 0),2.011,release_1.3.rst
 square-1,"the square outline (die 2036.16 um a side) through the whole flow with release 1.3's netlist, constraints and settings, the east column hung from the north; placement setup +0.707 (estimate), global route no edge short of tracks (tightest 106%), routed 0 violations; route reports pass, own clock check passes",32,47693,6498,+0.294 (with fill; sign-off +0.389),0,+0.093 (with fill; sign-off +0.079),0 (no edge short of tracks),0 (router),2.018,derivative_square.rst
 release-1.4,"route-16 (2:1, final DEF rebuilt byte for byte) and square-1: make OUTLINE=square signoff with --record from a clean checkout of 55cd966 (SIGNOFF PASS, every own check passing; a first run at 74ebde7 failed gatesim by time-out), the square's release run at dcd0e7a (SIGNOFF PASS, record 16 of 16), the extra DRC rules on its GDS (pass), the 2:1 release run at dcd0e7a (SIGNOFF PASS, record 16 of 16)",32,47693,6498,+0.389 (sign-off square clk_dsp func slow; +0.294 with fill),0,+0.079 (sign-off square func fast; +0.093 with fill),0 (no edge short of tracks),0 (DRC main rules with density; extra rules 0),2.018,derivative_square.rst
+route-17,release 1.5's RTL (memory self-test) on the 2:1 die of n = 434 with release 1.4's flow; the global-route setup repair reached +0.367 and was taken back for hold at the BIST data pins,32,,6910,"-0.938 (route reports clk_dsp func slow, with fill)",-30.9,,1 edge over the booked capacity with free tracks,0 (router),,release_1.5.rst
+route-18,"hold repaired before setup at global route; clock check failed: clk_dsp insertion 2.489 / 1.021 ns over release 1.1's, two BIST clock pins on neighbouring leaves",32,,6910,+0.303 (with fill),0,+0.090 (with fill),1 edge over the booked capacity with free tracks,0 (router),,release_1.5.rst
+route-19,"BIST clock pins moved onto their port's leaf, clk_dsp taps of at most 40 pins; the tree builder put two more levels under one tap (domain latest 2.546 ns at the tree stage); stopped",32,,6910,,,,,,,release_1.5.rst
+route-20,leaf trees without timing and without the time behind gates: insertion 2.256 ns but skew 0.503 / 0.468 ns (SRAM clock pins early),32,,6910,,,,,,,release_1.5.rst
+route-21,"leaf trees without timing: clock check passes (2.326 / 0.970 ns), setup missed on the symbol buffers' read data wires",32,,6910,-0.308 (with fill),-1.0,,,0 (router),,release_1.5.rst
+route-22,"global-route setup repair aimed at 0.9 ns; the release layout: clock check passes (2.357 / 0.977 ns, skew 0.267 / 0.215 ns), 52.25%",32,48548,6910,"+0.422 (sign-off, recovery shift and capture slow; data +0.507; +0.260 with fill)",0,+0.082 (sign-off shift fast; +0.090 with fill),1 edge over the booked capacity with free tracks,0 (router),2.058,release_1.5.rst
+square-7,"the square on 613 steps (2,059.68 um) with route-22's flow (square-2 to square-6 as route-17 to route-21); clock check passes (2.240 / 0.931 ns), 52.18%; its record run failed electrical: a clk_dsp trunk repeater drove 13 taps (limit 8)",32,48782,6910,+0.359 (with fill),0,+0.098 (with fill),2 edges over the booked capacity with free tracks,0 (router),2.060,release_1.5.rst
+square-8,"the square with taps of 480 pins in both domains (3049b5a); clock check passes (2.272 / 0.939 ns, skew 0.279 ns), 52.20%, no trunk buffer over fanout 8",32,48552,6910,+0.237 (with fill),0,"+0.002 (with fill, shift scan_clk fast)",3 edges over the booked capacity with free tracks,0 (router),2.061,release_1.5.rst
+release-1.5,"route-22: make signoff with --record from a clean checkout of 84bb4aa (SIGNOFF PASS; every own check passing but the self-test power, failed on a make variable clash and passing once fixed at 15e4122), the release run at 84bb4aa (SIGNOFF PASS, record 16 of 16), rebuilt byte for byte at 3049b5a; square-7's record run failed electrical, square-8's record run started at 3049b5a",32,48548,6910,+0.422 (sign-off),0,+0.082 (sign-off),1 edge over the booked capacity with free tracks,0 (DRC main rules with density),2.058,release_1.5.rst

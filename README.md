@@ -9,109 +9,116 @@ hierarchy and no separate flat timing run.
 
 <img src="runs/bbrx_routed.png" width="480" alt="routed bbrx">
 
-The picture is route-16, the 2:1 block's layout on its 52% outline with its metal fill (the blue
+The picture is route-22, release 1.5's 2:1 layout on its 52% outline with its metal fill (the blue
 ground), drawn by `make picture-routed` with each SRAM labelled by its role. `runs/bbrx_placed.png` shows the
-placed design with the cells coloured by unit. The square derivative's routed layout is
+placed design with the cells coloured by unit. The square derivative's routed layout, square-7, is
 [runs/bbrx_square_routed.png](runs/bbrx_square_routed.png) (`make OUTLINE=square picture-routed`).
 
-**Release 1.4 is signed off at commit dcd0e7a.** It adds a derivative of the block in a square outline, for
-floorplan slots that a 2:1 rectangle does not fit, built from the same RTL, synthesized netlist,
-constraints and flow settings. The outline is now a parameter of the flow: `make` builds the 2:1 block,
-the release, in `build/bbrx`, and `make OUTLINE=square` builds the derivative in `build/bbrx-square`,
-with every stage script shared and each outline's die and macro arrangement in `flow/outline_wide.tcl`
-and `flow/outline_square.tcl`. Its plan is in the specification (Derivative in a square outline), and
-its review's findings DR-34 to DR-38 are in `doc/design_review.rst`.
+**Release 1.5 is signed off at commit 84bb4aa (the 2:1 block; the square's runs are listed below).**
+It adds an at-speed self-test of the nine SRAMs, started and read over the register ring with no new
+port: one controller in each fast domain runs March C- on a solid and a checkerboard background with a
+write-mask element through the macros' BIST pins at the functional clock, and MBIST_START, MBIST_DSP and
+MBIST_FEC (0x0C to 0x0E) start it and give busy, done, a fail bit for every memory port and the first
+failing element, port and address. ID reads 0x0BB50002. The plan is in the specification (Memory
+self-test), the registers, the test program and every case where requests meet in the interface, its
+review's findings DR-39 to DR-49 in `doc/design_review.rst`, the change in `runs/rtl_freeze.rst`, and
+the layout, the runs and the figures in `runs/release_1.5.rst`.
 
-- The 2:1 block is release 1.3's layout, route-16. Rebuilt from synthesis with the outline scripts, its
-  final DEF is byte-identical to route-16's (sha256 c47e746b, the input of release 1.3's release run),
-  so its figures below stand. The release run with release 1.4's configuration (`signoff run
-  signoff/bbrx.toml --release`) at dcd0e7a on route-16's build ended in SIGNOFF PASS (30 passed,
-  record 16 of 16).
-- The square derivative is square-1. From a clean checkout of 55cd966, `make OUTLINE=square signoff`
-  builds it, its whole sign-off run (with `--record`) ends in SIGNOFF PASS and every own check passes.
-  The release run (`signoff run signoff/bbrx.toml -D variant=-square --release`) on that build ends in
-  SIGNOFF PASS, and the kit's extra DRC rules pass on the same GDS (`runs/derivative_square.rst`).
+- The 2:1 block is route-22 on a die re-derived at 52% (2,916.48 x 1,458.24 um). From a clean checkout
+  of 84bb4aa, `make signoff` (with `SIGNOFF_ARGS="--record -j 8"` and the thread counts of
+  `runs/release_1.5.rst`) builds it and its whole sign-off ends in SIGNOFF PASS (28 passed). Every own
+  check passed there except the self-test power, whose runs compiled the fault testbench, since two
+  make includes used one variable name; with that fixed (15e4122) it passes on the same build.
+  The release run (`signoff run signoff/bbrx.toml --release -j 9`) on the same build ends
+  in SIGNOFF PASS (29 passed, record 16 of 16).
+- The square derivative is square-8 on a die re-derived at 52% (2,059.68 um a side). Its first layout
+  for release 1.5, square-7, passed its own checks at 84bb4aa, but its record run failed sign-off's
+  electrical check: a clk_dsp trunk repeater drove 13 taps against the fanout limit of 8. The tree
+  stage's limit of 40 pins a tap now holds on the wide outline alone (3049b5a), which rebuilds route-22
+  byte for byte, and square-8 comes from that commit. Its `make OUTLINE=square signoff` with
+  `--record` was started at 3049b5a (91918c1 adds only the 2:1 record); its outcome is in
+  `runs/release_1.5.rst` once it has ended. Its release run was not run in this release's time
+  (Closed and open).
+- The self-test passes on all nine SRAMs in the bench runs mbist and mbist_resets on the RTL and on both
+  netlists (sign-off's gatesim), and each of 77 fault runs, one fault in one macro's model at a time,
+  reports exactly its memory, port, element and address, on the RTL and on each final netlist.
 
-Timing with the fill stays the one item in `signoff/pending`, tried again on the square: sign-off's
+Timing with the fill stays the one item in `signoff/pending`, tried again on route-22: sign-off's
 extraction still leaves the fill out, and the flow's route reports with fill stand in for it.
 
-Release 1.3 stays signed off at commit 8366b45 (`runs/release_1.3.rst`). It was the last change of
-function: a refused DRAM write marks its frame's slot, a marked copy is decoded as erasures, and the
-register FAILED_SLOTS (0x17) shows the marks (R-14). Release 1.2 stays signed off at f7f1897
+Release 1.4 stays signed off at commit dcd0e7a (route-16 and square-1, `runs/derivative_square.rst`),
+release 1.3 at 8366b45 (`runs/release_1.3.rst`), the last change of function before the self-test:
+a refused DRAM write marks its frame's slot, a marked copy is decoded as erasures, and the register
+FAILED_SLOTS (0x17) shows the marks (R-14). Release 1.2 stays signed off at f7f1897
 (`runs/release_1.2.rst`), release 1.1 at 7dba369 (`runs/release_1.1.rst`) and release 1.0 at 8709867
 (`runs/release_1.0.rst`). Each builds from its own commit.
 
 ## Targets and results: the 2:1 block
 
-Every figure comes from route-16, built by `make signoff` from a clean checkout of 7a9527d (release
-1.3), whose final DEF the flow of release 1.4 rebuilds byte for byte. "Release run" figures are from
-the release run on that build, the others from the make signoff run and its own checks
-(`runs/release_1.3.rst`, which gives release 1.2's figures beside them). Sign-off groups are named as
-its log prints them.
+Every figure comes from route-22, built by `make signoff` from a clean checkout of 84bb4aa. "Record
+run" figures are from its whole sign-off run with `--record`, "release run" ones from the release run
+on the same build, the others from its own checks (`runs/release_1.5.rst`, which gives release 1.4's
+figures beside them). Sign-off groups are named as its log prints them.
 
 | target | limit | measured | run (record) |
 |---|---|---|---|
-| setup, every mode at slow, typical and fast | no failing endpoint | slack 57 of 57, corners 15 of 15; worst +0.582 ns (clk_dsp, func and capture, slow, SRAM read data into the FFT), without fill | release run |
-| hold, every mode at slow, typical and fast | no failing endpoint | worst +0.059 ns (fast, the FFT's write data into its SRAM), without fill | release run |
-| setup and hold with the metal fill | no failing endpoint | worst setup +0.417 ns (capture, clk_fec), hold +0.026 ns (shift, scan_clk), every mode at slow and fast | the flow's route reports on the router's extraction (open in `signoff/pending` as a sign-off item) |
-| clock skew, controller and gates included, slow | at most 0.35 ns (limit 0.6) | clk_dsp 0.255 ns, clk_fec 0.317 ns (release 1.2: 0.272, 0.274) | own checks |
-| clock skew, fast | 0.6 ns | clk_dsp 0.112 ns, clk_fec 0.151 ns | own checks |
-| insertion delay, controller and gates included, slow / fast | 2.7 ns, and no more than release 1.1's 2.411 / 0.993 (clk_dsp) and 2.451 / 1.010 ns (clk_fec) | clk_dsp 2.285 / 0.945 ns, clk_fec 2.192 / 0.911 ns, with fill | own checks |
-| die area | at most 4,283,000 um2 | 4,174,894 um2 (2,889.60 x 1,444.80 um), goals 2 of 2 pass | release run |
-| utilization, routed, cells without fill and SRAMs over the core | 52% +/- 0.5 points | 52.12%, densest region 0.512 | own checks |
-| layer density after fill | the kit's density rules | Activ 36.40%, Metal1 to Metal5 37.78 to 45.98%, TopMetal1 31.33%, TopMetal2 36.65%; drc 3 of 3 pass with the density deck | release run |
-| DRC with the kit's extra rules | clean, no waiver | drc 3 of 3 pass, 862 rules with density | `signoff/bbrx_extra_drc.toml` on route-16's GDS |
-| functional flops behind a functional clock gate | at least 70%, in every unit | 96.7% (6,271 of 6,488), lowest unit 76.4% (FIFO) | own checks |
-| power, workload activity, typical | at most 63 mW | 42.27 mW by sign-off, 52.09 mW with the SRAMs' accesses counted | release run, `scripts/macro_access_power.py` |
-| power, receive only, real sample rate, typical | at most half of release 1.0's 48.66 mW | 13.01 mW (release 1.2: 12.84 mW) | own checks (`receive_power.rst`) |
-| static IR drop, each rail | 3% | VDD 0.059%, VSS 0.081% | release run |
-| signals on Metal1 to Metal5 | no signal above Metal5 | routing 6 of 6 pass | release run |
-| scan chains | at most 12 of at most 700 flops, one domain each | 12 chains of 462 to 550 flops, one domain each | placement log, own scan shift check |
-| scan_en to every scan flop and gate | within 3 clk_dsp periods (25.19 ns) | latest pin 7.17 ns, slow corner | own checks |
-| `frame_decode_cycles`, one P1 frame with both copies | at most 459,999 clk_fec cycles (4 ms) | 390,338 (3.39 ms) | workload run, release run |
-| cells | about 31,000 planned, 62,000 in the limits | 35,473 synthesized, 46,503 routed | release run |
-| tie cells | at most 8 loads within 35 um | 2,715 ties, longest 32.9 um | final stage's check |
-| DRC, main rules | clean, no waiver | drc 3 of 3 pass | release run |
-| router and antenna violations | none | 0 and 0 | release run |
-| LVS | clean | 13 of 13 pass, SRAMs as black boxes | release run |
-| electrical (slew, capacitance, fanout, port buffers) | clean | 28 of 28 pass | release run |
-| clocks (propagated, sharp edges, ports near mean arrival) | clean | 27 of 27 pass | release run |
-| final netlist against RTL | equivalent | rtl 7 of 7 pass, nothing listed as retimed | release run |
-| final netlist against synthesized, placed netlist against RTL | equivalent | equiv 6 of 6 pass, with scan_en = 0; CI proves it in two steps | release run, CI |
-| testbench on the netlists | every run passes | gatesim 20 of 20 pass, ten runs on both netlists | release run |
-| coverage, lines / branches | 90% | 97.1% / 95.0% | release run |
-| mutants caught, all modules / control logic | 85% / 70% | 27 of 30 (90%, one proved equivalent, one set aside) / 16 of 20 (80%, three proved equivalent) | release run |
-| controllers, scan shift, four-state reset | two pulses on the selected controller, every chain shifts, no control output unknown | pass on the final netlist | own checks |
+| setup, every mode at slow, typical and fast | no failing endpoint | slack 57 of 57, corners 15 of 15; worst +0.422 ns (recovery of rst_fec_n at the path metrics' resets, shift and capture, slow), data paths +0.507 ns (clk_dsp, func and capture, slow, SRAM read data into the FFT), without fill | record run |
+| hold, every mode at slow, typical and fast | no failing endpoint | worst +0.082 ns (shift, fast, the ring's transfer index into a settings gate), without fill | record run |
+| setup and hold with the metal fill | no failing endpoint | worst setup +0.260 ns (func and capture, clk_dsp), hold +0.090 ns (capture, clk_fec), every mode at slow and fast | the flow's route reports on the router's extraction (open in `signoff/pending` as a sign-off item) |
+| clock skew, controller and gates included, slow | at most 0.35 ns (limit 0.6) | clk_dsp 0.267 ns, clk_fec 0.215 ns (release 1.4: 0.255, 0.317) | own checks |
+| clock skew, fast | 0.6 ns | clk_dsp 0.123 ns, clk_fec 0.105 ns | own checks |
+| insertion delay, controller and gates included, slow / fast | 2.7 ns, and no more than release 1.1's 2.411 / 0.993 (clk_dsp) and 2.451 / 1.010 ns (clk_fec) | clk_dsp 2.357 / 0.977 ns, clk_fec 2.135 / 0.894 ns, with fill | own checks |
+| SRAM clock pins, BIST clock pins included | each BIST clock pin on its port's leaf net | clk_dsp 14, clk_fec 8, every pair on one net | own clock check |
+| die area | at most 4,283,000 um2 | 4,252,928 um2 (2,916.48 x 1,458.24 um), goals 2 of 2 pass | record run |
+| utilization, routed, cells without fill and SRAMs over the core | 52% +/- 0.5 points | 52.25%, densest region 0.556 | own checks |
+| layer density after fill | the kit's density rules | Activ 36.33%, Metal1 to Metal5 38.68 to 44.80%, TopMetal1 31.30%, TopMetal2 36.79%; drc 3 of 3 pass with the density deck | record run |
+| DRC with the kit's extra rules | clean, no waiver | not finished: the run on route-22's GDS had taken over 140 minutes of CPU when this was written (37 minutes alone on square-1) | `signoff/bbrx_extra_drc.toml` on route-22's GDS |
+| functional flops behind a functional clock gate | at least 70%, in every unit | 96.7% (6,671 of 6,900), lowest unit 81.7% (FIFO), self-test 97.1% | own checks |
+| power, workload activity, typical | at most 63 mW | 44.17 mW by sign-off, 54.00 mW with the SRAMs' accesses counted | record run, `scripts/macro_access_power.py` |
+| power, receive only, real sample rate, typical | at most half of release 1.0's 48.66 mW | 14.66 mW (release 1.4: 13.01 mW) | own checks |
+| power during the memory self-test, typical | derived, no limit | 86.83 mW for both tests at once, a bound (DSP test 64.15 mW + FEC test 37.34 mW - idle 14.66 mW), SRAMs 66.38 mW; IR drop derived from sign-off's in proportion to power: VDD 0.152%, VSS 0.106% | own checks (`power-mbist`) |
+| static IR drop, each rail | 3% | VDD 0.078%, VSS 0.054% | record run |
+| signals on Metal1 to Metal5 | no signal above Metal5 | routing 6 of 6 pass | record run |
+| scan chains | at most 12 of at most 700 flops, one domain each | 12 chains of 523 to 591 flops, one domain each | placement log, own scan shift check |
+| scan_en to every scan flop and gate | within 3 clk_dsp periods (25.19 ns) | latest pin 6.36 ns, slow corner | own checks |
+| `frame_decode_cycles`, one P1 frame with both copies | at most 459,999 clk_fec cycles (4 ms) | 390,338 (3.39 ms) | workload run, record run |
+| cells | about 31,000 planned, 62,000 in the limits | 37,228 synthesized, 48,548 routed | record run |
+| tie cells | at most 8 loads within 35 um | 1,435 ties, longest 31.4 um | final stage's check |
+| DRC, main rules | clean, no waiver | drc 3 of 3 pass | record run |
+| router and antenna violations | none | 0 and 0 | record run |
+| LVS | clean | 13 of 13 pass, SRAMs as black boxes | record run |
+| electrical (slew, capacitance, fanout, port buffers) | clean | 28 of 28 pass | record run |
+| clocks (propagated, sharp edges, ports near mean arrival) | clean | 27 of 27 pass | record run |
+| final netlist against RTL | equivalent | rtl 7 of 7 pass, nothing listed as retimed | record run |
+| final netlist against synthesized, placed netlist against RTL | equivalent | equiv 6 of 6 pass, with scan_en = 0; CI proves it in two steps | record run, CI |
+| testbench on the netlists | every run passes | gatesim 24 of 24 pass, twelve runs on both netlists | record run |
+| coverage, lines / branches | 90% | 97.1% / 95.2% | record run |
+| mutants caught, all modules / control logic | 85% / 70% | 27 of 30 (90%, one proved equivalent, one set aside) / 16 of 20 (80%, four proved equivalent) | record run |
+| memory self-test, all nine SRAMs | passes through the ring in both domains | mbist and mbist_resets pass on the RTL and both netlists; 77 fault runs each report exactly their memory, port, element and address on the RTL and the final netlist | record run (bench, gatesim), own checks (`mbist-faults`, `mbist-faults-netlist`) |
+| controllers, scan shift, four-state reset | two pulses on the selected controller, every chain shifts, no control output unknown, every BIST enable low and known | pass on the final netlist | own checks |
 | long top-level run, complete frames of both copies | automatic decodes equal the model | pass, 1,588 symbols | own checks (`long_frame.rst`) |
-| failed DRAM writes (R-14): a refused copy decoded as erasures | the failing case decodes as the good copy alone | pass, and fails on release 1.2's RTL: bench runs failed_writes and mark_clear, long run of six frames with refused writes | release run, own checks (`rtl_freeze.rst`, `long_frame.rst`) |
+| failed DRAM writes (R-14): a refused copy decoded as erasures | the failing case decodes as the good copy alone | pass: bench runs failed_writes and mark_clear, long run of six frames with refused writes | record run, own checks |
 
 ## Square derivative
 
-The same block on a square die of 2,036.16 um a side, square-1, built by `make OUTLINE=square signoff`
-from a clean checkout of 55cd966. Its limits are the 2:1 block's, and every row of the table above that
-this one leaves out has the same result on both (the bench, coverage, mutants, equivalence, the
-netlist simulations, LVS, electrical and clocks checks, the long runs, the synthesized cells and the
-frame cycles). The picture is
-[runs/bbrx_square_routed.png](runs/bbrx_square_routed.png), and `runs/derivative_square.rst` gives the
-derivation, the runs and a table against the 2:1 block.
+The same block on a square die of 2,059.68 um a side, square-8, built with `make OUTLINE=square` from
+3049b5a in the checkout that built route-22, with its synthesis. Its limits are the 2:1 block's, and every row of the
+table above that this one leaves out has the same result on both (the bench, coverage, mutants,
+equivalence, the netlist simulations, the synthesized cells and the frame cycles) or is given in
+`runs/release_1.5.rst`. The picture is [runs/bbrx_square_routed.png](runs/bbrx_square_routed.png).
 
-| target | limit | measured on square-1 | run |
+| target | limit | measured on square-8 | run |
 |---|---|---|---|
-| setup, every mode at slow, typical and fast | no failing endpoint | worst +0.389 ns (clk_dsp, func and capture, slow), without fill | record and release runs |
-| hold, every mode at slow, typical and fast | no failing endpoint | worst +0.079 ns (fast), without fill | record and release runs |
-| setup and hold with the metal fill | no failing endpoint | +0.294 ns / +0.093 ns, every mode at slow and fast | the flow's route reports (`fill_timing` in `signoff/pending`) |
-| clock skew, slow / fast | at most 0.35 ns / 0.6 ns | clk_dsp 0.280 / 0.139 ns, clk_fec 0.286 / 0.142 ns | own checks |
-| insertion delay, slow / fast | 2.7 ns | clk_dsp 2.274 / 0.944 ns, clk_fec 2.040 / 0.865 ns | own checks |
-| die area | at most 4,283,000 um2 | 4,145,948 um2 | record run (goals) |
-| utilization, routed | 52% +/- 0.5 points | 52.31%, densest region 0.541 | own checks |
-| layer density after fill | the kit's density rules | Activ 35.94%, Metal1 to Metal5 38.59 to 45.77%, TopMetal1 32.00%, TopMetal2 36.58% | record run (drc) |
-| DRC, main rules / extra rules | clean, no waiver | 0 / 0 (862 rules with density) | record run, `signoff/bbrx_extra_drc.toml -D variant=-square` |
-| static IR drop, VDD / VSS | 3% | 0.062% / 0.050% | record run (ir) |
-| power, workload / receive only, typical | at most 63 mW / 24.33 mW | 41.72 mW (51.54 mW counted) / 12.24 mW | record run, own checks |
-| functional flops gated | at least 70% in every unit | 96.7% (6,271 of 6,488), lowest unit 76.4% (FIFO) | own checks |
-| scan chains, scan_en | 12 of at most 700, one domain each; within 25.19 ns | 12 chains of 462 to 550 flops; latest pin 5.54 ns | floorplan check, own checks |
-| cells, routed / tie cells | as for the 2:1 block | 47,693 / 2,683 ties, longest 30.5 um | record run (placement), final stage's check |
-| controllers, scan shift, four-state reset on the final netlist | as for the 2:1 block | pass | own checks |
+| setup and hold with the metal fill | no failing endpoint | +0.237 ns (func and capture, clk_dsp) / +0.002 ns (shift, scan_clk, fast), every mode at slow and fast | the flow's route reports (`fill_timing` in `signoff/pending`) |
+| clock skew, slow / fast | at most 0.35 ns / 0.6 ns | clk_dsp 0.279 / 0.126 ns, clk_fec 0.200 / 0.100 ns | own clock check on the flow's SPEF with fill |
+| insertion delay, slow / fast | 2.7 ns | clk_dsp 2.272 / 0.939 ns, clk_fec 2.026 / 0.845 ns | own clock check on the flow's SPEF with fill |
+| SRAM clock pins, BIST clock pins included | each BIST clock pin on its port's leaf net | clk_dsp 14, clk_fec 8, every pair on one net | own clock check |
+| die area | at most 4,283,000 um2 | 4,242,282 um2 (2,059.68 um a side) | outline script, own utilization check |
+| utilization, routed | 52% +/- 0.5 points | 52.20% | own utilization check |
+| DRC, extra rules | clean, no waiver | not run on square-8 (square-7's run was stopped unfinished when square-8 replaced it) | `signoff/bbrx_extra_drc.toml -D variant=-square` |
+| scan chains | 12 of at most 700, one domain each | 12 chains of 523 to 591 flops | placement log |
+| cells, routed | as for the 2:1 block | 48,552 | own utilization check |
+| own checks on the final netlist, receive-only and self-test power | as for the 2:1 block | square-7 passed all but the self-test power at 84bb4aa (14.29 mW receive only); square-8's run with its sign-off | own checks |
 
 ## Closed and open
 
@@ -122,44 +129,81 @@ Closed:
   table, the fill and the frozen pin order, the hand-off views with the filled GDS, and the design review
   with every finding covered by a named run or check (`doc/`)
 - the bit-exact Python model of every unit (`model/`) and the RTL of every unit with all nine SRAMs at
-  full size and `ACS_UNITS` = 32 (`rtl/`), changed in release 1.3 for R-14 alone (`runs/rtl_freeze.rst`)
+  full size and `ACS_UNITS` = 32 (`rtl/`), changed in release 1.3 for R-14 alone and in release 1.5 for
+  the memory self-test (`runs/rtl_freeze.rst`)
 - failed DRAM writes (R-14): the slot of a refused write is marked, every decode reads a marked copy as
   erasures, FAILED_SLOTS shows the marks; the failing case fails on release 1.2's RTL and passes on
   release 1.3's in the bench and in a long run of complete frames; the change review's findings DR-26
   to DR-33 each have a test or an interface rule
-- clock gating at the leaves: 155 gates in the RTL (one new, for the marks), copied by
+- clock gating at the leaves: 161 functional gates in the netlist (the self-test's among them), copied by
   placement to at most 8 clock pins each and split where their pins straddle an SRAM, every unit's gates
   with unit tests that fail on a wrong enable (`doc/units/`)
 - metal fill on Metal1 to TopMetal2 in the final database and Activ fill in the GDS, kept off the SRAMs
   and the clock wires, passing the kit's density rules in sign-off and its extra rules in their own run
-- the gate stage balanced across each fast tree: slow skew 0.255 and 0.317 ns with insertion below
-  release 1.1's at both corners
-- route-16, whose whole sign-off ends in SIGNOFF PASS with every own check passing, and the release run
+- the gate stage balanced across each fast tree: slow skew 0.267 and 0.215 ns on route-22 with
+  insertion below release 1.1's at both corners
+- route-16 (releases 1.3 and 1.4), whose whole sign-off ended in SIGNOFF PASS with every own check
+  passing, and its release runs
 - the outline as a parameter of the flow (`OUTLINE=wide`, the default, or `square`), with one set of
   stage scripts: the 2:1 block's final DEF rebuilt byte for byte, the own floorplan, utilization and
   clock checks taking the outline's figures from the same parameter, each with a fail demo that judges a
   layout as the other outline, and CI placing and checking the square's floorplan
 - the square derivative square-1: its plan in the specification and its review (DR-34 to DR-38, each
   fixed in the plan), its whole sign-off with `--record` and its release run in SIGNOFF PASS, the extra
-  DRC rules on its GDS, every own check passing, and its views in `build/bbrx-square/views/`
-- the findings R-7 to R-14, DR-20 to DR-26, DR-28 to DR-30 and DR-32 to DR-38 of the design review
+  DRC rules on its GDS, every own check passing (release 1.4)
+- the memory self-test (release 1.5): its plan, registers, test program and meeting cases reviewed
+  before the RTL (DR-39 to DR-49, each fixed in the plan and covered by a run), the RTL with no new port
+  and `ACS_UNITS` 32, the bench runs mbist and mbist_resets on the RTL and both netlists, 77 fault runs
+  on the RTL and the final netlist, four hand-made mutants of its compare, address order, background
+  and mask check each failing a fault run, its new modules' mutants in sign-off's draw caught or
+  proved equivalent, its power and the IR margin derived from it, the BIST clock pins on their ports'
+  leaf nets, and the integration notes' test program
+- route-22 on the re-derived 2:1 die, whose whole sign-off with `--record` ends in SIGNOFF PASS with
+  every own check passing, with clk_dsp's insertion back under release 1.1's after the tree stage's
+  change
+- the findings R-7 to R-14, DR-20 to DR-26, DR-28 to DR-30 and DR-32 to DR-49 of the design review
 
 Open:
 
+- The square: square-7's record run failed sign-off's electrical check (a clk_dsp trunk repeater
+  driving 13 taps, limit 8), and square-8, built after the fix (3049b5a), had its record run started
+  only after the 2:1 block's release run, one whole sign-off at a time. Its outcome is in
+  `runs/release_1.5.rst` once it has ended; its release run was not run in this release's time.
+  Square-8's hold on the router's extraction with fill is +0.002 ns (shift, scan_clk, fast), the
+  thinnest margin of this release.
+- The kit's extra DRC rules: the run on route-22's GDS had not ended when this was written, after
+  more than 140 minutes of CPU beside the sign-off runs, and none was run on square-8's GDS (the run on
+  square-7's was stopped unfinished when square-8 replaced it). The main rules with the density deck
+  pass in sign-off on route-22.
+- CI took 27 minutes 45 seconds at 6f42dc6 beside the 2:1 record run, over the 20 minutes aimed at,
+  24 of them in sign-off's mutant check with twelve bench runs; it passed.
 - Sign-off's extraction leaves out the metal fill: the filled and the unfilled DEF give it the same
   parasitics, so its slack is that without fill. Tried again with sign-off 1.6d on release 1.3's first
   layout and on square-1 (423.158 pF of wire at slow either way), with the same result. The item stands
   in `signoff/pending` with a reason that starts with 'tool:'. The flow's route reports, on the router's
-  extraction, which does see the fill, stand in for it: worst setup +0.417 ns and hold +0.026 ns on
-  route-16, +0.294 ns and +0.093 ns on square-1, in every mode at slow and fast.
-- The square's first record run failed sign-off's gatesim by time-out: two seeds of failed_writes on
-  the final netlist, which need about 1,040 s of CPU time against the 20-minute time-out, ran out of it
+  extraction, which does see the fill, stand in for it: worst setup +0.260 ns and hold +0.090 ns on
+  route-22, +0.237 ns and +0.002 ns on square-8, in every mode at slow and fast.
+  On route-22 sign-off's parasitics check read 492.272 pF of wire at slow both on the final DEF and
+  on a copy without its fill section (sign-off 1.6d).
+- Release 1.4's first square record run failed sign-off's gatesim by time-out: two seeds of
+  failed_writes on the final netlist, which need about 1,040 s of CPU time against the 20-minute time-out, ran out of it
   beside other runs. Sign-off's time-outs are now doubled (`patience = 2`) for both outlines, and the
   second run is the record. The 2:1 block's release 1.3 runs passed that check with 17 to 19 minutes of
   wall time. The own receive-only power run, 4 minutes alone, came within a minute of its 30-minute
   time-out on a loaded machine.
-- The 2:1 block's make signoff was not repeated at release 1.4: its final DEF is byte-identical to
-  route-16's, its own checks stand from 7a9527d, and only its release run was made again.
+- The self-test's weaknesses: the handshake of the FIFO lock has no assertion, and the runs see only
+  its outcome; the bench bounds a test's length by its polls (to ranges 300 to 500 cycles wide) rather
+  than counting it; faults between the two ports of a FIFO macro in one cycle, data retention and the
+  macros' internal BIST multiplexers are not tested by design (specification, Faults detected). These
+  cases of the interface's table are not run: a start written while its domain is in reset or
+  reloads, the domain's own reset one cycle before DONE, DSP_ENABLE set during a test or in the cycle
+  of the grant, FEC_ENABLE or a DEC_CMD start during a FEC test, a FEC start in the cycle in which a
+  decode enters the queue, a FEC test waiting while DSP_ENABLE is set, and a start lost to a ring
+  reset. The fault runs use one aggressor and victim a fault and macro, clear the array before each
+  case, and place no fault in the self-test's own logic, which only the mutants reach.
+- The self-test's power is measured one domain at a time, since the FIFO lock never lets both run,
+  and the figure for both is a bound (the two windows less the idle block). The IR margin at that power
+  is derived from sign-off's drop in proportion to power, not analysed.
 - On the square, the strip east of the symbol buffers and the north-west corner took almost no cells
   (densities 0.000 and 0.042), so the core is larger than the cells need; the specification holds the
   outline at the 2:1 die's utilization. The plan's IR estimate for a grid fed from its ring alone is not
@@ -174,25 +218,28 @@ Open:
   the outcome rests on the registered use bits. The first-cycle read of FAILED_SLOTS after rst_fec_n
   accepts either value, as the interface allows during the reload.
 - The global route's gate passes an edge over the capacity booked for the detailed router when the
-  router still has free tracks on it: route-16 has one such Metal4 edge at the estimates SRAM's
-  south-west corner, and the detailed router closed every net there.
+  router still has free tracks on it: route-22 has one such edge and square-7 two, and the detailed
+  router closed every net there.
 - Sign-off's power figure takes each SRAM's access energy from the product of pin duties, which
   understates the SRAMs whose read enable rises only with the memory enable: counted from the reads and
-  writes, the workload takes 52.09 mW, which the targets table gives beside sign-off's figure.
+  writes, the workload takes 54.00 mW on route-22, which the targets table gives beside sign-off's
+  figure.
 - The proof of the synthesized netlist against release 1.0's RTL (`make equivalence-release`) fails:
   release 1.0 loaded the FIFO's write word and other SRAM-side registers on every cycle, so the macros'
   pins differ in cycles without an access. The function rests on the bench, the unit tests and the two
   equivalence steps against the current RTL.
 - Seven mutants of sign-off's draw survive the bench (27 of 30 and 16 of 20 caught, both above their
-  bars). One is new: `frame_slots.sv:150` forces the "present" flag of a finishing frame in a branch
-  whose readers also need the finish itself, so no output can change; sign-off did not prove it
-  equivalent. Two more, `axi_master.sv:293` and `frame_slots.sv:163`, change no output either. The ring
-  link's early start (`cfg_tx.sv:101`) fails the ring's unit bench, the framer's and the Viterbi
-  decoder's gating mutants fail their unit benches, and the estimator's packer mutant fails only a unit
-  case that drives the frame tag in mid-symbol, which the symbol buffer never does
-  (`doc/verification.rst`). Nine hand-made mutants of the new logic all fail the bench.
-- The bench's ten runs take 122 s in sign-off's bench check against the 40 s that it advises, so its
-  gate-level and mutant checks take over an hour each; the failed_writes run needs two whole decodes.
+  bars), release 1.4's seven at their new line numbers: `frame_slots.sv:154` forces the "present" flag
+  of a finishing frame in a branch whose readers also need the finish itself, so no output can change,
+  and sign-off did not prove it equivalent. `axi_master.sv:293` and `frame_slots.sv:167` change no
+  output either. The ring link's early start (`cfg_tx.sv:104`), the framer's (`framer.sv:183`) and the
+  Viterbi decoder's (`viterbi_traceback.sv:145`) gating mutants and the estimator's packer mutant
+  (`chest_packer.sv:58`) failed unit benches on release 1.4's RTL; those unit runs were not repeated
+  on release 1.5's RTL (`doc/verification.rst`). The five mutants that the draw took from the
+  self-test's logic were caught by mbist_resets or proved equivalent.
+- The bench's twelve runs take 159 s in sign-off's bench check against the 40 s that it advises, so
+  its gate-level and mutant checks take over an hour each; the failed_writes run needs two whole
+  decodes, and mbist one shortened decode.
 - Every clock gate still opens during its domain's reset. No run needs it, and it stays because taking
   it out is an RTL change that no release has needed (specification, Clock gating).
 - Sign-off's rtl check leaves compare points in the estimator's multipliers to random runs, and its
@@ -210,9 +257,9 @@ Open:
 make test
 ```
 
-CI runs it through `.ci/run` (18 minutes 58 seconds from a fresh clone with an empty HOME at 5f37246,
-beside the 2:1 block's release run, most of it the mutants; 20 minutes 7 seconds at 8b58475 beside the
-square's first record run): the sign-off's lock, design, bench, coverage and mutant checks, the
+CI runs it through `.ci/run` (27 minutes 45 seconds from a fresh clone with an empty HOME at 6f42dc6,
+beside the 2:1 block's record run and the square's layout, 24 minutes of it the mutants, over the 20
+minutes aimed at; 18 minutes 58 seconds at 5f37246 for release 1.4): the sign-off's lock, design, bench, coverage and mutant checks, the
 flow through placement with its timing in every mode, the floorplan check, the equivalence of the placed
 netlist with the RTL (in two steps through the synthesized netlist, `runs/equivalence.rst`), the early
 sign-off run on the placed DEF, and then the square derivative's floorplan and placement with its timing
@@ -225,17 +272,27 @@ make signoff
 builds every stage from a clean checkout to the GDS and the views, runs the whole sign-off in all three
 modes at the slow, typical and fast corners and then the own checks (`doc/own_checks.rst`): the
 controllers, scan shift, four-state reset, utilization, clock trees, the two long top-level runs, the gated
-share, the scan_en distribution and the receive-only power. It runs outside CI. From an empty build
-folder it took 139 minutes at 7a9527d, beside the extra DRC run below and a CI run; the gate-level
-runs, the mutants and the failed-write long run take most of it.
+share, the scan_en distribution, the receive-only and self-test power and the self-test's fault runs. It
+runs outside CI. The layout repeats exactly at a fixed thread count: release 1.5's 2:1 block was built
+with
+
+```
+make CPUS=0-3,12-14 THREADS=7 ROUTE_CPUS=0-3,12-14 ROUTE_THREADS=7 signoff SIGNOFF_ARGS="--record -j 8"
+```
+
+and the square with `OUTLINE=square CPUS=8-11 THREADS=4 ROUTE_CPUS=8-11 ROUTE_THREADS=4`. From an empty
+build folder at 84bb4aa the 2:1 block's layout took 6 minutes to the GDS and its sign-off 91, beside the square's
+layout and own checks, a CI run and the extra DRC runs; the gate-level runs and the mutants take most
+of it. Its release run took 98 minutes beside the square's own checks and the extra DRC runs.
 
 ```
 make OUTLINE=square signoff
 ```
 
 does the same for the square derivative in `build/bbrx-square`, with the 2:1 build's synthesis, and
-judges it as `bbrx-square` (`signoff run signoff/bbrx.toml -D variant=-square`). From an empty build
-folder at 55cd966 it took 130 minutes, the last 50 beside the release run and the extra DRC run.
+judges it as `bbrx-square` (`signoff run signoff/bbrx.toml -D variant=-square`). At release 1.5 its
+layout and own checks were run first, beside the 2:1 block's record run, and its whole sign-off after
+that (`runs/release_1.5.rst`).
 
 The kit's extra DRC rules run apart from them, for about an hour each (add `-D variant=-square` for the
 square):
