@@ -372,9 +372,14 @@ What failed or went unchecked
   Square-8's record run could start only after that and after the 2:1 block's release run, one whole
   sign-off at a time, and the square's release run was not run in this release's time.
 - The kit's extra DRC rules: the run on route-22's GDS (``signoff run signoff/bbrx_extra_drc.toml
-  --only drc``, started beside the record run) had not ended when this was written, and none
-  was run on square-8's GDS. The run on square-7's GDS was stopped unfinished when square-8 replaced
-  it.
+  --only drc``, beside the record run) had not ended after 9,349 s when its KLayout process was killed
+  by mistake, while the run on square-7's GDS, obsolete once square-8 replaced it, was being stopped::
+
+    ERROR drc          2 of 3 items passed, 9349 s
+            error run: klayout exited with -9
+
+  A second run on route-22's GDS was started at the end of this release's time, and none was run on
+  square-8's GDS.
 - CI took 27 minutes 45 seconds at 6f42dc6, beside the 2:1 record run and the square's layout, against
   the 20 minutes aimed at; its mutant check took 24 minutes of it. It passed.
 - The self-test's own weaknesses, the interface cases that no run exercises and the fault runs' limits

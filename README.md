@@ -72,7 +72,7 @@ figures beside them). Sign-off groups are named as its log prints them.
 | die area | at most 4,283,000 um2 | 4,252,928 um2 (2,916.48 x 1,458.24 um), goals 2 of 2 pass | record run |
 | utilization, routed, cells without fill and SRAMs over the core | 52% +/- 0.5 points | 52.25%, densest region 0.556 | own checks |
 | layer density after fill | the kit's density rules | Activ 36.33%, Metal1 to Metal5 38.68 to 44.80%, TopMetal1 31.30%, TopMetal2 36.79%; drc 3 of 3 pass with the density deck | record run |
-| DRC with the kit's extra rules | clean, no waiver | not finished: the run on route-22's GDS had taken over 140 minutes of CPU when this was written (37 minutes alone on square-1) | `signoff/bbrx_extra_drc.toml` on route-22's GDS |
+| DRC with the kit's extra rules | clean, no waiver | no result: the first run was killed by mistake after 9,349 s, a second was started late (Closed and open) | `signoff/bbrx_extra_drc.toml` on route-22's GDS |
 | functional flops behind a functional clock gate | at least 70%, in every unit | 96.7% (6,671 of 6,900), lowest unit 81.7% (FIFO), self-test 97.1% | own checks |
 | power, workload activity, typical | at most 63 mW | 44.17 mW by sign-off, 54.00 mW with the SRAMs' accesses counted | record run, `scripts/macro_access_power.py` |
 | power, receive only, real sample rate, typical | at most half of release 1.0's 48.66 mW | 14.66 mW (release 1.4: 13.01 mW) | own checks |
@@ -171,10 +171,11 @@ Open:
   `runs/release_1.5.rst` once it has ended; its release run was not run in this release's time.
   Square-8's hold on the router's extraction with fill is +0.002 ns (shift, scan_clk, fast), the
   thinnest margin of this release.
-- The kit's extra DRC rules: the run on route-22's GDS had not ended when this was written, after
-  more than 140 minutes of CPU beside the sign-off runs, and none was run on square-8's GDS (the run on
-  square-7's was stopped unfinished when square-8 replaced it). The main rules with the density deck
-  pass in sign-off on route-22.
+- The kit's extra DRC rules have no result on release 1.5's layouts. The run on route-22's GDS, beside
+  the sign-off runs, had not ended after 9,349 s when its KLayout process was killed by mistake while
+  the obsolete run on square-7's GDS was being stopped (`klayout exited with -9`). A second run on
+  route-22's GDS was started at the end of this release's time, and none on square-8's. The main rules
+  with the density deck pass in sign-off on route-22.
 - CI took 27 minutes 45 seconds at 6f42dc6 beside the 2:1 record run, over the 20 minutes aimed at,
   24 of them in sign-off's mutant check with twelve bench runs; it passed.
 - Sign-off's extraction leaves out the metal fill: the filled and the unfilled DEF give it the same
