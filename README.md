@@ -260,7 +260,8 @@ make test
 
 CI runs it through `.ci/run` (27 minutes 45 seconds from a fresh clone with an empty HOME at 6f42dc6,
 beside the 2:1 block's record run and the square's layout, 24 minutes of it the mutants, over the 20
-minutes aimed at; 18 minutes 58 seconds at 5f37246 for release 1.4): the sign-off's lock, design, bench, coverage and mutant checks, the
+minutes aimed at; 18 minutes 58 seconds at 5f37246 for release 1.4; the later commits change no file
+that `make test` reads, since `flow/cts.tcl` and `tools/checks.mk` are outside its stages): the sign-off's lock, design, bench, coverage and mutant checks, the
 flow through placement with its timing in every mode, the floorplan check, the equivalence of the placed
 netlist with the RTL (in two steps through the synthesized netlist, `runs/equivalence.rst`), the early
 sign-off run on the placed DEF, and then the square derivative's floorplan and placement with its timing
