@@ -300,7 +300,15 @@ capacity with free tracks), 0 router violations, utilization 52.20%, and clk_dsp
 0.939 ns with 0.279 / 0.126 ns of skew (clk_fec 2.026 / 0.845 and 0.200 / 0.100 ns) on the flow's
 SPEF. No trunk buffer drives more than 8 loads. ``make OUTLINE=square signoff`` with ``--record`` was
 started on it in the checkout that built route-22, pulled to 91918c1, whose flow is 3049b5a's. Its
-outcome had not been reached when this record was written.
+electrical check failed on one pin at slow, in each mode::
+
+  fail slew/func/slow_1p08V_125C: 1 pins over; worst u_fft.g_bank[1].u_sram.u_macro/A_DIN[17] 0.6243 ns (at most 0.5952)
+
+so the run cannot end in SIGNOFF PASS. Its other groups had passed up to sdc (slack 57 of 57, clocks
+27 of 27, equiv, crossings, bench, coverage) when this record was written, and the run went on. The
+flow's repair sees the pin's slew within the limit on its own extraction, so the next step is a slew
+margin in the final stage's repair for the square (``repair_design -slew_margin``), judged at the
+square's route reports and by sign-off's electrical group alone before another whole run.
 
 Own checks
 ==========
@@ -368,9 +376,9 @@ lock's flops are clocked though idle, and clk_dsp has 22 taps with their balance
 What failed or went unchecked
 =============================
 
-- The square's record run on square-7 failed sign-off's electrical check (Square derivative, above).
-  Square-8's record run could start only after that and after the 2:1 block's release run, one whole
-  sign-off at a time, and the square's release run was not run in this release's time.
+- The square is not signed off. Square-7's record run failed sign-off's electrical check on a trunk
+  repeater's fanout, and square-8's on the slew at one symbol buffer's data pin (0.624 ns against
+  0.595 ns at slow). Its release run was not run.
 - The kit's extra DRC rules: the run on route-22's GDS (``signoff run signoff/bbrx_extra_drc.toml
   --only drc``, beside the record run) had not ended after 9,349 s when its KLayout process was killed
   by mistake, while the run on square-7's GDS, obsolete once square-8 replaced it, was being stopped::

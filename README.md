@@ -31,14 +31,11 @@ the layout, the runs and the figures in `runs/release_1.5.rst`.
   make includes used one variable name; with that fixed (15e4122) it passes on the same build.
   The release run (`signoff run signoff/bbrx.toml --release -j 9`) on the same build ends
   in SIGNOFF PASS (29 passed, record 16 of 16).
-- The square derivative is square-8 on a die re-derived at 52% (2,059.68 um a side). Its first layout
-  for release 1.5, square-7, passed its own checks at 84bb4aa, but its record run failed sign-off's
-  electrical check: a clk_dsp trunk repeater drove 13 taps against the fanout limit of 8. The tree
-  stage's limit of 40 pins a tap now holds on the wide outline alone (3049b5a), which rebuilds route-22
-  byte for byte, and square-8 comes from that commit. Its `make OUTLINE=square signoff` with
-  `--record` was started at 3049b5a (91918c1 adds only the 2:1 record); its outcome is in
-  `runs/release_1.5.rst` once it has ended. Its release run was not run in this release's time
-  (Closed and open).
+- The square derivative, square-8 on a die re-derived at 52% (2,059.68 um a side), is not signed off:
+  its record run from 3049b5a failed sign-off's electrical check on one SRAM data pin's slew, after
+  square-7's had failed it on a trunk repeater's fanout (Closed and open). Of its own checks the
+  controllers, four-state reset, scan shift, utilization and clock trees had passed when this was
+  written; the others were still running, and the self-test power needs a sign-off report.
 - The self-test passes on all nine SRAMs in the bench runs mbist and mbist_resets on the RTL and on both
   netlists (sign-off's gatesim), and each of 77 fault runs, one fault in one macro's model at a time,
   reports exactly its memory, port, element and address, on the RTL and on each final netlist.
@@ -118,7 +115,7 @@ equivalence, the netlist simulations, the synthesized cells and the frame cycles
 | DRC, extra rules | clean, no waiver | not run on square-8 (square-7's run was stopped unfinished when square-8 replaced it) | `signoff/bbrx_extra_drc.toml -D variant=-square` |
 | scan chains | 12 of at most 700, one domain each | 12 chains of 523 to 591 flops | placement log |
 | cells, routed | as for the 2:1 block | 48,552 | own utilization check |
-| own checks on the final netlist, receive-only and self-test power | as for the 2:1 block | square-7 passed all but the self-test power at 84bb4aa (14.29 mW receive only); square-8's run with its sign-off | own checks |
+| own checks on the final netlist, receive-only and self-test power | as for the 2:1 block | square-7 passed all but the self-test power at 84bb4aa (14.29 mW receive only); on square-8 the controllers, reset, scan shift, utilization and clock checks passed, the rest had not ended | own checks |
 
 ## Closed and open
 
@@ -165,12 +162,14 @@ Closed:
 
 Open:
 
-- The square: square-7's record run failed sign-off's electrical check (a clk_dsp trunk repeater
-  driving 13 taps, limit 8), and square-8, built after the fix (3049b5a), had its record run started
-  only after the 2:1 block's release run, one whole sign-off at a time. Its outcome is in
-  `runs/release_1.5.rst` once it has ended; its release run was not run in this release's time.
-  Square-8's hold on the router's extraction with fill is +0.002 ns (shift, scan_clk, fast), the
-  thinnest margin of this release.
+- The square is not signed off at release 1.5. Square-7's record run failed sign-off's electrical
+  check (a clk_dsp trunk repeater driving 13 taps, limit 8). Square-8, built after the fix (3049b5a),
+  failed the same group on one pin's slew at slow (`u_fft.g_bank[1]` A_DIN[17], 0.624 ns against
+  0.595 ns), which the flow's own extraction sees within the limit; its other groups passed as far as
+  the run had gone (`runs/release_1.5.rst`). The next step is a slew margin in the final stage's repair
+  for the square. Its release run was not run. Square-8's hold on the router's extraction with fill is
+  +0.002 ns (shift, scan_clk, fast), the thinnest margin of this release. Release 1.4's square-1
+  stays signed off at dcd0e7a.
 - The kit's extra DRC rules have no result on release 1.5's layouts. The run on route-22's GDS, beside
   the sign-off runs, had not ended after 9,349 s when its KLayout process was killed by mistake while
   the obsolete run on square-7's GDS was being stopped (`klayout exited with -9`). A second run on
