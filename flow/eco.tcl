@@ -31,6 +31,12 @@ repair_design
 repair_timing -setup -setup_margin 0.45
 repair_timing -hold -hold_margin 0.05
 source flow/shift_repair.tcl
+# Hold buffers can land at the driver's end of a long wire into an SRAM pin, and a small one there
+# leaves the pin's slew over its limit (square-8: A_DIN[17] of symbol buffer 1, 0.635 ns against
+# 0.595 ns at slow in this stage's own extraction). Slew, capacitance and fanout are repaired once more
+# after the hold repairs, and what is left over is written to the log.
+repair_design
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 remove_fill
 
 set block [ord::get_db_block]
