@@ -92,7 +92,20 @@ module chest_tb;
     .bin_rd_data      (bin_rd_data),
     .bins_release     (bins_release),
     .sb_valid         (sb_valid),
-    .sb_word          (sb_word)
+    .sb_word          (sb_word),
+    .quiet            (),
+    .forget           (1'b0),
+    .bist_en          (1'b0),
+    .bist_men         (1'b0),
+    .bist_wen         (1'b0),
+    .bist_ren         (1'b0),
+    .bist_addr        (6'd0),
+    .bist_data        (2'd0),
+    .bist_mask        (2'd0),
+    .bist_capture     (1'b0),
+    .bist_compare     (1'b0),
+    .bist_expect      (2'd0),
+    .bist_fail        ()
   );
 
   // CLOCK

@@ -33,6 +33,7 @@ module framer_tb;
   logic [8:0]  sym_wr_row;
   logic        sym_buf_ready = 1'b1;
   logic        st_sym_dropped_inc;
+  logic        busy;
 
   logic [31:0] sample_words [Samples];
   logic [31:0] point_words [Symbols*Points];
