@@ -503,3 +503,6 @@ fail-demos:
 	    echo "$$demo: failed as it must ($$(grep -h 'FAIL' $(CHECKS_BUILD)/$$demo.log | tail -n 1))"; \
 	  fi; \
 	done; echo "fail_demos: PASS"
+
+# UNIT BENCH MUTANTS
+include tools/unit_mutants.mk
