@@ -639,8 +639,58 @@ FIFO lock's grant condition in ``bbrx`` with its hold term inverted. A third in 
 (bit 1 of the next state stuck at 1 where the two-cycle count ends) was proved equivalent. The seven survivors are
 the seven of the table above at their new line numbers (``framer.sv`` 183, ``viterbi_traceback.sv``
 145, ``chest_packer.sv`` 58, ``frame_slots.sv`` 154 and 167, ``axi_master.sv`` 293, ``cfg_tx.sv``
-104). The unit benches that catch four of them were run with those mutants on release 1.3's RTL and
-were not run with them again on release 1.5's.
+104).
+
+We ran the four that unit benches catch again on release 1.5's RTL, unchanged since 84bb4aa, with
+``make -f tools/checks.mk unit-mutants`` at commit 751fc8a. The target copies the RTL, writes
+sign-off's mutant into the copy as one sed edit, fails unless exactly the named line changed, and runs
+the unit bench on the copy. A mutant counts as caught only if the bench fails on its own check, and
+every bench must first pass on the unchanged RTL. All four are caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 18 26
+
+   * - mutant
+     - edit in the copy
+     - bench
+     - result
+   * - ``cfg_tx.sv`` 104, enable_s stuck at 1 in the dsp link's link_up
+     - line 104, ``enable_s || ENTRIES == 6``, which changes the dsp link (6 entries) and not the fec
+       link (7)
+     - ``unit-ring``
+     - 22 errors, each a dsp link request sent before the receiver was seen enabled
+   * - ``framer.sv`` 183, point_write stuck at 1
+     - line 200, the register's only reader, with ``1'b1`` for point_write
+     - ``framer-unit``
+     - 35,741 errors, the first at index 1936 of symbol 0
+   * - ``viterbi_traceback.sv`` 145, all_done stuck at 0
+     - line 70, the register's only reader, with ``1'b0`` for all_done
+     - ``unit-viterbi-sim``
+     - 7 gated clocks ran in an idle window, in the first run (clean case, 32 units)
+   * - ``chest_packer.sv`` 58, start stuck at 1 for frame alone
+     - line 54, ``frame <= frame_start`` ahead of the reset branch, so the counts still follow start
+     - ``chest-unit-poppy``, ``chest-unit-verilator``
+     - 2 errors in Poppy's seed 1, frame tag cases 3 and 4 at word 0
+
+The run took 200 s on one CPU, reference runs included, so it runs with the own checks.
+``fail-demo-unit-mutants`` swaps the operands on line 104 of ``cfg_tx.sv``, and the check reports that
+edit as survived and fails. Sign-off's mutant check runs only the runs of ``design.json``, so it still
+counts the four as survivors.
+
+Two of these benches had not run on the RTL since the self-test came in (fdd80c7). The framer's
+testbench lacked the framer's new busy output and did not build. The estimator's testbench left the
+self-test inputs floating, so its four-state runs gave 722 errors a seed on the unchanged RTL, while
+the two-state runs read those inputs as 0 and passed. Both testbenches were corrected at 68e7556. Some
+gaps remain:
+
+- the make includes of the estimator, the Viterbi decoder and the FFT leave out ``mbist_compare.sv``,
+  so ``chest-unit``, ``unit-viterbi-sim`` and ``fft-unit`` still fail to build from those includes.
+  ``unit-mutants`` passes the estimator's and the decoder's lists in full;
+- the Viterbi testbench also leaves the self-test inputs floating, and its four-state run of the
+  short97 case fails on the unchanged RTL (12 of 12 words differ). The mutant run uses the two-state
+  runs, which caught this mutant on release 1.3 as well;
+- the estimator's lint and fail demos, the framer's gating demos and the FFT bench were not run.
 
 Release 1.0's draw, on its own RTL, caught 28 of 30 and 16 of 20 and left six survivors, described
 below with the runs that catch them where one does.
