@@ -62,7 +62,7 @@ verdict = status=$$? ; { test $$status -eq 0 && grep -q '$(3)' $(2) && echo "$(1
 
 checks: check-occ check-reset check-scan check-utilization check-clock-tree check-long-frame \
         check-long-frame-failed-writes check-gating check-scan-enable power-receive power-mbist \
-        mbist-faults mbist-faults-netlist
+        mbist-faults mbist-faults-netlist mbist-cases
 
 # CONTROLLERS
 # Both controllers' fan-in cones are cut out of the top netlist, with scan data pins left unknown, and
@@ -485,6 +485,9 @@ fail-demo-overflow:
 # MEMORY SELF-TEST FAULT RUNS
 include tools/mbist.mk
 
+# MEMORY SELF-TEST CASES
+include tools/mbist_cases.mk
+
 # Every demonstration must fail.
 FAIL_DEMOS = fail-demo-overflow fail-demo-occ fail-demo-reset fail-demo-scan-length fail-demo-scan-link fail-demo-utilization \
              fail-demo-utilization-band fail-demo-utilization-outline fail-demo-clock-tree fail-demo-clock-skew \
@@ -492,7 +495,7 @@ FAIL_DEMOS = fail-demo-overflow fail-demo-occ fail-demo-reset fail-demo-scan-len
              fail-demo-missing fail-demo-long-frame \
              fail-demo-long-frame-failed-writes fail-demo-gating fail-demo-gating-self-test fail-demo-scan-enable fail-demo-power-scope \
              fail-demo-power-nets fail-demo-power-mbist-window fail-demo-power-mbist-report \
-             fail-demo-mbist-faults fail-demo-mbist-faults-netlist
+             fail-demo-mbist-faults fail-demo-mbist-faults-netlist fail-demo-mbist-cases fail-demo-mbist-cases-lock
 
 fail-demos:
 	@mkdir -p $(CHECKS_BUILD)
