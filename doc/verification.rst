@@ -985,6 +985,143 @@ What the fault runs do not cover
 - Each row runs the test of one domain. A fault while both domains' tests run, one after the other, is
   not run.
 
+Memory self-test cases
+======================
+
+The bench judges each test through the ring alone and runs only some of the interface's cases where
+requests meet (interface, Memory self-test). ``tests/own/mbist_cases_tb.sv`` runs the others on the
+RTL, one after the other in one simulation, with the bench's ring master, sample source, DRAM model
+and stream consumer. Beside the ring it reads, by hierarchical reference, the macros' BIST pins, the
+controllers' status ports, the link's start strobes and open flags, the framer's enable input and the
+lock's ports and request flop. ``make -f tools/checks.mk mbist-cases`` builds it in Verilator with the
+bench's options and runs it, and it is among the own checks. We chose Verilator because sign-off runs
+the bench there and the run is short: 80 s to build and 13 s to simulate 2.69 ms on one CPU. It has
+not been run in the four-state simulator or on a netlist.
+
+Cases
+-----
+
+==================================  ===================================================================  ======
+case                                driven and checked                                                   result
+==================================  ===================================================================  ======
+start written in reset and reload   Both starts written while both fast domains are held, a second FEC   pass
+                                    start 1.1 us before the FEC domain opens and a second DSP start
+                                    while rst_dsp_n is still held. Both words read BUSY alone, the FEC
+                                    test shows WAITING and does not run while rst_dsp_n is held, each
+                                    domain gets one start strobe (164 and 170 ns after it opens) and
+                                    one whole test, and each word ends as DONE alone.
+DEC_CMD during a FEC test           Written in the run of that FEC test. The first read burst comes      pass
+                                    143 ns after DONE and none before, and the first 300 decoded words
+                                    match the model. Registers 0x10 to 0x17 read 0 after both tests.
+own reset one cycle before DONE     rst_dsp_n, and in a second case rst_fec_n, asserted at the falling   pass
+                                    edge in the last cycle of LEAVE (BIST_EN last high two cycles
+                                    before), while the status port shows BUSY without DONE. DONE never
+                                    rises, the word reads BUSY or 0 during the reset and 0 once open.
+ring reset one cycle before DONE    The same placement for a 3 us rst_ring_n. DONE rises, and the        pass
+                                    first read after the ring opens gives DONE.
+FEC test while DSP_ENABLE is set    Started one symbol into a stream. Twelve polls read WAITING, a       pass
+                                    DEC_CMD start during the wait gives no read and DEC_BUSY 0. Once
+                                    DSP_ENABLE is cleared the test leaves its wait after the chain has
+                                    drained (96.2 us), FEC_ENABLE is set during its run, and the decode
+                                    starts 143 ns after DONE with its first 300 words right.
+DSP_ENABLE set during a DSP test    Samples from stream sample 1,234 on the pins and CTRL with both      pass
+                                    enables written in the run. The sample port opens in the cycle
+                                    of DONE, the stream restarts from sample 0 then, and rows 0 and 1
+                                    of slot 0 match the model. SYM_DROPPED and FIFO_OVERFLOW read 0.
+DSP_ENABLE in the cycle of the      A FEC test waits while a DSP test runs, so the grant is due in the   pass,
+grant                               cycle after DONE. CTRL is written for its enable to arrive there.    not
+                                    Offsets -27, -9 and +11 cycles. At -9 the FEC test waits until       forced
+                                    DSP_ENABLE is cleared, then runs to DONE. At +11 it runs to DONE
+                                    with samples on the pins held off, and the port opens after the
+                                    grant falls.
+FEC start as a decode enters the    DEC_CMD and the FEC start written while rst_fec_n is held. DEC_CMD   pass,
+queue                               arrives first and the start 18 clk_fec cycles later, which is        not
+                                    refused (REFUSED alone). The decode runs and no test does.           forced
+start lost to a ring reset          Written while rst_dsp_n is held (BUSY alone), then a 3 us            pass
+                                    rst_ring_n. No strobe and no test in 20 us after the domain opens,
+                                    and MBIST_DSP reads 0.
+==================================  ===================================================================  ======
+
+After every DONE the testbench reads every macro of that domain, which must hold the checkerboard of
+element 12. It did after all ten tests that reached DONE.
+
+Neither meeting could be forced to the cycle. A command reaches a fast domain only at the end of a
+link round, and the rounds follow clk_ring, four of its cycles (19 clk_dsp cycles) apart. The DSP
+test also starts at the end of a round, so the cycle in which its DONE frees the DSP side keeps its
+place against the rounds, and the enable lands 8 or 9 cycles before the grant's cycle or 10 or 11
+after it. Releasing rst_fec_n so that the delivered FEC start set the grant's cycle came no closer
+(-13 and +5 in 40 attempts). We take this to be because the CTRL write goes to clk_fec as well, and
+a start pending with it leaves after it. The link carries one register a round, so DEC_CMD and MBIST_START never arrive in one
+cycle, and 18 cycles is the nearest.
+
+FIFO lock
+---------
+
+The testbench checks the lock's handshake at every edge of both clocks throughout the run. A signal
+of a clock's own domain is sampled at that clock's falling edges, and the request and the grant as
+the other side's synchronizer takes them, at its rising edges:
+
+- the request rises only when the synchronized grant was low before that edge, and only for a FEC
+  test that wants the lock, and falls only once the test no longer wants it or rst_fec_n came;
+- the grant rises exactly two clk_dsp edges after the first edge that saw the request, and only if
+  the DSP side was free before that edge;
+- the grant falls exactly two edges after the first edge that saw the request low, and at no other
+  time except rst_dsp_n;
+- the synchronized grant rises one clk_fec edge after the first edge that saw the grant, and falls
+  only after the grant or with the request;
+- a FEC test runs only with its request, the synchronized grant and the grant all high, and a DSP
+  test only without the grant;
+- while the grant stands the framer's enable input is low, and while the FEC test runs port A of the
+  FIFO macros has neither BIST_EN nor MEN and port B reads nothing functionally.
+
+The run saw 5 grants and 5 whole handshakes and made 628,961 samples with no violation. After rst_dsp_n the
+grant rose one edge after the release, earlier than a synchronizer cleared by that reset would
+allow, so the checks follow the request through the reset. The synchronized grant falls in the same
+edge as the request. Neither contradicts the specification.
+
+Test length
+-----------
+
+Each domain's test is counted at the BIST_EN pins of all of its macros, in its own clock's cycles,
+from the first to the last cycle in which any of them is high. The macros must agree in every cycle,
+and each port must take 24 operations (BIST_MEN) for each of its words:
+
+======  =============  ==========================  ====================  ========================
+domain  BIST_EN high   DONE after the first cycle  specification         tests counted
+======  =============  ==========================  ====================  ========================
+dsp     12,292 cycles  12,294 cycles               2 + 12,288 + 2, and   7 (6 to DONE, 1 reset
+                                                   12,294 to DONE        in LEAVE)
+fec     12,292 cycles  12,294 cycles               the same              5 (4 to DONE, 1 reset
+                                                                         in LEAVE)
+======  =============  ==========================  ====================  ========================
+
+Every test had exactly these lengths, and every port its 12,288 operations (1,536 for the estimates
+and 6,144 for the traceback decisions).
+
+Fail demonstrations
+-------------------
+
+Both are among ``fail-demos``:
+
+- ``fail-demo-mbist-cases`` expects DONE after the DSP reset in the last cycle of LEAVE. The run failed
+  with "status word reads 00000000 once the domain is open, 00000002 expected".
+- ``fail-demo-mbist-cases-lock`` forces the grant low for ten clk_dsp cycles, 3,000 clk_fec cycles
+  into the first FEC test. The run failed with "lock: grant fell in clk_dsp cycle 4372 while the
+  request stood".
+
+Not run
+-------
+
+- Neither meeting above at the exact cycle. The outcome at offset 0 is therefore not seen.
+- A FEC start in the cycle in which an automatic pair enters the queue, which needs a stored pair of
+  frames.
+- FEC_ENABLE set while a FEC test waits, with frames stored meanwhile. It is set only in the run.
+- The FIFO's pointers after a test. The testbench reads the memories and the counters only, and the
+  FIFO holds no word while a FEC test runs, so "the FIFO is not read" is seen only at the macros'
+  port B enables.
+- The decodes started after a test are checked on their first 300 words and then ended by rst_fec_n.
+- The netlists and the four-state simulator.
+
 Not covered
 ===========
 
