@@ -1154,15 +1154,16 @@ are left to the project's own scan shift and controller simulations.
 
 The bench's self-test runs see passing parts only. FAIL and the FIRST fields are read as 0 throughout
 there. That a fault is reported, and in which port, element and address, is shown by the fault runs
-(Memory self-test fault runs), one fault at a time, outside the bench. The length
-of a test is bounded by polls to a range about 300 to 500 cycles wide, not counted. These cases of the
-interface's table are not run: a start written while its domain is in reset or reloads, the domain's
-own reset one cycle before DONE, DSP_ENABLE set during a test or in the cycle of the grant,
-FEC_ENABLE set or a DEC_CMD start during a FEC test, a FEC start in the cycle in which a decode enters
-the queue, a FEC test waiting while DSP_ENABLE is set, and a start lost to a ring reset before its
-delivery. The memories' contents after a test are not read. The sample stream is stopped during the
-tests, so the sample port held closed is not shown. Both drain cases run with FEC_ENABLE clear, so the
-drained words are dropped, and the bench sees the wait but not where the words went.
+(Memory self-test fault runs), one fault at a time, outside the bench. In the bench the length of a
+test is bounded by polls to a range about 300 to 500 cycles wide. The own cases testbench (Memory
+self-test cases) counts it exactly at the BIST enables and runs the interface's cases that the bench
+leaves out, on the RTL only. Two of them, DSP_ENABLE in the cycle of the grant and a FEC start in the
+cycle in which a decode enters the queue, could not be forced to the cycle and were run 9 to 18 cycles
+away from it. Still not run: a start meeting an automatic pair as it enters the queue, FEC_ENABLE set
+while a FEC test waits, and the FIFO's pointers read after a test. The bench's sample stream is stopped
+during the tests, and the cases testbench shows the sample port held closed. Both of the bench's drain
+cases run with FEC_ENABLE clear, so the drained words are dropped, and the bench sees the wait but
+not where the words went.
 
 The specification leaves these points open, or settles them only in a unit's notes:
 
