@@ -4,13 +4,14 @@
 CHEST_BUILD ?= $(CURDIR)/build/chest
 CHEST_SEEDS ?= 1 2 3
 CHEST_SYMBOLS ?= 16
+UNIT_JOBS ?= 4
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CHEST_SRAM_SIM := -DFUNCTIONAL -v $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                   -v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 CHEST_RTL_FILES := chest.sv chest_reader.sv chest_bin_buffer.sv chest_interp.sv chest_cmul.sv \
                    chest_smoother.sv chest_quant.sv chest_packer.sv gen/chest_weight_rom.sv sram_sp_64x64.sv \
-                   clock_gate.sv
+                   clock_gate.sv mbist_compare.sv
 CHEST_RTL := $(addprefix $(CURDIR)/rtl/,$(CHEST_RTL_FILES))
 CHEST_TB := $(CURDIR)/tests/unit/chest_tb.sv
 
@@ -43,7 +44,7 @@ chest-unit-poppy: chest-vectors
 
 # Two-state runs, also with a slower and uneven read port
 chest-unit-verilator: chest-vectors
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style $(CHEST_SRAM_SIM) -v $(CHEST_GATE_MODEL) \
+	verilator --binary --timing -j $(UNIT_JOBS) -Wno-fatal -Wno-lint -Wno-style $(CHEST_SRAM_SIM) -v $(CHEST_GATE_MODEL) \
 	  $(CHEST_RTL) $(CHEST_TB) --top-module chest_tb --Mdir $(CHEST_BUILD)/obj -o chest_tb
 	for seed in $(CHEST_SEEDS); do \
 	  (cd $(CHEST_BUILD)/seed$$seed && $(CHEST_BUILD)/obj/chest_tb && \

@@ -5,6 +5,7 @@ DSP_BUILD ?= $(CURDIR)/build/fft
 DSP_VECTOR_FLAGS ?=
 # DSP_RTL points the unit tests at another copy of the RTL (the gating demonstrations below)
 DSP_RTL ?= $(CURDIR)/rtl
+UNIT_JOBS ?= 4
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_SIM := -DFUNCTIONAL -v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
             -v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -14,7 +15,7 @@ CELL_SIM := -v $(CELL_MODELS)/sg13g2_stdcell.v -v $(CELL_MODELS)/sg13g2_udp.v
 FRAMER_RTL := $(addprefix $(DSP_RTL)/,framer.sv framer_nco.sv framer_derotator.sv gen/framer_sine_rom.sv \
                 clock_gate.sv)
 FFT_RTL := $(addprefix $(DSP_RTL)/,fft.sv fft_engine.sv fft_address.sv fft_twiddle.sv \
-             fft_butterfly.sv gen/fft_twiddle_rom.sv clock_gate.sv)
+             fft_butterfly.sv gen/fft_twiddle_rom.sv clock_gate.sv mbist_compare.sv)
 SRAM_RTL := $(DSP_RTL)/sram_sp_512x64.sv
 
 .PHONY: dsp-unit dsp-unit-verilator dsp-vectors dsp-lint dsp-roms fft-unit framer-unit fft-synth framer-synth \
@@ -37,10 +38,10 @@ framer-unit: dsp-vectors
 	  $(CURDIR)/tests/unit/framer_tb.sv --top framer_tb
 
 dsp-unit-verilator: dsp-vectors
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style $(SRAM_SIM) $(CELL_SIM) $(FFT_RTL) \
+	verilator --binary --timing -j $(UNIT_JOBS) -Wno-fatal -Wno-lint -Wno-style $(SRAM_SIM) $(CELL_SIM) $(FFT_RTL) \
 	  $(SRAM_RTL) tests/unit/fft_tb.sv --top-module fft_tb --Mdir $(DSP_BUILD)/fft_obj -o fft_tb
 	cd $(DSP_BUILD) && ./fft_obj/fft_tb
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style $(CELL_SIM) $(FRAMER_RTL) \
+	verilator --binary --timing -j $(UNIT_JOBS) -Wno-fatal -Wno-lint -Wno-style $(CELL_SIM) $(FRAMER_RTL) \
 	  tests/unit/framer_tb.sv --top-module framer_tb --Mdir $(DSP_BUILD)/framer_obj -o framer_tb
 	cd $(DSP_BUILD) && ./framer_obj/framer_tb
 

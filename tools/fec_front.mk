@@ -9,9 +9,10 @@ FEC_SRAM_SIM := -DFUNCTIONAL -v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v
                 -v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 FEC_CELL_SIM := -v $(KIT_CELLS)/sg13g2_stdcell.v -v $(KIT_CELLS)/sg13g2_udp.v
 FEC_RTL_FILES := fec_front.sv deint.sv frame_slots.sv axi_master.sv combine.sv slot_address.sv gen/deint_tables.sv \
-                 sram_sp_512x64.sv clock_gate.sv outstream.sv
+                 sram_sp_512x64.sv clock_gate.sv outstream.sv mbist_compare.sv
 FEC_RTL := $(addprefix $(CURDIR)/rtl/,$(FEC_RTL_FILES))
-FEC_VERILATE = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+UNIT_JOBS ?= 4
+FEC_VERILATE = verilator --binary --timing -j $(UNIT_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
                $(FEC_SRAM_SIM) $(FEC_CELL_SIM)
 
 .PHONY: fec-unit fec-unit-poppy fec-vectors fec-tables fec-lint fec-synth fec-fail-demo

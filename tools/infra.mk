@@ -5,7 +5,7 @@ KIT_SRAM    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 OCC_FILES   = tests/unit/occ_tb.sv rtl/occ.sv rtl/sync_2ff.sv rtl/clock_gate.sv rtl/clock_mux.sv
 SLICE_FILES = tests/unit/axi_slice_tb.sv rtl/axi_slice.sv rtl/clock_gate.sv
 XFIFO_FILES = tests/unit/xfifo_tb.sv rtl/xfifo.sv rtl/sram_2p_512x32.sv rtl/sync_2ff.sv rtl/reset_edge_sync.sv \
-              rtl/clock_gate.sv
+              rtl/clock_gate.sv rtl/mbist_compare.sv
 KIT_GATE    = -v $(KIT_CELLS)/sg13g2_stdcell.v -v $(KIT_CELLS)/sg13g2_udp.v
 XFIFO_SRAM  = $(KIT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
@@ -55,7 +55,7 @@ endef
 unit-xfifo-fail-demo:
 	$(call infra_fail_demo,write_pointer_flush,$(XFIFO_FILES),xfifo.sv,s/assign wptr_load = wr_flush | write;/assign wptr_load = write;/,XFIFO FAIL)
 	$(call infra_fail_demo,read_pointer_flush,$(XFIFO_FILES),xfifo.sv,s/assign rptr_load = rd_flush | rd_issue;/assign rptr_load = rd_issue;/,XFIFO FAIL)
-	$(call infra_fail_demo,output_word_early,$(XFIFO_FILES),xfifo.sv,s/enable      (rd_pending)/enable      (rd_issue)/,XFIFO FAIL)
+	$(call infra_fail_demo,output_word_early,$(XFIFO_FILES),xfifo.sv,s/enable      (rd_pending | b_bist_capture)/enable      (rd_issue | b_bist_capture)/,XFIFO FAIL)
 
 unit-slice-fail-demo:
 	$(call infra_fail_demo,main_from_skid,$(SLICE_FILES),axi_slice.sv,s/assign main_load = skid_valid | take;/assign main_load = take;/,AXI_SLICE FAIL)

@@ -7,6 +7,7 @@ RING_FILES := ring_top.sv ring_node.sv regs.sv cfg_tx.sv cfg_link_rx.sv cfg_rx_d
                 sync_2ff.sv clock_gate.sv
 RING_RTL   := $(addprefix $(CURDIR)/rtl/,$(RING_FILES))
 RING_KIT   := $(RING_CELLS)/sg13g2_stdcell.v $(RING_CELLS)/sg13g2_udp.v
+UNIT_JOBS  ?= 4
 
 .PHONY: unit-ring unit-ring-verilator unit-ring-fail-demo lint-ring ring-vectors
 
@@ -22,7 +23,7 @@ unit-ring: ring-vectors
 	grep -q '^PASS ring_tb' $(RING_BUILD)/sim.log
 
 unit-ring-verilator: ring-vectors
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN $(RING_RTL) $(RING_KIT) \
+	verilator --binary --timing -j $(UNIT_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN $(RING_RTL) $(RING_KIT) \
 	  $(CURDIR)/tests/unit/ring_tb.sv --top-module ring_tb --Mdir $(RING_BUILD)/obj -o ring_tb
 	cd $(RING_BUILD) && ./obj/ring_tb +vectors=$(RING_BUILD)/ring_vectors.hex > verilator.log 2>&1 \
 	  || { cat verilator.log; exit 1; }

@@ -3,7 +3,7 @@ VITERBI_BUILD ?= build/viterbi
 VITERBI_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 VITERBI_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 VITERBI_RTL := rtl/viterbi.sv rtl/viterbi_acs.sv rtl/viterbi_branch_metric.sv rtl/viterbi_pm_array.sv \
-  rtl/viterbi_traceback.sv rtl/viterbi_reorder.sv rtl/clock_gate.sv
+  rtl/viterbi_traceback.sv rtl/viterbi_reorder.sv rtl/clock_gate.sv rtl/mbist_compare.sv
 VITERBI_MEMORY := rtl/sram_sp_256x64.sv $(VITERBI_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   $(VITERBI_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 VITERBI_KIT_CELLS := $(VITERBI_CELLS)/sg13g2_stdcell.v $(VITERBI_CELLS)/sg13g2_udp.v
@@ -40,7 +40,8 @@ $(VITERBI_BUILD)/short%/steps.hex:
 	python3 tests/unit/viterbi_vectors.py --bits $* --frames 3 --sigma 5 --seed $* --out $(VITERBI_BUILD)/short$*
 
 # One simulator build for each unit count
-VITERBI_VERILATE := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+UNIT_JOBS ?= 4
+VITERBI_VERILATE := verilator --binary --timing -j $(UNIT_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --timescale 1ns/1ps -DFUNCTIONAL --top-module viterbi_tb
 
 $(VITERBI_BUILD)/sim%/Vviterbi_tb: tests/unit/viterbi_tb.sv $(VITERBI_RTL) rtl/outstream.sv rtl/sram_sp_256x64.sv
