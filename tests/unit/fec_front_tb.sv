@@ -151,7 +151,11 @@ module fec_front_tb;
     .st_frame_written_inc (st_frame_written_inc), .st_frame_dropped_inc (st_frame_dropped_inc),
     .st_axi_error_inc (st_axi_error_inc), .st_frame_decoded_inc (st_frame_decoded_inc),
     .st_last_decode_cycles (st_last_decode_cycles), .st_dec_busy (st_dec_busy),
-    .st_failed_slots (st_failed_slots)
+    .st_failed_slots (st_failed_slots),
+    .mbist_hold (1'b0), .decode_idle (),
+    .bist_en (1'b0), .bist_men (1'b0), .bist_wen (1'b0), .bist_ren (1'b0), .bist_addr (9'd0),
+    .bist_data (2'd0), .bist_mask (2'd0), .bist_capture (1'b0), .bist_compare (1'b0),
+    .bist_expect (2'd0), .bist_fail ()
   );
 
   // The stream packer has its own stimulus and checks, on the same clock and reset.

@@ -28,6 +28,20 @@ module fft_tb;
   logic [31:0] bin_rd_data;
   logic        bins_release = 1'b0;
 
+  // SELF-TEST PORTS, IDLE
+  logic        quiet;
+  logic        bist_en = 1'b0;
+  logic        bist_men = 1'b0;
+  logic        bist_wen = 1'b0;
+  logic        bist_ren = 1'b0;
+  logic [8:0]  bist_addr = '0;
+  logic [1:0]  bist_data = '0;
+  logic [1:0]  bist_mask = '0;
+  logic        bist_capture = 1'b0;
+  logic        bist_compare = 1'b0;
+  logic [1:0]  bist_expect = '0;
+  logic [3:0]  bist_fail;
+
   logic [31:0] point_words [Symbols*Points];
   logic [31:0] bin_words [Symbols*Points];
   longint      cycle = 0;

@@ -39,7 +39,18 @@ module viterbi_tb;
     .bit_value(bit_value),
     .bit_last (bit_last),
     .bit_ready(bit_ready),
-    .busy     (busy)
+    .busy     (busy),
+    .bist_en     (1'b0),
+    .bist_men    (1'b0),
+    .bist_wen    (1'b0),
+    .bist_ren    (1'b0),
+    .bist_addr   (8'd0),
+    .bist_data   (2'd0),
+    .bist_mask   (2'd0),
+    .bist_capture(1'b0),
+    .bist_compare(1'b0),
+    .bist_expect (2'd0),
+    .bist_fail   ()
   );
 
   outstream u_outstream (

@@ -31,7 +31,32 @@ module xfifo_tb;
     .st_fifo_overflow_inc (overflow_inc),
     .rd_valid             (rd_valid),
     .rd_word              (rd_word),
-    .rd_ready             (rd_ready)
+    .rd_ready             (rd_ready),
+    .wr_quiet             (),
+    .a_bist_en            (1'b0),
+    .a_bist_men           (1'b0),
+    .a_bist_wen           (1'b0),
+    .a_bist_ren           (1'b0),
+    .a_bist_addr          (9'd0),
+    .a_bist_data          (2'd0),
+    .a_bist_mask          (2'd0),
+    .a_bist_capture       (1'b0),
+    .a_bist_compare       (1'b0),
+    .a_bist_expect        (2'd0),
+    .a_bist_fail          (),
+    .rd_quiet             (),
+    .rd_hold              (1'b0),
+    .b_bist_en            (1'b0),
+    .b_bist_men           (1'b0),
+    .b_bist_wen           (1'b0),
+    .b_bist_ren           (1'b0),
+    .b_bist_addr          (9'd0),
+    .b_bist_data          (2'd0),
+    .b_bist_mask          (2'd0),
+    .b_bist_capture       (1'b0),
+    .b_bist_compare       (1'b0),
+    .b_bist_expect        (2'd0),
+    .b_bist_fail          ()
   );
 
   // SOURCE
