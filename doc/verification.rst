@@ -514,6 +514,93 @@ FIFO and slices        four: pointers, output word, main entry          ``unit-x
 Every demonstration failed the unit test as it must when it was written, and the unit notes describe
 the gated groups and their tests.
 
+Release 1.5's RTL
+~~~~~~~~~~~~~~~~~
+
+The unit benches had not all run since the self-test came in (fdd80c7, the RTL's last change). We
+ran every unit target and fail demo of ``ring.mk``, ``dsp.mk``, ``chest.mk``, ``fec_front.mk``,
+``viterbi.mk``, ``infra.mk`` and ``unit_mutants.mk`` on that RTL, with the includes of 2e7bb79 and
+the benches of 51bfbcc, pinned to two CPUs (``UNIT_JOBS=2``). Together they took 800 s. Every unit
+target passes, and every fail demo fails on its own check. The column on the right is the same set at
+6cf57f6, before the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - target
+     - result at 51bfbcc
+     - at 6cf57f6
+   * - ``unit-ring``, ``unit-ring-verilator``, ``lint-ring``
+     - pass
+     - pass
+   * - ``unit-ring-fail-demo``
+     - all four fail as they must
+     - the same
+   * - ``framer-unit``, ``framer-gate-demo``
+     - pass, and both demos fail as they must
+     - the same
+   * - ``fft-unit``, ``dsp-unit-verilator``, ``dsp-lint``
+     - pass (5 symbols, 14,336 bins)
+     - no build
+   * - ``fft-gate-demo``
+     - both fail as they must (3 errors in 14,336 bins, 2,000 edges of the datapath clock when idle)
+     - no build
+   * - ``chest-lint``, ``chest-unit-poppy``, ``chest-unit-verilator``
+     - pass (three seeds, 720 words each)
+     - no build
+   * - ``chest-unit-fails``, ``chest-gate-fails``
+     - all four fail as they must
+     - no build
+   * - ``fec-unit`` (17 tests), ``fec-unit-poppy``, ``fec-lint``
+     - pass
+     - no build
+   * - ``fec-fail-demo``
+     - all six fail as they must
+     - no build
+   * - ``unit-viterbi-lint``, ``unit-viterbi-sim``, ``unit-viterbi-poppy``
+     - pass (30 two-state and 8 four-state runs)
+     - no build
+   * - ``unit-viterbi-model``
+     - pass
+     - pass
+   * - ``unit-viterbi-fail-demo``
+     - all three fail as they must
+     - no build
+   * - ``unit-occ``, ``unit-slice``, ``unit-slice-fail-demo``
+     - pass, and the demo fails as it must
+     - the same
+   * - ``unit-xfifo``
+     - pass
+     - no build
+   * - ``unit-xfifo-fail-demo``
+     - all three fail as they must
+     - no build
+   * - ``unit-mutants``
+     - pass (four references pass, four mutants caught)
+     - pass, with its own file lists
+   * - ``fail-demo-unit-mutants``
+     - fails as it must (the swap survives)
+     - the same
+
+The FFT, estimator, decoder front end, Viterbi decoder and FIFO instantiate ``mbist_compare``, which
+their file lists lacked. With the lists corrected, four benches still failed on the unchanged RTL:
+
+- the FFT bench did not build, because it connects by name and declared none of the self-test ports;
+- the Viterbi bench's four-state run of the short97 case at 32 units had 12 of 12 words wrong;
+- the FIFO bench's reader stopped at word 0 of 14,784 in four states;
+- the decoder front end's four-state replay test received no step.
+
+In the last three the self-test inputs were left floating, while the two-state runs read them as 0.
+Each bench now holds every self-test input at its idle value (enables, capture, compare, mbist_hold
+and rd_hold low), as the estimator's bench does since 68e7556, and takes the new outputs. The FIFO's
+output word demo now edits the enable as it reads with the BIST capture term, since its old edit no
+longer matched. The include and four-state gaps listed under Mutants below are closed by these
+fixes.
+
+We did not run the stand-alone synthesis targets (``fft-synth``, ``framer-synth``, ``chest-synth``,
+``fec-synth``, ``synth-viterbi``). Their scripts read no ``mbist_compare.sv`` either.
+
 Mutants
 -------
 
