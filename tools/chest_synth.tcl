@@ -10,7 +10,7 @@ set_design_rules -same_polarity
 
 read_rtl -top chest rtl/chest.sv rtl/chest_reader.sv rtl/chest_bin_buffer.sv rtl/chest_interp.sv \
   rtl/chest_cmul.sv rtl/chest_smoother.sv rtl/chest_quant.sv rtl/chest_packer.sv \
-  rtl/gen/chest_weight_rom.sv rtl/sram_sp_64x64.sv rtl/clock_gate.sv
+  rtl/gen/chest_weight_rom.sv rtl/sram_sp_64x64.sv rtl/clock_gate.sv rtl/mbist_compare.sv
 read_sdc $out_dir/chest_unit.sdc
 synthesize
 

@@ -11,7 +11,7 @@ set_design_rules -same_polarity
 
 if {$top eq "fft"} {
   read_rtl -top fft rtl/clock_gate.sv rtl/fft.sv rtl/fft_engine.sv rtl/fft_address.sv rtl/fft_twiddle.sv rtl/fft_butterfly.sv \
-    rtl/gen/fft_twiddle_rom.sv rtl/sram_sp_512x64.sv
+    rtl/gen/fft_twiddle_rom.sv rtl/sram_sp_512x64.sv rtl/mbist_compare.sv
 } else {
   read_rtl -top framer rtl/framer.sv rtl/framer_nco.sv rtl/framer_derotator.sv rtl/gen/framer_sine_rom.sv rtl/clock_gate.sv
 }

@@ -13,7 +13,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top fec_front rtl/fec_front.sv rtl/deint.sv rtl/frame_slots.sv rtl/axi_master.sv rtl/combine.sv \
-  rtl/slot_address.sv rtl/gen/deint_tables.sv rtl/sram_sp_512x64.sv rtl/clock_gate.sv
+  rtl/slot_address.sv rtl/gen/deint_tables.sv rtl/sram_sp_512x64.sv rtl/clock_gate.sv rtl/mbist_compare.sv
 read_sdc $out_dir/fec_unit.sdc
 synthesize
 

@@ -12,17 +12,6 @@ unit-mutants: unit-mutant-references
 	done; \
 	if [ $$failed -eq 0 ]; then echo "unit_mutants: PASS"; else echo "unit_mutants: FAIL ($$failed of $(words $(UNIT_MUTANTS)) not caught)"; exit 1; fi
 
-# BENCH FILE LISTS
-# The estimator's and the decoder's includes leave out mbist_compare.sv, which both units instantiate
-# since the self-test came in, so their lists are given here in full.
-UNIT_CHEST_FILES   := chest.sv chest_reader.sv chest_bin_buffer.sv chest_interp.sv chest_cmul.sv chest_smoother.sv \
-                      chest_quant.sv chest_packer.sv gen/chest_weight_rom.sv sram_sp_64x64.sv clock_gate.sv \
-                      mbist_compare.sv
-UNIT_VITERBI_FILES := $(addprefix rtl/,viterbi.sv viterbi_acs.sv viterbi_branch_metric.sv viterbi_pm_array.sv \
-                      viterbi_traceback.sv viterbi_reorder.sv clock_gate.sv mbist_compare.sv)
-
-UNIT_BENCH_LISTS := VITERBI_RTL='$(UNIT_VITERBI_FILES)' CHEST_RTL_FILES='$(UNIT_CHEST_FILES)'
-
 BENCH_RING    := ring.mk unit-ring
 BENCH_FRAMER  := dsp.mk framer-unit
 BENCH_VITERBI := viterbi.mk unit-viterbi-sim
@@ -38,7 +27,7 @@ endef
 
 # unit_bench DIR BENCH LOG: the bench's targets run from DIR
 unit_bench = cd $(1) && timeout $(UNIT_MUTANT_TIMEOUT) $(MAKE) --no-print-directory -f tools/$(firstword $(2)) \
-               $(wordlist 2,9,$(2)) $(UNIT_BENCH_LISTS) > $(3) 2>&1
+               $(wordlist 2,9,$(2)) > $(3) 2>&1
 
 # unit_mutant_bench NAME DIR BENCH FAIL_LINE: 0 when the bench failed on its own check
 define unit_mutant_bench

@@ -67,6 +67,7 @@ unit-viterbi-sim: $(foreach c,$(VITERBI_CASES),$(VITERBI_BUILD)/$(c)/steps.hex) 
 	done
 
 synth-viterbi:
+	mkdir -p $(VITERBI_BUILD)
 	for units in 32 64; do \
 	  gatesyn tools/viterbi_synth.tcl $$units $(VITERBI_BUILD)/synth > $(VITERBI_BUILD)/synth_$$units.log 2>&1 || exit 1; \
 	  grep -E '^(cells|registers|worst slack)' $(VITERBI_BUILD)/synth_$$units.log; \

@@ -19,7 +19,7 @@ set_thread_count 4
 set_design_rules -same_polarity
 read_rtl -top viterbi -parameter ACS_UNITS=$units \
   rtl/viterbi.sv rtl/viterbi_acs.sv rtl/viterbi_branch_metric.sv rtl/viterbi_pm_array.sv \
-  rtl/viterbi_traceback.sv rtl/viterbi_reorder.sv rtl/sram_sp_256x64.sv rtl/clock_gate.sv
+  rtl/viterbi_traceback.sv rtl/viterbi_reorder.sv rtl/sram_sp_256x64.sv rtl/clock_gate.sv rtl/mbist_compare.sv
 read_sdc $out/viterbi_unit.sdc
 synthesize
 report_results
