@@ -36,7 +36,7 @@ INPUTS_3_cts := $(STAGE_COMMON) flow/cts.tcl flow/clock_trunk.tcl flow/tap_balan
 INPUTS_4_groute := $(STAGE_COMMON) flow/groute.tcl flow/shift_repair.tcl
 INPUTS_5_route := $(STAGE_COMMON) flow/route.tcl
 INPUTS_6_final := $(STAGE_COMMON) flow/eco.tcl flow/shift_repair.tcl flow/extract.tcl flow/tie_check.tcl \
-                  flow/fill.tcl flow/fill_shapes.tcl flow/fill_rules.json
+                  flow/fill.tcl flow/fill_shapes.tcl $(wildcard flow/fill_rules*.json)
 INPUTS_gds := scripts/merge_gds.py
 INPUTS_views := $(STAGE_COMMON) flow/views.tcl flow/abstract.tcl flow/extract.tcl
 

@@ -10,13 +10,20 @@ proc fill_overlaps {rect box} {
     expr {[$rect xMin] < $x1 && [$rect xMax] > $x0 && [$rect yMin] < $y1 && [$rect yMax] > $y0}
 }
 
+# RULES BY OUTLINE
+# The 800 um density window at the square's top centre holds dense logic beside the staging and
+# traceback macros. With the 2:1 block's rules its Metal2 came to 24.4% against the kit's 25%
+# (M2Fil.h), so Metal2 fill on the square stands 0.6 um from the wires instead of 1.0 um.
+set fill_rules [dict get {wide flow/fill_rules.json square flow/fill_rules_square.json} $outline]
+
 # Any fill already in the database is taken out before the new fill.
 proc add_fill {} {
+    global fill_rules
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set die [$block getDieArea]
     remove_fill
-    density_fill -rules flow/fill_rules.json \
+    density_fill -rules $fill_rules \
         -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 
     # SRAM KEEP-OUT
