@@ -305,10 +305,37 @@ electrical check failed on one pin at slow, in each mode::
   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_fft.g_bank[1].u_sram.u_macro/A_DIN[17] 0.6243 ns (at most 0.5952)
 
 so the run cannot end in SIGNOFF PASS. Its other groups had passed up to sdc (slack 57 of 57, clocks
-27 of 27, equiv, crossings, bench, coverage) when this record was written, and the run went on. The
-flow's repair sees the pin's slew within the limit on its own extraction, so the next step is a slew
-margin in the final stage's repair for the square (``repair_design -slew_margin``), judged at the
-square's route reports and by sign-off's electrical group alone before another whole run.
+27 of 27, equiv, crossings, bench, coverage), and the run was stopped.
+
+The pin's driver was a hold buffer that the final stage had put at the far end of the pin's 268 um
+wire, a sg13g2_buf_1 driving 0.073 pF. The final stage repairs slew, capacitance and fanout first and
+hold after, so nothing looked at that net again, and the flow's route reports time paths but print no
+slew. Reading square-8's final database with the flow's own slow SPEF gives the same miss (0.635 ns),
+so the earlier note that the flow saw the pin within its limit was wrong. The stage now repairs slew,
+capacitance and fanout once more after the hold repairs and writes what is left to its log (8f431b1).
+On the square it resized four cells and left no violation. On the 2:1 block it changed nothing, and
+route-22 rebuilds byte for byte.
+
+Square-9 is the square from 8f431b1 (final DEF sha256 22c5879b). Sign-off's electrical and slack groups
+alone passed on it (setup +0.561 ns, hold +0.080 ns). ``make OUTLINE=square signoff`` with
+``--record``, from a clean checkout of 8f431b1, then passed every group up to gatesim but one::
+
+  FAIL  drc          3 of 4 items passed, 2814 s
+          fail rule/M2Fil.h: 2 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1200.00, 1600.00) in bbrx, (1200.00, 1659.68) in bbrx
+
+The two windows are centred at those points: 800 um squares over the logic at the top centre of the die
+and the west part of the staging and traceback macros. Measured on sign-off's density GDS, they held
+24.43% and 24.40% of Metal2, of which 10.5 points were fill. Outside the macros the logic there is
+dense, and Metal2 fill kept 1.0 um from every wire found little room between the pin access stubs.
+With fill 0.6 um from the wires, as on Metal1, Metal2 fill of the whole die rises from 25.6%
+to 26.7% and the two windows reach 26.35% and 26.87%. The other layers are not changed. The square
+alone takes these rules (7403609), since the 2:1 block passed the density deck with its own, and
+route-22 again rebuilds byte for byte. The square-9 run was stopped after gatesim (24 of 24) passed.
+
+Square-10 is the square from 7403609 (final DEF sha256 63e79b76, the same at four and at seven threads).
+On the router's extraction with fill its setup is +0.289 ns (func and capture, clk_dsp, slow) and its
+hold +0.002 ns (shift, scan_clk, fast), the same path as on square-8. Sign-off's electrical and slack
+groups alone passed (setup +0.599 ns, hold +0.099 ns).
 
 Own checks
 ==========
