@@ -14,16 +14,16 @@ bbrx,synth_cells,37219
 bbrx,timed_endpoints,57968
 bbrx,wire_length_um,2.9446e+06
 bbrx-square,bench_frame_decode_cycles,390338
-bbrx-square,cell_area_um2,822043
-bbrx-square,core_area_um2,3.8571e+06
-bbrx-square,die_area_um2,4.14595e+06
-bbrx-square,excepted_endpoints,19542
+bbrx-square,cell_area_um2,865765
+bbrx-square,core_area_um2,3.94836e+06
+bbrx-square,die_area_um2,4.24228e+06
+bbrx-square,excepted_endpoints,21542
 bbrx-square,exceptions,17
-bbrx-square,hold_slack_ns,0.078626
+bbrx-square,hold_slack_ns,0.099279
 bbrx-square,max_delays_ns,57.093
 bbrx-square,period_ns,8.398
-bbrx-square,power_mw,41.7196
-bbrx-square,setup_slack_ns,0.388937
-bbrx-square,synth_cells,35473
-bbrx-square,timed_endpoints,50783
-bbrx-square,wire_length_um,2.59062e+06
+bbrx-square,power_mw,43.5931
+bbrx-square,setup_slack_ns,0.598822
+bbrx-square,synth_cells,37219
+bbrx-square,timed_endpoints,57935
+bbrx-square,wire_length_um,3.02747e+06
