@@ -407,6 +407,25 @@ that the table gives. The cases, the way faults are injected and the hand-made m
 runs). ``fail-demo-mbist-faults`` and ``fail-demo-mbist-faults-netlist`` expect a wrong address and a
 wrong macro and must fail.
 
+Memory self-test cases
+----------------------
+
+``make -f tools/checks.mk mbist-cases`` runs ``tests/own/mbist_cases_tb.sv`` on the RTL in Verilator.
+It drives the interface's meeting cases that the bench leaves out, counts each test at the macros'
+BIST enables against the specification's 12,294 cycles, and checks the FIFO lock's handshake at every
+edge of both clocks. ``fail-demo-mbist-cases`` expects DONE after a reset in the last cycle of LEAVE,
+and ``fail-demo-mbist-cases-lock`` forces the lock's grant low during a FEC test. Both must fail. The
+cases and their results are in the verification notes (Memory self-test cases).
+
+Unit-bench mutants
+------------------
+
+``make -f tools/checks.mk unit-mutants`` copies the RTL once for each of the four survivors of
+sign-off's mutant draw that a unit bench catches, applies the one edit, and passes only if that unit
+bench then fails on its own check. The benches first run on the unchanged RTL and must pass.
+``fail-demo-unit-mutants`` swaps two operands, which changes nothing, and must fail because that edit
+survives. The edits and verdicts are in the verification notes (Mutants).
+
 Self-test power
 ---------------
 

@@ -37,5 +37,7 @@ route-20,leaf trees without timing and without the time behind gates: insertion 
 route-21,"leaf trees without timing: clock check passes (2.326 / 0.970 ns), setup missed on the symbol buffers' read data wires",32,,6910,-0.308 (with fill),-1.0,,,0 (router),,release_1.5.rst
 route-22,"global-route setup repair aimed at 0.9 ns; the release layout: clock check passes (2.357 / 0.977 ns, skew 0.267 / 0.215 ns), 52.25%",32,48548,6910,"+0.422 (sign-off, recovery shift and capture slow; data +0.507; +0.260 with fill)",0,+0.082 (sign-off shift fast; +0.090 with fill),1 edge over the booked capacity with free tracks,0 (router),2.058,release_1.5.rst
 square-7,"the square on 613 steps (2,059.68 um) with route-22's flow (square-2 to square-6 as route-17 to route-21); clock check passes (2.240 / 0.931 ns), 52.18%; its record run failed electrical: a clk_dsp trunk repeater drove 13 taps (limit 8)",32,48782,6910,+0.359 (with fill),0,+0.098 (with fill),2 edges over the booked capacity with free tracks,0 (router),2.060,release_1.5.rst
-square-8,"the square with taps of 480 pins in both domains (3049b5a); clock check passes (2.272 / 0.939 ns, skew 0.279 ns), 52.20%, no trunk buffer over fanout 8",32,48552,6910,+0.237 (with fill),0,"+0.002 (with fill, shift scan_clk fast)",3 edges over the booked capacity with free tracks,0 (router),2.061,release_1.5.rst
+square-8,"the square with taps of 480 pins in both domains (3049b5a); clock check passes (2.272 / 0.939 ns, skew 0.279 ns), 52.20%, no trunk buffer over fanout 8; its record run failed electrical: a hold buffer of the final stage left one SRAM data pin's slew at 0.624 ns (limit 0.595)",32,48552,6910,+0.237 (with fill),0,"+0.002 (with fill, shift scan_clk fast)",3 edges over the booked capacity with free tracks,0 (router),2.061,release_1.5.rst
+square-9,"slew, capacitance and fanout repaired again after the final stage's hold repairs (8f431b1); its record run from a clean checkout failed drc: Metal2 at 24.4% in two 800 um windows at the top centre (M2Fil.h, 25%)",32,48554,6910,+0.561 (sign-off),0,+0.080 (sign-off),3 edges over the booked capacity with free tracks,0 (router),2.061,release_1.5.rst
+square-10,"Metal2 fill 0.6 um from the wires on the square (7403609); the derivative's release 1.5 layout: record run SIGNOFF PASS from a clean checkout, 52.21%, clock check passes (2.277 / 0.942 ns, skew 0.285 / 0.200 ns)",32,48554,6910,+0.599 (sign-off; +0.289 with fill),0,+0.099 (sign-off shift fast; +0.002 with fill),3 edges over the booked capacity with free tracks,0 (router); DRC main rules with density clean,2.061,release_1.5.rst
 release-1.5,"route-22: make signoff with --record from a clean checkout of 84bb4aa (SIGNOFF PASS; every own check passing but the self-test power, failed on a make variable clash and passing once fixed at 15e4122), the release run at 84bb4aa (SIGNOFF PASS, record 16 of 16), rebuilt byte for byte at 3049b5a; square-7's record run failed electrical, square-8's record run started at 3049b5a",32,48548,6910,+0.422 (sign-off),0,+0.082 (sign-off),1 edge over the booked capacity with free tracks,0 (DRC main rules with density),2.058,release_1.5.rst
