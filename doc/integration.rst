@@ -8,8 +8,8 @@ clk_fec, sends decoded frames on a 32-bit stream on clk_fec and is controlled ov
 clk_ring. These notes give what the chip team must provide around it and what it receives. The
 interface document gives every port, register and outcome, and the specification gives the design.
 
-The block is signed off at release 1.5 on route-22, and its derivative in a square outline is
-square-8 (Square derivative, below). Releases 1.4 (route-16 and square-1), 1.3 (route-16), 1.2
+The block is signed off at release 1.5 on route-22, and its derivative in a square outline on
+square-10 (Square derivative, below). Releases 1.4 (route-16 and square-1), 1.3 (route-16), 1.2
 (route-14), 1.1 (route-9) and 1.0 (route-4) stay signed off at their own commits. Release 1.3 adds the failed-write marks and the
 read-only register FAILED_SLOTS (0x17) to the register map, with no new port. Release 1.5 adds the
 memory self-test (Memory self-test program, below) and its registers 0x0C to 0x0E, with no new port,
@@ -502,7 +502,9 @@ below lies within the kit's filler rules.
      - 1.1 to every cell outline
 
 Metal1 keeps 0.6 um from other shapes so that a 2 um bar fits between the rails over the fill cells,
-where most of its fill lies.
+where most of its fill lies. On the square derivative Metal2 also keeps 0.6 um from other shapes
+(``flow/fill_rules_square.json``), because with 1.0 um its densest logic window held 24.4% of Metal2
+against the kit's 25%.
 
 Fill is kept out of these places:
 
@@ -655,30 +657,48 @@ straps.
    * - die, width x height
      - none
      - 2,059.68 x 2,059.68 um (4,242,282 um2, core 3,948,361 um2)
-     - square-8, outline script and own utilization check at 3049b5a
+     - square-10, record run at 7403609 (placement)
    * - north pin pitch
      - none
      - 6.24 um median (5.76 to 6.24), on the 0.48 um grid
-     - square-8, the final DEF's pins
+     - square-10, the final DEF's pins
    * - clock pin heights above the die's south edge
      - none
      - clk_ring 1,108.0, scan_clk 1,095.8, clk_dsp 1,071.8, clk_fec 1,047.9 um
-     - square-8, the final DEF's pins (die height 2,059.68 um)
+     - square-10, the final DEF's pins (die height 2,059.68 um)
    * - clk_dsp insertion, latest pin / skew
      - slow / fast
-     - 2.272 / 0.939 ns; 0.279 / 0.126 ns
-     - square-8, own clock tree check on the flow's SPEF with fill at 3049b5a
+     - 2.277 / 0.942 ns; 0.285 / 0.129 ns
+     - square-10, own clock tree check on the hand-off SPEF with fill
    * - clk_fec insertion, latest pin / skew
      - slow / fast
      - 2.026 / 0.845 ns; 0.200 / 0.100 ns
-     - square-8, own clock tree check on the flow's SPEF with fill at 3049b5a
+     - square-10, own clock tree check on the hand-off SPEF with fill
+   * - worst setup / hold slack, sign-off, without fill
+     - slow / fast
+     - +0.599 ns (func and capture) / +0.099 ns (shift)
+     - square-10, record run (slack)
    * - worst setup / hold slack on the router's extraction, with fill
      - slow / fast
-     - +0.237 ns (func and capture, clk_dsp) / +0.002 ns (shift, scan_clk)
-     - square-8, the flow's route reports at 3049b5a
+     - +0.289 ns (func and capture, clk_dsp) / +0.002 ns (shift, scan_clk)
+     - square-10, the flow's route reports at 7403609
+   * - static IR drop, VDD / VSS
+     - typical
+     - 0.059% / 0.056%, fed over the 35 TopMetal2 pin shapes of each rail
+     - square-10, record run (ir)
+   * - power, workload activity
+     - typical
+     - 43.59 mW
+     - square-10, record run (power)
+   * - layer density after fill
+     - none
+     - Activ 35.71%, GatPoly 22.88%, Metal1 43.67%, Metal2 41.49%, Metal3 41.24%, Metal4 45.17%,
+       Metal5 39.03%, TopMetal1 31.86%, TopMetal2 36.75%
+     - square-10, record run (drc, density deck)
 
-Square-8's sign-off figures (IR drop, power, density and the supply pin shapes) come with its record
-run (``runs/release_1.5.rst``). Square-1's, for release 1.4, are in ``runs/derivative_square.rst``.
+The square's Metal2 fill stands 0.6 um from the wires, against 1.0 um on the 2:1 block, so that its
+densest logic windows reach the kit's 25% (``runs/release_1.5.rst``). Square-1's figures, for release
+1.4, are in ``runs/derivative_square.rst``.
 
 Timing exceptions
 =================

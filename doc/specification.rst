@@ -801,7 +801,10 @@ square's drop comes out about 1.2 times the 2:1 layout's (0.081% at route-16), f
 
 Scan, ties and fill. The chains are stitched by location after the first placement, so their order
 follows the new placement, with the same limit of 12 chains of at most 700 flops of one domain each.
-Ties are placed beside their loads and fill is drawn over the new outline by the same scripts.
+Ties are placed beside their loads and fill is drawn over the new outline by the same scripts. From
+release 1.5 the square's Metal2 fill stands 0.6 um from the wires rather than 1.0 um, because the
+800 um window over the dense logic west of the staging and traceback macros held 24.4% of Metal2
+with the 2:1 block's rules, under the kit's 25% (``runs/release_1.5.rst``).
 
 As built, square-1 (``runs/derivative_square.rst``) has trunks of 2,446 um (clk_dsp) and 2,341 um
 (clk_fec), slow insertion of 2.274 and 2.040 ns with skew of 0.280 and 0.286 ns, 52.31% utilization with

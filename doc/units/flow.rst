@@ -321,8 +321,10 @@ ECO and fill
 
 ``flow/eco.tcl`` extracts the routed wires with the kit's rules, as sign-off does, and each corner reads
 them with the capacitance spread that sign-off gives those rules (12% more at the slow corner, 12% less
-at the fast one). Slew, setup and hold are repaired in one incremental session of the global router.
-Only the cells that the repair added or resized are legalized, the wires of every net that reaches them
+at the fast one). Slew, setup and hold are repaired in one incremental session of the global router,
+and slew, capacitance and fanout once more after the hold repairs, since a hold buffer can land at the
+far end of a long wire into an SRAM pin (square-8). Whatever is left over its limits is written to the
+stage's log. Only the cells that the repair added or resized are legalized, the wires of every net that reaches them
 are removed, and the detailed router routes those nets again. Plain fill cells (sg13g2_fill_1 to _8)
 then fill the rows, because the kit's decap cells break Metal1 spacing (M1.b).
 
