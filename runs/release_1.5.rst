@@ -8,16 +8,19 @@ came first, then a review of them (DR-39 to DR-49, each fixed in the plan), then
 (``runs/rtl_freeze.rst``), the bench runs mbist and mbist_resets, the fault runs and the own checks of
 the self-test's power, clock pins and gated share. The layout went through the same flow on both
 outlines, each on a die derived again from the synthesized area. Three flow scripts changed on the
-way, each for a failure that a run showed (Runs, below). The 2:1 block is route-22 and the square
-derivative square-8.
+way, each for a failure that a run showed (Runs, below), and two more for the square alone after
+route-22 had signed off. The 2:1 block is route-22 and the square derivative square-10.
 
 From a clean checkout of 84bb4aa, ``make signoff`` built every stage of the 2:1 block to the GDS and
 the views, ran the whole sign-off with ``--record`` and the own checks. The square was built in the
 same checkout, its own checks run, and its whole sign-off started with ``--record``, which failed
 (Square derivative, below). Both final DEFs were byte-identical to those of the working build that the
 runs below judged (sha256 297b8f5c on the 2:1 die, e0104003 on square-7). 3049b5a then changed the
-tree stage for the square alone and rebuilds route-22 byte for byte. The other commits after 84bb4aa
-change no flow stage, constraint, RTL or testbench but the own checks' make include (15e4122).
+tree stage for the square alone and rebuilds route-22 byte for byte, as do 8f431b1 (the final stage's
+second slew repair) and 7403609 (the square's Metal2 fill). From a clean checkout of 7403609,
+``make OUTLINE=square signoff`` built square-10 and its whole sign-off with ``--record`` ended in
+SIGNOFF PASS. The other commits after 84bb4aa change no flow stage, constraint or RTL. They add own
+checks and correct the unit testbenches (Own checks, below).
 
 Plan against layout
 ===================
@@ -107,6 +110,12 @@ Runs
        flow's reports and own checks but failed sign-off's electrical check (Square derivative, below)
    * - square-8
      - the square with taps of 480 pins in both domains
+     - its record run failed electrical on one SRAM data pin's slew (Square derivative, below)
+   * - square-9
+     - slew, capacitance and fanout repaired again after the final stage's hold repairs
+     - its record run failed the kit's Metal2 density in two 800 um windows (24.4% against 25%)
+   * - square-10
+     - Metal2 fill 0.6 um from the wires on the square
      - the derivative's layout (Square derivative, below)
    * - record, 2:1
      - ``make signoff SIGNOFF_ARGS="--record -j 8"`` from a clean checkout of 84bb4aa, with
@@ -124,6 +133,22 @@ Runs
        drove 13 taps against the fanout limit of 8, in every mode and corner. With taps of at most 40
        pins the square's shorter trunk joins many taps at one branch point. The limit of 40 now holds
        on the wide outline alone (square-8, below)
+   * - record, square-8
+     - ``make OUTLINE=square signoff SIGNOFF_ARGS="--record -j 12"`` in the same checkout, at 91918c1
+     - failed electrical (slew at one SRAM pin at slow) and was stopped
+   * - record, square-9
+     - the same from a clean checkout of 8f431b1
+     - failed drc (M2Fil.h) and was stopped after gatesim passed
+   * - record, square-10
+     - the same from a clean checkout of 7403609, with ``CPUS=8-11 THREADS=4 ROUTE_CPUS=8-11
+       ROUTE_THREADS=4`` after ``make CPUS=0-3,12-14 THREADS=7 synth``
+     - SIGNOFF PASS (28 passed, not applicable: lock, frozen, rebuilt, levels, faults, record) in 58
+       minutes beside the extra DRC runs
+   * - release, square-10
+     - ``signoff run signoff/bbrx.toml -D variant=-square --release -j 9`` on the same build at
+       b4df1f2, with the square's renewed record
+     - SIGNOFF PASS (29 passed, record 16 of 16) in 69 minutes beside the square's own checks and the
+       extra DRC runs
 
 The global route's repair. Setup repair at global route reached +0.367 ns on route-17, and then the
 whole of it was taken back, since hold was still short at the BIST data pins of the symbol buffers and
@@ -337,6 +362,136 @@ On the router's extraction with fill its setup is +0.289 ns (func and capture, c
 hold +0.002 ns (shift, scan_clk, fast), the same path as on square-8. Sign-off's electrical and slack
 groups alone passed (setup +0.599 ns, hold +0.099 ns).
 
+Its record run from a clean checkout of 7403609::
+
+  PASS  electrical   28 of 28 items passed, 286 s
+  PASS  slack        57 of 57 items passed, 302 s
+  PASS  clocks       27 of 27 items passed, 848 s
+  PASS  power        6 of 6 items passed, 2037 s
+  PASS  lvs          13 of 13 items passed, 2200 s
+  PASS  ir           2 of 2 items passed, 2402 s
+  PASS  drc          3 of 3 items passed, 2862 s
+  PASS  gatesim      24 of 24 items passed, 2938 s
+  PASS  mutants      2 of 2 items passed, 3458 s
+  SIGNOFF PASS bbrx-square: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+and its release run on the same build at b4df1f2, with the record of the run above::
+
+  PASS  slack        57 of 57 items passed, 356 s
+  PASS  drc          3 of 3 items passed, 2474 s
+  PASS  gatesim      24 of 24 items passed, 3380 s
+  PASS  mutants      2 of 2 items passed, 4159 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS bbrx-square: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Square against release 1.4
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - figure
+     - release 1.4 (square-1)
+     - release 1.5 (square-10)
+     - run behind the new figure
+   * - die, a side
+     - 2,036.16 um (4,145,947 um2)
+     - 2,059.68 um (4,242,282 um2)
+     - record run (size, goals)
+   * - utilization, routed
+     - 52.31%, densest region 0.541
+     - 52.21%, densest region 0.542 (viterbi)
+     - own utilization check
+   * - cells, synthesized / routed
+     - 35,473 / 47,693
+     - 37,219 / 48,554
+     - record run (size, placement)
+   * - setup, worst, sign-off (no fill)
+     - +0.389 ns (clk_dsp, func and capture, slow)
+     - +0.599 ns (func and capture, slow)
+     - record run (slack)
+   * - hold, worst, sign-off (no fill)
+     - +0.079 ns (fast)
+     - +0.099 ns (shift, fast)
+     - record run (slack)
+   * - setup / hold, worst, with fill
+     - +0.294 / +0.093 ns
+     - +0.289 / +0.002 ns (func and capture clk_dsp slow / shift scan_clk fast)
+     - the flow's route reports, every mode at slow and fast
+   * - insertion, slow / fast: clk_dsp
+     - 2.274 / 0.944 ns
+     - 2.277 / 0.942 ns
+     - own clock tree check, hand-off SPEF with fill
+   * - insertion, slow / fast: clk_fec
+     - 2.040 / 0.865 ns
+     - 2.026 / 0.845 ns
+     - own clock tree check
+   * - skew, slow / fast: clk_dsp
+     - 0.280 / 0.139 ns
+     - 0.285 / 0.129 ns
+     - own clock tree check
+   * - skew, slow / fast: clk_fec
+     - 0.286 / 0.142 ns
+     - 0.200 / 0.100 ns
+     - own clock tree check
+   * - clock trunk, root to every tap: clk_dsp / clk_fec
+     - 2,446 / 2,341 um
+     - 2,393 / 2,235 um (8 and 8 taps)
+     - clock tree stage log
+   * - wirelength, routed / vias
+     - 2,590,618 um / 354,810
+     - 3,027,472 um / 375,731
+     - record run (routing)
+   * - worst congestion, last global route
+     - 106%, 0.2% of the die over 100%
+     - 120%, 1.2% of the die over 100%, no edge short of tracks
+     - global route log
+   * - static IR drop, VDD / VSS
+     - 0.062% / 0.050%
+     - 0.059% / 0.056%
+     - record run (ir)
+   * - global density after fill: Activ, GatPoly
+     - 35.94%, 22.79%
+     - 35.71%, 22.88%
+     - record run (drc, density deck)
+   * - global density after fill: Metal1 to Metal5
+     - 43.57, 40.64, 41.78, 45.77, 38.59%
+     - 43.67, 41.49, 41.24, 45.17, 39.03%
+     - as above; the limits are 35 to 60%
+   * - global density after fill: TopMetal1, TopMetal2
+     - 32.00%, 36.58%
+     - 31.86%, 36.75%
+     - as above; the limits are 25 to 70%
+   * - power, workload, typical
+     - 41.72 mW
+     - 43.59 mW
+     - record run (power)
+   * - power, receive only, typical
+     - 12.24 mW
+     - 13.25 mW
+     - own checks (power-receive)
+   * - power during the memory self-test, typical
+     - none
+     - 85.30 mW (bound for both tests; DSP alone 62.57 mW, FEC alone 35.93 mW), SRAMs 66.38 mW;
+       derived IR drop VDD 0.116%, VSS 0.110%
+     - own checks (power-mbist)
+   * - functional flops gated
+     - 96.7%, lowest unit 76.4%
+     - 96.7% (6,671 of 6,900), lowest unit 81.7% (FIFO), self-test 97.1%
+     - own checks (gating)
+   * - scan_en, latest pin, slow
+     - 5.54 ns
+     - 7.45 ns (limit 25.19 ns)
+     - own checks (scan_en)
+   * - tie cells, count / longest tie to load
+     - 2,683 / 30.5 um
+     - 1,414 / 32.7 um
+     - final stage's tie check
+
+The Activ density, 35.71% against the kit's 35% minimum, is the thinnest of the density margins. The
+wider congestion comes with the self-test's wires to the SRAMs' BIST pins.
+
 Own checks
 ==========
 
@@ -359,66 +514,107 @@ On square-7 it ran before the square's sign-off report existed and failed for wa
 
   mbist_power: FAIL: no file build/bbrx-square/signoff/report.json
 
-Square-8's own checks run after its record run, as ``make OUTLINE=square signoff`` orders them.
+``make OUTLINE=square signoff`` ran square-10's own checks after its record run, in the clean checkout
+of 7403609, with the two checks added since route-22's run (the self-test cases testbench and the
+unit-bench mutants, both on the RTL). Every one passed, and the make ended with status 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 24 24 24
 
    * - check
-     - route-22
+     - route-22 (at 84bb4aa)
      - square-7 (at 84bb4aa)
+     - square-10 (at 7403609)
    * - controllers, four-state reset (RTL and netlist), scan shift
+     - pass
      - pass
      - pass
    * - utilization and regions
      - 52.25%, densest 0.556
      - 52.18%, densest 0.539
+     - 52.21%, densest 0.542
    * - clock insertion and skew, BIST clock pins
      - pass (above)
      - pass: insertion 2.240 / 0.931 ns (clk_dsp) and 2.029 / 0.842 ns (clk_fec), skew 0.247 / 0.129
        and 0.201 / 0.101 ns
+     - pass: insertion 2.277 / 0.942 ns (clk_dsp) and 2.026 / 0.845 ns (clk_fec), skew 0.285 / 0.129
+       and 0.200 / 0.100 ns
    * - long frame, long frame with failed writes
+     - pass, pass
      - pass, pass
      - pass, pass
    * - gated share
      - 96.7%, lowest 81.7% (FIFO), self-test 97.1%
      - the same counts
+     - the same counts
    * - scan_en, latest pin at slow
      - 6.36 ns
      - 7.42 ns
+     - 7.45 ns
    * - receive-only power
      - 14.66 mW
      - 14.29 mW
+     - 13.25 mW
    * - self-test power (both tests, bound) and derived IR drop
      - 86.83 mW; VDD 0.152%, VSS 0.106%
      - not run (no sign-off report)
+     - 85.30 mW; VDD 0.116%, VSS 0.110%
    * - self-test fault runs, RTL and final netlist
      - 77 of 77 and 77 of 77
      - 77 of 77 and 77 of 77
+     - 77 of 77 and 77 of 77
+   * - self-test cases (RTL), unit-bench mutants
+     - not in that commit's checks
+     - not in that commit's checks
+     - 9 of 9 cases, tests of 12,294 cycles, no lock violation; 4 of 4 mutants caught
 
 The receive-only power rose from 13.01 to 14.66 mW, nearly all of it clock tree: the controllers' and
-lock's flops are clocked though idle, and clk_dsp has 22 taps with their balance cells against 8.
+lock's flops are clocked though idle, and clk_dsp has 22 taps with their balance cells against 8. On
+square-10, whose clk_dsp has 8 taps of up to 480 pins, it is 13.25 mW.
+
+The kit's extra DRC rules
+=========================
+
+The run on route-22's GDS (``signoff run signoff/bbrx_extra_drc.toml --only drc -j 4``), on the GDS
+that 8f431b1 built from route-22's final DEF (sha256 297b8f5c), passed beside the square's runs::
+
+  PASS  drc          3 of 3 items passed, 5477 s
+
+An earlier run on the same layout, beside the 2:1 record run, had not ended after 9,349 s when its
+KLayout process was killed by mistake while an obsolete run on square-7's GDS was being stopped
+(``klayout exited with -9``).
+
+The run on square-10's GDS (``-D variant=-square``, with ``-j 2``, which runs the rules in one KLayout
+process) on the GDS of the record run's clean checkout passed beside the square's record and release
+runs::
+
+  PASS  drc          3 of 3 items passed, 8826 s
+
+A second run on the same GDS with ``-j 4`` was started as a spare when the first had gone 95 minutes
+without a result, and was stopped once the first passed.
 
 What failed or went unchecked
 =============================
 
-- The square is not signed off. Square-7's record run failed sign-off's electrical check on a trunk
-  repeater's fanout, and square-8's on the slew at one symbol buffer's data pin (0.624 ns against
-  0.595 ns at slow). Its release run was not run.
-- The kit's extra DRC rules: the run on route-22's GDS (``signoff run signoff/bbrx_extra_drc.toml
-  --only drc``, beside the record run) had not ended after 9,349 s when its KLayout process was killed
-  by mistake, while the run on square-7's GDS, obsolete once square-8 replaced it, was being stopped::
-
-    ERROR drc          2 of 3 items passed, 9349 s
-            error run: klayout exited with -9
-
-  A second run on route-22's GDS was started at the end of this release's time, and none was run on
-  square-8's GDS.
-- CI took 27 minutes 45 seconds at 6f42dc6, beside the 2:1 record run and the square's layout, against
-  the 20 minutes aimed at; its mutant check took 24 minutes of it. It passed.
+- Three record runs of the square failed before square-10's: square-7's on a trunk repeater's fanout,
+  square-8's on the slew at one symbol buffer's data pin and square-9's on the Metal2 density of two
+  800 um windows. None of their causes touched the 2:1 block, whose final DEF was rebuilt byte for
+  byte after each fix.
+- Square-10's hold on the router's extraction with fill is +0.002 ns (shift, scan_clk, fast), and its
+  Activ density 35.71% against the kit's 35% minimum. Both pass, with the thinnest margins of the
+  release.
+- CI passed at 29cbba4 in 20 minutes 27 seconds from a fresh clone with an empty HOME, beside the 2:1
+  block's own checks, just over the 20 minutes aimed at (27 minutes 45 seconds at 6f42dc6 beside a
+  record run).
 - The self-test's own weaknesses, the interface cases that no run exercises and the fault runs' limits
-  are listed in the README (Closed and open) and in the verification notes.
-- The seven surviving mutants of sign-off's draw are release 1.4's at their new line numbers. Their
-  unit-bench catches were not repeated on release 1.5's RTL.
-- The FIFO lock's handshake has no assertion; the bench sees its outcome only.
+  are listed in the README (Closed and open) and in the verification notes. The own cases testbench
+  runs on the RTL only, and two of its meetings could not be forced to the cycle.
+- The four surviving mutants that unit benches catch were caught again on release 1.5's RTL
+  (``unit-mutants``). Sign-off, which runs only the bench, still counts all seven survivors.
+- The unit benches and synthesis scripts had not been run on release 1.5's RTL until after route-22's
+  sign-off: several did not build or failed on floating self-test inputs, and were corrected
+  (verification notes, Release 1.5's RTL). The design was not changed.
+- The 2:1 block's own checks at 84bb4aa did not include the self-test cases testbench or the unit-bench
+  mutants, which came later. Both run on the RTL alone, which is the same for both outlines, and
+  passed in square-10's own checks.

@@ -11,11 +11,11 @@ hierarchy and no separate flat timing run.
 
 The picture is route-22, release 1.5's 2:1 layout on its 52% outline with its metal fill (the blue
 ground), drawn by `make picture-routed` with each SRAM labelled by its role. `runs/bbrx_placed.png` shows the
-placed design with the cells coloured by unit. The square derivative's routed layout, square-7, is
+placed design with the cells coloured by unit. The square derivative's routed layout, square-10, is
 [runs/bbrx_square_routed.png](runs/bbrx_square_routed.png) (`make OUTLINE=square picture-routed`).
 
-**Release 1.5 is signed off at commit 84bb4aa (the 2:1 block; the square's runs are listed below).**
-It adds an at-speed self-test of the nine SRAMs, started and read over the register ring with no new
+**Release 1.5 is signed off on both outlines: the 2:1 block at commit 84bb4aa, the square derivative
+at 7403609.** It adds an at-speed self-test of the nine SRAMs, started and read over the register ring with no new
 port: one controller in each fast domain runs March C- on a solid and a checkerboard background with a
 write-mask element through the macros' BIST pins at the functional clock, and MBIST_START, MBIST_DSP and
 MBIST_FEC (0x0C to 0x0E) start it and give busy, done, a fail bit for every memory port and the first
@@ -30,18 +30,21 @@ the layout, the runs and the figures in `runs/release_1.5.rst`.
   check passed there except the self-test power, whose runs compiled the fault testbench, since two
   make includes used one variable name; with that fixed (15e4122) it passes on the same build.
   The release run (`signoff run signoff/bbrx.toml --release -j 9`) on the same build ends
-  in SIGNOFF PASS (29 passed, record 16 of 16).
-- The square derivative, square-8 on a die re-derived at 52% (2,059.68 um a side), is not signed off:
-  its record run from 3049b5a failed sign-off's electrical check on one SRAM data pin's slew, after
-  square-7's had failed it on a trunk repeater's fanout (Closed and open). Of its own checks the
-  controllers, four-state reset, scan shift, utilization and clock trees had passed when this was
-  written; the others were still running, and the self-test power needs a sign-off report.
+  in SIGNOFF PASS (29 passed, record 16 of 16). Every later commit rebuilds its final DEF byte for
+  byte (sha256 297b8f5c), and the kit's extra DRC rules pass on its GDS.
+- The square derivative is square-10 on a die re-derived at 52% (2,059.68 um a side). From a clean
+  checkout of 7403609, `make OUTLINE=square signoff` (with `SIGNOFF_ARGS="--record -j 12"`) builds it
+  and its whole sign-off ends in SIGNOFF PASS (28 passed) with every own check passing; its release
+  run on the same build at b4df1f2 ends in SIGNOFF PASS (29 passed, record 16 of 16), and the kit's
+  extra DRC rules pass on its GDS. Two flow changes for the square came first: the final stage repairs slew once more after its hold repairs (square-8 failed
+  sign-off's electrical check on one SRAM pin's slew), and the square's Metal2 fill stands closer to
+  the wires (square-9 failed the kit's 800 um Metal2 density window, 24.4% against 25%).
 - The self-test passes on all nine SRAMs in the bench runs mbist and mbist_resets on the RTL and on both
   netlists (sign-off's gatesim), and each of 77 fault runs, one fault in one macro's model at a time,
   reports exactly its memory, port, element and address, on the RTL and on each final netlist.
 
-Timing with the fill stays the one item in `signoff/pending`, tried again on route-22: sign-off's
-extraction still leaves the fill out, and the flow's route reports with fill stand in for it.
+Timing with the fill stays the one item in `signoff/pending`, tried again on route-22 and square-10:
+sign-off's extraction still leaves the fill out, and the flow's route reports with fill stand in for it.
 
 Release 1.4 stays signed off at commit dcd0e7a (route-16 and square-1, `runs/derivative_square.rst`),
 release 1.3 at 8366b45 (`runs/release_1.3.rst`), the last change of function before the self-test:
@@ -69,7 +72,7 @@ figures beside them). Sign-off groups are named as its log prints them.
 | die area | at most 4,283,000 um2 | 4,252,928 um2 (2,916.48 x 1,458.24 um), goals 2 of 2 pass | record run |
 | utilization, routed, cells without fill and SRAMs over the core | 52% +/- 0.5 points | 52.25%, densest region 0.556 | own checks |
 | layer density after fill | the kit's density rules | Activ 36.33%, Metal1 to Metal5 38.68 to 44.80%, TopMetal1 31.30%, TopMetal2 36.79%; drc 3 of 3 pass with the density deck | record run |
-| DRC with the kit's extra rules | clean, no waiver | no result: the first run was killed by mistake after 9,349 s, a second was started late (Closed and open) | `signoff/bbrx_extra_drc.toml` on route-22's GDS |
+| DRC with the kit's extra rules | clean, no waiver | drc 3 of 3 pass (5,477 s) | `signoff/bbrx_extra_drc.toml` on route-22's GDS, built at 8f431b1 from the same DEF |
 | functional flops behind a functional clock gate | at least 70%, in every unit | 96.7% (6,671 of 6,900), lowest unit 81.7% (FIFO), self-test 97.1% | own checks |
 | power, workload activity, typical | at most 63 mW | 44.17 mW by sign-off, 54.00 mW with the SRAMs' accesses counted | record run, `scripts/macro_access_power.py` |
 | power, receive only, real sample rate, typical | at most half of release 1.0's 48.66 mW | 14.66 mW (release 1.4: 13.01 mW) | own checks |
@@ -98,24 +101,31 @@ figures beside them). Sign-off groups are named as its log prints them.
 
 ## Square derivative
 
-The same block on a square die of 2,059.68 um a side, square-8, built with `make OUTLINE=square` from
-3049b5a in the checkout that built route-22, with its synthesis. Its limits are the 2:1 block's, and every row of the
-table above that this one leaves out has the same result on both (the bench, coverage, mutants,
-equivalence, the netlist simulations, the synthesized cells and the frame cycles) or is given in
-`runs/release_1.5.rst`. The picture is [runs/bbrx_square_routed.png](runs/bbrx_square_routed.png).
+The same block on a square die of 2,059.68 um a side, square-10, built by `make OUTLINE=square signoff`
+from a clean checkout of 7403609 with the 2:1 block's synthesis (built in the same checkout). Its
+limits are the 2:1 block's, and every row of the table above that this one leaves out has the same
+result on both (the bench, coverage, mutants, equivalence, the netlist simulations, the synthesized
+cells and the frame cycles) or is given in `runs/release_1.5.rst`. The picture is
+[runs/bbrx_square_routed.png](runs/bbrx_square_routed.png).
 
-| target | limit | measured on square-8 | run |
+| target | limit | measured on square-10 | run |
 |---|---|---|---|
-| setup and hold with the metal fill | no failing endpoint | +0.237 ns (func and capture, clk_dsp) / +0.002 ns (shift, scan_clk, fast), every mode at slow and fast | the flow's route reports (`fill_timing` in `signoff/pending`) |
-| clock skew, slow / fast | at most 0.35 ns / 0.6 ns | clk_dsp 0.279 / 0.126 ns, clk_fec 0.200 / 0.100 ns | own clock check on the flow's SPEF with fill |
-| insertion delay, slow / fast | 2.7 ns | clk_dsp 2.272 / 0.939 ns, clk_fec 2.026 / 0.845 ns | own clock check on the flow's SPEF with fill |
+| setup, every mode at slow, typical and fast | no failing endpoint | slack 57 of 57, corners 15 of 15; worst +0.599 ns (func and capture, slow), without fill | record run |
+| hold, every mode at slow, typical and fast | no failing endpoint | worst +0.099 ns (shift, fast), without fill | record run |
+| setup and hold with the metal fill | no failing endpoint | +0.289 ns (func and capture, clk_dsp) / +0.002 ns (shift, scan_clk, fast), every mode at slow and fast | the flow's route reports (`fill_timing` in `signoff/pending`) |
+| clock skew, slow / fast | at most 0.35 ns / 0.6 ns | clk_dsp 0.285 / 0.129 ns, clk_fec 0.200 / 0.100 ns | own clock check on the hand-off SPEF with fill |
+| insertion delay, slow / fast | 2.7 ns | clk_dsp 2.277 / 0.942 ns, clk_fec 2.026 / 0.845 ns | own clock check |
 | SRAM clock pins, BIST clock pins included | each BIST clock pin on its port's leaf net | clk_dsp 14, clk_fec 8, every pair on one net | own clock check |
-| die area | at most 4,283,000 um2 | 4,242,282 um2 (2,059.68 um a side) | outline script, own utilization check |
-| utilization, routed | 52% +/- 0.5 points | 52.20% | own utilization check |
-| DRC, extra rules | clean, no waiver | not run on square-8 (square-7's run was stopped unfinished when square-8 replaced it) | `signoff/bbrx_extra_drc.toml -D variant=-square` |
-| scan chains | 12 of at most 700, one domain each | 12 chains of 523 to 591 flops | placement log |
-| cells, routed | as for the 2:1 block | 48,552 | own utilization check |
-| own checks on the final netlist, receive-only and self-test power | as for the 2:1 block | square-7 passed all but the self-test power at 84bb4aa (14.29 mW receive only); on square-8 the controllers, reset, scan shift, utilization and clock checks passed, the rest had not ended | own checks |
+| die area | at most 4,283,000 um2 | 4,242,282 um2 (2,059.68 um a side), goals 2 of 2 pass | record run |
+| utilization, routed | 52% +/- 0.5 points | 52.21%, densest region 0.542; the strip east of the symbol buffers 0.000 and the north-west 0.015 | own utilization check |
+| layer density after fill | the kit's density rules | Activ 35.71%, Metal1 to Metal5 39.03 to 45.17%, TopMetal1 31.86%, TopMetal2 36.75%, every 800 um Metal2 window at least 25%; drc 3 of 3 pass | record run |
+| DRC, extra rules | clean, no waiver | drc 3 of 3 pass (8,826 s) | `signoff/bbrx_extra_drc.toml -D variant=-square` on the record build's GDS |
+| power, workload activity, typical | at most 63 mW | 43.59 mW by sign-off | record run |
+| static IR drop, each rail | 3% | VDD 0.059%, VSS 0.056% | record run |
+| electrical, clocks, LVS, routing, antenna | clean | 28 of 28, 27 of 27, 13 of 13, 6 of 6 (0 router violations), 1 of 1 | record run |
+| scan chains | 12 of at most 700, one domain each | 12 chains of 523 to 591 flops | placement log, own scan shift check |
+| cells, routed | as for the 2:1 block | 48,554 | record run (placement) |
+| own checks | as for the 2:1 block | every one passes in `make OUTLINE=square signoff` at 7403609: controllers, four-state reset, scan shift, utilization, clock trees, both long runs, gated share 96.7% (lowest unit 81.7%, FIFO), scan_en 7.45 ns, receive-only power 13.25 mW, self-test power 85.30 mW (derived IR drop VDD 0.116%, VSS 0.110%), 77 fault runs on the RTL and the final netlist, the self-test cases and the unit-bench mutants | own checks |
 
 ## Closed and open
 
@@ -157,56 +167,64 @@ Closed:
   leaf nets, and the integration notes' test program
 - route-22 on the re-derived 2:1 die, whose whole sign-off with `--record` ends in SIGNOFF PASS with
   every own check passing, with clk_dsp's insertion back under release 1.1's after the tree stage's
-  change
+  change, and the kit's extra DRC rules passing on its GDS
+- square-10 on the re-derived square die, whose whole sign-off with `--record` from a clean checkout
+  ends in SIGNOFF PASS, after the final stage's second slew repair and the square's Metal2 fill rules
+- the self-test's cases of the interface that the bench leaves out, its test length counted at the
+  BIST enables (12,294 cycles to DONE, as specified) and an assertion on the FIFO lock's handshake, in
+  an own testbench on the RTL (`make -f tools/checks.mk mbist-cases`), each with a fail demo
+- every unit testbench, fail demo and unit synthesis target run again on release 1.5's RTL, after
+  their file lists and testbenches were brought up to the self-test's ports, and the four sign-off
+  survivors that unit benches catch caught again there (`unit-mutants`)
 - the findings R-7 to R-14, DR-20 to DR-26, DR-28 to DR-30 and DR-32 to DR-49 of the design review
 
 Open:
 
-- The square is not signed off at release 1.5. Square-7's record run failed sign-off's electrical
-  check (a clk_dsp trunk repeater driving 13 taps, limit 8). Square-8, built after the fix (3049b5a),
-  failed the same group on one pin's slew at slow (`u_fft.g_bank[1]` A_DIN[17], 0.624 ns against
-  0.595 ns), which the flow's own extraction sees within the limit; its other groups passed as far as
-  the run had gone (`runs/release_1.5.rst`). The next step is a slew margin in the final stage's repair
-  for the square. Its release run was not run. Square-8's hold on the router's extraction with fill is
-  +0.002 ns (shift, scan_clk, fast), the thinnest margin of this release. Release 1.4's square-1
-  stays signed off at dcd0e7a.
-- The kit's extra DRC rules have no result on release 1.5's layouts. The run on route-22's GDS, beside
-  the sign-off runs, had not ended after 9,349 s when its KLayout process was killed by mistake while
-  the obsolete run on square-7's GDS was being stopped (`klayout exited with -9`). A second run on
-  route-22's GDS was started at the end of this release's time, and none on square-8's. The main rules
-  with the density deck pass in sign-off on route-22.
-- CI took 27 minutes 45 seconds at 6f42dc6 beside the 2:1 record run, over the 20 minutes aimed at,
-  24 of them in sign-off's mutant check with twelve bench runs; it passed.
+- Square-10's hold on the router's extraction with fill is +0.002 ns (shift, scan_clk, fast), the
+  thinnest margin of this release, and its Activ density 35.71% against the kit's 35% minimum.
+  Sign-off's hold without fill is +0.099 ns.
+- Three record runs of the square failed before square-10's. Square-7's failed sign-off's electrical
+  check on a clk_dsp trunk repeater driving 13 taps (limit 8), square-8's on one SRAM data pin's slew (0.624 ns against
+  0.595 ns), and square-9's on the kit's Metal2 density in two 800 um windows (24.4% against 25%).
+  Each was fixed in the flow for the square, with route-22 rebuilt byte for byte each time
+  (`runs/release_1.5.rst`). The flow's route reports still print no slew, capacitance or fanout; the
+  final stage's log lists what is left over its limits.
+- CI took 20 minutes 27 seconds at 29cbba4, beside the 2:1 block's own checks, just over the 20
+  minutes aimed at; it passed.
 - Sign-off's extraction leaves out the metal fill: the filled and the unfilled DEF give it the same
   parasitics, so its slack is that without fill. Tried again with sign-off 1.6d on release 1.3's first
   layout and on square-1 (423.158 pF of wire at slow either way), with the same result. The item stands
   in `signoff/pending` with a reason that starts with 'tool:'. The flow's route reports, on the router's
   extraction, which does see the fill, stand in for it: worst setup +0.260 ns and hold +0.090 ns on
-  route-22, +0.237 ns and +0.002 ns on square-8, in every mode at slow and fast.
+  route-22, +0.289 ns and +0.002 ns on square-10, in every mode at slow and fast.
   On route-22 sign-off's parasitics check read 492.272 pF of wire at slow both on the final DEF and
-  on a copy without its fill section (sign-off 1.6d).
+  on a copy without its fill section, and on square-10 519.408 pF with the same slow SPEF either way
+  (sign-off 1.6d).
 - Release 1.4's first square record run failed sign-off's gatesim by time-out: two seeds of
   failed_writes on the final netlist, which need about 1,040 s of CPU time against the 20-minute time-out, ran out of it
   beside other runs. Sign-off's time-outs are now doubled (`patience = 2`) for both outlines, and the
   second run is the record. The 2:1 block's release 1.3 runs passed that check with 17 to 19 minutes of
   wall time. The own receive-only power run, 4 minutes alone, came within a minute of its 30-minute
   time-out on a loaded machine.
-- The self-test's weaknesses: the handshake of the FIFO lock has no assertion, and the runs see only
-  its outcome; the bench bounds a test's length by its polls (to ranges 300 to 500 cycles wide) rather
-  than counting it; faults between the two ports of a FIFO macro in one cycle, data retention and the
-  macros' internal BIST multiplexers are not tested by design (specification, Faults detected). These
-  cases of the interface's table are not run: a start written while its domain is in reset or
-  reloads, the domain's own reset one cycle before DONE, DSP_ENABLE set during a test or in the cycle
-  of the grant, FEC_ENABLE or a DEC_CMD start during a FEC test, a FEC start in the cycle in which a
-  decode enters the queue, a FEC test waiting while DSP_ENABLE is set, and a start lost to a ring
-  reset. The fault runs use one aggressor and victim a fault and macro, clear the array before each
-  case, and place no fault in the self-test's own logic, which only the mutants reach.
+- The self-test's weaknesses: faults between the two ports of a FIFO macro in one cycle, data
+  retention and the macros' internal BIST multiplexers are not tested by design (specification,
+  Faults detected). The own cases testbench runs on the RTL only, its lock assertion reads the lock's
+  internal request flop by name, and two meetings of the interface's table (DSP_ENABLE in the cycle of
+  the grant, a FEC start in the cycle in which a decode enters the queue) could not be forced to the
+  cycle: the ring delivers one register a round, so they were run 9 to 18 cycles away. Not run: a
+  start meeting an automatic pair as it enters the queue, FEC_ENABLE set while a FEC test waits, and
+  the FIFO's pointers read after a test. Decodes after a test are checked on their first 300 words in
+  that testbench. The fault runs use one aggressor and victim a fault and macro, clear the array
+  before each case, and place no fault in the self-test's own logic, which only the mutants reach.
+- The unit benches leave the self-test's new unit outputs unconnected and do not check them, and no
+  unit test covers the BIST capture terms added to the gate enables. Several unit fail demos accept
+  any failure rather than the one they aim at (`doc/verification.rst`, Release 1.5's RTL).
 - The self-test's power is measured one domain at a time, since the FIFO lock never lets both run,
   and the figure for both is a bound (the two windows less the idle block). The IR margin at that power
   is derived from sign-off's drop in proportion to power, not analysed.
 - On the square, the strip east of the symbol buffers and the north-west corner took almost no cells
-  (densities 0.000 and 0.042), so the core is larger than the cells need; the specification holds the
-  outline at the 2:1 die's utilization. The plan's IR estimate for a grid fed from its ring alone is not
+  (densities 0.000 and 0.015 on square-10), so the core is larger than the cells need; the
+  specification holds the outline at the 2:1 die's utilization. The plan's IR estimate for a grid fed from its ring alone is not
   tested by sign-off, which feeds it from every TopMetal2 pin shape.
 - A mark outlives a change of NUM_SLOTS, so a slot that firmware keeps above NUM_SLOTS for replays stays
   marked until the decoder's reset, whatever is written into it (DR-27). The interface tells firmware to
@@ -218,7 +236,7 @@ Open:
   the outcome rests on the registered use bits. The first-cycle read of FAILED_SLOTS after rst_fec_n
   accepts either value, as the interface allows during the reload.
 - The global route's gate passes an edge over the capacity booked for the detailed router when the
-  router still has free tracks on it: route-22 has one such edge and square-7 two, and the detailed
+  router still has free tracks on it: route-22 has one such edge and square-10 three, and the detailed
   router closed every net there.
 - Sign-off's power figure takes each SRAM's access energy from the product of pin duties, which
   understates the SRAMs whose read enable rises only with the memory enable: counted from the reads and
@@ -234,8 +252,8 @@ Open:
   and sign-off did not prove it equivalent. `axi_master.sv:293` and `frame_slots.sv:167` change no
   output either. The ring link's early start (`cfg_tx.sv:104`), the framer's (`framer.sv:183`) and the
   Viterbi decoder's (`viterbi_traceback.sv:145`) gating mutants and the estimator's packer mutant
-  (`chest_packer.sv:58`) failed unit benches on release 1.4's RTL; those unit runs were not repeated
-  on release 1.5's RTL (`doc/verification.rst`). The five mutants that the draw took from the
+  (`chest_packer.sv:58`) fail their unit benches on release 1.5's RTL (`unit-mutants`, among the own
+  checks); sign-off, which runs only the bench, still counts them as survivors. The five mutants that the draw took from the
   self-test's logic were caught by mbist_resets or proved equivalent.
 - The bench's twelve runs take 159 s in sign-off's bench check against the 40 s that it advises, so
   its gate-level and mutant checks take over an hour each; the failed_writes run needs two whole
@@ -257,10 +275,9 @@ Open:
 make test
 ```
 
-CI runs it through `.ci/run` (27 minutes 45 seconds from a fresh clone with an empty HOME at 6f42dc6,
-beside the 2:1 block's record run and the square's layout, 24 minutes of it the mutants, over the 20
-minutes aimed at; 18 minutes 58 seconds at 5f37246 for release 1.4; the later commits change no file
-that `make test` reads, since `flow/cts.tcl` and `tools/checks.mk` are outside its stages): the sign-off's lock, design, bench, coverage and mutant checks, the
+CI runs it through `.ci/run` (20 minutes 27 seconds from a fresh clone with an empty HOME at 29cbba4,
+beside the 2:1 block's own checks; 27 minutes 45 seconds at 6f42dc6 beside a record run; the later
+commits change only documents): the sign-off's lock, design, bench, coverage and mutant checks, the
 flow through placement with its timing in every mode, the floorplan check, the equivalence of the placed
 netlist with the RTL (in two steps through the synthesized netlist, `runs/equivalence.rst`), the early
 sign-off run on the placed DEF, and then the square derivative's floorplan and placement with its timing
@@ -273,8 +290,8 @@ make signoff
 builds every stage from a clean checkout to the GDS and the views, runs the whole sign-off in all three
 modes at the slow, typical and fast corners and then the own checks (`doc/own_checks.rst`): the
 controllers, scan shift, four-state reset, utilization, clock trees, the two long top-level runs, the gated
-share, the scan_en distribution, the receive-only and self-test power and the self-test's fault runs. It
-runs outside CI. The layout repeats exactly at a fixed thread count: release 1.5's 2:1 block was built
+share, the scan_en distribution, the receive-only and self-test power, the self-test's fault runs and
+its cases testbench, and the unit-bench mutants. It runs outside CI. The layout repeats exactly at a fixed thread count: release 1.5's 2:1 block was built
 with
 
 ```
@@ -291,12 +308,12 @@ make OUTLINE=square signoff
 ```
 
 does the same for the square derivative in `build/bbrx-square`, with the 2:1 build's synthesis, and
-judges it as `bbrx-square` (`signoff run signoff/bbrx.toml -D variant=-square`). At release 1.5 its
-layout and own checks were run first, beside the 2:1 block's record run, and its whole sign-off after
-that (`runs/release_1.5.rst`).
+judges it as `bbrx-square` (`signoff run signoff/bbrx.toml -D variant=-square`). Square-10 was built
+that way from an empty build folder at 7403609, after `make CPUS=0-3,12-14 THREADS=7 synth`; its
+sign-off took 58 minutes beside the extra DRC runs.
 
-The kit's extra DRC rules run apart from them, for about an hour each (add `-D variant=-square` for the
-square):
+The kit's extra DRC rules run apart from them, for one and a half hours or more each (add
+`-D variant=-square` for the square):
 
 ```
 signoff run signoff/bbrx_extra_drc.toml --only drc --out build/so_extra_drc
