@@ -514,6 +514,10 @@ On square-7 it ran before the square's sign-off report existed and failed for wa
 
   mbist_power: FAIL: no file build/bbrx-square/signoff/report.json
 
+In the checkout of route-22's record run, pulled to 9030828, the flow rebuilt route-22's final DEF
+byte for byte, and ``make checks`` passed every own check there in 66 minutes, the self-test power
+(86.83 mW, with the record run's report), the self-test cases and the unit-bench mutants included.
+
 ``make OUTLINE=square signoff`` ran square-10's own checks after its record run, in the clean checkout
 of 7403609, with the two checks added since route-22's run (the self-test cases testbench and the
 unit-bench mutants, both on the RTL). Every one passed, and the make ended with status 0.
@@ -616,5 +620,4 @@ What failed or went unchecked
   sign-off: several did not build or failed on floating self-test inputs, and were corrected
   (verification notes, Release 1.5's RTL). The design was not changed.
 - The 2:1 block's own checks at 84bb4aa did not include the self-test cases testbench or the unit-bench
-  mutants, which came later. Both run on the RTL alone, which is the same for both outlines, and
-  passed in square-10's own checks.
+  mutants, which came later. Both passed on route-22 at 9030828 and in square-10's own checks.

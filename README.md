@@ -28,7 +28,9 @@ the layout, the runs and the figures in `runs/release_1.5.rst`.
   of 84bb4aa, `make signoff` (with `SIGNOFF_ARGS="--record -j 8"` and the thread counts of
   `runs/release_1.5.rst`) builds it and its whole sign-off ends in SIGNOFF PASS (28 passed). Every own
   check passed there except the self-test power, whose runs compiled the fault testbench, since two
-  make includes used one variable name; with that fixed (15e4122) it passes on the same build.
+  make includes used one variable name; with that fixed (15e4122) it passes on the same build. At
+  9030828, in the checkout of that record run, route-22 rebuilt byte for byte and `make checks` passed
+  every own check, the self-test cases and the unit-bench mutants added since included.
   The release run (`signoff run signoff/bbrx.toml --release -j 9`) on the same build ends
   in SIGNOFF PASS (29 passed, record 16 of 16). Every later commit rebuilds its final DEF byte for
   byte (sha256 297b8f5c), and the kit's extra DRC rules pass on its GDS.
