@@ -92,7 +92,9 @@ module axi_master (
 
   assign entry_busy = aw_pending || w_pending;
   assign retire = entry_busy && (!aw_pending || m_axi_awready) && (!w_pending || m_axi_wready);
-  assign wr_ready = fec_open && (write_outstanding < 8'(WRITE_LIMIT)) && (!entry_busy || retire);
+  // The write in the entry counts against the limit before its retire adds it to the count.
+  assign wr_ready = fec_open && (write_outstanding < 8'(WRITE_LIMIT) - {7'd0, entry_busy})
+                    && (!entry_busy || retire);
   assign wr_idle = !entry_busy;
   assign b_fire = m_axi_bvalid && m_axi_bready;
   assign b_error = b_fire && (m_axi_bresp != 2'b00);

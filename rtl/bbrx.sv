@@ -124,7 +124,6 @@ module bbrx #(
   // ---------------------------------------------------------------------------
 
   logic port_rst_dsp_n;
-  logic port_rst_fec_n;
   logic crossing_rst_n;
 
   // unit resets
@@ -149,20 +148,14 @@ module bbrx #(
     .rst_out_n (rst_ring_sync_n)
   );
 
-  // Port registers are cleared on a clock edge, so that the pins never
-  // change between edges.
+  // The sample port register clears on a clock edge. The AXI and stream slices
+  // take the unit reset instead: AXI4 wants every valid low while ARESETn is low,
+  // and a pulse can span a single clk_fec edge.
   reset_edge_sync u_port_rst_dsp (
     .clk       (clk_dsp_root),
     .rst_in_n  (rst_dsp_n),
     .test_mode (test_mode),
     .rst_out_n (port_rst_dsp_n)
-  );
-
-  reset_edge_sync u_port_rst_fec (
-    .clk       (clk_fec_root),
-    .rst_in_n  (rst_fec_n),
-    .test_mode (test_mode),
-    .rst_out_n (port_rst_fec_n)
   );
 
   // The FIFO flushes on either fast reset and synchronizes it into each side.
@@ -757,7 +750,7 @@ module bbrx #(
     .WIDTH (49)
   ) u_slice_aw (
     .clk     (clk_fec_root),
-    .rst_n   (port_rst_fec_n),
+    .rst_n   (rst_fec_sync_n),
     .scan_en (scan_en),
     .s_valid (axi_awvalid),
     .s_data  ({axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst}),
@@ -771,7 +764,7 @@ module bbrx #(
     .WIDTH (73)
   ) u_slice_w (
     .clk     (clk_fec_root),
-    .rst_n   (port_rst_fec_n),
+    .rst_n   (rst_fec_sync_n),
     .scan_en (scan_en),
     .s_valid (axi_wvalid),
     .s_data  ({axi_wdata, axi_wstrb, axi_wlast}),
@@ -785,7 +778,7 @@ module bbrx #(
     .WIDTH (6)
   ) u_slice_b (
     .clk     (clk_fec_root),
-    .rst_n   (port_rst_fec_n),
+    .rst_n   (rst_fec_sync_n),
     .scan_en (scan_en),
     .s_valid (m_axi_bvalid),
     .s_data  ({m_axi_bid, m_axi_bresp}),
@@ -799,7 +792,7 @@ module bbrx #(
     .WIDTH (49)
   ) u_slice_ar (
     .clk     (clk_fec_root),
-    .rst_n   (port_rst_fec_n),
+    .rst_n   (rst_fec_sync_n),
     .scan_en (scan_en),
     .s_valid (axi_arvalid),
     .s_data  ({axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst}),
@@ -813,7 +806,7 @@ module bbrx #(
     .WIDTH (71)
   ) u_slice_r (
     .clk     (clk_fec_root),
-    .rst_n   (port_rst_fec_n),
+    .rst_n   (rst_fec_sync_n),
     .scan_en (scan_en),
     .s_valid (m_axi_rvalid),
     .s_data  ({m_axi_rid, m_axi_rdata, m_axi_rresp, m_axi_rlast}),
@@ -827,7 +820,7 @@ module bbrx #(
     .WIDTH (33)
   ) u_slice_dec (
     .clk     (clk_fec_root),
-    .rst_n   (port_rst_fec_n),
+    .rst_n   (rst_fec_sync_n),
     .scan_en (scan_en),
     .s_valid (stream_valid),
     .s_data  ({stream_data, stream_last}),
@@ -838,8 +831,8 @@ module bbrx #(
   );
 
   // A frame's decode ends when the pins take its last word.
-  always_ff @(posedge clk_fec_root or negedge port_rst_fec_n) begin
-    if (!port_rst_fec_n) begin
+  always_ff @(posedge clk_fec_root or negedge rst_fec_sync_n) begin
+    if (!rst_fec_sync_n) begin
       dec_last_accepted <= 1'b0;
     end else begin
       dec_last_accepted <= dec_valid & dec_ready & dec_last;

@@ -59,7 +59,8 @@ module deint (
   logic        emit;
   logic        bad_sequence;
   logic        cut_frame;
-  logic        cut_held;                   // a cut taken in DECIDE, kept while its writes drain
+  logic        cut_held;                   // a cut taken, kept while its writes drain
+  logic        cut_idle;                   // FEC_ENABLE fell with a frame open and no word taken
   logic        last_word_of_frame;
   logic        writes_drained;
   logic [3:0]  soft_value;
@@ -103,6 +104,7 @@ module deint (
 
   assign bad_sequence = tag_row ? (row_words != 6'(WORDS_PER_ROW)) : (row_words == 6'(WORDS_PER_ROW));
   assign cut_frame = in_frame && (!cfg_fec_enable || tag_frame || tag_lost || bad_sequence);
+  assign cut_idle = (state == IDLE) && !word_take && in_frame && (!cfg_fec_enable || cut_held);
   assign last_word_of_frame = (row == 9'(LAST_ROW)) && (row_words == 6'(WORDS_PER_ROW));
   assign emit = (state == EMIT) && advance;
   assign writes_drained = !s1_valid && !s2_valid && !s3_valid && !s4_valid && wr_idle;
@@ -117,10 +119,11 @@ module deint (
   end
 
   // WORD STATE MACHINE
-  // Outside IDLE something moves on most cycles. In IDLE only a word, or the
-  // clearing of the frame_close pulse that DRAIN leaves, changes a register.
+  // Outside IDLE something moves on most cycles. In IDLE only a word, a cut
+  // while FEC_ENABLE is low, or the clearing of the frame_close pulse that
+  // DRAIN leaves, changes a register.
   assign word_take = rd_valid & rd_ready;
-  assign control_load = word_take | (state != IDLE) | frame_close;
+  assign control_load = word_take | (state != IDLE) | frame_close | cut_idle;
 
   clock_gate u_control_gate (
     .clk         (clk),
@@ -153,6 +156,16 @@ module deint (
         IDLE: begin
           if (word_take) begin
             state <= DECIDE;
+          end else if (cut_idle) begin
+            // FEC_ENABLE fell between words: the frame is cut as in DECIDE, and
+            // the cut is held in case FEC_ENABLE rises during the wait.
+            if (event_ready && writes_drained) begin
+              frame_close <= 1'b1;
+              in_frame <= 1'b0;
+              cut_held <= 1'b0;
+            end else begin
+              cut_held <= 1'b1;
+            end
           end
         end
 

@@ -23,6 +23,7 @@ module ring_node #(
 
   logic        in_valid_q;
   logic [7:0]  in_data_q;
+  logic        in_sampled;    // in_valid_q holds a value taken from the pin
   logic [2:0]  position;      // byte position of in_data_q in its packet, 7 past the end
   logic        armed;
   logic        addressed;
@@ -57,6 +58,10 @@ module ring_node #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    in_sampled <= !clear;
+  end
+
   // PACKET POSITION
   always_ff @(posedge clk) begin
     if (clear || !in_valid_q) begin
@@ -66,12 +71,13 @@ module ring_node #(
     end
   end
 
-  // The node opens once the shadows are in effect and the input has been idle,
-  // so the first byte it takes is always a header.
+  // The node opens once the shadows are in effect and the pin has been seen
+  // idle, so the first byte it takes is always a header. The cleared port
+  // register of the cycle after the clear was never sampled and does not count.
   always_ff @(posedge clk) begin
     if (clear) begin
       armed <= 1'b0;
-    end else if (ready && !in_valid_q) begin
+    end else if (ready && in_sampled && !in_valid_q) begin
       armed <= 1'b1;
     end
   end
