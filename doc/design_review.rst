@@ -80,9 +80,10 @@ name route-14 on release 1.2.
        takes a data byte as a header. An asynchronously cleared ring_out_valid can change within the
        next node's setup window.
      - serious
-     - The node clears on a clock edge and takes nothing until its input has been idle for one cycle.
-       Packets are separated by an idle cycle, and only a packet of exactly six bytes writes.
-     - reset_ring, ring, ``make -f tools/ring.mk unit-ring``
+     - The node clears on a clock edge and takes nothing until it has sampled its input idle for one
+       cycle, the cleared input register of the cycle after the clear not counting. Packets are
+       separated by an idle cycle, and only a packet of exactly six bytes writes.
+     - reset_ring, ring, ring_reset_packet, ``make -f tools/ring.mk unit-ring``
      - passed
    * - DR-6
      - A ready input registered under its pin reaches the W registers two cycles late, so a beat is
@@ -131,8 +132,8 @@ name route-14 on release 1.2.
      - The stream's consumer does not learn of a decoder reset, and a frame cut after word 1,000 runs
        into the next one.
      - minor
-     - dec_valid falls on a clock edge, and the consumer takes rst_fec_n (integration notes).
-     - reset_fec
+     - dec_valid falls with rst_fec_n, and the consumer takes the same reset (integration notes).
+     - reset_fec, reset_fec_short
      - passed
    * - DR-12
      - The plan did not say what the SoC's AXI interconnect must do on rst_fec_n.
@@ -175,8 +176,9 @@ name route-14 on release 1.2.
        register captures a half-cleared shadow. A ring flop cleared just before its edge can likewise
        send a full-length packet with a wrong last byte.
      - serious
-     - Every reset that clears crossing state or ports in a running domain asserts on a clock edge of
-       that domain. The ring's link ends stop capturing before their toggles are cleared, and the ring's
+     - Every reset that clears crossing state, the sample port or the ring in a running domain asserts
+       on a clock edge of that domain. The AXI and stream slices clear with rst_fec_n instead, as AXI4
+       asks, and the logic that reads them is in the same reset. The ring's link ends stop capturing before their toggles are cleared, and the ring's
        node and shadows clear synchronously.
      - reset_ring (ring_out_valid low from the third edge of the reset), ``make -f tools/infra.mk
        unit-xfifo``, ``make -f tools/ring.mk unit-ring``, sign-off's crossings check (reset scheme)
@@ -361,12 +363,13 @@ name route-14 on release 1.2.
        block counts it, marks slot 0, and its count of outstanding writes wraps, which stops the
        receiver's writes until the next reset.
      - minor
-     - None in the RTL: the interconnect takes the same reset, and the interface now says that no
-       response to a request from before the reset may reach the block after it and that the outcome
-       of one that does is not specified.
-     - interface, Resets
-     - open as stated; the bench's mark_clear run stops the receiver's writes before its 1 ns decoder
-       reset, so the case is not simulated as a pass
+     - The AXI outputs fall as rst_fec_n falls, so no request is offered at an edge where an
+       interconnect on the same reset is out of reset. The interface says that no response to a
+       request from before the reset may reach the block after it and that the outcome of one that
+       does is not specified.
+     - interface, Resets, bench run reset_fec_short
+     - closed for an interconnect on the same reset; a response that an interconnect returns after
+       the reset anyway is outside the interface and is not simulated
    * - DR-26
      - A copy with use 0 used to mean a slot already freed, and no decode ran with neither copy. With a
        marked complete copy, if the slots were freed by the use bits or the read-back never signalled

@@ -164,10 +164,13 @@ need no synchronizer outside the block. Each pin feeds up to three resets inside
 
 - the unit reset (``reset_sync``), which asserts at once and releases two edges of the domain's clock
   after the pin rises;
-- the port reset (``reset_edge_sync``), which asserts and releases on clock edges, so that no pin
-  changes between edges, and releases one edge after the unit reset;
+- the port reset of the sample port register (``reset_edge_sync``), which asserts and releases on
+  clk_dsp edges and releases one edge after the unit reset;
 - the FIFO's flush, which either fast reset starts and each side of the FIFO takes through a reset of
-  its own clock edges.
+  its own clock edges, so it needs both fast clocks.
+
+The AXI and stream slices take the unit reset of clk_fec, so their valid and ready outputs fall as
+soon as rst_fec_n falls.
 
 .. list-table::
    :header-rows: 1
@@ -181,15 +184,17 @@ need no synchronizer outside the block. Each pin feeds up to three resets inside
        third clk_dsp edge. The FIFO is flushed on both sides, and the decoder domain drops words up to
        the next frame start. The settings of the domain are reloaded from the ring before the sample
        port opens again.
-     - clk_dsp must run while the pin is low and after it rises, because the port register clears and
-       the release ends on clock edges. The sample source needs no reset, since samples are ignored
+     - clk_dsp and clk_fec must both run while the pin is low and for at least 10 cycles of each after
+       it rises, because the port register, the release and the FIFO's flush move on clock edges. The sample source needs no reset, since samples are ignored
        while the domain is closed. Firmware needs control of this pin for the estimator (Firmware
        duties).
    * - rst_fec_n
-     - The decoder domain resets at once. The AXI slices and the stream slice clear on the second or
-       third clk_fec edge, so every valid and ready output falls on an edge. Every slot is freed and
-       the decode queue emptied. Settings are reloaded before the AXI port and the FIFO reader open.
-     - clk_fec must run while the pin is low and after it rises. The pin is the ARESETn of the AXI4
+     - The decoder domain resets at once. The AXI slices and the stream slice clear as the pin falls,
+       so every valid and ready output falls asynchronously and is low at each clk_fec edge up to the
+       second after the pin rises. Every slot is freed and the decode queue emptied. Settings are
+       reloaded before the AXI port and the FIFO reader open.
+     - clk_fec and clk_dsp must both run while the pin is low and for at least 10 cycles of each after
+       it rises, because the release and the FIFO's flush move on clock edges. The pin is the ARESETn of the AXI4
        master port and the reset of the decoded stream, so the interconnect port and the stream's
        consumer must take the same reset. The interconnect must complete or abort every burst that the
        reset cuts, so that no response to a transaction issued before the reset reaches the block
@@ -355,8 +360,9 @@ slot or mark changes. The estimator starts its reference estimates afresh from t
 after rst_dsp_n, so the reference polarity rule of Firmware duties applies to the first symbol after
 the test as well.
 
-A FEC test waits without limit while CTRL.DSP_ENABLE is set or clk_dsp is stopped, and only rst_fec_n
-ends that wait, so both PLL clocks must run for the test even when only the FEC domain is started.
+A FEC test waits without limit while CTRL.DSP_ENABLE is set or clk_dsp is stopped, so both PLL clocks
+must run for the test even when only the FEC domain is started. The wait ends when clk_dsp runs again
+with DSP_ENABLE clear, and the test then runs, or by rst_fec_n with both clocks running.
 
 Pins
 ====

@@ -527,7 +527,7 @@ cycles after it arrives. A packet for another node, or one whose done bit is alr
 unchanged. A packet with this node's ID and done clear is answered on its way through:
 
 - Byte 1 leaves with done set, error set when the address is not mapped or a write meets a read-only
-  register, and bits 7 and 4:0 unchanged.
+  register and clear otherwise, and bits 7 and 4:0 unchanged. The request's own error bit is ignored.
 - For a read, bytes 2 to 5 leave replaced by the register's value, which is taken in the cycle in which
   byte 1 is seen, so the 32 bits are always one consistent value. An unmapped address reads 0.
 - For a write, bytes 2 to 5 pass unchanged. The register is written in the cycle after the last byte,
@@ -604,19 +604,19 @@ Each counter is 16 bits and stops at 0xFFFF.
 
    0x00, ID, 31:0, ID, RO, 0x0BB50002, none, "block identity and revision, a constant (0x0BB50001 up to release 1.4)"
    0x01, CTRL, 0, DSP_ENABLE, RW, 0, rst_ring_n, lets samples in (clk_dsp)
-   0x01, CTRL, 1, FEC_ENABLE, RW, 0, rst_ring_n, lets soft bits be stored (clk_fec)
+   0x01, CTRL, 1, FEC_ENABLE, RW, 0, rst_ring_n, lets soft bits be stored (clk_fec). Commanded and queued decodes run whatever its value.
    0x01, CTRL, 2, AUTO_DECODE, RW, 0, rst_ring_n, queues a decode for every stored pair (clk_fec)
    0x02, NCO_FREQ, 31:0, NCO_FREQ, RW, 0, rst_ring_n, phase step per sample with 2^32 a turn. Taken at sample 0 of every symbol.
    0x03, SYM_OFFSET, 11:0, SYM_OFFSET, RW, 0, rst_ring_n, samples skipped after the sample port opens. Taken while the port is closed.
    0x04, FRAME_ALIGN, 8:0, FRAME_ALIGN, RW, 0, rst_ring_n, row number. Every write gives it to the next symbol that starts.
-   0x05, SOFT, 3:0, SOFT_SHIFT, RW, 0, rst_ring_n, soft-bit scaling 2^-(12 + SOFT_SHIFT). Taken at the start of each symbol.
-   0x05, SOFT, 5:4, SMOOTH, RW, 0, rst_ring_n, reference smoothing 2^-SMOOTH. Taken at the start of each symbol.
+   0x05, SOFT, 3:0, SOFT_SHIFT, RW, 0, rst_ring_n, soft-bit scaling 2^-(12 + SOFT_SHIFT). Taken when the estimator starts each symbol, after its FFT.
+   0x05, SOFT, 5:4, SMOOTH, RW, 0, rst_ring_n, reference smoothing 2^-SMOOTH. Taken when the estimator starts each symbol, after its FFT.
    0x06, FEC_MODE, 5:0, PUNCT, RW, 0x1F, rst_ring_n, bit k keeps output k mod 3 of step k div 3 of each pair of trellis steps. Taken at the start of each decode.
    0x06, FEC_MODE, 11:8, MODE, RO, 1, none, "service mode, 1 for MP1, the only one. A write to these bits is ignored without an error."
-   0x07, DRAM_BASE, 31:0, DRAM_BASE, RW, 0, rst_ring_n, byte address of slot 0. Bits 6:0 read back as written but are taken as 0.
-   0x08, SLOT_STRIDE, 31:0, SLOT_STRIDE, RW, 0, rst_ring_n, "bytes between slots, at least 365,440 (0x00059380). Bits 6:0 are taken as 0."
-   0x09, SLOTS, 2:0, NUM_SLOTS, RW, 0, rst_ring_n, slots 0 to NUM_SLOTS - 1 take received frames
-   0x09, SLOTS, 5:4, DIV_DELAY, RW, 0, rst_ring_n, "diversity delay D in frames, 0 for decoding every frame alone"
+   0x07, DRAM_BASE, 31:0, DRAM_BASE, RW, 0, rst_ring_n, byte address of slot 0. Bits 6:0 read back as written but are taken as 0. Taken at each frame start for that frame's writes and at each decode start for its reads.
+   0x08, SLOT_STRIDE, 31:0, SLOT_STRIDE, RW, 0, rst_ring_n, "bytes between slots, at least 365,440 (0x00059380). Bits 6:0 read back as written but are taken as 0. Taken at each frame start for that frame's writes and at each decode start for its reads."
+   0x09, SLOTS, 2:0, NUM_SLOTS, RW, 0, rst_ring_n, slots 0 to NUM_SLOTS - 1 take received frames. Taken at each frame start.
+   0x09, SLOTS, 5:4, DIV_DELAY, RW, 0, rst_ring_n, "diversity delay D in frames, 0 for decoding every frame alone. Taken at every frame end. Firmware changes it only while FEC_ENABLE is clear."
    0x0A, DEC_CMD, 2:0, SLOT_A, RW, 0, rst_ring_n, first slot of a commanded decode
    0x0A, DEC_CMD, 6:4, SLOT_B, RW, 0, rst_ring_n, second slot of a commanded decode
    0x0A, DEC_CMD, 8, USE_B, RW, 0, rst_ring_n, the commanded decode reads SLOT_B as copy B
@@ -808,7 +808,9 @@ Resets
 ======
 
 Each reset pin may be asserted alone, asynchronously, for any length. A 1 ns pulse is caught. The logic
-behind it releases two edges of its own clock after the pin rises.
+behind it releases two edges of its own clock after the pin rises. The FIFO's flush takes edges of both
+fast clocks, so clk_dsp and clk_fec must both run while either fast reset pin is low and for at least
+10 cycles of each after it rises.
 
 .. list-table::
    :header-rows: 1
@@ -820,22 +822,23 @@ behind it releases two edges of its own clock after the pin rises.
      - The framer, FFT and estimator reset at once. The sample port register clears on the second or third
        clk_dsp edge. Settings in clk_dsp return to their reset values and are reloaded from the shadows
        before the sample port opens again. SYM_DROPPED and FIFO_OVERFLOW restart from 0. The FIFO is
-       flushed on both sides. The decoder domain keeps running, cuts the frame it was storing (which
+       flushed on both sides, with both fast clocks running. The decoder domain keeps running, cuts the frame it was storing (which
        counts as missing) and takes nothing until the next frame-start word written after the flush.
    * - rst_fec_n
-     - The decoder domain resets at once. Every AXI valid and ready output and dec_valid fall on the
-       second or third clk_fec edge. Bursts in flight are abandoned, and the interconnect must complete or
+     - The decoder domain resets at once. Every AXI valid and ready output and dec_valid fall at once,
+       asynchronously as AXI4 allows, and are low at every clk_fec edge up to and including the second
+       edge after the pin rises, so no port offers or accepts a transfer while the domain is in reset.
+       Bursts in flight are abandoned, and the interconnect must complete or
        abort them, because it takes the same reset. A response
        to a request from before the reset must not reach the block after it, and the outcome of one
-       that does is not specified. A write that the AXI port offered in the edges before its outputs
-       fall belongs to that case. Every slot is freed, every complete flag and every
+       that does is not specified. Every slot is freed, every complete flag and every
        mark cleared and the decode queue emptied. FAILED_SLOTS, like every status copy, keeps its last
        value while the domain is in reset. Each round of the reload refreshes the copies, so during
        the reload a read returns either that last value or the cleared marks, and from the time
        STATUS.FEC_OPEN reads 1 it returns the cleared marks or marks set since. A decoded frame cut part way is not finished, and the stream's consumer
        takes the same reset. Settings in clk_fec are reloaded before the AXI port and the FIFO reader
-       open again. FRAMES_WRITTEN, FRAMES_DECODED, FRAMES_DROPPED and AXI_ERRORS restart from 0. The FIFO is flushed on both sides and the
-       words that the estimator delivers meanwhile are dropped without counting an overflow. Frames are
+       open again. FRAMES_WRITTEN, FRAMES_DECODED, FRAMES_DROPPED and AXI_ERRORS restart from 0. The FIFO is flushed on both sides, with both
+       fast clocks running, and the words that the estimator delivers meanwhile are dropped without counting an overflow. Frames are
        numbered again from the next frame start, so pairing starts afresh.
    * - rst_ring_n
      - The node and its shadows clear on a clk_ring edge (the assertion is synchronized too), so the

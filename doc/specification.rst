@@ -431,10 +431,14 @@ Resets
 
 Each domain has its own reset pin, asserted asynchronously and released after two edges of its clock.
 Three kinds of reset are derived from each pin, as the infrastructure notes below describe: the unit
-reset, the port reset that asserts and releases on clock edges, and the crossing reset of the FIFO. The
-ring's node, shadows and link ends are cleared by resets whose assertion is synchronized too.
+reset, the port reset of the sample port that asserts and releases on clock edges, and the crossing
+reset of the FIFO. The ring's node, shadows and link ends are cleared by resets whose assertion is
+synchronized too.
 
-While a domain is in reset its ports accept no transfer, and its outputs fall on a clock edge. On
+While a domain is in reset its ports accept no transfer and offer none. The AXI and stream outputs
+fall as rst_fec_n falls (AXI4 allows an asynchronous assertion), and the ring outputs on a clk_ring
+edge. Both fast clocks must run during either fast reset and for 10 cycles after it, because the
+FIFO's flush takes edges of both sides. On
 leaving reset a fast domain opens its ports only after every setting has been copied in again. The
 outcome of each reset alone, as seen at the ports and registers, is given in the interface document.
 Within the block it is:
@@ -1095,8 +1099,9 @@ started, the order is free and both tests run in full, one after the other. The 
 not behind the controllers' gates, since the grant must move while the DSP test is IDLE.
 
 A FEC test waits without a limit while DSP_ENABLE is set, rst_dsp_n is held or clk_dsp stops, and it
-holds every decode start meanwhile. The test program clears both enables first, WAITING shows the
-wait, and rst_fec_n ends it.
+holds every decode start meanwhile. The test program clears both enables first, and WAITING shows the
+wait. The wait ends when the DSP side grants the lock, or by rst_fec_n with both clocks running, since
+the FIFO's flush takes edges of both.
 
 After the test. The memories hold the checkerboard background of element 12. The FIFO was empty and
 its pointers are untouched. No counter, flag, slot or mark changes. At the DSP test's end the
@@ -1225,8 +1230,9 @@ Where the unit notes and the plan differ we follow the notes.
   responses before the next frame starts.
 - Ring reset. The plan reloaded settings only when a fast domain left reset. A ring reset now restores
   the reset values in both domains before the node accepts a packet.
-- Reset assertion. Resets that clear crossing state or ports in a running domain assert on a clock edge
-  as well as release, and the ring's link ends stop capturing before their toggles are cleared.
+- Reset assertion. Resets that clear crossing state, the sample port or the ring in a running domain
+  assert on a clock edge as well as release, and the ring's link ends stop capturing before their
+  toggles are cleared. The AXI and stream slices clear as rst_fec_n falls, as AXI4 asks of ARESETn.
 - FFT time. The transform takes 11,342 cycles, not the plan's 11,264, because each stage drains its
   pipeline.
 - Cell counts. In synthesis the framer came to 3,019 cells (plan 2,500), the FFT to 9,321 with its four

@@ -71,7 +71,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[allow]]
 what = "unread_input"
 names = ["m_axi_bid", "m_axi_rid"]
-reason = "the master uses one write ID and one read ID and never has two bursts of one direction open, so the response IDs carry nothing it needs"
+reason = "the master uses one write ID and one read ID, so AXI4 returns write responses and read beats in order and the response IDs carry nothing it needs"
 
 [[allow]]
 what = "unread_input"

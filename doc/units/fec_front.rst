@@ -102,13 +102,13 @@ dropped. The small tables (11 k0 mod 36 by row, V\ :sup:`-1`, and s) are in
 Each soft bit becomes one AXI write: AWLEN 0, AWSIZE 0, AWBURST INCR, AWID 0, address
 slot base + i, the sign-extended byte on all eight lanes and a one-hot WSTRB on the address's
 low three bits. AW and W are presented together from one register and leave independently.
-At most 240 writes are outstanding. BREADY is held high.
+At most 240 writes are outstanding, the one in the AXI entry counted. BREADY is held high.
 
 Frame slots
 ~~~~~~~~~~~
 
 Slot s starts at ``cfg_dram_base + s * cfg_slot_stride``. The low seven bits of both
-settings read as zero, so that every slot is aligned to 128 bytes and no 16-beat read burst
+settings are taken as zero, so that every slot is aligned to 128 bytes and no 16-beat read burst
 crosses a 4 KB boundary. A slot holds 365,440 bytes, so the stride must be at least that.
 
 * A frame start allocates the lowest free slot below ``cfg_num_slots``. With none free the
@@ -117,8 +117,8 @@ crosses a 4 KB boundary. A slot holds 365,440 bytes, so the stride must be at le
   no new frame start. The slot's complete flag is set once the write responses of all its
   writes have returned, and ``st_frame_written_inc`` pulses then.
 * A frame cut short (lost-data tag, a row of the wrong length, a frame start, or
-  ``cfg_fec_enable`` falling) frees its slot at once and counts as missing. The cut is taken
-  only once the address pipeline and the AXI entry are empty, and is held meanwhile
+  ``cfg_fec_enable`` falling, between words as well) frees its slot at once and counts as
+  missing. The cut is taken only once the address pipeline and the AXI entry are empty, and is held meanwhile
   (``cut_held``), because ``cfg_fec_enable`` can rise again during the wait. The cut frame then
   waits for its outstanding responses, like a whole frame, before the next frame can start.
 * Every B response therefore belongs to ``cur_slot``. One that is not OKAY (``write_error``)

@@ -123,13 +123,13 @@ Every domain has three kinds of reset, all bypassed to the reset pin when
 test_mode is high:
 
 - The unit reset (``reset_sync``) asserts asynchronously and releases after
-  two edges of the domain's clock. Every unit takes it as ``rst_n``.
+  two edges of the domain's clock. Every unit takes it as ``rst_n``, and so
+  do the AXI and stream slices: AXI4 wants every valid low while ARESETn is
+  low, and a pulse can span a single clk_fec edge.
 - The port reset (``reset_edge_sync``) asserts and releases on clock edges. A
   flop cleared by the pin catches a pulse of any width, and two flops without
-  reset carry it to the output. The sample registers and the AXI and stream
-  slices use it, so that no pin changes between edges. It releases one edge
-  after the unit reset, so the ports open only when the logic behind them
-  runs.
+  reset carry it to the output. The sample port register and the FIFO's two
+  flush requests use it. It releases one edge after the unit reset.
 - The crossing reset of the FIFO is the AND of rst_dsp_n and rst_fec_n. It
   reaches each side of the FIFO only through an edge-synchronized reset of
   that side, so that the running side sees nothing but clocked changes.
@@ -148,9 +148,8 @@ given.
        chain keeps running and receives nothing until the next frame-start
        word written after the flush.
    * - rst_fec_n
-     - Decoder units reset at once. The AXI and stream slices clear on the
-       second or third clk_fec edge, so every valid and ready pin falls on an
-       edge. The FIFO flushes on both sides, and soft-bit words that the
+     - Decoder units reset at once, the AXI and stream slices with them, so
+       every valid and ready pin falls as the reset pin falls. The FIFO flushes on both sides, and soft-bit words that the
        estimator delivers during the flush are dropped without counting an
        overflow.
    * - rst_ring_n

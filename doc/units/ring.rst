@@ -280,9 +280,11 @@ sees an asynchronous change. In test mode the reset inputs act directly.
        copies to zero. Both links go down, both ``*_open`` fall, and the fast
        domains keep their settings until the reload brings the reset values.
        The node passes nothing until both domains have reloaded (or are held
-       in their own reset) and it has then seen one idle input cycle. Packets
-       before that are dropped whole, including one that starts in the first
-       cycle after the reset. The counters keep counting. The node opened 39
+       in their own reset) and it has then sampled one idle input cycle. The
+       cleared input register of the first cycle after the clear does not
+       count, since the pin was not sampled there. Packets before that are
+       dropped whole, including one that starts in the first cycles after the
+       reset. The counters keep counting. The node opened 39
        ring cycles after release in the unit test.
    * - dsp (rst_dsp_n)
      - The dsp settings take their reset values and ``dsp_open`` falls on the
