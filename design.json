@@ -125,7 +125,11 @@
       "+test=failed_writes",
       "+test=mark_clear",
       "+test=mbist",
-      "+test=mbist_resets"
+      "+test=mbist_resets",
+      "+test=reset_fec_short",
+      "+test=ring_reset_packet",
+      "+test=write_outstanding +seed=3",
+      "+test=fec_enable_cut"
     ]
   },
   "spec": "doc/specification.rst",

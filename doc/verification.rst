@@ -140,9 +140,10 @@ Protocol checks
 
 On each channel ``tb_handshake`` fails a run when valid falls before ready, when the payload changes
 while valid waits, when valid or ready is unknown, and when a transfer happens while the pin reset is
-low. The port slices clear on the second or third edge of a reset, so from the third edge of a reset
-on, the design's valid outputs (AW, W, AR, dec) and ready outputs (B, R) must be low. The same
-three-edge rule holds for ring_out_valid, because the ring synchronizes the assertion of its reset.
+low. The port slices clear as rst_fec_n falls, so at every edge that samples a reset low the
+design's valid outputs (AW, W, AR, dec) and ready outputs (B, R) must be low, and a monitor in every run
+checks the same at the first edge after rst_fec_n rises. ring_out_valid must be low from the third
+edge of a ring reset on, because the ring synchronizes the assertion of its reset.
 After any reset pulse the stability checks pause for eight edges, since the reset withdraws an
 offered transfer.
 
@@ -264,8 +265,8 @@ Runs
      - 8.4
    * - reset_fec
      - rst_fec_n for 1 ns and for 3 us while a decode (copy B stale and not used) runs and a frame is
-       being stored. AXI and stream outputs fall within three edges, the DRAM model and the stream's
-       consumer reset with the pin and are ready in the first cycle after it. No word of the cut frame
+       being stored. AXI and stream outputs are low at every edge that samples the pin low, the DRAM
+       model and the stream's consumer reset with the pin and are ready in the first cycle after it. No word of the cut frame
        appears afterwards, DRAM_BASE reads back the firmware's value, nothing is stored before the next
        frame start, that frame lands byte for byte at the firmware's base, and a new decode starts from
        word 0.
@@ -349,6 +350,39 @@ Runs
        ring reset is dropped. Writes to MBIST_DSP and MBIST_FEC get the error bit and change nothing.
      - DR-42, DR-43, DR-46, DR-49
      - 4.4
+   * - reset_fec_short
+     - A commanded decode's AR, a frame's AW and W and a decoded word wait with their readies low, and
+       rst_fec_n falls 4 ns after a clk_fec edge and rises 2 ns after the next, so one edge samples it
+       low. The DRAM model and the stream's consumer leave reset with the pin and are ready at the first
+       edge after it. Every AXI valid and ready output and dec_valid must be low at the edge that
+       samples the pin low and at the first edge after it (AXI4, Reset), the consumer must take no word
+       of the cut frame, and the next commanded decode's first 300 words must match the model.
+     - R-15, DR-11
+     - 2.2
+   * - ring_reset_packet
+     - 56 rounds of all three resets low and rst_ring_n rising alone while back-to-back six-byte packets
+       for another node arrive with one idle cycle between them, a packet's byte 0 at edges 1 to 7 after
+       the release, and rst_fec_n and rst_dsp_n rising 10 cycles later, 0 to 7 cycles apart, either
+       first. Every packet forwarded must be a whole packet that arrived, in order, and the node must
+       forward the last one.
+     - DR-5
+     - 1.2
+   * - write_outstanding
+     - Two symbols into a frame with each B response 3,000 to 3,060 clk_fec cycles after its write,
+       AWREADY and WREADY each high in half the cycles at random and BVALID held back in 30%. The count
+       of AW handshakes without their B response, which a monitor keeps in every run, must never pass
+       240 (interface, Writes), and must reach 200, so that the run presses the limit. The rows stored,
+       the count back at 0 and AXI_ERRORS at 0.
+     - none
+     - 2.9
+   * - fec_enable_cut
+     - Two symbols, the first a frame start, stored in slot 0 (NUM_SLOTS 1, DIV_DELAY 0), then CTRL = 1
+       and two more symbols, CTRL = 3 again 1,200 samples into the second, before any of their
+       soft-bit words leaves the estimator, and two more symbols. Nothing may be written after the fall
+       until the next frame start, FRAMES_WRITTEN stays 0, and a frame started by FRAME_ALIGN lands in
+       slot 0 from row 0 byte for byte with FRAMES_DROPPED at 0, so the cut frame's slot was freed.
+     - none
+     - 7.7
    * - long_frame
      - Not one of sign-off's runs: a top of its own, ``bbrx_long_tb``, with the same neighbours, run by
        the own checks. 1,588 symbols with D = 1, two slots and AUTO_DECODE. Frame 0 finds no slot,
@@ -1286,12 +1320,5 @@ The specification leaves these points open, or settles them only in a unit's not
 - A sample that follows the previous one by fewer than 8 cycles loses the earlier one, but whether
   the lost sample still counts toward SYM_OFFSET and the symbol position is not said. The bench does
   not test it, and the capture shows its sample to one pulse only.
-- The AW valid falls only on the second or third clk_fec edge of a decoder reset, so after a 1 ns
-  pulse in mid-frame the DRAM model, which leaves its own reset with the pin, can take one more
-  write at the first edge after it. Its response then returns after the reset. The interface does
-  not give the outcome. The design counts a failed one in AXI_ERRORS and marks slot 0, the reset
-  value of its current slot, whichever slot the write went to. In an early version of mark_clear
-  this left slot 0 marked after the reset. The run now stops the receiver's writes before its 1 ns
-  decoder reset, and the 3 us reset clears the slice before it ends.
 - The order in which the writes of one FIFO word's soft bits leave is not given. The flush check
   stops the writes at the first one of the word, whichever it is.
