@@ -5,7 +5,7 @@
 BENCH_BUILD ?= $(CURDIR)/build/tb
 BENCH_JOBS  ?= 4
 BENCH_RUNS  ?= workload dsp reset_dsp reset_fec reset_ring stalls overflow ring failed_writes mark_clear mbist \
-               mbist_resets
+               mbist_resets reset_fec_short ring_reset_packet write_outstanding fec_enable_cut
 KIT_CELLS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
