@@ -58,47 +58,63 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 
 # TIE CELLS
-# A load that repair resized can be legalized beyond its tie's reach. Such a tie moves to the centre of
-# its loads and is legalized with every other cell held.
+# A load that repair resized can be legalized beyond its tie's reach. Each load farther than the
+# placement's bound from its tie gets a tie of its own beside it, since the centre of a tie's loads can
+# lie in a macro's halo. The new ties are legalized with every other cell held.
 source flow/tie_check.tcl
 set dbu [$block getDefUnits]
-set moved_ties {}
+set tie_settled [expr {$tie_max_distance - 6.0}]
+set new_ties {}
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set master [$inst getMaster]
+    if {![string match sg13g2_tie* [$master getName]]} continue
     set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    set net [$output getNet]
     lassign [$output getAvgXY] found tie_x tie_y
-    set points {}
+    set far {}
     set longest 0.0
-    foreach iterm [[$output getNet] getITerms] {
+    foreach iterm [$net getITerms] {
         if {$iterm eq $output} continue
         lassign [$iterm getAvgXY] found x y
-        lappend points [list $x $y]
-        set longest [expr {max($longest, double(abs($x - $tie_x) + abs($y - $tie_y)) / $dbu)}]
+        set distance [expr {double(abs($x - $tie_x) + abs($y - $tie_y)) / $dbu}]
+        set longest [expr {max($longest, $distance)}]
+        if {$distance > $tie_settled} { lappend far [list $iterm $x $y] }
     }
     if {$longest <= $tie_max_distance} continue
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach point $points {
-        set sum_x [expr {$sum_x + [lindex $point 0]}]
-        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    foreach load $far {
+        lassign $load iterm x y
+        set name [format "%s_near_%d" [$inst getName] [llength $new_ties]]
+        set tie [odb::dbInst_create $block $master $name]
+        $tie setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $tie setPlacementStatus PLACED
+        set tie_net [odb::dbNet_create $block ${name}_out]
+        foreach pin [$tie getITerms] {
+            if {[$pin isOutputSignal]} { $pin connect $tie_net }
+        }
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $net setDoNotTouch 1
+        $iterm connect $tie_net
+        $tie setDoNotTouch 1
+        $tie_net setDoNotTouch 1
+        lappend new_ties $tie
     }
-    $inst setLocation [expr {round($sum_x / [llength $points])}] [expr {round($sum_y / [llength $points])}]
-    $inst setPlacementStatus PLACED
-    lappend moved_ties $inst
+    lappend changed $inst
 }
-if {[llength $moved_ties]} {
+if {[llength $new_ties]} {
     set held {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved_ties} {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_ties} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
     }
     detailed_placement
     foreach inst $held { $inst setPlacementStatus PLACED }
-    set changed [concat $changed $moved_ties]
+    set changed [concat $changed $new_ties]
 }
-puts "eco: [llength $moved_ties] tie cells moved to their loads"
+global_connect
+puts "eco: [llength $new_ties] tie cells added beside far loads"
 
 set touched {}
 foreach inst $changed {

@@ -48,6 +48,9 @@ detailed_placement
 for {set round 0} {$round < 4 && [settle_tie_cells $tie_max_loads $tie_settled]} {incr round} {
     detailed_placement
 }
+
+# A tie that a round fixed beside its load may end past its row, and the last round only frees it.
+detailed_placement
 check_placement -verbose
 check_tie_cells $tie_max_loads $tie_max_distance
 
