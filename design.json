@@ -117,19 +117,15 @@
       "+test=workload",
       "+test=dsp",
       "+test=reset_dsp",
-      "+test=reset_fec",
-      "+test=reset_ring",
+      "+test=reset_fec +then=reset_fec_short",
+      "+test=reset_ring +then=ring_reset_packet",
       "+test=stalls +seed=3",
       "+test=overflow",
-      "+test=ring",
+      "+test=ring +then=write_outstanding +seed=3",
       "+test=failed_writes",
       "+test=mark_clear",
       "+test=mbist",
-      "+test=mbist_resets",
-      "+test=reset_fec_short",
-      "+test=ring_reset_packet",
-      "+test=write_outstanding +seed=3",
-      "+test=fec_enable_cut"
+      "+test=mbist_resets +then=fec_enable_cut"
     ]
   },
   "spec": "doc/specification.rst",

@@ -404,6 +404,12 @@ Runs
      - R-14, DR-26
      - 1,746
 
+Sign-off takes twelve runs at most, so reset_fec_short, ring_reset_packet, write_outstanding and
+fec_enable_cut each go on in one of sign-off's runs, after reset_fec, reset_ring, ring and
+mbist_resets (``+then=NAME``), with every setting of the bench's neighbours, the DRAM model's memory
+and its records put back as at time 0 in between. The second test starts with a reset of every
+domain, as every run does.
+
 The times are the simulator's CPU seconds of each run on release 1.3's RTL, four runs at a time on
 a shared machine, 131 s for the ten together. Sign-off's bench check measured 96 s for them, against
 the 40 s that it advises, and 53 to 55 s for release 1.2's eight. The two failed-write runs add about
