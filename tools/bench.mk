@@ -4,8 +4,10 @@
 
 BENCH_BUILD ?= $(CURDIR)/build/tb
 BENCH_JOBS  ?= 4
-BENCH_RUNS  ?= workload dsp reset_dsp reset_fec reset_ring stalls overflow ring failed_writes mark_clear mbist \
-               mbist_resets reset_fec_short ring_reset_packet write_outstanding fec_enable_cut
+# A run NAME/THEN goes on with the test THEN, as sign-off's runs do, since it takes twelve at most.
+BENCH_RUNS  ?= workload dsp reset_dsp reset_fec/reset_fec_short reset_ring/ring_reset_packet stalls overflow \
+               ring/write_outstanding failed_writes mark_clear mbist mbist_resets/fec_enable_cut
+RUN_ARGS     = +test=$${run%/*} $$(test "$${run\#*/}" = "$$run" || echo "+then=$${run\#*/}")
 KIT_CELLS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -31,16 +33,17 @@ $(BENCH_BUILD)/obj/bench: $(BENCH_RTL) $(BENCH_TB) tests/cases/cases.svh
 # Every run starts from the repository root, as sign-off starts it.
 bench: $(BENCH_BUILD)/obj/bench
 	for run in $(BENCH_RUNS); do \
-	  $(BENCH_BUILD)/obj/bench +test=$$run +seed=3 +period_ns=8.398 > $(BENCH_BUILD)/run.$$run.log 2>&1; \
-	  grep -v '^- ' $(BENCH_BUILD)/run.$$run.log | grep . | tail -1 | grep -qx 'BENCH PASS' && echo "$$run: pass" || echo "$$run: FAIL"; \
+	  log=$(BENCH_BUILD)/run.$$(echo $$run | tr / +).log; \
+	  $(BENCH_BUILD)/obj/bench $(RUN_ARGS) +seed=3 +period_ns=8.398 > $$log 2>&1; \
+	  grep -v '^- ' $$log | grep . | tail -1 | grep -qx 'BENCH PASS' && echo "$$run: pass" || echo "$$run: FAIL"; \
 	done
 
 bench-four-state:
 	mkdir -p $(BENCH_BUILD)/poppy
 	for run in $(BENCH_RUNS); do \
 	  poppy sim --timescale 1ns/1ps +define+FUNCTIONAL -I$(CURDIR) $(BENCH_KIT) $(BENCH_RTL) $(BENCH_TB) --top bbrx_tb \
-	    +test=$$run +period_ns=8.398 > $(BENCH_BUILD)/poppy/run.$$run.log 2>&1; \
-	  grep -q 'BENCH PASS' $(BENCH_BUILD)/poppy/run.$$run.log && echo "$$run: pass" || echo "$$run: FAIL"; \
+	    $(RUN_ARGS) +period_ns=8.398 > $(BENCH_BUILD)/poppy/run.$$(echo $$run | tr / +).log 2>&1; \
+	  grep -q 'BENCH PASS' $(BENCH_BUILD)/poppy/run.$$(echo $$run | tr / +).log && echo "$$run: pass" || echo "$$run: FAIL"; \
 	done
 
 # The sample source moved onto the clock edge: the bench's drive timing check must fail the ring run.
