@@ -195,8 +195,9 @@ global placement into copies of 8 nearby clock pins, and after the timing-driven
 a copy's pins spread over more than 120 um. Each gate then drives its pins through a sg13g2_buf_2
 beside it (``flow/gate_copies.tcl``; specification, Clock gating). The same stage groups tie loads under
 shared tie cells, at most 8 loads within 35 um each, and keeps one tie for every SRAM pin
-(``flow/tie_cells.tcl``). The final stage moves a tie to the centre of its loads where its repair
-legalized a load out of reach, and both stages stop when a tie breaks either limit
+(``flow/tie_cells.tcl``), and legalizes once more after its last round. The final stage gives a load
+that its repair legalized more than 29 um from its tie a tie of its own beside it, since the centre of
+a tie's loads can lie in an SRAM's halo, and both stages stop when a tie breaks either limit
 (``flow/tie_check.tcl``). On route-9 the stage made 1,042 gate copies and 2,654 tie cells.
 
 Timing
