@@ -8,12 +8,15 @@ clk_fec, sends decoded frames on a 32-bit stream on clk_fec and is controlled ov
 clk_ring. These notes give what the chip team must provide around it and what it receives. The
 interface document gives every port, register and outcome, and the specification gives the design.
 
-The block is signed off at release 1.5 on route-22, and its derivative in a square outline on
-square-10 (Square derivative, below). Releases 1.4 (route-16 and square-1), 1.3 (route-16), 1.2
+The block is signed off at release 1.6 on route-23, and its derivative in a square outline on
+square-11 (Square derivative, below). Releases 1.5 (route-22 and square-10), 1.4 (route-16 and
+square-1), 1.3 (route-16), 1.2
 (route-14), 1.1 (route-9) and 1.0 (route-4) stay signed off at their own commits. Release 1.3 adds the failed-write marks and the
 read-only register FAILED_SLOTS (0x17) to the register map, with no new port. Release 1.5 adds the
 memory self-test (Memory self-test program, below) and its registers 0x0C to 0x0E, with no new port,
-and ID reads 0x0BB50002. The views below are built by the Makefile from the routed database, and the README lists what
+and ID reads 0x0BB50002. Release 1.6 changes the AXI and stream outputs' behaviour at rst_fec_n and
+three internal rules (Resets; interface, Resets), with no new port or register, and ID still reads
+0x0BB50002. The views below are built by the Makefile from the routed database, and the README lists what
 is still open.
 
 Layout figures
@@ -37,88 +40,88 @@ register and SRAM clock pin, apart from the controllers' own flops, with derates
      - run (record, section)
    * - clk_dsp insertion, latest pin
      - slow / fast
-     - 2.357 / 0.977 ns
-     - route-22, make signoff at 84bb4aa, own clock tree check, hand-off SPEF with fill
+     - 2.488 / 1.037 ns
+     - route-23, make signoff at 617ca3b, own clock tree check, hand-off SPEF with fill
    * - clk_dsp earliest pin
      - slow / fast
-     - 2.091 / 0.854 ns
-     - route-22, make signoff at 84bb4aa, own clock tree check, hand-off SPEF with fill
+     - 2.245 / 0.910 ns
+     - route-23, make signoff at 617ca3b, own clock tree check, hand-off SPEF with fill
    * - clk_dsp skew
      - slow / fast
-     - 0.267 / 0.123 ns
-     - route-22, make signoff at 84bb4aa, own clock tree check, hand-off SPEF with fill
+     - 0.243 / 0.127 ns
+     - route-23, make signoff at 617ca3b, own clock tree check, hand-off SPEF with fill
    * - clk_fec insertion, latest pin
      - slow / fast
-     - 2.135 / 0.894 ns
-     - route-22, make signoff at 84bb4aa, own clock tree check, hand-off SPEF with fill
+     - 2.144 / 0.896 ns
+     - route-23, make signoff at 617ca3b, own clock tree check, hand-off SPEF with fill
    * - clk_fec earliest pin
      - slow / fast
-     - 1.920 / 0.789 ns
-     - route-22, make signoff at 84bb4aa, own clock tree check, hand-off SPEF with fill
+     - 1.945 / 0.796 ns
+     - route-23, make signoff at 617ca3b, own clock tree check, hand-off SPEF with fill
    * - clk_fec skew
      - slow / fast
-     - 0.215 / 0.105 ns
-     - route-22, make signoff at 84bb4aa, own clock tree check, hand-off SPEF with fill
+     - 0.199 / 0.100 ns
+     - route-23, make signoff at 617ca3b, own clock tree check, hand-off SPEF with fill
    * - SRAM clock pins, BIST clock pins included
      - none
      - clk_dsp 14, clk_fec 8, each BIST clock pin on its port's leaf net
-     - route-22, make signoff at 84bb4aa, own clock tree check
+     - route-23, make signoff at 617ca3b, own clock tree check
    * - clk_ring mean arrival at its port registers, functional mode
      - slow / fast
-     - 1.718 / 0.713 ns
-     - route-22, make signoff at 84bb4aa, sign-off's clock arrival figures; the own clock check does not measure the ring's tree
+     - 1.723 / 0.717 ns
+     - route-23, make signoff at 617ca3b, sign-off's clock arrival figures; the own clock check does not measure the ring's tree
    * - scan_clk mean arrival at the port registers, shift mode
      - slow / fast
-     - 2.280 / 1.013 ns
-     - route-22, make signoff at 84bb4aa, sign-off's clock arrival figures
+     - 2.353 / 1.051 ns
+     - route-23, make signoff at 617ca3b, sign-off's clock arrival figures
    * - static IR drop, VDD / VSS
      - typical
-     - 0.93 mV (0.078%) / 0.64 mV (0.054%)
-     - route-22, make signoff at 84bb4aa, sign-off (ir)
+     - 1.05 mV (0.087%) / 0.77 mV (0.064%)
+     - route-23, make signoff at 617ca3b, sign-off (ir)
    * - total power, workload activity
      - typical
-     - 44.17 mW (54.00 mW with the SRAMs' accesses counted)
-     - route-22, make signoff at 84bb4aa, sign-off (power), ``scripts/macro_access_power.py``
+     - 44.75 mW by sign-off (54.00 mW with the SRAMs' accesses counted on route-22, not counted again)
+     - route-23, make signoff at 617ca3b, sign-off (power), ``scripts/macro_access_power.py``
    * - total power, receive only at the real sample rate
      - typical
-     - 14.66 mW
-     - route-22, make signoff at 84bb4aa, own checks (power-receive)
+     - 14.88 mW
+     - route-23, make signoff at 617ca3b, own checks (power-receive)
    * - total power, memory self-test (both domains, bound)
      - typical
-     - 86.83 mW (bound for both tests; DSP alone 64.15 mW, FEC alone 37.34 mW), SRAMs 66.38 mW
-     - route-22, make signoff at 84bb4aa, own checks (power-mbist)
+     - 86.90 mW (bound for both tests; DSP alone 64.24 mW, FEC alone 37.55 mW), SRAMs 66.38 mW
+     - route-23, make signoff at 617ca3b, own checks (power-mbist)
    * - supply pin shapes, VDD / VSS
      - none
      - 25 / 25 on TopMetal2
-     - route-22, make signoff at 84bb4aa, sign-off (ir)
+     - route-23, make signoff at 617ca3b, sign-off (ir)
    * - north pin pitch
      - none
      - 8.64 um median (8.64 to 9.12), on the 0.48 um grid
-     - route-22, the final DEF's pins (die width 2,916.48 um)
+     - route-23, the final DEF's pins (die width 2,916.48 um)
    * - clock pin heights above the die's south edge
      - none
      - clk_ring 807.2, scan_clk 795.1, clk_dsp 771.1, clk_fec 747.2 um
-     - route-22, the final DEF's pins (die height 1,458.24 um)
+     - route-23, the final DEF's pins (die height 1,458.24 um)
    * - global density after fill, Activ / GatPoly
      - none
-     - 36.33% / 22.80%
-     - route-22, make signoff at 84bb4aa, sign-off (drc, density deck)
+     - 36.33% / 22.75%
+     - route-23, make signoff at 617ca3b, sign-off (drc, density deck)
    * - global density after fill, Metal1 to Metal5
      - none
-     - 43.84% / 40.68% / 40.66% / 44.80% / 38.68%
-     - route-22, make signoff at 84bb4aa, sign-off (drc, density deck)
+     - 43.86% / 40.34% / 40.71% / 45.15% / 38.38%
+     - route-23, make signoff at 617ca3b, sign-off (drc, density deck)
    * - global density after fill, TopMetal1 / TopMetal2
      - none
-     - 31.30% / 36.79%
-     - route-22, make signoff at 84bb4aa, sign-off (drc, density deck)
+     - 31.52% / 36.79%
+     - route-23, make signoff at 617ca3b, sign-off (drc, density deck)
    * - worst setup slack on the router's extraction, without / with fill, no repair with fill
      - slow
      - +0.334 / +0.260 ns (clk_dsp, func and capture)
      - route-9, the flow's route reports on its final database and on that database filled at 9e4b9bc
    * - worst setup / hold slack on the router's extraction, with fill
      - slow / fast
-     - +0.260 ns (func and capture, clk_dsp) / +0.090 ns (capture, clk_fec)
-     - route-22, make signoff at 84bb4aa, the flow's route reports
+     - +0.423 ns (capture, clk_fec) / +0.103 ns (capture, clk_dsp)
+     - route-23, make signoff at 617ca3b, the flow's route reports
 
 Clocks
 ======
@@ -642,9 +645,9 @@ same RTL, netlist, constraints, ports, pin order and supplies as the 2:1 block. 
 macro placement and what follows from them differ. ``make OUTLINE=square views`` builds its views, the
 same files as the table above, into ``build/bbrx-square/views/``, and sign-off judges it as
 ``bbrx-square``. The 2:1 block stays the release. ``runs/derivative_square.rst`` gives the
-derivative's runs and figures up to release 1.4, and ``runs/release_1.5.rst`` those of release 1.5.
+derivative's runs and figures up to release 1.4, and ``runs/release_1.5.rst`` and ``runs/release_1.6.rst`` those of releases 1.5 and 1.6.
 
-Outline and pins. The die is 2,059.68 um a side (release 1.5; 2,036.16 um up to release 1.4) with the same 35 um margin. The 326 north pins keep the
+Outline and pins. The die is 2,059.68 um a side (from release 1.5; 2,036.16 um up to release 1.4) with the same 35 um margin. The 326 north pins keep the
 fabric tile's order on Metal2, spread over the die's width less the margins, and the 52 west pins keep
 their order, layer and 12 um pitch about the die's mid-height, so only their absolute positions change.
 
@@ -663,44 +666,44 @@ straps.
    * - die, width x height
      - none
      - 2,059.68 x 2,059.68 um (4,242,282 um2, core 3,948,361 um2)
-     - square-10, record run at 7403609 (placement)
+     - square-11, record run at dab32d0 (placement)
    * - north pin pitch
      - none
      - 6.24 um median (5.76 to 6.24), on the 0.48 um grid
-     - square-10, the final DEF's pins
+     - square-11, the final DEF's pins
    * - clock pin heights above the die's south edge
      - none
      - clk_ring 1,108.0, scan_clk 1,095.8, clk_dsp 1,071.8, clk_fec 1,047.9 um
-     - square-10, the final DEF's pins (die height 2,059.68 um)
+     - square-11, the final DEF's pins (die height 2,059.68 um)
    * - clk_dsp insertion, latest pin / skew
      - slow / fast
-     - 2.277 / 0.942 ns; 0.285 / 0.129 ns
-     - square-10, own clock tree check on the hand-off SPEF with fill
+     - 2.398 / 1.022 ns; 0.335 / 0.192 ns
+     - square-11, own clock tree check on the hand-off SPEF with fill
    * - clk_fec insertion, latest pin / skew
      - slow / fast
-     - 2.026 / 0.845 ns; 0.200 / 0.100 ns
-     - square-10, own clock tree check on the hand-off SPEF with fill
+     - 2.046 / 0.855 ns; 0.225 / 0.109 ns
+     - square-11, own clock tree check on the hand-off SPEF with fill
    * - worst setup / hold slack, sign-off, without fill
      - slow / fast
-     - +0.599 ns (func and capture) / +0.099 ns (shift)
-     - square-10, record run (slack)
+     - +0.731 ns (func) / +0.026 ns (func)
+     - square-11, record run (slack)
    * - worst setup / hold slack on the router's extraction, with fill
      - slow / fast
-     - +0.289 ns (func and capture, clk_dsp) / +0.002 ns (shift, scan_clk)
-     - square-10, the flow's route reports at 7403609
+     - +0.406 ns (func and capture, clk_dsp) / +0.048 ns (shift, scan_clk)
+     - square-11, the flow's route reports at dab32d0
    * - static IR drop, VDD / VSS
      - typical
-     - 0.059% / 0.056%, fed over the 35 TopMetal2 pin shapes of each rail
-     - square-10, record run (ir)
+     - 0.055% / 0.062%, fed over the 35 TopMetal2 pin shapes of each rail
+     - square-11, record run (ir)
    * - power, workload activity
      - typical
-     - 43.59 mW
-     - square-10, record run (power)
+     - 43.79 mW
+     - square-11, record run (power)
    * - layer density after fill
      - none
-     - Activ 35.71%, GatPoly 22.88%, Metal1 43.67%, Metal2 41.49%, Metal3 41.24%, Metal4 45.17%,
-       Metal5 39.03%, TopMetal1 31.86%, TopMetal2 36.75%
-     - square-10, record run (drc, density deck)
+     - Activ 35.83%, GatPoly 22.87%, Metal1 43.66%, Metal2 41.32%, Metal3 40.82%, Metal4 44.03%,
+       Metal5 38.81%, TopMetal1 31.73%, TopMetal2 36.75%
+     - square-11, record run (drc, density deck)
 
 The square's Metal2 fill stands 0.6 um from the wires, against 1.0 um on the 2:1 block, so that its
 densest logic windows reach the kit's 25% (``runs/release_1.5.rst``). Square-1's figures, for release

@@ -788,8 +788,10 @@ that check it:
 
 Every one of them fails at least one run, and none needed a new test.
 
-Release 1.5's record run (``make signoff`` at 84bb4aa, route-22) gives 97.1% of lines (2,738 of
-2,821) and 95.2% of branches (1,439 of 1,512), and catches 27 of 30 mutants over all modules (one
+Release 1.6's record run (``make signoff`` at 617ca3b, route-23) gives 96.9% of lines (2,743 of
+2,830) and 95.2% of branches (1,442 of 1,515), with the same seven survivors as release 1.5's, one of
+them (``axi_master.sv``) at line 295. Release 1.5's record run (``make signoff`` at 84bb4aa, route-22)
+gave 97.1% of lines (2,738 of 2,821) and 95.2% of branches (1,439 of 1,512), and catches 27 of 30 mutants over all modules (one
 proved equivalent, one set aside) and 16 of 20 in control logic (four proved equivalent), with the
 bench's twelve runs. The draw took five mutants from the self-test's logic. Two in
 ``mbist_controller`` (an inverted bit of the first failing element, and the test's end taken whenever

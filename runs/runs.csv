@@ -41,3 +41,5 @@ square-8,"the square with taps of 480 pins in both domains (3049b5a); clock chec
 square-9,"slew, capacitance and fanout repaired again after the final stage's hold repairs (8f431b1); its record run from a clean checkout failed drc: Metal2 at 24.4% in two 800 um windows at the top centre (M2Fil.h, 25%)",32,48554,6910,+0.561 (sign-off),0,+0.080 (sign-off),3 edges over the booked capacity with free tracks,0 (router),2.061,release_1.5.rst
 square-10,"Metal2 fill 0.6 um from the wires on the square (7403609); the derivative's release 1.5 layout: record run SIGNOFF PASS from a clean checkout, 52.21%, clock check passes (2.277 / 0.942 ns, skew 0.285 / 0.200 ns)",32,48554,6910,+0.599 (sign-off; +0.289 with fill),0,+0.099 (sign-off shift fast; +0.002 with fill),3 edges over the booked capacity with free tracks,0 (router); DRC main rules with density clean,2.061,release_1.5.rst
 release-1.5,"route-22: make signoff with --record from a clean checkout of 84bb4aa (SIGNOFF PASS; every own check passing but the self-test power, failed on a make variable clash and passing once fixed at 15e4122), the release run at 84bb4aa (SIGNOFF PASS, record 16 of 16), rebuilt byte for byte at 3049b5a; square-7's record run failed electrical, square-8's record run started at 3049b5a",32,48548,6910,+0.422 (sign-off),0,+0.082 (sign-off),1 edge over the booked capacity with free tracks,0 (DRC main rules with density),2.058,release_1.5.rst
+route-23,"release 1.6's RTL (db0b7bd) on route-22's die; placement's last legalization and the final stage's own tie for a far load (705bd0c) after two stopped tries; record run SIGNOFF PASS at 617ca3b; own checks fail utilization (52.53%) and clk_dsp's insertion against release 1.1's (2.488 / 1.037 ns)",32,49811,6908,+0.589 (sign-off; +0.423 with fill),0,+0.082 (sign-off; +0.103 with fill),no gcell edge short of tracks,0 (router); DRC main and extra rules clean,2.069,release_1.6.rst
+square-11,"release 1.6's RTL on the square die, built in the working checkout and in a clean checkout of dab32d0 (final DEF sha256 dbde6fea in both); record run SIGNOFF PASS; 52.15%, clock check passes (2.398 / 1.022 ns, skew 0.335 / 0.225 ns)",32,48959,6908,+0.731 (sign-off; +0.406 with fill),0,+0.026 (sign-off func fast; +0.048 with fill),no gcell edge short of tracks,0 (router); DRC main and extra rules clean,2.059,release_1.6.rst
