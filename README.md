@@ -9,83 +9,77 @@ hierarchy and no separate flat timing run.
 
 <img src="runs/bbrx_routed.png" width="480" alt="routed bbrx">
 
-The picture is route-22, release 1.5's 2:1 layout on its 52% outline with its metal fill (the blue
+The picture is route-23, release 1.6's 2:1 layout on its 52% outline with its metal fill (the blue
 ground), drawn by `make picture-routed` with each SRAM labelled by its role. `runs/bbrx_placed.png` shows the
-placed design with the cells coloured by unit. The square derivative's routed layout, square-10, is
+placed design with the cells coloured by unit. The square derivative's routed layout, square-11, is
 [runs/bbrx_square_routed.png](runs/bbrx_square_routed.png) (`make OUTLINE=square picture-routed`).
 
-**Release 1.5 is signed off on both outlines: the 2:1 block at commit 84bb4aa, the square derivative
-at 7403609.** It adds an at-speed self-test of the nine SRAMs, started and read over the register ring with no new
-port: one controller in each fast domain runs March C- on a solid and a checkerboard background with a
-write-mask element through the macros' BIST pins at the functional clock, and MBIST_START, MBIST_DSP and
-MBIST_FEC (0x0C to 0x0E) start it and give busy, done, a fail bit for every memory port and the first
-failing element, port and address. ID reads 0x0BB50002. The plan is in the specification (Memory
-self-test), the registers, the test program and every case where requests meet in the interface, its
-review's findings DR-39 to DR-49 in `doc/design_review.rst`, the change in `runs/rtl_freeze.rst`, and
-the layout, the runs and the figures in `runs/release_1.5.rst`.
+**Release 1.6 is signed off on the 2:1 block at commit 617ca3b, the square derivative at dab32d0.** It mends four
+port-level defects of release 1.5's RTL: the AXI valids and dec_valid now fall with rst_fec_n, so no
+edge that samples the pin low or the first edge after it sees a valid or a ready; the ring node opens
+after rst_ring_n only on an idle cycle sampled from its pin; at most 240 AXI writes are outstanding,
+the one waiting in the master's entry counted; and FEC_ENABLE falling between two soft-bit words cuts
+the open frame. Each has a bench test that fails on release 1.5's RTL and passes on release 1.6's. ID
+still reads 0x0BB50002, since the register map is unchanged. The change, its runs and the layouts'
+figures are in `runs/release_1.6.rst`. Release 1.5 added the memory self-test of the nine SRAMs,
+started and read over the register ring (specification and interface, Memory self-test;
+`runs/release_1.5.rst`).
 
-- The 2:1 block is route-22 on a die re-derived at 52% (2,916.48 x 1,458.24 um). From a clean checkout
-  of 84bb4aa, `make signoff` (with `SIGNOFF_ARGS="--record -j 8"` and the thread counts of
-  `runs/release_1.5.rst`) builds it and its whole sign-off ends in SIGNOFF PASS (28 passed). Every own
-  check passed there except the self-test power, whose runs compiled the fault testbench, since two
-  make includes used one variable name; with that fixed (15e4122) it passes on the same build. At
-  9030828, in the checkout of that record run, route-22 rebuilt byte for byte and `make checks` passed
-  every own check, the self-test cases and the unit-bench mutants added since included.
-  The release run (`signoff run signoff/bbrx.toml --release -j 9`) on the same build ends
-  in SIGNOFF PASS (29 passed, record 16 of 16). Every later commit rebuilds its final DEF byte for
-  byte (sha256 297b8f5c), and the kit's extra DRC rules pass on its GDS.
-- The square derivative is square-10 on a die re-derived at 52% (2,059.68 um a side). From a clean
-  checkout of 7403609, `make OUTLINE=square signoff` (with `SIGNOFF_ARGS="--record -j 12"`) builds it
-  and its whole sign-off ends in SIGNOFF PASS (28 passed) with every own check passing; its release
-  run on the same build at b4df1f2 ends in SIGNOFF PASS (29 passed, record 16 of 16), and the kit's
-  extra DRC rules pass on its GDS. Two flow changes for the square came first: the final stage repairs slew once more after its hold repairs (square-8 failed
-  sign-off's electrical check on one SRAM pin's slew), and the square's Metal2 fill stands closer to
-  the wires (square-9 failed the kit's 800 um Metal2 density window, 24.4% against 25%).
-- The self-test passes on all nine SRAMs in the bench runs mbist and mbist_resets on the RTL and on both
-  netlists (sign-off's gatesim), and each of 77 fault runs, one fault in one macro's model at a time,
-  reports exactly its memory, port, element and address, on the RTL and on each final netlist.
+- The 2:1 block is route-23 on release 1.5's die (2,916.48 x 1,458.24 um). `make signoff` at 617ca3b,
+  in the working checkout with every file committed (with `SIGNOFF_ARGS="--record -j 8"` and the thread counts below) built it and its whole sign-off
+  ended in SIGNOFF PASS (29 passed). Two own checks fail on it by small margins: utilization 52.53%
+  against the band's 52.5%, and clk_dsp's insertion 2.488 / 1.037 ns against release 1.1's 2.411 /
+  0.993 ns, within the 2.7 ns limit (Open, below). Its final DEF has sha256 b7c4eda9, and the kit's
+  extra DRC rules pass on its GDS.
+- The square derivative is square-11 on release 1.5's square die (2,059.68 um a side). `make
+  OUTLINE=square signoff` (with `SIGNOFF_ARGS="--record -j 8"`) in a clean checkout of dab32d0 built it
+  and its whole sign-off ended in SIGNOFF PASS (28 passed).Every own check passed in the
+  same make call (make status 0), and the kit's extra DRC rules pass on its GDS.
+- Both layouts are new runs of the flow from the RTL, with no ECO, metal patch or hand edit, so no
+  such script stays in the tree for them. Two flow fixes for tie cells came first, each from a run
+  that stopped (705bd0c): the placement stage legalizes once more after its tie rounds, and the final
+  stage gives a load that repair moved out of its tie's reach a tie of its own.
 
-Timing with the fill stays the one item in `signoff/pending`, tried again on route-22 and square-10:
-sign-off's extraction still leaves the fill out, and the flow's route reports with fill stand in for it.
+Timing with the fill stays the one item in `signoff/pending`, tried again on route-23: sign-off's extraction still leaves the
+fill out, and the flow's route reports with fill stand in for it.
 
-Release 1.4 stays signed off at commit dcd0e7a (route-16 and square-1, `runs/derivative_square.rst`),
-release 1.3 at 8366b45 (`runs/release_1.3.rst`), the last change of function before the self-test:
-a refused DRAM write marks its frame's slot, a marked copy is decoded as erasures, and the register
-FAILED_SLOTS (0x17) shows the marks (R-14). Release 1.2 stays signed off at f7f1897
+Release 1.5 stays signed off at commits 84bb4aa (route-22) and 7403609 (square-10), release 1.4 at
+dcd0e7a (route-16 and square-1, `runs/derivative_square.rst`), release 1.3 at 8366b45
+(`runs/release_1.3.rst`), the failed-write rule (R-14), release 1.2 at f7f1897
 (`runs/release_1.2.rst`), release 1.1 at 7dba369 (`runs/release_1.1.rst`) and release 1.0 at 8709867
 (`runs/release_1.0.rst`). Each builds from its own commit.
 
 ## Targets and results: the 2:1 block
 
-Every figure comes from route-22, built by `make signoff` from a clean checkout of 84bb4aa. "Record
-run" figures are from its whole sign-off run with `--record`, "release run" ones from the release run
-on the same build, the others from its own checks (`runs/release_1.5.rst`, which gives release 1.4's
-figures beside them). Sign-off groups are named as its log prints them.
+Every figure comes from route-23, built by `make signoff` at 617ca3b. "Record run" figures are from its
+whole sign-off run with `--record`, the others from its own checks, which ran after it in the same
+make call (`runs/release_1.6.rst`, which gives release 1.5's figures beside them). Sign-off groups are
+named as its log prints them.
 
 | target | limit | measured | run (record) |
 |---|---|---|---|
-| setup, every mode at slow, typical and fast | no failing endpoint | slack 57 of 57, corners 15 of 15; worst +0.422 ns (recovery of rst_fec_n at the path metrics' resets, shift and capture, slow), data paths +0.507 ns (clk_dsp, func and capture, slow, SRAM read data into the FFT), without fill | record run |
-| hold, every mode at slow, typical and fast | no failing endpoint | worst +0.082 ns (shift, fast, the ring's transfer index into a settings gate), without fill | record run |
-| setup and hold with the metal fill | no failing endpoint | worst setup +0.260 ns (func and capture, clk_dsp), hold +0.090 ns (capture, clk_fec), every mode at slow and fast | the flow's route reports on the router's extraction (open in `signoff/pending` as a sign-off item) |
-| clock skew, controller and gates included, slow | at most 0.35 ns (limit 0.6) | clk_dsp 0.267 ns, clk_fec 0.215 ns (release 1.4: 0.255, 0.317) | own checks |
-| clock skew, fast | 0.6 ns | clk_dsp 0.123 ns, clk_fec 0.105 ns | own checks |
-| insertion delay, controller and gates included, slow / fast | 2.7 ns, and no more than release 1.1's 2.411 / 0.993 (clk_dsp) and 2.451 / 1.010 ns (clk_fec) | clk_dsp 2.357 / 0.977 ns, clk_fec 2.135 / 0.894 ns, with fill | own checks |
+| setup, every mode at slow, typical and fast | no failing endpoint | slack 57 of 57, corners 15 of 15; worst +0.589 ns (capture, slow, m_axi_rdata into the R slice), without fill | record run |
+| hold, every mode at slow, typical and fast | no failing endpoint | worst +0.082 ns (capture and func, fast, an FFT memory data register into a symbol buffer), without fill | record run |
+| setup and hold with the metal fill | no failing endpoint | worst setup +0.423 ns (capture, clk_fec, slow), hold +0.103 ns (fast), every mode at slow and fast | the flow's route reports on the router's extraction (open in `signoff/pending` as a sign-off item) |
+| clock skew, controller and gates included, slow | at most 0.35 ns (limit 0.6) | clk_dsp 0.243 ns, clk_fec 0.199 ns | own checks |
+| clock skew, fast | 0.6 ns | clk_dsp 0.127 ns, clk_fec 0.100 ns | own checks |
+| insertion delay, controller and gates included, slow / fast | 2.7 ns, and no more than release 1.1's 2.411 / 0.993 (clk_dsp) and 2.451 / 1.010 ns (clk_fec) | **clk_dsp 2.488 / 1.037 ns, over release 1.1's** (open); clk_fec 2.144 / 0.896 ns | own checks (fail) |
 | SRAM clock pins, BIST clock pins included | each BIST clock pin on its port's leaf net | clk_dsp 14, clk_fec 8, every pair on one net | own clock check |
 | die area | at most 4,283,000 um2 | 4,252,928 um2 (2,916.48 x 1,458.24 um), goals 2 of 2 pass | record run |
-| utilization, routed, cells without fill and SRAMs over the core | 52% +/- 0.5 points | 52.25%, densest region 0.556 | own checks |
-| layer density after fill | the kit's density rules | Activ 36.33%, Metal1 to Metal5 38.68 to 44.80%, TopMetal1 31.30%, TopMetal2 36.79%; drc 3 of 3 pass with the density deck | record run |
-| DRC with the kit's extra rules | clean, no waiver | drc 3 of 3 pass (5,477 s) | `signoff/bbrx_extra_drc.toml` on route-22's GDS, built at 8f431b1 from the same DEF |
-| functional flops behind a functional clock gate | at least 70%, in every unit | 96.7% (6,671 of 6,900), lowest unit 81.7% (FIFO), self-test 97.1% | own checks |
-| power, workload activity, typical | at most 63 mW | 44.17 mW by sign-off, 54.00 mW with the SRAMs' accesses counted | record run, `scripts/macro_access_power.py` |
-| power, receive only, real sample rate, typical | at most half of release 1.0's 48.66 mW | 14.66 mW (release 1.4: 13.01 mW) | own checks |
-| power during the memory self-test, typical | derived, no limit | 86.83 mW for both tests at once, a bound (DSP test 64.15 mW + FEC test 37.34 mW - idle 14.66 mW), SRAMs 66.38 mW; IR drop derived from sign-off's in proportion to power: VDD 0.152%, VSS 0.106% | own checks (`power-mbist`) |
-| static IR drop, each rail | 3% | VDD 0.078%, VSS 0.054% | record run |
+| utilization, routed, cells without fill and SRAMs over the core | 52% +/- 0.5 points | **52.53%** (open) | own checks (fail) |
+| layer density after fill | the kit's density rules | Activ 36.33%, Metal1 to Metal5 38.38 to 45.15%, TopMetal1 31.52%, TopMetal2 36.79%; drc 3 of 3 pass with the density deck | record run |
+| DRC with the kit's extra rules | clean, no waiver | drc 3 of 3 pass (2,404 s) | `signoff/bbrx_extra_drc.toml` on route-23's GDS |
+| functional flops behind a functional clock gate | at least 70%, in every unit | 96.7% (6,671 of 6,898), lowest unit 81.7% (FIFO), self-test 97.1% | own checks |
+| power, workload activity, typical | at most 63 mW | 44.75 mW by sign-off | record run |
+| power, receive only, real sample rate, typical | at most half of release 1.0's 48.66 mW | 14.88 mW | own checks |
+| power during the memory self-test, typical | derived, no limit | 86.90 mW for both tests at once, a bound (DSP test 64.24 mW + FEC test 37.55 mW - idle 14.88 mW), SRAMs 66.38 mW; IR drop derived from sign-off's in proportion to power: VDD 0.169%, VSS 0.124% | own checks (`power-mbist`) |
+| static IR drop, each rail | 3% | VDD 0.087%, VSS 0.064% | record run |
 | signals on Metal1 to Metal5 | no signal above Metal5 | routing 6 of 6 pass | record run |
-| scan chains | at most 12 of at most 700 flops, one domain each | 12 chains of 523 to 591 flops, one domain each | placement log, own scan shift check |
-| scan_en to every scan flop and gate | within 3 clk_dsp periods (25.19 ns) | latest pin 6.36 ns, slow corner | own checks |
+| scan chains | at most 12 of at most 700 flops, one domain each | 12 chains of 524 to 591 flops, one domain each | placement log, own scan shift check |
+| scan_en to every scan flop and gate | within 3 clk_dsp periods (25.19 ns) | latest pin 9.67 ns, slow corner | own checks |
 | `frame_decode_cycles`, one P1 frame with both copies | at most 459,999 clk_fec cycles (4 ms) | 390,338 (3.39 ms) | workload run, record run |
-| cells | about 31,000 planned, 62,000 in the limits | 37,228 synthesized, 48,548 routed | record run |
-| tie cells | at most 8 loads within 35 um | 1,435 ties, longest 31.4 um | final stage's check |
+| cells | about 31,000 planned, 62,000 in the limits | 37,250 synthesized, 49,811 routed | record run |
+| tie cells | at most 8 loads within 35 um | 1,435 ties, longest 34.6 um | final stage's check |
 | DRC, main rules | clean, no waiver | drc 3 of 3 pass | record run |
 | router and antenna violations | none | 0 and 0 | record run |
 | LVS | clean | 13 of 13 pass, SRAMs as black boxes | record run |
@@ -94,40 +88,40 @@ figures beside them). Sign-off groups are named as its log prints them.
 | final netlist against RTL | equivalent | rtl 7 of 7 pass, nothing listed as retimed | record run |
 | final netlist against synthesized, placed netlist against RTL | equivalent | equiv 6 of 6 pass, with scan_en = 0; CI proves it in two steps | record run, CI |
 | testbench on the netlists | every run passes | gatesim 24 of 24 pass, twelve runs on both netlists | record run |
-| coverage, lines / branches | 90% | 97.1% / 95.2% | record run |
+| coverage, lines / branches | 90% | 96.9% / 95.2% | record run |
 | mutants caught, all modules / control logic | 85% / 70% | 27 of 30 (90%, one proved equivalent, one set aside) / 16 of 20 (80%, four proved equivalent) | record run |
-| memory self-test, all nine SRAMs | passes through the ring in both domains | mbist and mbist_resets pass on the RTL and both netlists; 77 fault runs each report exactly their memory, port, element and address on the RTL and the final netlist | record run (bench, gatesim), own checks (`mbist-faults`, `mbist-faults-netlist`) |
+| port defects of release 1.5 | each bench test fails on release 1.5's RTL and passes | reset_fec_short, ring_reset_packet, write_outstanding and fec_enable_cut pass in sign-off's bench and gatesim; each fails on 12732e7 with its own rule | record run, `runs/release_1.6.rst` |
+| memory self-test, all nine SRAMs | passes through the ring in both domains | mbist and mbist_resets pass on the RTL and both netlists; 77 fault runs each report exactly their memory, port, element and address on the RTL and the final netlist; the self-test cases pass | record run (bench, gatesim), own checks (`mbist-faults`, `mbist-faults-netlist`, `mbist-cases`) |
 | controllers, scan shift, four-state reset | two pulses on the selected controller, every chain shifts, no control output unknown, every BIST enable low and known | pass on the final netlist | own checks |
-| long top-level run, complete frames of both copies | automatic decodes equal the model | pass, 1,588 symbols | own checks (`long_frame.rst`) |
-| failed DRAM writes (R-14): a refused copy decoded as erasures | the failing case decodes as the good copy alone | pass: bench runs failed_writes and mark_clear, long run of six frames with refused writes | record run, own checks |
+| long top-level runs, complete frames of both copies, with and without refused writes | automatic decodes equal the model | pass | own checks (`long_frame.rst`) |
 
 ## Square derivative
 
-The same block on a square die of 2,059.68 um a side, square-10, built by `make OUTLINE=square signoff`
-from a clean checkout of 7403609 with the 2:1 block's synthesis (built in the same checkout). Its
-limits are the 2:1 block's, and every row of the table above that this one leaves out has the same
-result on both (the bench, coverage, mutants, equivalence, the netlist simulations, the synthesized
-cells and the frame cycles) or is given in `runs/release_1.5.rst`. The picture is
+The same block on a square die of 2,059.68 um a side, square-11, built by `make OUTLINE=square signoff`
+in a clean checkout of dab32d0 with the 2:1 block's synthesis (built in the same checkout, equal to the
+working checkout's). Its final DEF (sha256 dbde6fea) is byte for byte the working checkout's. Its limits
+are the 2:1 block's, and every row of the table above that this one leaves out has the same result on
+both (the bench, coverage, mutants, equivalence, the netlist simulations, the synthesized cells and the
+frame cycles) or is given in `runs/release_1.6.rst`. The picture is
 [runs/bbrx_square_routed.png](runs/bbrx_square_routed.png).
 
-| target | limit | measured on square-10 | run |
+| target | limit | measured on square-11 | run |
 |---|---|---|---|
-| setup, every mode at slow, typical and fast | no failing endpoint | slack 57 of 57, corners 15 of 15; worst +0.599 ns (func and capture, slow), without fill | record run |
-| hold, every mode at slow, typical and fast | no failing endpoint | worst +0.099 ns (shift, fast), without fill | record run |
-| setup and hold with the metal fill | no failing endpoint | +0.289 ns (func and capture, clk_dsp) / +0.002 ns (shift, scan_clk, fast), every mode at slow and fast | the flow's route reports (`fill_timing` in `signoff/pending`) |
-| clock skew, slow / fast | at most 0.35 ns / 0.6 ns | clk_dsp 0.285 / 0.129 ns, clk_fec 0.200 / 0.100 ns | own clock check on the hand-off SPEF with fill |
-| insertion delay, slow / fast | 2.7 ns | clk_dsp 2.277 / 0.942 ns, clk_fec 2.026 / 0.845 ns | own clock check |
-| SRAM clock pins, BIST clock pins included | each BIST clock pin on its port's leaf net | clk_dsp 14, clk_fec 8, every pair on one net | own clock check |
+| setup, every mode at slow, typical and fast | no failing endpoint | slack 57 of 57, corners 15 of 15; worst +0.731 ns (func, slow, a symbol buffer's read data), without fill | record run |
+| hold, every mode at slow, typical and fast | no failing endpoint | worst +0.026 ns (func, fast, the estimator's quantizer into its packer), without fill | record run |
+| setup and hold with the metal fill | no failing endpoint | +0.406 ns (func and capture, clk_dsp, slow) / +0.048 ns (shift, scan_clk, fast), every mode at slow and fast | the flow's route reports (`fill_timing` in `signoff/pending`) |
+| clock skew, slow / fast | at most 0.35 ns / 0.6 ns | clk_dsp 0.335 / 0.192 ns, clk_fec 0.225 / 0.109 ns | own clock check on the hand-off SPEF with fill |
+| insertion delay, slow / fast | 2.7 ns | clk_dsp 2.398 / 1.022 ns, clk_fec 2.046 / 0.855 ns | own clock check |
 | die area | at most 4,283,000 um2 | 4,242,282 um2 (2,059.68 um a side), goals 2 of 2 pass | record run |
-| utilization, routed | 52% +/- 0.5 points | 52.21%, densest region 0.542; the strip east of the symbol buffers 0.000 and the north-west 0.015 | own utilization check |
-| layer density after fill | the kit's density rules | Activ 35.71%, Metal1 to Metal5 39.03 to 45.17%, TopMetal1 31.86%, TopMetal2 36.75%, every 800 um Metal2 window at least 25%; drc 3 of 3 pass | record run |
-| DRC, extra rules | clean, no waiver | drc 3 of 3 pass (8,826 s) | `signoff/bbrx_extra_drc.toml -D variant=-square` on the record build's GDS |
-| power, workload activity, typical | at most 63 mW | 43.59 mW by sign-off | record run |
-| static IR drop, each rail | 3% | VDD 0.059%, VSS 0.056% | record run |
+| utilization, routed | 52% +/- 0.5 points | 52.15%, every region at most 0.60 | own utilization check |
+| layer density after fill | the kit's density rules | Activ 35.83%, Metal1 to Metal5 38.81 to 44.03%, TopMetal1 31.73%, TopMetal2 36.75%; drc 3 of 3 pass | record run |
+| DRC, extra rules | clean, no waiver | drc 3 of 3 pass (2,141 s) | `signoff/bbrx_extra_drc.toml -D variant=-square` on the record build's GDS |
+| power, workload activity, typical | at most 63 mW | 43.79 mW by sign-off | record run |
+| static IR drop, each rail | 3% | VDD 0.055%, VSS 0.062% | record run |
 | electrical, clocks, LVS, routing, antenna | clean | 28 of 28, 27 of 27, 13 of 13, 6 of 6 (0 router violations), 1 of 1 | record run |
-| scan chains | 12 of at most 700, one domain each | 12 chains of 523 to 591 flops | placement log, own scan shift check |
-| cells, routed | as for the 2:1 block | 48,554 | record run (placement) |
-| own checks | as for the 2:1 block | every one passes in `make OUTLINE=square signoff` at 7403609: controllers, four-state reset, scan shift, utilization, clock trees, both long runs, gated share 96.7% (lowest unit 81.7%, FIFO), scan_en 7.45 ns, receive-only power 13.25 mW, self-test power 85.30 mW (derived IR drop VDD 0.116%, VSS 0.110%), 77 fault runs on the RTL and the final netlist, the self-test cases and the unit-bench mutants | own checks |
+| scan chains | 12 of at most 700, one domain each | 12 chains of 524 to 591 flops | placement log, own scan shift check |
+| cells, routed | as for the 2:1 block | 48,959 | record run (placement) |
+| own checks | as for the 2:1 block | every one passes in `make OUTLINE=square signoff` at dab32d0: controllers, four-state reset, scan shift, utilization, clock trees, both long runs, gated share 96.7% (lowest unit 81.7%, FIFO), scan_en 8.13 ns, receive-only power 14.02 mW, self-test power 86.16 mW (derived IR drop VDD 0.107%, VSS 0.122%), 77 fault runs on the RTL and the final netlist, the self-test cases and the unit-bench mutants | own checks |
 
 ## Closed and open
 
@@ -138,8 +132,9 @@ Closed:
   table, the fill and the frozen pin order, the hand-off views with the filled GDS, and the design review
   with every finding covered by a named run or check (`doc/`)
 - the bit-exact Python model of every unit (`model/`) and the RTL of every unit with all nine SRAMs at
-  full size and `ACS_UNITS` = 32 (`rtl/`), changed in release 1.3 for R-14 alone and in release 1.5 for
-  the memory self-test (`runs/rtl_freeze.rst`)
+  full size and `ACS_UNITS` = 32 (`rtl/`), changed in release 1.3 for R-14 alone, in release 1.5 for
+  the memory self-test (`runs/rtl_freeze.rst`) and in release 1.6 for four port-level defects
+  (`runs/release_1.6.rst`)
 - failed DRAM writes (R-14): the slot of a refused write is marked, every decode reads a marked copy as
   erasures, FAILED_SLOTS shows the marks; the failing case fails on release 1.2's RTL and passes on
   release 1.3's in the bench and in a long run of complete frames; the change review's findings DR-26
@@ -149,8 +144,7 @@ Closed:
   with unit tests that fail on a wrong enable (`doc/units/`)
 - metal fill on Metal1 to TopMetal2 in the final database and Activ fill in the GDS, kept off the SRAMs
   and the clock wires, passing the kit's density rules in sign-off and its extra rules in their own run
-- the gate stage balanced across each fast tree: slow skew 0.267 and 0.215 ns on route-22 with
-  insertion below release 1.1's at both corners
+- the gate stage balanced across each fast tree: slow skew 0.243 and 0.199 ns on route-23
 - route-16 (releases 1.3 and 1.4), whose whole sign-off ended in SIGNOFF PASS with every own check
   passing, and its release runs
 - the outline as a parameter of the flow (`OUTLINE=wide`, the default, or `square`), with one set of
@@ -167,41 +161,57 @@ Closed:
   and mask check each failing a fault run, its new modules' mutants in sign-off's draw caught or
   proved equivalent, its power and the IR margin derived from it, the BIST clock pins on their ports'
   leaf nets, and the integration notes' test program
-- route-22 on the re-derived 2:1 die, whose whole sign-off with `--record` ends in SIGNOFF PASS with
-  every own check passing, with clk_dsp's insertion back under release 1.1's after the tree stage's
-  change, and the kit's extra DRC rules passing on its GDS
-- square-10 on the re-derived square die, whose whole sign-off with `--record` from a clean checkout
-  ends in SIGNOFF PASS, after the final stage's second slew repair and the square's Metal2 fill rules
+- route-22 and square-10 (release 1.5), whose whole sign-offs with `--record` ended in SIGNOFF PASS
+  with every own check passing, and the kit's extra DRC rules on their GDS
+- release 1.6's four port-level defects: the AXI and stream slices on the clk_fec unit reset, the
+  ring node armed only on a sampled idle cycle, the write in the AXI entry counted against the limit of
+  240, and a FEC_ENABLE fall between words cutting the open frame, each with a bench test that fails on
+  12732e7 and passes on db0b7bd, in sign-off's bench and gatesim, and the bench's reset rule (valids
+  and readies low at every edge that samples rst_fec_n low and at the first after it) in every run
+- route-23, whose whole sign-off with `--record` ends in SIGNOFF PASS, with the kit's extra DRC rules
+  passing on its GDS and every own check passing but the two in Open
+- square-11, whose whole sign-off with `--record` in a clean checkout ends in SIGNOFF PASS, its final
+  DEF equal to the working build's
+- the tie cells of the flow: a last legalization at placement, and a tie of its own for a load that
+  the final stage's repair moved out of reach
 - the self-test's cases of the interface that the bench leaves out, its test length counted at the
   BIST enables (12,294 cycles to DONE, as specified) and an assertion on the FIFO lock's handshake, in
   an own testbench on the RTL (`make -f tools/checks.mk mbist-cases`), each with a fail demo
 - every unit testbench, fail demo and unit synthesis target run again on release 1.5's RTL, after
   their file lists and testbenches were brought up to the self-test's ports, and the four sign-off
   survivors that unit benches catch caught again there (`unit-mutants`)
-- the findings R-7 to R-14, DR-20 to DR-26, DR-28 to DR-30 and DR-32 to DR-49 of the design review
+- the findings R-7 to R-15, DR-5, DR-11, DR-15, DR-20 to DR-26, DR-28 to DR-30 and DR-32 to DR-49 of
+  the design review
 
 Open:
 
-- Square-10's hold on the router's extraction with fill is +0.002 ns (shift, scan_clk, fast), the
-  thinnest margin of this release, and its Activ density 35.71% against the kit's 35% minimum.
-  Sign-off's hold without fill is +0.099 ns.
-- Three record runs of the square failed before square-10's. Square-7's failed sign-off's electrical
-  check on a clk_dsp trunk repeater driving 13 taps (limit 8), square-8's on one SRAM data pin's slew (0.624 ns against
-  0.595 ns), and square-9's on the kit's Metal2 density in two 800 um windows (24.4% against 25%).
-  Each was fixed in the flow for the square, with route-22 rebuilt byte for byte each time
-  (`runs/release_1.5.rst`). The flow's route reports still print no slew, capacitance or fanout; the
-  final stage's log lists what is left over its limits.
-- CI took 20 minutes 27 seconds at 29cbba4, beside the 2:1 block's own checks, just over the 20
-  minutes aimed at; it passed.
+- Route-23 fails two own checks by small margins, though sign-off passes. Its routed utilization is
+  52.53% against the band of 52% +/- 0.5 points that the specification gives: synthesis barely
+  changed, but the routed design has 49,811 cells against route-22's 48,548 (cell area 873,102 against
+  862,021 um2), mostly repair buffers. clk_dsp's insertion is 2.488 / 1.037 ns at slow / fast against
+  release 1.1's 2.411 / 0.993 ns, within the limit of 2.7 ns: its trunk came to 27 taps and 3,075 um
+  against route-22's 22 taps and 2,969 um. Either needs a new layout and a new whole sign-off (a die of
+  n = 435 for the first, a change of the trunk's taps for the second), which this release did not run.
+- Square-11's hold is thin: +0.026 ns in sign-off (func, fast, the estimator's quantizer into its
+  packer) and +0.048 ns on the router's extraction with fill (shift, scan_clk, fast), and its Activ
+  density is 35.83% against the kit's 35% minimum.
+- The four new tests leave gaps. reset_fec_short pulses rst_fec_n at one position between two edges;
+  fec_enable_cut cannot see at the ports that no soft-bit word arrives while FEC_ENABLE is low, and
+  rests on a margin of about 2,600 clk_dsp cycles, and checks only that the cut frame never counts as
+  written, not that it could not complete; write_outstanding's 241 comes from random readies, checked
+  with eight seeds; ring_reset_packet releases the fast domains 10 ring cycles after rst_ring_n. The
+  AXI and stream outputs fall through the slices' asynchronous clear, and no timing check bounds the
+  delay from the rst_fec_n pin to those outputs.
+- ID still reads 0x0BB50002, as in release 1.5, so firmware cannot tell the two apart.
 - Sign-off's extraction leaves out the metal fill: the filled and the unfilled DEF give it the same
   parasitics, so its slack is that without fill. Tried again with sign-off 1.6d on release 1.3's first
   layout and on square-1 (423.158 pF of wire at slow either way), with the same result. The item stands
   in `signoff/pending` with a reason that starts with 'tool:'. The flow's route reports, on the router's
-  extraction, which does see the fill, stand in for it: worst setup +0.260 ns and hold +0.090 ns on
-  route-22, +0.289 ns and +0.002 ns on square-10, in every mode at slow and fast.
+  extraction, which does see the fill, stand in for it: worst setup +0.423 ns and hold +0.103 ns on
+  route-23, +0.406 ns and +0.048 ns on square-11, in every mode at slow and fast.
   On route-22 sign-off's parasitics check read 492.272 pF of wire at slow both on the final DEF and
   on a copy without its fill section, and on square-10 519.408 pF with the same slow SPEF either way
-  (sign-off 1.6d).
+  (sign-off 1.6d), and on route-23 502.397 pF on the final DEF and on a copy without its FILLS section.
 - Release 1.4's first square record run failed sign-off's gatesim by time-out: two seeds of
   failed_writes on the final netlist, which need about 1,040 s of CPU time against the 20-minute time-out, ran out of it
   beside other runs. Sign-off's time-outs are now doubled (`patience = 2`) for both outlines, and the
@@ -224,26 +234,27 @@ Open:
 - The self-test's power is measured one domain at a time, since the FIFO lock never lets both run,
   and the figure for both is a bound (the two windows less the idle block). The IR margin at that power
   is derived from sign-off's drop in proportion to power, not analysed.
-- On the square, the strip east of the symbol buffers and the north-west corner took almost no cells
-  (densities 0.000 and 0.015 on square-10), so the core is larger than the cells need; the
+- On the square, the strip east of the symbol buffers and the north-west corner took few cells
+  (densities 0.168 and 0.054 on square-11), so the core is larger than the cells need; the
   specification holds the outline at the 2:1 die's utilization. The plan's IR estimate for a grid fed from its ring alone is not
   tested by sign-off, which feeds it from every TopMetal2 pin shape.
 - A mark outlives a change of NUM_SLOTS, so a slot that firmware keeps above NUM_SLOTS for replays stays
   marked until the decoder's reset, whatever is written into it (DR-27). The interface tells firmware to
   replay from a slot not marked since that reset; slot 7 never is.
-- A write response that arrives after rst_fec_n for a write from before it is outside the interface
-  (the interconnect takes the same reset). The block would count it, mark slot 0 and stop its own writes
-  until the next reset (R-15); no run passes through it.
+- A write response that arrives after rst_fec_n for a write from before it is outside the interface.
+  Since release 1.6 the block offers no request at an edge where an interconnect on the same reset is
+  out of reset, but one that returns a late response anyway would make the block count it, mark slot 0
+  and stop its own writes until the next reset (R-15); no run passes through it.
 - No run produces a failed response in the exact cycle in which a decode of that slot starts (DR-31);
   the outcome rests on the registered use bits. The first-cycle read of FAILED_SLOTS after rst_fec_n
   accepts either value, as the interface allows during the reload.
 - The global route's gate passes an edge over the capacity booked for the detailed router when the
-  router still has free tracks on it: route-22 has one such edge and square-10 three, and the detailed
-  router closed every net there.
+  router still has free tracks on it, and the detailed router closed every net there (release 1.5's
+  count: route-22 one such edge, square-10 three; not counted again on release 1.6's layouts).
 - Sign-off's power figure takes each SRAM's access energy from the product of pin duties, which
   understates the SRAMs whose read enable rises only with the memory enable: counted from the reads and
-  writes, the workload takes 54.00 mW on route-22, which the targets table gives beside sign-off's
-  figure.
+  writes, the workload took 54.00 mW on route-22 against sign-off's 44.17 mW; not counted again on
+  route-23 (44.75 mW by sign-off).
 - The proof of the synthesized netlist against release 1.0's RTL (`make equivalence-release`) fails:
   release 1.0 loaded the FIFO's write word and other SRAM-side registers on every cycle, so the macros'
   pins differ in cycles without an access. The function rests on the bench, the unit tests and the two
@@ -251,13 +262,13 @@ Open:
 - Seven mutants of sign-off's draw survive the bench (27 of 30 and 16 of 20 caught, both above their
   bars), release 1.4's seven at their new line numbers: `frame_slots.sv:154` forces the "present" flag
   of a finishing frame in a branch whose readers also need the finish itself, so no output can change,
-  and sign-off did not prove it equivalent. `axi_master.sv:293` and `frame_slots.sv:167` change no
+  and sign-off did not prove it equivalent. `axi_master.sv:295` and `frame_slots.sv:167` change no
   output either. The ring link's early start (`cfg_tx.sv:104`), the framer's (`framer.sv:183`) and the
   Viterbi decoder's (`viterbi_traceback.sv:145`) gating mutants and the estimator's packer mutant
   (`chest_packer.sv:58`) fail their unit benches on release 1.5's RTL (`unit-mutants`, among the own
   checks); sign-off, which runs only the bench, still counts them as survivors. The five mutants that the draw took from the
   self-test's logic were caught by mbist_resets or proved equivalent.
-- The bench's twelve runs take 159 s in sign-off's bench check against the 40 s that it advises, so
+- The bench's twelve runs take 105 s in sign-off's bench check against the 40 s that it advises, so
   its gate-level and mutant checks take over an hour each; the failed_writes run needs two whole
   decodes, and mbist one shortened decode.
 - Every clock gate still opens during its domain's reset. No run needs it, and it stays because taking
@@ -277,9 +288,8 @@ Open:
 make test
 ```
 
-CI runs it through `.ci/run` (20 minutes 27 seconds from a fresh clone with an empty HOME at 29cbba4,
-beside the 2:1 block's own checks; 27 minutes 45 seconds at 6f42dc6 beside a record run; the later
-commits change only documents): the sign-off's lock, design, bench, coverage and mutant checks, the
+CI runs it through `.ci/run` (13 minutes 58 seconds from a fresh clone with an empty HOME at dab32d0,
+beside the square's record run; the later commits change only documents and run records): the sign-off's lock, design, bench, coverage and mutant checks, the
 flow through placement with its timing in every mode, the floorplan check, the equivalence of the placed
 netlist with the RTL (in two steps through the synthesized netlist, `runs/equivalence.rst`), the early
 sign-off run on the placed DEF, and then the square derivative's floorplan and placement with its timing
@@ -293,28 +303,27 @@ builds every stage from a clean checkout to the GDS and the views, runs the whol
 modes at the slow, typical and fast corners and then the own checks (`doc/own_checks.rst`): the
 controllers, scan shift, four-state reset, utilization, clock trees, the two long top-level runs, the gated
 share, the scan_en distribution, the receive-only and self-test power, the self-test's fault runs and
-its cases testbench, and the unit-bench mutants. It runs outside CI. The layout repeats exactly at a fixed thread count: release 1.5's 2:1 block was built
+its cases testbench, and the unit-bench mutants. It runs outside CI. The layout repeats exactly at a fixed thread count: release 1.6's 2:1 block was built
 with
 
 ```
 make CPUS=0-3,12-14 THREADS=7 ROUTE_CPUS=0-3,12-14 ROUTE_THREADS=7 signoff SIGNOFF_ARGS="--record -j 8"
 ```
 
-and the square with `OUTLINE=square CPUS=8-11 THREADS=4 ROUTE_CPUS=8-11 ROUTE_THREADS=4`. From an empty
-build folder at 84bb4aa the 2:1 block's layout took 6 minutes to the GDS and its sign-off 91, beside the square's
-layout and own checks, a CI run and the extra DRC runs; the gate-level runs and the mutants take most
-of it. Its release run took 98 minutes beside the square's own checks and the extra DRC runs.
+and the square with `OUTLINE=square CPUS=8-11 THREADS=4 ROUTE_CPUS=8-11 ROUTE_THREADS=4`. At 617ca3b the
+2:1 block's sign-off took 67 minutes and its own checks 44 more, beside the square's layout and the extra
+DRC runs; the gate-level runs and the mutants take most of the sign-off.
 
 ```
 make OUTLINE=square signoff
 ```
 
 does the same for the square derivative in `build/bbrx-square`, with the 2:1 build's synthesis, and
-judges it as `bbrx-square` (`signoff run signoff/bbrx.toml -D variant=-square`). Square-10 was built
-that way from an empty build folder at 7403609, after `make CPUS=0-3,12-14 THREADS=7 synth`; its
-sign-off took 58 minutes beside the extra DRC runs.
+judges it as `bbrx-square` (`signoff run signoff/bbrx.toml -D variant=-square`). Square-11 was built
+that way in a clean checkout of dab32d0, after `make CPUS=12-14 THREADS=7 synth`; its
+sign-off took 67 minutes beside the extra DRC runs and a CI run.
 
-The kit's extra DRC rules run apart from them, for one and a half hours or more each (add
+The kit's extra DRC rules run apart from them, for 40 minutes or more each (add
 `-D variant=-square` for the square):
 
 ```
