@@ -421,7 +421,9 @@ four-state simulator runs all ten as well (``make -f tools/bench.mk bench-four-s
 run passes there too. The self-test's runs were timed on release 1.5's RTL, one at a time on a CPU of
 their own, in wall seconds. The mbist run simulates 949 us and mbist_resets 676 us. In the
 four-state simulator they take 45 s and 23 s, compile included, and pass with the same figures. All
-twelve runs took 199 s one after the other on one CPU.
+twelve runs took 199 s one after the other on one CPU. On release 1.6's RTL, with the four new tests in
+four of the runs, the twelve took 163 s one after the other, 105 s in sign-off's bench check, and 9
+minutes in the four-state simulator, where all pass.
 
 The long_frame run simulates 234 ms (27.9 million clk_dsp cycles) and is built in Verilator with the
 bench's options. ``scripts/gen_long_frame.py`` writes its stream and the model's slot contents and
