@@ -609,8 +609,8 @@ Each counter is 16 bits and stops at 0xFFFF.
    0x02, NCO_FREQ, 31:0, NCO_FREQ, RW, 0, rst_ring_n, phase step per sample with 2^32 a turn. Taken at sample 0 of every symbol.
    0x03, SYM_OFFSET, 11:0, SYM_OFFSET, RW, 0, rst_ring_n, samples skipped after the sample port opens. Taken while the port is closed.
    0x04, FRAME_ALIGN, 8:0, FRAME_ALIGN, RW, 0, rst_ring_n, row number. Every write gives it to the next symbol that starts.
-   0x05, SOFT, 3:0, SOFT_SHIFT, RW, 0, rst_ring_n, soft-bit scaling 2^-(12 + SOFT_SHIFT). Taken when the estimator starts each symbol, after its FFT.
-   0x05, SOFT, 5:4, SMOOTH, RW, 0, rst_ring_n, reference smoothing 2^-SMOOTH. Taken when the estimator starts each symbol, after its FFT.
+   0x05, SOFT, 3:0, SOFT_SHIFT, RW, 0, rst_ring_n, "soft-bit scaling 2^-(12 + SOFT_SHIFT). Taken when the estimator starts each symbol, after its FFT."
+   0x05, SOFT, 5:4, SMOOTH, RW, 0, rst_ring_n, "reference smoothing 2^-SMOOTH. Taken when the estimator starts each symbol, after its FFT."
    0x06, FEC_MODE, 5:0, PUNCT, RW, 0x1F, rst_ring_n, bit k keeps output k mod 3 of step k div 3 of each pair of trellis steps. Taken at the start of each decode.
    0x06, FEC_MODE, 11:8, MODE, RO, 1, none, "service mode, 1 for MP1, the only one. A write to these bits is ignored without an error."
    0x07, DRAM_BASE, 31:0, DRAM_BASE, RW, 0, rst_ring_n, byte address of slot 0. Bits 6:0 read back as written but are taken as 0. Taken at each frame start for that frame's writes and at each decode start for its reads.
@@ -881,7 +881,7 @@ refreshed by every round of their domain's link.
    0x0D, MBIST_DSP, 3, WAITING, RO, 0, "rst_ring_n, rst_dsp_n", the accepted test waits for the chain to drain or for the FIFO lock (copy)
    0x0D, MBIST_DSP, 14:8, FAIL, RO, 0, "rst_ring_n, rst_dsp_n", "bit p: port p failed in the last accepted test. Ports 0 to 3 are the symbol buffers, 4 the estimates, 5 and 6 port A of the low and high FIFO macros (copy)"
    0x0D, MBIST_DSP, 19:16, FIRST_ELEMENT, RO, 0, "rst_ring_n, rst_dsp_n", element of the first failing read (copy)
-   0x0D, MBIST_DSP, 22:20, FIRST_PORT, RO, 0, "rst_ring_n, rst_dsp_n", port of the first failing read, the lowest when several fail in one cycle (copy)
+   0x0D, MBIST_DSP, 22:20, FIRST_PORT, RO, 0, "rst_ring_n, rst_dsp_n", "port of the first failing read, the lowest when several fail in one cycle (copy)"
    0x0D, MBIST_DSP, 31:23, FIRST_ADDRESS, RO, 0, "rst_ring_n, rst_dsp_n", word address of the first failing read (copy)
    0x0E, MBIST_FEC, 3:0, "BUSY, DONE, REFUSED, WAITING", RO, 0, "rst_ring_n, rst_fec_n", as in MBIST_DSP for the FEC domain's test (copy)
    0x0E, MBIST_FEC, 11:8, FAIL, RO, 0, "rst_ring_n, rst_fec_n", "bit p: port p failed. Ports 0 and 1 are port B of the low and high FIFO macros, 2 staging, 3 the traceback decisions (copy)"
