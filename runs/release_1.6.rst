@@ -98,6 +98,10 @@ Runs
        ROUTE_CPUS=0-3,12-14 ROUTE_THREADS=7``
      - SIGNOFF PASS (29 passed; not applicable: frozen, rebuilt, levels, faults, record) in 67 minutes
        beside the extra DRC runs and the square's layout; own checks below
+   * - release, 2:1
+     - ``signoff run signoff/bbrx.toml --release -j 9`` on route-23's build at cb52e80, with the renewed
+       record
+     - SIGNOFF PASS (30 passed, record 16 of 16) in 61 minutes
    * - square-11
      - the square from the same synthesis and flow, built in the working checkout and again from a clean
        checkout of dab32d0 (final DEF sha256 dbde6fea in both)
@@ -131,6 +135,15 @@ The record run (route-23, final DEF sha256 b7c4eda9)::
   PASS  mutants      2 of 2 items passed, 4004 s
   PASS  goals        2 of 2 items passed, 0 s
   SIGNOFF PASS bbrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The release run on the same build at cb52e80, with the record of the run above::
+
+  PASS  slack        57 of 57 items passed, 217 s
+  PASS  drc          3 of 3 items passed, 1334 s
+  PASS  gatesim      24 of 24 items passed, 3322 s
+  PASS  mutants      2 of 2 items passed, 3629 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS bbrx: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Its worst setup is +0.589 ns (capture, slow, m_axi_rdata[0] into the R slice) and its worst hold
 +0.082 ns (capture, fast, an FFT memory data register into a symbol buffer's data pin). The seven
@@ -321,7 +334,7 @@ skew (0.335 ns) is close to the 0.35 ns bar.
 Not run
 =======
 
-- Release runs (``--release``) of route-23 and square-11.
+- The square's release run (``--release``); route-23's passed.
 - Timing with fill in sign-off: sign-off's extraction still leaves the fill out (``signoff/pending``).
   Tried again on route-23: ``signoff run signoff/bbrx.toml --only parasitics`` read 502.397 pF of wire
   at slow on a copy of the final DEF without its FILLS section, the same as the record run on the

@@ -27,7 +27,8 @@ started and read over the register ring (specification and interface, Memory sel
 
 - The 2:1 block is route-23 on release 1.5's die (2,916.48 x 1,458.24 um). `make signoff` at 617ca3b,
   in the working checkout with every file committed (with `SIGNOFF_ARGS="--record -j 8"` and the thread counts below) built it and its whole sign-off
-  ended in SIGNOFF PASS (29 passed). Two own checks fail on it by small margins: utilization 52.53%
+  ended in SIGNOFF PASS (29 passed). Its release run (`signoff run signoff/bbrx.toml --release -j 9`)
+  on the same build at cb52e80 ends in SIGNOFF PASS (30 passed, record 16 of 16). Two own checks fail on it by small margins: utilization 52.53%
   against the band's 52.5%, and clk_dsp's insertion 2.488 / 1.037 ns against release 1.1's 2.411 /
   0.993 ns, within the 2.7 ns limit (Open, below). Its final DEF has sha256 b7c4eda9, and the kit's
   extra DRC rules pass on its GDS.
@@ -203,6 +204,7 @@ Open:
   AXI and stream outputs fall through the slices' asynchronous clear, and no timing check bounds the
   delay from the rst_fec_n pin to those outputs.
 - ID still reads 0x0BB50002, as in release 1.5, so firmware cannot tell the two apart.
+- The square's release run (`--release`) was not run for release 1.6; its record run passed.
 - Sign-off's extraction leaves out the metal fill: the filled and the unfilled DEF give it the same
   parasitics, so its slack is that without fill. Tried again with sign-off 1.6d on release 1.3's first
   layout and on square-1 (423.158 pF of wire at slow either way), with the same result. The item stands
