@@ -124,7 +124,7 @@
       "+test=ring +then=write_outstanding +seed=3",
       "+test=failed_writes",
       "+test=mark_clear",
-      "+test=mbist",
+      "+test=mbist +then=fec_enable_hold",
       "+test=mbist_resets +then=fec_enable_cut"
     ]
   },

@@ -383,6 +383,16 @@ Runs
        slot 0 from row 0 byte for byte with FRAMES_DROPPED at 0, so the cut frame's slot was freed.
      - none
      - 7.7
+   * - fec_enable_hold
+     - The same frame and slot. The DRAM model stops taking writes after 1,000 of them, inside row 1.
+       4,000 clk_fec cycles later, with AW waiting, CTRL = 1 is written and 20 clk_ring cycles after it
+       CTRL = 3, so the deinterleaver takes no word while FEC_ENABLE is low. Once the writes resume, at
+       most 20 may follow, all in row 1 (the word in flight and the writes ahead of it in the address
+       pipeline and the AXI entry). Nothing more is written until a frame start made by FRAME_ALIGN two
+       symbols later, FRAMES_WRITTEN stays 0, and that frame lands in slot 0 from row 0 byte for byte
+       with FRAMES_DROPPED and FIFO_OVERFLOW at 0.
+     - none
+     - 3.1
    * - long_frame
      - Not one of sign-off's runs: a top of its own, ``bbrx_long_tb``, with the same neighbours, run by
        the own checks. 1,588 symbols with D = 1, two slots and AUTO_DECODE. Frame 0 finds no slot,
@@ -404,11 +414,11 @@ Runs
      - R-14, DR-26
      - 1,746
 
-Sign-off takes twelve runs at most, so reset_fec_short, ring_reset_packet, write_outstanding and
-fec_enable_cut each go on in one of sign-off's runs, after reset_fec, reset_ring, ring and
-mbist_resets (``+then=NAME``), with every setting of the bench's neighbours, the DRAM model's memory
-and its records put back as at time 0 in between. The second test starts with a reset of every
-domain, as every run does.
+Sign-off takes twelve runs at most, so reset_fec_short, ring_reset_packet, write_outstanding,
+fec_enable_cut and fec_enable_hold each go on in one of sign-off's runs, after reset_fec, reset_ring,
+ring, mbist_resets and mbist (``+then=NAME``), with every setting of the bench's neighbours, the DRAM
+model's memory and its records put back as at time 0 in between. The second test starts with a reset
+of every domain, as every run does.
 
 The times are the simulator's CPU seconds of each run on release 1.3's RTL, four runs at a time on
 a shared machine, 131 s for the ten together. Sign-off's bench check measured 96 s for them, against
