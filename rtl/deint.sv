@@ -60,6 +60,7 @@ module deint (
   logic        bad_sequence;
   logic        cut_frame;
   logic        cut_held;                   // a cut taken, kept while its writes drain
+  logic        enable_fall;                // FEC_ENABLE low with a frame open or being opened
   logic        cut_idle;                   // FEC_ENABLE fell with a frame open and no word taken
   logic        last_word_of_frame;
   logic        writes_drained;
@@ -104,6 +105,8 @@ module deint (
 
   assign bad_sequence = tag_row ? (row_words != 6'(WORDS_PER_ROW)) : (row_words == 6'(WORDS_PER_ROW));
   assign cut_frame = in_frame && (!cfg_fec_enable || tag_frame || tag_lost || bad_sequence);
+  assign enable_fall = !cfg_fec_enable && (in_frame || (state == OPEN_WAIT) || (state == BASE_WAIT))
+                       && (state != DRAIN);
   assign cut_idle = (state == IDLE) && !word_take && in_frame && (!cfg_fec_enable || cut_held);
   assign last_word_of_frame = (row == 9'(LAST_ROW)) && (row_words == 6'(WORDS_PER_ROW));
   assign emit = (state == EMIT) && advance;
@@ -152,6 +155,13 @@ module deint (
       frame_close <= 1'b0;
       close_ok <= 1'b0;
       base_start <= 1'b0;
+
+      // A fall of FEC_ENABLE is kept in every state until the frame closes, because
+      // FEC_ENABLE can rise again while writes are held back.
+      if (enable_fall) begin
+        cut_held <= 1'b1;
+      end
+
       case (state)
         IDLE: begin
           if (word_take) begin
@@ -212,6 +222,7 @@ module deint (
               base_start <= 1'b1;
               state <= BASE_WAIT;
             end else begin
+              cut_held <= 1'b0;
               state <= IDLE;
             end
           end
@@ -225,12 +236,15 @@ module deint (
             partition <= 5'd0;
             part_column <= 6'd0;
             bit_index <= 4'd0;
-            state <= EMIT;
+            state <= (cut_held || !cfg_fec_enable) ? IDLE : EMIT;
           end
         end
 
+        // A fall mid-word drops the rest of the word, and IDLE takes the cut.
         EMIT: begin
-          if (advance) begin
+          if (!cfg_fec_enable) begin
+            state <= IDLE;
+          end else if (advance) begin
             bit_index <= bit_index + 4'd1;
             if (part_column == 6'd35) begin
               part_column <= 6'd0;

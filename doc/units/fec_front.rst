@@ -121,6 +121,10 @@ crosses a 4 KB boundary. A slot holds 365,440 bytes, so the stride must be at le
   missing. The cut is taken only once the address pipeline and the AXI entry are empty, and is held meanwhile
   (``cut_held``), because ``cfg_fec_enable`` can rise again during the wait. The cut frame then
   waits for its outstanding responses, like a whole frame, before the next frame can start.
+* A low ``cfg_fec_enable`` sets ``cut_held`` in every state of the word state machine while a frame
+  is open or is being given a slot, so a fall is kept even while writes are held back. In EMIT
+  the rest of the word is dropped. A fall after the last word of a frame has been emitted (DRAIN)
+  leaves the frame whole.
 * Every B response therefore belongs to ``cur_slot``. One that is not OKAY (``write_error``)
   sets the slot's bit in ``failed``, and a frame start that is given a slot clears that slot's
   bit. The two never meet in one cycle, because the last response of the earlier frame returns
@@ -233,8 +237,8 @@ Deinterleaver and frame slots
 group           registers                                                  flops  enable
 ==============  =========================================================  =====  ======================================
 word            ``soft_word``, ``tag_row``, ``tag_frame``, ``tag_lost``    63     a word taken (``rd_valid & rd_ready``)
-control         ``state``, ``bit_index``, ``in_frame``, ``row``,           39     a word taken, ``state`` not IDLE, or
-                ``row_words``, ``partition``, ``part_column``, the four           ``frame_close``
+control         ``state``, ``bit_index``, ``in_frame``, ``row``,           39     a word taken, ``state`` not IDLE,
+                ``row_words``, ``partition``, ``part_column``, the four           ``frame_close``, or ``cut_idle``
                 event pulses, ``cut_held``
 pipeline        ``s1_*`` to ``s4_*`` with their valid bits                 111    ``advance`` while EMIT or a stage holds
                                                                                   a bit
