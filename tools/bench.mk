@@ -6,7 +6,7 @@ BENCH_BUILD ?= $(CURDIR)/build/tb
 BENCH_JOBS  ?= 4
 # A run NAME/THEN goes on with the test THEN, as sign-off's runs do, since it takes twelve at most.
 BENCH_RUNS  ?= workload dsp reset_dsp reset_fec/reset_fec_short reset_ring/ring_reset_packet stalls overflow \
-               ring/write_outstanding failed_writes mark_clear mbist mbist_resets/fec_enable_cut
+               ring/write_outstanding failed_writes mark_clear mbist/fec_enable_hold mbist_resets/fec_enable_cut
 RUN_ARGS     = +test=$${run%/*} $$(test "$${run\#*/}" = "$$run" || echo "+then=$${run\#*/}")
 KIT_CELLS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
