@@ -124,9 +124,10 @@ proc clusters {points count rounds limit root} {
 }
 
 # MERGING
-# Taps are joined pairwise, nearest first. The branch point lies on an L-shaped path between the two,
-# where the wire down to every tap below it is equally long. Where no such point exists the shorter side
-# stays short, and the difference is printed.
+# Taps are joined pairwise, first the pair whose joined branch needs the least wire down to its taps. The
+# branch point lies on an L-shaped path between the two, where the wire down to every tap below it is
+# equally long. Where no such point exists the shorter side stays short, and the difference is printed.
+# Joining the nearest pair first instead made the clk_dsp trunk a fifth longer than its farthest tap.
 proc l_path {from to} {
     lassign $from x0 y0
     lassign $to x1 y1
@@ -158,7 +159,8 @@ proc merge_taps {taps} {
         set best_cost 1e12
         foreach a $nodes i [lsearch -all $nodes *] {
             foreach b [lrange $nodes [expr {$i + 1}] end] j [lrange [lsearch -all $nodes *] [expr {$i + 1}] end] {
-                set cost [expr {max([distance [dict get $a point] [dict get $b point]], abs([dict get $a below] - [dict get $b below]))}]
+                set span [distance [dict get $a point] [dict get $b point]]
+                set cost [expr {max([dict get $a below], [dict get $b below], ($span + [dict get $a below] + [dict get $b below]) / 2.0)}]
                 if {$cost < $best_cost} { set best_cost $cost; set best [list $i $j] }
             }
         }

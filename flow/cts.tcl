@@ -11,7 +11,9 @@ set port_buffer_cell sg13g2_buf_8
 set root_buffer_offset 20.0         ;# root buffer east of the controller's output
 set trunk_buffer sg13g2_buf_16
 set tap_buffer sg13g2_buf_16
-set max_repeater_spacing 650.0
+# A trunk stage of about 600 um took 0.155 ns at the slow corner, most of it the repeater's own delay, so
+# four longer stages reach the taps sooner than five short ones.
+set max_repeater_spacing 800.0
 set taps_per_domain 8
 
 # On the wide outline clk_dsp's taps take at most 40 pins, so that every leaf tree there needs two
