@@ -65,7 +65,7 @@ fail-demo-mbist-faults-netlist: $(CHECKS_BUILD)/cells_liberty.v
 # MUTANTS
 # Each copies the RTL, makes one edit in the self-test, runs every case and passes only if the named
 # case fails. The other cases that fail are listed.
-MBIST_MUTANTS := compare-half address-up solid-background mask-open mask-data
+MBIST_MUTANTS := compare-half address-up solid-background mask-open mask-data any-fail
 
 # The all-ones check of the even bits looks at the lower half of them only.
 mbist-mutant-compare-half: MUTANT_FILE = mbist_compare.sv
@@ -92,6 +92,12 @@ mbist-mutant-mask-data: MUTANT_FILE = mbist_controller.sv
 mbist-mutant-mask-data: MUTANT_EDIT = s/step_mask = 2'b01;/step_mask = 2'b11;/; /2'd0: begin/,/end/s/step_value = 2'b11;/step_value = 2'b01;/; \
                                       s/step_value = 2'b10;/step_value = 2'b11;/; s/step_mask = 2'b10;/step_mask = 2'b11;/
 mbist-mutant-mask-data: MUTANT_CASE = mask_written_staging
+
+# Sign-off's survivor of release 1.7's draw: any_fail stuck at 0 in the DSP controller alone (7 ports), so
+# that the first failing element, port and address are never taken.
+mbist-mutant-any-fail: MUTANT_FILE = mbist_controller.sv
+mbist-mutant-any-fail: MUTANT_EDIT = s/assign any_fail = |fail;/assign any_fail = (PORTS == 7) ? 1'b0 : |fail;/
+mbist-mutant-any-fail: MUTANT_CASE = stuck0_buffer2
 
 mbist-mutants: $(addprefix mbist-mutant-,$(MBIST_MUTANTS))
 
