@@ -260,6 +260,46 @@ foreach {domain prefix} {dsp u_occ_dsp fec u_occ_fec} {
     walk $domain $top [l_path $root [dict get $top point]] 0.0 $start
 }
 
+# FANOUT
+# Liberty allows a fanout of 8. A repeater above a branch point can reach more taps than that before the
+# next stage, so it gets copies beside it, each driving a share of its loads split along their wider
+# spread. Every tap then still sees the same stages and nearly the same wire.
+set trunk_fanout_limit 8
+foreach net [lrange $trunk_nets 0 end] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] <= $trunk_fanout_limit} continue
+    set points [lmap iterm $loads { sink_point $iterm }]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set order [lmap pair [lsort -real -index 0 [lmap iterm $loads point $points { list [lindex $point $axis] $iterm }]] { lindex $pair 1 }]
+    set shares [expr {int(ceil([llength $order] / double($trunk_fanout_limit)))}]
+    set size [expr {int(ceil([llength $order] / double($shares)))}]
+    set location [list [expr {[lindex [$driver getLocation] 0] / double($dbu)}] [expr {[lindex [$driver getLocation] 1] / double($dbu)}]]
+    set feed [[$driver findITerm A] getNet]
+    for {set share 1} {$share < $shares} {incr share} {
+        set copy [new_buffer "[$driver getName]_copy$share" [[$driver getMaster] getName] $location]
+        [$copy findITerm A] connect $feed
+        set copy_net [[$copy findITerm X] getNet]
+        foreach iterm [lrange $order [expr {$share * $size}] [expr {($share + 1) * $size - 1}]] {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        lappend trunk_insts $copy
+        lappend trunk_nets $copy_net
+    }
+    puts [format "clock trunk: %s drove %d loads, now %d copies of at most %d" [$driver getName] [llength $loads] $shares $size]
+}
+foreach net $trunk_nets {
+    set count 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
+    if {$count > $trunk_fanout_limit} { error "clock trunk: [$net getName] drives $count loads, over $trunk_fanout_limit" }
+}
+
 # UPPER METAL
 # The trunk is routed on Metal4 and Metal5 at double width and spacing, and repair leaves it alone.
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
