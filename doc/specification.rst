@@ -690,6 +690,15 @@ keeps the limit of 480, since more taps lengthen its trunk instead. The tree bui
 path, because timing its trees it had put two more levels under one clk_dsp tap. Each macro's BIST
 clock pin is then moved onto its port's leaf net, where the builder had put some on a neighbouring leaf.
 
+Release 1.7 changes the trunks in three ways. The taps are joined first where the joined branch needs
+the least wire below it, since joining the nearest pair first had made clk_dsp's trunk 3,559 um long
+for a farthest tap 2,974 um from the root. Repeaters may stand 800 um apart, so each trunk has four
+stages instead of five, because a stage of about 600 um cost 0.155 ns at the slow corner, most of it
+the repeater's own delay. A repeater that would drive more than 8 loads before the next stage gets
+copies beside it, each with a share of the loads. Together they took clk_dsp's routed insertion from
+2.550 to 2.243 ns at the slow corner and from 1.071 to 0.934 ns at the fast one (integration notes,
+Layout figures).
+
 Enable timing. In functional and capture modes each enable must reach its gate's GATE pin before the
 gate's clock edge less the latch's setup, a clock-gating check that the timer takes from the cell's
 Liberty. The budget is about 8.398 - 0.25 - 0.35 - 0.3 = 7.5 ns in clk_dsp and 7.75 ns in clk_fec.

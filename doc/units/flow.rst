@@ -263,10 +263,15 @@ Clock trees
 
 Each fast clock's controller stands beside its clock pin at mid-height on the west edge, and a
 sg13g2_buf_16 root buffer follows its output mux. ``flow/clock_trunk.tcl`` groups the domain's register
-and SRAM clock pins into taps of at most 480 pins (three levels of fanout 8) by k-means, then joins the
-taps pairwise, nearest first, at branch points where the wire from the root to every tap comes out
-equally long. Repeaters (sg13g2_buf_16) stand at the same distances from the root on every branch, at
-most 650 um apart, so every tap sees the same stages and the same wire. The trunk nets are routed on
+and SRAM clock pins into taps by k-means (at most 40 pins for clk_dsp on the 2:1 outline, 480 otherwise),
+then joins the taps pairwise at branch points where the wire from the root to every tap comes out
+equally long. The pair joined first is the one whose joined branch needs the least wire below it, so
+the trunk comes out as long as the way to its farthest tap. Repeaters (sg13g2_buf_16) stand at the
+same distances from the root on every branch, at most 800 um apart, so every tap sees the same stages
+and the same wire. A stage of about 600 um took 0.155 ns at the slow corner, most of it the
+repeater's own delay, so fewer and longer stages reach the taps sooner. A repeater that would drive
+more than 8 loads before the next stage, the fanout that Liberty allows, gets copies beside it on the
+same feed, each driving a share of the loads. The trunk nets are routed on
 Metal4 and Metal5 at double width and spacing, and repair leaves them alone. The tree builder then hangs
 leaf trees of fanout 8 at most from the taps, and the ring's tree from its clock mux, and it is kept from
 delaying a whole tree to spare hold buffers, which once held back one clk_fec tap by 450 ps. scan_clk
@@ -274,30 +279,33 @@ reaches every flop through these trees, behind the controllers' and the ring's m
 clk_fec and scan_clk pins each feed one buffer beside the pin, since sign-off wants a buffer at every
 port that switches.
 
-The trunk brings every tap its clock within about 0.1 ns, but a leaf tree takes 0.5 to 0.9 ns by the
-levels it needs. ``flow/tap_balance.tcl`` therefore puts sg13g2_buf_2 buffers ahead of each tap whose
-latest sink ends more than 0.06 ns before the domain's latest, one at a time, until it catches up
-(21 buffers on route-3). The domain's latest sink stays where it was, so the insertion delay does not
-grow.
+The trunk brings every tap its clock within about 0.1 ns, but a leaf tree takes 0.5 to 1.1 ns by the
+levels it needs and by the gates and gate buffers at its ends. ``flow/tap_balance.tcl`` therefore puts
+buffers (sg13g2_buf_1, _2 or _8) ahead of each tap whose latest register ends more than 0.03 ns before
+the domain's latest, and a weaker tap cell takes the rest of a step. Gate copies and free registers
+that still end more than 0.08 ns early get one or two buffers of their own. The domain's latest
+register stays where it was, so the insertion delay does not grow.
+
+The trunks of route-24, the 2:1 block of release 1.7:
 
 .. list-table::
    :header-rows: 1
 
    * - Domain
-     - Pins (SRAMs)
+     - Sinks on the root net
      - Taps
      - Root to every tap
      - Repeater spacing
    * - clk_dsp
-     - 2,736 (7)
-     - 8
-     - 2,887 um
-     - 577 um
+     - 669
+     - 25
+     - 2,972 um
+     - 743 um
    * - clk_fec
-     - 3,284 (4)
-     - 10
-     - 3,149 um
-     - 630 um
+     - 715
+     - 8
+     - 2,897 um
+     - 724 um
 
 After the tree the constraints are read again, so that port budgets count from the mean clock arrival,
 and setup and hold are repaired at both corners with 0.1 ns of hold margin for the SRAM inputs. Each
