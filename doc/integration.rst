@@ -8,15 +8,16 @@ clk_fec, sends decoded frames on a 32-bit stream on clk_fec and is controlled ov
 clk_ring. These notes give what the chip team must provide around it and what it receives. The
 interface document gives every port, register and outcome, and the specification gives the design.
 
-The block is signed off at release 1.6 on route-23, and its derivative in a square outline on
-square-11 (Square derivative, below). Releases 1.5 (route-22 and square-10), 1.4 (route-16 and
+The block is signed off at release 1.7 on route-24, and its derivative in a square outline on
+square-12 (Square derivative, below). Releases 1.6 (route-23 and square-11), 1.5 (route-22 and square-10), 1.4 (route-16 and
 square-1), 1.3 (route-16), 1.2
 (route-14), 1.1 (route-9) and 1.0 (route-4) stay signed off at their own commits. Release 1.3 adds the failed-write marks and the
 read-only register FAILED_SLOTS (0x17) to the register map, with no new port. Release 1.5 adds the
 memory self-test (Memory self-test program, below) and its registers 0x0C to 0x0E, with no new port,
 and ID reads 0x0BB50002. Release 1.6 changes the AXI and stream outputs' behaviour at rst_fec_n and
 three internal rules (Resets; interface, Resets), with no new port or register, and ID still reads
-0x0BB50002. The views below are built by the Makefile from the routed database, and the README lists what
+0x0BB50002. Release 1.7 lets a FEC_ENABLE fall cut the open frame in every state of the deinterleaver,
+also while its writes are held back, with no new port or register, and ID still reads 0x0BB50002. The views below are built by the Makefile from the routed database, and the README lists what
 is still open.
 
 Layout figures
@@ -40,88 +41,88 @@ register and SRAM clock pin, apart from the controllers' own flops, with derates
      - run (record, section)
    * - clk_dsp insertion, latest pin
      - slow / fast
-     - 2.488 / 1.037 ns
-     - route-23, make signoff at 617ca3b, own clock tree check, hand-off SPEF with fill
+     - 2.243 / 0.934 ns
+     - route-24, make signoff at dc7bee1, own clock tree check, hand-off SPEF with fill
    * - clk_dsp earliest pin
      - slow / fast
-     - 2.245 / 0.910 ns
-     - route-23, make signoff at 617ca3b, own clock tree check, hand-off SPEF with fill
+     - 2.003 / 0.817 ns
+     - route-24, make signoff at dc7bee1, own clock tree check, hand-off SPEF with fill
    * - clk_dsp skew
      - slow / fast
-     - 0.243 / 0.127 ns
-     - route-23, make signoff at 617ca3b, own clock tree check, hand-off SPEF with fill
+     - 0.240 / 0.117 ns
+     - route-24, make signoff at dc7bee1, own clock tree check, hand-off SPEF with fill
    * - clk_fec insertion, latest pin
      - slow / fast
-     - 2.144 / 0.896 ns
-     - route-23, make signoff at 617ca3b, own clock tree check, hand-off SPEF with fill
+     - 2.143 / 0.888 ns
+     - route-24, make signoff at dc7bee1, own clock tree check, hand-off SPEF with fill
    * - clk_fec earliest pin
      - slow / fast
-     - 1.945 / 0.796 ns
-     - route-23, make signoff at 617ca3b, own clock tree check, hand-off SPEF with fill
+     - 1.922 / 0.789 ns
+     - route-24, make signoff at dc7bee1, own clock tree check, hand-off SPEF with fill
    * - clk_fec skew
      - slow / fast
-     - 0.199 / 0.100 ns
-     - route-23, make signoff at 617ca3b, own clock tree check, hand-off SPEF with fill
+     - 0.221 / 0.099 ns
+     - route-24, make signoff at dc7bee1, own clock tree check, hand-off SPEF with fill
    * - SRAM clock pins, BIST clock pins included
      - none
      - clk_dsp 14, clk_fec 8, each BIST clock pin on its port's leaf net
-     - route-23, make signoff at 617ca3b, own clock tree check
+     - route-24, make signoff at dc7bee1, own clock tree check
    * - clk_ring mean arrival at its port registers, functional mode
      - slow / fast
-     - 1.723 / 0.717 ns
-     - route-23, make signoff at 617ca3b, sign-off's clock arrival figures; the own clock check does not measure the ring's tree
+     - 1.487 / 0.632 ns
+     - route-24, make signoff at dc7bee1, sign-off's clock arrival figures; the own clock check does not measure the ring's tree
    * - scan_clk mean arrival at the port registers, shift mode
      - slow / fast
-     - 2.353 / 1.051 ns
-     - route-23, make signoff at 617ca3b, sign-off's clock arrival figures
+     - 2.218 / 0.984 ns
+     - route-24, make signoff at dc7bee1, sign-off's clock arrival figures
    * - static IR drop, VDD / VSS
      - typical
-     - 1.05 mV (0.087%) / 0.77 mV (0.064%)
-     - route-23, make signoff at 617ca3b, sign-off (ir)
+     - 0.94 mV (0.078%) / 0.65 mV (0.054%)
+     - route-24, make signoff at dc7bee1, sign-off (ir)
    * - total power, workload activity
      - typical
-     - 44.75 mW by sign-off (54.00 mW with the SRAMs' accesses counted on route-22, not counted again)
-     - route-23, make signoff at 617ca3b, sign-off (power), ``scripts/macro_access_power.py``
+     - 44.36 mW by sign-off (54.00 mW with the SRAMs' accesses counted on route-22, not counted again)
+     - route-24, make signoff at dc7bee1, sign-off (power), ``scripts/macro_access_power.py``
    * - total power, receive only at the real sample rate
      - typical
-     - 14.88 mW
-     - route-23, make signoff at 617ca3b, own checks (power-receive)
+     - 14.66 mW
+     - route-24, make signoff at dc7bee1, own checks (power-receive)
    * - total power, memory self-test (both domains, bound)
      - typical
-     - 86.90 mW (bound for both tests; DSP alone 64.24 mW, FEC alone 37.55 mW), SRAMs 66.38 mW
-     - route-23, make signoff at 617ca3b, own checks (power-mbist)
+     - 86.80 mW (bound for both tests; DSP alone 64.09 mW, FEC alone 37.35 mW), SRAMs 66.38 mW
+     - route-24, make signoff at dc7bee1, own checks (power-mbist)
    * - supply pin shapes, VDD / VSS
      - none
      - 25 / 25 on TopMetal2
-     - route-23, make signoff at 617ca3b, sign-off (ir)
+     - route-24, make signoff at dc7bee1, sign-off (ir)
    * - north pin pitch
      - none
      - 8.64 um median (8.64 to 9.12), on the 0.48 um grid
-     - route-23, the final DEF's pins (die width 2,916.48 um)
+     - route-24, the final DEF's pins (die width 2,916.48 um)
    * - clock pin heights above the die's south edge
      - none
      - clk_ring 807.2, scan_clk 795.1, clk_dsp 771.1, clk_fec 747.2 um
-     - route-23, the final DEF's pins (die height 1,458.24 um)
+     - route-24, the final DEF's pins (die height 1,458.24 um)
    * - global density after fill, Activ / GatPoly
      - none
-     - 36.33% / 22.75%
-     - route-23, make signoff at 617ca3b, sign-off (drc, density deck)
+     - 36.29% / 22.80%
+     - route-24, make signoff at dc7bee1, sign-off (drc, density deck)
    * - global density after fill, Metal1 to Metal5
      - none
-     - 43.86% / 40.34% / 40.71% / 45.15% / 38.38%
-     - route-23, make signoff at 617ca3b, sign-off (drc, density deck)
+     - 43.64% / 40.45% / 40.28% / 44.60% / 38.36%
+     - route-24, make signoff at dc7bee1, sign-off (drc, density deck)
    * - global density after fill, TopMetal1 / TopMetal2
      - none
-     - 31.52% / 36.79%
-     - route-23, make signoff at 617ca3b, sign-off (drc, density deck)
+     - 31.05% / 36.79%
+     - route-24, make signoff at dc7bee1, sign-off (drc, density deck)
    * - worst setup slack on the router's extraction, without / with fill, no repair with fill
      - slow
      - +0.334 / +0.260 ns (clk_dsp, func and capture)
      - route-9, the flow's route reports on its final database and on that database filled at 9e4b9bc
    * - worst setup / hold slack on the router's extraction, with fill
      - slow / fast
-     - +0.423 ns (capture, clk_fec) / +0.103 ns (capture, clk_dsp)
-     - route-23, make signoff at 617ca3b, the flow's route reports
+     - +0.440 ns (func and capture, clk_dsp) / +0.013 ns (shift, scan_clk, m_axi_araddr[13] against its port budget; +0.012 ns there with the fill removed, +0.151 ns in sign-off)
+     - route-24, make signoff at dc7bee1, the flow's route reports
 
 Clocks
 ======

@@ -1186,8 +1186,9 @@ with the SRAMs the design to 2,050,623 um2. That is 52.07% of the 2:1 core at n 
 1,458.24 um, 4,252,929 um2, core 3,937,937 um2) and 51.81% at n = 435, so the die is n = 434. On the
 square it is 51.94% at 613 steps (2,059.68 um, 4,242,282 um2, core 3,948,361 um2) against 51.76% at
 614, so the square has 613 steps. The routed figures are in the release records (route-22: 52.25%,
-square-7: 52.18%; release 1.6's route-23: 52.53%, square-11: 52.15%). Route-23 lies 0.03 points over
-the band, and its die was not derived again (n = 435 would give about 52.3%).
+square-7: 52.18%; release 1.6's route-23: 52.53%, square-11: 52.15%; release 1.7's route-24: 52.27%,
+square-12: 52.11%). Route-23 lay 0.03 points over the band. Route-24 on the same die is within it,
+with 48,791 routed cells against route-23's 49,811.
 
 Power. During the test every SRAM port of a domain is accessed in every operation cycle, except the
 64-word and 256-word macros above their depth. The figure is measured at the typical corner from the

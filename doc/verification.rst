@@ -800,6 +800,14 @@ that check it:
 
 Every one of them fails at least one run, and none needed a new test.
 
+Release 1.7's record run (``make signoff`` at dc7bee1, route-24) gives 97.1% of lines (2,752 of 2,835)
+and 95.2% of branches (1,447 of 1,520), and catches 26 of 30 mutants over all modules (one proved
+equivalent, one set aside) and 16 of 20 in control logic (four proved equivalent). Its survivors are
+the seven of the table above and ``mbist_controller.sv`` 328, ``u_mbist_dsp.any_fail`` stuck at 0. No bench run has a
+faulty SRAM, so the first failing element, port and address are never taken there. The fault runs
+catch it (Memory self-test fault runs, Mutants, ``any-fail``), and sign-off, which runs only the bench, still
+counts it as a survivor.
+
 Release 1.6's record run (``make signoff`` at 617ca3b, route-23) gives 96.9% of lines (2,743 of
 2,830) and 95.2% of branches (1,442 of 1,515), with the same seven survivors as release 1.5's, one of
 them (``axi_master.sv``) at line 295. Release 1.5's record run (``make signoff`` at 84bb4aa, route-22)
@@ -1108,6 +1116,8 @@ mutant                  edit                                       named row    
 ``mask-open``           element 6 writes under an open mask        ``clean_dsp``                 77 of 77
 ``mask-data``           element 6 writes under an open mask the    ``mask_written_staging``      12 of 77
                         word that its next read expects
+``any-fail``            ``any_fail`` stuck at 0 in the DSP         ``stuck0_buffer2``            37 of 77
+                        controller (7 ports) alone
 ======================  =========================================  ============================  ===========
 
 - compare-half fails the rows whose faulty bit is an even bit in the upper half of the word and reads
@@ -1127,7 +1137,11 @@ mutant                  edit                                       named row    
   following read expects. A good memory then passes, and only the twelve mask rows fail, each with
   FAIL 0.
 
-Each mutant takes about 40 s to build and 30 s to run, and the five took 325 s. They are not among
+- any-fail is the survivor of release 1.7's mutant draw. The first failing element, port and address
+  are never taken, so every DSP row that expects a failure fails (37), and the clean rows and every
+  FEC row pass. It was run at 4387046.
+
+Each mutant takes about 40 s to build and 30 s to run, and the first five took 325 s. They are not among
 the own checks.
 
 What the fault runs do not cover

@@ -43,3 +43,7 @@ square-10,"Metal2 fill 0.6 um from the wires on the square (7403609); the deriva
 release-1.5,"route-22: make signoff with --record from a clean checkout of 84bb4aa (SIGNOFF PASS; every own check passing but the self-test power, failed on a make variable clash and passing once fixed at 15e4122), the release run at 84bb4aa (SIGNOFF PASS, record 16 of 16), rebuilt byte for byte at 3049b5a; square-7's record run failed electrical, square-8's record run started at 3049b5a",32,48548,6910,+0.422 (sign-off),0,+0.082 (sign-off),1 edge over the booked capacity with free tracks,0 (DRC main rules with density),2.058,release_1.5.rst
 route-23,"release 1.6's RTL (db0b7bd) on route-22's die; placement's last legalization and the final stage's own tie for a far load (705bd0c) after two stopped tries; record run SIGNOFF PASS at 617ca3b; own checks fail utilization (52.53%) and clk_dsp's insertion against release 1.1's (2.488 / 1.037 ns)",32,49811,6908,+0.589 (sign-off; +0.423 with fill),0,+0.082 (sign-off; +0.103 with fill),no gcell edge short of tracks,0 (router); DRC main and extra rules clean,2.069,release_1.6.rst
 square-11,"release 1.6's RTL on the square die, built in the working checkout and in a clean checkout of dab32d0 (final DEF sha256 dbde6fea in both); record run SIGNOFF PASS; 52.15%, clock check passes (2.398 / 1.022 ns, skew 0.335 / 0.225 ns)",32,48959,6908,+0.731 (sign-off; +0.406 with fill),0,+0.026 (sign-off func fast; +0.048 with fill),no gcell edge short of tracks,0 (router); DRC main and extra rules clean,2.059,release_1.6.rst
+route-24a,"release 1.7's RTL (d8dc87b) with release 1.6's flow, to the final stage; clk_dsp trunk 3,559 um for a farthest tap 2,974 um from the root, insertion 2.550 / 1.071 ns over release 1.1's; utilization 52.24%",32,,6908,+0.385 (flow),0,+0.088 (flow),,,,release_1.7.rst
+route-24b,"taps joined by least wire (trunk 2,972 um): clk_dsp 2.429 / 1.016 ns, still over release 1.1's; a sink cluster diameter of 120 um (2.641 ns at the tree stage) and removing single-load tree buffers (2.394 / 0.997 ns, skew 0.323 / 0.335 ns slow) tried beside it and left out",32,,6908,,0,+0.099 (flow),,,,release_1.7.rst
+route-24c,"and repeaters every 800 um at most, four stages (e78aa9d): clk_dsp 2.362 / 0.977 ns, own clock and utilization checks pass; record run SIGNOFF FAIL on electrical (fanout 9 of a trunk repeater against 8)",32,,6908,+0.549 (flow),0,+0.094 (flow),,,,release_1.7.rst
+route-24,"and the repeater over 8 loads copied (47a9b4e); record run make signoff at dc7bee1 SIGNOFF PASS (29 passed); 52.27%; clk_dsp 2.243 / 0.934 ns, skew 0.240 / 0.117 ns",32,48791,6908,+0.741 (sign-off; +0.440 with fill),0,+0.093 (sign-off; +0.013 with fill in the flow's reports),1 track on 1 gcell edge with no edge short of tracks,0 (router); DRC main rules with density clean,2.058,release_1.7.rst

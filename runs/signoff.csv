@@ -1,18 +1,18 @@
 name,figure,value
 bbrx,bench_frame_decode_cycles,390338
-bbrx,cell_area_um2,873102
+bbrx,cell_area_um2,862762
 bbrx,core_area_um2,3.93794e+06
 bbrx,die_area_um2,4.25293e+06
-bbrx,excepted_endpoints,21572
+bbrx,excepted_endpoints,21476
 bbrx,exceptions,17
-bbrx,hold_slack_ns,0.082474
+bbrx,hold_slack_ns,0.093493
 bbrx,max_delays_ns,57.093
 bbrx,period_ns,8.398
-bbrx,power_mw,44.7538
-bbrx,setup_slack_ns,0.589061
-bbrx,synth_cells,37250
-bbrx,timed_endpoints,58005
-bbrx,wire_length_um,2.99744e+06
+bbrx,power_mw,44.3629
+bbrx,setup_slack_ns,0.741127
+bbrx,synth_cells,37346
+bbrx,timed_endpoints,57976
+bbrx,wire_length_um,3.03955e+06
 bbrx-square,bench_frame_decode_cycles,390338
 bbrx-square,cell_area_um2,863504
 bbrx-square,core_area_um2,3.94836e+06
