@@ -546,6 +546,11 @@ specification gives the P1 interleaver that maps i to its row and column. The by
 positive value means coded bit 0 and zero is an erasure. The 3,200 positions of the matrix that carry
 no P1 bit are not written.
 
+FEC_ENABLE falling cuts the frame that is being stored, also when it is set again while the block's
+writes are still held back by the memory. Only the soft bits already on their way to the AXI port
+are still written, and the frame counts as missing. A fall after the frame's last soft-bit word leaves
+the frame whole.
+
 Frames are numbered from the first frame start after rst_fec_n or after FEC_ENABLE rises. With
 D = DIV_DELAY above 0, frame n is copy A and is decoded with frame n + D (copy B, the diversity-delayed
 copy) when n mod 2D < D. With D = 0 every frame is decoded alone with copy B erased.
