@@ -646,7 +646,7 @@ same RTL, netlist, constraints, ports, pin order and supplies as the 2:1 block. 
 macro placement and what follows from them differ. ``make OUTLINE=square views`` builds its views, the
 same files as the table above, into ``build/bbrx-square/views/``, and sign-off judges it as
 ``bbrx-square``. The 2:1 block stays the release. ``runs/derivative_square.rst`` gives the
-derivative's runs and figures up to release 1.4, and ``runs/release_1.5.rst`` and ``runs/release_1.6.rst`` those of releases 1.5 and 1.6.
+derivative's runs and figures up to release 1.4, and ``runs/release_1.5.rst``, ``runs/release_1.6.rst`` and ``runs/release_1.7.rst`` those of releases 1.5 to 1.7.
 
 Outline and pins. The die is 2,059.68 um a side (from release 1.5; 2,036.16 um up to release 1.4) with the same 35 um margin. The 326 north pins keep the
 fabric tile's order on Metal2, spread over the die's width less the margins, and the 52 west pins keep
@@ -667,44 +667,44 @@ straps.
    * - die, width x height
      - none
      - 2,059.68 x 2,059.68 um (4,242,282 um2, core 3,948,361 um2)
-     - square-11, record run at dab32d0 (placement)
+     - square-12, record run at dc7bee1 (placement)
    * - north pin pitch
      - none
      - 6.24 um median (5.76 to 6.24), on the 0.48 um grid
-     - square-11, the final DEF's pins
+     - square-12, the final DEF's pins
    * - clock pin heights above the die's south edge
      - none
      - clk_ring 1,108.0, scan_clk 1,095.8, clk_dsp 1,071.8, clk_fec 1,047.9 um
-     - square-11, the final DEF's pins (die height 2,059.68 um)
+     - square-12, the final DEF's pins (die height 2,059.68 um)
    * - clk_dsp insertion, latest pin / skew
      - slow / fast
-     - 2.398 / 1.022 ns; 0.335 / 0.192 ns
-     - square-11, own clock tree check on the hand-off SPEF with fill
+     - 2.144 / 0.888 ns; 0.220 / 0.109 ns
+     - square-12, own clock tree check on the hand-off SPEF with fill
    * - clk_fec insertion, latest pin / skew
      - slow / fast
-     - 2.046 / 0.855 ns; 0.225 / 0.109 ns
-     - square-11, own clock tree check on the hand-off SPEF with fill
+     - 1.888 / 0.787 ns; 0.188 / 0.092 ns
+     - square-12, own clock tree check on the hand-off SPEF with fill
    * - worst setup / hold slack, sign-off, without fill
      - slow / fast
-     - +0.731 ns (func) / +0.026 ns (func)
-     - square-11, record run (slack)
+     - +0.778 ns (func and capture) / +0.091 ns (shift)
+     - square-12, record run (slack)
    * - worst setup / hold slack on the router's extraction, with fill
      - slow / fast
-     - +0.406 ns (func and capture, clk_dsp) / +0.048 ns (shift, scan_clk)
-     - square-11, the flow's route reports at dab32d0
+     - +0.488 ns (func and capture, clk_dsp) / +0.100 ns (capture, func and shift)
+     - square-12, the flow's route reports at dc7bee1
    * - static IR drop, VDD / VSS
      - typical
-     - 0.055% / 0.062%, fed over the 35 TopMetal2 pin shapes of each rail
-     - square-11, record run (ir)
+     - 0.052% / 0.050%, fed over the 35 TopMetal2 pin shapes of each rail
+     - square-12, record run (ir)
    * - power, workload activity
      - typical
-     - 43.79 mW
-     - square-11, record run (power)
+     - 42.87 mW
+     - square-12, record run (power)
    * - layer density after fill
      - none
-     - Activ 35.83%, GatPoly 22.87%, Metal1 43.66%, Metal2 41.32%, Metal3 40.82%, Metal4 44.03%,
-       Metal5 38.81%, TopMetal1 31.73%, TopMetal2 36.75%
-     - square-11, record run (drc, density deck)
+     - Activ 35.77%, GatPoly 22.87%, Metal1 43.71%, Metal2 41.25%, Metal3 41.08%, Metal4 44.88%,
+       Metal5 38.68%, TopMetal1 31.69%, TopMetal2 36.75%
+     - square-12, record run (drc, density deck)
 
 The square's Metal2 fill stands 0.6 um from the wires, against 1.0 um on the 2:1 block, so that its
 densest logic windows reach the kit's 25% (``runs/release_1.5.rst``). Square-1's figures, for release

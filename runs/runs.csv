@@ -47,3 +47,4 @@ route-24a,"release 1.7's RTL (d8dc87b) with release 1.6's flow, to the final sta
 route-24b,"taps joined by least wire (trunk 2,972 um): clk_dsp 2.429 / 1.016 ns, still over release 1.1's; a sink cluster diameter of 120 um (2.641 ns at the tree stage) and removing single-load tree buffers (2.394 / 0.997 ns, skew 0.323 / 0.335 ns slow) tried beside it and left out",32,,6908,,0,+0.099 (flow),,,,release_1.7.rst
 route-24c,"and repeaters every 800 um at most, four stages (e78aa9d): clk_dsp 2.362 / 0.977 ns, own clock and utilization checks pass; record run SIGNOFF FAIL on electrical (fanout 9 of a trunk repeater against 8)",32,,6908,+0.549 (flow),0,+0.094 (flow),,,,release_1.7.rst
 route-24,"and the repeater over 8 loads copied (47a9b4e); record run make signoff at dc7bee1 SIGNOFF PASS (29 passed); 52.27%; clk_dsp 2.243 / 0.934 ns, skew 0.240 / 0.117 ns",32,48791,6908,+0.741 (sign-off; +0.440 with fill),0,+0.093 (sign-off; +0.013 with fill in the flow's reports),1 track on 1 gcell edge with no edge short of tracks,0 (router); DRC main rules with density clean,2.058,release_1.7.rst
+square-12,"release 1.7's RTL and trunks on the square die, built at e78aa9d and in a clean checkout of dc7bee1 (final DEF sha256 6ca68f80 both times); record run SIGNOFF PASS (28 passed); 52.11%, clock check passes (2.144 / 0.888 ns, skew 0.220 / 0.109 ns)",32,48885,6908,+0.778 (sign-off; +0.488 with fill),0,+0.091 (sign-off shift fast; +0.100 with fill),2 tracks on 2 gcell edges with no edge short of tracks,0 (router); DRC main and extra rules clean,2.057,release_1.7.rst

@@ -9,42 +9,39 @@ hierarchy and no separate flat timing run.
 
 <img src="runs/bbrx_routed.png" width="480" alt="routed bbrx">
 
-The picture is route-23, release 1.6's 2:1 layout on its 52% outline with its metal fill (the blue
+The picture is route-24, release 1.7's 2:1 layout on its 52% outline with its metal fill (the blue
 ground), drawn by `make picture-routed` with each SRAM labelled by its role. `runs/bbrx_placed.png` shows the
-placed design with the cells coloured by unit. The square derivative's routed layout, square-11, is
+placed design with the cells coloured by unit. The square derivative's routed layout, square-12, is
 [runs/bbrx_square_routed.png](runs/bbrx_square_routed.png) (`make OUTLINE=square picture-routed`).
 
-**Release 1.6 is signed off on the 2:1 block at commit 617ca3b, the square derivative at dab32d0.** It mends four
-port-level defects of release 1.5's RTL: the AXI valids and dec_valid now fall with rst_fec_n, so no
-edge that samples the pin low or the first edge after it sees a valid or a ready; the ring node opens
-after rst_ring_n only on an idle cycle sampled from its pin; at most 240 AXI writes are outstanding,
-the one waiting in the master's entry counted; and FEC_ENABLE falling between two soft-bit words cuts
-the open frame. Each has a bench test that fails on release 1.5's RTL and passes on release 1.6's. ID
-still reads 0x0BB50002, since the register map is unchanged. The change, its runs and the layouts'
-figures are in `runs/release_1.6.rst`. Release 1.5 added the memory self-test of the nine SRAMs,
-started and read over the register ring (specification and interface, Memory self-test;
-`runs/release_1.5.rst`).
+**Release 1.7 is signed off on the 2:1 block and the square derivative at commit dc7bee1.** It mends one defect of
+release 1.6's RTL: a FEC_ENABLE fall that came and went while the deinterleaver waited with its writes
+held back, or while it gave a new frame its slot, was lost, and the frame went on uncut. The fall is now
+kept in every state of the deinterleaver's word state machine until the frame closes (d8dc87b), and
+the bench test fec_enable_hold fails on release 1.6's RTL and passes on release 1.7's. ID still reads
+0x0BB50002, since the register map is unchanged. The layouts needed three changes to the clock trunks
+(taps joined by least wire, four repeater stages, a repeater copied where it would drive more than 8
+loads), which also bring clk_dsp's insertion under release 1.1's and route-24's utilization into its
+band. The change, its runs and the layouts' figures are in `runs/release_1.7.rst`.
 
-- The 2:1 block is route-23 on release 1.5's die (2,916.48 x 1,458.24 um). `make signoff` at 617ca3b,
-  in the working checkout with every file committed (with `SIGNOFF_ARGS="--record -j 8"` and the thread counts below) built it and its whole sign-off
-  ended in SIGNOFF PASS (29 passed). Its release run (`signoff run signoff/bbrx.toml --release -j 9`)
-  on the same build at cb52e80 ends in SIGNOFF PASS (30 passed, record 16 of 16). Two own checks fail on it by small margins: utilization 52.53%
-  against the band's 52.5%, and clk_dsp's insertion 2.488 / 1.037 ns against release 1.1's 2.411 /
-  0.993 ns, within the 2.7 ns limit (Open, below). Its final DEF has sha256 b7c4eda9, and the kit's
-  extra DRC rules pass on its GDS.
-- The square derivative is square-11 on release 1.5's square die (2,059.68 um a side). `make
-  OUTLINE=square signoff` (with `SIGNOFF_ARGS="--record -j 8"`) in a clean checkout of dab32d0 built it
-  and its whole sign-off ended in SIGNOFF PASS (28 passed).Every own check passed in the
-  same make call (make status 0), and the kit's extra DRC rules pass on its GDS.
-- Both layouts are new runs of the flow from the RTL, with no ECO, metal patch or hand edit, so no
-  such script stays in the tree for them. Two flow fixes for tie cells came first, each from a run
-  that stopped (705bd0c): the placement stage legalizes once more after its tie rounds, and the final
-  stage gives a load that repair moved out of its tie's reach a tie of its own.
+- The 2:1 block is route-24 on release 1.5's die (2,916.48 x 1,458.24 um). `make signoff` at dc7bee1,
+  in the working checkout with every file committed (with `SIGNOFF_ARGS="--record -j 8"` and the thread
+  counts below), built it and its whole sign-off ended in SIGNOFF PASS (29 passed). Every own check passed in the same make call (make status 0). Its
+  final DEF has sha256 79d99af1, and the kit's extra DRC rules pass on its GDS (drc 3 of 3).
+- The square derivative is square-12 on release 1.5's square die (2,059.68 um a side). `make
+  OUTLINE=square signoff` (with `SIGNOFF_ARGS="--record -j 8"`) in a clean checkout of dc7bee1 built it
+  and its whole sign-off ended in SIGNOFF PASS (28 passed). Every own check passed in the same make call (make status 0). The kit's extra
+  DRC rules pass on its GDS.
+- Both layouts are new runs of the flow from the RTL, with no ECO, metal patch or hand edit, so no such
+  script stays in the tree for them. The first record try of the 2:1 block, with four trunk stages,
+  failed sign-off's fanout check on one trunk repeater (9 loads against 8), which the copied repeater
+  mends (47a9b4e).
 
-Timing with the fill stays the one item in `signoff/pending`, tried again on route-23: sign-off's extraction still leaves the
-fill out, and the flow's route reports with fill stand in for it.
+Timing with the fill stays the one item in `signoff/pending`, tried again on route-24 and square-12:
+sign-off's extraction still leaves the fill out, and the flow's route reports with fill stand in for it.
 
-Release 1.5 stays signed off at commits 84bb4aa (route-22) and 7403609 (square-10), release 1.4 at
+Release 1.6 stays signed off at commits 617ca3b (route-23) and dab32d0 (square-11), release 1.5 at
+84bb4aa (route-22) and 7403609 (square-10), release 1.4 at
 dcd0e7a (route-16 and square-1, `runs/derivative_square.rst`), release 1.3 at 8366b45
 (`runs/release_1.3.rst`), the failed-write rule (R-14), release 1.2 at f7f1897
 (`runs/release_1.2.rst`), release 1.1 at 7dba369 (`runs/release_1.1.rst`) and release 1.0 at 8709867
@@ -52,35 +49,35 @@ dcd0e7a (route-16 and square-1, `runs/derivative_square.rst`), release 1.3 at 83
 
 ## Targets and results: the 2:1 block
 
-Every figure comes from route-23, built by `make signoff` at 617ca3b. "Record run" figures are from its
+Every figure comes from route-24, built by `make signoff` at dc7bee1. "Record run" figures are from its
 whole sign-off run with `--record`, the others from its own checks, which ran after it in the same
-make call (`runs/release_1.6.rst`, which gives release 1.5's figures beside them). Sign-off groups are
+make call (`runs/release_1.7.rst`, which gives release 1.6's figures beside them). Sign-off groups are
 named as its log prints them.
 
 | target | limit | measured | run (record) |
 |---|---|---|---|
-| setup, every mode at slow, typical and fast | no failing endpoint | slack 57 of 57, corners 15 of 15; worst +0.589 ns (capture, slow, m_axi_rdata into the R slice), without fill | record run |
-| hold, every mode at slow, typical and fast | no failing endpoint | worst +0.082 ns (capture and func, fast, an FFT memory data register into a symbol buffer), without fill | record run |
-| setup and hold with the metal fill | no failing endpoint | worst setup +0.423 ns (capture, clk_fec, slow), hold +0.103 ns (fast), every mode at slow and fast | the flow's route reports on the router's extraction (open in `signoff/pending` as a sign-off item) |
-| clock skew, controller and gates included, slow | at most 0.35 ns (limit 0.6) | clk_dsp 0.243 ns, clk_fec 0.199 ns | own checks |
-| clock skew, fast | 0.6 ns | clk_dsp 0.127 ns, clk_fec 0.100 ns | own checks |
-| insertion delay, controller and gates included, slow / fast | 2.7 ns, and no more than release 1.1's 2.411 / 0.993 (clk_dsp) and 2.451 / 1.010 ns (clk_fec) | **clk_dsp 2.488 / 1.037 ns, over release 1.1's** (open); clk_fec 2.144 / 0.896 ns | own checks (fail) |
+| setup, every mode at slow, typical and fast | no failing endpoint | slack 57 of 57, corners 15 of 15; worst +0.741 ns (func and capture, slow, a symbol buffer's read data), without fill | record run |
+| hold, every mode at slow, typical and fast | no failing endpoint | worst +0.093 ns (every mode, fast, between two registers of the estimator's buffer), without fill | record run |
+| setup and hold with the metal fill | no failing endpoint | worst setup +0.440 ns (func and capture, clk_dsp, slow), hold +0.013 ns (shift, fast, m_axi_araddr[13] against its port budget; +0.012 ns with the fill removed, +0.151 ns in sign-off), every mode at slow and fast | the flow's route reports on the router's extraction (open in `signoff/pending` as a sign-off item) |
+| clock skew, controller and gates included, slow | at most 0.35 ns (limit 0.6) | clk_dsp 0.240 ns, clk_fec 0.221 ns | own checks |
+| clock skew, fast | 0.6 ns | clk_dsp 0.117 ns, clk_fec 0.099 ns | own checks |
+| insertion delay, controller and gates included, slow / fast | 2.7 ns, and no more than release 1.1's 2.411 / 0.993 (clk_dsp) and 2.451 / 1.010 ns (clk_fec) | clk_dsp 2.243 / 0.934 ns, clk_fec 2.143 / 0.888 ns | own checks |
 | SRAM clock pins, BIST clock pins included | each BIST clock pin on its port's leaf net | clk_dsp 14, clk_fec 8, every pair on one net | own clock check |
 | die area | at most 4,283,000 um2 | 4,252,928 um2 (2,916.48 x 1,458.24 um), goals 2 of 2 pass | record run |
-| utilization, routed, cells without fill and SRAMs over the core | 52% +/- 0.5 points | **52.53%** (open) | own checks (fail) |
-| layer density after fill | the kit's density rules | Activ 36.33%, Metal1 to Metal5 38.38 to 45.15%, TopMetal1 31.52%, TopMetal2 36.79%; drc 3 of 3 pass with the density deck | record run |
-| DRC with the kit's extra rules | clean, no waiver | drc 3 of 3 pass (2,404 s) | `signoff/bbrx_extra_drc.toml` on route-23's GDS |
+| utilization, routed, cells without fill and SRAMs over the core | 52% +/- 0.5 points | 52.27%, every region at most 0.60 | own checks |
+| layer density after fill | the kit's density rules | Activ 36.29%, Metal1 to Metal5 38.36 to 44.60%, TopMetal1 31.05%, TopMetal2 36.79%; drc 3 of 3 pass with the density deck | record run |
+| DRC with the kit's extra rules | clean, no waiver | drc 3 of 3 pass (2,413 s) | `signoff/bbrx_extra_drc.toml` on route-24's GDS |
 | functional flops behind a functional clock gate | at least 70%, in every unit | 96.7% (6,671 of 6,898), lowest unit 81.7% (FIFO), self-test 97.1% | own checks |
-| power, workload activity, typical | at most 63 mW | 44.75 mW by sign-off | record run |
-| power, receive only, real sample rate, typical | at most half of release 1.0's 48.66 mW | 14.88 mW | own checks |
-| power during the memory self-test, typical | derived, no limit | 86.90 mW for both tests at once, a bound (DSP test 64.24 mW + FEC test 37.55 mW - idle 14.88 mW), SRAMs 66.38 mW; IR drop derived from sign-off's in proportion to power: VDD 0.169%, VSS 0.124% | own checks (`power-mbist`) |
-| static IR drop, each rail | 3% | VDD 0.087%, VSS 0.064% | record run |
+| power, workload activity, typical | at most 63 mW | 44.36 mW by sign-off | record run |
+| power, receive only, real sample rate, typical | at most half of release 1.0's 48.66 mW | 14.66 mW | own checks |
+| power during the memory self-test, typical | derived, no limit | 86.80 mW for both tests at once, a bound (DSP test 64.09 mW + FEC test 37.35 mW - idle 14.66 mW), SRAMs 66.38 mW; IR drop derived from sign-off's in proportion to power: VDD 0.153%, VSS 0.107% | own checks (`power-mbist`) |
+| static IR drop, each rail | 3% | VDD 0.078%, VSS 0.054% | record run |
 | signals on Metal1 to Metal5 | no signal above Metal5 | routing 6 of 6 pass | record run |
 | scan chains | at most 12 of at most 700 flops, one domain each | 12 chains of 524 to 591 flops, one domain each | placement log, own scan shift check |
-| scan_en to every scan flop and gate | within 3 clk_dsp periods (25.19 ns) | latest pin 9.67 ns, slow corner | own checks |
+| scan_en to every scan flop and gate | within 3 clk_dsp periods (25.19 ns) | latest pin 7.74 ns, slow corner | own checks |
 | `frame_decode_cycles`, one P1 frame with both copies | at most 459,999 clk_fec cycles (4 ms) | 390,338 (3.39 ms) | workload run, record run |
-| cells | about 31,000 planned, 62,000 in the limits | 37,250 synthesized, 49,811 routed | record run |
-| tie cells | at most 8 loads within 35 um | 1,435 ties, longest 34.6 um | final stage's check |
+| cells | about 31,000 planned, 62,000 in the limits | 37,346 synthesized, 48,791 routed | record run |
+| tie cells | at most 8 loads within 35 um | 1,427 ties, longest 31.7 um | final stage's check |
 | DRC, main rules | clean, no waiver | drc 3 of 3 pass | record run |
 | router and antenna violations | none | 0 and 0 | record run |
 | LVS | clean | 13 of 13 pass, SRAMs as black boxes | record run |
@@ -89,40 +86,43 @@ named as its log prints them.
 | final netlist against RTL | equivalent | rtl 7 of 7 pass, nothing listed as retimed | record run |
 | final netlist against synthesized, placed netlist against RTL | equivalent | equiv 6 of 6 pass, with scan_en = 0; CI proves it in two steps | record run, CI |
 | testbench on the netlists | every run passes | gatesim 24 of 24 pass, twelve runs on both netlists | record run |
-| coverage, lines / branches | 90% | 96.9% / 95.2% | record run |
-| mutants caught, all modules / control logic | 85% / 70% | 27 of 30 (90%, one proved equivalent, one set aside) / 16 of 20 (80%, four proved equivalent) | record run |
+| coverage, lines / branches | 90% | 97.1% / 95.2% | record run |
+| mutants caught, all modules / control logic | 85% / 70% | 26 of 30 (86.7%, one proved equivalent, one set aside) / 16 of 20 (80%, four proved equivalent) | record run |
 | port defects of release 1.5 | each bench test fails on release 1.5's RTL and passes | reset_fec_short, ring_reset_packet, write_outstanding and fec_enable_cut pass in sign-off's bench and gatesim; each fails on 12732e7 with its own rule | record run, `runs/release_1.6.rst` |
+| FEC_ENABLE fall while writes are held (release 1.6's defect) | the bench test fails on release 1.6's RTL and passes | fec_enable_hold passes in sign-off's bench and gatesim; it fails on 36f8d80 (1,159 soft bits stored after the fall) | record run, `runs/release_1.7.rst` |
 | memory self-test, all nine SRAMs | passes through the ring in both domains | mbist and mbist_resets pass on the RTL and both netlists; 77 fault runs each report exactly their memory, port, element and address on the RTL and the final netlist; the self-test cases pass | record run (bench, gatesim), own checks (`mbist-faults`, `mbist-faults-netlist`, `mbist-cases`) |
 | controllers, scan shift, four-state reset | two pulses on the selected controller, every chain shifts, no control output unknown, every BIST enable low and known | pass on the final netlist | own checks |
 | long top-level runs, complete frames of both copies, with and without refused writes | automatic decodes equal the model | pass | own checks (`long_frame.rst`) |
 
 ## Square derivative
 
-The same block on a square die of 2,059.68 um a side, square-11, built by `make OUTLINE=square signoff`
-in a clean checkout of dab32d0 with the 2:1 block's synthesis (built in the same checkout, equal to the
-working checkout's). Its final DEF (sha256 dbde6fea) is byte for byte the working checkout's. Its limits
-are the 2:1 block's, and every row of the table above that this one leaves out has the same result on
-both (the bench, coverage, mutants, equivalence, the netlist simulations, the synthesized cells and the
-frame cycles) or is given in `runs/release_1.6.rst`. The picture is
+The same block on a square die of 2,059.68 um a side, square-12, built by `make OUTLINE=square signoff`
+in a clean checkout of dc7bee1 with the 2:1 block's synthesis (built in the same checkout, equal to the
+working checkout's). Its final DEF has sha256 6ca68f80 both from the clean checkout and from the same
+checkout at e78aa9d, before the trunk's repeater copying, which finds nothing to copy on the square. Its
+limits are the 2:1 block's, and every row of the table above that this one leaves out has the same result
+on both (the bench, coverage, equivalence, the netlist simulations, the synthesized cells and the frame
+cycles) or is given in `runs/release_1.7.rst`. The picture is
 [runs/bbrx_square_routed.png](runs/bbrx_square_routed.png).
 
-| target | limit | measured on square-11 | run |
+| target | limit | measured on square-12 | run |
 |---|---|---|---|
-| setup, every mode at slow, typical and fast | no failing endpoint | slack 57 of 57, corners 15 of 15; worst +0.731 ns (func, slow, a symbol buffer's read data), without fill | record run |
-| hold, every mode at slow, typical and fast | no failing endpoint | worst +0.026 ns (func, fast, the estimator's quantizer into its packer), without fill | record run |
-| setup and hold with the metal fill | no failing endpoint | +0.406 ns (func and capture, clk_dsp, slow) / +0.048 ns (shift, scan_clk, fast), every mode at slow and fast | the flow's route reports (`fill_timing` in `signoff/pending`) |
-| clock skew, slow / fast | at most 0.35 ns / 0.6 ns | clk_dsp 0.335 / 0.192 ns, clk_fec 0.225 / 0.109 ns | own clock check on the hand-off SPEF with fill |
-| insertion delay, slow / fast | 2.7 ns | clk_dsp 2.398 / 1.022 ns, clk_fec 2.046 / 0.855 ns | own clock check |
+| setup, every mode at slow, typical and fast | no failing endpoint | slack 57 of 57, corners 15 of 15; worst +0.778 ns (func and capture, slow, a symbol buffer's read data), without fill | record run |
+| hold, every mode at slow, typical and fast | no failing endpoint | worst +0.091 ns (shift, fast, the ring's dsp link into a setting gate's enable), without fill | record run |
+| setup and hold with the metal fill | no failing endpoint | +0.488 ns (func and capture, clk_dsp, slow) / +0.100 ns (capture, func and shift, fast), every mode at slow and fast | the flow's route reports (`fill_timing` in `signoff/pending`) |
+| clock skew, slow / fast | at most 0.35 ns / 0.6 ns | clk_dsp 0.220 / 0.109 ns, clk_fec 0.188 / 0.092 ns | own clock check on the hand-off SPEF with fill |
+| insertion delay, slow / fast | 2.7 ns | clk_dsp 2.144 / 0.888 ns, clk_fec 1.888 / 0.787 ns | own clock check |
 | die area | at most 4,283,000 um2 | 4,242,282 um2 (2,059.68 um a side), goals 2 of 2 pass | record run |
-| utilization, routed | 52% +/- 0.5 points | 52.15%, every region at most 0.60 | own utilization check |
-| layer density after fill | the kit's density rules | Activ 35.83%, Metal1 to Metal5 38.81 to 44.03%, TopMetal1 31.73%, TopMetal2 36.75%; drc 3 of 3 pass | record run |
-| DRC, extra rules | clean, no waiver | drc 3 of 3 pass (2,141 s) | `signoff/bbrx_extra_drc.toml -D variant=-square` on the record build's GDS |
-| power, workload activity, typical | at most 63 mW | 43.79 mW by sign-off | record run |
-| static IR drop, each rail | 3% | VDD 0.055%, VSS 0.062% | record run |
+| utilization, routed | 52% +/- 0.5 points | 52.11%, every region at most 0.60 | own utilization check |
+| layer density after fill | the kit's density rules | Activ 35.77%, Metal1 to Metal5 38.68 to 44.88%, TopMetal1 31.69%, TopMetal2 36.75%; drc 3 of 3 pass | record run |
+| DRC, extra rules | clean, no waiver | drc 3 of 3 pass (2,222 s) | `signoff/bbrx_extra_drc.toml -D variant=-square` on the record build's GDS |
+| power, workload activity, typical | at most 63 mW | 42.87 mW by sign-off | record run |
+| static IR drop, each rail | 3% | VDD 0.052%, VSS 0.050% | record run |
 | electrical, clocks, LVS, routing, antenna | clean | 28 of 28, 27 of 27, 13 of 13, 6 of 6 (0 router violations), 1 of 1 | record run |
-| scan chains | 12 of at most 700, one domain each | 12 chains of 524 to 591 flops | placement log, own scan shift check |
-| cells, routed | as for the 2:1 block | 48,959 | record run (placement) |
-| own checks | as for the 2:1 block | every one passes in `make OUTLINE=square signoff` at dab32d0: controllers, four-state reset, scan shift, utilization, clock trees, both long runs, gated share 96.7% (lowest unit 81.7%, FIFO), scan_en 8.13 ns, receive-only power 14.02 mW, self-test power 86.16 mW (derived IR drop VDD 0.107%, VSS 0.122%), 77 fault runs on the RTL and the final netlist, the self-test cases and the unit-bench mutants | own checks |
+| mutants caught, all modules / control logic | 85% / 70% | 27 of 30 / 16 of 20 (its draw left release 1.6's seven survivors) | record run |
+| scan chains | 12 of at most 700, one domain each | 12 chains, longest 591 flops | placement, own floorplan and scan shift checks |
+| cells, routed | as for the 2:1 block | 48,885 | record run (placement) |
+| own checks | as for the 2:1 block | every one passes in `make OUTLINE=square signoff` at dc7bee1: controllers, four-state reset, scan shift, utilization, clock trees, both long runs, gated share 96.7%, scan_en 9.10 ns, receive-only power 12.90 mW, self-test power 84.88 mW (derived IR drop VDD 0.102%, VSS 0.100%), 77 fault runs on the RTL and the final netlist, the self-test cases and the unit-bench mutants | own checks |
 
 ## Closed and open
 
@@ -145,7 +145,7 @@ Closed:
   with unit tests that fail on a wrong enable (`doc/units/`)
 - metal fill on Metal1 to TopMetal2 in the final database and Activ fill in the GDS, kept off the SRAMs
   and the clock wires, passing the kit's density rules in sign-off and its extra rules in their own run
-- the gate stage balanced across each fast tree: slow skew 0.243 and 0.199 ns on route-23
+- the gate stage balanced across each fast tree: slow skew 0.240 and 0.221 ns on route-24
 - route-16 (releases 1.3 and 1.4), whose whole sign-off ended in SIGNOFF PASS with every own check
   passing, and its release runs
 - the outline as a parameter of the flow (`OUTLINE=wide`, the default, or `square`), with one set of
@@ -169,10 +169,19 @@ Closed:
   240, and a FEC_ENABLE fall between words cutting the open frame, each with a bench test that fails on
   12732e7 and passes on db0b7bd, in sign-off's bench and gatesim, and the bench's reset rule (valids
   and readies low at every edge that samples rst_fec_n low and at the first after it) in every run
-- route-23, whose whole sign-off with `--record` ends in SIGNOFF PASS, with the kit's extra DRC rules
-  passing on its GDS and every own check passing but the two in Open
-- square-11, whose whole sign-off with `--record` in a clean checkout ends in SIGNOFF PASS, its final
-  DEF equal to the working build's
+- route-23 and square-11 (release 1.6), whose whole sign-offs with `--record` ended in SIGNOFF PASS,
+  with the kit's extra DRC rules passing on their GDS; route-23 failed two own checks (utilization
+  52.53%, clk_dsp insertion 2.488 / 1.037 ns), which route-24 passes
+- release 1.7's defect: a FEC_ENABLE fall kept in every state of the deinterleaver until the frame
+  closes, with the bench test fec_enable_hold failing on 36f8d80 and passing on d8dc87b, in sign-off's
+  bench and gatesim and in the four-state simulator
+- the clock trunks of release 1.7: taps joined first where the joined branch needs the least wire,
+  four repeater stages, and a copy of any repeater that would drive more than 8 loads; clk_dsp's
+  insertion 2.243 / 0.934 ns on route-24, under release 1.1's 2.411 / 0.993 ns
+- route-24, whose whole sign-off with `--record` ends in SIGNOFF PASS, with every own check passing in
+  the same make call and the kit's extra DRC rules passing on its GDS
+- square-12, whose whole sign-off with `--record` in a clean checkout ends in SIGNOFF PASS, with the
+  kit's extra DRC rules passing on its GDS and every own check passing in the same make call
 - the tie cells of the flow: a last legalization at placement, and a tie of its own for a load that
   the final stage's repair moved out of reach
 - the self-test's cases of the interface that the bench leaves out, its test length counted at the
@@ -186,34 +195,38 @@ Closed:
 
 Open:
 
-- Route-23 fails two own checks by small margins, though sign-off passes. Its routed utilization is
-  52.53% against the band of 52% +/- 0.5 points that the specification gives: synthesis barely
-  changed, but the routed design has 49,811 cells against route-22's 48,548 (cell area 873,102 against
-  862,021 um2), mostly repair buffers. clk_dsp's insertion is 2.488 / 1.037 ns at slow / fast against
-  release 1.1's 2.411 / 0.993 ns, within the limit of 2.7 ns: its trunk came to 27 taps and 3,075 um
-  against route-22's 22 taps and 2,969 um. Either needs a new layout and a new whole sign-off (a die of
-  n = 435 for the first, a change of the trunk's taps for the second), which this release did not run.
-- Square-11's hold is thin: +0.026 ns in sign-off (func, fast, the estimator's quantizer into its
-  packer) and +0.048 ns on the router's extraction with fill (shift, scan_clk, fast), and its Activ
-  density is 35.83% against the kit's 35% minimum.
-- The four new tests leave gaps. reset_fec_short pulses rst_fec_n at one position between two edges;
+- Square-12's Activ density after fill is 35.77% against the kit's 35% minimum, the thinnest density
+  margin of either layout.
+- fec_enable_hold holds both write channels together at one point (1,000 writes, then 4,000 clk_fec
+  cycles, a low enable of 20 clk_ring cycles), and checks the count and rows of the writes that follow,
+  not their values. It cannot see at the ports that the enable was low in clk_fec. Falls in OPEN_WAIT,
+  BASE_WAIT and DRAIN have no test, and a fall in DRAIN, after the frame's last word, leaves the frame
+  whole by design.
+- The frame slots read FEC_ENABLE as a level when a frame finishes (its last write response back). A
+  whole frame whose last responses return after FEC_ENABLE has fallen and risen again is taken as the
+  first frame after the rise: at D = 0 it is decoded, at D > 0 it is held as copy A until the next
+  frame finishes and then freed without a decode. Found by reading the RTL; no run passes through it.
+- Release 1.6's four tests leave gaps. reset_fec_short pulses rst_fec_n at one position between two edges;
   fec_enable_cut cannot see at the ports that no soft-bit word arrives while FEC_ENABLE is low, and
   rests on a margin of about 2,600 clk_dsp cycles, and checks only that the cut frame never counts as
   written, not that it could not complete; write_outstanding's 241 comes from random readies, checked
   with eight seeds; ring_reset_packet releases the fast domains 10 ring cycles after rst_ring_n. The
   AXI and stream outputs fall through the slices' asynchronous clear, and no timing check bounds the
   delay from the rst_fec_n pin to those outputs.
-- ID still reads 0x0BB50002, as in release 1.5, so firmware cannot tell the two apart.
-- The square's release run (`--release`) was not run for release 1.6; its record run passed.
+- ID still reads 0x0BB50002, as in releases 1.5 and 1.6, so firmware cannot tell the three apart.
+- The release runs (`--release`) were not run for release 1.7 on either outline; both record runs passed.
 - Sign-off's extraction leaves out the metal fill: the filled and the unfilled DEF give it the same
   parasitics, so its slack is that without fill. Tried again with sign-off 1.6d on release 1.3's first
   layout and on square-1 (423.158 pF of wire at slow either way), with the same result. The item stands
   in `signoff/pending` with a reason that starts with 'tool:'. The flow's route reports, on the router's
-  extraction, which does see the fill, stand in for it: worst setup +0.423 ns and hold +0.103 ns on
-  route-23, +0.406 ns and +0.048 ns on square-11, in every mode at slow and fast.
+  extraction, which does see the fill, stand in for it: worst setup +0.440 ns and hold +0.013 ns on
+  route-24, +0.488 ns and +0.100 ns on square-12, in every mode at slow and fast. Route-24's +0.013 ns
+  is shift mode's m_axi_araddr[13] against its port budget; the flow reads +0.012 ns there with the
+  fill removed too, and sign-off +0.151 ns, so the two timers differ there and the fill does not.
   On route-22 sign-off's parasitics check read 492.272 pF of wire at slow both on the final DEF and
   on a copy without its fill section, and on square-10 519.408 pF with the same slow SPEF either way
-  (sign-off 1.6d), and on route-23 502.397 pF on the final DEF and on a copy without its FILLS section.
+  (sign-off 1.6d), on route-23 502.397 pF, on route-24 505.043 pF and on square-12 490.722 pF, each on
+  the final DEF and on a copy without its FILLS section.
 - Release 1.4's first square record run failed sign-off's gatesim by time-out: two seeds of
   failed_writes on the final netlist, which need about 1,040 s of CPU time against the 20-minute time-out, ran out of it
   beside other runs. Sign-off's time-outs are now doubled (`patience = 2`) for both outlines, and the
@@ -252,24 +265,26 @@ Open:
   accepts either value, as the interface allows during the reload.
 - The global route's gate passes an edge over the capacity booked for the detailed router when the
   router still has free tracks on it, and the detailed router closed every net there (release 1.5's
-  count: route-22 one such edge, square-10 three; not counted again on release 1.6's layouts).
+  count: route-22 one such edge, square-10 three; not counted again on release 1.6's and 1.7's layouts).
 - Sign-off's power figure takes each SRAM's access energy from the product of pin duties, which
   understates the SRAMs whose read enable rises only with the memory enable: counted from the reads and
   writes, the workload took 54.00 mW on route-22 against sign-off's 44.17 mW; not counted again on
-  route-23 (44.75 mW by sign-off).
+  route-24 (44.36 mW by sign-off).
 - The proof of the synthesized netlist against release 1.0's RTL (`make equivalence-release`) fails:
   release 1.0 loaded the FIFO's write word and other SRAM-side registers on every cycle, so the macros'
   pins differ in cycles without an access. The function rests on the bench, the unit tests and the two
   equivalence steps against the current RTL.
-- Seven mutants of sign-off's draw survive the bench (27 of 30 and 16 of 20 caught, both above their
-  bars), release 1.4's seven at their new line numbers: `frame_slots.sv:154` forces the "present" flag
+- Eight mutants of sign-off's draw survive the bench (26 of 30 and 16 of 20 caught, both above their
+  bars): release 1.4's seven at their line numbers and the self-test's `mbist_controller.sv:328`
+  (`u_mbist_dsp.any_fail` stuck at 0). `frame_slots.sv:154` forces the "present" flag
   of a finishing frame in a branch whose readers also need the finish itself, so no output can change,
   and sign-off did not prove it equivalent. `axi_master.sv:295` and `frame_slots.sv:167` change no
   output either. The ring link's early start (`cfg_tx.sv:104`), the framer's (`framer.sv:183`) and the
   Viterbi decoder's (`viterbi_traceback.sv:145`) gating mutants and the estimator's packer mutant
   (`chest_packer.sv:58`) fail their unit benches on release 1.5's RTL (`unit-mutants`, among the own
-  checks); sign-off, which runs only the bench, still counts them as survivors. The five mutants that the draw took from the
-  self-test's logic were caught by mbist_resets or proved equivalent.
+  checks). No bench run has a faulty SRAM, so `any_fail` stuck at 0 shows only in the self-test's
+  fault runs, where it fails 37 of 77 (`make -f tools/checks.mk mbist-mutant-any-fail`, not among the
+  own checks). Sign-off, which runs only the bench, still counts all eight as survivors.
 - The bench's twelve runs take 105 s in sign-off's bench check against the 40 s that it advises, so
   its gate-level and mutant checks take over an hour each; the failed_writes run needs two whole
   decodes, and mbist one shortened decode.
@@ -290,8 +305,9 @@ Open:
 make test
 ```
 
-CI runs it through `.ci/run` (13 minutes 58 seconds from a fresh clone with an empty HOME at dab32d0,
-beside the square's record run; the later commits change only documents and run records): the sign-off's lock, design, bench, coverage and mutant checks, the
+CI runs it through `.ci/run` (24 minutes 34 seconds on 4 cores from a fresh clone with an empty HOME at
+dc7bee1, beside the square's record run and the 2:1 block's own checks; 13 minutes 58 seconds at
+dab32d0 on a quieter machine): the sign-off's lock, design, bench, coverage and mutant checks, the
 flow through placement with its timing in every mode, the floorplan check, the equivalence of the placed
 netlist with the RTL (in two steps through the synthesized netlist, `runs/equivalence.rst`), the early
 sign-off run on the placed DEF, and then the square derivative's floorplan and placement with its timing
@@ -305,25 +321,25 @@ builds every stage from a clean checkout to the GDS and the views, runs the whol
 modes at the slow, typical and fast corners and then the own checks (`doc/own_checks.rst`): the
 controllers, scan shift, four-state reset, utilization, clock trees, the two long top-level runs, the gated
 share, the scan_en distribution, the receive-only and self-test power, the self-test's fault runs and
-its cases testbench, and the unit-bench mutants. It runs outside CI. The layout repeats exactly at a fixed thread count: release 1.6's 2:1 block was built
+its cases testbench, and the unit-bench mutants. It runs outside CI. The layout repeats exactly at a fixed thread count: release 1.7's 2:1 block was built
 with
 
 ```
-make CPUS=0-3,12-14 THREADS=7 ROUTE_CPUS=0-3,12-14 ROUTE_THREADS=7 signoff SIGNOFF_ARGS="--record -j 8"
+make CPUS=0-3 THREADS=4 ROUTE_CPUS=0-3 ROUTE_THREADS=4 signoff SIGNOFF_ARGS="--record -j 8"
 ```
 
-and the square with `OUTLINE=square CPUS=8-11 THREADS=4 ROUTE_CPUS=8-11 ROUTE_THREADS=4`. At 617ca3b the
-2:1 block's sign-off took 67 minutes and its own checks 44 more, beside the square's layout and the extra
-DRC runs; the gate-level runs and the mutants take most of the sign-off.
+and the square with `OUTLINE=square CPUS=8-11 THREADS=4 ROUTE_CPUS=8-11 ROUTE_THREADS=4`. At dc7bee1 the
+2:1 block's sign-off took 72 minutes and its own checks 46 more, beside the square's layout,
+its extra DRC rules and a CI run; the gate-level runs and the mutants take most of the sign-off.
 
 ```
 make OUTLINE=square signoff
 ```
 
 does the same for the square derivative in `build/bbrx-square`, with the 2:1 build's synthesis, and
-judges it as `bbrx-square` (`signoff run signoff/bbrx.toml -D variant=-square`). Square-11 was built
-that way in a clean checkout of dab32d0, after `make CPUS=12-14 THREADS=7 synth`; its
-sign-off took 67 minutes beside the extra DRC runs and a CI run.
+judges it as `bbrx-square` (`signoff run signoff/bbrx.toml -D variant=-square`). Square-12 was built
+that way in a clean checkout of dc7bee1, after `make CPUS=8-11 THREADS=4 synth`; its
+sign-off took 67 minutes beside the 2:1 block's own checks, its extra DRC rules and a CI run.
 
 The kit's extra DRC rules run apart from them, for 40 minutes or more each (add
 `-D variant=-square` for the square):
